@@ -72,10 +72,41 @@ back-reference can point to a               stale one into a loss marker; record
 record that the merge dropped;              discarded by ``mem_rst_n`` are dropped    
 records discarded by a mem
 reset never move it
-S5: the 17-bit record number      medium    the watermark is pulled forward to within   ``watermark``
-wraps against an old watermark              65535 of the newest number, and the
-and stops folding half the time             comparison is modulo 2**17 with a half
+S5: the 17-bit record number      medium    the partition pulls its watermark forward   ``watermark``,
+wraps against an old watermark              to within 65535 of its newest number and    ``model_cases``
+and stops folding half the time             clears every valid bit when its record
+                                            counter enters a new 32768 block; the
+                                            comparison is modulo 2**17 with a half
                                             range
+================================  ========  ==========================================  =====================
+
+Changes after the review
+------------------------
+
+The first runs changed parts of the architecture: the merge (the ``short_burst`` run lost
+records while memory had room, and the top was over its size limit), the replay-window rules
+that the Murphi models found, the gate terms that had to be registered in the spine, the
+partition's scan chains and the resets of the crossings' handshake flops. These changes were
+reviewed in the same way, against the requirements and the specification, with cases worked by
+hand and by small models. C1 to C3 are its findings.
+
+================================  ========  ==========================================  =====================
+failing case                      severity  fix                                         covered by
+================================  ========  ==========================================  =====================
+C1: under all-port overload the   high      ports are served in runs, so a port that    merge unit bench,
+merge serves each port every                is being served keeps up and the others     overload run
+fourth cycle, and every turn                drop in long runs behind one marker each
+writes one loss marker and one
+record, so half of memory holds
+markers
+C2: 40 top chains for the 15,553  medium    none needed on this netlist: 11,470 top     floorplan check,
+flops of an earlier top netlist             flops stitch into 37 core_clk chains of     scan shift check
+need chains of 390                          287 and 3 mem_clk chains of 237; the ports
+                                            are widened if the top grows
+C3: a port's own loss marker      low       the merge adds the dropped marker's count   merge unit bench
+dropped by the merge is counted             to its own loss count
+as one record, so its count
+never reaches memory
 ================================  ========  ==========================================  =====================
 
 Noted for the specification

@@ -107,8 +107,8 @@ port                            dir    bits   clock           meaning
 ``scan_mode``                   in     1                      selects ``scan_clk`` everywhere
 ``scan_in_top``                 in     40     ``scan_clk``    top's own chains
 ``scan_out_top``                out    40     ``scan_clk``
-``scan_in_port<i>``             in     20     ``scan_clk``    partition i's chains
-``scan_out_port<i>``            out    20     ``scan_clk``
+``scan_in_port<i>``             in     32     ``scan_clk``    partition i's chains
+``scan_out_port<i>``            out    32     ``scan_clk``
 ==============================  =====  =====  ==============  ================================
 
 The scan outputs are driven low in the RTL, and the chains are stitched in the layout.
@@ -223,10 +223,11 @@ the partner direction. In the cycle a beat leaves the framer, the tracker first 
 TLP that ends in the beat and then classifies the TLP that starts in it.
 
 A good TLP has a correct LCRC and is neither nullified nor cut. When a good TLP with sequence
-number ``s`` ends and the tracker is synchronized, ``E`` becomes ``s + 1`` when ``s`` is ``E``,
-or ``s + 1`` when ``s`` is ``E + 1`` (the analyzer lost one TLP). A good TLP further ahead,
-``(s - E) mod 4096`` in 2 to 2047, resynchronizes the tracker: ``E`` becomes ``s + 1`` and
-every window entry is made invalid. Other TLPs leave ``E`` alone.
+number ``s`` ends and the tracker is synchronized, ``E`` becomes ``s + 1`` when ``s`` is ``E``
+or ``E + 1``. In the second case the analyzer lost TLP ``E``, and the valid bit of entry
+``E mod 256`` is cleared, because that entry may still hold the TLP one lap of 4096 older. A
+good TLP further ahead, ``(s - E) mod 4096`` in 2 to 2047, resynchronizes the tracker: ``E``
+becomes ``s + 1`` and every window entry is made invalid. Other TLPs leave ``E`` alone.
 
 A TLP is a replay when ``1 <= (E - s) mod 4096 <= min(256, (E - 1 - A) mod 4096)``. Otherwise
 it is new when ``s`` is ``E`` or ``E + 1``, and out of window in every other case.
@@ -241,25 +242,50 @@ The replay window has 256 entries of 64 bits, one per sequence number modulo 256
 At the end of every good TLP classified new, and of the good TLP that synchronizes or
 resynchronizes the tracker, the entry ``s mod 256`` is written and made valid.
 
+Every valid bit is also cleared when the allocation counter enters a new block of 32768 record
+numbers, that is when bit 15 of the next number to allocate changes. This block clear comes
+after the end of the TLP that ends in the beat whose DLLP or STP takes the counter into the new
+block, and before that beat's STP is looked up.
+
+Each clear, of every valid bit or of one, takes its place in wire order. It also covers the
+writes of TLPs that ended before it and are still on their way to the window, so their entries
+stay invalid. It does not affect a lookup issued before it, so a TLP whose STP came before the
+clear is judged on the valid bit that its lookup sampled. A resynchronizing TLP clears the
+window before its own write. An InitFC1 DLLP or a framing loss after an end in the same beat,
+and a block clear in that beat, leave the ending TLP's entry invalid as well.
+
 Each beat passes a fixed holding delay of 8 core cycles before its records are formatted, so
-the lookup issued at a TLP's STP returns before the TLP's first record is decided. A TLP is a
-candidate when fold enable is set, the tracker classed it a replay, its entry is valid, the
-entry's ``len`` and ``seq[11:8]`` equal the TLP's, and the entry's record number is newer than
-the port's drop watermark. A candidate whose end has left the framer within 7 cycles of its
-start is short, and is decided at once: it folds into one back-reference (target: the entry's
-record number) when the entry's LCRC equals its own and its own LCRC is good, and is recorded
-in full with class 1 otherwise. A longer candidate suppresses its header and data records and
-at its end gives a back-reference on an LCRC match with a good own LCRC, or a mismatch record
-otherwise. A mismatch record stands as the loss marker of the suppressed payload and is
-counted. A replay that is not a candidate is recorded in full with class 1.
+the lookup issued at a TLP's STP returns before the TLP's first record is decided. Every TLP
+classed a replay gets a lookup, which leaves on ``win_lookup_*`` in the cycle after its STP
+left the framer. The holding delay never stalls, so it carries the six lookups that
+back-to-back minimum TLPs (STPs 5 DW apart) can have between the lookup pin and the compare
+result.
+
+A TLP is a candidate when fold enable is set, the tracker classed it a replay, its entry is
+valid, the entry's ``len`` and ``seq[11:8]`` equal the TLP's, and the entry's record number is
+newer than the port's drop watermark. A candidate whose end has left the framer within 7
+cycles of its start is short, and is decided at once: it folds into one back-reference
+(target: the entry's record number) when the entry's LCRC equals its own and its own LCRC is
+good, and is recorded in full with class 1 otherwise. A longer candidate suppresses its header
+and data records. At its end it gives a back-reference when the LCRCs match, its own LCRC is
+good and the entry's record number is still newer than the drop watermark, and a mismatch
+record otherwise. The mismatch flags give the LCRC compare and the TLP's own status, so they
+are all zero when only the watermark has passed the original. A mismatch record stands as the
+loss marker of the suppressed payload and is counted. A replay that is not a candidate is
+recorded in full with class 1.
+
+The watermark is read 7 cycles after the beat with the STP left the framer, and for a longer
+candidate again 7 cycles after the beat with its end. A number on ``rec_drop_number`` is in
+the watermark 2 cycles after it is at the pin.
 
 The drop watermark of a port is the number of the last record of that port dropped anywhere:
 by its own record FIFO, by the merge, or discarded from the capture buffer by ``mem_rst_n``.
 It starts at 0 after reset and is pulled forward to ``(next number - 65535)`` when it falls
-further behind, so that the modulo comparison stays valid. An entry older than 65535 records
-is never used for a fold. The merge also checks every back-reference against its own latest
-drop of that port, and replaces a back-reference whose target is not newer with a loss marker
-of cause 1 and count 0.
+further behind, so that the modulo comparison stays valid. Because of the block clear, a fold
+target lies less than 32768 numbers plus one TLP's allocation behind the fold's own number, so
+an entry older than 65535 records is never used for a fold. The merge also checks every
+back-reference against its own latest drop of that port, and replaces a back-reference whose
+target is not newer with a loss marker of cause 1 and count 0.
 
 Each port can format several records in one cycle (a short TLP and two DLLPs in one beat). They
 enter the port's record FIFO, which passes up to two a core cycle to the merge. When it is
@@ -269,24 +295,62 @@ marker of cause 0.
 Merge and capture memory
 ------------------------
 
-The merge keeps a small input FIFO per port. A full input FIFO drops records and counts them,
-and the next accepted record of that port is preceded by a loss marker of cause 1 with the
-count. Each core cycle it fills the four lanes of one 512-bit word from the ports in
-round-robin order, taking up to two records from a port in turn. Within a port, records reach
-memory in record-number order. The order of different ports' records, within a word and
-between words, is free. The merge writes a word when its four lanes are full and the capture
-buffer has room.
+The merge keeps an input FIFO of two entries per port. The first record that a port presents
+in a cycle (slot 0) is kept when entry 0 is free after that cycle's lanes, and the second
+(slot 1) when both entries are. Any other record is dropped and counted in ``MERGE_DROPS<i>``,
+one cycle later. A dropped loss marker counts there as one record, so the counts of a port's
+cause 1 markers can exceed ``MERGE_DROPS<i>`` by the counts of the cause 0 markers it dropped.
 
-A flush pads the merge's open word with fillers, writes it, and makes the AXI4 writer
-complete the open burst with filler words. A flush happens on a write of 1 to ``CONTROL[0]``,
-and when records have been held for ``IDLE_FLUSH`` core cycles with no new record arriving.
-Every record that entered the merge before a flush is in memory 400 ns after the flush.
+After a drop, a loss marker of cause 1 enters the FIFO as soon as the FIFO is empty. It counts
+every record dropped up to and including that cycle, a dropped loss marker of cause 0 adding its
+own count and any other record adding one, saturating at 65535. It names the newest numbered
+record among them, and carries the newest timestamp of the records the merge has kept for that port. In the
+cycle that the marker enters, a single arriving record is kept behind it, and two arriving
+records are both dropped and counted in it. A port that presents two records in every cycle
+therefore keeps records again from the next cycle. Outside a discard of the capture buffer, a
+kept record lies between two markers of a port.
+
+Each core cycle the merge writes up to four records into the capture buffer, each lane of the
+512-bit word at its own SRAM row. A record goes to the lane after the last one written, lane 3
+is followed by lane 0 of the next word, and a word is complete when its lane 3 is written.
+Ports are served in round-robin order, each with both of its entries, older first. The pointer
+moves once every 32 writing cycles (cycles in which the merge writes a record), past the last port
+served in that cycle, or onto it when that port kept an entry for want of lanes. Holding the
+pointer lets the ports it points at keep up under overload, so the other ports drop in long runs
+behind one marker each. The first port in order with records is always served whole, so the
+pointer passes at least one such port per move, and a port with records is served within
+256 writing cycles. Within a port, records reach memory in record-number order. The order of different
+ports' records, within a word and between words, is free. A record is written into the capture
+buffer two core cycles after it leaves the spine at the earliest, and the merge writes only
+while the capture buffer has room for five more words. When that room flag falls, the merge
+writes nothing for the next 8 cycles, because a stop of one cycle would make every port being
+served drop and write a marker. The buffer still holds about 50 words when writing resumes.
+
+The drop watermark that the merge returns to a port is the number of the newest numbered
+record of that port that the merge dropped. The merge does not pull it forward. Once a record
+arrives whose number is 65536 or more ahead of it, no back-reference target can be as old, and
+the merge passes every back-reference of that port until its next drop. Every back-reference is
+checked on arrival against the watermark of that moment. A back-reference that fails, or that
+arrives or waits in a FIFO while the capture buffer is discarded, is replaced as described
+above.
+
+When ``mem_rst_n`` discards the capture buffer, and a port has presented numbered records
+since its watermark was set, the merge drops that port's records from the discard on until it
+has dropped a numbered one. That record becomes the watermark, which so covers every record
+the discard took. These drops are counted and marked like any other.
+
+A flush pads the open word. Once no FIFO holds a record, the merge writes fillers into the
+lanes after the last one written, and the AXI4 writer completes the open burst with filler
+words. A flush happens on a write of 1 to ``CONTROL[0]``, and when records have been held for
+``IDLE_FLUSH`` core cycles with no new record arriving. Every record that entered the merge
+before a flush is in memory 400 ns after the flush.
 
 The AXI4 writer writes 16-beat INCR bursts of 64-byte beats into a ring of ``RING_SIZE`` KiB
 starting at ``RING_BASE``, one burst per KiB, wrapping to the base. It starts at the base after
 ``mem_rst_n`` and after a write of ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE``. It may
 issue AW before the burst's data is in the capture buffer, with at most four bursts accepted
-and not yet completed by B. W beats follow AW order, one per cycle while data is buffered and
+and not yet completed by B. After each AW handshake ``axi_awvalid`` stays low for at least one
+cycle. W beats follow AW order, one per cycle while data is buffered and
 ``axi_wready`` is high, so the W channel runs at full rate whenever records are backed up.
 ``axi_wstrb`` is all ones, except on beats completed during a core reset, which carry all
 zero. ``axi_bready`` is always 1.
@@ -338,7 +402,9 @@ addr     name                   type  reset      meaning
 0x24     ``IDLE_FLUSH``         RW    1024       [15:0] idle core cycles before a flush;
                                                  0 disables it
 0x28     ``HOLDOFF``            RW    64         [15:0] core cycles a port's gate stays on
-                                                 after its link activity ends
+                                                 after its link activity ends; values
+                                                 below 16 act as 16 and read back as
+                                                 written
 0x2C     ``STATUS``             RO               [0] merge and capture buffer write side
                                                  empty, [15:8] port gate enables,
                                                  [16] merge gate enable
@@ -387,9 +453,17 @@ case                                               outcome
 window write and lookup of one entry in one cycle  the lookup reads the old entry and the old
                                                    valid bit; a lookup one cycle later reads
                                                    the new entry
-two ports' records in one merge cycle              both are taken if they fit; the lane and
-                                                   word order between ports is free
-a port's two records in one cycle                  slot 0 is older and reaches memory first
+two ports' records in one merge cycle              each is kept if its own FIFO has room; the
+                                                   lane and word order between ports is free
+a port's two records in one cycle                  slot 0 is older and reaches memory first;
+                                                   slot 1 is kept only into an empty FIFO
+a port's loss marker and its records in one cycle  the marker enters an empty FIFO; a single
+                                                   record is kept behind it, two are dropped
+                                                   and counted in it
+``mem_rst_n`` while records arrive                 after the discard, each port that has
+                                                   presented numbered records since its
+                                                   watermark drops records until one numbered
+                                                   record is dropped
 ``PORT_ENABLE`` write racing traffic               records of packets that started before the
                                                    change reached the port (at most 8 core
                                                    cycles after the response) may or may not
@@ -459,8 +533,8 @@ port                        dir   bits  clock        meaning
                                                      ``reg_req`` falls
 ``reg_rdata``               out   32    core         valid while ``reg_ack`` is high
 ``scan_en``, ``scan_mode``  in    1     scan         north
-``scan_in``                 in    20    scan         south
-``scan_out``                out   20    scan         south, driven low in the RTL
+``scan_in``                 in    32    scan         south
+``scan_out``                out   32    scan         south, driven low in the RTL
 ==========================  ====  ====  ===========  ==========================================
 
 Every data and valid input lands on a register at the pin, and every output leaves one. The top

@@ -213,10 +213,10 @@ Decisions for the specification
    allocations old when it is compared, far inside the newer range.
 #. The lookup queue holds six lookups, as derived above.
 
-Decisions 1, 8, 9, 10, 11 and 12 are not in the interface specification
-yet. Its section Record numbers and folding says that an entry older than
-65535 records is never used for a fold, which the pull-forward of the
-watermark alone does not achieve (number aliasing below).
+Decisions 1 and 8 to 12 are stated in the interface specification's
+section Record numbers and folding, where the block clear of decision 11,
+not the pull-forward of the watermark alone, keeps every entry older than
+65535 records from being used for a fold (number aliasing below).
 
 Counterexamples
 ---------------

@@ -99,13 +99,46 @@ A port's gate is on when any of these holds:
 * the configuration decoder has an access to that partition pending;
 * any of its domains is in reset, or was released less than 16 core cycles ago.
 
-A window gate follows its port's gate. The merge gate is on while any port is enabled, while
-the merge or the capture buffer's write side holds data, with ``GATE_FORCE[8]``, and during a
-core or mem reset and 16 cycles after it. ``scan_en`` drives every gate's test enable.
+The partition's ``link_active`` and ``busy`` meet the spine stage above its pins first, a
+two-stage synchronizer for ``link_active`` and a register for ``busy``. Only these registered
+levels travel along the spine to the gate control, because a partition output cannot cross the
+die and pass the gate logic in one cycle.
+
+A window gate passes the second and third edge after each edge of its port's gate, because a
+lookup or write that the partition registers on an edge reaches the SRAM two edges later and the
+read data register three edges later. It is also on during a core reset. The merge gate is on
+while any port is enabled or busy, while the merge or the capture buffer's write side holds
+data, during a write to a top register, with ``GATE_FORCE[8]``, and during a core or mem reset
+and 16 cycles after it. It stays on 8 cycles after the last port was enabled or busy and after a
+top register write, because records still on the spine reach the merge after their port went
+idle. ``scan_en`` drives every gate's test enable.
+
+Each term reaches its gate with a fixed latency. In the table a term is set just after free
+edge ``a`` and cleared just after edge ``b``, and the gate passes every edge in the range given.
+
+==============================================  ======  ===================================
+term                                            gate    edges passed
+==============================================  ======  ===================================
+``GATE_FORCE`` bit, access pending              port    a + 2 to b + 1
+core reset                                      port    a + 2 to b + 17
+change of ``PORT_ENABLE[i]`` after edge ``a``   port    a + 2 to a + 18
+``busy``, set by the partition's edge ``a``     port    a + 3 to b + 2
+``link_active`` of an enabled port              port    a + 4 to b + 3 + ``HOLDOFF`` (16 at least)
+``pclk<i>_rst_n``                               port    a + 4 to b + 19
+any term of the port                            window  2 after the port's first edge to 3
+                                                        after its last
+``GATE_FORCE[8]``, merge busy                   merge   a + 2 to b + 1
+top register write, port enabled                merge   a + 2 to b + 9
+``busy`` of any port                            merge   a + 4 to b + 11
+``mem_rst_n``                                   merge   a + 4 to b + 19
+==============================================  ======  ===================================
 
 Each gate's enable register sits next to the gate and drives it directly. Its clock comes from
 the free branch, whose leaves arrive 250 to 350 ps after the gate's clock pin, and the ICG's
 enable setup is up to 115 ps at SS, so the enable path has about 250 ps and holds no logic.
+A port gate's enable register has only one other load, the spine register beside it that
+records which edges the gate passed. The window gate, the ``STATUS`` register and the spine's
+valid qualifiers take the gate's edges from that spine register.
 There are no clock gates below the regional gates: inside a partition, enables are held by
 muxes, because gated and free branches in one tree would break the 80 ps skew limit.
 
@@ -176,19 +209,29 @@ flag, and its Gray pointer, each through a two-stage ``ltc_sync``. The read side
 ready flag.
 
 * A local reset stops its side at once: ``pclk_rst_n`` for the write side, the core reset or a
-  low port enable for the read side. The side raises its request on the next edge.
+  low port enable for the read side. The side raises its request on the next edge, or once
+  the other side's acknowledge of its previous request has fallen.
 * A side clears its pointer when it sees the other side's request or acknowledge.
-* A side acknowledges a request once its own pointer has been still for two edges.
+* A side acknowledges a request once its own pointer has been still for two edges and its own
+  reset is released. A low port enable does not hold the read side's acknowledge back.
 * A side drops its request when its reset is released, it has been acknowledged and its
   pointer has been still for two edges.
 * A side runs only after the other side's acknowledge has fallen, and the write side also waits
   for the read side's ready flag, so the read side always starts first.
 * A reset that arrives while a handshake is finishing joins it.
 
-Measured in the FIFO's unit bench, both pointers are cleared at  most 8.8 ns after a reset is
-asserted, and the first beat is accepted at most 15.9 ns after the last release, against the
-40 ns minimum length and the 24-cycle limit. The capture buffer  uses the same scheme between
-the merge gate's clock and ``mem_clk``.
+The request, release, acknowledge and settled flags of each side take that side's synchronized
+reset. The reset clears the acknowledge and the settled flag and sends the side to its
+request, or keeps it in release while the acknowledge of its previous request is still seen.
+The pointers are held by the reset and cleared only by the handshake, because a pointer cleared
+at once would reach the other side as a stale difference. Since a side in reset never
+acknowledges, each side sees a low acknowledge a few edges after power-on whatever its start
+state, and both sides are in their request well inside the 40 ns reset.
+
+Measured in the FIFO's unit bench over 200 seeds, both pointers are cleared at most 8.9 ns
+after a reset is asserted, and the first beat is accepted at most 16.9 ns after the last
+release, against the 40 ns minimum length and the 24-cycle limit. The capture buffer uses the
+same scheme and the same reset rules between the merge gate's clock and ``mem_clk``.
 
 ``link_active`` is ``pcs_valid`` registered outside pclk reset,  whatever the crossing's state,
 so the gate can open to finish a handshake. The gate control samples the raw pclk and mem
@@ -223,13 +266,13 @@ with pclk at its fastest. Time 0 is the pclk edge that takes the first ordered-s
 core edges fall every 0.889 ns at an arbitrary phase, so the table gives each event's latest
 time, with one edge of synchronizer slip at each crossing.
 
-=========  ===========================================================================
+=========  ==========================================================================
 time (ns)  event
 =========  ==========================================================================
 0          first ordered-set beat taken; ``link_active`` rises after this edge
 0.9        first free core edge that samples ``link_active`` (edge e)
 1          the ordered-set marker is written (entry 1)
-2.7        ``link_active`` leaves the gate control's two-stage synchronizer (e+2)
+2.7        ``link_active`` leaves the spine's two-stage synchronizer (e+2)
 3.6        the port's enable register is set, and the gate passes edge e+3
 4          data beat 0 is written (entry 2)
 4.4        one edge of slip: first gated edge at e+4 at the latest
@@ -244,8 +287,8 @@ The FIFO therefore holds at most 5 entries at depth 6, and from then on the read
 1.125 beats per ns, drains it faster than the link fills it. In general, with the first gated
 edge N free core edges after ``link_active`` rises, the write side sees at most
 ``floor(0.889 (N + 2)) - 2`` entries, plus one with slip, so depth 6 holds for N up to 5 and
-depth 8 for N up to 8. The gate control gives N of 3, or 4 with slip, and must add no register
-to that path if depth 6 is used.
+depth 8 for N up to 8. The spine and the gate control give N of 3, or 4 with slip, and must
+add no register to that path if depth 6 is used.
 
 Framer
 ~~~~~~
@@ -308,7 +351,8 @@ Top
   by sequence bit 0, the read data register at edge 3.
 * ``ltc_spine_port`` (x8): the spine registers of one port at edges 1 and 4, the record
   stages towards the merge, the timestamp copy, ACK forwarding to the partner, the register
-  bus and the drop watermark level.
+  bus, the drop watermark level, and the ``link_active`` synchronizer and ``busy`` register
+  for the gate control.
 * ``ltc_merge``: the 8-to-4 record merge.
 * ``ltc_capture_buffer``: 512 bits by 64 words in eight 64x64 two-clock SRAMs behind
   ``ltc_sram_crossing``, write side on the merge gate, read side on ``mem_clk``.
@@ -317,6 +361,32 @@ Top
   same number of registers.
 * ``ltc_cfg_decoder``: the configuration packets, the top registers and the register bus.
 * ``ltc_gate_control``: the 17 gate enables.
+
+The long hops along the spine run between registers. Every partition output meets a spine
+register on the north pins. Records take a second stage, which the placer puts beside the
+merge as its input register, because the merge's accept logic leaves no time for the hop. A
+spine passes its partition's register read data only while it holds that port's request, so the
+decoder ORs the eight ports' read data without a select, and the hop from the spine ends in
+that OR and the result register.
+
+The merge takes each port's records straight from the spine's second stage and plans the
+lanes from their valid bits in the same cycle. Each port has a two-entry FIFO: entry 0 takes
+the port's first record of a cycle, entry 1 its second record or a loss marker. With the lanes
+planned on arrival, two entries sustain two records a cycle from a port, where a registered
+input row would need four. The four lanes are written into the capture buffer at their own
+SRAM rows, continuing from the last lane written, so the buffer's 64-bit slices hold the word
+under construction and no open or output word is kept in flops. A word is complete when its
+lane 3 is written. A port's records of one cycle land in neighbouring lanes, so at most one
+of them goes to an even lane and one to an odd lane, and each lane selects among eight ports
+rather than sixteen records. The merge writes
+only while the capture buffer has room for five more words, which covers the records already
+planned when the room flag falls.
+
+``cfg_in_ready`` and ``cfg_out_valid`` are gated by a reset synchronizer of their own beside the
+stream pins (``u_stream_reset_sync``), because the core synchronizer drives the reset of the
+whole top and arrives too late for the stream's output budget. The two synchronizers release at
+most one edge apart, and the decoder raises ready no earlier than one edge after the core
+release, so it never takes a word that the host did not see accepted.
 
 Every data and valid port lands on a register at its edge. The ready inputs
 (``axi_awready``, ``axi_wready``, ``cfg_out_ready``) drive the load enables of their channel's
@@ -328,9 +398,11 @@ Scan
 
 Every flop is a scan flop except synchronizer stages and reset synchronizers, and no chain ends
 on a synchronizer's first stage. Chains hold at most 300 flops and stay in one clock domain.
-A partition has 20 chains with their ends on its south edge, which the top joins straight to
-its own ``scan_in_port<i>`` and ``scan_out_port<i>`` ports below it. The top has 40 chains of
-its own on the west edge.
+A partition has 32 chains with their ends on its south edge, which the top joins straight to
+its own ``scan_in_port<i>`` and ``scan_out_port<i>`` ports below it. The plan's 20 chains were
+sized for the estimate of 24,000 cells. The first placed partition holds 8,486 scan flops,
+which needs at least 29 chains of 300, so we widened the ports to 32 and keep some room for
+later flops. The top has 40 chains of its own on the west edge.
 
 Power
 -----

@@ -10,6 +10,7 @@ module ltc_axi_writer (
 
   // CAPTURE BUFFER READ SIDE
   input  logic [6:0]   buffer_count,
+  input  logic         buffer_available,
   input  logic [511:0] buffer_data,
   output logic         buffer_read,
   input  logic         buffer_flush,
@@ -52,15 +53,13 @@ module ltc_axi_writer (
 
   // STATE
   logic         sram_valid_q;         // the SRAM output register holds a word not yet sent
-  logic         hold_valid_q;         // the hold register holds the word before it
-  logic [511:0] hold_q;
   logic         w_valid_q;
-  logic [511:0] w_data_q;
-  logic [63:0]  w_strb_q;
+  logic [511:0] w_data_n_q;           // inverted
   logic         w_last_q;
   logic [3:0]   beat_q;               // beats loaded of the oldest open burst
   logic [2:0]   w_bursts_q;           // bursts accepted on AW with beats still to load
   logic         aw_valid_q;
+  logic         aw_accepted_q;        // AW taken at the last edge
   logic [39:10] aw_addr_q;
   logic [15:0]  offset_q;             // KiB into the ring of the next AW
   logic [2:0]   outstanding_q;        // AWs presented or accepted, not yet answered on B
@@ -78,11 +77,10 @@ module ltc_axi_writer (
   logic         restart_last_q;
 
   // W BEAT SOURCE
-  // Only bursts whose AW was accepted get beats. Buffered words go first;
+  // Only bursts whose AW was accepted get beats. A buffered word goes first;
   // without one, a flush closes the open burst with fillers, and during a
   // core reset every accepted burst is completed with WSTRB zero.
   logic credit;
-  logic data_ready;
   logic flush_close;
   logic beat_data;
   logic beat_filler;
@@ -94,11 +92,10 @@ module ltc_axi_writer (
   logic last_loaded;
 
   assign credit      = w_bursts_q != 3'd0;
-  assign data_ready  = hold_valid_q | sram_valid_q;
   assign flush_close = flush_active_q & (flush_words_q == 7'd0) & (beat_q != 4'd0);
-  assign beat_data   = credit & data_ready;
-  assign beat_filler = credit & ~data_ready & flush_close;
-  assign beat_empty  = credit & ~data_ready & ~flush_close & abandon_q;
+  assign beat_data   = credit & sram_valid_q;
+  assign beat_filler = credit & ~sram_valid_q & flush_close;
+  assign beat_empty  = credit & ~sram_valid_q & ~flush_close & abandon_q;
   assign beat        = beat_data | beat_filler | beat_empty;
 
   // axi_wready is the load enable of the W output registers, so that a beat
@@ -111,25 +108,40 @@ module ltc_axi_writer (
   always_ff @(posedge mem_clk) begin
     if (rst) begin
       w_valid_q <= 1'b0;
-      w_strb_q  <= '0;
       w_last_q  <= 1'b0;
     end else if (w_load) begin
       w_valid_q <= beat;
-      w_strb_q  <= {64{beat_data | beat_filler}};
       w_last_q  <= beat_q == 4'd15;
     end
   end
 
+  // The W data register holds the beat inverted. ASAP7 flops have a QN
+  // output only, so the pins then take it directly and each bit needs a
+  // single AND-OR-invert gate.
+  logic load_data;
+  logic hold_data;
+
+  assign load_data = w_load & beat_data;
+  assign hold_data = ~w_load;
+
   always_ff @(posedge mem_clk) begin
-    if (w_load) begin
-      if (!beat_data) begin
-        w_data_q <= '0;
-      end else if (hold_valid_q) begin
-        w_data_q <= hold_q;
-      end else begin
-        w_data_q <= buffer_data;
+    w_data_n_q <= ~((buffer_data & {512{load_data}}) | (~w_data_n_q & {512{hold_data}}));
+  end
+
+  // One strobe register for each 64-bit slice, kept apart so that no single
+  // flop drives all 64 strobe pins along the notch edge.
+  for (genvar i = 0; i < 8; i++) begin : g_strobe
+    logic strobe_q;
+
+    (* keep *) always_ff @(posedge mem_clk) begin
+      if (rst) begin
+        strobe_q <= 1'b0;
+      end else if (w_load) begin
+        strobe_q <= beat_data | beat_filler;
       end
     end
+
+    assign axi_wstrb[8*i +: 8] = {8{strobe_q}};
   end
 
   always_ff @(posedge mem_clk) begin
@@ -140,47 +152,36 @@ module ltc_axi_writer (
       if (beat_loaded) begin
         beat_q <= beat_q + 4'd1;
       end
-      w_bursts_q <= w_bursts_q + {2'b00, aw_valid_q & axi_awready} - {2'b00, last_loaded};
+      w_bursts_q <= w_bursts_q + {2'b00, aw_accepted_q} - {2'b00, last_loaded};
     end
   end
 
   // Gated by the reset so that no beat is offered at the edge that applies it
   assign axi_wvalid = w_valid_q & mem_rst_sync_n;
-  assign axi_wdata  = w_data_q;
-  assign axi_wstrb  = w_strb_q;
+  assign axi_wdata  = ~w_data_n_q;
   assign axi_wlast  = w_last_q;
 
   // READ PIPELINE
-  // The SRAM output register holds its word until the next read, so it is
-  // the first of two buffered words. A read is issued whenever one of the two
-  // is free, which depends on registers only. The hold register takes the
-  // SRAM word when a read would overwrite it and W has not taken it.
-  logic hold_load;
+  // The SRAM output register holds its word until the next read, and W
+  // takes it straight from there. A read is issued when that register is
+  // free or W takes its word at this edge, so the SRAM read enable follows
+  // axi_wready within the cycle.
+  logic can_read;
+  logic read_now;
+  logic read_on_ready;
 
-  assign buffer_read = ~rst & (buffer_count != 7'd0) & (~sram_valid_q | ~hold_valid_q);
-  assign hold_load   = sram_valid_q & ~hold_valid_q & buffer_read;
-
-  always_ff @(posedge mem_clk) begin
-    if (hold_load) begin
-      hold_q <= buffer_data;
-    end
-  end
+  assign can_read      = ~rst & buffer_available;
+  assign read_now      = can_read & (~sram_valid_q | (credit & ~w_valid_q));
+  assign read_on_ready = can_read & sram_valid_q & credit & w_valid_q;
+  assign buffer_read   = read_now | (read_on_ready & axi_wready);
 
   always_ff @(posedge mem_clk) begin
     if (rst) begin
       sram_valid_q <= 1'b0;
-      hold_valid_q <= 1'b0;
-    end else begin
-      if (hold_valid_q) begin
-        hold_valid_q <= ~taken;
-      end else begin
-        hold_valid_q <= hold_load & ~taken;
-      end
-      if (buffer_read) begin
-        sram_valid_q <= 1'b1;
-      end else if (taken & ~hold_valid_q) begin
-        sram_valid_q <= 1'b0;
-      end
+    end else if (buffer_read) begin
+      sram_valid_q <= 1'b1;
+    end else if (taken) begin
+      sram_valid_q <= 1'b0;
     end
   end
 
@@ -188,27 +189,39 @@ module ltc_axi_writer (
   // A new AW goes out when the words held exceed the beats that the bursts
   // already issued still need, so only the newest burst can be short of
   // data. Up to four bursts may be presented or accepted without a B.
+  // axi_awready only ends AWVALID and marks the AW taken: the next offset
+  // and address are formed from registers in the cycles after, and AWVALID
+  // rises again only once they are loaded.
   logic [6:0]  words_held;
   logic [6:0]  covered;
   logic [2:0]  bursts_promised;
   logic        want_aw;
-  logic        aw_load;
-  logic        aw_issue;
+  logic        aw_rise;
   logic [15:0] offset_use;
   logic [16:0] offset_after;
   logic        restart_sync;
   logic        restart;
   logic        b_done;
 
-  assign words_held      = buffer_count + {6'd0, sram_valid_q} + {6'd0, hold_valid_q};
-  assign bursts_promised = w_bursts_q + {2'b00, aw_valid_q};
-  assign covered         = {bursts_promised, 4'b0000} - {3'b000, beat_q};
-  assign want_aw         = ~rst & ~abandon_q & ~buffer_discard
-                         & (outstanding_q < MAX_OUTSTANDING) & (words_held > covered);
+  // Both sides of the comparison are registered in the same cycle, and the
+  // comparison once more. A word sent lowers both sides alike, so the result
+  // holds two cycles later, and it sees an AW that it caused, because AWVALID
+  // then stays high and the AW taken flag lasts a cycle.
+  logic [6:0] words_held_q;
+  logic [6:0] covered_q;
+  logic       aw_room_q;
 
-  // axi_awready is the load enable of the AW output registers.
-  assign aw_load  = ~aw_valid_q | axi_awready;
-  assign aw_issue = aw_load & want_aw;
+  assign words_held      = buffer_count + {6'd0, sram_valid_q};
+  assign bursts_promised = w_bursts_q + {2'b00, aw_valid_q} + {2'b00, aw_accepted_q};
+  assign covered         = {bursts_promised, 4'b0000} - {3'b000, beat_q};
+  assign want_aw         = ~rst & ~abandon_q & ~buffer_discard & aw_room_q;
+  assign aw_rise         = ~aw_valid_q & ~aw_accepted_q & ~restart & want_aw;
+
+  always_ff @(posedge mem_clk) begin
+    words_held_q <= words_held;
+    covered_q    <= covered;
+    aw_room_q    <= (outstanding_q < MAX_OUTSTANDING) & (words_held_q > covered_q);
+  end
 
   // A ring made smaller under the pointer restarts at its base.
   assign offset_use   = (offset_q >= ring_size) ? 16'd0 : offset_q;
@@ -229,22 +242,26 @@ module ltc_axi_writer (
   always_ff @(posedge mem_clk) begin
     if (rst) begin
       aw_valid_q    <= 1'b0;
+      aw_accepted_q <= 1'b0;
       aw_addr_q     <= '0;
       offset_q      <= '0;
       outstanding_q <= '0;
     end else begin
-      if (aw_load) begin
-        aw_valid_q <= want_aw;
+      if (aw_valid_q) begin
+        aw_valid_q <= ~axi_awready;
+      end else begin
+        aw_valid_q <= aw_rise;
       end
-      if (aw_issue) begin
+      aw_accepted_q <= aw_valid_q & axi_awready;
+      if (!aw_valid_q) begin
         aw_addr_q <= ring_base + {14'd0, offset_use};
       end
       if (restart) begin
         offset_q <= '0;
-      end else if (aw_issue) begin
+      end else if (aw_accepted_q) begin
         offset_q <= (offset_after >= {1'b0, ring_size}) ? 16'd0 : offset_after[15:0];
       end
-      outstanding_q <= outstanding_q + {2'b00, aw_issue} - {2'b00, b_done};
+      outstanding_q <= outstanding_q + {2'b00, aw_rise} - {2'b00, b_done};
     end
   end
 
@@ -265,7 +282,7 @@ module ltc_axi_writer (
       flush_words_q  <= '0;
     end else if (buffer_flush) begin
       flush_active_q <= 1'b1;
-      flush_words_q  <= words_held - {6'd0, taken};
+      flush_words_q  <= taken ? buffer_count : words_held;
     end else if (flush_active_q) begin
       if ((flush_words_q == 7'd0) && (beat_q == 4'd0)) begin
         flush_active_q <= 1'b0;
@@ -281,7 +298,7 @@ module ltc_axi_writer (
       abandon_q <= 1'b0;
     end else if (buffer_discard) begin
       abandon_q <= 1'b1;
-    end else if ((w_bursts_q == 3'd0) && !aw_valid_q) begin
+    end else if ((w_bursts_q == 3'd0) && !aw_valid_q && !aw_accepted_q) begin
       abandon_q <= 1'b0;
     end
   end

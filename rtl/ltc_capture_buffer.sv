@@ -3,7 +3,7 @@ module ltc_capture_buffer (
   // WRITE SIDE, merge gate clock
   input  logic         core_clk,
   input  logic         core_rst_n,
-  input  logic         write_valid,
+  input  logic [3:0]   write_lanes,
   input  logic [511:0] write_data,
   output logic         write_room,
   output logic         write_discard,
@@ -16,15 +16,16 @@ module ltc_capture_buffer (
   input  logic         read_enable,
   output logic [511:0] read_data,
   output logic [6:0]   read_count,
+  output logic         read_available,
   output logic         read_flush,
   output logic         read_discard
 );
 
-  localparam int SLICES = 8;
+  localparam int LANES = 4;
 
   // Room comes from a pointer one cycle old, and a merge decision made while
-  // it is high is written two cycles later, so up to four words can still
-  // arrive. One more is kept spare.
+  // it is high is written two cycles later, so up to three rows can still
+  // be completed and one more opened. One more is kept spare.
   localparam logic [6:0] ROOM_WORDS = 7'd5;
 
   // Cycles between seeing the read side's reset and acknowledging it, so
@@ -55,6 +56,8 @@ module ltc_capture_buffer (
   // acknowledged, and moves again only when both requests and both
   // acknowledges have fallen. A side waits for the other's old acknowledge
   // to fall before it raises a new request, so it never clears on a stale one.
+  // A side in reset never acknowledges, so from any power-on state each side
+  // soon sees a low acknowledge and its reset takes it to the request.
   logic       core_rst_sync_n;
   logic       write_rst;
   logic [2:0] write_state_q;
@@ -92,44 +95,46 @@ module ltc_capture_buffer (
   );
 
   always_ff @(posedge core_clk) begin
-    case (write_state_q)
-      STATE_RUN: begin
-        if (write_rst) begin
-          write_state_q <= STATE_WAIT;
-        end
-      end
-      STATE_WAIT: begin
-        if (!write_peer_ack) begin
-          write_state_q <= STATE_REQUEST;
-        end
-      end
-      STATE_REQUEST: begin
-        if (write_peer_ack) begin
-          write_state_q <= STATE_HOLD;
-        end
-      end
-      STATE_HOLD: begin
-        if (!write_rst) begin
-          write_state_q <= STATE_RELEASE;
-        end
-      end
-      STATE_RELEASE: begin
-        if (write_rst) begin
-          write_state_q <= STATE_WAIT;
-        end else if (!write_peer_ack) begin
-          write_state_q <= STATE_RUN;
-        end
-      end
-      default: begin
+    if (write_rst) begin
+      if (!write_peer_ack) begin
+        write_state_q <= STATE_REQUEST;
+      end else if (write_request) begin
+        write_state_q <= STATE_HOLD;
+      end else begin
         write_state_q <= STATE_WAIT;
       end
-    endcase
+    end else begin
+      case (write_state_q)
+        STATE_RUN: begin
+          write_state_q <= STATE_RUN;
+        end
+        STATE_WAIT: begin
+          if (!write_peer_ack) begin
+            write_state_q <= STATE_REQUEST;
+          end
+        end
+        STATE_REQUEST: begin
+          if (write_peer_ack) begin
+            write_state_q <= STATE_HOLD;
+          end
+        end
+        STATE_HOLD: begin
+          write_state_q <= STATE_RELEASE;
+        end
+        STATE_RELEASE: begin
+          if (!write_peer_ack) begin
+            write_state_q <= STATE_RUN;
+          end
+        end
+        default: begin
+          write_state_q <= STATE_WAIT;
+        end
+      endcase
+    end
   end
 
-  // The acknowledge answers the other side's request whatever this side's
-  // own reset does, so that resets of both sides together complete.
   always_ff @(posedge core_clk) begin
-    if (!write_peer_request) begin
+    if (write_rst || !write_peer_request) begin
       write_ack_q   <= 1'b0;
       write_drain_q <= '0;
     end else if (!write_ack_q) begin
@@ -148,23 +153,37 @@ module ltc_capture_buffer (
                        | (write_peer_request & (write_drain_q == DRAIN_CYCLES))
                        | write_ack_q;
 
-  // WRITE POINTER AND ROOM
-  logic       write_enable;
-  logic [6:0] write_ptr_q;
-  logic [6:0] write_ptr_gray_q;
-  logic [6:0] write_peer_gray;
-  logic [6:0] write_peer_ptr_q;
-  logic [6:0] write_used;
-  logic       write_room_q;
-  logic       write_flush_q;
+  // LANE ROWS AND WRITE POINTER
+  // The merge writes each lane at its own row, in lane order, so a row is
+  // complete when its lane 3 is written. The write pointer counts complete
+  // rows and addresses lane 3, and lanes 0 to 2 keep their own rows.
+  logic [LANES-1:0]      lane_enable;
+  logic [LANES-2:0][5:0] lane_row_q;
+  logic [6:0]            write_ptr_q;
+  logic [6:0]            write_ptr_gray_q;
+  logic [6:0]            write_peer_gray;
+  logic [6:0]            write_peer_ptr_q;
+  logic [6:0]            write_used;
+  logic                  write_room_q;
+  logic                  write_flush_q;
 
-  assign write_enable = write_valid & write_running;
+  assign lane_enable = write_lanes & {LANES{write_running}};
+
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < LANES - 1; l++) begin
+      if (write_clear) begin
+        lane_row_q[l] <= '0;
+      end else if (lane_enable[l]) begin
+        lane_row_q[l] <= lane_row_q[l] + 6'd1;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (write_clear) begin
       write_ptr_q      <= '0;
       write_ptr_gray_q <= '0;
-    end else if (write_enable) begin
+    end else if (lane_enable[LANES-1]) begin
       write_ptr_q      <= write_ptr_q + 7'd1;
       write_ptr_gray_q <= binary_to_gray(write_ptr_q + 7'd1);
     end
@@ -198,18 +217,23 @@ module ltc_capture_buffer (
                        | (write_used != 7'd0) | (write_flush_q != write_flush_toggle);
 
   // SRAM SLICES
-  logic [6:0] read_ptr_q;
-  logic       read_sram_enable;
+  // Slices 2l and 2l+1 hold lane l.
+  logic [6:0]            read_ptr_q;
+  logic [5:0]            read_address_q;
+  logic                  read_sram_enable;
+  logic [LANES-1:0][5:0] lane_address;
 
-  for (genvar i = 0; i < SLICES; i++) begin : g_slice
+  assign lane_address = {write_ptr_q[5:0], lane_row_q};
+
+  for (genvar i = 0; i < 2 * LANES; i++) begin : g_slice
     ltc_sram_crossing u_slice (
       .write_clk     (core_clk),
-      .write_enable  (write_enable),
-      .write_address (write_ptr_q[5:0]),
+      .write_enable  (lane_enable[i / 2]),
+      .write_address (lane_address[i / 2]),
       .write_data    (write_data[64*i +: 64]),
       .read_clk      (mem_clk),
       .read_enable   (read_sram_enable),
-      .read_address  (read_ptr_q[5:0]),
+      .read_address  (read_address_q),
       .read_data     (read_data[64*i +: 64])
     );
   end
@@ -244,42 +268,50 @@ module ltc_capture_buffer (
   );
 
   always_ff @(posedge mem_clk) begin
-    case (read_state_q)
-      STATE_RUN: begin
-        if (read_rst) begin
-          read_state_q <= STATE_WAIT;
-        end
-      end
-      STATE_WAIT: begin
-        if (!read_peer_ack) begin
-          read_state_q <= STATE_REQUEST;
-        end
-      end
-      STATE_REQUEST: begin
-        if (read_peer_ack) begin
-          read_state_q <= STATE_HOLD;
-        end
-      end
-      STATE_HOLD: begin
-        if (!read_rst) begin
-          read_state_q <= STATE_RELEASE;
-        end
-      end
-      STATE_RELEASE: begin
-        if (read_rst) begin
-          read_state_q <= STATE_WAIT;
-        end else if (!read_peer_ack) begin
-          read_state_q <= STATE_RUN;
-        end
-      end
-      default: begin
+    if (read_rst) begin
+      if (!read_peer_ack) begin
+        read_state_q <= STATE_REQUEST;
+      end else if (read_request) begin
+        read_state_q <= STATE_HOLD;
+      end else begin
         read_state_q <= STATE_WAIT;
       end
-    endcase
+    end else begin
+      case (read_state_q)
+        STATE_RUN: begin
+          read_state_q <= STATE_RUN;
+        end
+        STATE_WAIT: begin
+          if (!read_peer_ack) begin
+            read_state_q <= STATE_REQUEST;
+          end
+        end
+        STATE_REQUEST: begin
+          if (read_peer_ack) begin
+            read_state_q <= STATE_HOLD;
+          end
+        end
+        STATE_HOLD: begin
+          read_state_q <= STATE_RELEASE;
+        end
+        STATE_RELEASE: begin
+          if (!read_peer_ack) begin
+            read_state_q <= STATE_RUN;
+          end
+        end
+        default: begin
+          read_state_q <= STATE_WAIT;
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge mem_clk) begin
-    read_ack_q <= read_peer_request;
+    if (read_rst) begin
+      read_ack_q <= 1'b0;
+    end else begin
+      read_ack_q <= read_peer_request;
+    end
   end
 
   assign read_request = (read_state_q == STATE_REQUEST) | (read_state_q == STATE_HOLD);
@@ -290,22 +322,44 @@ module ltc_capture_buffer (
                       | read_ack_q;
 
   // READ POINTER AND COUNT
-  // The count is registered with this cycle's read already taken off, so
-  // the writer can issue a read in every cycle.
+  // The read enable follows axi_wready within the cycle, so it only selects
+  // between registers: the pointer and its successor. The Gray copy for the
+  // write side follows a cycle later, which only delays the room it sees.
+  // The count is formed from registers alone and already leaves out every
+  // read issued.
+  logic [6:0] read_next_q;
+  logic [6:0] read_after_next;
   logic [6:0] read_peer_gray;
   logic [6:0] read_peer_ptr_q;
-  logic [6:0] read_count_q;
-  logic [6:0] read_left;
 
   assign read_sram_enable = read_enable & read_running;
+  assign read_after_next  = read_next_q + 7'd1;
 
   always_ff @(posedge mem_clk) begin
     if (read_clear) begin
-      read_ptr_q      <= '0;
-      read_ptr_gray_q <= '0;
+      read_ptr_q  <= '0;
+      read_next_q <= 7'd1;
     end else if (read_sram_enable) begin
-      read_ptr_q      <= read_ptr_q + 7'd1;
-      read_ptr_gray_q <= binary_to_gray(read_ptr_q + 7'd1);
+      read_ptr_q  <= read_next_q;
+      read_next_q <= read_after_next;
+    end
+  end
+
+  always_ff @(posedge mem_clk) begin
+    if (read_clear) begin
+      read_ptr_gray_q <= '0;
+    end else begin
+      read_ptr_gray_q <= binary_to_gray(read_ptr_q);
+    end
+  end
+
+  // The address pins of the eight SRAMs take their own copy of the pointer,
+  // kept apart from the pointer logic, because they load it heavily.
+  (* keep *) always_ff @(posedge mem_clk) begin
+    if (read_clear) begin
+      read_address_q <= '0;
+    end else if (read_sram_enable) begin
+      read_address_q <= read_next_q[5:0];
     end
   end
 
@@ -319,19 +373,8 @@ module ltc_capture_buffer (
     read_peer_ptr_q <= gray_to_binary(read_peer_gray);
   end
 
-  assign read_left = read_peer_ptr_q - read_ptr_q;
-
-  always_ff @(posedge mem_clk) begin
-    if (read_clear) begin
-      read_count_q <= '0;
-    end else if (read_sram_enable) begin
-      read_count_q <= read_left - 7'd1;
-    end else begin
-      read_count_q <= read_left;
-    end
-  end
-
-  assign read_count   = read_running ? read_count_q : 7'd0;
+  assign read_count     = read_running ? read_peer_ptr_q - read_ptr_q : 7'd0;
+  assign read_available = read_running & (read_peer_ptr_q != read_ptr_q);
   assign read_discard = read_peer_request | read_ack_q;
 
   // FLUSH FORWARDING

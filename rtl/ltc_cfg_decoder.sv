@@ -2,6 +2,7 @@
 module ltc_cfg_decoder (
   input  logic         clk,
   input  logic         rst,
+  input  logic         stream_reset_n,
 
   // CONFIGURATION STREAM
   input  logic         cfg_in_valid,
@@ -28,7 +29,7 @@ module ltc_cfg_decoder (
   input  logic [15:0]  bresp_errors_gray,
   input  logic [255:0] drop_count,
   input  logic         merge_busy,
-  input  logic [7:0]   gate_port_enable,
+  input  logic [7:0]   gate_port_edge,
   input  logic         gate_merge_enable,
 
   // GATE REQUESTS
@@ -112,9 +113,8 @@ module ltc_cfg_decoder (
   logic [3:0]  status_q;
   logic [31:0] result_q;
 
-  logic [13:0] select_q;
   logic [13:0] top_select;
-  logic [31:0] drops_selected_q;
+  logic [31:0] drops_selected;
   logic [31:0] top_read_data;
 
   logic [7:0]  port_decode;
@@ -126,9 +126,6 @@ module ltc_cfg_decoder (
   logic        port_answer;
   logic        port_idle;
   logic [31:0] port_read_data;
-  logic        bus_write_q;
-  logic [7:0]  bus_addr_q;
-  logic [31:0] bus_wdata_q;
   logic        merge_access_q;
 
   logic [7:0]  port_enable_q;
@@ -140,12 +137,12 @@ module ltc_cfg_decoder (
   logic [15:0] idle_flush_q;
   logic [15:0] holdoff_q;
   logic        flush_q;
-  logic [7:0]  drop_clear_q;
+  logic        drop_clear_q;
 
   logic [15:0] burst_gray_sync;
   logic [15:0] bresp_gray_sync;
-  logic [15:0] burst_count_q;
-  logic [15:0] bresp_errors_q;
+  logic [15:0] burst_count;
+  logic [15:0] bresp_errors;
   logic [9:0]  gate_status_q;
 
   logic        out_valid_q;
@@ -173,12 +170,14 @@ module ltc_cfg_decoder (
     end
   end
 
-  // Gated by the reset so that no word is taken at the edge that applies it
-  assign cfg_in_ready = in_ready_q & ~rst;
+  // Gated by a reset synchronizer of its own beside the stream pins, so that
+  // no word is taken at the edge that applies the reset. The core
+  // synchronizer drives the whole top and is too slow for the output budget.
+  assign cfg_in_ready = in_ready_q & stream_reset_n;
 
   // TOP REGISTER SELECT
   // Unaligned and unmapped addresses select nothing, so they read 0 and
-  // ignore writes.
+  // ignore writes. The address is held from word 0 to the response.
   always_comb begin
     top_select = '0;
     if (addr_q[1:0] == 2'b00) begin
@@ -209,29 +208,33 @@ module ltc_cfg_decoder (
     end
   end
 
-  // READ MUX, SECOND STAGE
+  // READ MUX
+  assign drops_selected = drop_count[{addr_q[4:2], 5'd0} +: 32];
+
   always_comb begin
     top_read_data = '0;
-    top_read_data |= {32{select_q[R_ID]}}           & BLOCK_ID;
-    top_read_data |= {32{select_q[R_PORT_ENABLE]}}  & {24'd0, port_enable_q};
-    top_read_data |= {32{select_q[R_GATE_FORCE]}}   & {23'd0, gate_force_q};
-    top_read_data |= {32{select_q[R_FOLD_ENABLE]}}  & {31'd0, fold_enable_q};
-    top_read_data |= {32{select_q[R_RING_BASE_LO]}} & {ring_base_q[31:10], 10'd0};
-    top_read_data |= {32{select_q[R_RING_BASE_HI]}} & {24'd0, ring_base_q[39:32]};
-    top_read_data |= {32{select_q[R_RING_SIZE]}}    & {16'd0, ring_size_q};
-    top_read_data |= {32{select_q[R_BURST_COUNT]}}  & {16'd0, burst_count_q};
-    top_read_data |= {32{select_q[R_IDLE_FLUSH]}}   & {16'd0, idle_flush_q};
-    top_read_data |= {32{select_q[R_HOLDOFF]}}      & {16'd0, holdoff_q};
-    top_read_data |= {32{select_q[R_STATUS]}}       & {15'd0, gate_status_q[9:1], 7'd0, gate_status_q[0]};
-    top_read_data |= {32{select_q[R_BRESP_ERRORS]}} & {16'd0, bresp_errors_q};
-    top_read_data |= {32{select_q[R_MERGE_DROPS]}}  & drops_selected_q;
+    top_read_data |= {32{top_select[R_ID]}}           & BLOCK_ID;
+    top_read_data |= {32{top_select[R_PORT_ENABLE]}}  & {24'd0, port_enable_q};
+    top_read_data |= {32{top_select[R_GATE_FORCE]}}   & {23'd0, gate_force_q};
+    top_read_data |= {32{top_select[R_FOLD_ENABLE]}}  & {31'd0, fold_enable_q};
+    top_read_data |= {32{top_select[R_RING_BASE_LO]}} & {ring_base_q[31:10], 10'd0};
+    top_read_data |= {32{top_select[R_RING_BASE_HI]}} & {24'd0, ring_base_q[39:32]};
+    top_read_data |= {32{top_select[R_RING_SIZE]}}    & {16'd0, ring_size_q};
+    top_read_data |= {32{top_select[R_BURST_COUNT]}}  & {16'd0, burst_count};
+    top_read_data |= {32{top_select[R_IDLE_FLUSH]}}   & {16'd0, idle_flush_q};
+    top_read_data |= {32{top_select[R_HOLDOFF]}}      & {16'd0, holdoff_q};
+    top_read_data |= {32{top_select[R_STATUS]}}       & {15'd0, gate_status_q[9:1], 7'd0, gate_status_q[0]};
+    top_read_data |= {32{top_select[R_BRESP_ERRORS]}} & {16'd0, bresp_errors};
+    top_read_data |= {32{top_select[R_MERGE_DROPS]}}  & drops_selected;
   end
 
   // PORT ANSWER
+  // A spine passes read data only while it holds its port's request, so the
+  // eight ports' data need no select.
   always_comb begin
     port_read_data = '0;
     for (int p = 0; p < 8; p++) begin
-      port_read_data |= {32{port_select_q[p]}} & bus_rdata[32*p +: 32];
+      port_read_data |= bus_rdata[32*p +: 32];
     end
   end
 
@@ -344,34 +347,17 @@ module ltc_cfg_decoder (
       write_q  <= 1'b0;
       bad_q    <= 1'b0;
       target_q <= '0;
-      tag_q    <= '0;
-      addr_q   <= '0;
-      wdata_q  <= '0;
       status_q <= STATUS_DONE;
-      result_q <= '0;
     end else begin
       if (state_q == S_WORD0 && word_taken) begin
         write_q  <= in_data_q[31:28] == OP_WRITE;
         bad_q    <= (in_data_q[31:28] != OP_READ && in_data_q[31:28] != OP_WRITE)
                   || in_data_q[27:24] > TARGET_TOP;
         target_q <= in_data_q[27:24];
-        tag_q    <= in_data_q[23:16];
-        addr_q   <= in_data_q[7:0];
-        wdata_q  <= '0;
         status_q <= STATUS_BAD;
-        result_q <= '0;
-      end
-      if (state_q == S_WORD1 && word_taken) begin
-        wdata_q <= in_data_q;
       end
       if (state_q == S_DECODE) begin
         status_q <= STATUS_DONE;
-      end
-      if (state_q == S_TOP_READ) begin
-        result_q <= top_read_data;
-      end
-      if (state_q == S_PORT_WAIT && port_answer && !write_q) begin
-        result_q <= port_read_data;
       end
       if (state_q == S_PORT_IDLE && count_q == TIMEOUT_LAST) begin
         status_q <= STATUS_TIMEOUT;
@@ -382,22 +368,38 @@ module ltc_cfg_decoder (
     end
   end
 
-  // READ MUX, FIRST STAGE
+  // Every request loads these before they are used, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (state_q == S_WORD0 && word_taken) begin
+      tag_q    <= in_data_q[23:16];
+      addr_q   <= in_data_q[7:0];
+      result_q <= '0;
+    end
+    if (state_q == S_WORD1 && word_taken) begin
+      wdata_q <= in_data_q;
+    end
+    if (state_q == S_TOP_READ) begin
+      result_q <= top_read_data;
+    end
+    if (state_q == S_PORT_WAIT && port_answer && !write_q) begin
+      result_q <= port_read_data;
+    end
+  end
+
+  // PORT SELECT
   assign port_decode = (target_q == TARGET_TOP) ? 8'd0 : 8'd1 << target_q[2:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select_q      <= '0;
       port_select_q <= '0;
     end else if (state_q == S_DECODE) begin
-      select_q      <= (target_q == TARGET_TOP) ? top_select : 14'd0;
       port_select_q <= port_decode;
     end
   end
 
+  // The gate levels come from across the die and are registered here.
   always_ff @(posedge clk) begin
-    drops_selected_q <= drop_count[{addr_q[4:2], 5'd0} +: 32];
-    gate_status_q    <= {gate_merge_enable, gate_port_enable, ~merge_busy};
+    gate_status_q <= {gate_merge_enable, gate_port_edge, ~merge_busy};
   end
 
   // CAPTURE COUNTERS
@@ -414,10 +416,10 @@ module ltc_cfg_decoder (
     .q   (bresp_gray_sync)
   );
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < 16; b++) begin
-      burst_count_q[b]  <= ^(burst_gray_sync >> b);
-      bresp_errors_q[b] <= ^(bresp_gray_sync >> b);
+      burst_count[b]  = ^(burst_gray_sync >> b);
+      bresp_errors[b] = ^(bresp_gray_sync >> b);
     end
   end
 
@@ -439,26 +441,15 @@ module ltc_cfg_decoder (
     end
   end
 
-  // Address and data are shared by all ports and held from the start of an
-  // access until the next one.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bus_write_q <= 1'b0;
-      bus_addr_q  <= '0;
-      bus_wdata_q <= '0;
-    end else if (state_q == S_DECODE && target_q != TARGET_TOP) begin
-      bus_write_q <= write_q;
-      bus_addr_q  <= addr_q;
-      bus_wdata_q <= wdata_q;
-    end
-  end
-
+  // The request fields are shared by all ports. They stay unchanged while
+  // any request is raised, because the next request word is taken only
+  // after the response.
   assign access_pending = pending_q;
   assign merge_access   = merge_access_q;
   assign bus_req        = req_q;
-  assign bus_write      = bus_write_q;
-  assign bus_addr       = bus_addr_q;
-  assign bus_wdata      = bus_wdata_q;
+  assign bus_write      = write_q;
+  assign bus_addr       = addr_q;
+  assign bus_wdata      = wdata_q;
 
   // TOP REGISTERS
   always_ff @(posedge clk) begin
@@ -472,43 +463,43 @@ module ltc_cfg_decoder (
       idle_flush_q   <= 16'd1024;
       holdoff_q      <= 16'd64;
       flush_q        <= 1'b0;
-      drop_clear_q   <= '0;
+      drop_clear_q   <= 1'b0;
     end else begin
       flush_q      <= 1'b0;
-      drop_clear_q <= '0;
+      drop_clear_q <= 1'b0;
       if (state_q == S_TOP_WRITE) begin
-        if (select_q[R_PORT_ENABLE]) begin
+        if (top_select[R_PORT_ENABLE]) begin
           port_enable_q <= wdata_q[7:0];
         end
-        if (select_q[R_GATE_FORCE]) begin
+        if (top_select[R_GATE_FORCE]) begin
           gate_force_q <= wdata_q[8:0];
         end
-        if (select_q[R_FOLD_ENABLE]) begin
+        if (top_select[R_FOLD_ENABLE]) begin
           fold_enable_q <= wdata_q[0];
         end
-        if (select_q[R_RING_BASE_LO]) begin
+        if (top_select[R_RING_BASE_LO]) begin
           ring_base_q[31:10] <= wdata_q[31:10];
         end
-        if (select_q[R_RING_BASE_HI]) begin
+        if (top_select[R_RING_BASE_HI]) begin
           ring_base_q[39:32] <= wdata_q[7:0];
         end
-        if (select_q[R_RING_SIZE]) begin
+        if (top_select[R_RING_SIZE]) begin
           ring_size_q <= wdata_q[15:0];
         end
-        if (select_q[R_RING_BASE_LO] || select_q[R_RING_BASE_HI] || select_q[R_RING_SIZE]) begin
+        if (top_select[R_RING_BASE_LO] || top_select[R_RING_BASE_HI] || top_select[R_RING_SIZE]) begin
           ring_restart_q <= ~ring_restart_q;
         end
-        if (select_q[R_CONTROL]) begin
+        if (top_select[R_CONTROL]) begin
           flush_q <= wdata_q[0];
         end
-        if (select_q[R_IDLE_FLUSH]) begin
+        if (top_select[R_IDLE_FLUSH]) begin
           idle_flush_q <= wdata_q[15:0];
         end
-        if (select_q[R_HOLDOFF]) begin
+        if (top_select[R_HOLDOFF]) begin
           holdoff_q <= wdata_q[15:0];
         end
-        if (select_q[R_MERGE_DROPS]) begin
-          drop_clear_q <= 8'd1 << addr_q[4:2];
+        if (top_select[R_MERGE_DROPS]) begin
+          drop_clear_q <= 1'b1;
         end
       end
     end
@@ -523,7 +514,7 @@ module ltc_cfg_decoder (
   assign idle_flush_cycles   = idle_flush_q;
   assign holdoff             = holdoff_q;
   assign flush               = flush_q;
-  assign drop_count_clear    = drop_clear_q;
+  assign drop_count_clear    = {8{drop_clear_q}} & (8'd1 << addr_q[4:2]);
 
   // RESPONSE OUTPUT
   // cfg_out_ready drives the load enable of the output registers, so a word
@@ -551,7 +542,7 @@ module ltc_cfg_decoder (
     end
   end
 
-  assign cfg_out_valid = out_valid_q & ~rst;
+  assign cfg_out_valid = out_valid_q & stream_reset_n;
   assign cfg_out_data  = out_data_q;
 
 endmodule

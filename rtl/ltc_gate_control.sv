@@ -4,8 +4,9 @@ module ltc_gate_control (
   input  logic        rst,
   input  logic [7:0]  pclk_rst_n,
   input  logic        mem_rst_n,
-  input  logic [7:0]  link_active,
-  input  logic [7:0]  port_busy,
+  input  logic [7:0]  link_seen,
+  input  logic [7:0]  busy_seen,
+  input  logic [7:0]  port_edge,
   input  logic [7:0]  port_enable,
   input  logic [8:0]  gate_force,
   input  logic [15:0] holdoff,
@@ -19,10 +20,17 @@ module ltc_gate_control (
 
   localparam logic [4:0] RESET_HOLD = 5'd16;
   localparam logic [3:0] MERGE_HOLD = 4'd8;
+  localparam logic [15:0] HOLDOFF_MIN = 16'd16;
 
-  logic [7:0] port_term;
-  logic [7:0] window_term;
-  logic       merge_term;
+  logic [7:0]  port_term;
+  logic [7:0]  window_term;
+  logic        merge_term;
+  logic [15:0] holdoff_load;
+
+  // A lone beat reaches the partition's busy only after the crossing's
+  // pointer synchronizer has seen gated edges, so a shorter hold-off could
+  // stop the gate in between and strand the beat.
+  assign holdoff_load = (holdoff < HOLDOFF_MIN) ? HOLDOFF_MIN : holdoff;
 
   // Each enable register drives its gate with no logic between, and is
   // placed next to it.
@@ -31,14 +39,15 @@ module ltc_gate_control (
   logic       enable_merge_q;
 
   // PORT AND WINDOW TERMS
+  // link_seen and busy_seen arrive registered from the port's spine stage,
+  // and port_edge is the spine's record of the gate passing an edge.
   for (genvar i = 0; i < 8; i++) begin : g_port
     logic        reset_n_sync;
-    logic        link_sync;
     logic        enable_seen_q;
     logic        enable_changed;
     logic [4:0]  reset_count_q;
     logic [15:0] holdoff_count_q;
-    logic [2:0]  window_history_q;
+    logic        window_hold_q;
     logic        reset_term;
     logic        link_term;
 
@@ -46,12 +55,6 @@ module ltc_gate_control (
       .clk (clk),
       .d   (pclk_rst_n[i]),
       .q   (reset_n_sync)
-    );
-
-    ltc_sync u_link_sync (
-      .clk (clk),
-      .d   (link_active[i]),
-      .q   (link_sync)
     );
 
     // A change of the port enable resets or restarts the partition's
@@ -76,36 +79,39 @@ module ltc_gate_control (
     always_ff @(posedge clk) begin
       if (rst) begin
         holdoff_count_q <= '0;
-      end else if (link_sync) begin
-        holdoff_count_q <= holdoff;
+      end else if (link_seen[i]) begin
+        holdoff_count_q <= holdoff_load;
       end else if (holdoff_count_q != '0) begin
         holdoff_count_q <= holdoff_count_q - 16'd1;
       end
     end
 
     assign reset_term = rst | !reset_n_sync | enable_changed | (reset_count_q != '0);
-    assign link_term  = link_sync | (holdoff_count_q != '0);
+    assign link_term  = link_seen[i] | (holdoff_count_q != '0);
 
     assign port_term[i] = gate_force[i]
                         | (link_term & port_enable[i])
-                        | port_busy[i]
+                        | busy_seen[i]
                         | access_pending[i]
                         | reset_term;
 
-    // The window stays on three cycles longer than its partition, so that a
-    // lookup or write issued on the partition's last gated edge still gets
-    // its SRAM edge and its read data edge.
+    // A lookup or write that the partition registers on a gated edge reaches
+    // the SRAM two edges later and its read data register three edges later,
+    // so the window passes the second and third edge after each edge of its
+    // partition. Taking the edges from the spine keeps the far window gate
+    // off the partition gate's enable register.
     always_ff @(posedge clk) begin
-      window_history_q <= {window_history_q[1:0], port_term[i]};
+      window_hold_q <= port_edge[i];
     end
 
-    assign window_term[i] = port_term[i] | (|window_history_q);
+    assign window_term[i] = rst | port_edge[i] | window_hold_q;
   end
 
   // MERGE TERM
   logic       mem_reset_n_sync;
   logic [4:0] merge_reset_count_q;
   logic [3:0] merge_hold_count_q;
+  logic       busy_any_q;
   logic       merge_activity;
   logic       merge_reset_term;
 
@@ -123,9 +129,15 @@ module ltc_gate_control (
     end
   end
 
-  // Records still on the spine stages reach the merge after the port that
-  // sent them went idle, so the merge stays on eight cycles longer.
-  assign merge_activity = (|port_enable) | (|port_busy) | merge_access;
+  // The ports' busy levels come from across the die, so their OR is
+  // registered before it meets the merge logic. Records still on the spine
+  // reach the merge after the port that sent them went idle, so the merge
+  // stays on eight cycles longer.
+  always_ff @(posedge clk) begin
+    busy_any_q <= |busy_seen;
+  end
+
+  assign merge_activity = (|port_enable) | busy_any_q | merge_access;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,4 +1,4 @@
-// Merge of the eight port record streams into four-lane capture words.
+// Merge of the eight port record streams into the four lanes of the capture buffer.
 module ltc_merge (
   input  logic          clk,
   input  logic          rst,
@@ -12,8 +12,8 @@ module ltc_merge (
   output logic          busy,
 
   // CAPTURE BUFFER WRITE SIDE
-  output logic          word_valid,
-  output logic [511:0]  word_data,
+  output logic [3:0]    lane_write,
+  output logic [511:0]  lane_data,
   input  logic          buffer_room,
   input  logic          buffer_discard,
   input  logic          buffer_busy,
@@ -23,32 +23,35 @@ module ltc_merge (
   localparam int PORTS   = 8;
   localparam int LANES   = 4;
   localparam int PLACES  = 2 * PORTS;
-  localparam int SOURCES = 3 * PORTS;      // marker, record A, record B of each port
+  localparam int RUN     = 32;           // writing cycles the pointer stays on its ports
+  localparam int PAUSE   = 8;            // cycles the merge stops for when the room flag falls
 
-  localparam logic [3:0] KIND_DATA     = 4'd2;
-  localparam logic [3:0] KIND_DLLP     = 4'd3;
-  localparam logic [3:0] KIND_BACKREF  = 4'd4;
-  localparam logic [3:0] KIND_MISMATCH = 4'd5;
-  localparam logic [3:0] KIND_LOSS     = 4'd6;
-  localparam logic [7:0] CAUSE_MERGE   = 8'h01;
+  localparam logic [2:0] KIND_DLLP    = 3'd3;
+  localparam logic [2:0] KIND_BACKREF = 3'd4;
+  localparam logic [2:0] KIND_LOSS    = 3'd6;
+  localparam logic [5:0] CAUSE_OWN    = 6'd0;
+  localparam logic [5:0] CAUSE_MERGE  = 6'd1;
 
-  // A stored record leaves out the port field [123:121], which the lane mux
-  // puts back.
-  typedef logic [124:0] entry_t;
+  // A stored record leaves out the bits that are zero in every record (kind
+  // bit 3, flag bits 7:6) and the port field, which the lanes put back:
+  // {kind[2:0], number[16:0], flags[5:0], payload[95:0]}.
+  typedef logic [121:0] entry_t;
 
-  function automatic logic numbered(input logic [3:0] kind);
-    numbered = (kind != 4'd0) && (kind <= KIND_MISMATCH);
+  function automatic logic numbered(input logic [2:0] kind);
+    numbered = (kind != 3'd0) && (kind != KIND_LOSS) && (kind != 3'd7);
   endfunction
 
-  function automatic logic stamped(input logic [3:0] kind);
-    stamped = (kind != 4'd0) && (kind != KIND_DATA) && (kind <= KIND_LOSS);
+  function automatic logic stamped(input logic [2:0] kind);
+    stamped = (kind != 3'd0) && (kind != 3'd2) && (kind != 3'd7);
   endfunction
 
   // True when number is 1 to 65535 records after reference, modulo 2**17.
+  // Bit 16 of the distance is the two top bits and the borrow of the low
+  // sixteen, so a magnitude compare stands in for the subtraction.
   function automatic logic newer(input logic [16:0] number, input logic [16:0] reference);
-    logic [16:0] distance;
-    distance = number - reference;
-    newer = (distance != 17'd0) && !distance[16];
+    logic borrow;
+    borrow = number[15:0] < reference[15:0];
+    newer = (number != reference) && !(number[16] ^ reference[16] ^ borrow);
   endfunction
 
   // Saturating sum of two counts 0 to 4 in thermometer code (bit i: at least i+1).
@@ -70,155 +73,255 @@ module ltc_merge (
     end
   endfunction
 
-  // PORT STATE
-  // Each port holds two rows of up to two records: the input row, registered
-  // from the spine in every cycle, and the head row that the lanes read. The
-  // input row moves up when the head row is empty or leaves, and is dropped
-  // otherwise. A loss marker rides with the head row in its own slot, as its
-  // first record.
-  logic [PORTS-1:0][1:0]         input_valid_q;
-  logic [PORTS-1:0][1:0][124:0]  input_q;
-  logic [PORTS-1:0][1:0]         head_valid_q;
-  logic [PORTS-1:0][1:0][124:0]  head_q;
-  logic [PORTS-1:0][1:0]         head_stale_q;    // back-reference to a dropped record
-  logic [PORTS-1:0]              head_marked_q;   // a loss marker goes first
-  logic [PORTS-1:0][1:0]         head_taken_q;    // records of the head row already taken
-  logic [PORTS-1:0][16:0]        marker_number_q;
-  logic [PORTS-1:0][47:0]        marker_stamp_q;
-  logic [PORTS-1:0][15:0]        marker_count_q;
-  logic [PORTS-1:0]              loss_pending_q;
-  logic [PORTS-1:0][15:0]        loss_count_q;
-  logic [PORTS-1:0][16:0]        drop_q;
-  logic [PORTS-1:0]              drop_moved_q;    // drop_q changed in the last cycle
-  logic [PORTS-1:0]              written_newer_q; // written_q was newer than drop_q
-  logic [PORTS-1:0]              behind_q;        // drop_q was 65536 or more behind
-  logic [PORTS-1:0][16:0]        newest_q;
-  logic [PORTS-1:0][16:0]        written_q;
-  logic [PORTS-1:0][63:0]        stamp_q;         // payload [95:32] of the newest stamped record
-  logic [PORTS-1:0]              stamp_dllp_q;    // which keeps its timestamp in [79:32]
-  logic [PORTS-1:0][1:0]         dropped_q;
-  logic [PORTS-1:0][31:0]        drop_count_q;
+  // Value modulo 4 of a thermometer count.
+  function automatic logic [1:0] count_value(input logic [3:0] count);
+    count_value = {count[1] & ~count[3], ^count};
+  endfunction
 
-  // LANE ASSIGNMENT STATE
-  logic [PORTS-1:0]              take_q;          // the port gives records this cycle
-  logic [PORTS-1:0]              leave_q;         // and its head row leaves
-  logic [PORTS-1:0][1:0]         taken_q;         // how many
-  logic [LANES-1:0][SOURCES-1:0] lane_select_q;
-  logic [LANES-1:0]              lane_used_q;
-  logic [PORTS-1:0]              upper_q;         // ports at or after the round-robin pointer
+  // PORT FIFOS
+  // Each port has a FIFO of two entries, both of which the lanes read.
+  // Entry 0 takes only in0 and entry 1 only in1 or a loss marker, so each
+  // entry bit has a single data input besides its own. A loss marker is an
+  // entry like any record. The entry loads are registers, set with the lane
+  // assignment one cycle ahead.
+  entry_t [PORTS-1:0][1:0] entry_q;
+  logic   [PORTS-1:0][1:0] entry_valid_q;
+  logic   [PORTS-1:0][1:0] stale_q;          // back-reference to replace
+  logic   [PORTS-1:0]      oldest_q;         // entry 1 holds the older record
+  logic   [PORTS-1:0]      load_first_q;     // entry 0 is free after this cycle
+  logic   [PORTS-1:0]      load_second_q;    // entry 1 is free and takes in1
+  logic   [PORTS-1:0]      load_marker_q;    // the FIFO is empty and entry 1 takes a marker
+  logic   [PORTS-1:0]      keep_first_q;     // entry 0 holds
+  logic   [PORTS-1:0]      keep_second_q;    // entry 1 holds
 
-  // OPEN AND OUTPUT WORDS
-  logic [LANES-2:0][127:0]       open_q;
-  logic [1:0]                    fill_q;
-  logic [LANES-1:0][127:0]       word_q;
-  logic                          word_valid_q;
-  logic                          word_pad_q;
+  // LOSS AND WATERMARK STATE
+  logic [PORTS-1:0]        loss_pending_q;
+  logic [PORTS-1:0][15:0]  loss_count_q;
+  logic [PORTS-1:0][47:0]  stamp_q;          // timestamp of the newest stamped record kept
+  logic [PORTS-1:0][3:0]   capture_q;        // entry and stamp field of that record, loaded at the last edge
+  logic [PORTS-1:0]        keep_stamp_q;
+  logic [PORTS-1:0][16:0]  drop_q;
+  logic [PORTS-1:0]        ancient_q;        // drop_q fell 65536 or more behind the arrivals
+  logic [PORTS-1:0]        discarded_q;      // a discard came, and no numbered record was dropped since
+  logic [PORTS-1:0]        unwatched_q;      // a numbered record arrived after the watermark was set
+  logic [PORTS-1:0][1:0]   dropped_q;
+  logic [PORTS-1:0][31:0]  drop_count_q;
+
+  // LANE STATE
+  logic [LANES-1:0][PORTS-1:0]   lane_select_q;
+  logic [PORTS-1:0]              swap_q;     // the record for an even lane is in entry 1
+  logic [PORTS-1:0]              swap_n_q;
+  logic [LANES-1:0]              lane_write_q;
+  logic [1:0]                    fill_q;     // next lane of the open row
+  logic [PORTS-1:0]              upper_q;    // ports at or after the round-robin pointer
+  logic [$clog2(RUN)-1:0]        run_q;      // writing cycles since the pointer moved
+
+  // ROOM STATE
+  logic                          room_q;     // room flag of the last cycle
+  logic [$clog2(PAUSE+1)-1:0]    pause_q;
+  logic                          stopped_q;
 
   // FLUSH STATE
-  logic                          flush_pending_q;
-  logic                          toggle_pending_q;
-  logic                          flush_toggle_q;
-  logic                          unflushed_q;
-  logic [15:0]                   idle_count_q;
+  logic        flush_pending_q;
+  logic        toggle_pending_q;
+  logic        flush_toggle_q;
+  logic        unflushed_q;
+  logic [15:0] idle_count_q;
 
-  // INPUT ROW
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      input_q[p][0] <= {in_data[256*p+124 +: 4], in_data[256*p +: 121]};
-      input_q[p][1] <= {in_data[256*p+252 +: 4], in_data[256*p+128 +: 121]};
-      if (rst) begin
-        input_valid_q[p] <= '0;
-      end else begin
-        input_valid_q[p] <= {in_valid[2*p+1] & in_valid[2*p], in_valid[2*p]};
-      end
-    end
-  end
-
-  // MOVE OR DROP
-  // A back-reference is checked against the watermark as its row moves up,
-  // when the watermark covers exactly the drops of older records of its
-  // port. The marker takes the watermark and the timestamp of the records
-  // before it.
-  logic [PORTS-1:0]       head_stays;
-  logic [PORTS-1:0]       move;
-  logic [PORTS-1:0]       drop;
-  logic [PORTS-1:0][1:0]  dropped;
-  logic [PORTS-1:0][1:0]  input_stale;
-  logic [PORTS-1:0][1:0]  input_numbered;
-  logic [PORTS-1:0][1:0]  input_stamped;
-  logic [PORTS-1:0][15:0] loss_sum;
-  logic [PORTS-1:0][16:0] behind;
+  // ACCEPT OR DROP
+  // in0 is kept when entry 0 is free, and in1 when the whole FIFO is. After
+  // a loss, the loss marker goes into entry 1 as soon as the FIFO is empty,
+  // and the records of that cycle are dropped and counted in it, unless a
+  // single record fits into entry 0 behind it. Records come again from the
+  // next cycle, so a port that sends two records in every cycle recovers.
+  // Outside a discard a kept record lies between two markers.
+  entry_t [PORTS-1:0][1:0]  arrival;
+  logic   [PORTS-1:0][1:0]  arrival_valid;
+  logic   [PORTS-1:0][1:0]  arrival_numbered;
+  logic   [PORTS-1:0][1:0]  arrival_stamped;
+  logic   [PORTS-1:0][1:0]  arrival_backref;
+  logic   [PORTS-1:0][1:0]  arrival_stale;
+  logic   [PORTS-1:0][1:0]  remain;
+  logic   [PORTS-1:0]       empty;
+  logic   [PORTS-1:0][1:0]  valid_next;
+  logic   [PORTS-1:0]       oldest_next;
+  logic   [PORTS-1:0]       force_drop;
+  logic   [PORTS-1:0][1:0]  keep;
+  logic   [PORTS-1:0][1:0]  drop;
+  logic   [PORTS-1:0]       numbered_drop;
+  logic   [PORTS-1:0]       pending_next;
+  logic   [PORTS-1:0][1:0][15:0] lost;           // records an arrival stands for
+  logic   [PORTS-1:0][17:0] loss_first;
+  logic   [PORTS-1:0][17:0] loss_second;
+  logic   [PORTS-1:0][17:0] loss_both;
+  logic   [PORTS-1:0][17:0] loss_sum;
+  logic   [PORTS-1:0][15:0] loss_saturated;
+  logic   [PORTS-1:0][16:0] drop_next;
+  logic   [PORTS-1:0][16:0] arrival_number;     // of the newer numbered arrival
+  logic   [PORTS-1:0]       any_numbered;
+  logic   [PORTS-1:0][16:0] behind;
+  logic   [PORTS-1:0]       ancient;            // no back-reference target can be as old as the watermark
+  logic   [PORTS-1:0][1:0]  kept_stamped;
+  logic   [PORTS-1:0][1:0]  arrival_dllp;
+  logic   [PORTS-1:0][3:0]  capture_next;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      head_stays[p] = head_valid_q[p][0] & ~leave_q[p];
-      move[p] = input_valid_q[p][0] & ~head_stays[p];
-      drop[p] = input_valid_q[p][0] & head_stays[p];
-      dropped[p] = drop[p] ? {input_valid_q[p][1], ~input_valid_q[p][1]} : 2'd0;
       for (int s = 0; s < 2; s++) begin
-        input_stale[p][s] = (input_q[p][s][124:121] == KIND_BACKREF) && !newer(input_q[p][s][16:0], drop_q[p]);
-        input_numbered[p][s] = input_valid_q[p][s] & numbered(input_q[p][s][124:121]);
-        input_stamped[p][s] = input_valid_q[p][s] & stamped(input_q[p][s][124:121]);
+        arrival[p][s] = {in_data[256*p+128*s+124 +: 3], in_data[256*p+128*s+104 +: 17], in_data[256*p+128*s +: 102]};
+        arrival_backref[p][s] = arrival[p][s][121:119] == KIND_BACKREF;
       end
-      loss_sum[p] = loss_count_q[p] + {14'd0, dropped[p]};
-      if (loss_sum[p] < loss_count_q[p]) begin
-        loss_sum[p] = 16'hFFFF;
+      arrival_valid[p][0] = in_valid[2*p];
+      arrival_valid[p][1] = in_valid[2*p+1] & in_valid[2*p];
+      for (int s = 0; s < 2; s++) begin
+        arrival_numbered[p][s] = arrival_valid[p][s] & numbered(arrival[p][s][121:119]);
+        arrival_stamped[p][s]  = arrival_valid[p][s] & stamped(arrival[p][s][121:119]);
       end
-      behind[p] = newest_q[p] - drop_q[p];
+      arrival_number[p] = arrival_numbered[p][1] ? arrival[p][1][118:102] : arrival[p][0][118:102];
+      any_numbered[p] = arrival_numbered[p][0] | arrival_numbered[p][1];
+
+      behind[p] = arrival_number[p] - drop_q[p];
+      ancient[p] = ancient_q[p] | (any_numbered[p] & behind[p][16]);
+      for (int s = 0; s < 2; s++) begin
+        arrival_stale[p][s] = arrival_backref[p][s]
+                            & (buffer_discard | (~ancient[p] & !newer(arrival[p][s][16:0], drop_q[p])));
+      end
+
+      remain[p] = {~(load_second_q[p] | load_marker_q[p]), ~load_first_q[p]};
+      empty[p] = ~remain[p][0] & ~remain[p][1];
+
+      force_drop[p] = discarded_q[p] | (buffer_discard & unwatched_q[p]);
+      keep[p][0] = arrival_valid[p][0] & ~remain[p][0] & ~force_drop[p]
+                 & (~loss_pending_q[p] | (load_marker_q[p] & ~arrival_valid[p][1]));
+      keep[p][1] = arrival_valid[p][1] & empty[p] & ~loss_pending_q[p] & ~force_drop[p];
+      drop[p] = arrival_valid[p] & ~keep[p];
+      numbered_drop[p] = (drop[p][0] & arrival_numbered[p][0]) | (drop[p][1] & arrival_numbered[p][1]);
+
+      valid_next[p][0] = remain[p][0] | keep[p][0];
+      valid_next[p][1] = remain[p][1] | load_marker_q[p] | keep[p][1];
+      if (load_marker_q[p]) begin
+        oldest_next[p] = ~remain[p][0];
+      end else if (empty[p]) begin
+        oldest_next[p] = 1'b0;
+      end else if (remain[p][0] & remain[p][1]) begin
+        oldest_next[p] = oldest_q[p];
+      end else begin
+        oldest_next[p] = remain[p][1];
+      end
+      pending_next[p] = ~load_marker_q[p] & (loss_pending_q[p] | drop[p][0] | drop[p][1]);
+
+      // A loss marker of the port's own record FIFO counts as the records
+      // it stands for. The sums for each pattern of drops are formed from
+      // the arrivals alone, and the drops only select, to keep the adders
+      // off the path from in_valid.
+      for (int s = 0; s < 2; s++) begin
+        if (arrival[p][s][121:119] == KIND_LOSS && arrival[p][s][101:96] == CAUSE_OWN) begin
+          lost[p][s] = arrival[p][s][15:0];
+        end else begin
+          lost[p][s] = 16'd1;
+        end
+      end
+      loss_first[p]  = {2'b00, loss_count_q[p]} + {2'b00, lost[p][0]};
+      loss_second[p] = {2'b00, loss_count_q[p]} + {2'b00, lost[p][1]};
+      loss_both[p]   = {2'b00, loss_count_q[p]} + {2'b00, lost[p][0]} + {2'b00, lost[p][1]};
+      if (drop[p][0] & drop[p][1]) begin
+        loss_sum[p] = loss_both[p];
+      end else if (drop[p][0]) begin
+        loss_sum[p] = loss_first[p];
+      end else if (drop[p][1]) begin
+        loss_sum[p] = loss_second[p];
+      end else begin
+        loss_sum[p] = {2'b00, loss_count_q[p]};
+      end
+
+      loss_saturated[p] = (loss_sum[p][17:16] != 2'b00) ? 16'hFFFF : loss_sum[p][15:0];
+      drop_next[p] = numbered_drop[p] ? arrival_number[p] : drop_q[p];
+
+      // the newer of the records kept this cycle, and where its timestamp sits
+      kept_stamped[p][1] = arrival_stamped[p][1] & keep[p][1];
+      kept_stamped[p][0] = arrival_stamped[p][0] & keep[p][0] & ~kept_stamped[p][1];
+      for (int s = 0; s < 2; s++) begin
+        arrival_dllp[p][s] = arrival[p][s][121:119] == KIND_DLLP;
+        capture_next[p][2*s]   = kept_stamped[p][s] & ~arrival_dllp[p][s];
+        capture_next[p][2*s+1] = kept_stamped[p][s] & arrival_dllp[p][s];
+      end
+
+    end
+  end
+
+  // TIMESTAMP FOR LOSS MARKERS
+  // A marker needs a timestamp no older than the records before it. Data
+  // records carry none, so each port keeps the newest one it has kept,
+  // taken from the entries a cycle after they are loaded. The marker reads
+  // the register's next value, which covers a record kept at the last edge.
+  // With no select set during reset the register clears to 0.
+  logic [PORTS-1:0][47:0] stamp_next;
+  entry_t [PORTS-1:0]     marker;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      stamp_next[p] = (entry_q[p][0][95:48] & {48{capture_q[p][0]}})
+                    | (entry_q[p][0][79:32] & {48{capture_q[p][1]}})
+                    | (entry_q[p][1][95:48] & {48{capture_q[p][2]}})
+                    | (entry_q[p][1][79:32] & {48{capture_q[p][3]}})
+                    | (stamp_q[p] & {48{keep_stamp_q[p]}});
+      marker[p] = {KIND_LOSS, drop_next[p], CAUSE_MERGE, stamp_next[p], 32'd0, loss_saturated[p]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (move[p]) begin
-        head_q[p] <= input_q[p];
-      end
-      if (move[p] && loss_pending_q[p]) begin
-        marker_number_q[p] <= drop_q[p];
-        marker_stamp_q[p]  <= stamp_dllp_q[p] ? stamp_q[p][47:0] : stamp_q[p][63:16];
-        marker_count_q[p]  <= loss_count_q[p];
-      end
+      stamp_q[p] <= stamp_next[p];
+    end
+  end
+
+  // ENTRIES
+  // Each load and its complement have their own register, so that an entry
+  // bit maps to a single AND-OR gate on the flops' outputs.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      entry_q[p][0] <= (arrival[p][0] & {122{load_first_q[p]}}) | (entry_q[p][0] & {122{keep_first_q[p]}});
+      entry_q[p][1] <= (arrival[p][1] & {122{load_second_q[p]}}) | (marker[p] & {122{load_marker_q[p]}})
+                     | (entry_q[p][1] & {122{keep_second_q[p]}});
     end
   end
 
   // A discard of the buffer may take the target of a back-reference that
-  // already waits in a head row, so every such back-reference is replaced.
+  // already waits in an entry, so every such back-reference is replaced.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (rst) begin
-        head_valid_q[p]   <= '0;
-        head_marked_q[p]  <= 1'b0;
-        head_taken_q[p]   <= '0;
-        head_stale_q[p]   <= '0;
+        entry_valid_q[p]  <= '0;
+        oldest_q[p]       <= 1'b0;
+        stale_q[p]        <= '0;
+        capture_q[p]      <= '0;
+        keep_stamp_q[p]   <= 1'b0;
         loss_pending_q[p] <= 1'b0;
         loss_count_q[p]   <= '0;
         dropped_q[p]      <= '0;
       end else begin
-        dropped_q[p] <= dropped[p];
-        if (move[p]) begin
-          head_valid_q[p]  <= input_valid_q[p];
-          head_marked_q[p] <= loss_pending_q[p];
-          head_stale_q[p]  <= input_stale[p];
-          head_taken_q[p]  <= '0;
-        end else if (leave_q[p]) begin
-          head_valid_q[p]  <= '0;
-          head_marked_q[p] <= 1'b0;
-          head_taken_q[p]  <= '0;
+        entry_valid_q[p]  <= valid_next[p];
+        oldest_q[p]       <= oldest_next[p];
+        loss_pending_q[p] <= pending_next[p];
+        dropped_q[p]      <= {drop[p][0] & drop[p][1], drop[p][0] ^ drop[p][1]};
+        capture_q[p]      <= capture_next[p];
+        keep_stamp_q[p]   <= ~|capture_next[p];
+        if (load_first_q[p]) begin
+          stale_q[p][0] <= arrival_stale[p][0];
         end else begin
-          if (take_q[p]) begin
-            head_taken_q[p] <= head_taken_q[p] + taken_q[p];
-          end
-          if (buffer_discard) begin
-            head_stale_q[p][0] <= head_stale_q[p][0] | (head_q[p][0][124:121] == KIND_BACKREF);
-            head_stale_q[p][1] <= head_stale_q[p][1] | (head_q[p][1][124:121] == KIND_BACKREF);
-          end
+          stale_q[p][0] <= stale_q[p][0] | (buffer_discard & (entry_q[p][0][121:119] == KIND_BACKREF));
         end
-        if (drop[p]) begin
-          loss_pending_q[p] <= 1'b1;
-          loss_count_q[p]   <= loss_sum[p];
-        end else if (move[p] && loss_pending_q[p]) begin
-          loss_pending_q[p] <= 1'b0;
-          loss_count_q[p]   <= '0;
+        if (load_marker_q[p]) begin
+          stale_q[p][1] <= 1'b0;
+        end else if (load_second_q[p]) begin
+          stale_q[p][1] <= arrival_stale[p][1];
+        end else begin
+          stale_q[p][1] <= stale_q[p][1] | (buffer_discard & (entry_q[p][1][121:119] == KIND_BACKREF));
+        end
+        if (load_marker_q[p]) begin
+          loss_count_q[p] <= '0;
+        end else begin
+          loss_count_q[p] <= loss_saturated[p];
         end
       end
     end
@@ -237,106 +340,96 @@ module ltc_merge (
   end
 
   // DROP WATERMARK
-  // In order of priority: a record dropped here is the port's newest, a
-  // discard of the capture buffer counts everything written to it, and a
-  // watermark more than 65535 behind the newest number is pulled forward.
-  // The last two compare registered values and act a cycle later, skipped
-  // after the watermark moved. Both conditions hold for many cycles, and
-  // the written and newest numbers only move forward meanwhile.
+  // A record dropped here is always the port's newest numbered arrival. A
+  // discard of the capture buffer takes records that the watermark may not
+  // cover yet, so the merge then drops arrivals until it has dropped a
+  // numbered one, which sets the watermark past everything written. Once the
+  // watermark falls 65536 records behind, no back-reference target can be as
+  // old, and the check passes them all until the next drop.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      written_newer_q[p] <= newer(written_q[p], drop_q[p]);
-      behind_q[p]        <= behind[p][16];
       if (rst) begin
-        drop_moved_q[p] <= 1'b0;
+        drop_q[p]      <= '0;
+        ancient_q[p]   <= 1'b0;
+        discarded_q[p] <= 1'b0;
+        unwatched_q[p] <= 1'b0;
       end else begin
-        drop_moved_q[p] <= drop[p] & (input_numbered[p][0] | input_numbered[p][1])
-                         | ~drop_moved_q[p] & ((buffer_discard & written_newer_q[p]) | behind_q[p]);
+        drop_q[p]      <= drop_next[p];
+        discarded_q[p] <= force_drop[p] & ~numbered_drop[p];
+        unwatched_q[p] <= ~numbered_drop[p] & (unwatched_q[p] | any_numbered[p]);
+        ancient_q[p]   <= ~numbered_drop[p] & ancient[p];
       end
     end
   end
 
+  // ROOM
+  // When the room flag falls, the merge writes nothing for the next PAUSE
+  // cycles. A short stop makes every port being served drop and write a
+  // marker, so stops are made fewer and longer. The capture buffer still
+  // holds about 50 words when the merge starts again.
+  logic room;
+
+  assign room = buffer_room & ~stopped_q;
+
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (rst) begin
-        drop_q[p]       <= '0;
-        newest_q[p]     <= '0;
-        stamp_q[p]      <= '0;
-        stamp_dllp_q[p] <= 1'b0;
+    if (rst) begin
+      room_q    <= 1'b0;
+      pause_q   <= '0;
+      stopped_q <= 1'b0;
+    end else begin
+      room_q <= buffer_room;
+      if (room_q && !buffer_room) begin
+        pause_q   <= $clog2(PAUSE+1)'(PAUSE - 1);
+        stopped_q <= 1'b1;
+      end else if (pause_q != '0) begin
+        pause_q   <= pause_q - 1'b1;
+        stopped_q <= 1'b1;
       end else begin
-        if (drop[p] && input_numbered[p][1]) begin
-          drop_q[p] <= input_q[p][1][120:104];
-        end else if (drop[p] && input_numbered[p][0]) begin
-          drop_q[p] <= input_q[p][0][120:104];
-        end else if (buffer_discard && written_newer_q[p] && !drop_moved_q[p]) begin
-          drop_q[p] <= written_q[p];
-        end else if (behind_q[p] && !drop_moved_q[p]) begin
-          drop_q[p] <= newest_q[p] + 17'd65537;
-        end
-        if (input_numbered[p][1]) begin
-          newest_q[p] <= input_q[p][1][120:104];
-        end else if (input_numbered[p][0]) begin
-          newest_q[p] <= input_q[p][0][120:104];
-        end
-        if (input_stamped[p][1]) begin
-          stamp_q[p]      <= input_q[p][1][95:32];
-          stamp_dllp_q[p] <= input_q[p][1][124:121] == KIND_DLLP;
-        end else if (input_stamped[p][0]) begin
-          stamp_q[p]      <= input_q[p][0][95:32];
-          stamp_dllp_q[p] <= input_q[p][0][124:121] == KIND_DLLP;
-        end
+        stopped_q <= 1'b0;
       end
     end
   end
 
   // LANE ASSIGNMENT
-  // The lanes of the next cycle are assigned one cycle ahead, for the row
-  // that will then be at each port's head: marker first, then records A and
-  // B. Ports are taken in round-robin order as a saturating prefix sum over
-  // sixteen places: the ports at or after the pointer, then the others. The
-  // last port that gets lanes may give only the first part of its row, and
-  // the rest waits at its head.
-  logic [PORTS-1:0]              next_valid;
-  logic [PORTS-1:0]              next_marked;
-  logic [PORTS-1:0]              next_has_b;
-  logic [PORTS-1:0][1:0]         next_taken;
-  logic [PORTS-1:0][2:0]         row_size;        // thermometer: at least 1, 2, 3 records
-  logic [PORTS-1:0][2:0]         left;            // the same for records not yet taken
+  // The lanes of the next cycle are assigned one cycle ahead, for the
+  // entries that each FIFO will hold then, older entry first. Ports are
+  // taken in round-robin order as a saturating prefix sum over sixteen
+  // places: the ports at or after the pointer, then the others. Record k of
+  // a cycle goes to lane fill + k, and lanes after lane 3 start the next row.
+  // A port's records of a cycle take neighbouring lanes, so at most one goes
+  // to an even lane and one to an odd lane: even lanes read a port's record
+  // A, odd lanes its record B, and the port's swap bit says which entry each
+  // one is.
+  logic [PORTS-1:0][1:0]         left;       // thermometer: at least 1, 2 entries
   logic [PLACES-1:0][3:0]        element;
   logic [PLACES-1:0][3:0]        prefix;
+  logic [3:0]                    total;
   logic [PORTS-1:0][3:0]         ahead;
-  logic [PORTS-1:0]              take;
-  logic [PORTS-1:0]              leave;
-  logic [PORTS-1:0][1:0]         taken;
-  logic [LANES-1:0][SOURCES-1:0] lane_select;
+  logic [PORTS-1:0]              take_first;
+  logic [PORTS-1:0]              take_second;
+  logic [PORTS-1:0]              partial;
+  logic [PORTS-1:0][1:0]         first_lane;
+  logic [PORTS-1:0][1:0]         second_lane;
+  logic [LANES-1:0][PORTS-1:0]   lane_select;
+  logic [PORTS-1:0]              swap;
+  logic [PORTS-1:0][1:0]         taken_next;
   logic [LANES-1:0]              lane_used;
+  logic [1:0]                    used_count;
+  logic                          any_left;
+  logic                          pad;
+  logic [1:0]                    fill_next;
+  logic [PORTS-1:0][1:0]         free_next;
 
   always_comb begin
+    any_left = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
-      if (head_stays[p]) begin
-        next_marked[p] = head_marked_q[p];
-        next_has_b[p]  = head_valid_q[p][1];
-        next_taken[p]  = take_q[p] ? head_taken_q[p] + taken_q[p] : head_taken_q[p];
-      end else begin
-        next_marked[p] = loss_pending_q[p];
-        next_has_b[p]  = input_valid_q[p][1];
-        next_taken[p]  = 2'd0;
-      end
-      next_valid[p] = head_stays[p] | input_valid_q[p][0];
-      row_size[p][0] = 1'b1;
-      row_size[p][1] = next_marked[p] | next_has_b[p];
-      row_size[p][2] = next_marked[p] & next_has_b[p];
-      case (next_taken[p])
-        2'd0: left[p] = row_size[p];
-        2'd1: left[p] = {1'b0, row_size[p][2:1]};
-        default: left[p] = {2'b00, row_size[p][2]};
-      endcase
-      left[p] = left[p] & {3{next_valid[p]}};
+      left[p] = {valid_next[p][0] & valid_next[p][1], valid_next[p][0] | valid_next[p][1]};
+      any_left = any_left | left[p][0];
     end
 
     for (int j = 0; j < PLACES; j++) begin
       if ((j < PORTS) == upper_q[j % PORTS]) begin
-        element[j] = {1'b0, left[j % PORTS]};
+        element[j] = {2'b00, left[j % PORTS]};
       end else begin
         element[j] = 4'b0000;
       end
@@ -350,71 +443,66 @@ module ltc_merge (
     for (int s = 0; s < 4; s++) begin
       prefix = prefix_stage(prefix, 1 << s);
     end
+    total = count_add(prefix[PLACES-1], element[PLACES-1]);
 
+    // The room flag stops every port alike, so it joins after the prefix.
     for (int p = 0; p < PORTS; p++) begin
       ahead[p] = upper_q[p] ? prefix[p] : prefix[p + PORTS];
-      // The room flag stops every port alike, so it joins after the prefix.
-      take[p] = buffer_room & left[p][0] & ~ahead[p][3];
-      leave[p] = take[p] & ~(left[p][1] & ahead[p][2]) & ~(left[p][2] & ahead[p][1]);
-      if (leave[p]) begin
-        taken[p] = {left[p][1], left[p][0] & ~left[p][1]} | {left[p][2], left[p][2]};
-      end else begin
-        // the lanes left: 4 less the records ahead
-        taken[p] = {~ahead[p][2], ahead[p][0] ^ ahead[p][1] ^ ahead[p][2]};
-      end
+      take_first[p]  = room & left[p][0] & ~ahead[p][3];
+      take_second[p] = room & left[p][1] & ~ahead[p][2];
+      partial[p] = left[p][1] & ~take_second[p] & take_first[p];
+      first_lane[p]  = fill_q + count_value(ahead[p]);
+      second_lane[p] = first_lane[p] + 2'd1;
     end
 
-    // Source 3p is the marker, 3p+1 record A, 3p+2 record B. Record i of a
-    // row, counted from 0 with the marker, goes to lane ahead + i - taken
-    // unless it was taken before.
     for (int l = 0; l < LANES; l++) begin
       for (int p = 0; p < PORTS; p++) begin
-        lane_select[l][3*p]   = take[p] & next_marked[p] & (next_taken[p] == 2'd0) & at_lane(ahead[p], l);
-        lane_select[l][3*p+1] = take[p] & ({1'b0, next_marked[p]} >= next_taken[p])
-                              & at_lane(ahead[p], l + int'(next_taken[p]) - int'(next_marked[p]));
-        lane_select[l][3*p+2] = take[p] & next_has_b[p]
-                              & at_lane(ahead[p], l + int'(next_taken[p]) - int'(next_marked[p]) - 1);
+        lane_select[l][p] = (take_first[p] & (first_lane[p] == 2'(l)))
+                          | (take_second[p] & (second_lane[p] == 2'(l)));
       end
     end
 
-    // lanes used: the records of all places, up to four
-    lane_used = {4{buffer_room}} & count_add(prefix[PLACES-1], element[PLACES-1]);
+    // The older entry goes first. Entries free after the next cycle take
+    // that cycle's arrivals.
+    for (int p = 0; p < PORTS; p++) begin
+      swap[p] = oldest_next[p] ^ first_lane[p][0];
+      taken_next[p][0] = oldest_next[p] ? take_second[p] : take_first[p];
+      taken_next[p][1] = oldest_next[p] ? take_first[p] : take_second[p];
+      free_next[p] = ~valid_next[p] | taken_next[p];
+    end
+
+    // A pad writes fillers into the rest of the open row.
+    used_count = count_value(total);
+    pad = flush_pending_q & ~any_left & room & ~buffer_discard;
+    for (int l = 0; l < LANES; l++) begin
+      if (pad) begin
+        lane_used[l] = (fill_q != 2'd0) & (2'(l) >= fill_q);
+      end else begin
+        lane_used[l] = room & (total[3] | (2'(l - int'(fill_q)) < used_count));
+      end
+    end
+    if (pad || buffer_discard) begin
+      fill_next = 2'd0;
+    end else begin
+      fill_next = fill_q + (room ? used_count : 2'd0);
+    end
   end
 
-  // True when a thermometer count of records ahead equals lane.
-  function automatic logic at_lane(input logic [3:0] count, input int lane);
-    case (lane)
-      0:       at_lane = ~count[0];
-      1:       at_lane = count[0] & ~count[1];
-      2:       at_lane = count[1] & ~count[2];
-      3:       at_lane = count[2] & ~count[3];
-      default: at_lane = 1'b0;
-    endcase
-  endfunction
-
-  // The pointer moves past the port of the last lane used, or stays on it
-  // when part of its row is left. It follows the registered assignment, so
-  // it lags one assignment and the even and odd cycles each keep their own
-  // round robin.
-  logic [SOURCES-1:0] last_select;
-  logic [PORTS-1:0]   last_port;
-  logic [PORTS-1:0]   upper_next;
+  // The pointer moves past the last port that got lanes, or stays on it
+  // when it keeps an entry for want of lanes, once every RUN writing cycles.
+  // Holding it lets the ports it points at keep up under overload, so the
+  // others drop in long runs behind one marker each.
+  logic [PORTS-1:0] last_port;
+  logic [PORTS-1:0][3:0] port_end;
+  logic [PORTS-1:0] upper_next;
 
   always_comb begin
-    if (lane_used_q[3]) begin
-      last_select = lane_select_q[3];
-    end else if (lane_used_q[2]) begin
-      last_select = lane_select_q[2];
-    end else if (lane_used_q[1]) begin
-      last_select = lane_select_q[1];
-    end else begin
-      last_select = lane_select_q[0];
+    for (int p = 0; p < PORTS; p++) begin
+      port_end[p] = count_add(ahead[p], {2'b00, take_second[p], take_first[p]});
+      last_port[p] = take_first[p] & (port_end[p] == total);
     end
     for (int p = 0; p < PORTS; p++) begin
-      last_port[p] = |last_select[3*p +: 3];
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      upper_next[p] = last_port[p] & ~leave_q[p];
+      upper_next[p] = last_port[p] & partial[p];
       for (int q = 0; q < p; q++) begin
         upper_next[p] = upper_next[p] | last_port[q];
       end
@@ -423,168 +511,96 @@ module ltc_merge (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      take_q        <= '0;
-      leave_q       <= '0;
-      taken_q       <= '0;
       lane_select_q <= '0;
-      lane_used_q   <= '0;
+      swap_q        <= '0;
+      swap_n_q      <= '1;
+      lane_write_q  <= '0;
+      fill_q        <= '0;
       upper_q       <= '1;
+      run_q         <= '0;
+      load_first_q  <= '1;
+      load_second_q <= '1;
+      load_marker_q <= '0;
+      keep_first_q  <= '0;
+      keep_second_q <= '0;
     end else begin
-      take_q        <= take;
-      leave_q       <= leave;
-      taken_q       <= taken;
       lane_select_q <= lane_select;
-      lane_used_q   <= lane_used;
-      if (lane_used_q[0]) begin
+      swap_q        <= swap;
+      swap_n_q      <= ~swap;
+      lane_write_q  <= lane_used;
+      fill_q        <= fill_next;
+      for (int p = 0; p < PORTS; p++) begin
+        load_first_q[p]  <= free_next[p][0];
+        load_second_q[p] <= free_next[p][1] & ~(free_next[p][0] & pending_next[p]);
+        load_marker_q[p] <= free_next[p][1] & free_next[p][0] & pending_next[p];
+        keep_first_q[p]  <= ~free_next[p][0];
+        keep_second_q[p] <= ~free_next[p][1];
+      end
+      if (|take_first) begin
+        run_q <= run_q + 1'b1;
+      end
+      if (|take_first && run_q == $clog2(RUN)'(RUN - 1)) begin
         upper_q <= upper_next;
       end
     end
   end
 
-  // LANE MUX AND BACK-REFERENCE CHECK
+  // LANE DATA
   // A stale back-reference becomes a loss marker of cause 1 with count 0,
   // keeping its number, port and timestamp. Unused lanes read as fillers.
-  logic [LANES-1:0][127:0] lane_record;
-  logic [LANES-1:0]        lane_stale;
-  logic [LANES-1:0][127:0] checked;
+  entry_t [PORTS-1:0][1:0]  pair;              // records A and B of each port
+  logic   [PORTS-1:0][1:0]  pair_stale;
+  entry_t [LANES-1:0]       lane_entry;
+  logic   [LANES-1:0]       lane_stale;
+  logic   [LANES-1:0][2:0]  lane_port;
+  logic   [LANES-1:0][127:0] lane_record;
 
   always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      pair[p][0] = (entry_q[p][0] & {122{swap_n_q[p]}}) | (entry_q[p][1] & {122{swap_q[p]}});
+      pair[p][1] = (entry_q[p][1] & {122{swap_n_q[p]}}) | (entry_q[p][0] & {122{swap_q[p]}});
+      pair_stale[p][0] = (stale_q[p][0] & swap_n_q[p]) | (stale_q[p][1] & swap_q[p]);
+      pair_stale[p][1] = (stale_q[p][1] & swap_n_q[p]) | (stale_q[p][0] & swap_q[p]);
+    end
     for (int l = 0; l < LANES; l++) begin
-      lane_record[l] = '0;
+      lane_entry[l] = '0;
       lane_stale[l] = 1'b0;
+      lane_port[l]  = '0;
       for (int p = 0; p < PORTS; p++) begin
-        if (lane_select_q[l][3*p]) begin
-          lane_record[l] = lane_record[l]
-                         | {KIND_LOSS, 3'(p), marker_number_q[p], CAUSE_MERGE, marker_stamp_q[p], 32'd0, marker_count_q[p]};
-        end
-        for (int s = 0; s < 2; s++) begin
-          if (lane_select_q[l][3*p+1+s]) begin
-            lane_record[l] = lane_record[l] | {head_q[p][s][124:121], 3'(p), head_q[p][s][120:0]};
-            lane_stale[l] = lane_stale[l] | head_stale_q[p][s];
-          end
+        if (lane_select_q[l][p]) begin
+          lane_entry[l] = lane_entry[l] | pair[p][l % 2];
+          lane_stale[l] = lane_stale[l] | pair_stale[p][l % 2];
+          lane_port[l]  = lane_port[l] | 3'(p);
         end
       end
       if (lane_stale[l]) begin
-        checked[l] = {KIND_LOSS, lane_record[l][123:104], CAUSE_MERGE, lane_record[l][95:48], 48'd0};
+        lane_record[l] = {1'b0, KIND_LOSS, lane_port[l], lane_entry[l][118:102], 2'b00, CAUSE_MERGE,
+                          lane_entry[l][95:48], 48'd0};
       end else begin
-        checked[l] = lane_record[l];
+        lane_record[l] = {1'b0, lane_entry[l][121:119], lane_port[l], lane_entry[l][118:102], 2'b00,
+                          lane_entry[l][101:0]};
       end
     end
   end
 
-  // WORD PACKING
-  // The new records follow the open word's records. Four complete a word
-  // and the rest stay open. A discard replaces every back-reference in the
-  // open word, as in the head rows.
-  logic [LANES-2:0][127:0] open_checked;
-  logic [2:0]              new_count;
-  logic [2:0]              total;
-  logic                    complete;
-  logic                    pad;
-  logic [LANES-1:0][127:0] word_next;
-  logic [LANES-2:0][127:0] open_next;
-
-  always_comb begin
-    new_count = {2'b00, lane_used_q[0]} + {2'b00, lane_used_q[1]}
-              + {2'b00, lane_used_q[2]} + {2'b00, lane_used_q[3]};
-    total = {1'b0, fill_q} + new_count;
-    complete = total[2];
-
-    for (int j = 0; j < LANES - 1; j++) begin
-      if (buffer_discard && (open_q[j][127:124] == KIND_BACKREF)) begin
-        open_checked[j] = {KIND_LOSS, open_q[j][123:104], CAUSE_MERGE, open_q[j][95:48], 48'd0};
-      end else begin
-        open_checked[j] = open_q[j];
-      end
-    end
-
-    case (fill_q)
-      2'd0: word_next = {checked[3], checked[2], checked[1], checked[0]};
-      2'd1: word_next = {checked[2], checked[1], checked[0], open_checked[0]};
-      2'd2: word_next = {checked[1], checked[0], open_checked[1], open_checked[0]};
-      default: word_next = {checked[0], open_checked[2], open_checked[1], open_checked[0]};
-    endcase
-
-    // a complete word leaves total - 4 records open
-    if (!complete) begin
-      open_next = word_next[2:0];
-    end else begin
-      case (fill_q)
-        2'd1: open_next = {checked[2], checked[1], checked[3]};
-        2'd2: open_next = {checked[2], checked[3], checked[2]};
-        2'd3: open_next = {checked[3], checked[2], checked[1]};
-        default: open_next = {checked[2], checked[1], checked[0]};
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fill_q       <= '0;
-      word_valid_q <= 1'b0;
-      word_pad_q   <= 1'b0;
-    end else begin
-      fill_q       <= pad ? 2'd0 : total[1:0];
-      word_valid_q <= complete | (pad & (fill_q != 2'd0));
-      word_pad_q   <= pad;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    open_q <= open_next;
-    word_q <= word_next;
-  end
-
-  assign word_valid = word_valid_q;
-  assign word_data  = word_q;
-
-  // NEWEST RECORD WRITTEN PER PORT
-  // Taken as records leave the head rows. Records still in the open word
-  // count as written, so a discard treats them as dropped too.
-  logic [PORTS-1:0] taken_a;
-  logic [PORTS-1:0] taken_b;
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      taken_a[p] = 1'b0;
-      taken_b[p] = 1'b0;
-      for (int l = 0; l < LANES; l++) begin
-        taken_a[p] = taken_a[p] | lane_select_q[l][3*p+1];
-        taken_b[p] = taken_b[p] | lane_select_q[l][3*p+2];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (rst) begin
-        written_q[p] <= '0;
-      end else if (taken_b[p] && numbered(head_q[p][1][124:121])) begin
-        written_q[p] <= head_q[p][1][120:104];
-      end else if (taken_a[p] && numbered(head_q[p][0][124:121])) begin
-        written_q[p] <= head_q[p][0][120:104];
-      end
-    end
-  end
+  assign lane_write = lane_write_q;
+  assign lane_data  = lane_record;
 
   // FLUSH
-  // The open word is padded once every record that entered before the flush
-  // has left the rows. The toggle to the AXI4 writer changes on the edge
-  // that writes the padded word, and the buffer forwards it one edge later.
-  logic rows_empty;
+  // The open row is padded once every record that arrived before the flush
+  // has been given a lane. The toggle to the AXI4 writer changes on the
+  // edge that writes the padded row, and the buffer forwards it one edge
+  // later.
   logic held;
   logic idle;
   logic idle_fire;
 
   always_comb begin
-    rows_empty = 1'b1;
+    held = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
-      if (input_valid_q[p][0] || head_valid_q[p][0]) begin
-        rows_empty = 1'b0;
-      end
+      held = held | entry_valid_q[p][0] | entry_valid_q[p][1];
     end
-    held = ~rows_empty | (|lane_used_q) | (fill_q != 2'd0) | word_valid_q;
-    pad = flush_pending_q & rows_empty & ~(|lane_used_q) & buffer_room;
+    held = held | (|lane_write_q) | (fill_q != 2'd0);
     idle = (held | unflushed_q) & ~(|in_valid) & ~flush_pending_q;
     idle_fire = idle & (idle_flush_cycles != 16'd0) & (idle_count_q + 16'd1 == idle_flush_cycles);
   end
@@ -606,7 +622,7 @@ module ltc_merge (
       flush_toggle_q   <= flush_toggle_q ^ toggle_pending_q;
       if (pad) begin
         unflushed_q <= 1'b0;
-      end else if (word_valid_q & ~word_pad_q) begin
+      end else if (|lane_select_q) begin
         unflushed_q <= 1'b1;
       end
       if (!idle || idle_fire) begin

@@ -39,8 +39,8 @@ module ltc_port #(
   input  logic         pcs_valid,
   input  logic         pcs_block,
   input  logic [1:0]   pcs_sync,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [31:0]  scan_in,
+  output logic [31:0]  scan_out
 );
 
   // RESETS
@@ -258,7 +258,10 @@ module ltc_port #(
   // MATCHER
   logic [16:0]  alloc_base;
   logic [16:0]  alloc_first;
+  logic         block_entered;
   logic [16:0]  watermark;
+  logic [2:0]   beat_next_cont_count;
+  logic         beat_next_end;
   logic [127:0] beat_dw;
   logic [2:0]   beat_cont_count;
   logic         beat_end;
@@ -266,6 +269,7 @@ module ltc_port #(
   logic         beat_end_nullified;
   logic         beat_end_cut;
   logic         beat_end_match;
+  logic         beat_end_newer;
   logic [1:0]   beat_dllp_valid;
   logic [1:0]   beat_dllp_crc_ok;
   logic         beat_loss;
@@ -309,6 +313,7 @@ module ltc_port #(
     .window_drop_index    (window_drop_index),
     .alloc_base           (alloc_base),
     .alloc_first          (alloc_first),
+    .block_entered        (block_entered),
     .watermark            (watermark),
     .fold_enable          (fold_enable_q),
     .win_lookup_valid     (win_lookup_valid),
@@ -317,6 +322,8 @@ module ltc_port #(
     .win_write_seq        (win_write_seq),
     .win_write_data       (win_write_data),
     .win_read_data        (win_read_data),
+    .beat_next_cont_count (beat_next_cont_count),
+    .beat_next_end        (beat_next_end),
     .beat_dw              (beat_dw),
     .beat_cont_count      (beat_cont_count),
     .beat_end             (beat_end),
@@ -324,6 +331,7 @@ module ltc_port #(
     .beat_end_nullified   (beat_end_nullified),
     .beat_end_cut         (beat_end_cut),
     .beat_end_match       (beat_end_match),
+    .beat_end_newer       (beat_end_newer),
     .beat_dllp_valid      (beat_dllp_valid),
     .beat_dllp_crc_ok     (beat_dllp_crc_ok),
     .beat_loss            (beat_loss),
@@ -358,6 +366,9 @@ module ltc_port #(
     .alloc_len            (frm_start_len),
     .alloc_base           (alloc_base),
     .alloc_first          (alloc_first),
+    .block_entered        (block_entered),
+    .beat_next_cont_count (beat_next_cont_count),
+    .beat_next_end        (beat_next_end),
     .beat_dw              (beat_dw),
     .beat_cont_count      (beat_cont_count),
     .beat_end             (beat_end),
@@ -365,6 +376,7 @@ module ltc_port #(
     .beat_end_nullified   (beat_end_nullified),
     .beat_end_cut         (beat_end_cut),
     .beat_end_match       (beat_end_match),
+    .beat_end_newer       (beat_end_newer),
     .beat_dllp_valid      (beat_dllp_valid),
     .beat_dllp_crc_ok     (beat_dllp_crc_ok),
     .beat_loss            (beat_loss),
@@ -546,6 +558,6 @@ module ltc_port #(
 
   // SCAN
   // The chains are stitched in the layout, so the RTL only ties the outputs.
-  assign scan_out = 20'd0;
+  assign scan_out = 32'd0;
 
 endmodule

@@ -179,7 +179,7 @@ module ltc_port_fifo #(
     end
   end
 
-  // Write pointer
+  // Write pointer, held in reset and cleared by the handshake
   logic [POINTER_WIDTH-1:0] write_position_next;
 
   assign write_position_next = pointer_step(write_position_q);
@@ -209,29 +209,36 @@ module ltc_port_fifo #(
   end
 
   always_ff @(posedge pclk) begin
-    write_settled_q <= write_zero_q & ~write_beat;
-  end
-
-  // Reset handshake: request while in reset, release once acknowledged, then wait for the
-  // acknowledge to fall before running or requesting again.
-  always_ff @(posedge pclk) begin
-    if (write_release_q) begin
-      write_request_q <= ~write_sees_ack & pclk_rst;
-      write_release_q <= write_sees_ack;
-    end else if (write_request_q) begin
-      if (!pclk_rst && write_sees_ack && write_settled_q) begin
-        write_request_q <= 1'b0;
-        write_release_q <= 1'b1;
-      end
+    if (pclk_rst) begin
+      write_settled_q <= 1'b0;
     end else begin
-      write_request_q <= pclk_rst;
-      write_release_q <= 1'b0;
+      write_settled_q <= write_zero_q & ~write_beat;
     end
   end
 
-  // Acknowledge a read side request once this side's pointer is cleared and settled
+  // Reset handshake: request while in reset, release once acknowledged, then wait for the
+  // acknowledge to fall before running or requesting again. A side in reset never
+  // acknowledges, so from any power-on state each side soon sees a low acknowledge and requests.
   always_ff @(posedge pclk) begin
-    write_ack_q <= write_sees_request & write_settled_q;
+    if (pclk_rst) begin
+      write_request_q <= ~(write_release_q & write_sees_ack);
+      write_release_q <= write_release_q & write_sees_ack;
+    end else if (write_release_q) begin
+      write_request_q <= 1'b0;
+      write_release_q <= write_sees_ack;
+    end else if (write_request_q && write_sees_ack && write_settled_q) begin
+      write_request_q <= 1'b0;
+      write_release_q <= 1'b1;
+    end
+  end
+
+  // Acknowledge a read side request out of reset, with this side's pointer cleared and settled
+  always_ff @(posedge pclk) begin
+    if (pclk_rst) begin
+      write_ack_q <= 1'b0;
+    end else begin
+      write_ack_q <= write_sees_request & write_settled_q;
+    end
   end
 
   // =========================================================================
@@ -276,7 +283,7 @@ module ltc_port_fifo #(
   // Held in reset or disabled with the handshake complete: nothing to do until a local change
   assign read_parked = read_request_q & ~read_release_q & read_reset & read_sees_ack & read_settled_q & ~read_sees_request & ~read_ack_q;
 
-  // Read pointer
+  // Read pointer, held in reset and cleared by the handshake
   logic [POINTER_WIDTH-1:0] read_position_next;
 
   assign read_position_next = pointer_step(read_position_q);
@@ -302,27 +309,34 @@ module ltc_port_fifo #(
   end
 
   always_ff @(posedge core_clk) begin
-    read_settled_q <= read_zero_q & ~read_pop;
+    if (core_rst) begin
+      read_settled_q <= 1'b0;
+    end else begin
+      read_settled_q <= read_zero_q & ~read_pop;
+    end
   end
 
-  // Reset handshake, as on the write side
+  // Reset handshake, as on the write side. A disable stops the side like a reset, but the side
+  // still acknowledges, so that a pclk reset of a disabled port completes.
   always_ff @(posedge core_clk) begin
-    if (read_release_q) begin
-      read_request_q <= ~read_sees_ack & read_reset;
+    if (read_reset) begin
+      read_request_q <= ~(read_release_q & read_sees_ack);
+      read_release_q <= read_release_q & read_sees_ack;
+    end else if (read_release_q) begin
+      read_request_q <= 1'b0;
       read_release_q <= read_sees_ack;
-    end else if (read_request_q) begin
-      if (!read_reset && read_sees_ack && read_settled_q) begin
-        read_request_q <= 1'b0;
-        read_release_q <= 1'b1;
-      end
-    end else begin
-      read_request_q <= read_reset;
-      read_release_q <= 1'b0;
+    end else if (read_request_q && read_sees_ack && read_settled_q) begin
+      read_request_q <= 1'b0;
+      read_release_q <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    read_ack_q <= read_sees_request & read_settled_q;
+    if (core_rst) begin
+      read_ack_q <= 1'b0;
+    end else begin
+      read_ack_q <= read_sees_request & read_settled_q;
+    end
   end
 
   // The write side starts only after the read side runs, so the first beats never wait on

@@ -12,6 +12,11 @@ module ltc_port_formatter (
   input  logic [10:0]  alloc_len,
   output logic [16:0]  alloc_base,            // one cycle later
   output logic [16:0]  alloc_first,           // one cycle later
+  output logic         block_entered,         // the beat three cycles back entered a new number block
+
+  // BEAT ONE CYCLE BEFORE IT LEAVES THE HOLDING BUFFER
+  input  logic [2:0]   beat_next_cont_count,
+  input  logic         beat_next_end,
 
   // BEAT LEAVING THE HOLDING BUFFER, FIELDS ZERO WHEN NO BEAT
   input  logic [127:0] beat_dw,               // TLP in progress, then DLLPs, then new TLP
@@ -21,6 +26,7 @@ module ltc_port_formatter (
   input  logic         beat_end_nullified,
   input  logic         beat_end_cut,
   input  logic         beat_end_match,
+  input  logic         beat_end_newer,
   input  logic [1:0]   beat_dllp_valid,
   input  logic [1:0]   beat_dllp_crc_ok,
   input  logic         beat_loss,
@@ -76,6 +82,21 @@ module ltc_port_formatter (
     input logic [95:0] payload
   );
     make_record = {kind, 3'b000, number, flags, payload};
+  endfunction
+
+  // Data records of a beat with total DWs pending. A full group is held until a further DW or
+  // the end shows whether it is the last.
+  function automatic logic [1:0] records_of(input logic [2:0] total, input logic tlp_end);
+    case (total)
+      3'd0:    records_of = 2'd0;
+      3'd1:    records_of = tlp_end ? 2'd1 : 2'd0;
+      3'd2:    records_of = tlp_end ? 2'd1 : 2'd0;
+      3'd3:    records_of = tlp_end ? 2'd1 : 2'd0;
+      3'd4:    records_of = tlp_end ? 2'd2 : 2'd1;
+      3'd5:    records_of = tlp_end ? 2'd2 : 2'd1;
+      3'd6:    records_of = tlp_end ? 2'd2 : 2'd1;
+      default: records_of = 2'd2;
+    endcase
   endfunction
 
   // floor(x / 3) for x below 128
@@ -136,6 +157,20 @@ module ltc_port_formatter (
   assign alloc_base  = beat_number;
   assign alloc_first = next_q + {7'b0, count_q} + {14'b0, {1'b0, count_dllps_q} + {1'b0, split_dllps_q}};
   assign next_record = beat_number;
+
+  // NUMBER BLOCK
+  // Both terms are flops, so the matcher's valid bits see the block change without an adder.
+  logic block_bit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst | restart) begin
+      block_bit_q <= 1'b0;
+    end else begin
+      block_bit_q <= next_q[15];
+    end
+  end
+
+  assign block_entered = next_q[15] ^ block_bit_q;
 
   // DROP WATERMARK
   logic [16:0] watermark_q;
@@ -204,7 +239,6 @@ module ltc_port_formatter (
   logic         tlp_record;
   logic         tlp_end;
   logic         header_take;
-  logic [2:0]   in_count;
   logic [31:0]  in_dw [4];
   logic [2:0]   total;
   logic [31:0]  stream [7];
@@ -221,11 +255,45 @@ module ltc_port_formatter (
   logic [127:0] end_record;
   logic [16:0]  number_plus1;
 
-  assign tlp_record  = (mode_q == MODE_RECORD);
-  assign tlp_end     = (mode_q != MODE_IDLE) & beat_end;
-  assign header_take = header_wait_q & (beat_cont_count != 3'd0);
-  assign in_count    = tlp_record ? beat_cont_count - {2'b0, header_take} : 3'd0;
-  assign total       = tlp_record ? {1'b0, pend_count_q} + in_count : 3'd0;
+  // DW counts are worked out a cycle ahead for every pending count and header state, from
+  // the beat one stage before, so that only a selection by the context is left here.
+  logic [2:0] total_table_q [4][2];
+  logic [1:0] records_table_q [4][2];
+  logic       cont_nonzero_q;
+  logic [2:0] total_table [4][2];
+  logic [1:0] records_table [4][2];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 2; w++) begin
+        total_table[p][w]   = 3'(p) + beat_next_cont_count - {2'b0, (w == 1) & (beat_next_cont_count != 3'd0)};
+        records_table[p][w] = records_of(total_table[p][w], beat_next_end);
+      end
+    end
+  end
+
+  // Without a beat the tables hold the counts of an empty one.
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int w = 0; w < 2; w++) begin
+          total_table_q[p][w]   <= 3'(p);
+          records_table_q[p][w] <= 2'd0;
+        end
+      end
+      cont_nonzero_q <= 1'b0;
+    end else begin
+      total_table_q   <= total_table;
+      records_table_q <= records_table;
+      cont_nonzero_q  <= beat_next_cont_count != 3'd0;
+    end
+  end
+
+  assign tlp_record   = (mode_q == MODE_RECORD);
+  assign tlp_end      = (mode_q != MODE_IDLE) & beat_end;
+  assign header_take  = header_wait_q & cont_nonzero_q;
+  assign total        = tlp_record ? total_table_q[pend_count_q][header_wait_q] : 3'd0;
+  assign data_records = tlp_record ? records_table_q[pend_count_q][header_wait_q] : 2'd0;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -250,20 +318,6 @@ module ltc_port_formatter (
         end
       end
     end
-  end
-
-  // A full group is held until a further DW or the end shows whether it is the last.
-  always_comb begin
-    case (total)
-      3'd0:    data_records = 2'd0;
-      3'd1:    data_records = tlp_end ? 2'd1 : 2'd0;
-      3'd2:    data_records = tlp_end ? 2'd1 : 2'd0;
-      3'd3:    data_records = tlp_end ? 2'd1 : 2'd0;
-      3'd4:    data_records = tlp_end ? 2'd2 : 2'd1;
-      3'd5:    data_records = tlp_end ? 2'd2 : 2'd1;
-      3'd6:    data_records = tlp_end ? 2'd2 : 2'd1;
-      default: data_records = 2'd2;
-    endcase
   end
 
   assign lcrc_bad  = ~beat_end_lcrc_ok & ~beat_end_nullified & ~beat_end_cut;
@@ -295,7 +349,7 @@ module ltc_port_formatter (
 
   // Candidate end
   assign end_good    = beat_end_lcrc_ok & ~beat_end_nullified & ~beat_end_cut;
-  assign end_backref = beat_end_match & end_good;
+  assign end_backref = beat_end_match & beat_end_newer & end_good;
   assign end_flags   = end_backref ? 8'd0 : {4'b0, beat_end_cut, beat_end_nullified, lcrc_bad, ~beat_end_match & ~beat_end_cut};
   assign end_record  = make_record(end_backref ? KIND_BACKREF : KIND_MISMATCH, first_q, end_flags,
                                    {ts_value, 8'b0, seq_q, len_q, target_q});

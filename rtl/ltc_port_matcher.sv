@@ -33,6 +33,7 @@ module ltc_port_matcher (
   // NUMBERING
   input  logic [16:0]  alloc_base,            // beat in stage 1
   input  logic [16:0]  alloc_first,           // beat in stage 1
+  input  logic         block_entered,         // beat in stage 3 entered a new number block
   input  logic [16:0]  watermark,
   input  logic         fold_enable,
 
@@ -44,6 +45,10 @@ module ltc_port_matcher (
   output logic [63:0]  win_write_data,
   input  logic [63:0]  win_read_data,
 
+  // BEAT ONE CYCLE BEFORE IT LEAVES
+  output logic [2:0]   beat_next_cont_count,
+  output logic         beat_next_end,
+
   // BEAT LEAVING THE HOLDING BUFFER, FIELDS ZERO WHEN NO BEAT
   output logic [127:0] beat_dw,
   output logic [2:0]   beat_cont_count,
@@ -52,6 +57,7 @@ module ltc_port_matcher (
   output logic         beat_end_nullified,
   output logic         beat_end_cut,
   output logic         beat_end_match,
+  output logic         beat_end_newer,        // the candidate's original is still newer than the watermark
   output logic [1:0]   beat_dllp_valid,
   output logic [1:0]   beat_dllp_crc_ok,
   output logic         beat_loss,
@@ -183,7 +189,9 @@ module ltc_port_matcher (
       base_q[k]  <= base_q[k-1];
       first_q[k] <= first_q[k-1];
     end
-    for (int k = 3; k <= READ; k++) begin
+    sampled_q[3] <= sampled_q[2] & ~block_entered;
+    sampled_q[4] <= sampled_q[3] & ~block_entered;
+    for (int k = 5; k <= READ; k++) begin
       sampled_q[k] <= sampled_q[k-1];
     end
   end
@@ -252,7 +260,18 @@ module ltc_port_matcher (
   // pin, so both see the window in the order of the wire. A clear in the same edge comes
   // later on the wire than the write, so it wins.
   logic [255:0] valid_q;
+  logic         last_write_valid_q;           // the write that left the pin one cycle back
+  logic [7:0]   last_write_seq_q;
+  logic         lookup_spared;
 
+  always_ff @(posedge clk) begin
+    last_write_valid_q <= write_valid_q;
+    last_write_seq_q   <= write_seq_q;
+  end
+
+  // The block clear belongs after the ends of the beat now in stage 3. The writes of the two
+  // later ends have left the pin by now, so it spares them, and it kills the lookups of its
+  // own beat and the next, which sampled the bits before it arrived.
   always_ff @(posedge clk) begin
     if (rst | flush | window_clear) begin
       valid_q <= '0;
@@ -262,13 +281,17 @@ module ltc_port_matcher (
           valid_q[i] <= 1'b0;
         end else if (write_valid_q & (write_seq_q == 8'(i))) begin
           valid_q[i] <= 1'b1;
+        end else if (block_entered & ~(last_write_valid_q & (last_write_seq_q == 8'(i)))) begin
+          valid_q[i] <= 1'b0;
         end
       end
     end
   end
 
+  assign lookup_spared = last_write_valid_q & (last_write_seq_q == lookup_seq_q);
+
   always_ff @(posedge clk) begin
-    sampled_q[2] <= lookup_valid_q & valid_q[lookup_seq_q];
+    sampled_q[2] <= lookup_valid_q & valid_q[lookup_seq_q] & (~block_entered | lookup_spared);
   end
 
   // COMPARE (edge 5 data in, edge 6 result)
@@ -314,20 +337,28 @@ module ltc_port_matcher (
   assign fold = candidate & short_end & short_good & (short_lcrc == entry_lcrc_q);
 
   // A long candidate's end reaches stage 7 after its STP, with the entry it was compared to.
+  // The watermark may have passed the entry's record since, so it is checked again.
   logic [31:0] tlp_entry_lcrc_q;
+  logic [16:0] tlp_entry_number_q;
   logic        end_match;
+  logic [16:0] end_age;
+  logic        end_newer;
 
   always_ff @(posedge clk) begin
     if (control_q[HOLD-1].start) begin
-      tlp_entry_lcrc_q <= entry_lcrc_q;
+      tlp_entry_lcrc_q   <= entry_lcrc_q;
+      tlp_entry_number_q <= entry_number_q;
     end
   end
 
   assign end_match = data_q[HOLD-1].end_lcrc == tlp_entry_lcrc_q;
+  assign end_age   = tlp_entry_number_q - watermark;
+  assign end_newer = (end_age != 17'd0) & ~end_age[16];
 
   logic        fold_q;
   logic        candidate_q;
   logic        end_match_q;
+  logic        end_newer_q;
   logic [16:0] target_q;
 
   always_ff @(posedge clk) begin
@@ -335,10 +366,12 @@ module ltc_port_matcher (
       fold_q      <= 1'b0;
       candidate_q <= 1'b0;
       end_match_q <= 1'b0;
+      end_newer_q <= 1'b0;
     end else begin
       fold_q      <= control_q[HOLD-1].start & fold;
       candidate_q <= control_q[HOLD-1].start & candidate & ~short_end;
       end_match_q <= control_q[HOLD-1].end_flag & end_match;
+      end_newer_q <= control_q[HOLD-1].end_flag & end_newer;
     end
   end
 
@@ -347,6 +380,8 @@ module ltc_port_matcher (
   end
 
   // OUTPUT
+  assign beat_next_cont_count = control_q[HOLD-1].cont_count;
+  assign beat_next_end        = control_q[HOLD-1].end_flag;
   assign beat_dw              = data_q[HOLD].dw;
   assign beat_cont_count      = control_q[HOLD].cont_count;
   assign beat_end             = control_q[HOLD].end_flag;
@@ -354,6 +389,7 @@ module ltc_port_matcher (
   assign beat_end_nullified   = control_q[HOLD].end_nullified;
   assign beat_end_cut         = control_q[HOLD].end_cut;
   assign beat_end_match       = end_match_q;
+  assign beat_end_newer       = end_newer_q;
   assign beat_dllp_valid      = control_q[HOLD].dllp_valid;
   assign beat_dllp_crc_ok     = control_q[HOLD].dllp_crc_ok;
   assign beat_loss            = control_q[HOLD].loss;

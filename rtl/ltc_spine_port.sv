@@ -5,6 +5,8 @@ module ltc_spine_port (
   input  logic         port_gate_enable,
 
   // PARTITION
+  input  logic         link_active,
+  input  logic         busy,
   input  logic         win_lookup_valid,
   input  logic [7:0]   win_lookup_seq,
   input  logic         win_write_valid,
@@ -29,7 +31,6 @@ module ltc_spine_port (
   // WINDOW BANK
   output logic [1:0]   bank_read_enable,
   output logic [6:0]   bank_read_index,
-  output logic         bank_read_select,
   output logic [1:0]   bank_write_enable,
   output logic [6:0]   bank_write_index,
   output logic [63:0]  bank_write_data,
@@ -39,6 +40,11 @@ module ltc_spine_port (
   output logic [1:0]   merge_valid,
   output logic [255:0] merge_data,
   input  logic [16:0]  merge_drop_number,
+
+  // GATE CONTROL
+  output logic         link_seen,
+  output logic         busy_seen,
+  output logic         port_edge,
 
   // TIMESTAMP AND PARTNER
   input  logic [47:0]  timestamp,
@@ -62,11 +68,11 @@ module ltc_spine_port (
   logic [1:0]   record_taken;
   logic [1:0]   read_enable_q;
   logic [6:0]   read_index_q;
-  logic         read_select_q;
   logic [1:0]   write_enable_q;
   logic [6:0]   write_index_q;
   logic [63:0]  write_data_q;
   logic [63:0]  read_data_q;
+  logic         busy_q;
   logic [1:0]   stage1_valid_q;
   logic [255:0] stage1_data_q;
   logic [1:0]   stage2_valid_q;
@@ -97,6 +103,22 @@ module ltc_spine_port (
   assign write_taken  = win_write_valid & port_edge_q;
   assign record_taken = rec_valid & {2{port_edge_q}};
 
+  // GATE TERMS
+  // Link activity is synchronized and busy registered here, above the pins,
+  // so that only registered levels cross the die to the gate control.
+  ltc_sync u_link_sync (
+    .clk (clk),
+    .d   (link_active),
+    .q   (link_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    busy_q <= busy;
+  end
+
+  assign busy_seen = busy_q;
+  assign port_edge = port_edge_q;
+
   // WINDOW ACCESS (edge 1)
   // The bank is decoded here, on the short hop from the partition pins,
   // so that the long hop to the SRAM pins has no logic.
@@ -104,13 +126,9 @@ module ltc_spine_port (
     if (rst) begin
       read_enable_q  <= '0;
       write_enable_q <= '0;
-      read_select_q  <= 1'b0;
     end else begin
       read_enable_q  <= {lookup_taken & win_lookup_seq[0], lookup_taken & ~win_lookup_seq[0]};
       write_enable_q <= {write_taken & win_write_seq[0], write_taken & ~win_write_seq[0]};
-      if (lookup_taken) begin
-        read_select_q <= win_lookup_seq[0];
-      end
     end
   end
 
@@ -122,7 +140,6 @@ module ltc_spine_port (
 
   assign bank_read_enable  = read_enable_q;
   assign bank_read_index   = read_index_q;
-  assign bank_read_select  = read_select_q;
   assign bank_write_enable = write_enable_q;
   assign bank_write_index  = write_index_q;
   assign bank_write_data   = write_data_q;
@@ -135,6 +152,9 @@ module ltc_spine_port (
   assign win_read_data = read_data_q;
 
   // RECORDS TO THE MERGE
+  // The first stage sits above the pins. The second is the merge's input
+  // register, which the placer puts beside the merge, because the merge's
+  // accept logic leaves no time for the hop along the spine.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid_q <= '0;
@@ -206,6 +226,9 @@ module ltc_spine_port (
   assign reg_addr  = addr_q;
   assign reg_wdata = wdata_q;
   assign bus_ack   = ack_q;
-  assign bus_rdata = rdata_q;
+
+  // Read data is zero unless this port has the request, so the decoder
+  // can OR the eight ports' data without a select.
+  assign bus_rdata = rdata_q & {32{req_q}};
 
 endmodule

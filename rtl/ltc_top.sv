@@ -23,64 +23,64 @@ module ltc_top (
   input  logic         pcs0_valid,
   input  logic         pcs0_block,
   input  logic [1:0]   pcs0_sync,
-  input  logic [19:0]  scan_in_port0,
-  output logic [19:0]  scan_out_port0,
+  input  logic [31:0]  scan_in_port0,
+  output logic [31:0]  scan_out_port0,
   input  logic         pclk1,
   input  logic         pclk1_rst_n,
   input  logic [127:0] pcs1_data,
   input  logic         pcs1_valid,
   input  logic         pcs1_block,
   input  logic [1:0]   pcs1_sync,
-  input  logic [19:0]  scan_in_port1,
-  output logic [19:0]  scan_out_port1,
+  input  logic [31:0]  scan_in_port1,
+  output logic [31:0]  scan_out_port1,
   input  logic         pclk2,
   input  logic         pclk2_rst_n,
   input  logic [127:0] pcs2_data,
   input  logic         pcs2_valid,
   input  logic         pcs2_block,
   input  logic [1:0]   pcs2_sync,
-  input  logic [19:0]  scan_in_port2,
-  output logic [19:0]  scan_out_port2,
+  input  logic [31:0]  scan_in_port2,
+  output logic [31:0]  scan_out_port2,
   input  logic         pclk3,
   input  logic         pclk3_rst_n,
   input  logic [127:0] pcs3_data,
   input  logic         pcs3_valid,
   input  logic         pcs3_block,
   input  logic [1:0]   pcs3_sync,
-  input  logic [19:0]  scan_in_port3,
-  output logic [19:0]  scan_out_port3,
+  input  logic [31:0]  scan_in_port3,
+  output logic [31:0]  scan_out_port3,
   input  logic         pclk4,
   input  logic         pclk4_rst_n,
   input  logic [127:0] pcs4_data,
   input  logic         pcs4_valid,
   input  logic         pcs4_block,
   input  logic [1:0]   pcs4_sync,
-  input  logic [19:0]  scan_in_port4,
-  output logic [19:0]  scan_out_port4,
+  input  logic [31:0]  scan_in_port4,
+  output logic [31:0]  scan_out_port4,
   input  logic         pclk5,
   input  logic         pclk5_rst_n,
   input  logic [127:0] pcs5_data,
   input  logic         pcs5_valid,
   input  logic         pcs5_block,
   input  logic [1:0]   pcs5_sync,
-  input  logic [19:0]  scan_in_port5,
-  output logic [19:0]  scan_out_port5,
+  input  logic [31:0]  scan_in_port5,
+  output logic [31:0]  scan_out_port5,
   input  logic         pclk6,
   input  logic         pclk6_rst_n,
   input  logic [127:0] pcs6_data,
   input  logic         pcs6_valid,
   input  logic         pcs6_block,
   input  logic [1:0]   pcs6_sync,
-  input  logic [19:0]  scan_in_port6,
-  output logic [19:0]  scan_out_port6,
+  input  logic [31:0]  scan_in_port6,
+  output logic [31:0]  scan_out_port6,
   input  logic         pclk7,
   input  logic         pclk7_rst_n,
   input  logic [127:0] pcs7_data,
   input  logic         pcs7_valid,
   input  logic         pcs7_block,
   input  logic [1:0]   pcs7_sync,
-  input  logic [19:0]  scan_in_port7,
-  output logic [19:0]  scan_out_port7,
+  input  logic [31:0]  scan_in_port7,
+  output logic [31:0]  scan_out_port7,
 
   // CAPTURE MEMORY
   input  logic         mem_clk,
@@ -108,6 +108,7 @@ module ltc_top (
   logic mem_root;
   logic core_rst_n_sync;
   logic core_rst;
+  logic stream_rst_n_sync;
 
   ltc_clock_mux u_mux_core (
     .clk_func  (core_clk),
@@ -131,12 +132,23 @@ module ltc_top (
 
   assign core_rst = ~core_rst_n_sync;
 
+  // The configuration stream's ready and valid are gated by a synchronizer
+  // of their own beside the stream pins, off the core reset tree.
+  ltc_reset_sync u_stream_reset_sync (
+    .clk       (core_root),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (stream_rst_n_sync)
+  );
+
   // PER-PORT NETS
   logic [7:0]   pclk_root;
   logic [7:0]   port_clk;
   logic [7:0]   window_clk;
   logic [7:0]   link_active;
   logic [7:0]   port_busy;
+  logic [7:0]   link_seen;
+  logic [7:0]   busy_seen;
+  logic [7:0]   port_edge;
   logic [7:0]   lookup_valid;
   logic [7:0]   lookup_seq [8];
   logic [7:0]   write_valid;
@@ -161,7 +173,6 @@ module ltc_top (
   logic [31:0]  reg_rdata [8];
   logic [1:0]   bank_read_enable [8];
   logic [6:0]   bank_read_index [8];
-  logic [7:0]   bank_read_select;
   logic [1:0]   bank_write_enable [8];
   logic [6:0]   bank_write_index [8];
   logic [63:0]  bank_write_data [8];
@@ -198,7 +209,7 @@ module ltc_top (
   logic [135:0]  merge_drop_number;
   logic [255:0]  merge_drop_count;
   logic          merge_busy;
-  logic          word_valid;
+  logic [3:0]    word_lanes;
   logic [511:0]  word_data;
   logic          buffer_room;
   logic          buffer_discard;
@@ -207,6 +218,7 @@ module ltc_top (
   logic          buffer_read;
   logic [511:0]  buffer_data;
   logic [6:0]    buffer_count;
+  logic          buffer_available;
   logic          buffer_flush;
   logic          buffer_read_discard;
   logic [15:0]   burst_count_gray;
@@ -285,6 +297,11 @@ module ltc_top (
     .clk               (core_root),
     .rst               (core_rst),
     .port_gate_enable  (gate_port_enable[0]),
+    .link_active       (link_active[0]),
+    .busy              (port_busy[0]),
+    .link_seen         (link_seen[0]),
+    .busy_seen         (busy_seen[0]),
+    .port_edge         (port_edge[0]),
     .win_lookup_valid  (lookup_valid[0]),
     .win_lookup_seq    (lookup_seq[0]),
     .win_write_valid   (write_valid[0]),
@@ -307,7 +324,6 @@ module ltc_top (
     .reg_rdata         (reg_rdata[0]),
     .bank_read_enable  (bank_read_enable[0]),
     .bank_read_index   (bank_read_index[0]),
-    .bank_read_select  (bank_read_select[0]),
     .bank_write_enable (bank_write_enable[0]),
     .bank_write_index  (bank_write_index[0]),
     .bank_write_data   (bank_write_data[0]),
@@ -332,7 +348,6 @@ module ltc_top (
     .clk          (window_clk[0]),
     .read_enable  (bank_read_enable[0]),
     .read_index   (bank_read_index[0]),
-    .read_select  (bank_read_select[0]),
     .write_enable (bank_write_enable[0]),
     .write_index  (bank_write_index[0]),
     .write_data   (bank_write_data[0]),
@@ -404,6 +419,11 @@ module ltc_top (
     .clk               (core_root),
     .rst               (core_rst),
     .port_gate_enable  (gate_port_enable[1]),
+    .link_active       (link_active[1]),
+    .busy              (port_busy[1]),
+    .link_seen         (link_seen[1]),
+    .busy_seen         (busy_seen[1]),
+    .port_edge         (port_edge[1]),
     .win_lookup_valid  (lookup_valid[1]),
     .win_lookup_seq    (lookup_seq[1]),
     .win_write_valid   (write_valid[1]),
@@ -426,7 +446,6 @@ module ltc_top (
     .reg_rdata         (reg_rdata[1]),
     .bank_read_enable  (bank_read_enable[1]),
     .bank_read_index   (bank_read_index[1]),
-    .bank_read_select  (bank_read_select[1]),
     .bank_write_enable (bank_write_enable[1]),
     .bank_write_index  (bank_write_index[1]),
     .bank_write_data   (bank_write_data[1]),
@@ -451,7 +470,6 @@ module ltc_top (
     .clk          (window_clk[1]),
     .read_enable  (bank_read_enable[1]),
     .read_index   (bank_read_index[1]),
-    .read_select  (bank_read_select[1]),
     .write_enable (bank_write_enable[1]),
     .write_index  (bank_write_index[1]),
     .write_data   (bank_write_data[1]),
@@ -523,6 +541,11 @@ module ltc_top (
     .clk               (core_root),
     .rst               (core_rst),
     .port_gate_enable  (gate_port_enable[2]),
+    .link_active       (link_active[2]),
+    .busy              (port_busy[2]),
+    .link_seen         (link_seen[2]),
+    .busy_seen         (busy_seen[2]),
+    .port_edge         (port_edge[2]),
     .win_lookup_valid  (lookup_valid[2]),
     .win_lookup_seq    (lookup_seq[2]),
     .win_write_valid   (write_valid[2]),
@@ -545,7 +568,6 @@ module ltc_top (
     .reg_rdata         (reg_rdata[2]),
     .bank_read_enable  (bank_read_enable[2]),
     .bank_read_index   (bank_read_index[2]),
-    .bank_read_select  (bank_read_select[2]),
     .bank_write_enable (bank_write_enable[2]),
     .bank_write_index  (bank_write_index[2]),
     .bank_write_data   (bank_write_data[2]),
@@ -570,7 +592,6 @@ module ltc_top (
     .clk          (window_clk[2]),
     .read_enable  (bank_read_enable[2]),
     .read_index   (bank_read_index[2]),
-    .read_select  (bank_read_select[2]),
     .write_enable (bank_write_enable[2]),
     .write_index  (bank_write_index[2]),
     .write_data   (bank_write_data[2]),
@@ -642,6 +663,11 @@ module ltc_top (
     .clk               (core_root),
     .rst               (core_rst),
     .port_gate_enable  (gate_port_enable[3]),
+    .link_active       (link_active[3]),
+    .busy              (port_busy[3]),
+    .link_seen         (link_seen[3]),
+    .busy_seen         (busy_seen[3]),
+    .port_edge         (port_edge[3]),
     .win_lookup_valid  (lookup_valid[3]),
     .win_lookup_seq    (lookup_seq[3]),
     .win_write_valid   (write_valid[3]),
@@ -664,7 +690,6 @@ module ltc_top (
     .reg_rdata         (reg_rdata[3]),
     .bank_read_enable  (bank_read_enable[3]),
     .bank_read_index   (bank_read_index[3]),
-    .bank_read_select  (bank_read_select[3]),
     .bank_write_enable (bank_write_enable[3]),
     .bank_write_index  (bank_write_index[3]),
     .bank_write_data   (bank_write_data[3]),
@@ -689,7 +714,6 @@ module ltc_top (
     .clk          (window_clk[3]),
     .read_enable  (bank_read_enable[3]),
     .read_index   (bank_read_index[3]),
-    .read_select  (bank_read_select[3]),
     .write_enable (bank_write_enable[3]),
     .write_index  (bank_write_index[3]),
     .write_data   (bank_write_data[3]),
@@ -761,6 +785,11 @@ module ltc_top (
     .clk               (core_root),
     .rst               (core_rst),
     .port_gate_enable  (gate_port_enable[4]),
+    .link_active       (link_active[4]),
+    .busy              (port_busy[4]),
+    .link_seen         (link_seen[4]),
+    .busy_seen         (busy_seen[4]),
+    .port_edge         (port_edge[4]),
     .win_lookup_valid  (lookup_valid[4]),
     .win_lookup_seq    (lookup_seq[4]),
     .win_write_valid   (write_valid[4]),
@@ -783,7 +812,6 @@ module ltc_top (
     .reg_rdata         (reg_rdata[4]),
     .bank_read_enable  (bank_read_enable[4]),
     .bank_read_index   (bank_read_index[4]),
-    .bank_read_select  (bank_read_select[4]),
     .bank_write_enable (bank_write_enable[4]),
     .bank_write_index  (bank_write_index[4]),
     .bank_write_data   (bank_write_data[4]),
@@ -808,7 +836,6 @@ module ltc_top (
     .clk          (window_clk[4]),
     .read_enable  (bank_read_enable[4]),
     .read_index   (bank_read_index[4]),
-    .read_select  (bank_read_select[4]),
     .write_enable (bank_write_enable[4]),
     .write_index  (bank_write_index[4]),
     .write_data   (bank_write_data[4]),
@@ -880,6 +907,11 @@ module ltc_top (
     .clk               (core_root),
     .rst               (core_rst),
     .port_gate_enable  (gate_port_enable[5]),
+    .link_active       (link_active[5]),
+    .busy              (port_busy[5]),
+    .link_seen         (link_seen[5]),
+    .busy_seen         (busy_seen[5]),
+    .port_edge         (port_edge[5]),
     .win_lookup_valid  (lookup_valid[5]),
     .win_lookup_seq    (lookup_seq[5]),
     .win_write_valid   (write_valid[5]),
@@ -902,7 +934,6 @@ module ltc_top (
     .reg_rdata         (reg_rdata[5]),
     .bank_read_enable  (bank_read_enable[5]),
     .bank_read_index   (bank_read_index[5]),
-    .bank_read_select  (bank_read_select[5]),
     .bank_write_enable (bank_write_enable[5]),
     .bank_write_index  (bank_write_index[5]),
     .bank_write_data   (bank_write_data[5]),
@@ -927,7 +958,6 @@ module ltc_top (
     .clk          (window_clk[5]),
     .read_enable  (bank_read_enable[5]),
     .read_index   (bank_read_index[5]),
-    .read_select  (bank_read_select[5]),
     .write_enable (bank_write_enable[5]),
     .write_index  (bank_write_index[5]),
     .write_data   (bank_write_data[5]),
@@ -999,6 +1029,11 @@ module ltc_top (
     .clk               (core_root),
     .rst               (core_rst),
     .port_gate_enable  (gate_port_enable[6]),
+    .link_active       (link_active[6]),
+    .busy              (port_busy[6]),
+    .link_seen         (link_seen[6]),
+    .busy_seen         (busy_seen[6]),
+    .port_edge         (port_edge[6]),
     .win_lookup_valid  (lookup_valid[6]),
     .win_lookup_seq    (lookup_seq[6]),
     .win_write_valid   (write_valid[6]),
@@ -1021,7 +1056,6 @@ module ltc_top (
     .reg_rdata         (reg_rdata[6]),
     .bank_read_enable  (bank_read_enable[6]),
     .bank_read_index   (bank_read_index[6]),
-    .bank_read_select  (bank_read_select[6]),
     .bank_write_enable (bank_write_enable[6]),
     .bank_write_index  (bank_write_index[6]),
     .bank_write_data   (bank_write_data[6]),
@@ -1046,7 +1080,6 @@ module ltc_top (
     .clk          (window_clk[6]),
     .read_enable  (bank_read_enable[6]),
     .read_index   (bank_read_index[6]),
-    .read_select  (bank_read_select[6]),
     .write_enable (bank_write_enable[6]),
     .write_index  (bank_write_index[6]),
     .write_data   (bank_write_data[6]),
@@ -1118,6 +1151,11 @@ module ltc_top (
     .clk               (core_root),
     .rst               (core_rst),
     .port_gate_enable  (gate_port_enable[7]),
+    .link_active       (link_active[7]),
+    .busy              (port_busy[7]),
+    .link_seen         (link_seen[7]),
+    .busy_seen         (busy_seen[7]),
+    .port_edge         (port_edge[7]),
     .win_lookup_valid  (lookup_valid[7]),
     .win_lookup_seq    (lookup_seq[7]),
     .win_write_valid   (write_valid[7]),
@@ -1140,7 +1178,6 @@ module ltc_top (
     .reg_rdata         (reg_rdata[7]),
     .bank_read_enable  (bank_read_enable[7]),
     .bank_read_index   (bank_read_index[7]),
-    .bank_read_select  (bank_read_select[7]),
     .bank_write_enable (bank_write_enable[7]),
     .bank_write_index  (bank_write_index[7]),
     .bank_write_data   (bank_write_data[7]),
@@ -1165,7 +1202,6 @@ module ltc_top (
     .clk          (window_clk[7]),
     .read_enable  (bank_read_enable[7]),
     .read_index   (bank_read_index[7]),
-    .read_select  (bank_read_select[7]),
     .write_enable (bank_write_enable[7]),
     .write_index  (bank_write_index[7]),
     .write_data   (bank_write_data[7]),
@@ -1182,6 +1218,7 @@ module ltc_top (
   ltc_cfg_decoder u_cfg_decoder (
     .clk                 (core_root),
     .rst                 (core_rst),
+    .stream_reset_n      (stream_rst_n_sync),
     .cfg_in_valid        (cfg_in_valid),
     .cfg_in_data         (cfg_in_data),
     .cfg_in_ready        (cfg_in_ready),
@@ -1202,7 +1239,7 @@ module ltc_top (
     .bresp_errors_gray   (bresp_errors_gray),
     .drop_count          (merge_drop_count),
     .merge_busy          (merge_busy),
-    .gate_port_enable    (gate_port_enable),
+    .gate_port_edge      (port_edge),
     .gate_merge_enable   (gate_merge_enable),
     .access_pending      (access_pending),
     .merge_access        (merge_access),
@@ -1220,8 +1257,9 @@ module ltc_top (
     .pclk_rst_n         ({pclk7_rst_n, pclk6_rst_n, pclk5_rst_n, pclk4_rst_n,
                           pclk3_rst_n, pclk2_rst_n, pclk1_rst_n, pclk0_rst_n}),
     .mem_rst_n          (mem_rst_n),
-    .link_active        (link_active),
-    .port_busy          (port_busy),
+    .link_seen          (link_seen),
+    .busy_seen          (busy_seen),
+    .port_edge          (port_edge),
     .port_enable        (port_enable),
     .gate_force         (gate_force),
     .holdoff            (holdoff),
@@ -1252,8 +1290,8 @@ module ltc_top (
     .flush             (flush),
     .idle_flush_cycles (idle_flush_cycles),
     .busy              (merge_busy),
-    .word_valid        (word_valid),
-    .word_data         (word_data),
+    .lane_write        (word_lanes),
+    .lane_data         (word_data),
     .buffer_room       (buffer_room),
     .buffer_discard    (buffer_discard),
     .buffer_busy       (buffer_busy),
@@ -1263,7 +1301,7 @@ module ltc_top (
   ltc_capture_buffer u_capture (
     .core_clk           (merge_clk),
     .core_rst_n         (core_rst_n),
-    .write_valid        (word_valid),
+    .write_lanes        (word_lanes),
     .write_data         (word_data),
     .write_room         (buffer_room),
     .write_discard      (buffer_discard),
@@ -1274,6 +1312,7 @@ module ltc_top (
     .read_enable        (buffer_read),
     .read_data          (buffer_data),
     .read_count         (buffer_count),
+    .read_available     (buffer_available),
     .read_flush         (buffer_flush),
     .read_discard       (buffer_read_discard)
   );
@@ -1285,6 +1324,7 @@ module ltc_top (
     .ring_size           (ring_size),
     .ring_restart_toggle (ring_restart_toggle),
     .buffer_count        (buffer_count),
+    .buffer_available    (buffer_available),
     .buffer_data         (buffer_data),
     .buffer_read         (buffer_read),
     .buffer_flush        (buffer_flush),

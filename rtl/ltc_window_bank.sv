@@ -3,7 +3,6 @@ module ltc_window_bank (
   input  logic        clk,
   input  logic [1:0]  read_enable,
   input  logic [6:0]  read_index,
-  input  logic        read_select,
   input  logic [1:0]  write_enable,
   input  logic [6:0]  write_index,
   input  logic [63:0] write_data,
@@ -12,7 +11,7 @@ module ltc_window_bank (
 
   logic [63:0] bank0_data;
   logic [63:0] bank1_data;
-  logic        select_q;
+  logic [1:0]  select_q;
   logic [63:0] read_data_q;
 
   // BANKS (even and odd sequence numbers)
@@ -37,9 +36,11 @@ module ltc_window_bank (
   );
 
   // READ DATA REGISTER
+  // The bank's read enable selects its data one edge later. Without a read
+  // both are low and the register loads zero.
   always_ff @(posedge clk) begin
-    select_q    <= read_select;
-    read_data_q <= select_q ? bank1_data : bank0_data;
+    select_q    <= read_enable;
+    read_data_q <= ({64{select_q[0]}} & bank0_data) | ({64{select_q[1]}} & bank1_data);
   end
 
   assign read_data = read_data_q;

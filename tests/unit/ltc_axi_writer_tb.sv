@@ -31,6 +31,7 @@ module ltc_axi_writer_tb;
   logic         buffer_read;
   logic [511:0] buffer_data;
   logic [6:0]   buffer_count;
+  logic         buffer_available;
   logic         buffer_flush;
   logic         buffer_discard;
   logic [39:10] ring_base = 30'h0001_2340;
@@ -57,7 +58,7 @@ module ltc_axi_writer_tb;
   ltc_capture_buffer u_capture (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
-    .write_valid        (write_valid),
+    .write_lanes        ({4{write_valid}}),
     .write_data         (write_data),
     .write_room         (write_room),
     .write_discard      (write_discard),
@@ -68,6 +69,7 @@ module ltc_axi_writer_tb;
     .read_enable        (buffer_read),
     .read_data          (buffer_data),
     .read_count         (buffer_count),
+    .read_available     (buffer_available),
     .read_flush         (buffer_flush),
     .read_discard       (buffer_discard)
   );
@@ -79,6 +81,7 @@ module ltc_axi_writer_tb;
     .ring_size           (ring_size),
     .ring_restart_toggle (ring_restart_toggle),
     .buffer_count        (buffer_count),
+    .buffer_available    (buffer_available),
     .buffer_data         (buffer_data),
     .buffer_read         (buffer_read),
     .buffer_flush        (buffer_flush),
@@ -472,6 +475,8 @@ module ltc_axi_writer_tb;
 
     // a flush closes a short burst with fillers
     if (test == "all" || test == "flush") begin
+      // every phase starts with no burst open
+      drain("before flush");
       for (int i = 0; i < 6; i++) begin
         filler_before = filler_beats;
         data_before = data_beats;
@@ -534,6 +539,8 @@ module ltc_axi_writer_tb;
 
     // a new ring base and size take effect at the next AW
     if (test == "all" || test == "ring") begin
+      // the ring registers change only while nothing is in flight
+      drain("before ring");
       ring_base = 30'h2000_0000;
       ring_size = 16'd3;
       ring_restart_toggle = ~ring_restart_toggle;

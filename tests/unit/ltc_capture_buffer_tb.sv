@@ -24,7 +24,7 @@ module ltc_capture_buffer_tb;
 
   logic         core_rst_n = 1'b0;
   logic         mem_rst_n = 1'b0;
-  logic         write_valid = 1'b0;
+  logic [3:0]   write_lanes = '0;
   logic [511:0] write_data = '0;
   logic         write_room;
   logic         write_discard;
@@ -33,13 +33,14 @@ module ltc_capture_buffer_tb;
   logic         read_enable;
   logic [511:0] read_data;
   logic [6:0]   read_count;
+  logic         read_available;
   logic         read_flush;
   logic         read_discard;
 
   ltc_capture_buffer dut (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
-    .write_valid        (write_valid),
+    .write_lanes        (write_lanes),
     .write_data         (write_data),
     .write_room         (write_room),
     .write_discard      (write_discard),
@@ -50,6 +51,7 @@ module ltc_capture_buffer_tb;
     .read_enable        (read_enable),
     .read_data          (read_data),
     .read_count         (read_count),
+    .read_available     (read_available),
     .read_flush         (read_flush),
     .read_discard       (read_discard)
   );
@@ -72,38 +74,67 @@ module ltc_capture_buffer_tb;
   endfunction
 
   // WRITE SIDE MODEL
-  // Like the merge: a word is decided while write_room is high and written
-  // three cycles later. The flush toggle changes on the edge that writes the
-  // word it follows.
+  // Like the merge: a number of lanes is decided while write_room is high,
+  // put on the pins at the next edge and written at the edge after, in lane
+  // order, so a word may be written over
+  // several cycles. The flush toggle changes on the edge that writes the last
+  // lane of the word it follows. A discard clears the lane rows, and the word
+  // left open is lost.
   int  writer_pct = 100;
-  int  present_count = 0;
+  int  present_count = 0;                // complete words presented
   real present_time [WORDS];
-  bit  decide_q = 1'b0;
-  bit  carry_q = 1'b0;
+  int  decide_q = 0;
+  int  lane_ptr = 0;
+  int  presented_seq = -1;               // word completed by the lanes on the pins
   int  flush_after = -1;                 // seq of the word that a flush follows
   int  flush_sent = 0;
   int  flush_seq [WORDS];
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      decide_q <= 1'b0;
-      carry_q <= 1'b0;
-      write_valid <= 1'b0;
-      write_flush_toggle <= 1'b0;
+    logic [3:0]   lanes;
+    logic [511:0] data;
+    logic [511:0] word;
+    int           l;
+    if (!core_rst_n || write_discard) begin
+      decide_q = 0;
+      write_lanes <= '0;
+      if (lane_ptr != 0) begin
+        present_time[present_count] = $realtime;
+        present_count++;
+      end
+      lane_ptr = 0;
+      presented_seq = -1;
+      if (!core_rst_n) begin
+        write_flush_toggle <= 1'b0;
+      end
     end else begin
-      if (write_valid && (present_count - 1 == flush_after)) begin
+      if (presented_seq >= 0 && presented_seq == flush_after) begin
         write_flush_toggle <= ~write_flush_toggle;
         flush_seq[flush_sent] = flush_after;
         flush_sent++;
         flush_after = -1;
       end
-      decide_q <= write_room && ($urandom_range(99) < writer_pct);
-      carry_q <= decide_q;
-      write_valid <= carry_q;
-      if (carry_q) begin
-        write_data <= word_of(present_count);
-        present_time[present_count] = $realtime;
-        present_count++;
+      presented_seq = -1;
+      lanes = '0;
+      data = '0;
+      for (int k = 0; k < decide_q; k++) begin
+        l = (lane_ptr + k) % 4;
+        word = word_of(present_count);
+        lanes[l] = 1'b1;
+        data[128*l +: 128] = word[128*l +: 128];
+        if (l == 3) begin
+          present_time[present_count] = $realtime;
+          presented_seq = present_count;
+          present_count++;
+        end
+      end
+      lane_ptr = (lane_ptr + decide_q) % 4;
+      write_lanes <= lanes;
+      write_data <= data;
+      if (write_room && ($urandom_range(99) < writer_pct)) begin
+        decide_q = (writer_pct == 100) ? 4 : $urandom_range(4, 1);
+      end else begin
+        decide_q = 0;
       end
     end
   end
@@ -133,7 +164,7 @@ module ltc_capture_buffer_tb;
   int  flush_seen = 0;
   bit  discard_last = 1'b0;
 
-  assign read_enable = reader_go && (read_count != 7'd0);
+  assign read_enable = reader_go && read_available;
 
   // A gap is a lost word, allowed only for words presented before a reset
   // or just after it, before the write side froze.
@@ -168,6 +199,9 @@ module ltc_capture_buffer_tb;
         last_seq = seq;
         delivered++;
       end
+    end
+    if (started && (read_available != (read_count != 7'd0))) begin
+      error($sformatf("read_available %0d with %0d words counted", read_available, read_count));
     end
     if (started && read_flush) begin
       // every word up to the one the flush follows is read or counted

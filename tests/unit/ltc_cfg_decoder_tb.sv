@@ -47,6 +47,10 @@ module ltc_cfg_decoder_tb;
   logic [7:0]   gate_port_enable;
   logic [7:0]   gate_window_enable;
   logic         gate_merge_enable;
+  logic [7:0]   link_seen;
+  logic [7:0]   busy_seen;
+  logic [7:0]   port_edge;
+  logic         stream_reset_n;
 
   function automatic logic [15:0] to_gray(input logic [15:0] value);
     return value ^ (value >> 1);
@@ -62,6 +66,7 @@ module ltc_cfg_decoder_tb;
   ltc_cfg_decoder dut (
     .clk                 (clk),
     .rst                 (rst),
+    .stream_reset_n      (stream_reset_n),
     .cfg_in_valid        (cfg_in_valid),
     .cfg_in_data         (cfg_in_data),
     .cfg_in_ready        (cfg_in_ready),
@@ -82,7 +87,7 @@ module ltc_cfg_decoder_tb;
     .bresp_errors_gray   (bresp_errors_gray),
     .drop_count          (drop_count),
     .merge_busy          (merge_busy),
-    .gate_port_enable    (gate_port_enable),
+    .gate_port_edge      (port_edge),
     .gate_merge_enable   (gate_merge_enable),
     .access_pending      (access_pending),
     .merge_access        (merge_access),
@@ -99,8 +104,9 @@ module ltc_cfg_decoder_tb;
     .rst                (rst),
     .pclk_rst_n         (8'hFF),
     .mem_rst_n          (1'b1),
-    .link_active        (8'h00),
-    .port_busy          (8'h00),
+    .link_seen          (link_seen),
+    .busy_seen          (busy_seen),
+    .port_edge          (port_edge),
     .port_enable        (port_enable),
     .gate_force         (gate_force),
     .holdoff            (holdoff),
@@ -118,6 +124,19 @@ module ltc_cfg_decoder_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
+
+  // STREAM RESET
+  // The stream's own reset synchronizer asserts with the core reset and
+  // releases on the same edge or, with stream_slip, one edge later.
+  bit   stream_slip = 1'b0;
+  bit   waiting_done;
+  logic rst_last = 1'b1;
+
+  always @(posedge clk) begin
+    rst_last <= rst;
+  end
+
+  assign stream_reset_n = !(rst || (stream_slip && rst_last));
 
   // MERGE SIDE: pulses must arrive while the merge gate passes edges
   logic merge_clk;
@@ -192,6 +211,8 @@ module ltc_cfg_decoder_tb;
       .clk               (clk),
       .rst               (rst),
       .port_gate_enable  (gate_port_enable[p]),
+      .link_active       (1'b0),
+      .busy              (1'b0),
       .win_lookup_valid  (1'b0),
       .win_lookup_seq    (8'd0),
       .win_write_valid   (1'b0),
@@ -214,7 +235,6 @@ module ltc_cfg_decoder_tb;
       .reg_rdata         (reg_rdata),
       .bank_read_enable  (),
       .bank_read_index   (),
-      .bank_read_select  (),
       .bank_write_enable (),
       .bank_write_index  (),
       .bank_write_data   (),
@@ -222,6 +242,9 @@ module ltc_cfg_decoder_tb;
       .merge_valid       (),
       .merge_data        (),
       .merge_drop_number (17'd0),
+      .link_seen         (link_seen[p]),
+      .busy_seen         (busy_seen[p]),
+      .port_edge         (port_edge[p]),
       .timestamp         (48'd0),
       .ack_valid         (),
       .ack_seq           (),
@@ -696,6 +719,27 @@ module ltc_cfg_decoder_tb;
     end
     expect_read(4'd3, 8'h30, {8'd3, 8'h0C, 16'hC0DE}, "first port access after reset");
     expect_read(4'd8, 8'h28, 32'd64, "HOLDOFF after reset");
+
+    // RESET RELEASE WITH A WORD WAITING, stream released one edge late
+    stream_slip = 1'b1;
+    rst = 1'b1;
+    settle(10);
+    waiting_done = 1'b0;
+    fork
+      begin
+        expect_read(4'd8, 8'h00, BLOCK_ID, "word waiting at the release");
+        waiting_done = 1'b1;
+      end
+    join_none
+    settle(4);
+    rst = 1'b0;
+    while (!waiting_done) @(negedge clk);
+    settle(40);
+    if (response_queue.size() != 0 || cfg_out_valid) begin
+      $display("ERROR %0d words left after the read at the release", response_queue.size());
+      errors++;
+    end
+    expect_read(4'd8, 8'h0C, 32'd1, "read after the release");
 
     $display("cycles %0d", cycle);
     if (errors == 0) begin

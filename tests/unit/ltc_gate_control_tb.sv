@@ -1,4 +1,4 @@
-// Unit bench of the gate enables, measured at the outputs of real gate wrappers.
+// Unit bench of the gate enables, from the partition pins through the spine to real gate wrappers.
 `timescale 1ns / 1ps
 
 module ltc_gate_control_tb;
@@ -20,6 +20,9 @@ module ltc_gate_control_tb;
   logic [7:0]  gate_port_enable;
   logic [7:0]  gate_window_enable;
   logic        gate_merge_enable;
+  logic [7:0]  link_seen;
+  logic [7:0]  busy_seen;
+  logic [7:0]  port_edge;
   logic [16:0] gated_clk;
 
   int          cycle = 0;
@@ -33,8 +36,9 @@ module ltc_gate_control_tb;
     .rst                (rst),
     .pclk_rst_n         (pclk_rst_n),
     .mem_rst_n          (mem_rst_n),
-    .link_active        (link_active),
-    .port_busy          (port_busy),
+    .link_seen          (link_seen),
+    .busy_seen          (busy_seen),
+    .port_edge          (port_edge),
     .port_enable        (port_enable),
     .gate_force         (gate_force),
     .holdoff            (holdoff),
@@ -45,6 +49,60 @@ module ltc_gate_control_tb;
     .gate_window_enable (gate_window_enable),
     .gate_merge_enable  (gate_merge_enable)
   );
+
+  // SPINE: link activity and busy enter at the partition pins
+  for (genvar p = 0; p < 8; p++) begin : g_spine
+    ltc_spine_port u_spine (
+      .clk               (clk),
+      .rst               (rst),
+      .port_gate_enable  (gate_port_enable[p]),
+      .link_active       (link_active[p]),
+      .busy              (port_busy[p]),
+      .win_lookup_valid  (1'b0),
+      .win_lookup_seq    (8'd0),
+      .win_write_valid   (1'b0),
+      .win_write_seq     (8'd0),
+      .win_write_data    (64'd0),
+      .win_read_data     (),
+      .rec_valid         (2'b00),
+      .rec_data          ('0),
+      .rec_drop_number   (),
+      .ts_value          (),
+      .ack_out_valid     (1'b0),
+      .ack_out_seq       (12'd0),
+      .reg_port_enable   (),
+      .reg_fold_enable   (),
+      .reg_req           (),
+      .reg_write         (),
+      .reg_addr          (),
+      .reg_wdata         (),
+      .reg_ack           (1'b0),
+      .reg_rdata         (32'd0),
+      .bank_read_enable  (),
+      .bank_read_index   (),
+      .bank_write_enable (),
+      .bank_write_index  (),
+      .bank_write_data   (),
+      .bank_read_data    (64'd0),
+      .merge_valid       (),
+      .merge_data        (),
+      .merge_drop_number (17'd0),
+      .link_seen         (link_seen[p]),
+      .busy_seen         (busy_seen[p]),
+      .port_edge         (port_edge[p]),
+      .timestamp         (48'd0),
+      .ack_valid         (),
+      .ack_seq           (),
+      .port_enable       (port_enable[p]),
+      .fold_enable       (1'b1),
+      .bus_req           (1'b0),
+      .bus_write         (1'b0),
+      .bus_addr          (8'd0),
+      .bus_wdata         (32'd0),
+      .bus_ack           (),
+      .bus_rdata         ()
+    );
+  end
 
   // GATES: 0..7 ports, 8..15 windows, 16 merge
   for (genvar g = 0; g < 17; g++) begin : g_gate
@@ -152,7 +210,7 @@ module ltc_gate_control_tb;
     access_pending[3] = 1'b0;
     idle(20);
     expect_edges("access pending", 3, a - 5, b + 20, a + 2, b + 1);
-    expect_edges("access pending", 11, a - 5, b + 20, a + 2, b + 4);
+    expect_edges("access pending", 11, a - 5, b + 20, a + 4, b + 4);
     expect_others_quiet("access pending", 3, 1'b0, a - 5, b + 20);
 
     // FORCE
@@ -163,7 +221,7 @@ module ltc_gate_control_tb;
     gate_force[5] = 1'b0;
     idle(20);
     expect_edges("force port", 5, a - 5, b + 20, a + 2, b + 1);
-    expect_edges("force port", 13, a - 5, b + 20, a + 2, b + 4);
+    expect_edges("force port", 13, a - 5, b + 20, a + 4, b + 4);
     expect_others_quiet("force port", 5, 1'b0, a - 5, b + 20);
 
     after_edge(a);
@@ -190,11 +248,12 @@ module ltc_gate_control_tb;
     port_enable[2] = 1'b1;
     idle(40);
     expect_edges("port enable", 2, a - 5, a + 40, a + 2, a + 18);
-    expect_edges("port enable", 10, a - 5, a + 40, a + 2, a + 21);
+    expect_edges("port enable", 10, a - 5, a + 40, a + 4, a + 21);
     expect_edges("port enable", 16, a - 5, a + 40, a + 2, a + 60);
     expect_others_quiet("port enable", 2, 1'b1, a - 5, a + 40);
 
-    // LINK ACTIVITY, NO HOLD-OFF: first gated edge three cycles after the first sample
+    // LINK ACTIVITY, NO HOLD-OFF: first gated edge three cycles after the
+    // spine's synchronizer first samples link_active
     after_edge(a);
     link_active[2] = 1'b1;
     idle(10);
@@ -202,7 +261,7 @@ module ltc_gate_control_tb;
     link_active[2] = 1'b0;
     idle(30);
     expect_edges("link", 2, a - 5, b + 30, a + 4, b + 3);
-    expect_edges("link", 10, a - 5, b + 30, a + 4, b + 6);
+    expect_edges("link", 10, a - 5, b + 30, a + 6, b + 6);
     expect_others_quiet("link", 2, 1'b1, a - 5, b + 30);
 
     // LINK ACTIVITY WITH HOLD-OFF
@@ -214,7 +273,7 @@ module ltc_gate_control_tb;
     link_active[2] = 1'b0;
     idle(50);
     expect_edges("hold-off", 2, a - 5, b + 50, a + 4, b + 23);
-    expect_edges("hold-off", 10, a - 5, b + 50, a + 4, b + 26);
+    expect_edges("hold-off", 10, a - 5, b + 50, a + 6, b + 26);
 
     // a second burst inside the hold-off keeps the gate on throughout
     after_edge(a);
@@ -238,16 +297,18 @@ module ltc_gate_control_tb;
     expect_edges("port disable", 16, a - 10, a + 30, a - 10, a + 9);
     holdoff = 16'd0;
 
-    // BUSY: port, window and merge
+    // BUSY: port, window and merge. The spine registers busy, so the port
+    // gate follows it one cycle later than the other terms, and the merge
+    // registers the OR of all ports once more.
     after_edge(a);
     port_busy[6] = 1'b1;
     idle(5);
     after_edge(b);
     port_busy[6] = 1'b0;
     idle(30);
-    expect_edges("busy", 6, a - 5, b + 30, a + 2, b + 1);
-    expect_edges("busy", 14, a - 5, b + 30, a + 2, b + 4);
-    expect_edges("busy", 16, a - 5, b + 30, a + 2, b + 9);
+    expect_edges("busy", 6, a - 5, b + 30, a + 3, b + 2);
+    expect_edges("busy", 14, a - 5, b + 30, a + 5, b + 5);
+    expect_edges("busy", 16, a - 5, b + 30, a + 4, b + 11);
     expect_others_quiet("busy", 6, 1'b1, a - 5, b + 30);
 
     // MERGE BUSY AND MERGE ACCESS
@@ -276,7 +337,7 @@ module ltc_gate_control_tb;
     pclk_rst_n[4] = 1'b1;
     idle(40);
     expect_edges("pclk reset", 4, a - 5, b + 40, a + 4, b + 19);
-    expect_edges("pclk reset", 12, a - 5, b + 40, a + 4, b + 22);
+    expect_edges("pclk reset", 12, a - 5, b + 40, a + 6, b + 22);
     expect_others_quiet("pclk reset", 4, 1'b0, a - 5, b + 40);
 
     // MEM RESET: merge gate only

@@ -5,6 +5,14 @@ module ltc_merge_tb;
 
   localparam int PORTS = 8;
   localparam int RECORDS = 1 << 17;
+  // Under overload the ports at the pointer keep up. Markers come from the
+  // ports entering a run (about 3.5 per 128 lanes, 3%), from stops of the
+  // room flag (about 3.5 per 290 lanes, 1.5%), from the third port in
+  // order, cut off when the first two take all four lanes (0.49 * 0.49 per
+  // cycle, 7%), and from the fourth, at most every second of its 0.4 lanes
+  // a cycle (5.5%).
+  localparam int MARKER_SHARE_PCT = 17;
+  localparam int LONGEST_WAIT = 8 * 32;   // eight runs of 32 writing cycles
 
   logic clk = 1'b0;
 
@@ -19,8 +27,8 @@ module ltc_merge_tb;
   logic          flush = 1'b0;
   logic [15:0]   idle_flush_cycles = '0;
   logic          busy;
-  logic          word_valid;
-  logic [511:0]  word_data;
+  logic [3:0]    lane_write;
+  logic [511:0]  lane_data;
   logic          buffer_room = 1'b0;
   logic          buffer_discard = 1'b0;
   logic          buffer_busy;
@@ -37,8 +45,8 @@ module ltc_merge_tb;
     .flush             (flush),
     .idle_flush_cycles (idle_flush_cycles),
     .busy              (busy),
-    .word_valid        (word_valid),
-    .word_data         (word_data),
+    .lane_write        (lane_write),
+    .lane_data         (lane_data),
     .buffer_room       (buffer_room),
     .buffer_discard    (buffer_discard),
     .buffer_busy       (buffer_busy),
@@ -61,6 +69,8 @@ module ltc_merge_tb;
   int unsigned  cycle = 0;
   int           rate [PORTS];            // percent chance of a record in each slot
   int           backref_pct = 10;
+  int           own_marker_pct = 2;      // loss markers of the port's own record FIFO
+  int           own_marker_count = 100;  // largest count they carry
   int           jump_number [PORTS];     // next record number override, or 0
   logic [127:0] sent [PORTS][];
   int           sent_count [PORTS];
@@ -75,21 +85,21 @@ module ltc_merge_tb;
     id = {3'(port), 20'(index)};
     pick = $urandom_range(99);
     record = '0;
-    if (pick < 2) begin
+    if (pick < own_marker_pct) begin
       // loss marker of the port's own record FIFO
       record[127:124] = 4'd6;
       record[120:104] = 17'(number - 1);
-      record[15:0] = 16'($urandom_range(100, 1));
+      record[15:0] = 16'($urandom_range(own_marker_count, 1));
       record[38:16] = id;
       record[95:48] = 48'(stamp);
-    end else if (pick < 2 + backref_pct && number > 1) begin
+    end else if (pick < own_marker_pct + backref_pct && number > 1) begin
       target = number - $urandom_range((number > 40) ? 40 : number - 1, 1);
       record[127:124] = ($urandom_range(9) == 0) ? 4'd5 : 4'd4;
       record[120:104] = 17'(number);
       record[16:0] = 17'(target);
       record[39:17] = id;
       record[95:48] = 48'(stamp);
-    end else if (pick < 40) begin
+    end else if (pick < own_marker_pct + 38) begin
       record[127:124] = 4'd1;
       record[120:104] = 17'(number);
       record[97:96] = 2'($urandom_range(3));
@@ -157,26 +167,48 @@ module ltc_merge_tb;
   end
 
   // CAPTURE BUFFER MODEL
-  // 64 words drained by a random share of cycles; the room flag sees the
-  // reads three cycles late, like the real write side.
+  // 64 rows drained by a random share of cycles; the room flag sees the
+  // reads three cycles late, like the real write side. Lanes must be written
+  // in order, so a row is complete when its lane 3 is written.
   int    drain_pct = 100;
   bit    room_block = 1'b0;
   int    words_in = 0;
   int    words_out = 0;
   int    out_seen [4];
   int    words_total = 0;
+  int    next_lane = 0;
+
+  // The lanes written in a cycle must be the next ones in order.
+  function automatic bit lanes_in_order(logic [3:0] written, int first);
+    int count;
+    logic [3:0] expected;
+    count = $countones(written);
+    expected = '0;
+    for (int k = 0; k < count; k++) begin
+      expected[(first + k) % 4] = 1'b1;
+    end
+    return written == expected;
+  endfunction
 
   always @(posedge clk) begin
     if (rst) begin
       words_in = 0;
       words_out = 0;
       out_seen = '{default: 0};
+      next_lane = 0;
       buffer_room <= 1'b0;
+    end else if (buffer_discard) begin
+      // the real write side clears its lane rows during a discard
+      next_lane = 0;
     end else begin
-      if (word_valid) begin
+      if (!lanes_in_order(lane_write, next_lane)) begin
+        error($sformatf("lanes %b written with lane %0d next", lane_write, next_lane));
+      end
+      if (lane_write[3]) begin
         words_in++;
         words_total++;
       end
+      next_lane = (next_lane + $countones(lane_write)) % 4;
       if (words_in - words_out > 64) begin
         error("merge wrote a word into a full capture buffer");
       end
@@ -198,7 +230,8 @@ module ltc_merge_tb;
   int          delivered [PORTS];
   int          dropped [PORTS];
   int          dropped_numbered [PORTS];    // newest dropped record number, 0 for none
-  int          discard_mark [PORTS];        // newest number written before a discard
+  int          discard_mark [PORTS];        // watermark a discard leaves
+  bit          discard_armed [PORTS];       // no numbered arrival since the discard
   int          last_written [PORTS];
   int          pending_count [PORTS];       // loss marker waiting for its record, -1 for none
   int          pending_number [PORTS];
@@ -207,14 +240,43 @@ module ltc_merge_tb;
   int          markers [PORTS];
   int          replaced [PORTS];
   int          kept_backrefs [PORTS];
+  int          own_dropped [PORTS];         // own loss markers dropped by the merge
+  int          lanes_written = 0;           // records other than fillers
+  int          markers_written = 0;         // merge loss markers with a count
+  int          writing_cycles = 0;
+  int          port_seen [PORTS];           // writing cycle of the port's last record
+  int          longest_wait = 0;            // writing cycles between two turns of a port
   int          pad_words = 0;
   int          toggles = 0;
   int          pad_cycle = -10;
   int          words_seen = 0;
+  int          check_lane = 0;
+  bit          filler_seen = 1'b0;
   logic        last_toggle = 1'b0;
   bit          discarding = 1'b0;
   int          discard_start = -1;
   int          discard_end = -1;
+
+  // A discard counts everything that has arrived as lost: every numbered
+  // arrival that the merge sees during it, and the first one after it, sets
+  // the watermark. Sampled from the merge's own inputs.
+  always @(posedge clk) begin
+    logic [127:0] arrival;
+    if (!rst) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < 2; s++) begin
+          arrival = in_data[256*p+128*s +: 128];
+          if (in_valid[2*p] && in_valid[2*p+s] && arrival[127:124] >= 4'd1 && arrival[127:124] <= 4'd5
+              && (buffer_discard || discard_armed[p])) begin
+            discard_mark[p] = int'(arrival[120:104]);
+          end
+        end
+        discard_armed[p] = buffer_discard
+                         | (discard_armed[p] & !(in_valid[2*p] && ((in_data[256*p+124 +: 4] >= 4'd1 && in_data[256*p+124 +: 4] <= 4'd5)
+                                                               || (in_valid[2*p+1] && in_data[256*p+252 +: 4] >= 4'd1 && in_data[256*p+252 +: 4] <= 4'd5))));
+      end
+    end
+  end
 
   function automatic int watermark(int port);
     return (dropped_numbered[port] > discard_mark[port]) ? dropped_numbered[port] : discard_mark[port];
@@ -228,10 +290,21 @@ module ltc_merge_tb;
     return (record[127:124] == 4'd3) ? int'(record[63:32]) : int'(record[79:48]);
   endfunction
 
-  // Accounts for the records between the last delivered one and index.
+  // Accounts for the records between the last delivered one and index. A
+  // dropped loss marker of the port stands for its own count.
   function automatic void take_index(int port, int index, logic [127:0] record);
     int missing;
+    int lost;
     missing = index - last_index[port] - 1;
+    lost = 0;
+    for (int m = last_index[port] + 1; m < index; m++) begin
+      if (sent[port][m][127:124] == 4'd6) begin
+        lost += int'(sent[port][m][15:0]);
+        own_dropped[port]++;
+      end else begin
+        lost++;
+      end
+    end
     if (missing < 0) begin
       error($sformatf("port %0d index %0d after %0d: order or duplicate", port, index, last_index[port]));
       return;
@@ -240,8 +313,8 @@ module ltc_merge_tb;
       if (pending_count[port] < 0) begin
         error($sformatf("port %0d lost %0d records without a loss marker", port, missing));
       end else begin
-        if (pending_count[port] != ((missing > 65535) ? 65535 : missing)) begin
-          error($sformatf("port %0d loss marker counts %0d, lost %0d", port, pending_count[port], missing));
+        if (pending_count[port] != ((lost > 65535) ? 65535 : lost)) begin
+          error($sformatf("port %0d loss marker counts %0d, lost %0d", port, pending_count[port], lost));
         end
       end
       for (int m = last_index[port] + 1; m < index; m++) begin
@@ -279,25 +352,36 @@ module ltc_merge_tb;
     int           port;
     int           index;
     int           number;
-    bit           filler_seen;
     if (!rst) begin
       if (flush_toggle != last_toggle) begin
         toggles++;
         last_toggle = flush_toggle;
       end
-      if (word_valid) begin
-        words_seen++;
-        filler_seen = 1'b0;
-        for (int l = 0; l < 4; l++) begin
-          record = word_data[128*l +: 128];
+      for (int k = 0; k < $countones(lane_write); k++) begin
+        int l;
+        l = (check_lane + k) % 4;
+        if (l == 0) begin
+          filler_seen = 1'b0;
+        end
+        begin
+          record = lane_data[128*l +: 128];
           port = int'(record[123:121]);
           if (record == '0) begin
             filler_seen = 1'b1;
+            if (l == 3) begin
+              pad_words++;
+              pad_cycle = int'(cycle);
+            end
             continue;
           end
           if (filler_seen) begin
-            error("record after a filler in one word");
+            error("record after a filler in one row");
           end
+          lanes_written++;
+          if (writing_cycles - port_seen[port] > longest_wait) begin
+            longest_wait = writing_cycles - port_seen[port];
+          end
+          port_seen[port] = writing_cycles;
           if (record[127:124] >= 4'd1 && record[127:124] <= 4'd5) begin
             last_written[port] = int'(record[120:104]);
           end
@@ -326,6 +410,7 @@ module ltc_merge_tb;
               pending_number[port] = int'(record[120:104]);
               pending_stamp[port] = int'(record[79:48]);
               markers[port]++;
+              markers_written++;
             end
           end else begin
             id = id_of(record);
@@ -348,11 +433,16 @@ module ltc_merge_tb;
             end
           end
         end
-        if (filler_seen) begin
-          pad_words++;
-          pad_cycle = int'(cycle);
-        end
       end
+      if (lane_write[3]) begin
+        words_seen++;
+      end
+      if (lane_write != '0) begin
+        writing_cycles++;
+      end
+      check_lane = buffer_discard ? 0 : (check_lane + $countones(lane_write)) % 4;
+    end else begin
+      check_lane = 0;
     end
   end
 
@@ -370,6 +460,7 @@ module ltc_merge_tb;
       dropped[p] = 0;
       dropped_numbered[p] = 0;
       discard_mark[p] = 0;
+      discard_armed[p] = 1'b0;
       last_written[p] = 0;
       discard_start = -1;
       discard_end = -1;
@@ -378,7 +469,13 @@ module ltc_merge_tb;
       markers[p] = 0;
       replaced[p] = 0;
       kept_backrefs[p] = 0;
+      own_dropped[p] = 0;
+      port_seen[p] = 0;
     end
+    lanes_written = 0;
+    markers_written = 0;
+    writing_cycles = 0;
+    longest_wait = 0;
     pad_words = 0;
     toggles = 0;
     words_seen = 0;
@@ -604,11 +701,10 @@ module ltc_merge_tb;
       repeat (12) @(negedge clk);
       buffer_discard <= 1'b0;
       discarding = 1'b0;
-      discard_mark = last_written;
       discard_end = int'(cycle);
       for (int p = 0; p < PORTS; p++) begin
-        if (discard_mark[p] != 0 && int'(drop_number[17*p +: 17]) < discard_mark[p]) begin
-          error($sformatf("discard: port %0d watermark %0d below written %0d", p, drop_number[17*p +: 17], discard_mark[p]));
+        if (last_written[p] != 0 && !discard_armed[p] && int'(drop_number[17*p +: 17]) < last_written[p]) begin
+          error($sformatf("discard: port %0d watermark %0d below written %0d", p, drop_number[17*p +: 17], last_written[p]));
         end
       end
       room_block = 1'b0;
@@ -618,7 +714,27 @@ module ltc_merge_tb;
       $display("discard: replaced %0d, kept %0d", sum(replaced), sum(kept_backrefs));
     end
 
-    // the watermark is pulled forward when it falls 65536 behind
+    // a port at two records a cycle stops dropping once the buffer has room
+    if (test == "all" || test == "recover") begin
+      int drops_before;
+      reset_all();
+      rate[3] = 100;
+      room_block = 1'b1;
+      repeat (30) @(negedge clk);
+      room_block = 1'b0;
+      repeat (20) @(negedge clk);
+      drops_before = int'(drop_count[32*3 +: 32]);
+      repeat (500) @(negedge clk);
+      if (int'(drop_count[32*3 +: 32]) != drops_before) begin
+        error($sformatf("recover: %0d records dropped with room", int'(drop_count[32*3 +: 32]) - drops_before));
+      end
+      if (drops_before == 0) begin
+        error("recover: no drops while the buffer was full");
+      end
+      drain("recover");
+    end
+
+    // a watermark 65536 or more behind passes every back-reference
     if (test == "all" || test == "watermark") begin
       reset_all();
       backref_pct = 0;
@@ -632,15 +748,82 @@ module ltc_merge_tb;
       end
       room_block = 1'b0;
       repeat (10) @(negedge clk);
-      jump_number[0] = 90000;
+      // the loss marker goes out with the next records, and may drop one
       rate[0] = 100;
-      @(negedge clk);
+      repeat (4) @(negedge clk);
       rate[0] = 0;
-      repeat (6) @(negedge clk);
-      if (!(int'(drop_number[16:0]) >= 90000 - 65535 && int'(drop_number[16:0]) <= 90003 - 65535)) begin
-        error($sformatf("watermark: %0d not pulled forward to the newest number less 65535", drop_number[16:0]));
-      end
+      repeat (10) @(negedge clk);
+      jump_number[0] = 90000;
+      backref_pct = 50;
+      rate[0] = 100;
       repeat (20) @(negedge clk);
+      rate[0] = 0;
+      backref_pct = 10;
+      drain("watermark");
+      if (kept_backrefs[0] == 0 || replaced[0] != 0) begin
+        error($sformatf("watermark: %0d back-references kept, %0d replaced", kept_backrefs[0], replaced[0]));
+      end
+      if (drop_number[16:0] >= 17'd100) begin
+        error($sformatf("watermark: %0d moved without a drop", drop_number[16:0]));
+      end
+    end
+
+    // every port at about 1.2 records a cycle against the memory's pace
+    if (test == "all" || test == "overload") begin
+      int  start_lanes;
+      int  start_markers;
+      int  data_lanes;
+      real share;
+      reset_all();
+      own_marker_pct = 0;
+      backref_pct = 0;
+      drain_pct = 89;
+      rate = '{default: 70};
+      repeat (400) @(negedge clk);
+      start_lanes = lanes_written;
+      start_markers = markers_written;
+      start_cycle = int'(cycle);
+      longest_wait = 0;
+      repeat (6000) @(negedge clk);
+      data_lanes = lanes_written - start_lanes - (markers_written - start_markers);
+      share = 100.0 * real'(markers_written - start_markers) / real'(lanes_written - start_lanes);
+      $display("FIGURE merge_marker_share_pct %0.2f", share);
+      $display("overload: %0.2f records/ns of data, %0.2f markers/ns, longest wait %0d writing cycles",
+               real'(data_lanes) / (0.889 * real'(int'(cycle) - start_cycle)),
+               real'(markers_written - start_markers) / (0.889 * real'(int'(cycle) - start_cycle)), longest_wait);
+      if (share > MARKER_SHARE_PCT) begin
+        error($sformatf("overload: %0.2f%% of the written lanes are loss markers, limit %0d%%", share, MARKER_SHARE_PCT));
+      end
+      if (longest_wait > LONGEST_WAIT) begin
+        error($sformatf("overload: a port waited %0d writing cycles, limit %0d", longest_wait, LONGEST_WAIT));
+      end
+      drain_pct = 100;
+      drain("overload");
+      for (int p = 0; p < PORTS; p++) begin
+        if (delivered[p] * PORTS < sum(delivered) * 3 / 4 || delivered[p] * PORTS > sum(delivered) * 5 / 4) begin
+          error($sformatf("overload: port %0d got %0d of %0d records", p, delivered[p], sum(delivered)));
+        end
+      end
+      own_marker_pct = 2;
+      backref_pct = 10;
+    end
+
+    // a dropped loss marker of the port adds its own count to the merge's marker
+    if (test == "all" || test == "own_marker") begin
+      reset_all();
+      own_marker_pct = 30;
+      own_marker_count = 30000;
+      rate = '{default: 100};
+      drain_pct = 60;
+      repeat (1500) @(negedge clk);
+      drain_pct = 100;
+      drain("own_marker");
+      $display("own_marker: %0d own markers dropped, markers %0d, dropped %0d", sum(own_dropped), sum(markers), sum(dropped));
+      if (sum(own_dropped) == 0) begin
+        error("own_marker: no loss marker of a port was dropped");
+      end
+      own_marker_pct = 2;
+      own_marker_count = 100;
     end
 
     if (errors == 0) begin

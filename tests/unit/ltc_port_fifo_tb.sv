@@ -277,7 +277,7 @@ module ltc_port_fifo_tb #(
     bit handshake_changes;
     moves = dut.write_beat || (dut.write_clear && !dut.write_zero_q);
     handshake_changes = (dut.write_request_q && !dut.write_release_q && !dut.pclk_rst && dut.write_sees_ack && dut.write_settled_q)
-                      || (dut.write_ack_q != (dut.write_sees_request && dut.write_settled_q));
+                      || (dut.write_ack_q != (!dut.pclk_rst && dut.write_sees_request && dut.write_settled_q));
     if (rules_armed) begin
       if (!write_cleared_before && $countones(write_gray_before ^ 8'(dut.write_gray_q)) > 1) begin
         fail("write pointer moved by more than one Gray bit");
@@ -302,7 +302,7 @@ module ltc_port_fifo_tb #(
     bit handshake_changes;
     moves = dut.read_pop || (dut.read_clear && !dut.read_zero_q);
     handshake_changes = (dut.read_request_q && !dut.read_release_q && !dut.read_reset && dut.read_sees_ack && dut.read_settled_q)
-                      || (dut.read_ack_q != (dut.read_sees_request && dut.read_settled_q));
+                      || (dut.read_ack_q != (!dut.core_rst && dut.read_sees_request && dut.read_settled_q));
     if (rules_armed) begin
       if (!read_cleared_before && $countones(read_gray_before ^ 8'(dut.read_gray_q)) > 1) begin
         fail("read pointer moved by more than one Gray bit");

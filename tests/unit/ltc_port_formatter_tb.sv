@@ -1,4 +1,4 @@
-// Unit bench of the record formatter: numbering, record layouts, record FIFO and watermark.
+// Unit bench of the record formatter: numbering, number blocks, record layouts, record FIFO and watermark.
 `timescale 1ns / 1ps
 
 module ltc_port_formatter_tb;
@@ -26,6 +26,9 @@ module ltc_port_formatter_tb;
   logic [10:0]  alloc_len = '0;
   logic [16:0]  alloc_base;
   logic [16:0]  alloc_first;
+  logic         block_entered;
+  logic [2:0]   beat_next_cont_count = '0;
+  logic         beat_next_end = 1'b0;
   logic [127:0] beat_dw = '0;
   logic [2:0]   beat_cont_count = '0;
   logic         beat_end = 1'b0;
@@ -33,6 +36,7 @@ module ltc_port_formatter_tb;
   logic         beat_end_nullified = 1'b0;
   logic         beat_end_cut = 1'b0;
   logic         beat_end_match = 1'b0;
+  logic         beat_end_newer = 1'b0;
   logic [1:0]   beat_dllp_valid = '0;
   logic [1:0]   beat_dllp_crc_ok = '0;
   logic         beat_loss = 1'b0;
@@ -69,6 +73,7 @@ module ltc_port_formatter_tb;
     bit         end_nullified;
     bit         end_cut;
     bit         end_match;
+    bit         end_newer;
     bit [1:0]   dllp_valid;
     bit [63:0]  dllp_data;
     bit [1:0]   dllp_crc_ok;
@@ -92,6 +97,7 @@ module ltc_port_formatter_tb;
     bit        lcrc_ok;
     bit        nullified;
     bit        match;
+    bit        newer;              // a candidate's original still newer than the watermark at its end
     bit [1:0]  klass;
     int        decision;
     bit [16:0] target;
@@ -215,6 +221,7 @@ module ltc_port_formatter_tb;
             packing.end_lcrc_ok = it.lcrc_ok;
             packing.end_nullified = it.nullified;
             packing.end_match = it.match;
+            packing.end_newer = it.newer;
             it.end_beat = beats.size();
             packing_dws++;
           end
@@ -283,7 +290,7 @@ module ltc_port_formatter_tb;
                           it.start_beat, it.start_beat);
             fold_total++;
           end else if (it.decision == DECIDE_CANDIDATE) begin
-            if (it.match & good) begin
+            if (it.match & it.newer & good) begin
               expect_record(record(4'd4, first, 8'd0, {48'd0, 8'd0, it.seq, 11'(it.len), it.target}), 1'b1,
                             it.end_beat, it.end_beat);
               fold_total++;
@@ -353,6 +360,7 @@ module ltc_port_formatter_tb;
     it.lcrc_ok = ($urandom_range(0, 5) != 0);
     it.nullified = !it.lcrc_ok & ($urandom_range(0, 1) == 0);
     it.match = ($urandom_range(0, 3) != 0);
+    it.newer = ($urandom_range(0, 5) != 0);
     it.klass = 2'($urandom_range(0, 3));
     it.decision = decision;
     it.target = 17'($urandom());
@@ -451,6 +459,12 @@ module ltc_port_formatter_tb;
         alloc_start = beats[k].start;
         alloc_len = beats[k].start_len;
       end
+      beat_next_cont_count = '0;
+      beat_next_end = 1'b0;
+      if (k >= HOLD - 1 && k - HOLD + 1 < total) begin
+        beat_next_cont_count = beats[k-HOLD+1].cont_count;
+        beat_next_end = beats[k-HOLD+1].end_flag;
+      end
       begin
         beat_t b = '{default: 0};
         if (k >= HOLD && k - HOLD < total) begin
@@ -465,6 +479,7 @@ module ltc_port_formatter_tb;
         beat_end_nullified = b.end_nullified;
         beat_end_cut = b.end_cut;
         beat_end_match = b.end_match;
+        beat_end_newer = b.end_newer;
         beat_dllp_valid = b.dllp_valid;
         beat_dllp_crc_ok = b.dllp_crc_ok;
         beat_loss = b.loss;
@@ -576,6 +591,44 @@ module ltc_port_formatter_tb;
       end
       fold_events += fold_count;
       mismatch_events += mismatch_count;
+    end
+  end
+
+  // NUMBER BLOCK CHECK
+  // A mirror of the allocation counter, advanced by every beat as it is taken, says in which
+  // cycle block_entered must be high: three cycles after the beat whose numbers cross bit 15.
+  bit [16:0] mirror_next = 17'd1;
+  bit        block_pipe [3] = '{1'b0, 1'b0, 1'b0};
+  int        block_events = 0;
+  int        block_dllp_events = 0;
+
+  always @(posedge clk) begin
+    bit [16:0] after;
+    bit        crossed;
+    crossed = 1'b0;
+    if (rst || restart) begin
+      mirror_next = 17'd1;
+      block_pipe = '{1'b0, 1'b0, 1'b0};
+    end else begin
+      if (block_entered != block_pipe[2]) begin
+        $display("ERROR block_entered %b, expected %b (mirror next %0d)", block_entered, block_pipe[2], mirror_next);
+        errors++;
+      end
+      block_events += block_entered;
+      if (alloc_valid) begin
+        after = mirror_next + 17'(alloc_dllp_valid[0]) + 17'(alloc_dllp_valid[1]);
+        if (after[15] != mirror_next[15]) begin
+          block_dllp_events++;
+        end
+        if (alloc_start) begin
+          after = after + 17'((alloc_len + 2) / 3);
+        end
+        crossed = after[15] != mirror_next[15];
+        mirror_next = after;
+      end
+      block_pipe[2] = block_pipe[1];
+      block_pipe[1] = block_pipe[0];
+      block_pipe[0] = crossed;
     end
   end
 
@@ -736,6 +789,40 @@ module ltc_port_formatter_tb;
     $display("watermark: %0d errors", errors - errors_before);
   endtask
 
+  // Long TLPs carry the counter up to each block edge, which a DLLP or a TLP then crosses,
+  // with beats in every cycle and with gaps.
+  task automatic block_case();
+    int errors_before = errors;
+    int events_before = block_events;
+    reset_all();
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      bit [1:0] block;
+      while (32768 - int'(mirror_next[14:0]) > 700) begin
+        alloc_beat(2'b00, 1'b1, 2047);
+      end
+      block = mirror_next[16:15];
+      while (mirror_next[16:15] == block) begin
+        @(negedge clk);
+        alloc_valid = ($urandom_range(0, 3) != 0);
+        alloc_dllp_valid = (edge_index % 2 == 0) ? 2'b11 : 2'b01;
+        alloc_start = (edge_index == 3);
+        alloc_len = 11'($urandom_range(5, 40));
+      end
+      @(negedge clk);
+      alloc_valid = 1'b0;
+      alloc_dllp_valid = '0;
+      alloc_start = 1'b0;
+      repeat (5) @(negedge clk);
+    end
+    if (block_events - events_before != 4 || block_dllp_events < 3) begin
+      $display("ERROR %0d block changes seen, 4 expected, %0d crossed by a DLLP", block_events - events_before,
+               block_dllp_events);
+      errors++;
+    end
+    $display("number blocks: %0d changes, %0d by a DLLP, %0d errors", block_events - events_before, block_dllp_events,
+             errors - errors_before);
+  endtask
+
   // OVERFLOW
   // Beats wider than four DWs give more records a cycle than rec_ drains.
   function automatic void overflow_traffic(int count);
@@ -787,6 +874,7 @@ module ltc_port_formatter_tb;
     end
 
     watermark_case();
+    block_case();
 
     if (errors == 0) begin
       $display("BENCH PASS");

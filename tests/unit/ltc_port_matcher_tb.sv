@@ -8,6 +8,8 @@ module ltc_port_matcher_tb;
   localparam int ITEM_IDLE   = 2;
   localparam int ITEM_BUBBLE = 3;             // a cycle without a beat
   localparam int ITEM_BAD    = 4;             // framing error, rest of the beat discarded
+  localparam int ITEM_DROP   = 5;             // the merge drops an original's first record
+  localparam int ITEM_ALIGN  = 6;             // idle to the end of the beat
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -52,6 +54,7 @@ module ltc_port_matcher_tb;
   logic         in_sync;
   logic [16:0]  alloc_base;
   logic [16:0]  alloc_first;
+  logic         block_entered;
   logic [16:0]  watermark;
   logic         win_lookup_valid;
   logic [7:0]   win_lookup_seq;
@@ -59,6 +62,8 @@ module ltc_port_matcher_tb;
   logic [7:0]   win_write_seq;
   logic [63:0]  win_write_data;
   logic [63:0]  win_read_data;
+  logic [2:0]   beat_next_cont_count;
+  logic         beat_next_end;
   logic [127:0] beat_dw;
   logic [2:0]   beat_cont_count;
   logic         beat_end;
@@ -66,6 +71,7 @@ module ltc_port_matcher_tb;
   logic         beat_end_nullified;
   logic         beat_end_cut;
   logic         beat_end_match;
+  logic         beat_end_newer;
   logic [1:0]   beat_dllp_valid;
   logic [1:0]   beat_dllp_crc_ok;
   logic         beat_loss;
@@ -117,12 +123,15 @@ module ltc_port_matcher_tb;
     .frm_start_seq (frm_start_seq), .frm_start_len (frm_start_len), .frm_start_count (frm_start_count),
     .frm_start_dw (frm_start_dw), .start_class (start_class), .window_write (window_write),
     .window_clear (window_clear), .window_drop (window_drop), .window_drop_index (window_drop_index),
-    .alloc_base (alloc_base), .alloc_first (alloc_first), .watermark (watermark), .fold_enable (fold_enable),
+    .alloc_base (alloc_base), .alloc_first (alloc_first), .block_entered (block_entered), .watermark (watermark),
+    .fold_enable (fold_enable),
     .win_lookup_valid (win_lookup_valid), .win_lookup_seq (win_lookup_seq), .win_write_valid (win_write_valid),
     .win_write_seq (win_write_seq), .win_write_data (win_write_data), .win_read_data (win_read_data),
+    .beat_next_cont_count (beat_next_cont_count), .beat_next_end (beat_next_end),
     .beat_dw (beat_dw), .beat_cont_count (beat_cont_count), .beat_end (beat_end),
     .beat_end_lcrc_ok (beat_end_lcrc_ok), .beat_end_nullified (beat_end_nullified), .beat_end_cut (beat_end_cut),
-    .beat_end_match (beat_end_match), .beat_dllp_valid (beat_dllp_valid), .beat_dllp_crc_ok (beat_dllp_crc_ok),
+    .beat_end_match (beat_end_match), .beat_end_newer (beat_end_newer), .beat_dllp_valid (beat_dllp_valid),
+    .beat_dllp_crc_ok (beat_dllp_crc_ok),
     .beat_loss (beat_loss), .beat_start (beat_start), .beat_start_seq (beat_start_seq),
     .beat_start_len (beat_start_len), .beat_start_count (beat_start_count), .beat_start_class (beat_start_class),
     .beat_start_fold (beat_start_fold), .beat_start_candidate (beat_start_candidate),
@@ -133,10 +142,12 @@ module ltc_port_matcher_tb;
   ltc_port_formatter u_formatter (
     .clk (clk), .rst (rst), .restart (1'b0), .flush (1'b0),
     .alloc_valid (frm_valid), .alloc_dllp_valid (frm_dllp_valid), .alloc_start (frm_start),
-    .alloc_len (frm_start_len), .alloc_base (alloc_base), .alloc_first (alloc_first),
+    .alloc_len (frm_start_len), .alloc_base (alloc_base), .alloc_first (alloc_first), .block_entered (block_entered),
+    .beat_next_cont_count (beat_next_cont_count), .beat_next_end (beat_next_end),
     .beat_dw (beat_dw), .beat_cont_count (beat_cont_count), .beat_end (beat_end),
     .beat_end_lcrc_ok (beat_end_lcrc_ok), .beat_end_nullified (beat_end_nullified), .beat_end_cut (beat_end_cut),
-    .beat_end_match (beat_end_match), .beat_dllp_valid (beat_dllp_valid), .beat_dllp_crc_ok (beat_dllp_crc_ok),
+    .beat_end_match (beat_end_match), .beat_end_newer (beat_end_newer), .beat_dllp_valid (beat_dllp_valid),
+    .beat_dllp_crc_ok (beat_dllp_crc_ok),
     .beat_loss (beat_loss), .beat_start (beat_start), .beat_start_seq (beat_start_seq),
     .beat_start_len (beat_start_len), .beat_start_count (beat_start_count), .beat_start_class (beat_start_class),
     .beat_start_fold (beat_start_fold), .beat_start_candidate (beat_start_candidate),
@@ -189,6 +200,10 @@ module ltc_port_matcher_tb;
     int        idle;
     int        start_beat;
     int        end_beat;
+    bit [16:0] number;                        // first record number, set by the model
+    Item       original;                      // drop: whose record is dropped
+    Item       anchor;                        // drop: the beat is counted from this TLP's STP
+    int        delay;
   endclass
 
   typedef struct {
@@ -275,6 +290,7 @@ module ltc_port_matcher_tb;
           close_beat();
         end
         room_for(2);
+        it.start_beat = beat_offset + beats.size();
         packing.dllp_valid[packing_dllps] = 1'b1;
         packing.dllp_data[32*packing_dllps +: 32] = it.dllp;
         packing.dllp_crc_ok[packing_dllps] = it.crc_ok;
@@ -285,6 +301,13 @@ module ltc_port_matcher_tb;
         for (int i = 0; i < it.idle; i++) begin
           room_for(1);
           packing_dws++;
+        end
+      end
+      ITEM_DROP: begin
+      end
+      ITEM_ALIGN: begin
+        if (packing_dws != 0) begin
+          close_beat();
         end
       end
       ITEM_BUBBLE: begin
@@ -305,7 +328,8 @@ module ltc_port_matcher_tb;
 
   // REFERENCE MODEL
   // Wire order, with the one timing rule the design shows: the entry written by a TLP that
-  // ends in the beat where the looked-up TLP starts is not yet visible.
+  // ends in the beat where the looked-up TLP starts is not yet visible. A decision reads the
+  // watermark 7 cycles after its beat, so it sees the drops driven up to 6 beats after it.
   typedef struct {
     bit        valid;
     bit [31:0] lcrc;
@@ -314,8 +338,14 @@ module ltc_port_matcher_tb;
     bit [16:0] number;
   } entry_t;
 
+  typedef struct {
+    int        beat;
+    bit [16:0] value;
+  } drop_t;
+
   entry_t    window_model [256];
   entry_t    window_before [256];
+  entry_t    window_preblock [256];           // the window just before the last block clear
   int        window_end [256];
   bit [11:0] model_expected;
   bit        model_synced;
@@ -323,11 +353,19 @@ module ltc_port_matcher_tb;
   bit [16:0] model_next;
   bit [16:0] model_watermark;
   bit        model_fold_enable;
+  drop_t     drop_events [$];
   bit [127:0] expected [$];
   int        count_fold;
   int        count_mismatch;
   int        count_short_full;
   int        count_same_beat;
+  int        count_full_replay;               // replays recorded in full, any reason
+  int        count_late_drop;                 // mismatch only because the watermark passed
+  int        count_block_clear;
+  int        count_block_miss;                // valid before the block clear, missed after it
+  int        count_block_kept;                // folded on a write that ended 1 or 2 beats after it
+  int        count_block_spared;              // the same, looked up 2 beats after it
+  int        last_block_beat = -100;
 
   function automatic bit [127:0] record(bit [3:0] kind, bit [16:0] number, bit [7:0] flags, bit [95:0] payload);
     return {kind, 3'b000, number, flags, payload};
@@ -338,6 +376,41 @@ module ltc_port_matcher_tb;
       window_model[i].valid = 1'b0;
       window_before[i].valid = 1'b0;
     end
+  endfunction
+
+  // The watermark is pulled forward as the numbers advance, and stays there.
+  function automatic void pull_forward();
+    if (17'(model_next - model_watermark) >= 17'h10000) begin
+      model_watermark = model_next + 17'h10001;
+    end
+  endfunction
+
+  // The allocation counter entered a new block of 32768 numbers in this beat, after its ends.
+  function automatic void block_clear(int beat);
+    window_preblock = window_model;
+    clear_window();
+    last_block_beat = beat;
+    count_block_clear++;
+  endfunction
+
+  // Drops driven up to 6 beats after the deciding beat count, and the watermark never falls
+  // more than 65535 behind the next number.
+  function automatic bit [16:0] watermark_at(int beat);
+    bit [16:0] w = model_watermark;
+    foreach (drop_events[i]) begin
+      if (drop_events[i].beat <= beat + 6) begin
+        w = drop_events[i].value;
+      end
+    end
+    if (17'(model_next - w) >= 17'h10000) begin
+      w = model_next + 17'h10001;
+    end
+    return w;
+  endfunction
+
+  function automatic bit newer(bit [16:0] number, bit [16:0] mark);
+    int age = 17'(number - mark);
+    return age >= 1 && age <= 65535;
   endfunction
 
   function automatic bit in_window(bit [11:0] s);
@@ -355,6 +428,11 @@ module ltc_port_matcher_tb;
     bit        full = 1'b1;
     int        received = it.len - 2;
     model_next = model_next + 17'((it.len + 2) / 3);
+    pull_forward();
+    it.number = first;
+    if (model_next[15] != first[15]) begin
+      block_clear(it.start_beat);
+    end
 
     if (!model_synced) begin
       klass = 2'd3;
@@ -368,22 +446,30 @@ module ltc_port_matcher_tb;
 
     if (klass == 2'd1 && model_fold_enable) begin
       entry_t e = window_model[it.seq[7:0]];
-      int     age;
       if (window_end[it.seq[7:0]] == it.start_beat) begin
         e = window_before[it.seq[7:0]];
         count_same_beat++;
       end
-      age = 17'(e.number - model_watermark);
-      if (e.valid && e.len == 11'(it.len) && e.upper == it.seq[11:8] && age >= 1 && age <= 65535) begin
+      if (!e.valid && window_preblock[it.seq[7:0]].valid && it.start_beat - last_block_beat <= 2) begin
+        count_block_miss++;
+      end
+      if (e.valid && e.len == 11'(it.len) && e.upper == it.seq[11:8] &&
+          newer(e.number, watermark_at(it.start_beat))) begin
         bit match = (e.lcrc == it.lcrc);
-        if (match && good) begin
+        bit short_tlp = (it.end_beat - it.start_beat <= 7);
+        if (match && good && (short_tlp || newer(e.number, watermark_at(it.end_beat)))) begin
           expected.push_back(record(4'd4, first, 8'd0, {48'd0, 8'd0, it.seq, 11'(it.len), e.number}));
           count_fold++;
           full = 1'b0;
-        end else if (it.end_beat - it.start_beat > 7) begin
+          if (window_end[it.seq[7:0]] > last_block_beat && window_end[it.seq[7:0]] <= last_block_beat + 2) begin
+            count_block_kept++;
+            count_block_spared += (it.start_beat <= last_block_beat + 2);
+          end
+        end else if (!short_tlp) begin
           expected.push_back(record(4'd5, first, {5'd0, it.nullified, bad, !match},
                                     {48'd0, 8'd0, it.seq, 11'(it.len), e.number}));
           count_mismatch++;
+          count_late_drop += (match && good);
           full = 1'b0;
         end else begin
           count_short_full++;
@@ -392,6 +478,7 @@ module ltc_port_matcher_tb;
     end
 
     if (full) begin
+      count_full_replay += (klass == 2'd1);
       expected.push_back(record(4'd1, first, {6'd0, klass}, {48'd0, 4'd0, it.seq, it.payload[0]}));
       for (int g = 0; 1 + 3 * g < received; g++) begin
         int        dws = received - 1 - 3 * g;
@@ -443,8 +530,13 @@ module ltc_port_matcher_tb;
         model_tlp(it);
       end
       ITEM_DLLP: begin
-        expected.push_back(record(4'd3, model_next, {7'd0, !it.crc_ok}, {16'd0, 48'd0, it.dllp}));
+        bit [16:0] number = model_next;
+        expected.push_back(record(4'd3, number, {7'd0, !it.crc_ok}, {16'd0, 48'd0, it.dllp}));
         model_next++;
+        pull_forward();
+        if (model_next[15] != number[15]) begin
+          block_clear(it.start_beat);
+        end
         if (it.crc_ok && it.dllp[7:0] == 8'h40) begin
           model_synced = 1'b0;
           clear_window();
@@ -454,6 +546,9 @@ module ltc_port_matcher_tb;
         expected.push_back(record(4'd6, model_next - 17'd1, 8'd2, 96'd0));
         model_synced = 1'b0;
         clear_window();
+      end
+      ITEM_DROP: begin
+        drop_events.push_back('{beat: it.anchor.start_beat + it.delay, value: it.original.number});
       end
       default: begin
       end
@@ -490,8 +585,16 @@ module ltc_port_matcher_tb;
     return it;
   endfunction
 
+  // The record number after the items added so far, so that a scenario can aim at a block edge
+  bit [16:0] plan_next = 17'd1;
+
   function automatic void add(Item it);
     items.push_back(it);
+    if (it.kind == ITEM_TLP) begin
+      plan_next = plan_next + 17'((it.len + 2) / 3);
+    end else if (it.kind == ITEM_DLLP) begin
+      plan_next++;
+    end
   endfunction
 
   function automatic void add_new(int len);
@@ -563,10 +666,76 @@ module ltc_port_matcher_tb;
     end
   endfunction
 
+  function automatic void add_align();
+    add(new_item(ITEM_ALIGN));
+  endfunction
+
+  // A DLLP with a good CRC: InitFC1 for VC0 (40h) restarts the link
+  function automatic void add_link_dllp(bit [7:0] kind);
+    Item it = new_item(ITEM_DLLP);
+    it.dllp = {16'd0, 8'h00, kind};
+    it.crc_ok = 1'b1;
+    add(it);
+  endfunction
+
+  // An exact copy on the wire: a replay, or the first TLP of a new link with the old content
+  function automatic Item add_copy(Item original);
+    Item it = make_tlp(original.seq, original.len);
+    it.payload = original.payload;
+    it.lcrc = original.lcrc;
+    add(it);
+    return it;
+  endfunction
+
+  function automatic Item add_good(bit [11:0] seq, int len);
+    Item it = make_tlp(seq, len);
+    add(it);
+    return it;
+  endfunction
+
+  // The merge drops the original's first record, driven delay beats after the anchor's STP
+  function automatic void add_drop(Item original, Item anchor, int delay);
+    Item it = new_item(ITEM_DROP);
+    it.original = original;
+    it.anchor = anchor;
+    it.delay = delay;
+    add(it);
+  endfunction
+
+  task automatic set_ack(bit [11:0] value);
+    @(negedge clk);
+    ack_seq = value;
+    model_acked = value;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // Outcomes of one scenario, against the case it reproduces
+  int mark_fold;
+  int mark_mismatch;
+  int mark_full_replay;
+
+  function automatic void mark_counts();
+    mark_fold = count_fold;
+    mark_mismatch = count_mismatch;
+    mark_full_replay = count_full_replay;
+  endfunction
+
+  function automatic void check_counts(string name, int folds, int mismatches, int full_replays);
+    if (count_fold - mark_fold != folds || count_mismatch - mark_mismatch != mismatches ||
+        count_full_replay - mark_full_replay != full_replays) begin
+      $display("ERROR %s: %0d folds, %0d mismatches, %0d replays in full, the case needs %0d %0d %0d", name,
+               count_fold - mark_fold, count_mismatch - mark_mismatch, count_full_replay - mark_full_replay,
+               folds, mismatches, full_replays);
+      errors++;
+    end
+  endfunction
+
   // DRIVER AND CHECKER
   int      errors = 0;
   int      received_records = 0;
   bit [47:0] last_ts = '0;
+
+  bit [16:0] drop_at [int];
 
   task automatic run(string name);
     int first_item = 0;
@@ -581,8 +750,19 @@ module ltc_port_matcher_tb;
     foreach (items[n]) begin
       model_item(items[n]);
     end
+    if (model_next != plan_next) begin
+      $display("ERROR %s: bench plans record number %0d, model %0d", name, plan_next, model_next);
+      errors++;
+    end
+    drop_at.delete();
+    foreach (drop_events[i]) begin
+      drop_at[drop_events[i].beat - beat_offset] = drop_events[i].value;
+    end
     foreach (beats[k]) begin
       @(negedge clk);
+      if (drop_at.exists(k)) begin
+        drop_number = drop_at[k];
+      end
       frm_valid = beats[k].valid;
       frm_cont_count = beats[k].cont_count;
       frm_cont_dw = beats[k].cont_dw;
@@ -601,9 +781,17 @@ module ltc_port_matcher_tb;
       frm_start_count = beats[k].start_count;
       frm_start_dw = beats[k].start_dw;
     end
-    @(negedge clk);
-    frm_valid = 1'b0;
-    repeat (40) @(negedge clk);
+    for (int k = beats.size(); k <= beats.size() + 40; k++) begin
+      @(negedge clk);
+      frm_valid = 1'b0;
+      if (drop_at.exists(k)) begin
+        drop_number = drop_at[k];
+      end
+    end
+    if (drop_events.size() != 0) begin
+      model_watermark = drop_events[$].value;
+      drop_events.delete();
+    end
     if (matcher_busy || formatter_busy) begin
       $display("ERROR %s: busy after the traffic", name);
       errors++;
@@ -656,6 +844,19 @@ module ltc_port_matcher_tb;
     end
     if (rec_valid[1]) begin
       check_record(rec_data[255:128]);
+    end
+  end
+
+  // LOOKUPS IN FLIGHT
+  // Lookups that left the pin in the last seven cycles, from the pin register to the compare
+  // result
+  bit [6:0] lookup_history = '0;
+  int       lookups_peak = 0;
+
+  always @(posedge clk) begin
+    lookup_history = {lookup_history[5:0], win_lookup_valid};
+    if ($countones(lookup_history) > lookups_peak) begin
+      lookups_peak = $countones(lookup_history);
     end
   end
 
@@ -827,7 +1028,244 @@ module ltc_port_matcher_tb;
       sent[lap_seq] = original;
       add_idle(40);
       add_replay(12'(tx_seq - lap_seq), 0);
+      mark_counts();
       run("one lap after a lost TLP");
+      check_counts("one lap after a lost TLP", 0, 0, 1);
+    end
+
+    // An InitFC1 after an end in the same beat cancels that end's write, so the identical
+    // first TLP of the new link and a replay in its end beat find the entry not valid.
+    begin
+      Item first_link;
+      Item second_link;
+      set_ack(12'd4095);
+      add_link_dllp(8'h40);
+      add_align();
+      first_link = add_good(12'd0, 5);
+      add_link_dllp(8'h40);
+      add_align();
+      second_link = add_copy(first_link);
+      void'(add_copy(second_link));
+      add_align();
+      void'(add_copy(second_link));
+      add_idle(40);
+      mark_counts();
+      run("InitFC1 after an end");
+      check_counts("InitFC1 after an end", 1, 0, 1);
+    end
+
+    // A resynchronizing TLP keeps its write through its own clear, but not through an InitFC1
+    // later in its beat.
+    begin
+      Item ahead;
+      Item second_link;
+      Item bad;
+      add_link_dllp(8'h40);
+      add_align();
+      void'(add_good(12'd4093, 5));
+      bad = add_good(12'd4094, 5);
+      bad.lcrc_ok = 1'b0;
+      bad = add_good(12'd4095, 5);
+      bad.lcrc_ok = 1'b0;
+      add_align();
+      ahead = add_good(12'd0, 5);
+      add_link_dllp(8'h40);
+      add_align();
+      second_link = add_copy(ahead);
+      void'(add_copy(second_link));
+      add_align();
+      void'(add_copy(second_link));
+      add_idle(40);
+      mark_counts();
+      run("resync then InitFC1");
+      check_counts("resync then InitFC1", 1, 0, 1);
+    end
+
+    // A clear in the beat after an end covers that end's write, which is still on its way: an
+    // InitFC1, then a resynchronizing TLP.
+    begin
+      Item original;
+      Item ahead;
+      add_link_dllp(8'h40);
+      add_align();
+      original = add_good(12'd0, 5);
+      add_idle(3);
+      add_link_dllp(8'h40);
+      add_align();
+      void'(add_good(12'd1, 5));
+      add_idle(40);
+      void'(add_copy(original));
+      add_idle(40);
+      add_align();
+      original = add_good(12'd2, 5);
+      ahead = add_good(12'd5, 5);
+      add_idle(40);
+      void'(add_copy(original));
+      void'(add_copy(ahead));
+      add_idle(40);
+      mark_counts();
+      run("clear one beat after an end");
+      check_counts("clear one beat after an end", 1, 0, 2);
+    end
+
+    // A lookup that left the pin before an InitFC1 completes as sampled and folds.
+    begin
+      Item original;
+      add_link_dllp(8'h40);
+      add_align();
+      original = add_good(12'd0, 5);
+      add_align();
+      void'(add_copy(original));
+      add_link_dllp(8'h40);
+      void'(add_good(12'd0, 5));
+      add_idle(40);
+      mark_counts();
+      run("replay in flight at a restart");
+      check_counts("replay in flight at a restart", 1, 0, 0);
+    end
+
+    // A long candidate whose original is dropped before its end leaves writes a mismatch
+    // record. The drop reaches the watermark before the STP decision, between the two
+    // decisions, or after the end's decision.
+    begin
+      int folds = 0;
+      int mismatches = 0;
+      int full = 0;
+      tx_seq = 12'd1;
+      set_ack(12'd3000);
+      add_link_dllp(8'h40);
+      for (int round = 0; round < 30; round++) begin
+        Item original;
+        Item replay;
+        int  delay;
+        delay = $urandom_range(0, 23) - 3;
+        add_align();
+        original = add_good(tx_seq, 40);
+        tx_seq++;
+        add_idle(16);
+        add_align();
+        replay = make_tlp(original.seq, original.len);
+        replay.payload = original.payload;
+        replay.lcrc = original.lcrc;
+        add_drop(original, replay, delay);
+        add(replay);
+        add_idle(40);
+        if (delay <= 6) begin
+          full++;
+        end else if (delay <= 15) begin
+          mismatches++;
+        end else begin
+          folds++;
+        end
+      end
+      mark_counts();
+      run("candidate drop");
+      check_counts("candidate drop", folds, mismatches, full);
+    end
+
+    // Number blocks: DLLPs carry the counter up to a block edge, which a mix of new TLPs,
+    // their replays, replays of older entries and DLLPs then crosses in beat t. Rounds 0 to 2
+    // place the lookups at the clear: a write cancelled in t, a killed lookup in t + 1 and a
+    // spared one in t + 2 (round 0), a lookup sampled in t - 1 and a killed one in t (round
+    // 1), and a lookup of an old entry in t + 2 (round 2).
+    tx_seq = next_expected;
+    set_ack(tx_seq - 12'd1000);
+    for (int round = 0; round < 10; round++) begin
+      Item olds [$];
+      Item news [$];
+      int  distance;
+      bit [1:0] block;
+      olds.delete();
+      news.delete();
+      distance = (round == 0 || round == 1) ? 3 : (round == 2) ? 2 : $urandom_range(2, 24);
+      for (int j = 0; j < 4; j++) begin
+        olds.push_back(add_good(tx_seq, (round < 3) ? 5 : $urandom_range(5, 7)));
+        tx_seq++;
+      end
+      while (32768 - int'(plan_next[14:0]) > distance) begin
+        add_dllp(8'h80);
+      end
+      add_align();
+      block = plan_next[16:15];
+      case (round)
+        0: begin
+          news.push_back(add_good(tx_seq, 5));
+          news.push_back(add_good(tx_seq + 12'd1, 5));
+          tx_seq += 12'd2;
+          void'(add_copy(olds[0]));
+          void'(add_copy(news[1]));
+        end
+        1: begin
+          void'(add_copy(olds[0]));
+          add_link_dllp(8'h80);
+          void'(add_copy(olds[1]));
+        end
+        2: begin
+          news.push_back(add_good(tx_seq, 5));
+          tx_seq++;
+          void'(add_copy(olds[0]));
+          void'(add_copy(olds[1]));
+        end
+        default: begin
+          for (int k = 0; plan_next[16:15] == block || k < 8; k++) begin
+            Item it;
+            int  pick;
+            pick = $urandom_range(0, 5);
+            case (pick)
+              0, 1: begin
+                it = add_good(tx_seq, (pick == 0) ? 5 : $urandom_range(5, 7));
+                tx_seq++;
+                news.push_back(it);
+                add_align();
+                void'(add_copy(it));
+              end
+              2: begin
+                it = add_good(tx_seq, 5);
+                tx_seq++;
+                news.push_back(it);
+                void'(add_copy(it));
+              end
+              3: begin
+                void'(add_copy(olds[$urandom_range(0, olds.size() - 1)]));
+              end
+              4: begin
+                add_dllp(8'h80);
+              end
+              default: begin
+                add_idle($urandom_range(1, 3));
+              end
+            endcase
+          end
+        end
+      endcase
+      if (plan_next[16:15] == block) begin
+        $display("ERROR number block round %0d does not cross the block edge", round);
+        errors++;
+      end
+      add_idle(40);
+      foreach (olds[j]) begin
+        void'(add_copy(olds[j]));
+      end
+      foreach (news[j]) begin
+        void'(add_copy(news[j]));
+        add_idle($urandom_range(0, 2));
+      end
+      add_idle(40);
+      mark_counts();
+      run("number block");
+      case (round)
+        0:       check_counts("number block round 0", 2, 0, 6);
+        1:       check_counts("number block round 1", 1, 0, 5);
+        2:       check_counts("number block round 2", 1, 0, 6);
+        default: begin
+        end
+      endcase
+    end
+    $display("number blocks: %0d clears, %0d misses after one, %0d folds on spared writes (%0d looked up at it)",
+             count_block_clear, count_block_miss, count_block_kept, count_block_spared);
+    if (count_block_clear < 10 || count_block_miss == 0 || count_block_kept == 0 || count_block_spared == 0) begin
+      $display("ERROR a number block case was never reached");
+      errors++;
     end
 
     // random mix
@@ -843,7 +1281,13 @@ module ltc_port_matcher_tb;
     end
     run("random mix");
 
-    if (count_fold == 0 || count_mismatch == 0 || count_short_full == 0 || count_same_beat == 0) begin
+    $display("lookups in flight at most %0d, %0d mismatches after a late drop", lookups_peak, count_late_drop);
+    if (lookups_peak < 6) begin
+      $display("ERROR never six lookups in flight");
+      errors++;
+    end
+    if (count_fold == 0 || count_mismatch == 0 || count_short_full == 0 || count_same_beat == 0 ||
+        count_late_drop == 0) begin
       $display("ERROR a case was never reached");
       errors++;
     end

@@ -12,6 +12,7 @@ module ltc_port_tb;
   localparam int ITEM_OS      = 3;          // pad the data block, then one ordered-set block
   localparam int ITEM_BAD     = 4;          // a DW that is no token, then an ordered-set block
   localparam int ITEM_ACK     = 5;          // the partner's ACK level moves, in a gap
+  localparam int ITEM_DROP    = 6;          // the merge reports a drop, in a gap
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -51,7 +52,7 @@ module ltc_port_tb;
   logic         pcs_valid = 1'b0;
   logic         pcs_block = 1'b0;
   logic [1:0]   pcs_sync = 2'b01;
-  logic [19:0]  scan_out;
+  logic [31:0]  scan_out;
 
   ltc_port dut (
     .core_clk         (core_clk),
@@ -88,7 +89,7 @@ module ltc_port_tb;
     .pcs_valid        (pcs_valid),
     .pcs_block        (pcs_block),
     .pcs_sync         (pcs_sync),
-    .scan_in          (20'd0),
+    .scan_in          (32'd0),
     .scan_out         (scan_out)
   );
 
@@ -157,6 +158,9 @@ module ltc_port_tb;
     bit        dllp_bad;
     int        idle;
     bit [11:0] ack;
+    bit        drop_mid;                     // the merge reports a drop halfway through this TLP
+    bit [16:0] drop;
+    bit [16:0] number;
     int        start_beat;
     int        end_beat;
   endclass
@@ -307,6 +311,7 @@ module ltc_port_tb;
   int        model_entry_end [256];
   Item       sent [bit [11:0]];
   bit [16:0] model_next;
+  bit [16:0] model_watermark;
   bit        fold_enable_model;
   expect_t   expected [$];
   bit [11:0] model_ack_out;
@@ -320,6 +325,8 @@ module ltc_port_tb;
   int        count_restart;
   int        count_data;
   int        count_short_full;
+  int        count_full_replay;
+  int        count_block_clear;
 
   function automatic bit [127:0] record(bit [3:0] kind, bit [16:0] number, bit [7:0] flags, bit [95:0] payload);
     return {kind, 3'b000, number, flags, payload};
@@ -345,6 +352,21 @@ module ltc_port_tb;
     end
   endfunction
 
+  function automatic bit newer(bit [16:0] number, bit [16:0] mark);
+    int age = 17'(number - mark);
+    return age >= 1 && age <= 65535;
+  endfunction
+
+  // Every valid bit is cleared, after the ends of the beat, when its numbers enter a new block.
+  function automatic void allocate(int numbers);
+    bit [16:0] old_next = model_next;
+    model_next = model_next + 17'(numbers);
+    if (model_next[15] != old_next[15]) begin
+      clear_valid();
+      count_block_clear++;
+    end
+  endfunction
+
   function automatic void model_tlp(Item it);
     bit [16:0] first = model_next;
     bit [1:0]  klass;
@@ -353,7 +375,9 @@ module ltc_port_tb;
     bit [31:0] lcrc = wire_lcrc(it);
     bit        full = 1'b1;
     int        beats = it.end_beat - it.start_beat;
-    model_next = model_next + 17'((it.len + 2) / 3);
+    bit [16:0] end_watermark = it.drop_mid ? it.drop : model_watermark;
+    allocate((it.len + 2) / 3);
+    it.number = first;
     count_tlp++;
     if (own_bad) begin
       count_lcrc++;
@@ -371,9 +395,9 @@ module ltc_port_tb;
 
     if (klass == 2'd1 && fold_enable_model && model_valid[it.seq[7:0]]) begin
       entry_t e = model_entry[it.seq[7:0]];
-      if (e.len == 11'(it.len) && e.upper == it.seq[11:8]) begin
+      if (e.len == 11'(it.len) && e.upper == it.seq[11:8] && newer(e.number, model_watermark)) begin
         bit match = (e.lcrc == lcrc);
-        if (match && good) begin
+        if (match && good && (beats <= 5 || newer(e.number, end_watermark))) begin
           expect_record(record(4'd4, first, 8'd0, {48'd0, 8'd0, it.seq, 11'(it.len), e.number}));
           count_fold++;
           full = 1'b0;
@@ -388,8 +412,11 @@ module ltc_port_tb;
       end
     end
 
+    model_watermark = end_watermark;
+
     if (full) begin
       int received = it.len - 2;
+      count_full_replay += (klass == 2'd1);
       expect_record(record(4'd1, first, {6'd0, klass}, {48'd0, 4'd0, it.seq, it.payload[0]}));
       for (int g = 0; 1 + 3 * g < received; g++) begin
         int        dws = received - 1 - 3 * g;
@@ -443,7 +470,7 @@ module ltc_port_tb;
       end
       ITEM_DLLP: begin
         expect_record(record(4'd3, model_next, {7'd0, it.dllp_bad}, {16'd0, 48'd0, it.dllp}));
-        model_next++;
+        allocate(1);
         count_dllp++;
         if (!it.dllp_bad) begin
           if (it.dllp[7:0] == 8'h00 || it.dllp[7:0] == 8'h10) begin
@@ -465,6 +492,9 @@ module ltc_port_tb;
       end
       ITEM_ACK: begin
         model_acked = it.ack;
+      end
+      ITEM_DROP: begin
+        model_watermark = it.drop;
       end
       default: begin
       end
@@ -594,6 +624,7 @@ module ltc_port_tb;
     expected.delete();
     if (renumber) begin
       model_next = 17'd1;
+      model_watermark = 17'd0;
       count_tlp = 0;
       count_dllp = 0;
       count_fold = 0;
@@ -649,13 +680,22 @@ module ltc_port_tb;
   // PCS DRIVER
   // An ACK level moves eight pclk cycles after the PCS sees its place in the stream, which
   // puts it in the middle of the 16-beat gaps around it at the tracker.
+  // A drop reaches rec_drop_number when the PCS sees its place in the stream, or halfway through
+  // its TLP, far from both decisions of that TLP.
   task automatic drive_stream(int stop_after);
     int ack_at [$];
     bit [11:0] ack_level [$];
+    bit [16:0] drop_at [int];
     foreach (items[n]) begin
       if (items[n].kind == ITEM_ACK) begin
         ack_at.push_back(items[n].start_beat);
         ack_level.push_back(items[n].ack);
+      end
+      if (items[n].kind == ITEM_DROP) begin
+        drop_at[items[n].start_beat] = items[n].drop;
+      end
+      if (items[n].kind == ITEM_TLP && items[n].drop_mid) begin
+        drop_at[(items[n].start_beat + items[n].end_beat) / 2] = items[n].drop;
       end
     end
     foreach (stream[b]) begin
@@ -667,6 +707,9 @@ module ltc_port_tb;
       pcs_data <= stream[b].data;
       pcs_sync <= stream[b].sync;
       pcs_block <= stream[b].block;
+      if (drop_at.exists(b)) begin
+        rec_drop_number <= drop_at[b];
+      end
       if (ack_at.size() != 0 && ack_at[0] == b) begin
         bit [11:0] level = ack_level.pop_front();
         void'(ack_at.pop_front());
@@ -935,6 +978,100 @@ module ltc_port_tb;
     check_counters("after core reset");
     $display("after core reset: %0d beats, %0d folds, %0d mismatches, %0d errors so far", stream.size(), count_fold,
              count_mismatch, errors);
+
+    // Drops against long candidates, then a number block edge crossed while entries are valid.
+    // A pclk reset restarts the numbering, so the block edge is 32767 numbers away.
+    pclk_rst_n = 1'b0;
+    #50ns;
+    @(posedge pclk);
+    pclk_rst_n <= 1'b1;
+    wait_idle();
+    restart_model(1'b1);
+    count_full_replay = 0;
+    count_block_clear = 0;
+    begin
+      Item originals [$];
+      Item olds [$];
+      Item news [$];
+      Item it;
+      os_block();
+      os_block();
+      tx_seq = 12'd100;
+      add(make_tlp(tx_seq, 8));
+      tx_seq++;
+      move_ack(12'(tx_seq - 12'd400));
+
+      // the original is dropped halfway through a long replay, before a replay, or not at all
+      for (int k = 0; k < 3; k++) begin
+        originals.push_back(make_tlp(tx_seq, 140));
+        add(originals[k]);
+        sent[tx_seq] = originals[k];
+        tx_seq++;
+        add_idle(64);
+        if (k == 1) begin
+          Item drop = new_item(ITEM_DROP);
+          drop.drop = originals[k].number;
+          add(drop);
+          add_idle(64);
+        end
+        it = make_tlp(originals[k].seq, 140);
+        it.payload = originals[k].payload;
+        if (k == 0) begin
+          it.drop_mid = 1'b1;
+          it.drop = originals[k].number;
+        end
+        add(it);
+        add_idle(64);
+      end
+      if (count_mismatch != 1 || count_fold != 1 || count_full_replay != 1) begin
+        $display("ERROR drop cases give %0d mismatches, %0d folds, %0d replays in full, expected one of each",
+                 count_mismatch, count_fold, count_full_replay);
+        errors++;
+      end
+
+      // Entries written before the block edge do not fold after it, those after it do. Five
+      // numbers before the edge, the third new TLP's STP crosses it.
+      for (int k = 0; k < 4; k++) begin
+        olds.push_back(make_tlp(tx_seq, 5));
+        add(olds[k]);
+        tx_seq++;
+      end
+      while (32768 - int'(model_next[14:0]) > 5) begin
+        add_dllp({$urandom(), 8'h80}, 1'b0);
+      end
+      for (int k = 0; k < 4; k++) begin
+        news.push_back(make_tlp(tx_seq, 5));
+        add(news[k]);
+        tx_seq++;
+      end
+      add_idle(64);
+      foreach (olds[k]) begin
+        it = make_tlp(olds[k].seq, 5);
+        it.payload = olds[k].payload;
+        add(it);
+      end
+      foreach (news[k]) begin
+        it = make_tlp(news[k].seq, 5);
+        it.payload = news[k].payload;
+        add(it);
+      end
+      add_idle(32);
+      while (block_dws.size() != 0) begin
+        push_dw(32'd0);
+      end
+      if (count_block_clear != 1 || count_full_replay != 7 || count_fold != 3) begin
+        $display("ERROR block edge gives %0d clears, %0d replays in full, %0d folds", count_block_clear,
+                 count_full_replay, count_fold);
+        errors++;
+      end
+    end
+    checking = 1'b1;
+    drive_stream(-1);
+    wait_idle();
+    check_counters("drops and number block");
+    expect_register(8'h30, model_watermark, "WATERMARK");
+    $display("drops and number block: %0d beats, %0d folds, %0d mismatches, %0d replays in full, %0d errors so far",
+             stream.size(), count_fold, count_mismatch, count_full_replay, errors);
 
     if (errors == 0) begin
       $display("BENCH PASS");

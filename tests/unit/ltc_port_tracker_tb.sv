@@ -44,6 +44,10 @@ module ltc_port_tracker_tb;
   int        writes_seen = 0;
   int        clears_seen = 0;
   int        drops_seen = 0;
+  bit        seen_write;                // window outputs of the last beat
+  bit        seen_clear;
+  bit        seen_drop;
+  bit [7:0]  seen_drop_index;
 
   function automatic bit [1:0] classify(bit [11:0] s);
     int distance = 12'(model_expected - s);
@@ -131,6 +135,10 @@ module ltc_port_tracker_tb;
                expect_drop_index, tlp_seq);
       errors++;
     end
+    seen_write = window_write;
+    seen_clear = window_clear;
+    seen_drop = window_drop;
+    seen_drop_index = window_drop_index;
     if (valid && start) begin
       class_seen[expect_class]++;
     end
@@ -203,6 +211,16 @@ module ltc_port_tracker_tb;
     end
   endtask
 
+  // Window outputs of a beat against a case of the replay rule models
+  task automatic expect_window(string name, bit write, bit clear, bit drop, bit [7:0] drop_index);
+    if (seen_write != write || seen_clear != clear || seen_drop != drop ||
+        (drop && seen_drop_index != drop_index)) begin
+      $display("ERROR %s: write %b clear %b drop %b %0d, the case needs %b %b %b %0d", name, seen_write, seen_clear,
+               seen_drop, seen_drop_index, write, clear, drop, drop_index);
+      errors++;
+    end
+  endtask
+
   task automatic quiet(int cycles);
     repeat (cycles) begin
       beat(1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 12'd0, ack_pending);
@@ -234,6 +252,29 @@ module ltc_port_tracker_tb;
     beat(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 12'd1, 12'd4000);
     beat(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 12'd1, 12'd4000);
     beat(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 12'd0, 12'd4000);
+    quiet(3);
+
+    // a TLP lost at the analyzer alone: the good TLP one ahead clears its entry
+    beat(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 12'd100, 12'd99);
+    beat(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 12'd101, 12'd99);
+    beat(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 12'd102, 12'd99);
+    beat(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 12'd0, 12'd99);
+    expect_window("analyzer lost one TLP", 1'b1, 1'b0, 1'b1, 8'd101);
+
+    // resync then InitFC1 in one beat: the clear comes after the write, which is dropped
+    beat(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 12'd4093, 12'd4093);
+    beat(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 12'd4094, 12'd4093);
+    beat(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 12'd4095, 12'd4093);
+    beat(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 12'd0, 12'd4093);
+    beat(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 12'd0, 12'd4093);
+    expect_window("resync then InitFC1", 1'b0, 1'b1, 1'b0, 8'd0);
+
+    // resync alone keeps its own write, and so does the first good TLP after InitFC1
+    beat(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 12'd0, 12'd4093);
+    beat(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 12'd5, 12'd4093);
+    expect_window("first TLP after InitFC1", 1'b1, 1'b0, 1'b0, 8'd0);
+    beat(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 12'd0, 12'd4093);
+    expect_window("resync", 1'b1, 1'b1, 1'b0, 8'd0);
     quiet(3);
 
     // long random runs with the ACK level near the 256 bound

@@ -19,14 +19,18 @@ module ltc_window_round_trip_tb;
   logic       force_on = 1'b0;
   logic       wake = 1'b0;
   logic       busy_q;
+  logic       link_seen;
+  logic       busy_seen;
+  logic       spine_port_edge;
 
   ltc_gate_control u_gate_control (
     .clk                (clk),
     .rst                (rst),
     .pclk_rst_n         (8'hFF),
     .mem_rst_n          (1'b1),
-    .link_active        (8'h00),
-    .port_busy          ({7'd0, busy_q}),
+    .link_seen          ({7'd0, link_seen}),
+    .busy_seen          ({7'd0, busy_seen}),
+    .port_edge          ({7'd0, spine_port_edge}),
     .port_enable        (8'h00),
     .gate_force         ({8'd0, force_on}),
     .holdoff            (16'd0),
@@ -101,7 +105,6 @@ module ltc_window_round_trip_tb;
   // SPINE AND WINDOW
   logic [1:0]  bank_read_enable;
   logic [6:0]  bank_read_index;
-  logic        bank_read_select;
   logic [1:0]  bank_write_enable;
   logic [6:0]  bank_write_index;
   logic [63:0] bank_write_data;
@@ -111,6 +114,8 @@ module ltc_window_round_trip_tb;
     .clk               (clk),
     .rst               (rst),
     .port_gate_enable  (gate_port_enable[0]),
+    .link_active       (1'b0),
+    .busy              (busy_q),
     .win_lookup_valid  (lookup_valid_q),
     .win_lookup_seq    (lookup_seq_q),
     .win_write_valid   (write_valid_q),
@@ -133,7 +138,6 @@ module ltc_window_round_trip_tb;
     .reg_rdata         (32'd0),
     .bank_read_enable  (bank_read_enable),
     .bank_read_index   (bank_read_index),
-    .bank_read_select  (bank_read_select),
     .bank_write_enable (bank_write_enable),
     .bank_write_index  (bank_write_index),
     .bank_write_data   (bank_write_data),
@@ -141,6 +145,9 @@ module ltc_window_round_trip_tb;
     .merge_valid       (merge_valid),
     .merge_data        (merge_data),
     .merge_drop_number (17'd0),
+    .link_seen         (link_seen),
+    .busy_seen         (busy_seen),
+    .port_edge         (spine_port_edge),
     .timestamp         (48'd0),
     .ack_valid         (),
     .ack_seq           (),
@@ -158,7 +165,6 @@ module ltc_window_round_trip_tb;
     .clk          (window_clk),
     .read_enable  (bank_read_enable),
     .read_index   (bank_read_index),
-    .read_select  (bank_read_select),
     .write_enable (bank_write_enable),
     .write_index  (bank_write_index),
     .write_data   (bank_write_data),
