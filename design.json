@@ -138,13 +138,16 @@
     "files": [
       "tb/ltc_ref_pkg.sv",
       "tb/ltc_pcs_pkg.sv",
+      "tb/ltc_case_pkg.sv",
       "tb/ltc_tb_if.sv",
       "tb/ltc_bench_pkg.sv",
       "tb/ltc_axi_slave.sv",
       "tb/ltc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",

@@ -53,13 +53,16 @@
       "rtl/ltc_top.sv",
       "tb/ltc_ref_pkg.sv",
       "tb/ltc_pcs_pkg.sv",
+      "tb/ltc_case_pkg.sv",
       "tb/ltc_tb_if.sv",
       "tb/ltc_bench_pkg.sv",
       "tb/ltc_axi_slave.sv",
       "tb/ltc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [

@@ -21,6 +21,7 @@ file                       content
 ``tb/ltc_bench_pkg.sv``    the test program: configuration driver, resets, enables, the
                            runs and the final checks
 ``tb/ltc_pcs_pkg.sv``      the link model and the PCS beat builder of each port
+``tb/ltc_case_pkg.sv``     reader of the model case files and their beat layout
 ``tb/ltc_ref_pkg.sv``      reference model, scoreboard, record layouts and CRCs
 ``tb/ltc_axi_slave.sv``    AXI4 slave memory model
 =========================  ==================================================================
@@ -32,6 +33,11 @@ Clocks and stimulus
 1000 ps with its own phase. Runs that measure throughput keep them at exactly 1000 ps, so
 the PCS runs at its fastest. The other runs slow each one by 100 to 500 ppm, by stretching
 one cycle in a few thousand by 1 ps. ``scan_mode`` and ``scan_en`` are 0.
+
+Every reset input starts high and falls 10 ps into the run, before any clock edge, and stays
+low for the power-on reset. Silicon clears a flop with an asynchronous reset on the level, but
+the simulated reset synchronizers act only on a falling edge, so a reset that is low from
+time 0 would leave them at their random start value until the first clock edge.
 
 Ports 2k and 2k+1 form link k. For each direction the link model holds a transmitter with
 its replay buffer and the far receiver that answers it, so the partner port carries real
@@ -59,7 +65,10 @@ saw: a port that was blind (reset, disabled, release window) or that took a fram
 sees nothing until an ordered-set beat. It then applies the rules of the interface document
 in wire order: record numbers allocated at the STP, the tracker's ``E`` and synchronized flag,
 the window with its valid bits and the same-beat rule of a write and a lookup, the class of
-each TLP, and whether a replay is a candidate and matches.
+each TLP, and whether a replay is a candidate and matches. Each clear of valid bits takes its
+place in wire order, so a lookup later in the same beat sees it: the skipped entry when ``E``
+advances by two, every entry on a resynchronization, an InitFC1, a framing loss, and the block
+clear when the allocation counter enters a new block of 32768 numbers.
 
 The model does not know the timing of the DUT, so for each packet it keeps the set of
 outcomes the specification allows:
@@ -68,7 +77,8 @@ outcomes the specification allows:
   250 ns before to 100 ns after its STP;
 * short or long for a candidate whose end lies 7 beats after its start;
 * fold or recording in full when records of the port were lost after the fold target,
-  because the watermark may or may not have moved in time;
+  because the watermark may or may not have moved in time, and for a long candidate also a
+  mismatch record with all flags zero, when the watermark passed the target before its end;
 * a packet within 120 ns of a reset or a disable may be cut or missing.
 
 Scoreboard
@@ -84,6 +94,9 @@ depends on the order between ports. For each port it checks:
 * the outcome of each TLP (class, back-reference, mismatch record) against the allowed set;
 * every back-reference names the number of the original TLP's header record and that record
   is in memory (review finding R5);
+* no back-reference, and no count-0 merge marker standing for one, belongs to a TLP that
+  started more than 1 us after a record following its target was lost, because the drop
+  watermark had passed the target by then;
 * mismatch records carry the right target and flags;
 * between two records, the missing records are covered by loss markers whose counts add up
   within the bounds that the unknown outcomes allow, and each marker names a record inside
@@ -91,14 +104,17 @@ depends on the order between ports. For each port it checks:
 * timestamps never decrease within a port, are no later than the memory write and no
   earlier than the packet on the wire;
 * nothing is missing at the end of a run, and nothing formatted more than 3 us before a
-  reset is missing.
+  reset is missing (in the model_cases run, which flushes memory before every reset, nothing
+  at all).
 
 At the end of each run the bench reads every port register and the top counters over the
 configuration stream and compares them with the model: ``TLP_COUNT``, ``DLLP_COUNT``,
 ``FOLD_COUNT``, ``MISMATCH_COUNT``, ``DROP_COUNT``, ``LCRC_ERROR_COUNT``,
 ``FRAMING_LOSS_COUNT``, ``LINK_RESTART_COUNT``, ``WATERMARK``, ``NEXT_RECORD``,
 ``DATA_BEAT_COUNT``, ``OS_MARKER_COUNT``, ``NEXT_EXPECTED``, ``MERGE_DROPS<i>``,
-``BURST_COUNT`` and ``BRESP_ERRORS``.
+``BURST_COUNT`` and ``BRESP_ERRORS``. ``WATERMARK`` is checked when no record of the port
+was lost since its last reset, and must then read 0, or the pulled-forward value once the
+port passed 65535 numbers.
 
 Interface checks
 ~~~~~~~~~~~~~~~~
@@ -106,10 +122,14 @@ Interface checks
 The AXI slave checks AWID, AWLEN, AWSIZE and AWBURST, 1 KiB alignment, the ring address
 sequence with its wrap and restart, at most four bursts accepted and not completed, 16 beats
 a burst with WLAST on the last, WSTRB all ones or (only around a core reset) all zero,
-stable AW and W while stalled, BREADY high, and no AWVALID or WVALID in the first 2 mem_clk
-cycles after ``mem_rst_n`` rises. It accepts W ahead of AW. AWREADY and WREADY run at full
-rate or at random, and B comes after a random latency, with an error response on every Nth
-burst when a run asks for it.
+stable AW and W while stalled, BREADY high, no AWVALID or WVALID at a mem_clk edge while
+``mem_rst_n`` is low, and none in the first 2 mem_clk cycles after ``mem_rst_n`` rises. The
+reset check takes the values just before each edge (a clocking block with a ``#1step``
+input skew), as the controller's flops do. A reset that the bench drives in the time step of
+an edge is therefore first seen at the next edge, and the valids that the writer presented
+at the edge where it starts count as a transfer before the reset. The slave accepts W ahead of
+AW. AWREADY and WREADY run at full rate or at random, and B comes after a random latency, with
+an error response on every Nth burst when a run asks for it.
 
 The configuration monitor checks that ``cfg_in_ready`` is low during a core reset and high
 within 9 core cycles after it, low from the last word of a request until the response is
@@ -119,86 +139,136 @@ address, status 2 for bad requests, and word 1 of 0 for writes and errors.
 Runs
 ----
 
-The bench has twelve runs. Times are wall-clock seconds of the Verilator 5.046 model on one
-thread; all twelve take about 23 s together. A failing run lists its misses in ``signoff/pending``.
+The bench has twelve runs. Times are the CPU seconds that Verilator 5.046 reports for each
+run on one thread, measured in a sign-off run on the shared machine; all twelve take about
+23 s together. A failing run lists its misses in ``signoff/pending``.
 
 ==============================  ======  ======  ======  ============================================  ====================================
 run                             sim us  time s  result  covers                                        finding
 ==============================  ======  ======  ======  ============================================  ====================================
-``test=workload,seed=1``        9.4     1.4     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
+``test=workload,seed=1``        9.4     1.0     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
                                                         with replays, corruption, nullified TLPs and
                                                         ordered sets; the merge drops about three
                                                         quarters of the records
-``test=resets,seed=2``          12.2    1.9     fail    core reset alone in the middle of a burst     R1, R2, R3, R4
+``test=resets,seed=2``          12.2    1.3     pass    core reset alone in the middle of a burst     R1, R2, R3, R4
                                                         and a port read in the first cycle after it;
                                                         each pclk reset alone in random order; mem
                                                         reset alone in the middle of a burst
-``test=reset_min,seed=3``       22.9    3.4     fail    from a random start state: 40 ns resets       R1, S3
+``test=reset_min,seed=3``       22.9    2.9     pass    from a random start state: 40 ns resets       R1, S3
                                                         alone, together and overlapping in random
                                                         order; 24 pclk resets swept in 0.25 ns steps
                                                         across a beat's crossing; 16 core and mem
                                                         resets swept across a word's crossing
-``test=registers,seed=4``       10.6    1.0     pass    reset values, bad requests, unmapped          R3, port disable
+``test=registers,seed=4``       10.6    0.7     pass    reset values, bad requests, unmapped          R3, port disable
                                                         addresses, gate force, accesses to a
                                                         disabled port, to an idle gated port, during
                                                         traffic and in pclk reset, counter clear, a
                                                         port disabled and enabled again in mid-
                                                         traffic
-``test=resync,seed=5``          15.9    2.1     pass    link restart with the same lengths and        R4, S2
-                                                        numbers before and after; every kind of
-                                                        framing error; one TLP bad at the analyzer,
-                                                        then 4,200 TLPs with replays; one and three
-                                                        TLPs lost at the analyzer
-``test=watermark,seed=6``       72.4    7.9     pass    overload with short replays, then port 0      R5, S4, S5
-                                                        past 65,536 and 131,072 record numbers with
-                                                        folds around both
-``test=replay_numbers,seed=7``  7.7     0.7     pass    replays followed at once by new TLPs and      R6, mismatch
+``test=resync,seed=5``          17.5    1.9     pass    link restarts on links 1 and 3 with the same  R4, S2
+                                                        lengths and numbers before and after; every
+                                                        kind of framing error on every port; one TLP
+                                                        bad at the analyzer, then 4,200 TLPs with
+                                                        replays, one and three TLPs lost at the
+                                                        analyzer; port 5 with analyzer losses among
+                                                        replays; bursts on the other ports in which
+                                                        one or two TLPs are lost at the analyzer
+``test=watermark,seed=6``       74.6    7.2     pass    overload with short replays; ports 1 to 7     R5, S4, S5
+                                                        reset after their drops, then folding with
+                                                        light traffic; then port 0 past 65,536 and
+                                                        131,072 record numbers with folds around
+                                                        both
+``test=replay_numbers,seed=7``  20.0    1.5     pass    replays followed at once by new TLPs and      R6, mismatch
                                                         replays of those; long replays that fold,
                                                         mismatch (bad at the analyzer, altered,
-                                                        nullified) or are cut; folding off
-``test=short_burst,seed=8``     11.1    1.1     fail    one port with back-to-back 6 DW TLPs, DLLP    R7, R12, S1
+                                                        nullified) or are cut; the same on ports 5
+                                                        and 7 while WREADY drops out at random; on
+                                                        every port a mismatch record that the merge
+                                                        drops alone; folding off
+``test=short_burst,seed=8``     11.1    0.9     pass    one port with back-to-back 6 DW TLPs, DLLP    R7, R12, S1
                                                         pairs, short TLPs with DLLP pairs, back-to-
                                                         back short replays, then two such ports; no
                                                         record may be lost
-``test=flush,seed=9``           12.9    1.1     pass    records left when traffic stops reach memory  R8
+``test=flush,seed=9``           13.8    0.8     pass    records left when traffic stops reach memory  R8
                                                         by the idle flush time, and 400 ns after a
-                                                        flush write; a flush with the buffer full
-``test=axi_random,seed=10``     7.5     1.1     pass    random AWREADY and WREADY, B latency 1 to 40  R13
+                                                        flush write; a flush with the buffer full;
+                                                        ``HOLDOFF`` 0, so the gates close as soon as
+                                                        the ports allow
+``test=axi_random,seed=10``     7.5     0.6     pass    random AWREADY and WREADY, B latency 1 to 40  R13
                                                         cycles, an error on every third B, a 3 KiB
                                                         ring at a high base address
-``test=wakeup,seed=11``         10.4    1.2     pass    eight wake-ups of a gated port: one ordered-  gate wake-up
+``test=wakeup,seed=11``         10.4    0.6     pass    eight wake-ups of a gated port: one ordered-  gate wake-up
                                                         set block, then data at one beat per 1000
                                                         ps, phase stepped
-``test=model_cases,seed=12``    3.6     0.4     fail    the model cases in ``tests/cases``            Murphi cases
+``test=model_cases,seed=12``    110.1   4.5     pass    the 13 cases of the Murphi models, each on    Murphi cases
+                                                        its own port, and the outcomes they state
+                                                        (48 rows, 344 TLPs and registers)
 ==============================  ======  ======  ======  ============================================  ====================================
 
-The wake-up run uses the partition as ``ltc_top`` places it, with ``FIFO_DEPTH`` 8. The bench
-cannot set the depth, so the depth-6 case that sizes the FIFO is not run.
+The wake-up run uses the partition as ``ltc_top`` places it, with ``FIFO_DEPTH`` 8. A run
+cannot have a depth of its own: ``design.json`` gives each run only its plusargs, its
+``defines`` hold for every run, the bench may not override a parameter, and a hardened block
+stands in the top's RTL with no parameter override. The depth-6 wake-up is therefore left to
+the FIFO's unit bench.
 
 Model cases
 ~~~~~~~~~~~
 
-Each file ``tests/cases/model_N.txt`` (N from 1) is one trace of the message model, replayed
-on link 0 with the link model's own acknowledgement and replay timer stopped. A line holds
-one rule with up to two numbers, and ``#`` starts a comment:
+The Murphi models left one case file for each counterexample, ``tests/cases/model_NAME.txt``,
+in the beat-level format of the models document (section Case files). The model_cases run
+replays every case, one after the other, and checks what each case states. Case n runs on
+port n mod 8, with its partner port carrying the ACK and NAK DLLPs, so every port and its
+window meet some of the cases.
+``tests/cases/outcomes.txt`` lists the cases in the order they run and, for each, the outcome
+of the TLPs it names (by number in the case's wire order, from 0) and ``NEXT_EXPECTED`` after
+it. A case file without a row there is not replayed, so a new case needs its rows.
 
-====================  ===================================================================
-line                  meaning
-====================  ===================================================================
-``new_tlp C F``       a new TLP with content C (0 or 1) and fate F: 0 clean, 1 bad on the
-                      link, 2 bad at the analyzer only, 3 bad at the receiver only
-``nullified_tlp``     a nullified TLP followed by EDB
-``replayed_tlp F``    the next TLP of the replay, with fate F
-``replay_timer``      the transmitter starts a replay of everything it holds
-``acknak T A``        the receiver's due ACK or NAK, delivered to the transmitter if T
-                      is 1 and seen by the analyzer if A is 1 (else its CRC is bad)
-``ack_level``         300 ns pass, so the level reaches the tracker
-``link_restart``      both directions restart at sequence 0 with InitFC1
-``framing_loss``      a framing error on port 0
-``analyzer_reset``    a 40 ns pclk reset of port 0
-====================  ===================================================================
+Each case starts from its ``reset`` line: everything in memory is flushed out, a 40 ns core
+reset follows, and the case port and its partner are configured, enabled and sent one
+ordered-set block. Partner lines without a beat are sent first, 300 ns ahead, so their level
+has reached the tracker. Then the case's items are laid into the case port's beats at the beat
+and DW they give, beat 0 starting a data block, with IDL in every DW that the case leaves
+free:
 
-No case file exists yet, and the run fails until one does.
+* an STP places the whole TLP, whose end must fall in the beat of the case's ``end`` line;
+* ``end good``, ``bad`` and ``edb`` give the TLP a good LCRC, a bad one (seen bad by the
+  analyzer, whatever the receiver saw) or the inverted LCRC with EDB;
+* ``data X`` names the content, so equal names give equal TLPs; a TLP without a name repeats
+  the content of the last TLP with its sequence number;
+* ``cycle N: bubble`` is a pclk cycle without a beat;
+* ``end of data`` puts EDS in the last beat of the block, followed by whole ordered-set blocks
+  up to the next item;
+* ranges of new TLPs, analyzer-only losses, ``partner: ack the last good TLP every K TLPs``
+  and ``repeat K times`` are expanded into the same items, and an explicit line replaces a
+  generated item at its beat;
+* ``partner beat N`` DLLPs leave on the partner port when the case port sends beat N.
+
+A line in any other form fails the run. After the last beat the run waits for the ports to
+idle, reads ``NEXT_EXPECTED`` and closes the case with two DLLPs on each port, so that a
+loss marker of the merge, which rides with the port's next record, reaches memory. Because
+every reset follows a flush, the scoreboard requires every record of every case in memory.
+
+After the run the scoreboard checks all records against the reference model as in every run.
+Then each row of ``tests/cases/outcomes.txt`` must hold twice: the reference model must allow
+the stated outcome, and memory must show it. A row that the model does not allow points at a
+disagreement between the models and the interface document.
+
+The pins cannot reproduce every detail of a case:
+
+* Beats reach the framer through the crossing FIFO, and the core clock runs 12.5% faster than
+  ``pclk``, so the framer sees a bubble about every eight cycles that the case does not list.
+  Beat order, DW positions and the beats of one TLP are kept. A TLP of eight beats may be short
+  or long, which memory does not show (``model_short_long``, first replay).
+* The drop of ``model_candidate_drop`` is made by the merge. A port of another link fills the
+  capture buffer with WREADY low, so the merge stalls with the case port's rows empty. The original's first records
+  wait there and its later records are dropped, which moves the watermark past the original
+  in the replay's window, as a drop of its header would. WREADY rises when the pins reach two
+  cycles past the window (the framer runs about 20 ns behind the pins), so the mismatch record
+  finds room.
+* ``model_number_block`` holds WREADY low from the 260th replay until the case port's
+  ``MERGE_DROPS`` is non-zero. Its TLP takes 343 record numbers, as the interface document counts them, where the
+  case file says 257, so the allocation counter enters the new block at replay 95, whose own
+  outcome is not stated.
 
 Figures
 -------
@@ -219,7 +289,7 @@ These are not checked, or are checked only loosely:
 
 * A register access that times out (status 1). Every partition answers, so no input leads
   there.
-* The FIFO at depth 6, which the bench cannot set (see above).
+* The FIFO at depth 6, which no run can set (see Runs).
 * Drops in a port's own record FIFO (loss marker cause 0). At two records a core cycle on
   ``rec_`` the FIFO cannot fill from one port's beats, so every run expects ``DROP_COUNT`` 0.
 * Loss counts that saturate at 65535.
@@ -248,3 +318,10 @@ Decisions the bench makes where the interface document is open:
 * ``STATUS[2]`` reads 1, because the read itself is a register access.
 * ``OS_MARKER_COUNT`` may count a run of ordered-set beats broken by idle cycles as one run
   or as several.
+* A reset asserted in the time step of a clock edge is not yet in effect at that edge, so
+  ``axi_awvalid`` and ``axi_wvalid`` may be high there (the interface document says only
+  that they are low while ``mem_rst_n`` is low).
+* A partner line of a model case without a beat is sent before beat 0, as the models
+  document states, even where it stands later in the file (``model_resync_initfc``).
+* A block clear of the valid bits, like every other clear, is seen by a lookup later in its
+  beat, so the TLP whose STP enters the new block is not a candidate.

@@ -15,11 +15,17 @@ ci: $(CI_STEPS)
 ci-lock:
 	signoff lock
 
+# The bench replays the model cases that tests/cases/outcomes.txt lists, so every case
+# file must have a row there.
 ci-bench-top:
-	signoff run signoff/ltc_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_ltc_top
+	@for case in tests/cases/model_*.txt; do \
+	  grep -q "^$$(basename $$case .txt) " tests/cases/outcomes.txt || \
+	    { echo "ci: $$case has no row in tests/cases/outcomes.txt"; exit 1; }; \
+	done
+	signoff run signoff/ltc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_ltc_top
 
 ci-bench-port:
-	signoff run signoff/ltc_port.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_ltc_port
+	signoff run signoff/ltc_port.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_ltc_port
 
 ci-floorplan: build/ltc_port/3_gpl.odb
 	LEVEL=ltc_port CHECK_DB=build/ltc_port/3_gpl.odb openroad -no_init -no_splash -exit \

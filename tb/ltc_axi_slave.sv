@@ -70,12 +70,18 @@ module ltc_axi_slave (
     restart_ring();
   end
 
+  // Reset check on the values just before each edge, as the controller's flops see them.
+  // A reset that the bench drives in the time step of an edge is not yet seen at that edge.
+  clocking before_edge @(posedge mem_clk);
+    input #1step mem_rst_n, axi_awvalid, axi_wvalid;
+  endclocking
+
   int reset_edges = 0;
 
-  always @(posedge mem_clk) begin
-    if (mem_rst_n === 1'b0) begin
+  always @(before_edge) begin
+    if (before_edge.mem_rst_n === 1'b0) begin
       reset_edges++;
-      if (axi_awvalid === 1'b1 || axi_wvalid === 1'b1)
+      if (before_edge.axi_awvalid === 1'b1 || before_edge.axi_wvalid === 1'b1)
         fail($sformatf("AXI: AWVALID or WVALID high at mem_clk edge %0d of a mem_rst_n pulse", reset_edges));
     end else begin
       reset_edges = 0;

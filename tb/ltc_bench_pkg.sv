@@ -3,6 +3,7 @@
 package ltc_bench_pkg;
   import ltc_ref_pkg::*;
   import ltc_pcs_pkg::*;
+  import ltc_case_pkg::*;
 
   // SHARED WITH THE BENCH TOP
   real core_period = 0.889;
@@ -549,6 +550,8 @@ package ltc_bench_pkg;
         if (axi_memory.ready_cycles > 0 && percent < 99)
           fail($sformatf("W beats in %0d of %0d mem_clk cycles with WREADY high while records were backed up", axi_memory.beats_measured, axi_memory.ready_cycles));
       end
+      if (test_name == "model_cases")
+        check_case_outcomes(models);
       $display("run %s: %0d words written, %0d beats with WSTRB zero, %0.0f ns simulated", test_name, capture.words.size(),
                axi_memory.zero_beats, $realtime);
       end_run();
@@ -840,72 +843,107 @@ package ltc_bench_pkg;
 
     task test_resync();
       int kinds [$];
+      int links [$];
       watchdog_ns = 40000.0;
       set_clocks(0);
       power_up();
       configure(40'h00_4000_0000, 512, 128, 64);
       for (int i = 0; i < PORTS; i++)
         traffic(i, 0, 0, 0, 0, 0, 0, 0, 0);
-      enable_ports(8'h3F);
+      enable_ports(8'hFF);
       #100;
 
-      // link 1: a link restart with the same lengths and sequence numbers before and
-      // after, with replays on both sides of it
-      traffic(2, 700, 0, 0, 0, 0, 0, 30, 0);
-      traffic(3, 300, 0, 0, 0, 0, 0, 30, 0);
-      for (int k = 0; k < 60; k++) begin
-        dirs[2].len_queue.push_back(5 + (k * 7) % 30);
-        dirs[2].fate_queue.push_back(k == 30 ? FATE_RX_BAD : FATE_CLEAN);
+      // links 1 and 3, one after the other: a link restart with the same lengths and
+      // sequence numbers before and after, with replays on both sides of it
+      links = '{2, 6};
+      foreach (links[l]) begin
+        int i;
+        i = links[l];
+        traffic(i, 700, 0, 0, 0, 0, 0, 30, 0);
+        traffic(i + 1, 300, 0, 0, 0, 0, 0, 30, 0);
+        for (int k = 0; k < 60; k++) begin
+          dirs[i].len_queue.push_back(5 + (k * 7) % 30);
+          dirs[i].fate_queue.push_back(k == 30 ? FATE_RX_BAD : FATE_CLEAN);
+        end
+        while (dirs[i].len_queue.size() != 0)
+          #20;
+        dirs[i].active = 0;
+        dirs[i + 1].active = 0;
+        while (!links_settled())
+          #20;
+        push_step(i, STEP_RESTART, 0, 0, 0);
+        push_step(i + 1, STEP_RESTART, 0, 0, 0);
+        #300;
+        for (int k = 0; k < 60; k++) begin
+          dirs[i].len_queue.push_back(5 + (k * 7) % 30);
+          dirs[i].fate_queue.push_back(k == 25 ? FATE_RX_BAD : FATE_CLEAN);
+        end
+        dirs[i].active = 1;
+        dirs[i + 1].active = 1;
+        while (dirs[i].len_queue.size() != 0)
+          #20;
+        dirs[i].active = 0;
+        dirs[i + 1].active = 0;
       end
-      while (dirs[2].len_queue.size() != 0)
-        #20;
-      dirs[2].active = 0;
-      dirs[3].active = 0;
-      while (!links_settled())
-        #20;
-      push_step(2, STEP_RESTART, 0, 0, 0);
-      push_step(3, STEP_RESTART, 0, 0, 0);
-      #300;
-      for (int k = 0; k < 60; k++) begin
-        dirs[2].len_queue.push_back(5 + (k * 7) % 30);
-        dirs[2].fate_queue.push_back(k == 25 ? FATE_RX_BAD : FATE_CLEAN);
-      end
-      dirs[2].active = 1;
-      dirs[3].active = 1;
-      while (dirs[2].len_queue.size() != 0)
-        #20;
-      dirs[2].active = 0;
-      dirs[3].active = 0;
 
-      // link 2: framing losses of every kind between traffic with replays
-      traffic(4, 600, 20, 0, 0, 0, 0, 30, 0);
-      traffic(5, 300, 0, 0, 0, 0, 0, 30, 0);
+      // every port: framing losses of every kind between traffic with replays, a
+      // different kind on each port at a time, first on one direction of each link and
+      // then on the other, whose partner only acknowledges
       kinds = '{FE_TOKEN, FE_FP, FE_LEN, FE_EDB, FE_OS_IN_TLP, FE_SYNC, FE_EDS_DATA, FE_OS_IN_TLP};
-      foreach (kinds[k]) begin
-        #400;
-        push_step(4, STEP_FRAMING, 40, 0, kinds[k]);
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int i = 0; i < PORTS; i++)
+          traffic(i, i % 2 == direction ? 400 : 0, 20, 0, 0, 0, 0, 30, 0);
+        foreach (kinds[k]) begin
+          #300;
+          for (int i = direction; i < PORTS; i += 2)
+            push_step(i, STEP_FRAMING, 40, 0, kinds[(k + i / 2) % kinds.size()]);
+        end
+        #300;
+        for (int i = 0; i < PORTS; i++)
+          dirs[i].active = 0;
+        while (!links_settled())
+          #20;
       end
-      #400;
-      dirs[4].active = 0;
-      dirs[5].active = 0;
-      while (!links_settled())
-        #20;
 
       // port 0: one TLP bad at the analyzer only, then more than 4,096 TLPs with
-      // replays, one TLP and then three lost at the analyzer only
+      // replays, one TLP and then three lost at the analyzer only; port 5 meanwhile
+      // with losses at the analyzer among replays, and every other port with bursts of
+      // back-to-back TLPs in which one or two are lost at the analyzer, so that the TLP
+      // after them starts in the end beat of the TLP before them
       traffic(0, 1000, 15, 0, 0, 0, 0, 20, 0);
       dirs[0].lens = '{5, 6};
+      traffic(5, 250, 20, 0, 0, 8, 0, 20, 0);
+      dirs[5].lens = '{5, 6, 8};
       for (int k = 0; k < 40; k++)
         dirs[0].fate_queue.push_back(FATE_CLEAN);
       dirs[0].fate_queue.push_back(FATE_TAP_BAD);
-      while (dirs[0].tlps_sent < 41 + 4200) begin
-        #500;
-        if (dirs[0].tlps_sent > 1200 && dirs[0].tlps_sent < 1300 && dirs[0].fate_queue.size() == 0)
-          dirs[0].fate_queue = '{FATE_CLEAN, FATE_TAP_LOST, FATE_CLEAN, FATE_CLEAN};
-        if (dirs[0].tlps_sent > 2400 && dirs[0].tlps_sent < 2500 && dirs[0].fate_queue.size() == 0)
-          dirs[0].fate_queue = '{FATE_CLEAN, FATE_TAP_LOST, FATE_TAP_LOST, FATE_TAP_LOST, FATE_CLEAN, FATE_CLEAN};
+      begin
+        int step;
+        step = 0;
+        while (dirs[0].tlps_sent < 41 + 4200) begin
+          int i;
+          #100;
+          if (dirs[0].tlps_sent > 1200 && dirs[0].tlps_sent < 1300 && dirs[0].fate_queue.size() == 0)
+            dirs[0].fate_queue = '{FATE_CLEAN, FATE_TAP_LOST, FATE_CLEAN, FATE_CLEAN};
+          if (dirs[0].tlps_sent > 2400 && dirs[0].tlps_sent < 2500 && dirs[0].fate_queue.size() == 0)
+            dirs[0].fate_queue = '{FATE_CLEAN, FATE_TAP_LOST, FATE_TAP_LOST, FATE_TAP_LOST, FATE_CLEAN, FATE_CLEAN};
+          // one burst at a time, so that the merge keeps up
+          i = 1 + step % (PORTS - 1);
+          // Bursts of five and four TLPs alternate, so that the resynchronizing TLP of
+          // a port takes odd and even sequence numbers in turn.
+          if (i != 5 && dirs[i].script.size() == 0) begin
+            push_step(i, STEP_TLP, 5, FATE_CLEAN, 0);
+            push_step(i, STEP_TLP, 6, FATE_TAP_LOST, 0);
+            push_step(i, STEP_TLP, 5, (step / (PORTS - 1)) % 2 == 0 ? FATE_TAP_LOST : FATE_CLEAN, 0);
+            push_step(i, STEP_TLP, 6, FATE_CLEAN, 0);
+            if ((step / (PORTS - 1)) % 2 == 0)
+              push_step(i, STEP_TLP, 5, FATE_CLEAN, 0);
+          end
+          step++;
+        end
       end
       dirs[0].active = 0;
+      dirs[5].active = 0;
       finish_run(0);
     endtask
 
@@ -926,6 +964,24 @@ package ltc_bench_pkg;
       enable_ports(8'hFF);
       #1500;
       for (int i = 0; i < PORTS; i++)
+        dirs[i].active = 0;
+      while (!links_settled())
+        #20;
+      #300;
+
+      // Ports 1 to 7 are reset after the merge dropped their records, then fold with
+      // light traffic: the watermark starts again at 0, whatever the merge's last drop.
+      for (int i = 1; i < PORTS; i++) begin
+        fork
+          automatic int p = i;
+          pclk_reset(p, 40.0, 1);
+        join_none
+      end
+      #200;
+      for (int i = 1; i < PORTS; i++)
+        traffic(i, 120, 60, 0, 0, 0, 0, 0, 0);
+      #1200;
+      for (int i = 1; i < PORTS; i++)
         dirs[i].active = 0;
       while (!links_settled())
         #20;
@@ -965,9 +1021,9 @@ package ltc_bench_pkg;
       set_clocks(0);
       power_up();
       configure(40'h00_0100_0000, 256, 128, 64);
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < PORTS; i++)
         traffic(i, 0, 0, 0, 0, 0, 0, 0, 0);
-      enable_ports(8'h0F);
+      enable_ports(8'hFF);
       #100;
 
       // port 0: replays followed at once by new TLPs, then replays of those
@@ -1006,8 +1062,39 @@ package ltc_bench_pkg;
         #20;
       #300;
 
+      // ports 5 and 7: long replays that fold or mismatch while WREADY drops out now
+      // and then, so that the merge drops originals, payloads and mismatch records
+      for (int p = 5; p < PORTS; p += 2) begin
+        traffic(p, 1000, 0, 0, 0, 0, 0, 30, 0);
+        dirs[p].lens = '{60, 90, 130, 8, 5};
+        for (int round = 0; round < 6; round++) begin
+          for (int k = 0; k < 4; k++)
+            dirs[p].fate_queue.push_back(k == 1 ? FATE_RX_BAD : FATE_CLEAN);
+          dirs[p].replay_fate_queue.push_back(round % 3 == 0 ? FATE_TAP_BAD : round % 3 == 1 ? FATE_ALTERED : FATE_CLEAN);
+          dirs[p].replay_fate_queue.push_back(FATE_CLEAN);
+          dirs[p].replay_fate_queue.push_back(FATE_ALTERED);
+        end
+      end
+      while (dirs[5].fate_queue.size() != 0 || dirs[7].fate_queue.size() != 0) begin
+        axi_memory.w_ready_per_mille = random.chance(500) ? 0 : 1000;
+        #(real'(random.range(100, 250)));
+      end
+      axi_memory.w_ready_per_mille = 1000;
+      dirs[5].active = 0;
+      dirs[7].active = 0;
+      while (!links_settled())
+        #20;
+      #300;
+
+      // On every port in turn, the merge drops a mismatch record alone, and the loss
+      // marker must name that record.
+      for (int p = 0; p < PORTS; p++)
+        drop_mismatch_alone(p, (p + 4) % PORTS);
+
       // the same with folding off
       set_fold(0);
+      traffic(0, 1000, 0, 0, 0, 0, 0, 30, 0);
+      dirs[0].lens = '{5, 20, 6, 33, 8, 5, 11, 14, 6, 27};
       for (int k = 0; k < 14; k++)
         dirs[0].fate_queue.push_back(k == 3 ? FATE_RX_BAD : FATE_CLEAN);
       dirs[0].active = 1;
@@ -1019,6 +1106,41 @@ package ltc_bench_pkg;
       #500;
       set_fold(1);
       finish_run(0);
+    endtask
+
+    // A port of another link fills the capture buffer with WREADY low, a DLLP of port p
+    // waits in the merge, and the mismatch record of a long replay that follows it is
+    // dropped on its own.
+    task drop_mismatch_alone(int p, int filler);
+      tlp_c original;
+      traffic(p, 0, 0, 0, 0, 0, 0, 0, 0);
+      traffic(filler, 0, 0, 0, 0, 0, 0, 0, 0);
+      dirs[p].manual = 1;
+      original = dirs[p].make_tlp(dirs[p].tx_next, 60);
+      dirs[p].held.push_back(original);
+      dirs[p].tx_next++;
+      dirs[p].send_tlp(original, FATE_RX_BAD, 0, $realtime);
+      #400;
+      axi_memory.w_ready_per_mille = 0;
+      dirs[filler].dllp_per_mille = 1000;
+      dirs[filler].dllp_pairs = 1;
+      #400;
+      dirs[filler].dllp_per_mille = 0;
+      dirs[filler].dllp_pairs = 0;
+      #100;
+      void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
+      #50;
+      dirs[p].send_tlp(original, FATE_ALTERED, 1, $realtime);
+      #150;
+      axi_memory.w_ready_per_mille = 1000;
+      #200;
+      void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
+      push_step(filler, STEP_DLLP, 0, 0, 0);
+      dirs[p].replay_queue.delete();
+      dirs[p].manual = 0;
+      while (!links_settled())
+        #20;
+      #100;
     endtask
 
     task test_short_burst();
@@ -1079,7 +1201,7 @@ package ltc_bench_pkg;
       watchdog_ns = 40000.0;
       set_clocks(0);
       power_up();
-      configure(40'h00_0300_0000, 64, 200, 64);
+      configure(40'h00_0300_0000, 64, 200, 0);
       traffic(0, 0, 0, 0, 0, 0, 0, 0, 0);
       traffic(1, 0, 0, 0, 0, 0, 0, 0, 0);
       enable_ports(8'h03);
@@ -1193,115 +1315,294 @@ package ltc_bench_pkg;
       finish_run(1);
     endtask
 
-    // Model counterexamples, one file each (tests/cases/model_1.txt, model_2.txt and so
-    // on), replayed on link 0: port 0 carries the TLPs, port 1 the ACKs and NAKs.
+    // MODEL CASES
+    // The counterexamples of the Murphi models, one after the other, each from a core
+    // reset. Case n runs on port n mod 8, with the partner port carrying the ACK and NAK
+    // DLLPs, so that every port meets some of them. tests/cases/outcomes.txt lists the
+    // cases and what each states, which capture memory and the reference model must both
+    // show.
+    case_outcome outcome_rows [$];
+    wire_item case_tlps [string][$];
+    int case_port [string];
+    bit [31:0] case_next_expected [string];
+    bit actions_done;
+    string only_case = "";
+
     task test_model_cases();
-      int cases;
-      watchdog_ns = 60000.0;
-      set_clocks(0);
+      string names [$];
+      string problem;
+      case_reader reader;
+      watchdog_ns = 130000.0;
+      set_clocks(1, 1);
       power_up();
-      configure(40'h00_0500_0000, 64, 128, 64);
-      for (int i = 0; i < PORTS; i++)
+      drained_before_resets = 1;
+      problem = read_outcomes("tests/cases/outcomes.txt", outcome_rows, names);
+      if (problem.len() > 0)
+        fail(problem);
+      if (names.size() == 0)
+        fail("tests/cases/outcomes.txt names no model case");
+      for (int i = 0; i < PORTS; i++) begin
         traffic(i, 0, 0, 0, 0, 0, 0, 0, 0);
-      enable_ports(8'h03);
-      #200;
-      dirs[0].manual = 1;
-      dirs[1].manual = 1;
-      cases = 0;
-      for (int n = 1; n < 100; n++) begin
-        int file;
-        file = $fopen($sformatf("tests/cases/model_%0d.txt", n), "r");
-        if (file != 0) begin
-          run_case(file, n);
-          $fclose(file);
-          cases++;
-        end
+        dirs[i].manual = 1;
       end
-      if (cases == 0)
-        fail("no model case in tests/cases (model_1.txt and on)");
-      $display("%0d model cases replayed", cases);
-      dirs[0].manual = 0;
-      dirs[1].manual = 0;
+      reader = new();
+      // +case=NAME replays one case alone, on its own port, to look into it
+      void'($value$plusargs("case=%s", only_case));
+      foreach (names[n]) begin
+        model_case c;
+        if (only_case.len() > 0 && names[n] != only_case)
+          continue;
+        c = reader.read($sformatf("tests/cases/%s.txt", names[n]), names[n]);
+        if (reader.error.len() > 0) begin
+          fail($sformatf("model case %s: %s", names[n], reader.error));
+          continue;
+        end
+        run_model_case(c, n % PORTS);
+      end
+      drain_memory();
       finish_run(0);
     endtask
 
-    task run_case(int file, int number);
-      string line;
-      string word;
-      int fields;
-      int first;
-      int second;
-      while (!$feof(file)) begin
-        line = "";
-        void'($fgets(line, file));
-        word = "";
-        first = 0;
-        second = 0;
-        fields = $sscanf(line, "%s %d %d", word, first, second);
-        if (fields >= 1 && word.len() > 0 && word.getc(0) != "#") begin
-          model_step(word, first, second, number);
-          #60;
-        end
-      end
-      // let the link settle between cases
-      dirs[0].manual = 0;
-      dirs[1].manual = 0;
-      while (!links_settled())
-        #20;
-      #200;
-      dirs[0].manual = 1;
-      dirs[1].manual = 1;
+    // Everything formatted so far reaches memory before the next reset.
+    task drain_memory();
+      bit [31:0] status;
+      int polls;
+      cfg_write(8, 8'h20, 1);
+      polls = 0;
+      do begin
+        #100;
+        cfg_read(8, 8'h2C, status);
+        polls++;
+      end while (!status[0] && polls < 100);
+      if (!status[0])
+        fail($sformatf("STATUS %08h: merge and capture buffer not empty 10 us after a flush", status));
+      #400;
     endtask
 
-    // One rule of the message model. Fates: 0 clean, 1 bad on the link,
-    // 2 bad at the analyzer only, 3 bad at the receiver only.
-    task model_step(string rule, int first, int second, int number);
-      int fates [4];
-      fates = '{FATE_CLEAN, FATE_LINK_BAD, FATE_TAP_BAD, FATE_RX_BAD};
-      case (rule)
-        "new_tlp": begin
-          // first: content (0 or 1), second: fate
-          push_step(0, STEP_TLP, first == 0 ? 8 : 9, fates[second % 4], 0);
-        end
-        "nullified_tlp": push_step(0, STEP_TLP, 8, FATE_NULLIFIED, 0);
-        "replayed_tlp": begin
-          if (dirs[0].replay_queue.size() > 0) begin
-            tlp_c t;
-            t = dirs[0].replay_queue.pop_front();
-            dirs[0].send_tlp(t, fates[first % 4], 1, $realtime);
-          end else begin
-            fail($sformatf("model case %0d: replayed_tlp with nothing to replay", number));
-          end
-        end
-        "replay_timer": dirs[0].replay_queue = dirs[0].held;
-        "acknak": begin
-          // first: reaches the transmitter, second: reaches the analyzer
-          if (dirs[0].rx_due != DUE_NONE) begin
-            bit [11:0] s;
-            bit [7:0] kind;
-            step_c st;
-            s = dirs[0].rx_next - 1;
-            kind = dirs[0].rx_due == DUE_NAK ? 8'h10 : 8'h00;
-            st = new();
-            st.kind = STEP_DLLP;
-            st.dllp = {s[7:0], 4'h0, s[11:8], 8'h00, kind};
-            st.corrupt = second == 0;
-            dirs[1].script.push_back(st);
-            if (first != 0)
-              dirs[0].take_acknak(dirs[0].rx_due, s);
-            dirs[0].rx_due = DUE_NONE;
-          end
-        end
-        "ack_level": #300;
-        "link_restart": begin
-          push_step(0, STEP_RESTART, 0, 0, 0);
-          push_step(1, STEP_RESTART, 0, 0, 0);
-        end
-        "framing_loss": push_step(0, STEP_FRAMING, 40, 0, FE_TOKEN);
-        "analyzer_reset": pclk_reset(0, 40.0, 1);
-        default: fail($sformatf("model case %0d: unknown step %s", number, rule));
-      endcase
+    task send_partner(int partner, int kind, bit [11:0] s);
+      void'(builders[partner].add_dllp({s[7:0], 4'h0, s[11:8], 8'h00, kind == ACT_PARTNER_NAK ? 8'h10 : 8'h00}, 0));
     endtask
+
+    task wait_beat(int p, longint index);
+      while (logs[p].beat_time.size() <= index)
+        wait_pclk(p);
+    endtask
+
+    task run_model_case(model_case c, int p);
+      case_builder layout;
+      bit partner_first;
+      bit window;
+      case_action window_action;
+      int partner;
+      int filler;
+      partner = p ^ 1;
+      filler = (p + 2) % PORTS;
+      $display("model case %s on port %0d: %0d TLPs, from %0.1f ns", c.name, p, c.tlps, $realtime);
+      drain_memory();
+      core_reset(40.0);
+      configure(40'h00_0500_0000, 64, 128, 64);
+      window = 0;
+      foreach (c.actions[k])
+        if (c.actions[k].kind == ACT_DROP_WINDOW) begin
+          window = 1;
+          window_action = c.actions[k];
+        end
+      enable_ports((8'h01 << p) | (8'h01 << partner) | (window ? 8'h01 << filler : 8'h00));
+      while (!(accept_state[p] == ACCEPT_YES && accept_state[partner] == ACCEPT_YES && !dirs[p].os_request
+               && !dirs[partner].os_request && builders[p].queued() == 0 && builders[partner].queued() == 0))
+        #20;
+      #50;
+
+      // partner DLLPs without a beat come first, and their level settles
+      partner_first = 0;
+      foreach (c.actions[k]) begin
+        if (c.actions[k].beat < 0 && (c.actions[k].kind == ACT_PARTNER_ACK || c.actions[k].kind == ACT_PARTNER_NAK)) begin
+          send_partner(partner, c.actions[k].kind, c.actions[k].value);
+          partner_first = 1;
+        end
+      end
+      if (partner_first)
+        #300;
+
+      // The merge must drop the original's records while its replay is in flight. A port
+      // of another link fills the capture buffer with WREADY low, so the merge stalls with
+      // the case port's rows empty: the original's first records wait there and the rest
+      // are dropped.
+      if (window) begin
+        axi_memory.w_ready_per_mille = 0;
+        traffic(filler, 0, 0, 0, 0, 0, 0, 1000, 0);
+        dirs[filler].dllp_pairs = 1;
+        #500;
+        dirs[filler].dllp_per_mille = 0;
+        dirs[filler].dllp_pairs = 0;
+        #100;
+      end
+
+      layout = new(builders[p], c);
+      layout.build();
+      if (layout.error.len() > 0)
+        fail(layout.error);
+      case_tlps[c.name] = layout.tlp_items;
+      case_port[c.name] = p;
+
+      actions_done = 0;
+      fork
+        begin
+          foreach (c.actions[k]) begin
+            case_action a;
+            a = c.actions[k];
+            if (a.beat >= 0)
+              wait_beat(p, layout.index_of(a.beat));
+            case (a.kind)
+              ACT_PARTNER_ACK, ACT_PARTNER_NAK:
+                if (a.beat >= 0)
+                  send_partner(partner, a.kind, a.value);
+              ACT_HOLD_WREADY: hold_wready_until_drop(p);
+              default: ;
+            endcase
+          end
+          // The case counts cycles at the framer, about 20 ns behind the pins. WREADY rises
+          // when the pins reach two cycles past the window, so room returns after the
+          // original's later records were dropped and before the mismatch record arrives.
+          if (window) begin
+            wait_beat(p, layout.index_of(window_action.last_cycle + 2));
+            axi_memory.w_ready_per_mille = 1000;
+          end
+          actions_done = 1;
+        end
+      join_none
+      while (!(actions_done && builders[p].queued() == 0))
+        #50;
+      #300;
+      cfg_read(p, 8'h04, case_next_expected[c.name]);
+
+      // Two DLLPs close the case on each port that carried records, so that a loss
+      // marker of the merge, which rides with the port's next record, reaches memory
+      // before the reset.
+      foreach (dirs[i]) begin
+        if (i == p || i == partner || (window && i == filler)) begin
+          push_step(i, STEP_DLLP, 0, 0, 0);
+          push_step(i, STEP_IDLE_DWS, 0, 0, 16);
+          push_step(i, STEP_DLLP, 0, 0, 0);
+        end
+      end
+      #200;
+    endtask
+
+    // WREADY low until the merge has dropped records of the case port.
+    task hold_wready_until_drop(int p);
+      bit [31:0] drops;
+      int polls;
+      axi_memory.w_ready_per_mille = 0;
+      polls = 0;
+      do begin
+        #100;
+        cfg_read(8, 8'h40 + 4 * p, drops);
+        polls++;
+      end while (drops == 0 && polls < 200);
+      if (drops == 0)
+        fail($sformatf("the merge dropped no record of port %0d in 20 us with WREADY low", p));
+      axi_memory.w_ready_per_mille = 1000;
+    endtask
+
+    function exp_item find_item(port_model model, wire_item w, output int epoch_index);
+      epoch_index = w.epoch_index;
+      if (w.epoch_index < 0 || w.epoch_index >= model.epochs.size() || w.item_index >= model.epochs[w.epoch_index].items.size())
+        return null;
+      return model.epochs[w.epoch_index].items[w.item_index];
+    endfunction
+
+    // Each stated outcome must be allowed by the reference model and found in memory.
+    function void check_case_outcomes(port_model models [PORTS]);
+      int rows_checked;
+      rows_checked = 0;
+      foreach (outcome_rows[n]) begin
+        case_outcome row;
+        string label;
+        port_model model;
+        row = outcome_rows[n];
+        label = $sformatf("model case %s (outcomes line %0d)", row.name, row.line);
+        if (!case_tlps.exists(row.name)) begin
+          if (only_case.len() == 0)
+            fail($sformatf("%s: the case did not run", label));
+          continue;
+        end
+        model = models[case_port[row.name]];
+        if (row.what == "next_expected") begin
+          exp_item first;
+          int k;
+          first = null;
+          if (case_tlps[row.name].size() > 0)
+            first = find_item(model, case_tlps[row.name][0], k);
+          if (first == null)
+            fail($sformatf("%s: no TLP of the case reached the model", label));
+          else if (!model.epochs[k].synced_end || model.epochs[k].expected_end != 12'(row.value))
+            fail($sformatf("%s: the case states next-expected %0d, the reference model ends at %0d (synchronized %0d)",
+                           label, row.value, model.epochs[k].expected_end, model.epochs[k].synced_end));
+          if (case_next_expected[row.name][11:0] != 12'(row.value))
+            fail($sformatf("%s: NEXT_EXPECTED reads %0d after the case, the case states %0d", label, case_next_expected[row.name][11:0], row.value));
+          rows_checked++;
+          continue;
+        end
+        if (row.first < 0 || row.last >= case_tlps[row.name].size() || row.first > row.last) begin
+          fail($sformatf("%s: TLPs %0d to %0d, but the case has %0d", label, row.first, row.last, case_tlps[row.name].size()));
+          continue;
+        end
+        for (int t = row.first; t <= row.last; t++) begin
+          exp_item e;
+          exp_item target;
+          int k;
+          bit allowed;
+          bit seen;
+          string name;
+          name = $sformatf("%s TLP %0d (seq %0d)", label, t, case_tlps[row.name][t].seq);
+          e = find_item(model, case_tlps[row.name][t], k);
+          if (e == null) begin
+            fail($sformatf("%s: not seen by the reference model", name));
+            continue;
+          end
+          target = null;
+          if (row.value >= 0 && (row.what == "fold" || row.what == "mismatch")) begin
+            if (row.value >= case_tlps[row.name].size()) begin
+              fail($sformatf("%s: target TLP %0d is not in the case", name, row.value));
+              continue;
+            end
+            if (e.target_index >= 0 && e.target_index < model.epochs[k].items.size())
+              target = model.epochs[k].items[e.target_index];
+          end
+          case (row.what)
+            "full": begin
+              allowed = e.full_allowed(e.lost_before);
+              seen = e.outcome == OUT_FULL;
+            end
+            "class": begin
+              allowed = e.full_allowed(e.lost_before) && row.value < 4 && e.class_ok[row.value];
+              seen = e.outcome == OUT_FULL && e.class_seen == row.value;
+            end
+            "fold": begin
+              allowed = e.fold_allowed() && target != null && target.w == case_tlps[row.name][row.value];
+              seen = e.outcome == OUT_FOLD;
+            end
+            "mismatch": begin
+              allowed = (e.mismatch_allowed() || e.stale_mismatch_allowed(e.lost_before))
+                        && target != null && target.w == case_tlps[row.name][row.value];
+              seen = e.outcome == OUT_MISMATCH;
+            end
+            default: begin
+              allowed = e.full_allowed(e.lost_before) || e.mismatch_allowed() || e.stale_mismatch_allowed(e.lost_before) || e.maybe;
+              seen = e.outcome != OUT_FOLD;
+            end
+          endcase
+          if (!allowed)
+            fail($sformatf("%s: the case states %s %0d, which the reference model does not allow (classes %0d%0d%0d%0d, candidate %0d, match %0d, short %0d, long %0d)",
+                           name, row.what, row.value, e.class_ok[0], e.class_ok[1], e.class_ok[2], e.class_ok[3], e.candidate, e.match, e.short_ok, e.long_ok));
+          if (!seen)
+            fail($sformatf("%s: the case states %s %0d, memory shows outcome %0d with class %0d", name, row.what, row.value, e.outcome, e.class_seen));
+          rows_checked++;
+        end
+      end
+      $display("model cases: %0d stated outcomes checked", rows_checked);
+    endfunction
   endclass
 
 endpackage

@@ -71,6 +71,7 @@ package ltc_pcs_pkg;
     bit in_stream;
     longint beats_built;
     longint numbers_placed;
+    int idle_before [longint];          // pclk cycles without a beat ahead of a built beat
 
     function new(int index, port_log own, rng source);
       port = index;
@@ -114,6 +115,18 @@ package ltc_pcs_pkg;
 
     function int queued();
       return beat_data.size();
+    endfunction
+
+    // True, once per idle cycle, while the next beat must wait.
+    function bit take_idle();
+      longint front;
+      front = beats_built - longint'(beat_data.size());
+      if (beat_data.size() == 0 || !idle_before.exists(front))
+        return 0;
+      idle_before[front]--;
+      if (idle_before[front] == 0)
+        idle_before.delete(front);
+      return 1;
     endfunction
 
     // ordered-set blocks, with EDS in the last beat of the open data block

@@ -46,6 +46,11 @@ package ltc_ref_pkg;
   localparam realtime EDGE_MARGIN_NS = 120.0;
   // Records formatted this long before a reset must have reached memory.
   localparam realtime DRAIN_LIMIT_NS = 3000.0;
+  // A record lost this long before a TLP's STP is in the port's drop watermark when the
+  // TLP is decided (a drop reaches the watermark within tens of cycles).
+  localparam realtime WATERMARK_SETTLED_NS = 1000.0;
+  // Set by runs that flush capture memory before every reset, so no epoch may lose its tail.
+  bit drained_before_resets = 0;
 
   // ERROR REPORTING
   int errors = 0;
@@ -164,6 +169,8 @@ package ltc_ref_pkg;
     bit sent;
     bit seen;
     bit maybe;
+    int epoch_index = -1;               // where the reference model keeps its expected item
+    int item_index = -1;
 
     function bit good();
       return lcrc_ok && !nullified && cut_at < 0;
@@ -321,6 +328,8 @@ package ltc_ref_pkg;
     int outcome = OUT_NONE;
     bit first_present;
     int present;
+    int class_seen = -1;                // header class found in memory
+    int lost_before = -1;               // last item possibly lost when this one was checked
     longint serial;                     // numbers allocated before this one in its epoch
 
     function int full_records();
@@ -359,6 +368,12 @@ package ltc_ref_pkg;
       return kind == ITEM_TLP && class_ok[1] && candidate && !match && long_ok;
     endfunction
 
+    // A long candidate whose original is no longer newer than the watermark at its end
+    // gives a mismatch record even when it matches.
+    function bit stale_mismatch_allowed(int last_lost);
+      return kind == ITEM_TLP && class_ok[1] && candidate && match && long_ok && target_index >= 0 && last_lost >= target_index;
+    endfunction
+
     function void record_range(output int low, output int high);
       int full;
       full = full_records();
@@ -390,6 +405,8 @@ package ltc_ref_pkg;
     bit final_epoch;
     bit counters_start;
     bit core_start;
+    bit [11:0] expected_end;            // tracker state when the epoch ended
+    bit synced_end;
   endclass
 
   // REFERENCE MODEL OF ONE PORT
@@ -415,8 +432,6 @@ package ltc_ref_pkg;
     bit [3:0] old_upper;
     bit [16:0] old_number;
     int old_index;
-    longint clear_beat;
-    bit cleared_valid [256];
     bit [16:0] next_number;
     longint numbers_total;
     bit fold_enable;
@@ -429,12 +444,12 @@ package ltc_ref_pkg;
       partner = other;
     endfunction
 
-    function void clear_window(longint beat);
-      for (int i = 0; i < 256; i++) begin
-        cleared_valid[i] = entry_valid[i];
+    // A clear takes its place in wire order: a lookup later in the same beat sees it,
+    // even one that would otherwise read the entry as it was before a write of that beat.
+    function void clear_window();
+      for (int i = 0; i < 256; i++)
         entry_valid[i] = 0;
-      end
-      clear_beat = beat;
+      old_valid = 0;
     endfunction
 
     function void write_entry(wire_item w, exp_item e);
@@ -456,9 +471,20 @@ package ltc_ref_pkg;
       entry_index[slot] = e.index;
     endfunction
 
-    function void reset_tracker(longint beat);
+    // Record numbers are allocated at the STP or DLLP. Entering a new block of 32768
+    // numbers (bit 15 changes) clears every valid bit, after the ends of that beat.
+    function void allocate(int count);
+      bit [16:0] previous;
+      previous = next_number;
+      next_number = num_add(next_number, count);
+      numbers_total += count;
+      if (next_number[15] != previous[15])
+        clear_window();
+    endfunction
+
+    function void reset_tracker();
       synced = 0;
-      clear_window(beat);
+      clear_window();
     endfunction
 
     // ACK levels in time order: the partner's good ACK and NAK DLLPs, and resets
@@ -546,8 +572,11 @@ package ltc_ref_pkg;
       ep.t_begin = t;
       ep.counters_start = counters;
       ep.core_start = core;
-      if (epochs.size() > 0)
+      if (epochs.size() > 0) begin
         epochs[$].t_end = t;
+        epochs[$].expected_end = expected;
+        epochs[$].synced_end = synced;
+      end
       epochs.push_back(ep);
       next_number = base;
       numbers_total = 0;
@@ -579,8 +608,9 @@ package ltc_ref_pkg;
       e.serial = numbers_total;
       e.numbers = tlp_records(w.len);
       e.maybe = w.maybe;
-      next_number = num_add(next_number, e.numbers);
-      numbers_total += e.numbers;
+      w.epoch_index = epochs.size() - 1;
+      w.item_index = e.index;
+      allocate(e.numbers);
       s = w.seq;
 
       // classification at the STP
@@ -609,14 +639,6 @@ package ltc_ref_pkg;
       number = use_old ? old_number : entry_number[s[7:0]];
       index = use_old ? old_index : entry_index[s[7:0]];
       e.candidate = fold_enable && valid && len == w.len && upper == s[11:8];
-
-      // A lookup in the beat that cleared the window may still see the old valid bits.
-      if (clear_beat == w.beat_first && synced && !e.candidate) begin
-        if (fold_enable && cleared_valid[s[7:0]] && len == w.len && upper == s[11:8]) begin
-          e.candidate = 1;
-          e.candidate_unsure = 1;
-        end
-      end
       if (e.candidate) begin
         distance = num_dist(next_number, number);
         if (distance > 65534) begin
@@ -645,15 +667,20 @@ package ltc_ref_pkg;
       if (!synced) begin
         synced = 1;
         expected = s + 1;
-        clear_window(w.beat_last);
+        clear_window();
         write_entry(w, e);
       end else if (s == expected || s == 12'(expected + 1)) begin
+        if (s != expected) begin
+          entry_valid[expected[7:0]] = 0;
+          if (write_slot == int'(expected[7:0]))
+            old_valid = 0;
+        end
         expected = s + 1;
         if (new_tlp && synced_at_start)
           write_entry(w, e);
       end else if (int'(12'(s - expected)) >= 2 && int'(12'(s - expected)) <= 2047) begin
         expected = s + 1;
-        clear_window(w.beat_last);
+        clear_window();
         write_entry(w, e);
       end
     endfunction
@@ -669,11 +696,10 @@ package ltc_ref_pkg;
       e.first = next_number;
       e.numbers = 1;
       e.maybe = w.maybe;
-      next_number = num_add(next_number, 1);
-      numbers_total++;
+      allocate(1);
       ep.items.push_back(e);
       if (w.crc_ok && is_restart_dllp(w.dllp))
-        reset_tracker(w.beat_last);
+        reset_tracker();
     endfunction
 
     function void add_framing(wire_item w);
@@ -688,7 +714,7 @@ package ltc_ref_pkg;
       e.numbers = 0;
       e.maybe = w.maybe;
       ep.items.push_back(e);
-      reset_tracker(w.beat_last);
+      reset_tracker();
     endfunction
 
     function void build(bit fold_at_start);
@@ -699,7 +725,6 @@ package ltc_ref_pkg;
       synced = 0;
       expected = 0;
       write_beat = -1;
-      clear_beat = -1;
       for (int i = 0; i < 256; i++) begin
         entry_valid[i] = 0;
         entry_len[i] = 0;
@@ -731,6 +756,8 @@ package ltc_ref_pkg;
       end
       epochs[$].final_epoch = 1;
       epochs[$].t_end = 1.0e12;
+      epochs[$].expected_end = expected;
+      epochs[$].synced_end = synced;
     endfunction
 
     function void apply_event(event_item ev);
@@ -738,19 +765,19 @@ package ltc_ref_pkg;
         EV_CORE_RESET: begin
           start_epoch(ev.t_begin, 17'd1, 1, 1);
           fold_enable = 1;
-          reset_tracker(-1);
+          reset_tracker();
           expected = 0;
         end
         EV_PCLK_RESET: begin
           start_epoch(ev.t_begin, 17'd1, 1, 0);
-          reset_tracker(-1);
+          reset_tracker();
           expected = 0;
         end
         EV_DISABLE: begin
           start_epoch(ev.t_begin, 17'(ev.value), 0, 0);
-          reset_tracker(-1);
+          reset_tracker();
         end
-        EV_ENABLE: reset_tracker(-1);
+        EV_ENABLE: reset_tracker();
         EV_FOLD: fold_enable = ev.value != 0;
         default: ;
       endcase
@@ -830,10 +857,16 @@ package ltc_ref_pkg;
     bit saturated;
 
     int zero_markers_in [int];
+    longint lost_in [int];
     longint silent_in [int];
     longint cause0_in [int];
     longint cause1_in [int];
     bit merge_loss_in [int];
+
+    // Items of the current epoch with a record surely lost, in wire order, and the time
+    // their last beat was on the wire.
+    int lost_index [$];
+    realtime lost_time [$];
 
     // walk state
     int epoch_at;
@@ -975,6 +1008,24 @@ package ltc_ref_pkg;
       end
     endfunction
 
+    function void note_lost(epoch ep, int index);
+      if (lost_index.size() > 0 && lost_index[$] >= index)
+        return;
+      lost_index.push_back(index);
+      lost_time.push_back(ep.items[index].w.t_last);
+    endfunction
+
+    // True when a record after the TLP's fold target was lost long enough before the TLP
+    // started that the watermark had passed the target: the TLP must not fold.
+    function bit stale_long_ago(exp_item e);
+      realtime threshold;
+      threshold = e.w.t_first - WATERMARK_SETTLED_NS;
+      for (int k = lost_index.size() - 1; k >= 0; k--)
+        if (lost_time[k] < threshold)
+          return lost_index[k] > e.target_index;
+      return 0;
+    endfunction
+
     function void check_record(bit [127:0] r, realtime t, exp_item e, int sub, epoch ep);
       int kind;
       bit [7:0] flags;
@@ -995,6 +1046,8 @@ package ltc_ref_pkg;
           REC_HEADER: begin
             int class_seen;
             class_seen = flags[1:0];
+            e.class_seen = class_seen;
+            e.lost_before = last_lost;
             if (e.outcome != OUT_NONE)
               fail($sformatf("%s: header record after its outcome was already %0d", where(e), e.outcome));
             e.outcome = OUT_FULL;
@@ -1016,6 +1069,7 @@ package ltc_ref_pkg;
           end
           REC_BACKREF, REC_MISMATCH: begin
             e.outcome = kind == REC_BACKREF ? OUT_FOLD : OUT_MISMATCH;
+            e.lost_before = last_lost;
             if (kind == REC_BACKREF) begin
               folds_seen++;
               if (e.serial >= 65536 && e.serial < 131072)
@@ -1025,9 +1079,12 @@ package ltc_ref_pkg;
               if (!e.fold_allowed())
                 fail($sformatf("%s: back-reference %032h where none is allowed (class set %0d%0d%0d%0d, candidate %0d, match %0d)", where(e), r,
                                e.class_ok[0], e.class_ok[1], e.class_ok[2], e.class_ok[3], e.candidate, e.match));
+              else if (stale_long_ago(e))
+                fail($sformatf("%s: back-reference %032h, but a record after its target was lost more than %0.0f ns before the TLP started",
+                               where(e), r, WATERMARK_SETTLED_NS));
             end else begin
               mismatches_seen++;
-              if (!e.mismatch_allowed())
+              if (!e.mismatch_allowed() && !e.stale_mismatch_allowed(last_lost))
                 fail($sformatf("%s: mismatch record %032h where none is allowed (candidate %0d, match %0d, long %0d)", where(e), r, e.candidate, e.match, e.long_ok));
               if (flags[3:0] != e.mismatch_flags)
                 fail($sformatf("%s: mismatch flags %04b, expected %04b", where(e), flags[3:0], e.mismatch_flags));
@@ -1218,8 +1275,64 @@ package ltc_ref_pkg;
         if (high > 0)
           last_lost = last_missing > last_lost ? last_missing : last_lost;
       end
+
+      // A merge marker that alone stands for a gap names its last lost record, which is one
+      // of the records of the last item missing there.
+      if (!silent_ok && pending.size() == 1 && pending[0][97:96] == 2'd1 && pending[0][15:0] != 0 && frames_expected == 0
+          && last_missing >= 0 && ep.items[last_missing].kind != ITEM_FRAMING && !ep.items[last_missing].maybe
+          && ep.items[last_missing].w.cut_at < 0 && !saturated) begin
+        exp_item e;
+        e = ep.items[last_missing];
+        if (num_dist(pending[0][120:104], e.first) >= e.numbers)
+          fail($sformatf("port %0d loss marker %032h names record %0d, but the last record lost before record %0d belongs to %s",
+                         port, pending[0], pending[0][120:104], number, where(e)));
+      end
+      if (!silent_ok)
+        note_gap_losses(ep, item, sub, zero_markers);
       lost_max += high;
+      lost_in[epoch_at] = (lost_in.exists(epoch_at) ? lost_in[epoch_at] : 0) + high + zero_markers;
       pending.delete();
+    endfunction
+
+    // The items of a gap with a record surely lost, and the merge markers of count 0,
+    // which stand for back-references that the merge replaced. The port folds only
+    // against a target newer than its watermark, so the merge can only have had to
+    // replace a back-reference whose target went stale shortly before the TLP.
+    function void note_gap_losses(epoch ep, int item, int sub, longint zero_markers);
+      int could_fold;
+      if (item_at >= 0 && item == item_at) begin
+        if (sub - sub_at - 1 > 0)
+          note_lost(ep, item);
+        return;
+      end
+      if (item_at >= 0) begin
+        exp_item e;
+        e = ep.items[item_at];
+        if (e.kind == ITEM_TLP && e.outcome == OUT_FULL && e.full_records() - 1 - sub_at > 0 && e.w.cut_at < 0 && !e.maybe)
+          note_lost(ep, item_at);
+      end
+      for (int j = item_at + 1; j < item; j++) begin
+        exp_item e;
+        int l;
+        int h;
+        e = ep.items[j];
+        if (e.kind != ITEM_FRAMING) begin
+          e.record_range(l, h);
+          if (l > 0 && !(zero_markers > 0 && e.fold_allowed()))
+            note_lost(ep, j);
+        end
+      end
+      if (zero_markers > 0) begin
+        could_fold = 0;
+        for (int j = item_at + 1; j < item; j++)
+          if (ep.items[j].fold_allowed() && !stale_long_ago(ep.items[j]))
+            could_fold++;
+        if (zero_markers > could_fold)
+          fail($sformatf("port %0d: %0d merge loss markers of count 0 before record %0d, but only %0d TLPs in the gap could have folded on a target not long stale",
+                         port, zero_markers, num_add(ep.items[item].first, sub), could_fold));
+      end
+      if (sub > 0)
+        note_lost(ep, item);
     endfunction
 
     function void close_epoch(epoch ep);
@@ -1228,7 +1341,7 @@ package ltc_ref_pkg;
       for (int j = item_at + 1; j < ep.items.size(); j++) begin
         exp_item e;
         e = ep.items[j];
-        if (e.kind != ITEM_FRAMING && !e.maybe && (ep.final_epoch || e.w.t_last < ep.t_end - DRAIN_LIMIT_NS)) begin
+        if (e.kind != ITEM_FRAMING && !e.maybe && (ep.final_epoch || drained_before_resets || e.w.t_last < ep.t_end - DRAIN_LIMIT_NS)) begin
           missing++;
           if (missing <= 3)
             fail($sformatf("%s: never reached memory", where(e)));
@@ -1238,7 +1351,7 @@ package ltc_ref_pkg;
         exp_item e;
         e = ep.items[item_at];
         if (e.kind == ITEM_TLP && e.outcome == OUT_FULL && sub_at < e.full_records() - 1 && e.w.cut_at < 0 && !e.maybe
-            && (ep.final_epoch || e.w.t_last < ep.t_end - DRAIN_LIMIT_NS)) begin
+            && (ep.final_epoch || drained_before_resets || e.w.t_last < ep.t_end - DRAIN_LIMIT_NS)) begin
           missing++;
           fail($sformatf("%s: only %0d of its %0d records reached memory", where(e), sub_at + 1, e.full_records()));
         end
@@ -1318,6 +1431,8 @@ package ltc_ref_pkg;
           walk[1] = -1;
           walk[2] = -1;
           last_lost = -1;
+          lost_index.delete();
+          lost_time.delete();
           found = 1;
         end
       end
@@ -1342,6 +1457,8 @@ package ltc_ref_pkg;
       walk[1] = -1;
       walk[2] = -1;
       last_lost = -1;
+      lost_index.delete();
+      lost_time.delete();
       stamp_valid = 0;
       silent_next = 0;
       foreach (records[n]) begin
@@ -1474,9 +1591,10 @@ package ltc_ref_pkg;
             mismatch_high++;
           end
           OUT_NONE: begin
+            // a lost long candidate may have given a mismatch record for a stale original
             if (e.fold_allowed())
               fold_high++;
-            if (e.mismatch_allowed())
+            if (e.mismatch_allowed() || (e.kind == ITEM_TLP && e.class_ok[1] && e.candidate && e.long_ok))
               mismatch_high++;
           end
           default: ;
@@ -1519,8 +1637,11 @@ package ltc_ref_pkg;
       if (!model.tracker_unsure && model.synced)
         c.set(32'h04, longint'(model.expected), longint'(model.expected));
     end
+    // The watermark starts at 0 with the port's reset and moves only with a drop, or with
+    // the pull-forward once the numbers pass 65535.
     total_numbers = model.numbers_total;
-    if (scoreboard.lost_max == 0 && !tail_unsure && from == 0 && model.epochs.size() == 1) begin
+    if (from == model.epochs.size() - 1 && !tail_unsure && !scoreboard.lost_in.exists(from) && !scoreboard.silent_in.exists(from)
+        && !scoreboard.merge_loss_in.exists(from) && !scoreboard.cause0_in.exists(from) && !scoreboard.zero_markers_in.exists(from)) begin
       if (total_numbers > 65535)
         c.set(32'h30, longint'(17'(model.next_number - 17'd65535)), longint'(17'(model.next_number - 17'd65535)));
       else

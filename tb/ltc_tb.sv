@@ -12,7 +12,7 @@ module ltc_tb;
   logic pcs_valid [PORTS] = '{default: 1'b0};
   logic pcs_block [PORTS] = '{default: 1'b0};
   logic [1:0] pcs_sync [PORTS] = '{default: 2'b00};
-  logic [19:0] scan_out_port [PORTS];
+  logic [31:0] scan_out_port [PORTS];
   logic [39:0] scan_out_top;
 
   logic axi_awvalid;
@@ -56,7 +56,7 @@ module ltc_tb;
     .pcs0_valid(pcs_valid[0]),
     .pcs0_block(pcs_block[0]),
     .pcs0_sync(pcs_sync[0]),
-    .scan_in_port0(20'h0),
+    .scan_in_port0(32'h0),
     .scan_out_port0(scan_out_port[0]),
     .pclk1(bus.pclk[1]),
     .pclk1_rst_n(bus.pclk_rst_n[1]),
@@ -64,7 +64,7 @@ module ltc_tb;
     .pcs1_valid(pcs_valid[1]),
     .pcs1_block(pcs_block[1]),
     .pcs1_sync(pcs_sync[1]),
-    .scan_in_port1(20'h0),
+    .scan_in_port1(32'h0),
     .scan_out_port1(scan_out_port[1]),
     .pclk2(bus.pclk[2]),
     .pclk2_rst_n(bus.pclk_rst_n[2]),
@@ -72,7 +72,7 @@ module ltc_tb;
     .pcs2_valid(pcs_valid[2]),
     .pcs2_block(pcs_block[2]),
     .pcs2_sync(pcs_sync[2]),
-    .scan_in_port2(20'h0),
+    .scan_in_port2(32'h0),
     .scan_out_port2(scan_out_port[2]),
     .pclk3(bus.pclk[3]),
     .pclk3_rst_n(bus.pclk_rst_n[3]),
@@ -80,7 +80,7 @@ module ltc_tb;
     .pcs3_valid(pcs_valid[3]),
     .pcs3_block(pcs_block[3]),
     .pcs3_sync(pcs_sync[3]),
-    .scan_in_port3(20'h0),
+    .scan_in_port3(32'h0),
     .scan_out_port3(scan_out_port[3]),
     .pclk4(bus.pclk[4]),
     .pclk4_rst_n(bus.pclk_rst_n[4]),
@@ -88,7 +88,7 @@ module ltc_tb;
     .pcs4_valid(pcs_valid[4]),
     .pcs4_block(pcs_block[4]),
     .pcs4_sync(pcs_sync[4]),
-    .scan_in_port4(20'h0),
+    .scan_in_port4(32'h0),
     .scan_out_port4(scan_out_port[4]),
     .pclk5(bus.pclk[5]),
     .pclk5_rst_n(bus.pclk_rst_n[5]),
@@ -96,7 +96,7 @@ module ltc_tb;
     .pcs5_valid(pcs_valid[5]),
     .pcs5_block(pcs_block[5]),
     .pcs5_sync(pcs_sync[5]),
-    .scan_in_port5(20'h0),
+    .scan_in_port5(32'h0),
     .scan_out_port5(scan_out_port[5]),
     .pclk6(bus.pclk[6]),
     .pclk6_rst_n(bus.pclk_rst_n[6]),
@@ -104,7 +104,7 @@ module ltc_tb;
     .pcs6_valid(pcs_valid[6]),
     .pcs6_block(pcs_block[6]),
     .pcs6_sync(pcs_sync[6]),
-    .scan_in_port6(20'h0),
+    .scan_in_port6(32'h0),
     .scan_out_port6(scan_out_port[6]),
     .pclk7(bus.pclk[7]),
     .pclk7_rst_n(bus.pclk_rst_n[7]),
@@ -112,7 +112,7 @@ module ltc_tb;
     .pcs7_valid(pcs_valid[7]),
     .pcs7_block(pcs_block[7]),
     .pcs7_sync(pcs_sync[7]),
-    .scan_in_port7(20'h0),
+    .scan_in_port7(32'h0),
     .scan_out_port7(scan_out_port[7]),
     .mem_clk(bus.mem_clk),
     .mem_rst_n(bus.mem_rst_n),
@@ -249,7 +249,7 @@ module ltc_tb;
       for (int k = 0; k < 4; k++)
         void'(b.put_dw(TOKEN_IDL));
     end
-    if (b.queued() == 0)
+    if (b.queued() == 0 || b.take_idle())
       return;
     valid = 1;
     data = b.beat_data.pop_front();
@@ -320,6 +320,15 @@ module ltc_tb;
   bench test_program;
 
   initial begin : main
+    // Power-on reset. Silicon clears an asynchronously reset flop on the level, but the
+    // simulated reset synchronizers act only on a falling edge, so every reset starts high
+    // and falls 10 ps later, before any clock runs.
+    for (int i = 0; i < PORTS; i++) begin
+      bus.pclk_rst_n[i] = 1;
+    end
+    bus.core_rst_n = 1;
+    bus.mem_rst_n = 1;
+    #0.01;
     for (int i = 0; i < PORTS; i++) begin
       bus.pclk_rst_n[i] = 0;
     end
