@@ -24,6 +24,14 @@ SECTIONS_pdn := DESIGN POWER
 SECTIONS_gpl := DESIGN FLOORPLAN SCAN PLACEMENT
 SECTIONS_place := DESIGN PLACEMENT
 SECTIONS_views := DESIGN
+SECTIONS_cts := DESIGN CLOCKS
+SECTIONS_repair := DESIGN PLACEMENT REPAIR
+SECTIONS_shift := DESIGN PLACEMENT REPAIR
+SECTIONS_grt := DESIGN PLACEMENT REPAIR ROUTING
+SECTIONS_route := DESIGN ROUTING
+SECTIONS_antenna := DESIGN ROUTING
+SECTIONS_fill := DESIGN FINISH
+SECTIONS_final := DESIGN FINISH
 
 # $(call stamp,LEVEL,STAGE,FILES): hash of the files and of the stage's
 # settings sections, rewritten only when it changes
@@ -51,13 +59,13 @@ endef
 
 define level_rules
 build/$(1)/stamps/synth: FORCE
-	$$(call stamp,$(1),synth,flow/synth.tcl flow/platform.tcl flow/clock_mux_map.v $$(RTL_FILES))
+	$$(call stamp,$(1),synth,flow/synth.tcl flow/platform.tcl flow/clock_mux_map.v flow/abc_speed.abc $$(RTL_FILES) $$(SYNTH_NEEDS_$(1)))
 build/$(1)/stamps/floorplan: FORCE
-	$$(call stamp,$(1),floorplan,$$(FLOW_COMMON) flow/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl constraints/$(1)_func.sdc)
+	$$(call stamp,$(1),floorplan,$$(FLOW_COMMON) flow/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $$(wildcard flow/$(1)/clock_cells.tcl) constraints/$(1)_func.sdc)
 build/$(1)/stamps/pdn: FORCE
-	$$(call stamp,$(1),pdn,$$(FLOW_COMMON) flow/$(1)/pdn.tcl constraints/$(1)_func.sdc)
+	$$(call stamp,$(1),pdn,$$(FLOW_COMMON) flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/bumps.tcl) constraints/$(1)_func.sdc)
 build/$(1)/stamps/gpl: FORCE
-	$$(call stamp,$(1),gpl,$$(FLOW_COMMON) flow/scan.tcl flow/global_place.tcl flow/$(1)/pins.tcl constraints/$(1)_func.sdc)
+	$$(call stamp,$(1),gpl,$$(FLOW_COMMON) flow/scan.tcl flow/global_place.tcl flow/$(1)/pins.tcl $$(wildcard flow/$(1)/held_cells.tcl) constraints/$(1)_func.sdc)
 build/$(1)/stamps/place: FORCE
 	$$(call stamp,$(1),place,$$(FLOW_COMMON) flow/place.tcl constraints/$(1)_func.sdc)
 build/$(1)/stamps/views: FORCE
@@ -90,13 +98,92 @@ VIEWS_NEEDS_ltc_top := $(PORT_VIEWS)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Early views from placement, so that CI and the top can start before the
+# partition is routed
 build/ltc_port/ltc_port_%.lib: build/ltc_port/4_place.odb build/ltc_port/stamps/views
-	$(call run,ltc_port,build/ltc_port/logs/5_views_$*.log,VIEW_CORNER=$* $(call OPENROAD,ltc_port) flow/views.tcl)
+	$(call run,ltc_port,build/ltc_port/logs/5_views_$*.log,VIEW_CORNER=$* VIEW_SOURCE=4_place $(call OPENROAD,ltc_port) flow/views.tcl)
 build/ltc_port/ltc_port.lef: build/ltc_port/ltc_port_SS.lib
 
 .PHONY: synth floorplan pdn gpl place ltc_port-views ci-place
 synth floorplan pdn gpl place: %: $(foreach level,$(LEVELS),$(level)-%)
 ltc_port-views: $(PORT_VIEWS)
+
+# ============================================================================
+# PARTITION BACK END
+# Clock trees, repair, routing and finishing of ltc_port, then the hand-off
+# views. The top's clock is a planned trunk and has no stage here yet.
+# ============================================================================
+
+PORT := build/ltc_port
+PYTHON_EXE ?= python3
+BACKEND_COMMON := $(FLOW_COMMON) flow/report.tcl constraints/ltc_port_func.sdc
+
+$(PORT)/stamps/cts: FORCE
+	$(call stamp,ltc_port,cts,$(BACKEND_COMMON) flow/ltc_port/cts.tcl)
+$(PORT)/stamps/repair: FORCE
+	$(call stamp,ltc_port,repair,$(BACKEND_COMMON) flow/repair.tcl)
+$(PORT)/stamps/shift: FORCE
+	$(call stamp,ltc_port,shift,$(BACKEND_COMMON) flow/shift_hold.tcl constraints/ltc_port_shift.sdc)
+$(PORT)/stamps/grt: FORCE
+	$(call stamp,ltc_port,grt,$(BACKEND_COMMON) flow/global_route.tcl)
+$(PORT)/stamps/route: FORCE
+	$(call stamp,ltc_port,route,$(BACKEND_COMMON) flow/detail_route.tcl)
+$(PORT)/stamps/antenna: FORCE
+	$(call stamp,ltc_port,antenna,$(BACKEND_COMMON) flow/antenna.tcl)
+$(PORT)/stamps/fill: FORCE
+	$(call stamp,ltc_port,fill,$(BACKEND_COMMON) flow/fill.tcl)
+$(PORT)/stamps/final: FORCE
+	$(call stamp,ltc_port,final,$(BACKEND_COMMON) flow/final.tcl)
+
+$(PORT)/5_cts.odb: $(PORT)/4_place.odb $(PORT)/stamps/cts
+	$(call run,ltc_port,$(PORT)/logs/5_cts.log,$(call OPENROAD,ltc_port) flow/ltc_port/cts.tcl)
+$(PORT)/5_repair.odb: $(PORT)/5_cts.odb $(PORT)/stamps/repair
+	$(call run,ltc_port,$(PORT)/logs/5_repair.log,$(call OPENROAD,ltc_port) flow/repair.tcl)
+$(PORT)/5_shift.odb: $(PORT)/5_repair.odb $(PORT)/stamps/shift
+	$(call run,ltc_port,$(PORT)/logs/5_shift.log,$(call OPENROAD,ltc_port) flow/shift_hold.tcl)
+$(PORT)/6_grt.odb: $(PORT)/5_shift.odb $(PORT)/stamps/grt
+	$(call run,ltc_port,$(PORT)/logs/6_grt.log,$(call OPENROAD,ltc_port) flow/global_route.tcl)
+$(PORT)/7_route.odb: $(PORT)/6_grt.odb $(PORT)/stamps/route
+	$(call run,ltc_port,$(PORT)/logs/7_route.log,$(call OPENROAD,ltc_port) flow/detail_route.tcl)
+$(PORT)/8_antenna.odb: $(PORT)/7_route.odb $(PORT)/stamps/antenna
+	$(call run,ltc_port,$(PORT)/logs/8_antenna.log,$(call OPENROAD,ltc_port) flow/antenna.tcl)
+$(PORT)/9_fill.odb: $(PORT)/8_antenna.odb $(PORT)/stamps/fill
+	$(call run,ltc_port,$(PORT)/logs/9_fill.log,$(call OPENROAD,ltc_port) flow/fill.tcl)
+
+# The final database and GDS keep the names that both sign-off
+# configurations read. The final stage also writes the DEF, and the netlist
+# and each corner's SPEF into the hand-off folder.
+$(PORT)/6_final.odb: $(PORT)/9_fill.odb $(PORT)/stamps/final
+	$(call run,ltc_port,$(PORT)/logs/6_final.log,$(call OPENROAD,ltc_port) flow/final.tcl)
+$(PORT)/6_final.gds: $(PORT)/6_final.odb flow/stream.py
+	$(call run,ltc_port,$(PORT)/logs/6_gds.log,$(PYTHON_EXE) flow/stream.py $(PORT)/6_final.def $@ ltc_port)
+
+# Hand-off views of the routed partition, one corner or mode a session
+HANDOFF := $(PORT)/handoff
+$(HANDOFF)/ltc_port_%.lib: $(PORT)/6_final.odb $(PORT)/stamps/views
+	$(call run,ltc_port,$(PORT)/logs/handoff_$*.log,VIEW_CORNER=$* VIEW_SOURCE=6_final $(call OPENROAD,ltc_port) flow/views.tcl)
+$(HANDOFF)/ltc_port.lef: $(HANDOFF)/ltc_port_SS.lib
+$(HANDOFF)/ltc_port_%.sdc: $(PORT)/6_final.odb constraints/ltc_port_%.sdc flow/write_sdc.tcl
+	$(call run,ltc_port,$(PORT)/logs/handoff_$*.log,SDC_MODE=$* $(call OPENROAD,ltc_port) flow/write_sdc.tcl)
+
+.PHONY: ltc_port-cts ltc_port-repair ltc_port-shift ltc_port-grt ltc_port-route ltc_port-antenna ltc_port-fill \
+  ltc_port-final ltc_port-gds ltc_port-handoff ltc_port-picture
+ltc_port-cts: $(PORT)/5_cts.odb
+ltc_port-repair: $(PORT)/5_repair.odb
+ltc_port-shift: $(PORT)/5_shift.odb
+ltc_port-grt: $(PORT)/6_grt.odb
+ltc_port-route: $(PORT)/7_route.odb
+ltc_port-antenna: $(PORT)/8_antenna.odb
+ltc_port-fill: $(PORT)/9_fill.odb
+ltc_port-final: $(PORT)/6_final.odb
+ltc_port-gds: $(PORT)/6_final.gds
+
+ltc_port-handoff: $(PORT)/6_final.gds $(HANDOFF)/ltc_port.lef \
+  $(foreach corner,SS TT FF,$(HANDOFF)/ltc_port_$(corner).lib) \
+  $(foreach mode,func shift,$(HANDOFF)/ltc_port_$(mode).sdc)
+
+ltc_port-picture: $(PORT)/6_final.odb
+	$(PYTHON_EXE) flow/picture.py $(PORT)/6_final.def runs/ltc_port_routed.png --wires
 
 # CI: the partition through global placement, failing on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply.
@@ -115,3 +202,4 @@ floorplan-check: $(foreach level,$(LEVELS),build/$(level)/4_place.odb)
 	done
 
 include mk/ci.mk
+include mk/checks.mk

@@ -15,30 +15,34 @@ Partition
 Size
 ~~~~
 
-The first synthesis of the full partition RTL (run ``ltc_port 1_synth``, ``FIFO_DEPTH`` 8) gave
-far more than the planned 24,000 cells, so we sized the core from it and not from the estimate.
+The first synthesis of the full partition RTL gave far more than the planned 24,000 cells, so
+we sized the core from the synthesis and not from the estimate. The table is from run
+``ltc_port 1_synth`` and ``ltc_port 4_place`` with the flow's delay script for ABC (see
+Synthesis below).
 
 =======================================  ============  =======================================
 figure                                   value         source
 =======================================  ============  =======================================
-cells at synthesis                       35,935        ``1_synth_stat.txt``
-of which ABC buffers                     3,334         removed before placement
-flops                                    8,516         30 of them synchronizer stages
-standard cell area at synthesis          5,278 um2     47% in flops
-scan swap (DFFHQN to SDFH)               +619 um2      8,486 flops at 0.0729 um2 each
-placed area, taps included               5,856 um2     ``4_place.txt``
+cells at synthesis                       39,798        ``1_synth_stat.txt``
+of which ABC buffers                     3,650         removed before placement
+flops                                    8,590         30 of them synchronizer stages
+standard cell area at synthesis          5,587 um2     45% in flops
+scan swap (DFFHQN to SDFH)               +624 um2      8,560 flops at 0.0729 um2 each
+placed area, taps included               6,123 um2     ``4_place.txt``, 37,535 cells and
+                                                       1,651 taps
 tree and hold buffers                    about +5%     estimate, built in a later stage
-core at 58%                              10,951 um2    88.56 x 123.66 um
+core at 58%                              11,537 um2    90.72 x 127.17 um
 =======================================  ============  =======================================
 
-The core is 1,640 sites by 458 rows. With a 1.08 um margin for the pins the partition is
-90.72 x 125.82 um, on the 0.432 um grid that the top places it on. The placed utilization is
-53.5%, which leaves the 4.5 points that the clock tree and the hold buffers are expected to add
+The core is 1,680 sites by 471 rows. With a 1.08 um margin for the pins the partition is
+92.88 x 129.33 um, on the 0.432 um grid that the top places it on. The placed utilization is
+53.1%, which leaves the 5 points that the clock tree and the hold buffers are expected to add
 before the 58% target.
 
 The growth over the estimate sits in the units with wide registers (flop counts from the
-synthesized names): the formatter 2,456, the matcher 2,005, the port FIFO 1,242 and the framer
-1,170. ``FIFO_DEPTH`` changes little:
+synthesized names): the formatter about 2,450, the matcher 2,000, the port FIFO 1,240 and the
+framer 1,170. ``FIFO_DEPTH`` changes little. The sweep below was synthesized with ABC's own
+script, which gives about 10% fewer cells than the delay script:
 
 ==============  ======  ======
 ``FIFO_DEPTH``  cells   flops
@@ -80,6 +84,99 @@ pair 5.4 um apart, and the M6 straps are the partition's supply pins. For a firs
 straps about 0.4 mV, together about 0.1% against the partition's 0.4% share. The ir check of the
 routed partition replaces this estimate.
 
+Port buffers
+~~~~~~~~~~~~
+
+Every port meets a BUFx4 (LVT) at its pin, inserted before the clock trees: 351 inputs and 408
+outputs by ``buffer_ports``, and ``scan_en`` by name, because case analysis holds it and
+``buffer_ports`` then skips it. ``scan_mode`` has no load in the partition and gets no buffer.
+Each clock pin gets a BUFx10 of its own (below).
+
+Clock trees
+~~~~~~~~~~~
+
+The partition has two trees, one from the ``core_clk`` pin and one from the ``pclk`` pin, with
+no clock gate below them. Both use LVT buffers (BUFx4, BUFx8 and BUFx12f, root BUFx12f) in
+clusters of up to 20 registers within 30 um. The tree builder estimates clock wires at the
+resistance of M5, the middle one of the clock layers M4 to M6, and not at the platform's mixed
+figure, which is nearly three times higher.
+
+The constraints drive every input, clocks included, with a BUFx2. The root of each tree stands
+at the centre of its registers, about 100 um from the ``core_clk`` pin, and without a buffer at
+the pin that wire cost 83 ps at SS. A BUFx10 at each clock pin now drives it. The size is one
+that the tree does not use, because the builder skips a net that already holds one of its own
+buffers (run port-cts-1). The dummy loads with which the builder balances leaves have no
+physical cell in this platform, so the tree is built without them.
+
+The budgets are the partition's share of the specification's clock budgets, at SS, from the
+clock pin to the registers' clock pins. Arrival at a register is the mean of its early and
+late latency, as for the port budgets, so the 5% derate does not count as skew. The OCV and
+routing reserve of the block budget is kept apart.
+
+==========  ===================  ===================  ======================
+clock       budget               after the tree       routed and extracted
+==========  ===================  ===================  ======================
+core_clk    270 ps, skew 45 ps   217.3 ps, 12.5 ps    199.4 ps, 18.5 ps
+pclk        330 ps, skew 60 ps   148.4 ps, 14.7 ps    139.1 ps, 12.2 ps
+==========  ===================  ===================  ======================
+
+Each figure is the latest arrival and the spread, from run port-rt-1. After the tree they rest
+on placement parasitics. The extracted route is faster, because the M5 estimate overstates the
+clock wires. At FF the routed trees reach 113.1 to 126.9 ps on ``core_clk`` and 77.2 to
+87.0 ps on ``pclk``.
+
+Timing repair
+~~~~~~~~~~~~~
+
+After the trees, the constraints are read again with propagated clocks, so that the port
+budgets count from the registers' mean arrival, and SS and FF are both loaded. Repair runs
+with ``scan_en`` free, so that hold repair also covers the shift paths into the SI pins, which
+mode ``func`` hides. Setup repair uses LVT and RVT first and frees SLVT only for what they
+leave. Setup repair keeps a 10 ps margin and hold repair 15 ps, because routing took 4 to 8 ps
+from hold after repair on placement parasitics (run port-rt-1), and hold inside a block reads a
+few ps worse in flat timing across both levels than in the block alone.
+
+Mode ``shift`` needs a repair of its own. There ``scan_clk`` drives both trees, so the path
+from a ``pclk`` register into the first stage of a ``core_clk`` synchronizer is a path of one
+clock with a hold check. Mode ``func`` drops hold between its asynchronous clocks, and the
+``pclk`` tree arrives about 70 ps before the ``core_clk`` tree, so those paths missed hold by
+up to 51 ps (run port-grt-1). A stage between repair and global route reads the shift
+constraints and repairs hold alone.
+
+Routing and finishing
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M6 and clocks on M4 to M6, with a 0.25 adjustment on every layer for
+global route. The global route stage reports the overflow, repairs slew and capacitance again
+on the routed estimates and repairs timing only where setup or hold broke. Placement
+parasitics had left one net over the FF slew limit after routing (run port-rt-1). Detailed
+route runs up to 64 iterations. The kit has no antenna rules and no diode cell, so the antenna
+stage finds nothing. It would mend a violation with layer jumpers and route again. Fill uses plain fillers of each Vt after routing, because
+decap cells placed then can break spacing to the wires. The final stage writes the database
+and the DEF before extraction, which drops the router's patches.
+
+The hand-off lies in ``build/ltc_port``:
+
+================================  ==============================================================
+file                              content
+================================  ==============================================================
+``6_final.odb``                   final database, under the name that the sign-off
+                                  configurations read
+``6_final.gds``                   GDS, streamed by KLayout from the DEF with the kit's layer
+                                  map, LEFs and cell layouts
+``handoff/ltc_port.lef``          abstract of the final database
+``handoff/ltc_port_CORNER.lib``   Liberty at SS, TT and FF, one corner a session, from the
+                                  constraints without input drivers
+``handoff/ltc_port.v``            netlist without taps and fillers
+``handoff/ltc_port_CORNER.spef``  parasitics for SS, TT and FF, which hold the same figures
+                                  because the kit has one set of extraction rules
+``handoff/ltc_port_MODE.sdc``     constraints of ``func`` and ``shift`` as read on the final
+                                  database, with their reference registers
+================================  ==============================================================
+
+The early views in ``build/ltc_port`` (LEF and Liberty from placement) stay for CI and for the
+top's first runs.
+
 Top
 ---
 
@@ -91,16 +188,16 @@ dimension                              derivation
 =====================================  ===================================================
 channel between partitions             8.208 um: 8 um rounded to the 0.432 um grid
 west and east margin                   6.48 um, room for the west pins and a tap column
-width W                                2 x 6.48 + 8 x 90.72 + 7 x 8.208 = 796.176 um
+width W                                2 x 6.48 + 8 x 92.88 + 7 x 8.208 = 813.456 um
 south margin                           4.32 um, for the pclk root muxes under the
                                        partitions' pclk pins
 spine                                  62.64 um, from the cut count below
-half height H/2                        4.32 + 125.82 + 62.64 = 192.78, to 194.40 um on the
+half height H/2                        4.32 + 129.33 + 62.64 = 196.29, to 196.56 um on the
                                        2.16 um grid
-height H                               388.80 um; W/H = 2.05
-notch                                  x from 265.248 (W/3 on the 0.432 um grid) and
-                                       y from 194.40 um
-die area                               0.206 mm2 inside a 0.310 mm2 bounding box
+height H                               393.12 um; W/H = 2.07
+notch                                  x from 271.296 (W/3 on the 0.432 um grid) and
+                                       y from 196.56 um
+die area                               0.213 mm2 inside a 0.320 mm2 bounding box
 =====================================  ===================================================
 
 Spine height
@@ -131,7 +228,7 @@ figure.
 Northwest region
 ~~~~~~~~~~~~~~~~
 
-The region is 265.248 x 194.40 um. The window SRAMs (8.36 x 33.6 um, pins on the west edge on
+The region is 271.296 x 196.56 um. The window SRAMs (8.36 x 33.6 um, pins on the west edge on
 M4 in R0) stand in four columns of four. Columns face each other in pairs across a 19.872 um
 channel that holds each port's bank steering and read data register, with the pins of both
 columns on the channel. Column 0 and 2 are flipped (MY) so that their pins face east.
@@ -147,7 +244,8 @@ column  x (um)         orient  banks, from the spine upwards
 
 The eastern ports' pairs sit nearest the spine, the easternmost port in the easternmost column,
 because their lookup hop (edge 1 to 2) is the longest. Port 7's hop runs from its spine
-registers at about x 680 um to column 3 at about x 90 um.
+registers at about x 760 um to column 3 at about x 90 um, about 670 um, longer than the
+550 um of the plan because the partitions grew.
 
 Each SRAM input needs room for about five hold buffers (50 ps of hold at every corner). A
 128x64 SRAM has 80 switching inputs (addresses, write data, enables), so five BUFx2 each take
@@ -288,7 +386,7 @@ extraction rules give them.
 
 ``flow/ltc_top/bumps.tcl`` names the bumps: the power stage writes each bump as five feed points
 along its M9 strap under the pad to ``build/ltc_top/reports/3_pdn.bumps.toml``, in the form that
-the sign-off configuration takes as ``power.sources`` (run ``ltc_top 3_pdn``: 135 VDD and 106
+the sign-off configuration takes as ``power.sources`` (run ``ltc_top 3_pdn``: 135 VDD and 110
 VSS bumps, the difference being the rows that the L's edges cut off). The partition's share of
 the drop is 0.4% and the top's 1.6%. Neither is analyzed yet: the ir check runs on the routed
 levels.
@@ -305,32 +403,53 @@ face the edge of the scan pins (south in the partition, west at the top).
 ==========  ======  ======  =======  ========  ===========
 level       flops   chains  longest  limit     run
 ==========  ======  ======  =======  ========  ===========
-ltc_port    8,486   20      429      300       ltc_port 3_gpl
+ltc_port    8,588   32      274      300       port-pl-2
 ltc_top     15,553  40      390      300       ltc_top 3_gpl
 ==========  ======  ======  =======  ========  ===========
 
-Both levels miss the 300-flop limit: the partition needs 29 chains at its size and the top 52.
-The flow lengthens the chains to fit the fixed scan ports, and the floorplan check fails on the
+The partition's 32 chains are 27 on ``core_clk`` (273 or 274 flops) and 5 on ``pclk`` (238 or
+239), which leaves about 2,000 flops of room. The top misses the limit: it needs 52 chains. The
+flow lengthens the chains to fit the fixed scan ports, and the floorplan check fails on the
 length until the port count or the flop count changes.
+
+Shift paths share the functional trees, so the repair after the trees covers their hold (see
+Timing repair above).
 
 Flow
 ----
 
 ``make place`` runs both levels through placement; ``make ltc_port-place`` and so on run one
-level, and ``make ci-place`` runs the partition through global placement with its checks. Each
-stage keeps a checkpoint and reruns when its input checkpoint is newer or when the hash of its
-scripts, its settings section or the constraints changes. Runs use 6 threads.
+level, and ``make ci-place`` runs the partition through global placement with its checks. The
+partition goes on with ``make ltc_port-cts``, ``-repair``, ``-shift``, ``-grt``, ``-route``,
+``-antenna``, ``-fill`` and ``-final``, and ``make ltc_port-handoff`` builds the GDS and the
+hand-off views of the routed partition. ``make ltc_port-picture`` draws its wires to
+``runs/ltc_port_routed.png``. Each stage keeps a checkpoint and reruns when its input checkpoint
+is newer or when the hash of its scripts, its settings section or the constraints changes.
+Runs use 6 threads.
 
-=================  =========  =========
-stage              ltc_port   ltc_top
-=================  =========  =========
-``1_synth``        52 s       66 s
-``2_floorplan``    37 s       42 s
-``3_pdn``          67 s       see below
-``3_gpl``          201 s      see below
-``4_place``        73 s       see below
-views, per corner  20 s
-=================  =========  =========
+=====================  ==================  =========  =========
+stage                  checkpoint          ltc_port   ltc_top
+=====================  ==================  =========  =========
+synthesis              ``1_synth.v``       66 s       66 s
+floorplan              ``2_floorplan``     41 s       42 s
+power grid             ``3_pdn``           72 s       see below
+global placement       ``3_gpl``           331 s      see below
+detailed placement     ``4_place``         98 s       see below
+clock trees            ``5_cts``           171 s
+repair                 ``5_repair``        172 s
+hold in mode shift     ``5_shift``         68 s
+global route           ``6_grt``           167 s
+detailed route         ``7_route``         4,267 s
+antenna check          ``8_antenna``       58 s
+fill                   ``9_fill``          51 s
+final                  ``6_final``         164 s
+GDS                    ``6_final.gds``     11 s
+views, per corner      Liberty and LEF     60 to 80 s
+constraints, per mode  SDC                 91 to 99 s
+=====================  ==================  =========  =========
+
+The partition's times are from run port-rt-1, on a machine shared with other jobs. Detailed
+route took 62 minutes of its stage, most of it in its first two iterations.
 
 Floorplan check
 ---------------

@@ -29,7 +29,7 @@ if {$place_pins_again} {
 }
 
 # PLACEMENT
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -density $place_density -timing_driven {*}$place_options
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -57,6 +57,11 @@ hierarchy -check -top $top
 # Clock muxes and synchronizers keep their own modules until the flow has
 # named their cells.
 setattr -mod -set keep_hierarchy 1 ltc_clock_mux* ltc_sync* ltc_reset_sync*
+
+# Each spine port keeps its own registers. Flat, synthesis merges the eight
+# copies of a level such as ts_value into one register, which then drives
+# every partition across the die.
+setattr -mod -set keep_hierarchy 1 ltc_spine_port*
 synth -top $top -flatten -run :fine
 synth -top $top -run fine:check -noabc
 techmap -map flow/clock_mux_map.v ltc_clock_mux*
@@ -85,10 +90,15 @@ set constraints [open $kit/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.9"
 close $constraints
-abc {*}$lib_args {*}$dont_use -constr $kit/abc.constr -D $clock_period
+# ABC's own script keeps adder and compare chains as ripples (a 48-bit
+# increment came out 25 cells deep); this one restructures them for delay.
+abc -script flow/abc_speed.abc {*}$lib_args {*}$dont_use -constr $kit/abc.constr -D $clock_period
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell $tie_hi_cell H -locell $tie_lo_cell L
+# One tie cell for each constant input, so that each is placed at its load.
+# A single shared cell drove every SRAM's write mask across the die, and
+# repair never buffers a constant net.
+hilomap -hicell $tie_hi_cell H -locell $tie_lo_cell L
 
 # CLOCK MUX CELLS
 set modules [tee -q -s result.string select -list-mod =*]
@@ -108,7 +118,7 @@ foreach module [lsearch -all -inline -glob $modules ltc_clock_mux*] {
 # Marked before flattening and listed for the scan swap, which leaves them
 # plain flops.
 setattr -set ltc_synchronizer 1 ltc_sync*/t:DFF* ltc_reset_sync*/t:DFF*
-setattr -mod -unset keep_hierarchy ltc_clock_mux* ltc_sync* ltc_reset_sync*
+setattr -mod -unset keep_hierarchy ltc_clock_mux* ltc_sync* ltc_reset_sync* ltc_spine_port*
 flatten
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_L A Y

@@ -2,19 +2,30 @@ Runs
 ====
 
 Each row is one flow run. Setup figures are at SS with 5% derate and the clock uncertainty,
-worst clock first. Placement runs have no global route yet, so overflow and DRC are not
-measured.
+worst clock first. Hold is the worst of both clocks in mode ``func``, at the corner named.
+Placement runs have no global route yet, so overflow and DRC are not measured. A routed run's
+timing is on its extracted parasitics, and its DRC count is the detailed router's.
 
-=========  ============  ==============  ================  ==================  =======  ======  ===  ==================
-run        level         stage reached   WNS (ps)          TNS (ps)            hold     GR ovf  DRC  area
-=========  ============  ==============  ================  ==================  =======  ======  ===  ==================
-top-pl-1   ``ltc_top``   detailed place  -167.7 mem_clk;   -7,238 mem_clk;     not run  n/a     n/a  12,136 um2 cells,
-                                         -128.1 core_clk   -1,260 core_clk                           102,464 um2 macros
-top-gpl-1  ``ltc_top``   global place    -449.6 core_clk;  -268,050 core_clk;  not run  n/a     n/a  13,436 um2 cells,
-                                         -323.6 mem_clk    -16,519 mem_clk                           57,821 um2 macros
-port-pl-1  ``ltc_port``  detailed place  +1.3 core_clk;    0                   not run  n/a     n/a  5,856 um2 cells in
-                                         +263.8 pclk                                                 10,951 um2 core
-=========  ============  ==============  ================  ==================  =======  ======  ===  ==================
+==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
+==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+port-rt-1   ``ltc_port``  routed, GDS     +19.7 core_clk;   0                   +6.5 FF   0       0    6,521 um2 cells in
+                                          +179.2 pclk                                                  11,537 um2 core
+port-grt-1  ``ltc_port``  global route    +7.3 core_clk;    0                   +3.4 FF   0       n/a  6,429 um2 cells in
+                                          +153.4 pclk                                                  11,537 um2 core
+port-cts-1  ``ltc_port``  clock tree      +12.3 core_clk;   0                   -20.9 FF  n/a     n/a  6,285 um2 cells in
+                                          +158.3 pclk                                                  11,537 um2 core
+port-pl-2   ``ltc_port``  detailed place  +35.3 core_clk;   0                   not run   n/a     n/a  6,195 um2 cells in
+                                          +258.9 pclk                                                  11,537 um2 core
+top-pl-1    ``ltc_top``   detailed place  -167.7 mem_clk;   -7,238 mem_clk;     not run   n/a     n/a  12,136 um2 cells,
+                                          -128.1 core_clk   -1,260 core_clk                            102,464 um2 macros
+top-gpl-1   ``ltc_top``   global place    -449.6 core_clk;  -268,050 core_clk;  not run   n/a     n/a  13,436 um2 cells,
+                                          -323.6 mem_clk    -16,519 mem_clk                            57,821 um2 macros
+port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   not run   n/a     n/a  5,856 um2 cells in
+                                          +263.8 pclk                                                  10,951 um2 core
+==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``top-pl-1.rst``, ``top-gpl-1.rst``, ``port-pl-1.rst``. The placed partition is in
-``ltc_port_placed.png`` and the placed top in ``ltc_top_placed.png``.
+Records: ``port-rt-1.rst``, ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``,
+``top-pl-1.rst``, ``top-gpl-1.rst``, ``port-pl-1.rst``. The placed partition is in
+``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make
+ltc_port-picture``) and the placed top in ``ltc_top_placed.png``.

@@ -1,19 +1,28 @@
 # Root muxes, regional gates and their enable registers are placed by hand
 # and locked: the trunk and the gate windows are planned around them.
 
-# Lock a cell on the legal site nearest to (x, y) um.
+# Fixed cells by row, so that locked cells keep clear of taps and of each other
+set fixed_by_row {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend fixed_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Lock a cell on the free legal site nearest to (x, y) um, looking east.
 proc place_locked {inst x y} {
   set dbu_x [expr {round($x * $::units)}]
   set dbu_y [expr {round($y * $::units)}]
+  set width [[$inst getMaster] getWidth]
   set best ""
   set best_distance 1e12
   foreach row [$::block getRows] {
     set box [$row getBBox]
-    set row_y [$box yMin]
-    if {$dbu_x < [$box xMin] || $dbu_x > [$box xMax] - [[$inst getMaster] getWidth]} {
+    if {$dbu_x < [$box xMin] || $dbu_x > [$box xMax] - $width} {
       continue
     }
-    set distance [expr {abs($row_y - $dbu_y)}]
+    set distance [expr {abs([$box yMin] - $dbu_y)}]
     if {$distance < $best_distance} {
       set best $row
       set best_distance $distance
@@ -23,12 +32,24 @@ proc place_locked {inst x y} {
     error "no row for [$inst getName] near $x $y"
   }
   set box [$best getBBox]
+  set row_y [$box yMin]
   set site_width [$best getSpacing]
   set site_x [expr {[$box xMin] + (($dbu_x - [$box xMin]) / $site_width) * $site_width}]
+  set taken [expr {[dict exists $::fixed_by_row $row_y] ? [dict get $::fixed_by_row $row_y] : {}}]
+  foreach interval [lsort -integer -index 0 $taken] {
+    lassign $interval x0 x1
+    if {$site_x < $x1 && $site_x + $width > $x0} {
+      set site_x [expr {[$box xMin] + (($x1 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    }
+  }
+  if {$site_x + $width > [$box xMax]} {
+    error "no free site for [$inst getName] near $x $y"
+  }
   $inst setOrient [$best getOrient]
-  $inst setLocation $site_x [$box yMin]
+  $inst setLocation $site_x $row_y
   $inst setPlacementStatus LOCKED
-  return [expr {$site_x + [[$inst getMaster] getWidth]}]
+  dict lappend ::fixed_by_row $row_y [list $site_x [expr {$site_x + $width}]]
+  return [expr {$site_x + $width}]
 }
 
 proc find_cell {name} {
@@ -72,10 +93,13 @@ proc place_mux {name x y} {
   place_locked [find_cell $name.u_and_or] [expr {$x / double($::units) + 0.108}] $y
 }
 
+# The register goes next to the gate and its inverter last in the row,
+# because repair may size the inverter up, and a locked cell cannot grow
+# into a locked neighbour.
 proc place_gate {name x y} {
   set gate [find_cell $name.u_icg]
   set x [place_locked $gate $x $y]
-  foreach cell [enable_cells $gate] {
+  foreach cell [lreverse [enable_cells $gate]] {
     set x [place_locked $cell [expr {$x / double($::units) + 0.108}] $y]
   }
 }

@@ -121,16 +121,31 @@ source flow/ltc_top/pins.tcl
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# SCAN FLOPS
+# The swap rebuilds each flop unplaced, so it comes before the gates' enable
+# registers are placed.
+swap_scan_flops $out/1_synth.sync.txt scan_en
+
 # CLOCK ROOTS AND GATES
 source flow/ltc_top/clock_cells.tcl
-
-# SCAN FLOPS
-swap_scan_flops $out/1_synth.sync.txt scan_en
 
 # NOTCH
 # The outline already leaves the notch out; a hard blockage keeps the
 # placer's density bins out of it too.
 create_blockage -region [list $notch_x $half_height $die_width $die_height]
+
+# SPINE DENSITY
+# The spine's height is set by the east-west wires that cross it, and its
+# own cells need only a few percent of its rows. At the design's density
+# the placer packed the merge into it, so global route overflowed in the
+# spine west of port 3. A partial blockage keeps the spine sparse, and the
+# merge, decoder and timestamp counter take the northwest region instead.
+# It is soft, because legalization takes any other blockage as closed to
+# every cell (create_blockage left it hard when given -soft).
+set spine_blockage [odb::dbBlockage_create $block 0 [expr {round($spine_bottom * $units)}] \
+  [expr {round($die_width * $units)}] [expr {round($half_height * $units)}]]
+$spine_blockage setMaxDensity $spine_density
+$spine_blockage setSoft
 
 write_db $out/2_floorplan.odb
 stage_report 2_floorplan

@@ -26,6 +26,9 @@ set channel_target 8.0
 # From the cut west of port 3: about 2,700 east-west wires on M2, M4 and M6
 # at 70% use.
 set spine_height 62.640
+# Largest cell density in the spine, in percent: about five times what the
+# spine's own registers and their logic take.
+set spine_density 30
 set macro_halo 1.080
 
 # SRAM columns in the northwest region, pins facing a logic channel
@@ -60,8 +63,43 @@ set scan_edge west
 
 # PLACEMENT
 set place_density 0.60
+# No routability mode. Its estimate spreads each net over its bounding box,
+# and the notch and the partitions have no horizontal tracks, so half the
+# tiles read as overflowed wherever the cells go: it ran all 40 rounds
+# while the global router found no overflow. Global route judges the top.
+set place_options {}
 set place_pins_again 0
 set max_utilization 75
 # The top's worst endpoints are RTL paths that sizing cannot close, so repair
 # works on the worst fifth of them to keep the stage short.
 set repair_tns 20
+
+# CLOCKS
+# The core_clk trunk: one buffer size throughout, repeated at most every
+# trunk_spacing um, so that every gate's path has about the same buffers.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_spacing 120.0
+set free_tap_buffer BUFx16f_ASAP7_75t_L
+# A gate's own tap buffer stands this far above its clock pin, and the
+# branch back to the window and merge gates runs this far above the trunk.
+set gate_tap_offset 1.08
+set trunk_track_offset 2.16
+# Trees below the taps, as in the partition
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+# Partition views for the trunk report, the first that exists
+set partition_views {build/ltc_port/handoff build/ltc_port}
+# Gates reached early are held back by trim buffers of about this delay (ps).
+set trim_buffer BUFx4_ASAP7_75t_L
+set trim_step 20.0
+
+# REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# Global route keeps 30% of every layer's tracks free, the same 70% use
+# from which the floorplan notes derive the spine height.
+set route_adjustment 0.3

@@ -1,0 +1,36 @@
+source flow/common.tcl
+source flow/report.tcl
+set clock_tree_built 1
+open_checkpoint $out/9_fill.odb
+global_connect
+
+# DATABASE, DEF AND NETLIST
+# Written before extraction, which drops the router's patches. The netlist
+# leaves out taps and fillers, which have no function.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+file mkdir $out/handoff
+write_verilog -remove_cells $physical_only $out/handoff/$top.v
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner's SPEF holds the
+# same figures, each named for the corner that reads it. Each corner reads
+# its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $view_corners {
+  write_spef $out/handoff/${top}_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $out/handoff/${top}_$corner.spef
+}
+
+tree_report 6_final

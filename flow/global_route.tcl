@@ -1,0 +1,76 @@
+source flow/common.tcl
+source flow/report.tcl
+set clock_tree_built 1
+open_checkpoint $out/5_shift.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Total overflow from the last congestion table in a router log
+proc overflow_in {log} {
+  set overflow ""
+  foreach line [split $log \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    error "global route: no overflow figure in the congestion table"
+  }
+  return $overflow
+}
+
+# GLOBAL ROUTE
+# Congestion is allowed through, so that the overflow is reported and
+# judged here rather than stopping the run.
+utl::teeStringBegin
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $out/reports/6_grt.congestion.rpt
+set overflow [overflow_in [utl::teeStringEnd]]
+
+# REPAIR ON ROUTED ESTIMATES
+# Slew and capacitance are repaired again on the routed wires, whose load
+# placement underestimates (a BUFx10 with 60 loads went over the FF slew
+# limit after routing). Timing is repaired only where setup or hold broke.
+# The nets that repair touched are routed again.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  set slvt [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $slvt
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns \
+    -max_utilization $max_utilization
+  if {[sta::worst_slack_cmd max] < 0} {
+    unset_dont_use $slvt
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns \
+      -max_utilization $max_utilization
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set log [utl::teeStringEnd]
+if {[regexp {Total\s} $log]} {
+  set overflow [overflow_in $log]
+}
+global_connect
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+
+tree_report 6_grt
+set file [open $out/reports/6_grt.txt a]
+puts $file ""
+puts $file "global route overflow: $overflow"
+close $file
+puts "global route overflow: $overflow"
+
+# Detailed route starts only from a global route without overflow, so a
+# congested result is kept under another name.
+if {$overflow > 0} {
+  write_db $out/6_grt.overflow.odb
+  error "global route overflow $overflow"
+}
+write_db $out/6_grt.odb
