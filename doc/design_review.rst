@@ -93,12 +93,12 @@ hand and by small models. C1 to C3 are its findings.
 ================================  ========  ==========================================  =====================
 failing case                      severity  fix                                         covered by
 ================================  ========  ==========================================  =====================
-C1: under all-port overload the   high      ports are served in runs, so a port that    merge unit bench,
-merge serves each port every                is being served keeps up and the others     overload run
-fourth cycle, and every turn                drop in long runs behind one marker each
-writes one loss marker and one
-record, so half of memory holds
-markers
+C1: under all-port overload the   high      the round-robin pointer moves once every    merge unit bench,
+merge serves each port every                32 writing cycles, so a port being served   overload run (12%
+fourth cycle, and every turn                keeps up and the others drop in long runs   markers, bound 17%)
+writes one loss marker and one              behind one marker each; the ports that get
+record, so half of memory holds             the lanes left over still alternate
+markers                                     marker and record
 C2: 40 top chains for the 15,553  medium    none needed on this netlist: 11,470 top     floorplan check,
 flops of an earlier top netlist             flops stitch into 37 core_clk chains of     scan shift check
 need chains of 390                          287 and 3 mem_clk chains of 237; the ports
