@@ -36,8 +36,9 @@ them are estimates.
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
 
-The bench passes all twelve runs at both levels, and the mutant check passes with the
-survivors that `doc/verification.rst` lists. The project's own checks (`make scan-shift`,
+The bench passes all twelve runs at both levels. The mutant check passes at the top, where
+it notes 10 survivors, and misses at the partition with 22 of 30 mutants caught against 85%
+(listed in `signoff/pending`); each survivor still needs a sharper bench check. The project's own checks (`make scan-shift`,
 `make reset-xprop`) pass at the partition. At the top the reset check passes, and the scan
 shift has not yet run on a top placed with the 32-chain partition (listed in
 `signoff/pending`).
