@@ -57,6 +57,11 @@ shift has not yet run on a top placed with the 32-chain partition (listed in
   pass on port-rt-1 except 12 slew pins at FF, which the global route stage now repairs.
 - port-rt-1 routed the partition's RTL before the block clear and the watermark re-check.
 - Coverage has not been measured.
+- The merge unit bench fails its discard test at seeds 2, 7, 15 and 17 (a back-reference kept
+  whose target equals the watermark); the fault was there before this landing's merge changes
+  and is not yet fixed.
+- The top bench compares `MERGE_DROPS<i>` with the sum of the merge's marker counts, which a
+  dropped port marker now makes larger; no run has met that case yet.
 
 ## Tools
 
