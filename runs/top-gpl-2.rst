@@ -36,4 +36,13 @@ beside the merge, or a plan made a cycle ahead from the first stage's valid bits
 ``mem_clk`` path runs from ``axi_wready`` (400 ps input delay) through the burst counter logic
 (-34.6 ps at a -50 ps target).
 
+The detailed placement stage that followed repaired on placement parasitics, with electrical
+repair first (-650.2 ps after it) and then LVT, RVT and SLVT sizing::
+
+    final |  30 | 1536 | 120 | 2 | 113 | +0.0% | -506.105 | -80200.0 | ... | u_merge.discarded_q[6]/D
+    final |   2 |  256 |  14 | 0 |  24 | +0.0% | -492.961 | -73868.0 | ... | u_merge.discarded_q[6]/D
+
+Sizing cannot shorten the hop, as expected. Legalization had not finished after 40 minutes when
+the run was stopped, so this run has no detailed placement.
+
 Not run: clock tree, global route, hold.
