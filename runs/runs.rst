@@ -9,6 +9,8 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+port-rt-2   ``ltc_port``  routed, GDS     +15.9 core_clk;   0                   +8.0 FF   0       0    6,634 um2 cells in
+                                          +168.1 pclk                                                  11,537 um2 core
 top-gpl-2   ``ltc_top``   global place    -448.0 core_clk;  -87,705 core_clk;   not run   n/a     n/a  9,004 um2 cells,
                                           -40.3 mem_clk     -811 mem_clk                               102,464 um2 macros
 port-pl-3   ``ltc_port``  detailed place  +49.1 core_clk;   0                   not run   n/a     n/a  6,198 um2 cells in
@@ -29,7 +31,8 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``, ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``,
-``top-pl-1.rst``, ``top-gpl-1.rst``, ``port-pl-1.rst``. The placed partition is in
+Records: ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
+``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make
 ltc_port-picture``) and the placed top in ``ltc_top_placed.png``.
