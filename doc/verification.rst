@@ -140,8 +140,9 @@ Runs
 ----
 
 The bench has twelve runs. Times are the CPU seconds that Verilator 5.046 reports for each
-run on one thread, measured in a sign-off run on the shared machine; all twelve take about
-23 s together. A failing run lists its misses in ``signoff/pending``.
+run on one thread, measured in a sign-off run on the shared machine. All twelve take about
+21 s together (signoff's ``rtl_simulation_s`` 20.9). A failing run lists its misses in
+``signoff/pending``.
 
 ==============================  ======  ======  ======  ============================================  ====================================
 run                             sim us  time s  result  covers                                        finding
@@ -154,17 +155,17 @@ run                             sim us  time s  result  covers                  
                                                         and a port read in the first cycle after it;
                                                         each pclk reset alone in random order; mem
                                                         reset alone in the middle of a burst
-``test=reset_min,seed=3``       22.9    2.9     pass    from a random start state: 40 ns resets       R1, S3
+``test=reset_min,seed=3``       22.9    2.4     pass    from a random start state: 40 ns resets       R1, S3
                                                         alone, together and overlapping in random
                                                         order; 24 pclk resets swept in 0.25 ns steps
                                                         across a beat's crossing; 16 core and mem
                                                         resets swept across a word's crossing
-``test=registers,seed=4``       10.6    0.7     pass    reset values, bad requests, unmapped          R3, port disable
+``test=registers,seed=4``       10.9    0.7     pass    reset values, bad requests, unmapped          R3, port disable
                                                         addresses, gate force, accesses to a
                                                         disabled port, to an idle gated port, during
-                                                        traffic and in pclk reset, counter clear, a
-                                                        port disabled and enabled again in mid-
-                                                        traffic
+                                                        traffic and in pclk reset, a clear of every
+                                                        port counter, a port disabled and enabled
+                                                        again in mid-traffic
 ``test=resync,seed=5``          17.5    1.9     pass    link restarts on links 1 and 3 with the same  R4, S2
                                                         lengths and numbers before and after; every
                                                         kind of framing error on every port; one TLP
@@ -173,19 +174,19 @@ run                             sim us  time s  result  covers                  
                                                         analyzer; port 5 with analyzer losses among
                                                         replays; bursts on the other ports in which
                                                         one or two TLPs are lost at the analyzer
-``test=watermark,seed=6``       74.6    7.2     pass    overload with short replays; ports 1 to 7     R5, S4, S5
+``test=watermark,seed=6``       74.6    5.7     pass    overload with short replays; ports 1 to 7     R5, S4, S5
                                                         reset after their drops, then folding with
                                                         light traffic; then port 0 past 65,536 and
                                                         131,072 record numbers with folds around
                                                         both
-``test=replay_numbers,seed=7``  20.0    1.5     pass    replays followed at once by new TLPs and      R6, mismatch
+``test=replay_numbers,seed=7``  12.1    0.9     pass    replays followed at once by new TLPs and      R6, mismatch
                                                         replays of those; long replays that fold,
                                                         mismatch (bad at the analyzer, altered,
                                                         nullified) or are cut; the same on ports 5
                                                         and 7 while WREADY drops out at random; on
                                                         every port a mismatch record that the merge
                                                         drops alone; folding off
-``test=short_burst,seed=8``     11.1    0.9     pass    one port with back-to-back 6 DW TLPs, DLLP    R7, R12, S1
+``test=short_burst,seed=8``     11.1    0.8     pass    one port with back-to-back 6 DW TLPs, DLLP    R7, R12, S1
                                                         pairs, short TLPs with DLLP pairs, back-to-
                                                         back short replays, then two such ports; no
                                                         record may be lost
@@ -200,7 +201,7 @@ run                             sim us  time s  result  covers                  
 ``test=wakeup,seed=11``         10.4    0.6     pass    eight wake-ups of a gated port: one ordered-  gate wake-up
                                                         set block, then data at one beat per 1000
                                                         ps, phase stepped
-``test=model_cases,seed=12``    110.1   4.5     pass    the 13 cases of the Murphi models, each on    Murphi cases
+``test=model_cases,seed=12``    110.2   4.2     pass    the 13 cases of the Murphi models, each on    Murphi cases
                                                         its own port, and the outcomes they state
                                                         (48 rows, 344 TLPs and registers)
 ==============================  ======  ======  ======  ============================================  ====================================
@@ -219,9 +220,11 @@ in the beat-level format of the models document (section Case files). The model_
 replays every case, one after the other, and checks what each case states. Case n runs on
 port n mod 8, with its partner port carrying the ACK and NAK DLLPs, so every port and its
 window meet some of the cases.
+
 ``tests/cases/outcomes.txt`` lists the cases in the order they run and, for each, the outcome
 of the TLPs it names (by number in the case's wire order, from 0) and ``NEXT_EXPECTED`` after
-it. A case file without a row there is not replayed, so a new case needs its rows.
+it. A case file without a row there is not replayed, so a new case needs its rows, and the CI
+bench step fails while one has none.
 
 Each case starts from its ``reset`` line: everything in memory is flushed out, a 40 ns core
 reset follows, and the case port and its partner are configured, enabled and sent one
@@ -241,12 +244,16 @@ free:
 * ranges of new TLPs, analyzer-only losses, ``partner: ack the last good TLP every K TLPs``
   and ``repeat K times`` are expanded into the same items, and an explicit line replaces a
   generated item at its beat;
-* ``partner beat N`` DLLPs leave on the partner port when the case port sends beat N.
+* ``partner beat N`` DLLPs leave on the partner port when the case port sends beat N, and in
+  every other case an UpdateFC DLLP goes first in the beat, so that the framer meets the
+  ACKs and NAKs in both of its DLLP slots.
 
 A line in any other form fails the run. After the last beat the run waits for the ports to
-idle, reads ``NEXT_EXPECTED`` and closes the case with two DLLPs on each port, so that a
-loss marker of the merge, which rides with the port's next record, reaches memory. Because
-every reset follows a flush, the scoreboard requires every record of every case in memory.
+idle and reads ``NEXT_EXPECTED`` and ``ACKNOWLEDGED``. The latter must hold the value of the
+partner's last ACK or NAK of the case with its valid flag set, or 0 with the flag low when
+the case sent none. The case then ends with two DLLPs on each port, so that a loss marker of
+the merge, which rides with the port's next record, reaches memory. Because every reset
+follows a flush, the scoreboard requires every record of every case in memory.
 
 After the run the scoreboard checks all records against the reference model as in every run.
 Then each row of ``tests/cases/outcomes.txt`` must hold twice: the reference model must allow
@@ -260,15 +267,15 @@ The pins cannot reproduce every detail of a case:
   Beat order, DW positions and the beats of one TLP are kept. A TLP of eight beats may be short
   or long, which memory does not show (``model_short_long``, first replay).
 * The drop of ``model_candidate_drop`` is made by the merge. A port of another link fills the
-  capture buffer with WREADY low, so the merge stalls with the case port's rows empty. The original's first records
-  wait there and its later records are dropped, which moves the watermark past the original
-  in the replay's window, as a drop of its header would. WREADY rises when the pins reach two
+  capture buffer with WREADY low, so the merge stalls with the case port's rows empty. The
+  original's first records wait there and its later records are dropped, which moves the
+  watermark past the original in the replay's window, as a drop of its header would. WREADY rises when the pins reach two
   cycles past the window (the framer runs about 20 ns behind the pins), so the mismatch record
   finds room.
 * ``model_number_block`` holds WREADY low from the 260th replay until the case port's
-  ``MERGE_DROPS`` is non-zero. Its TLP takes 343 record numbers, as the interface document counts them, where the
-  case file says 257, so the allocation counter enters the new block at replay 95, whose own
-  outcome is not stated.
+  ``MERGE_DROPS`` is non-zero. Its TLP takes 343 record numbers, as the interface document
+  counts them, where the case file says 257, so the allocation counter enters the new block
+  at replay 95, whose own outcome is not stated.
 
 Figures
 -------
@@ -281,6 +288,88 @@ of the ports' ``DATA_BEAT_COUNT``. It must be 0.
 ``axi_w_beat_pct`` is the share of mem_clk cycles with ``axi_wready`` high that carried a
 W beat, counted from 800 ns into the workload, when the merge is already dropping records,
 to the end of the traffic. It must be at least 99.
+
+Mutants
+-------
+
+CI runs the mutants check with the bench at both levels (``--only
+lock,design,bench,mutants`` in both bench steps). A mutant sits in one placed copy of the
+partition, so a feature that only one port exercises catches a mutant of it one time in
+eight. The runs therefore spread the port features over all ports: the model cases rotate
+over the ports, every port takes framing errors and bursts with analyzer losses in
+``resync``, ports 1 to 7 are reset after merge drops and fold in ``watermark``, and every
+port has a mismatch record dropped alone in ``replay_numbers``.
+
+============  ==============  ======================
+level         mutants caught  control mutants caught
+============  ==============  ======================
+``ltc_top``   26 of 30        14 of 20
+``ltc_port``  24 of 30        17 of 20
+============  ==============  ======================
+
+The bars are 26 of 30 and 14 of 20, so the top passes and the partition is open by two
+mutants. At the top a mutant sits in one copy of the partition; at the partition's own level
+it sits in the module, so all eight copies carry it.
+
+These mutants of the top's draw survive:
+
+==============================================  =============================================
+mutant                                          why no run sees it
+==============================================  =============================================
+``ltc_sync`` output taken from stage 0 (port 6  one synchronizer stage less moves a crossing
+read pointer, gate control's sample of the      by one cycle, which no pin shows in a zero-
+port 7 reset)                                   delay simulation; the crossings check holds
+                                                the structure
+``ltc_sram_crossing`` write clock of slice 4    the slice writes half a cycle later with the
+inverted                                        same address and data; only timing shows it
+slot terms of the formatter's ``busy`` stuck    the other ``busy`` terms and the gate's
+at 0 (port 3)                                   enable latency cover the cycle in which
+                                                records sit only in the slots; the flush run
+                                                with ``HOLDOFF`` 0 never closes the gate then
+``drop_previous_q[11]`` of the formatter stuck  an unchanged merge drop number taken again is
+at 0 (port 4)                                   either not newer than the watermark or too
+                                                far behind, and then gives the floor
+``DROP_COUNT`` enable and ``last_numbered``     the record FIFO cannot fill from one port's
+with a loss in the record FIFO (ports 5, 2)     beats at two records a core cycle, so no
+                                                input reaches its drop path
+tracker's capture of the skip flag (port 5)     the skip's valid clear matters only for an
+                                                entry that holds the TLP one lap older with
+                                                the same content, which ``model_skip_lap``
+                                                drives on one port (port 3)
+``~write_ack_q`` in the FIFO's ``write_up``     a beat may be taken one cycle early at the
+stuck at 1 (port 5)                             end of a reset handshake, inside the release
+                                                window where the interface allows either
+handshake terms of the capture buffer's         the merge gate's reset term holds the gate 16
+``write_busy`` stuck at 0                       cycles past the reset, longer than the
+                                                handshake takes
+==============================================  =============================================
+
+These mutants of the partition's draw survive:
+
+==============================================  =============================================
+mutant                                          why no run sees it
+==============================================  =============================================
+reset value of the formatter's own drop number  the record FIFO never drops (see above), so
+                                                its drop number is never used
+bit 8 of the watermark floor constant           the floor moves by 256 numbers, which matters
+                                                only for a fold target close to 65535 numbers
+                                                back, and the block clear keeps every target
+                                                far nearer
+skipped-entry clear stuck on, and the skip      both clear entry ``E``, which holds a valid
+term stuck at 1                                 entry only for the TLP exactly 256 behind
+                                                ``E``; no run replays that TLP
+one entry's valid-set compare with bit 3 stuck  for an entry with bit 3 set, a write of the
+at 1                                            entry 8 below sets its valid bit too; it shows
+                                                only when that entry is looked up while it
+                                                should be invalid and holds a matching TLP
+reset value of the framer's third stage valid   the stage holds no beat at reset, so the extra
+                                                valid carries nothing that a count or record
+                                                shows
+read-side handshake terms of the port FIFO      the other terms of the handshake cover them in
+(``read_zero_q``, ``read_clear``)               every reset order that the reset runs drive
+one store entry's near write select of the      not analysed; the same change on entry 3 fails
+record FIFO                                     every run
+==============================================  =============================================
 
 Not covered
 -----------

@@ -791,9 +791,16 @@ package ltc_bench_pkg;
       cfg_read(3, 8'h0C, data);
       if (data == 0)
         fail("TLP_COUNT of port 3 is 0 after traffic");
-      cfg_write(3, 8'h0C, 32'h0);
-      clear_time[3][8'h0C] = $realtime;
-      expect_read(3, 8'h0C, 32'hFFFF_FFFF, 32'h0, "TLP_COUNT after a clear");
+      // a write clears each counter on its own
+      begin
+        int counters [$];
+        counters = '{8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h28, 8'h38, 8'h3C};
+        foreach (counters[k]) begin
+          cfg_write(3, counters[k], 32'h0);
+          clear_time[3][counters[k]] = $realtime;
+          expect_read(3, counters[k], 32'hFFFF_FFFF, 32'h0, $sformatf("port counter %02h after a clear", counters[k]));
+        end
+      end
       #200;
       expect_read(8, 8'h2C, 32'h0000_0C00, 32'h0, "STATUS after accesses to an idle port");
 
@@ -1086,10 +1093,10 @@ package ltc_bench_pkg;
         #20;
       #300;
 
-      // On every port in turn, the merge drops a mismatch record alone, and the loss
-      // marker must name that record.
-      for (int p = 0; p < PORTS; p++)
-        drop_mismatch_alone(p, (p + 4) % PORTS);
+      // On every port, the merge drops a mismatch record alone, and the loss marker must
+      // name that record: first on one direction of each link, then on the other.
+      drop_mismatch_alone(8'h55, 1);
+      drop_mismatch_alone(8'hAA, 0);
 
       // the same with folding off
       set_fold(0);
@@ -1108,19 +1115,24 @@ package ltc_bench_pkg;
       finish_run(0);
     endtask
 
-    // A port of another link fills the capture buffer with WREADY low, a DLLP of port p
-    // waits in the merge, and the mismatch record of a long replay that follows it is
-    // dropped on its own.
-    task drop_mismatch_alone(int p, int filler);
-      tlp_c original;
-      traffic(p, 0, 0, 0, 0, 0, 0, 0, 0);
+    // The filler port fills the capture buffer with WREADY low, a DLLP of each port of
+    // the mask waits in the merge, and the mismatch record of a long replay that follows
+    // it is dropped on its own.
+    task drop_mismatch_alone(bit [7:0] ports, int filler);
+      tlp_c original [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) begin
+          traffic(p, 0, 0, 0, 0, 0, 0, 0, 0);
+          dirs[p].manual = 1;
+          original[p] = dirs[p].make_tlp(dirs[p].tx_next, 60);
+          dirs[p].held.push_back(original[p]);
+          dirs[p].tx_next++;
+          dirs[p].send_tlp(original[p], FATE_RX_BAD, 0, $realtime);
+          #100;
+        end
+      end
       traffic(filler, 0, 0, 0, 0, 0, 0, 0, 0);
-      dirs[p].manual = 1;
-      original = dirs[p].make_tlp(dirs[p].tx_next, 60);
-      dirs[p].held.push_back(original);
-      dirs[p].tx_next++;
-      dirs[p].send_tlp(original, FATE_RX_BAD, 0, $realtime);
-      #400;
+      #300;
       axi_memory.w_ready_per_mille = 0;
       dirs[filler].dllp_per_mille = 1000;
       dirs[filler].dllp_pairs = 1;
@@ -1128,16 +1140,24 @@ package ltc_bench_pkg;
       dirs[filler].dllp_per_mille = 0;
       dirs[filler].dllp_pairs = 0;
       #100;
-      void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
       #50;
-      dirs[p].send_tlp(original, FATE_ALTERED, 1, $realtime);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          dirs[p].send_tlp(original[p], FATE_ALTERED, 1, $realtime);
       #150;
       axi_memory.w_ready_per_mille = 1000;
       #200;
-      void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) begin
+          void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
+          dirs[p].replay_queue.delete();
+          dirs[p].manual = 0;
+        end
+      end
       push_step(filler, STEP_DLLP, 0, 0, 0);
-      dirs[p].replay_queue.delete();
-      dirs[p].manual = 0;
       while (!links_settled())
         #20;
       #100;
@@ -1318,7 +1338,8 @@ package ltc_bench_pkg;
     // MODEL CASES
     // The counterexamples of the Murphi models, one after the other, each from a core
     // reset. Case n runs on port n mod 8, with the partner port carrying the ACK and NAK
-    // DLLPs, so that every port meets some of them. tests/cases/outcomes.txt lists the
+    // DLLPs, so that every port meets some of them. In every other case the ACKs and NAKs
+    // are the second DLLP of their beat. tests/cases/outcomes.txt lists the
     // cases and what each states, which capture memory and the reference model must both
     // show.
     case_outcome outcome_rows [$];
@@ -1357,7 +1378,7 @@ package ltc_bench_pkg;
           fail($sformatf("model case %s: %s", names[n], reader.error));
           continue;
         end
-        run_model_case(c, n % PORTS);
+        run_model_case(c, n % PORTS, n % 2);
       end
       drain_memory();
       finish_run(0);
@@ -1379,7 +1400,11 @@ package ltc_bench_pkg;
       #400;
     endtask
 
-    task send_partner(int partner, int kind, bit [11:0] s);
+    // With second set, an UpdateFC DLLP goes first, so that the ACK or NAK is the second
+    // DLLP of its beat.
+    task send_partner(int partner, int kind, bit [11:0] s, bit second);
+      if (second)
+        void'(builders[partner].add_dllp(dirs[partner].update_fc(), 0));
       void'(builders[partner].add_dllp({s[7:0], 4'h0, s[11:8], 8'h00, kind == ACT_PARTNER_NAK ? 8'h10 : 8'h00}, 0));
     endtask
 
@@ -1388,7 +1413,7 @@ package ltc_bench_pkg;
         wait_pclk(p);
     endtask
 
-    task run_model_case(model_case c, int p);
+    task run_model_case(model_case c, int p, bit second);
       case_builder layout;
       bit partner_first;
       bit window;
@@ -1417,7 +1442,7 @@ package ltc_bench_pkg;
       partner_first = 0;
       foreach (c.actions[k]) begin
         if (c.actions[k].beat < 0 && (c.actions[k].kind == ACT_PARTNER_ACK || c.actions[k].kind == ACT_PARTNER_NAK)) begin
-          send_partner(partner, c.actions[k].kind, c.actions[k].value);
+          send_partner(partner, c.actions[k].kind, c.actions[k].value, second);
           partner_first = 1;
         end
       end
@@ -1456,7 +1481,7 @@ package ltc_bench_pkg;
             case (a.kind)
               ACT_PARTNER_ACK, ACT_PARTNER_NAK:
                 if (a.beat >= 0)
-                  send_partner(partner, a.kind, a.value);
+                  send_partner(partner, a.kind, a.value, second);
               ACT_HOLD_WREADY: hold_wready_until_drop(p);
               default: ;
             endcase
@@ -1475,6 +1500,26 @@ package ltc_bench_pkg;
         #50;
       #300;
       cfg_read(p, 8'h04, case_next_expected[c.name]);
+
+      // ACKNOWLEDGED follows the partner's last ACK or NAK of the case, and is 0 with its
+      // valid flag low when the case sent none
+      begin
+        bit [31:0] acknowledged;
+        bit sent;
+        bit [11:0] last_value;
+        sent = 0;
+        last_value = 0;
+        foreach (c.actions[k]) begin
+          if (c.actions[k].kind == ACT_PARTNER_ACK || c.actions[k].kind == ACT_PARTNER_NAK) begin
+            sent = 1;
+            last_value = c.actions[k].value;
+          end
+        end
+        cfg_read(p, 8'h08, acknowledged);
+        if (acknowledged[16] != sent || acknowledged[11:0] != last_value)
+          fail($sformatf("model case %s on port %0d: ACKNOWLEDGED reads %08h, expected %0d with ack_in_valid %0d",
+                         c.name, p, acknowledged, last_value, sent));
+      end
 
       // Two DLLPs close the case on each port that carried records, so that a loss
       // marker of the merge, which rides with the port's next record, reaches memory

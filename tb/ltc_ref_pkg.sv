@@ -277,6 +277,9 @@ package ltc_ref_pkg;
       previous_os_loose = 0;
       foreach (beat_time[b]) begin
         if (beat_time[b] < since) begin
+          // a run of ordered sets that started before the time was counted then
+          previous_os_strict = beat_kind[b] == BEAT_OS && beat_accept[b] != ACCEPT_NO;
+          previous_os_loose = beat_kind[b] == BEAT_OS && beat_accept[b] == ACCEPT_YES;
         end else if (beat_kind[b] == BEAT_OS) begin
           bit adjacent;
           adjacent = b > 0 && beat_cycle[b] == beat_cycle[b-1] + 1;
@@ -1546,7 +1549,8 @@ package ltc_ref_pkg;
     for (int k = from; k < model.epochs.size(); k++) begin
       epoch ep;
       ep = model.epochs[k];
-      if (scoreboard.zero_markers_in.exists(k))
+      // back-references that the merge replaced were counted by the port
+      if (scoreboard.zero_markers_in.exists(k) && !clear_time.exists(32'h14))
         fold_low += scoreboard.zero_markers_in[k];
       if (scoreboard.zero_markers_in.exists(k))
         fold_high += scoreboard.zero_markers_in[k];
@@ -1576,29 +1580,25 @@ package ltc_ref_pkg;
           if (!unsure && e.w.cut_at < 0)
             tlp_low++;
         end
-        if (!e.w.lcrc_ok && !e.w.nullified && e.w.cut_at < 0) begin
+        if (!e.w.lcrc_ok && !e.w.nullified && e.w.cut_at < 0 && (!clear_time.exists(32'h20) || e.w.t_first > clear_time[32'h20])) begin
           lcrc_high++;
           if (!unsure)
             lcrc_low++;
         end
-        case (e.outcome)
-          OUT_FOLD: begin
+        if (!clear_time.exists(32'h14) || e.w.t_first > clear_time[32'h14]) begin
+          if (e.outcome == OUT_FOLD)
             fold_low++;
+          if (e.outcome == OUT_FOLD || (e.outcome == OUT_NONE && e.fold_allowed()))
             fold_high++;
-          end
-          OUT_MISMATCH: begin
+        end
+        // a lost long candidate may have given a mismatch record for a stale original
+        if (!clear_time.exists(32'h18) || e.w.t_first > clear_time[32'h18]) begin
+          if (e.outcome == OUT_MISMATCH)
             mismatch_low++;
+          if (e.outcome == OUT_MISMATCH || (e.outcome == OUT_NONE
+              && (e.mismatch_allowed() || (e.kind == ITEM_TLP && e.class_ok[1] && e.candidate && e.long_ok))))
             mismatch_high++;
-          end
-          OUT_NONE: begin
-            // a lost long candidate may have given a mismatch record for a stale original
-            if (e.fold_allowed())
-              fold_high++;
-            if (e.mismatch_allowed() || (e.kind == ITEM_TLP && e.class_ok[1] && e.candidate && e.long_ok))
-              mismatch_high++;
-          end
-          default: ;
-        endcase
+        end
         if (unsure)
           tail_unsure = 1;
         end
