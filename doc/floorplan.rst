@@ -148,9 +148,11 @@ Routing and finishing
 
 Signals route on M2 to M6 and clocks on M4 to M6, with a 0.25 adjustment on every layer for
 global route. The global route stage reports the overflow, repairs slew and capacitance again
-on the routed estimates and repairs timing only where setup or hold broke. Placement
-parasitics had left one net over the FF slew limit after routing (run port-rt-1). Detailed
-route runs up to 64 iterations. The kit has no antenna rules and no diode cell, so the antenna
+on the routed estimates with a 25% slew margin and repairs timing only where setup or hold
+broke. It stops the flow on any overflow. Both repairs after the trees hold a fanout limit of
+32, which the constraints do not set: without it one buffer from placement repair drove 133
+pins and read 370 ps of slew once extracted, against 320 ps (runs port-rt-1 and port-rt-2).
+Detailed route runs up to 64 iterations. The kit has no antenna rules and no diode cell, so the antenna
 stage finds nothing. It would mend a violation with layer jumpers and route again. Fill uses plain fillers of each Vt after routing, because
 decap cells placed then can break spacing to the wires. The final stage writes the database
 and the DEF before extraction, which drops the router's patches.

@@ -29,13 +29,15 @@ set overflow [overflow_in [utl::teeStringEnd]]
 
 # REPAIR ON ROUTED ESTIMATES
 # Slew and capacitance are repaired again on the routed wires, whose load
-# placement underestimates (a BUFx10 with 60 loads went over the FF slew
-# limit after routing). Timing is repaired only where setup or hold broke.
-# The nets that repair touched are routed again.
+# placement underestimates, with a margin for the extracted route, which
+# read a high-fanout net at least 28% slower than this estimate. Timing is repaired
+# only where setup or hold broke. The nets that repair touched are routed
+# again.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   set slvt [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $slvt

@@ -15,6 +15,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 
 # ELECTRICAL REPAIR
+set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 
 # SETUP

@@ -2,13 +2,17 @@ Runs
 ====
 
 Each row is one flow run. Setup figures are at SS with 5% derate and the clock uncertainty,
-worst clock first. Hold is the worst of both clocks in mode ``func``, at the corner named.
+worst clock first. Hold is the worst of both clocks in mode ``func``, at the corner named, and
+in mode ``shift`` where that failed.
 Placement runs have no global route yet, so overflow and DRC are not measured. A routed run's
 timing is on its extracted parasitics, and its DRC count is the detailed router's.
 
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+port-rt-3   ``ltc_port``  routed, GDS     +14.5 core_clk;   0                   +4.5 FF;  0       0    6,805 um2 cells in
+                                          +58.3 pclk                            -1.8                   11,537 um2 core
+                                                                                shift
 port-rt-2   ``ltc_port``  routed, GDS     +15.9 core_clk;   0                   +8.0 FF   0       0    6,634 um2 cells in
                                           +168.1 pclk                                                  11,537 um2 core
 top-gpl-2   ``ltc_top``   global place    -448.0 core_clk;  -87,705 core_clk;   not run   n/a     n/a  9,004 um2 cells,
@@ -31,7 +35,7 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+Records: ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make

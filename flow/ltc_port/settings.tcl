@@ -60,9 +60,20 @@ set clock_pin_buffer BUFx10_ASAP7_75t_L
 # both levels reads hold inside a block worse than the block alone.
 set setup_margin 10
 set hold_margin 15
+# In mode shift, routing took up to 17 ps from the crossings and the chain
+# inputs, whose margin is cheap because few paths need it.
+set shift_hold_margin 25
+# The constraints set no fanout limit, and placement repair left a BUFx10
+# driving 133 pins, which went over the slew limit once routed. Repair after
+# the trees holds the flow's own limit. A limit of 32 cost 1,072 buffers and
+# put the rows at 59%.
+set max_fanout 64
 
 # ROUTING
 set route_adjustment 0.25
+# Slew margin of the repair on routed estimates, which put that net at least
+# 28% faster than the extracted route did
+set route_slew_margin 25
 set route_iterations 64
 set antenna_rounds 3
 

@@ -130,7 +130,8 @@ set report [open $out/reports/${stage}.trunk.txt w]
 puts $report "ltc_top core_clk trunk at $stage"
 puts $report ""
 puts $report "Arrivals are in ps from the core_clk pin, early/late with the 5% derate,"
-puts $report "and judged on their mean. Parasitics are placement estimates."
+puts $report "and judged on their mean. Parasitics are placement estimates, with clock"
+puts $report "wires at the flow's M5 resistance."
 foreach corner $corners {
   set latency [view_latency $corner]
   puts $report [format "Partition view %s at %s: core_clk latency %.1f to %.1f ps, pin %.1f fF." \
