@@ -12,6 +12,11 @@
 THREADS := 6
 LEVELS := ltc_port ltc_top
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+# Each level's synthesis reads, and reruns for, only the sources it
+# elaborates: the partition its own units and the two synchronizers, the top
+# the rest (the partition is a black box there).
+RTL_FILES_ltc_port := $(filter rtl/ltc_port%.sv rtl/ltc_sync.sv rtl/ltc_reset_sync.sv,$(RTL_FILES))
+RTL_FILES_ltc_top := $(filter-out rtl/ltc_port%.sv,$(RTL_FILES))
 FIFO_DEPTH ?=
 
 OPENROAD = LEVEL=$(1) THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -59,7 +64,7 @@ endef
 
 define level_rules
 build/$(1)/stamps/synth: FORCE
-	$$(call stamp,$(1),synth,flow/synth.tcl flow/platform.tcl flow/clock_mux_map.v flow/abc_speed.abc $$(RTL_FILES) $$(SYNTH_NEEDS_$(1)))
+	$$(call stamp,$(1),synth,flow/synth.tcl flow/platform.tcl flow/clock_mux_map.v flow/abc_speed.abc $$(RTL_FILES_$(1)) $$(SYNTH_NEEDS_$(1)))
 build/$(1)/stamps/floorplan: FORCE
 	$$(call stamp,$(1),floorplan,$$(FLOW_COMMON) flow/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $$(wildcard flow/$(1)/clock_cells.tcl) constraints/$(1)_func.sdc)
 build/$(1)/stamps/pdn: FORCE
@@ -72,7 +77,7 @@ build/$(1)/stamps/views: FORCE
 	$$(call stamp,$(1),views,$$(FLOW_COMMON) flow/views.tcl constraints/$(1)_func.sdc)
 
 build/$(1)/1_synth.v: build/$(1)/stamps/synth $$(SYNTH_NEEDS_$(1))
-	$$(call run,$(1),build/$(1)/logs/1_synth.log,LEVEL=$(1) RTL_FILES="$$(RTL_FILES)" FIFO_DEPTH="$$(FIFO_DEPTH)" yosys -c flow/synth.tcl)
+	$$(call run,$(1),build/$(1)/logs/1_synth.log,LEVEL=$(1) RTL_FILES="$$(RTL_FILES_$(1))" FIFO_DEPTH="$$(FIFO_DEPTH)" yosys -c flow/synth.tcl)
 build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/stamps/floorplan $$(VIEWS_NEEDS_$(1))
 	$$(call run,$(1),build/$(1)/logs/2_floorplan.log,$$(call OPENROAD,$(1)) flow/$(1)/floorplan.tcl)
 build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb build/$(1)/stamps/pdn
@@ -109,54 +114,72 @@ synth floorplan pdn gpl place: %: $(foreach level,$(LEVELS),$(level)-%)
 ltc_port-views: $(PORT_VIEWS)
 
 # ============================================================================
-# PARTITION BACK END
-# Clock trees, repair, routing and finishing of ltc_port, then the hand-off
-# views. The top's clock is a planned trunk and has no stage here yet.
+# BACK END
+# Clock trees, repair, routing and finishing of each level, then the
+# hand-off views. The partition's tree is built by the tree builder, the
+# top's core_clk trunk by its own script with trees below the taps.
 # ============================================================================
 
 PORT := build/ltc_port
+TOP := build/ltc_top
 PYTHON_EXE ?= python3
-BACKEND_COMMON := $(FLOW_COMMON) flow/report.tcl constraints/ltc_port_func.sdc
 
-$(PORT)/stamps/cts: FORCE
-	$(call stamp,ltc_port,cts,$(BACKEND_COMMON) flow/ltc_port/cts.tcl)
-$(PORT)/stamps/repair: FORCE
-	$(call stamp,ltc_port,repair,$(BACKEND_COMMON) flow/repair.tcl)
-$(PORT)/stamps/shift: FORCE
-	$(call stamp,ltc_port,shift,$(BACKEND_COMMON) flow/shift_hold.tcl constraints/ltc_port_shift.sdc)
-$(PORT)/stamps/grt: FORCE
-	$(call stamp,ltc_port,grt,$(BACKEND_COMMON) flow/global_route.tcl)
-$(PORT)/stamps/route: FORCE
-	$(call stamp,ltc_port,route,$(BACKEND_COMMON) flow/detail_route.tcl)
-$(PORT)/stamps/antenna: FORCE
-	$(call stamp,ltc_port,antenna,$(BACKEND_COMMON) flow/antenna.tcl)
-$(PORT)/stamps/fill: FORCE
-	$(call stamp,ltc_port,fill,$(BACKEND_COMMON) flow/fill.tcl)
-$(PORT)/stamps/final: FORCE
-	$(call stamp,ltc_port,final,$(BACKEND_COMMON) flow/final.tcl)
+define backend_rules
+BACKEND_COMMON_$(1) := $$(FLOW_COMMON) flow/report.tcl constraints/$(1)_func.sdc
 
-$(PORT)/5_cts.odb: $(PORT)/4_place.odb $(PORT)/stamps/cts
-	$(call run,ltc_port,$(PORT)/logs/5_cts.log,$(call OPENROAD,ltc_port) flow/ltc_port/cts.tcl)
-$(PORT)/5_repair.odb: $(PORT)/5_cts.odb $(PORT)/stamps/repair
-	$(call run,ltc_port,$(PORT)/logs/5_repair.log,$(call OPENROAD,ltc_port) flow/repair.tcl)
-$(PORT)/5_shift.odb: $(PORT)/5_repair.odb $(PORT)/stamps/shift
-	$(call run,ltc_port,$(PORT)/logs/5_shift.log,$(call OPENROAD,ltc_port) flow/shift_hold.tcl)
-$(PORT)/6_grt.odb: $(PORT)/5_shift.odb $(PORT)/stamps/grt
-	$(call run,ltc_port,$(PORT)/logs/6_grt.log,$(call OPENROAD,ltc_port) flow/global_route.tcl)
-$(PORT)/7_route.odb: $(PORT)/6_grt.odb $(PORT)/stamps/route
-	$(call run,ltc_port,$(PORT)/logs/7_route.log,$(call OPENROAD,ltc_port) flow/detail_route.tcl)
-$(PORT)/8_antenna.odb: $(PORT)/7_route.odb $(PORT)/stamps/antenna
-	$(call run,ltc_port,$(PORT)/logs/8_antenna.log,$(call OPENROAD,ltc_port) flow/antenna.tcl)
-$(PORT)/9_fill.odb: $(PORT)/8_antenna.odb $(PORT)/stamps/fill
-	$(call run,ltc_port,$(PORT)/logs/9_fill.log,$(call OPENROAD,ltc_port) flow/fill.tcl)
+build/$(1)/stamps/cts: FORCE
+	$$(call stamp,$(1),cts,$$(BACKEND_COMMON_$(1)) flow/$(1)/cts.tcl)
+build/$(1)/stamps/repair: FORCE
+	$$(call stamp,$(1),repair,$$(BACKEND_COMMON_$(1)) flow/repair.tcl)
+build/$(1)/stamps/shift: FORCE
+	$$(call stamp,$(1),shift,$$(BACKEND_COMMON_$(1)) flow/shift_hold.tcl constraints/$(1)_shift.sdc)
+build/$(1)/stamps/grt: FORCE
+	$$(call stamp,$(1),grt,$$(BACKEND_COMMON_$(1)) flow/global_route.tcl)
+build/$(1)/stamps/route: FORCE
+	$$(call stamp,$(1),route,$$(BACKEND_COMMON_$(1)) flow/detail_route.tcl)
+build/$(1)/stamps/antenna: FORCE
+	$$(call stamp,$(1),antenna,$$(BACKEND_COMMON_$(1)) flow/antenna.tcl)
+build/$(1)/stamps/fill: FORCE
+	$$(call stamp,$(1),fill,$$(BACKEND_COMMON_$(1)) flow/fill.tcl)
+build/$(1)/stamps/final: FORCE
+	$$(call stamp,$(1),final,$$(BACKEND_COMMON_$(1)) flow/final.tcl)
+
+build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/stamps/cts
+	$$(call run,$(1),build/$(1)/logs/5_cts.log,$$(call OPENROAD,$(1)) flow/$(1)/cts.tcl)
+build/$(1)/5_repair.odb: build/$(1)/5_cts.odb build/$(1)/stamps/repair
+	$$(call run,$(1),build/$(1)/logs/5_repair.log,$$(call OPENROAD,$(1)) flow/repair.tcl)
+build/$(1)/5_shift.odb: build/$(1)/5_repair.odb build/$(1)/stamps/shift
+	$$(call run,$(1),build/$(1)/logs/5_shift.log,$$(call OPENROAD,$(1)) flow/shift_hold.tcl)
+build/$(1)/6_grt.odb: build/$(1)/5_shift.odb build/$(1)/stamps/grt
+	$$(call run,$(1),build/$(1)/logs/6_grt.log,$$(call OPENROAD,$(1)) flow/global_route.tcl)
+build/$(1)/7_route.odb: build/$(1)/6_grt.odb build/$(1)/stamps/route
+	$$(call run,$(1),build/$(1)/logs/7_route.log,$$(call OPENROAD,$(1)) flow/detail_route.tcl)
+build/$(1)/8_antenna.odb: build/$(1)/7_route.odb build/$(1)/stamps/antenna
+	$$(call run,$(1),build/$(1)/logs/8_antenna.log,$$(call OPENROAD,$(1)) flow/antenna.tcl)
+build/$(1)/9_fill.odb: build/$(1)/8_antenna.odb build/$(1)/stamps/fill
+	$$(call run,$(1),build/$(1)/logs/9_fill.log,$$(call OPENROAD,$(1)) flow/fill.tcl)
 
 # The final database and GDS keep the names that both sign-off
 # configurations read. The final stage also writes the DEF, and the netlist
 # and each corner's SPEF into the hand-off folder.
-$(PORT)/6_final.odb: $(PORT)/9_fill.odb $(PORT)/stamps/final
-	$(call run,ltc_port,$(PORT)/logs/6_final.log,$(call OPENROAD,ltc_port) flow/final.tcl)
-$(PORT)/6_final.gds: $(PORT)/6_final.odb flow/stream.py
-	$(call run,ltc_port,$(PORT)/logs/6_gds.log,$(PYTHON_EXE) flow/stream.py $(PORT)/6_final.def $@ ltc_port)
+build/$(1)/6_final.odb: build/$(1)/9_fill.odb build/$(1)/stamps/final
+	$$(call run,$(1),build/$(1)/logs/6_final.log,$$(call OPENROAD,$(1)) flow/final.tcl)
+build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py
+	$$(call run,$(1),build/$(1)/logs/6_gds.log,$$(PYTHON_EXE) flow/stream.py build/$(1)/6_final.def $$@ $(1))
+
+.PHONY: $(1)-cts $(1)-repair $(1)-shift $(1)-grt $(1)-route $(1)-antenna $(1)-fill $(1)-final $(1)-gds
+$(1)-cts: build/$(1)/5_cts.odb
+$(1)-repair: build/$(1)/5_repair.odb
+$(1)-shift: build/$(1)/5_shift.odb
+$(1)-grt: build/$(1)/6_grt.odb
+$(1)-route: build/$(1)/7_route.odb
+$(1)-antenna: build/$(1)/8_antenna.odb
+$(1)-fill: build/$(1)/9_fill.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-gds: build/$(1)/6_final.gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
 # Hand-off views of the routed partition, one corner or mode a session
 HANDOFF := $(PORT)/handoff
@@ -166,24 +189,23 @@ $(HANDOFF)/ltc_port.lef: $(HANDOFF)/ltc_port_SS.lib
 $(HANDOFF)/ltc_port_%.sdc: $(PORT)/6_final.odb constraints/ltc_port_%.sdc flow/write_sdc.tcl
 	$(call run,ltc_port,$(PORT)/logs/handoff_$*.log,SDC_MODE=$* $(call OPENROAD,ltc_port) flow/write_sdc.tcl)
 
-.PHONY: ltc_port-cts ltc_port-repair ltc_port-shift ltc_port-grt ltc_port-route ltc_port-antenna ltc_port-fill \
-  ltc_port-final ltc_port-gds ltc_port-handoff ltc_port-picture
-ltc_port-cts: $(PORT)/5_cts.odb
-ltc_port-repair: $(PORT)/5_repair.odb
-ltc_port-shift: $(PORT)/5_shift.odb
-ltc_port-grt: $(PORT)/6_grt.odb
-ltc_port-route: $(PORT)/7_route.odb
-ltc_port-antenna: $(PORT)/8_antenna.odb
-ltc_port-fill: $(PORT)/9_fill.odb
-ltc_port-final: $(PORT)/6_final.odb
-ltc_port-gds: $(PORT)/6_final.gds
-
+.PHONY: ltc_port-handoff ltc_port-picture ltc_top-handoff ltc_top-trunk
 ltc_port-handoff: $(PORT)/6_final.gds $(HANDOFF)/ltc_port.lef \
   $(foreach corner,SS TT FF,$(HANDOFF)/ltc_port_$(corner).lib) \
   $(foreach mode,func shift,$(HANDOFF)/ltc_port_$(mode).sdc)
 
 ltc_port-picture: $(PORT)/6_final.odb
 	$(PYTHON_EXE) flow/picture.py $(PORT)/6_final.def runs/ltc_port_routed.png --wires
+
+# The top hands off its GDS, netlist, SPEF and both modes' constraints.
+$(TOP)/handoff/ltc_top_%.sdc: $(TOP)/6_final.odb constraints/ltc_top_%.sdc flow/write_sdc.tcl
+	$(call run,ltc_top,$(TOP)/logs/handoff_$*.log,SDC_MODE=$* $(call OPENROAD,ltc_top) flow/write_sdc.tcl)
+ltc_top-handoff: $(TOP)/6_final.gds $(foreach mode,func shift,$(TOP)/handoff/ltc_top_$(mode).sdc)
+
+# Trunk and enable report of the top at its latest clock stage
+TRUNK_STAGE ?= 5_cts
+ltc_top-trunk: $(TOP)/$(TRUNK_STAGE).odb
+	$(call run,ltc_top,$(TOP)/logs/trunk_$(TRUNK_STAGE).log,TRUNK_STAGE=$(TRUNK_STAGE) $(call OPENROAD,ltc_top) flow/ltc_top/trunk_report.tcl)
 
 # CI: the partition through global placement, failing on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply.

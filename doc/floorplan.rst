@@ -141,7 +141,10 @@ from a ``pclk`` register into the first stage of a ``core_clk`` synchronizer is 
 clock with a hold check. Mode ``func`` drops hold between its asynchronous clocks, and the
 ``pclk`` tree arrives about 70 ps before the ``core_clk`` tree, so those paths missed hold by
 up to 51 ps (run port-grt-1). A stage between repair and global route reads the shift
-constraints and repairs hold alone.
+constraints and repairs hold alone. It repairs every path at the margin of mode ``func`` and
+then only the chain heads and the synchronizers' first stages at 25 ps, because routing took up
+to 17 ps from those (run port-rt-3) and a 25 ps margin on every path of mode ``shift`` cost
+7,515 buffers (run port-rt-4).
 
 Routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -150,8 +153,9 @@ Signals route on M2 to M6 and clocks on M4 to M6, with a 0.25 adjustment on ever
 global route. The global route stage reports the overflow, repairs slew and capacitance again
 on the routed estimates with a 25% slew margin and repairs timing only where setup or hold
 broke. It stops the flow on any overflow. Both repairs after the trees hold a fanout limit of
-32, which the constraints do not set: without it one buffer from placement repair drove 133
-pins and read 370 ps of slew once extracted, against 320 ps (runs port-rt-1 and port-rt-2).
+64, which the constraints do not set: without it one buffer from placement repair drove 133
+pins and read 370 ps of slew once extracted, against 320 ps (runs port-rt-1 and port-rt-2),
+and a limit of 32 put the rows at 59% (run port-rt-3).
 Detailed route runs up to 64 iterations. The kit has no antenna rules and no diode cell, so the antenna
 stage finds nothing. It would mend a violation with layer jumpers and route again. Fill uses plain fillers of each Vt after routing, because
 decap cells placed then can break spacing to the wires. The final stage writes the database
@@ -285,6 +289,21 @@ the select (``u_mux_*.u_and_or``, ``u_mux_*.u_select_inv``) so that the flow fin
 The registers on each partition's north pins (373 per partition) are placed in the lowest third
 of the spine right above their pins and held there while the rest is placed, so that the
 partition's port budgets below hold.
+
+The spine's second record stage (2,224 registers: each port's two records, their valid bits
+and the record counts) is placed in a band at the foot of the northwest region, between the
+window columns and the crossing SRAMs, 10 um from each, one site in two, and held through
+global placement. The band is bit-sliced, so that the sixteen registers that one lane bit
+selects among stand in one column, and the valid bits take the middle of its top row, under
+the lane plan (run top-pl-5). For each partition gate, the cells that serve only its enable
+register's next state stand beside that register, because the placer pulled them towards the
+configuration registers and the path from the partition's busy register to its own gate
+crossed the die twice.
+
+The spine's density limit is a blockage with a maximum density, which guides global placement
+only. The legalizer takes any blockage as closed, and this one stayed hard in the database
+although it was made soft, so global placement removes it once the cells have their places.
+Cells that spill past the notch's corner are moved back to the nearest rows.
 
 Pins
 ~~~~

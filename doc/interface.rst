@@ -337,7 +337,9 @@ above.
 When ``mem_rst_n`` discards the capture buffer, and a port has presented numbered records
 since its watermark was set, the merge drops that port's records from the discard on until it
 has dropped a numbered one. That record becomes the watermark, which so covers every record
-the discard took. These drops are counted and marked like any other.
+the discard took. These drops are counted and marked like any other. The rule holds for as long
+as the discard lasts. A record that arrives during the discard and is kept waits in its FIFO
+and reaches memory, so it can be the target of a later back-reference.
 
 A flush pads the open word. Once no FIFO holds a record, the merge writes fillers into the
 lanes after the last one written, and the AXI4 writer completes the open burst with filler
@@ -413,7 +415,9 @@ addr     name                   type  reset      meaning
 =======  =====================  ====  =========  =============================================
 
 ``RING_BASE_LO``, ``RING_BASE_HI`` and ``RING_SIZE`` may be written only while every port is
-disabled and ``STATUS[0]`` is 1, because the writer takes them as static.
+disabled and ``STATUS[0]`` is 1, because the writer takes them as static. The writer copies
+them into the ``mem_clk`` domain during a mem reset and at the restart that each write brings,
+two to three ``mem_clk`` cycles after the write.
 
 Port registers (targets 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,10 +464,11 @@ a port's two records in one cycle                  slot 0 is older and reaches m
 a port's loss marker and its records in one cycle  the marker enters an empty FIFO; a single
                                                    record is kept behind it, two are dropped
                                                    and counted in it
-``mem_rst_n`` while records arrive                 after the discard, each port that has
+``mem_rst_n`` while records arrive                 from the discard on, each port that has
                                                    presented numbered records since its
                                                    watermark drops records until one numbered
-                                                   record is dropped
+                                                   record is dropped. Records kept after that
+                                                   reach memory
 ``PORT_ENABLE`` write racing traffic               records of packets that started before the
                                                    change reached the port (at most 8 core
                                                    cycles after the response) may or may not

@@ -60,8 +60,14 @@ carries two records a cycle (2.25 per ns), above the worst case. Even long TLPs 
 than one record a cycle, because a record carries three DWs against four on the wire. The
 merge fills four
 128-bit lanes a core cycle (4.5 records per ns) against the AXI4 port's 4 records per ns, so
-with all ports busy the merge is where records are dropped, behind loss markers, exactly as
-far as memory falls short. The workload run measures both figures.
+with all ports busy the merge is where records are dropped, behind loss markers. Each port's
+FIFO in the merge holds two records, so a cycle in which more than four records wait drops
+records of the ports last in round-robin order even while memory has room. Bursts from several
+ports therefore lose some records below the memory's rate: in the resync run, with two ports
+and one burst at a time at about 1.9 records/ns, 0.4 to 0.6% of the records (seeds 1 to 6).
+Three entries a port would bring that near zero for about 3,000 to 4,000 cells, which the top's
+cell limit does not leave. The workload run measures both
+figures.
 
 Clocks and modes
 ----------------
@@ -363,8 +369,11 @@ Top
 * ``ltc_gate_control``: the 17 gate enables.
 
 The long hops along the spine run between registers. Every partition output meets a spine
-register on the north pins. Records take a second stage, which the placer puts beside the
-merge as its input register, because the merge's accept logic leaves no time for the hop. A
+register on the north pins. Records take a second stage, which the flow places in a band
+beside the merge as its input register, because the merge's accept logic leaves no time for
+the hop. That stage also registers the number of records each arrival stands for (the count of
+a loss marker from the partition's own record FIFO, or one), so that the merge's loss sums
+start from registers. A
 spine passes its partition's register read data only while it holds that port's request, so the
 decoder ORs the eight ports' read data without a select, and the hop from the spine ends in
 that OR and the result register.

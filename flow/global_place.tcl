@@ -34,6 +34,49 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# PARTIAL BLOCKAGES
+# A blockage with a density limit guides global placement only. The
+# legalizer takes every blockage as closed, and the spine's stayed hard in
+# the database although it was made soft: each cell there then searched
+# beyond the legalizer's window, which ran for over 40 minutes (run top-gpl-2).
+# Such blockages go once the cells have their places.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# NOTCH
+# Cells that the placer let spill past an L's inner corner, where there
+# are no rows, go to the nearest edge of the rows.
+set outline [die_outline]
+if {[dict get $outline notch_x] ne ""} {
+  set units [$block getDbUnitsPerMicron]
+  set notch_x [expr {round([dict get $outline notch_x] * $units)}]
+  set notch_y [expr {round([dict get $outline notch_y] * $units)}]
+  set margin [expr {round($core_margin * $units) + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set spilled 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    if {$x + $width > $notch_x - $margin && $y + $height > $notch_y - $margin} {
+      if {$x + $width - $notch_x < $y + $height - $notch_y} {
+        $inst setLocation [expr {$notch_x - $margin - $width}] $y
+      } else {
+        $inst setLocation $x [expr {$notch_y - $margin - $height}]
+      }
+      incr spilled
+    }
+  }
+  puts "notch: $spilled cells moved back to the rows"
+}
+
 # Buffers that placement and repair added take their supplies.
 global_connect
 

@@ -20,13 +20,17 @@ estimate_parasitics -placement
 # First the margin of mode func, on every path.
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
-# Then the wider margin, on all but the links inside the chains. A link is
-# timed exactly as in mode func, which repair covered already, and a wider
-# margin there would buffer every one of them.
-set heads {}
+# Then the wider margin, only where routing took the most hold in mode
+# shift: the chain heads, whose inputs count from the mean arrival over both
+# trees, and the first stages of the synchronizers, which the pclk tree
+# reaches earlier than the core_clk tree. Every other register input leaves
+# the hold check for this repair alone, by a false path taken back at once;
+# a wider margin there would buffer every chain link and every data path
+# that mode shift times.
+set targets {}
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
-  if {![string match "${scan_in_bus}\[*" [$bterm getName]]} {
+  if {![string match "${scan_in_bus}\\\[*" [$bterm getName]]} {
     continue
   }
   set nets [list [$bterm getNet]]
@@ -39,28 +43,42 @@ foreach bterm [$block getBTerms] {
         continue
       }
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        dict set heads [$inst getName] 1
+        dict set targets [$inst getName]/SI 1
       } elseif {[string match BUF* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
 }
-set links {}
+set heads [dict size $targets]
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $heads [$inst getName]]} {
-    lappend links [get_pins [$inst getName]/SI]
+  # the database keeps the brackets of flattened names escaped
+  if {[regexp {u_sync[^.]*\.stage_q\\?\[0\\?\]} [$inst getName]]} {
+    dict set targets [$inst getName]/D 1
   }
 }
-puts "shift hold: [dict size $heads] chain heads, [llength $links] links held at the func margin"
-# The links leave the hold check only for this repair, by a false path
-# that is taken back at once; disabling the check arcs did not keep repair
-# off them.
-set_false_path -hold -to $links
+set others {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {D SI} {
+    set name [$inst getName]/$pin
+    if {[$inst findITerm $pin] ne "NULL" && ![dict exists $targets $name]} {
+      lappend others [sta::find_pin $name]
+    }
+  }
+}
+puts "shift hold: $heads chain heads and [expr {[dict size $targets] - $heads}] synchronizer stages\
+  at the wider margin, [llength $others] register inputs at the func margin"
+if {$heads != [llength [get_ports ${scan_in_bus}*]]} {
+  error "shift hold: found $heads chain heads for [llength [get_ports ${scan_in_bus}*]] chain inputs"
+}
+set_false_path -hold -to $others
 repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utilization
-sta::unset_path_exceptions -hold -to $links
-if {[llength [find_timing_paths -path_delay min -to [lindex $links 0]]] != 1} {
-  error "shift hold: the links' hold check did not come back after the repair"
+sta::unset_path_exceptions -hold -to $others
+if {[llength [find_timing_paths -path_delay min -to [lindex $others 0]]] != 1} {
+  error "shift hold: the hold check did not come back after the repair"
 }
 
 # LEGALIZATION

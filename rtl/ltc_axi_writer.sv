@@ -105,6 +105,14 @@ module ltc_axi_writer (
   assign beat_loaded = w_load & beat;
   assign last_loaded = beat_loaded & (beat_q == 4'd15);
 
+  // Both counts of open bursts are formed ahead, so that axi_wready, which
+  // arrives late in the cycle, only selects between them.
+  logic [2:0] bursts_kept;
+  logic [2:0] bursts_less;
+
+  assign bursts_kept = w_bursts_q + {2'b00, aw_accepted_q};
+  assign bursts_less = bursts_kept - 3'd1;
+
   always_ff @(posedge mem_clk) begin
     if (rst) begin
       w_valid_q <= 1'b0;
@@ -152,7 +160,11 @@ module ltc_axi_writer (
       if (beat_loaded) begin
         beat_q <= beat_q + 4'd1;
       end
-      w_bursts_q <= w_bursts_q + {2'b00, aw_accepted_q} - {2'b00, last_loaded};
+      if (last_loaded) begin
+        w_bursts_q <= bursts_less;
+      end else begin
+        w_bursts_q <= bursts_kept;
+      end
     end
   end
 
@@ -223,8 +235,22 @@ module ltc_axi_writer (
     aw_room_q    <= (outstanding_q < MAX_OUTSTANDING) & (words_held_q > covered_q);
   end
 
+  // RING IN THE MEMORY DOMAIN
+  // The ring registers change only with a restart toggle, so they are taken
+  // over at the restart that the toggle brings, and in reset. The pointer
+  // logic then starts from registers of its own clock.
+  logic [39:10] ring_base_q;
+  logic [15:0]  ring_size_q;
+
+  always_ff @(posedge mem_clk) begin
+    if (rst || restart) begin
+      ring_base_q <= ring_base;
+      ring_size_q <= ring_size;
+    end
+  end
+
   // A ring made smaller under the pointer restarts at its base.
-  assign offset_use   = (offset_q >= ring_size) ? 16'd0 : offset_q;
+  assign offset_use   = (offset_q >= ring_size_q) ? 16'd0 : offset_q;
   assign offset_after = {1'b0, offset_use} + 17'd1;
 
   ltc_sync u_restart (
@@ -254,12 +280,12 @@ module ltc_axi_writer (
       end
       aw_accepted_q <= aw_valid_q & axi_awready;
       if (!aw_valid_q) begin
-        aw_addr_q <= ring_base + {14'd0, offset_use};
+        aw_addr_q <= ring_base_q + {14'd0, offset_use};
       end
       if (restart) begin
         offset_q <= '0;
       end else if (aw_accepted_q) begin
-        offset_q <= (offset_after >= {1'b0, ring_size}) ? 16'd0 : offset_after[15:0];
+        offset_q <= (offset_after >= {1'b0, ring_size_q}) ? 16'd0 : offset_after[15:0];
       end
       outstanding_q <= outstanding_q + {2'b00, aw_rise} - {2'b00, b_done};
     end

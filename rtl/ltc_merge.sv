@@ -4,6 +4,7 @@ module ltc_merge (
   input  logic          rst,
   input  logic [15:0]   in_valid,
   input  logic [2047:0] in_data,
+  input  logic [255:0]  in_lost,
   output logic [135:0]  drop_number,
   output logic [255:0]  drop_count,
   input  logic [7:0]    drop_count_clear,
@@ -154,6 +155,8 @@ module ltc_merge (
   logic   [PORTS-1:0][17:0] loss_first;
   logic   [PORTS-1:0][17:0] loss_second;
   logic   [PORTS-1:0][17:0] loss_both;
+  logic   [PORTS-1:0][15:0] loss_partial;
+  logic   [PORTS-1:0][15:0] loss_carry;
   logic   [PORTS-1:0][17:0] loss_sum;
   logic   [PORTS-1:0][15:0] loss_saturated;
   logic   [PORTS-1:0][16:0] drop_next;
@@ -210,20 +213,19 @@ module ltc_merge (
       end
       pending_next[p] = ~load_marker_q[p] & (loss_pending_q[p] | drop[p][0] | drop[p][1]);
 
-      // A loss marker of the port's own record FIFO counts as the records
-      // it stands for. The sums for each pattern of drops are formed from
-      // the arrivals alone, and the drops only select, to keep the adders
-      // off the path from in_valid.
+      // The records that each arrival stands for come registered from the
+      // spine. The sums for each pattern of drops are formed from them alone,
+      // and the drops only select, to keep the adders off the path from
+      // in_valid. The sum of three takes a carry-save step first, so that it
+      // has a single carry chain.
       for (int s = 0; s < 2; s++) begin
-        if (arrival[p][s][121:119] == KIND_LOSS && arrival[p][s][101:96] == CAUSE_OWN) begin
-          lost[p][s] = arrival[p][s][15:0];
-        end else begin
-          lost[p][s] = 16'd1;
-        end
+        lost[p][s] = in_lost[32*p+16*s +: 16];
       end
       loss_first[p]  = {2'b00, loss_count_q[p]} + {2'b00, lost[p][0]};
       loss_second[p] = {2'b00, loss_count_q[p]} + {2'b00, lost[p][1]};
-      loss_both[p]   = {2'b00, loss_count_q[p]} + {2'b00, lost[p][0]} + {2'b00, lost[p][1]};
+      loss_partial[p] = loss_count_q[p] ^ lost[p][0] ^ lost[p][1];
+      loss_carry[p]   = (loss_count_q[p] & lost[p][0]) | (loss_count_q[p] & lost[p][1]) | (lost[p][0] & lost[p][1]);
+      loss_both[p]    = {2'b00, loss_partial[p]} + {1'b0, loss_carry[p], 1'b0};
       if (drop[p][0] & drop[p][1]) begin
         loss_sum[p] = loss_both[p];
       end else if (drop[p][0]) begin
@@ -409,7 +411,8 @@ module ltc_merge (
   logic [PORTS-1:0]              take_second;
   logic [PORTS-1:0]              partial;
   logic [PORTS-1:0][1:0]         first_lane;
-  logic [PORTS-1:0][1:0]         second_lane;
+  logic [LANES-1:0][3:0]         lane_place;  // one-hot: places after the open lane
+  logic [PORTS-1:0][3:0]         ahead_place; // one-hot: records ahead, 0 to 3
   logic [LANES-1:0][PORTS-1:0]   lane_select;
   logic [PORTS-1:0]              swap;
   logic [PORTS-1:0][1:0]         taken_next;
@@ -452,13 +455,21 @@ module ltc_merge (
       take_second[p] = room & left[p][1] & ~ahead[p][2];
       partial[p] = left[p][1] & ~take_second[p] & take_first[p];
       first_lane[p]  = fill_q + count_value(ahead[p]);
-      second_lane[p] = first_lane[p] + 2'd1;
     end
 
+    // A lane's place after the open lane comes from fill_q alone, so the
+    // select compares it with the ports' counts ahead in one-hot form and
+    // no adder follows the prefix.
+    for (int l = 0; l < LANES; l++) begin
+      lane_place[l] = 4'b0001 << 2'(2'(l) - fill_q);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ahead_place[p] = {ahead[p][2] & ~ahead[p][3], ahead[p][1] & ~ahead[p][2], ahead[p][0] & ~ahead[p][1], ~ahead[p][0]};
+    end
     for (int l = 0; l < LANES; l++) begin
       for (int p = 0; p < PORTS; p++) begin
-        lane_select[l][p] = (take_first[p] & (first_lane[p] == 2'(l)))
-                          | (take_second[p] & (second_lane[p] == 2'(l)));
+        lane_select[l][p] = (take_first[p] & |(ahead_place[p] & lane_place[l]))
+                          | (take_second[p] & |(ahead_place[p] & lane_place[(l + LANES - 1) % LANES]));
       end
     end
 

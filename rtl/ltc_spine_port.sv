@@ -39,6 +39,7 @@ module ltc_spine_port (
   // MERGE
   output logic [1:0]   merge_valid,
   output logic [255:0] merge_data,
+  output logic [31:0]  merge_lost,
   input  logic [16:0]  merge_drop_number,
 
   // GATE CONTROL
@@ -77,6 +78,7 @@ module ltc_spine_port (
   logic [255:0] stage1_data_q;
   logic [1:0]   stage2_valid_q;
   logic [255:0] stage2_data_q;
+  logic [31:0]  stage2_lost_q;
   logic [16:0]  drop_number_q;
   logic [47:0]  timestamp_q;
   logic         ack_valid_q;
@@ -174,8 +176,27 @@ module ltc_spine_port (
     stage2_data_q <= stage1_data_q;
   end
 
+  // The merge counts a loss marker of the partition's own record FIFO as
+  // the records it stands for, and any other record as one. Each record's
+  // count is formed here and registered with it, so that the merge's loss
+  // sums start from registers.
+  logic [1:0] own_loss;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      own_loss[s] = (stage1_data_q[128*s+124 +: 3] == 3'd6) && (stage1_data_q[128*s+96 +: 6] == 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      stage2_lost_q[16*s +: 16] <= own_loss[s] ? stage1_data_q[128*s +: 16] : 16'd1;
+    end
+  end
+
   assign merge_valid = stage2_valid_q;
   assign merge_data  = stage2_data_q;
+  assign merge_lost  = stage2_lost_q;
 
   // LEVELS TO THE PARTITION
   always_ff @(posedge clk) begin

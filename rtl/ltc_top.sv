@@ -179,6 +179,7 @@ module ltc_top (
   logic [63:0]  bank_read_data [8];
   logic [1:0]   merge_valid [8];
   logic [255:0] merge_data [8];
+  logic [31:0]  merge_lost [8];
 
   // SHARED NETS
   logic [47:0]   timestamp;
@@ -206,6 +207,7 @@ module ltc_top (
   logic [255:0]  bus_rdata;
   logic [15:0]   merge_in_valid;
   logic [2047:0] merge_in_data;
+  logic [255:0]  merge_in_lost;
   logic [135:0]  merge_drop_number;
   logic [255:0]  merge_drop_count;
   logic          merge_busy;
@@ -227,6 +229,7 @@ module ltc_top (
   for (genvar i = 0; i < 8; i++) begin : g_merge_lanes
     assign merge_in_valid[2*i +: 2]    = merge_valid[i];
     assign merge_in_data[256*i +: 256] = merge_data[i];
+    assign merge_in_lost[32*i +: 32]   = merge_lost[i];
   end
 
   // The scan chains are stitched in the layout.
@@ -330,6 +333,7 @@ module ltc_top (
     .bank_read_data    (bank_read_data[0]),
     .merge_valid       (merge_valid[0]),
     .merge_data        (merge_data[0]),
+    .merge_lost        (merge_lost[0]),
     .merge_drop_number (merge_drop_number[16:0]),
     .timestamp         (timestamp),
     .ack_valid         (ack_valid[0]),
@@ -452,6 +456,7 @@ module ltc_top (
     .bank_read_data    (bank_read_data[1]),
     .merge_valid       (merge_valid[1]),
     .merge_data        (merge_data[1]),
+    .merge_lost        (merge_lost[1]),
     .merge_drop_number (merge_drop_number[33:17]),
     .timestamp         (timestamp),
     .ack_valid         (ack_valid[1]),
@@ -574,6 +579,7 @@ module ltc_top (
     .bank_read_data    (bank_read_data[2]),
     .merge_valid       (merge_valid[2]),
     .merge_data        (merge_data[2]),
+    .merge_lost        (merge_lost[2]),
     .merge_drop_number (merge_drop_number[50:34]),
     .timestamp         (timestamp),
     .ack_valid         (ack_valid[2]),
@@ -696,6 +702,7 @@ module ltc_top (
     .bank_read_data    (bank_read_data[3]),
     .merge_valid       (merge_valid[3]),
     .merge_data        (merge_data[3]),
+    .merge_lost        (merge_lost[3]),
     .merge_drop_number (merge_drop_number[67:51]),
     .timestamp         (timestamp),
     .ack_valid         (ack_valid[3]),
@@ -818,6 +825,7 @@ module ltc_top (
     .bank_read_data    (bank_read_data[4]),
     .merge_valid       (merge_valid[4]),
     .merge_data        (merge_data[4]),
+    .merge_lost        (merge_lost[4]),
     .merge_drop_number (merge_drop_number[84:68]),
     .timestamp         (timestamp),
     .ack_valid         (ack_valid[4]),
@@ -940,6 +948,7 @@ module ltc_top (
     .bank_read_data    (bank_read_data[5]),
     .merge_valid       (merge_valid[5]),
     .merge_data        (merge_data[5]),
+    .merge_lost        (merge_lost[5]),
     .merge_drop_number (merge_drop_number[101:85]),
     .timestamp         (timestamp),
     .ack_valid         (ack_valid[5]),
@@ -1062,6 +1071,7 @@ module ltc_top (
     .bank_read_data    (bank_read_data[6]),
     .merge_valid       (merge_valid[6]),
     .merge_data        (merge_data[6]),
+    .merge_lost        (merge_lost[6]),
     .merge_drop_number (merge_drop_number[118:102]),
     .timestamp         (timestamp),
     .ack_valid         (ack_valid[6]),
@@ -1184,6 +1194,7 @@ module ltc_top (
     .bank_read_data    (bank_read_data[7]),
     .merge_valid       (merge_valid[7]),
     .merge_data        (merge_data[7]),
+    .merge_lost        (merge_lost[7]),
     .merge_drop_number (merge_drop_number[135:119]),
     .timestamp         (timestamp),
     .ack_valid         (ack_valid[7]),
@@ -1284,6 +1295,7 @@ module ltc_top (
     .rst               (core_rst),
     .in_valid          (merge_in_valid),
     .in_data           (merge_in_data),
+    .in_lost           (merge_in_lost),
     .drop_number       (merge_drop_number),
     .drop_count        (merge_drop_count),
     .drop_count_clear  (drop_count_clear),

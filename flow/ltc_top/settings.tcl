@@ -73,6 +73,9 @@ set max_utilization 75
 # The top's worst endpoints are RTL paths that sizing cannot close, so repair
 # works on the worst fifth of them to keep the stage short.
 set repair_tns 20
+# The spine's second record stage stands in a band between the window
+# columns and the crossing SRAMs, this far (um) from each.
+set merge_input_margin 10.0
 
 # CLOCKS
 # The core_clk trunk: one buffer size throughout, repeated at most every
@@ -98,8 +101,22 @@ set trim_step 20.0
 # REPAIR
 set setup_margin 10
 set hold_margin 10
+# Chain inputs and synchronizer first stages in mode shift, as in the
+# partition
+set shift_hold_margin 25
+set max_fanout 64
 
 # ROUTING
 # Global route keeps 30% of every layer's tracks free, the same 70% use
 # from which the floorplan notes derive the spine height.
 set route_adjustment 0.3
+set route_slew_margin 25
+set route_iterations 64
+set antenna_rounds 3
+
+# FINISH
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set view_corners {SS TT FF}

@@ -34,11 +34,27 @@ module ltc_merge_tb;
   logic          buffer_busy;
   logic          flush_toggle;
 
+  // Record counts as the spine's second stage forms them
+  logic [255:0]  in_lost;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (in_data[256*p+128*s+124 +: 3] == 3'd6 && in_data[256*p+128*s+96 +: 6] == 6'd0) begin
+          in_lost[32*p+16*s +: 16] = in_data[256*p+128*s +: 16];
+        end else begin
+          in_lost[32*p+16*s +: 16] = 16'd1;
+        end
+      end
+    end
+  end
+
   ltc_merge dut (
     .clk               (clk),
     .rst               (rst),
     .in_valid          (in_valid),
     .in_data           (in_data),
+    .in_lost           (in_lost),
     .drop_number       (drop_number),
     .drop_count        (drop_count),
     .drop_count_clear  (drop_count_clear),
@@ -257,19 +273,14 @@ module ltc_merge_tb;
   int          discard_start = -1;
   int          discard_end = -1;
 
-  // A discard counts everything that has arrived as lost: every numbered
-  // arrival that the merge sees during it, and the first one after it, sets
-  // the watermark. Sampled from the merge's own inputs.
+  // A discard takes every record written before it, so the watermark must
+  // cover the newest numbered record of each port written by then. Records
+  // that arrive during the discard may be kept, and those reach memory.
   always @(posedge clk) begin
-    logic [127:0] arrival;
     if (!rst) begin
       for (int p = 0; p < PORTS; p++) begin
-        for (int s = 0; s < 2; s++) begin
-          arrival = in_data[256*p+128*s +: 128];
-          if (in_valid[2*p] && in_valid[2*p+s] && arrival[127:124] >= 4'd1 && arrival[127:124] <= 4'd5
-              && (buffer_discard || discard_armed[p])) begin
-            discard_mark[p] = int'(arrival[120:104]);
-          end
+        if (buffer_discard && last_written[p] > discard_mark[p]) begin
+          discard_mark[p] = last_written[p];
         end
         discard_armed[p] = buffer_discard
                          | (discard_armed[p] & !(in_valid[2*p] && ((in_data[256*p+124 +: 4] >= 4'd1 && in_data[256*p+124 +: 4] <= 4'd5)
@@ -691,14 +702,22 @@ module ltc_merge_tb;
     if (test == "all" || test == "discard") begin
       reset_all();
       backref_pct = 40;
-      rate = '{0, 60, 0, 0, 100, 0, 0, 30};
-      repeat (500) @(negedge clk);
+      rate = '{0, 60, 40, 0, 100, 40, 0, 30};
+      repeat (480) @(negedge clk);
+
+      // Ports 2 and 5 go idle with their records written, so the merge must
+      // drop their first numbered record, during the discard and after it.
+      rate[2] = 0;
+      rate[5] = 0;
+      repeat (20) @(negedge clk);
       room_block = 1'b1;
       repeat (8) @(negedge clk);
       discarding = 1'b1;
       discard_start = int'(cycle);
       buffer_discard <= 1'b1;
-      repeat (12) @(negedge clk);
+      repeat (4) @(negedge clk);
+      rate[2] = 40;
+      repeat (8) @(negedge clk);
       buffer_discard <= 1'b0;
       discarding = 1'b0;
       discard_end = int'(cycle);
@@ -708,7 +727,14 @@ module ltc_merge_tb;
         end
       end
       room_block = 1'b0;
-      repeat (800) @(negedge clk);
+      repeat (10) @(negedge clk);
+      rate[5] = 40;
+      repeat (790) @(negedge clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (int'(drop_number[17*p +: 17]) < discard_mark[p]) begin
+          error($sformatf("discard: port %0d watermark %0d below %0d taken by the discard", p, drop_number[17*p +: 17], discard_mark[p]));
+        end
+      end
       drain("discard");
       backref_pct = 10;
       $display("discard: replaced %0d, kept %0d", sum(replaced), sum(kept_backrefs));
