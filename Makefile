@@ -197,6 +197,12 @@ ltc_port-handoff: $(PORT)/6_final.gds $(HANDOFF)/ltc_port.lef \
 ltc_port-picture: $(PORT)/6_final.odb
 	$(PYTHON_EXE) flow/picture.py $(PORT)/6_final.def runs/ltc_port_routed.png --wires
 
+# The placed top's picture, with the partition drawn from its abstract
+.PHONY: ltc_top-picture
+ltc_top-picture: $(TOP)/4_place.odb
+	$(call run,ltc_top,$(TOP)/logs/def_4_place.log,DEF_STAGE=4_place $(call OPENROAD,ltc_top) flow/write_def.tcl)
+	$(PYTHON_EXE) flow/picture.py $(TOP)/4_place.def runs/ltc_top_placed.png $(abspath $(PORT)/ltc_port.lef)
+
 # The top hands off its GDS, netlist, SPEF and both modes' constraints.
 $(TOP)/handoff/ltc_top_%.sdc: $(TOP)/6_final.odb constraints/ltc_top_%.sdc flow/write_sdc.tcl
 	$(call run,ltc_top,$(TOP)/logs/handoff_$*.log,SDC_MODE=$* $(call OPENROAD,ltc_top) flow/write_sdc.tcl)

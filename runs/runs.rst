@@ -10,6 +10,8 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-pl-6    ``ltc_top``   detailed place  +1.1 core_clk;    0                   not run   n/a     n/a  10,050 um2 cells,
+                                          +39.5 mem_clk                                                102,464 um2 macros
 top-pl-5    ``ltc_top``   detailed place  -249.5 core_clk;  -366.6 core_clk;   not run   n/a     n/a  10,024 um2 cells,
                                           +44.4 mem_clk     0 mem_clk                                  102,464 um2 macros
 port-rt-4   ``ltc_port``  routed, GDS     +17.2 core_clk;   0                   +11.2 FF; 0       0    6,700 um2 cells in
@@ -40,7 +42,7 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+Records: ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make
