@@ -124,6 +124,10 @@ PORT := build/ltc_port
 TOP := build/ltc_top
 PYTHON_EXE ?= python3
 
+# The top's trees and later stages time the partition by its hand-off views.
+BACKEND_ENV_ltc_top := BLOCK_VIEWS=handoff
+BACKEND_NEEDS_ltc_top = $(foreach corner,SS TT FF,$(PORT)/handoff/ltc_port_$(corner).lib)
+
 define backend_rules
 BACKEND_COMMON_$(1) := $$(FLOW_COMMON) flow/report.tcl constraints/$(1)_func.sdc
 
@@ -144,26 +148,26 @@ build/$(1)/stamps/fill: FORCE
 build/$(1)/stamps/final: FORCE
 	$$(call stamp,$(1),final,$$(BACKEND_COMMON_$(1)) flow/final.tcl)
 
-build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/stamps/cts
-	$$(call run,$(1),build/$(1)/logs/5_cts.log,$$(call OPENROAD,$(1)) flow/$(1)/cts.tcl)
+build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/stamps/cts $$(BACKEND_NEEDS_$(1))
+	$$(call run,$(1),build/$(1)/logs/5_cts.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/$(1)/cts.tcl)
 build/$(1)/5_repair.odb: build/$(1)/5_cts.odb build/$(1)/stamps/repair
-	$$(call run,$(1),build/$(1)/logs/5_repair.log,$$(call OPENROAD,$(1)) flow/repair.tcl)
+	$$(call run,$(1),build/$(1)/logs/5_repair.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/repair.tcl)
 build/$(1)/5_shift.odb: build/$(1)/5_repair.odb build/$(1)/stamps/shift
-	$$(call run,$(1),build/$(1)/logs/5_shift.log,$$(call OPENROAD,$(1)) flow/shift_hold.tcl)
+	$$(call run,$(1),build/$(1)/logs/5_shift.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/shift_hold.tcl)
 build/$(1)/6_grt.odb: build/$(1)/5_shift.odb build/$(1)/stamps/grt
-	$$(call run,$(1),build/$(1)/logs/6_grt.log,$$(call OPENROAD,$(1)) flow/global_route.tcl)
+	$$(call run,$(1),build/$(1)/logs/6_grt.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/global_route.tcl)
 build/$(1)/7_route.odb: build/$(1)/6_grt.odb build/$(1)/stamps/route
-	$$(call run,$(1),build/$(1)/logs/7_route.log,$$(call OPENROAD,$(1)) flow/detail_route.tcl)
+	$$(call run,$(1),build/$(1)/logs/7_route.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/detail_route.tcl)
 build/$(1)/8_antenna.odb: build/$(1)/7_route.odb build/$(1)/stamps/antenna
-	$$(call run,$(1),build/$(1)/logs/8_antenna.log,$$(call OPENROAD,$(1)) flow/antenna.tcl)
+	$$(call run,$(1),build/$(1)/logs/8_antenna.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/antenna.tcl)
 build/$(1)/9_fill.odb: build/$(1)/8_antenna.odb build/$(1)/stamps/fill
-	$$(call run,$(1),build/$(1)/logs/9_fill.log,$$(call OPENROAD,$(1)) flow/fill.tcl)
+	$$(call run,$(1),build/$(1)/logs/9_fill.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/fill.tcl)
 
 # The final database and GDS keep the names that both sign-off
 # configurations read. The final stage also writes the DEF, and the netlist
 # and each corner's SPEF into the hand-off folder.
 build/$(1)/6_final.odb: build/$(1)/9_fill.odb build/$(1)/stamps/final
-	$$(call run,$(1),build/$(1)/logs/6_final.log,$$(call OPENROAD,$(1)) flow/final.tcl)
+	$$(call run,$(1),build/$(1)/logs/6_final.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/final.tcl)
 build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py
 	$$(call run,$(1),build/$(1)/logs/6_gds.log,$$(PYTHON_EXE) flow/stream.py build/$(1)/6_final.def $$@ $(1))
 
@@ -205,7 +209,7 @@ ltc_top-picture: $(TOP)/4_place.odb
 
 # The top hands off its GDS, netlist, SPEF and both modes' constraints.
 $(TOP)/handoff/ltc_top_%.sdc: $(TOP)/6_final.odb constraints/ltc_top_%.sdc flow/write_sdc.tcl
-	$(call run,ltc_top,$(TOP)/logs/handoff_$*.log,SDC_MODE=$* $(call OPENROAD,ltc_top) flow/write_sdc.tcl)
+	$(call run,ltc_top,$(TOP)/logs/handoff_$*.log,SDC_MODE=$* $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/write_sdc.tcl)
 ltc_top-handoff: $(TOP)/6_final.gds $(foreach mode,func shift,$(TOP)/handoff/ltc_top_$(mode).sdc)
 
 # Trunk and enable report of the top at its latest clock stage

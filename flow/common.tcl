@@ -43,8 +43,14 @@ proc read_libraries {} {
     foreach cell $::level_macros {
       read_liberty -corner $corner [corner_copy [macro_lib $cell] $corner]
     }
+    # Placement reads a block's early views, the clock trees and later
+    # stages its hand-off views, whose clock pins carry the block's tree.
     foreach block $::blocks {
-      read_liberty -corner $corner build/$block/${block}_$corner.lib
+      set views build/$block
+      if {[info exists ::env(BLOCK_VIEWS)]} {
+        set views build/$block/$::env(BLOCK_VIEWS)
+      }
+      read_liberty -corner $corner $views/${block}_$corner.lib
     }
   }
 }

@@ -53,3 +53,61 @@ reset-xprop: build/dft_work/cells.f
 	  python3 checks/reset_xprop.py $$level || status=1; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# TARGET CHECKS
+# Targets of the requirements that signoff does not measure: flat timing
+# across both levels, the clock trees measured flat, partition utilization
+# and channels, the SLVT share and the lookup round trip. Each reads the
+# databases and views that the variables below name, so that a trial can
+# point it at a copy, and none starts the flow. A path may hold CORNER, and a
+# parasitics variable "none" leaves that level's wires ideal.
+# ============================================================================
+
+PORT_FINAL_DB ?= build/ltc_port/6_final.odb
+TOP_FINAL_DB ?= build/ltc_top/6_final.odb
+FLAT_LEVEL ?= ltc_top
+FLAT_TOP_NETLIST ?= build/ltc_top/handoff/ltc_top.v
+FLAT_TOP_SPEF ?= build/ltc_top/handoff/ltc_top_CORNER.spef
+FLAT_PORT_NETLIST ?= build/ltc_port/handoff/ltc_port.v
+FLAT_PORT_SPEF ?= build/ltc_port/handoff/ltc_port_CORNER.spef
+CLOCK_ARRIVALS ?= build/checks/flat_timing_func_SS.arrivals.txt
+LOOKUP_RTL ?= rtl
+CHECK_THREADS ?= 2
+# Flat sessions side by side; each holds about 6 GB at the top
+FLAT_JOBS ?= 2
+
+.PHONY: target-checks flat-timing clock-tree partition-utilization slvt-share lookup-round-trip
+target-checks: flat-timing clock-tree partition-utilization slvt-share lookup-round-trip
+
+# Both modes at SS and FF, one sta session each, about 420,000 cells at the
+# top and 15 minutes a session
+flat-timing:
+	@FLAT_LEVEL=$(FLAT_LEVEL) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_THREADS=$(CHECK_THREADS) \
+	  FLAT_JOBS=$(FLAT_JOBS) \
+	  python3 checks/flat_timing.py
+
+# Reads the arrivals that flat-timing writes in mode func at SS, so it runs
+# after that target.
+clock-tree:
+	@CLOCK_LEVEL=$(FLAT_LEVEL) CLOCK_ARRIVALS=$(CLOCK_ARRIVALS) python3 checks/clock_tree.py
+
+partition-utilization:
+	@mkdir -p build/checks
+	@PORT_DB=$(PORT_FINAL_DB) TOP_DB=$(TOP_FINAL_DB) openroad -no_init -no_splash -threads 1 -exit \
+	  checks/partition_utilization.tcl > build/checks/partition_utilization.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL)  ' build/checks/partition_utilization.log || echo "FAIL  partition-utilization: no verdict, see build/checks/partition_utilization.log"; \
+	[ $$status -eq 0 ] && grep -q '^PASS  ' build/checks/partition_utilization.log
+
+slvt-share:
+	@mkdir -p build/checks
+	@PORT_DB=$(PORT_FINAL_DB) TOP_DB=$(TOP_FINAL_DB) openroad -no_init -no_splash -threads 1 -exit \
+	  checks/slvt_share.tcl > build/checks/slvt_share.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL)  ' build/checks/slvt_share.log || echo "FAIL  slvt-share: no verdict, see build/checks/slvt_share.log"; \
+	[ $$status -eq 0 ] && grep -q '^PASS  ' build/checks/slvt_share.log
+
+lookup-round-trip:
+	@LOOKUP_RTL=$(LOOKUP_RTL) LOOKUP_THREADS=$(CHECK_THREADS) python3 checks/lookup_round_trip.py
