@@ -416,8 +416,7 @@ addr     name                   type  reset      meaning
 
 ``RING_BASE_LO``, ``RING_BASE_HI`` and ``RING_SIZE`` may be written only while every port is
 disabled and ``STATUS[0]`` is 1, because the writer takes them as static. The writer copies
-them into the ``mem_clk`` domain during a mem reset and at the restart that each write brings,
-two to three ``mem_clk`` cycles after the write.
+them into the ``mem_clk`` domain in every ``mem_clk`` cycle.
 
 Port registers (targets 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -236,17 +236,16 @@ module ltc_axi_writer (
   end
 
   // RING IN THE MEMORY DOMAIN
-  // The ring registers change only with a restart toggle, so they are taken
-  // over at the restart that the toggle brings, and in reset. The pointer
-  // logic then starts from registers of its own clock.
+  // The ring registers are static while the writer runs, so a plain copy on
+  // mem_clk serves, and the pointer logic starts from registers of its own
+  // clock. The copy follows them in every cycle, so a core reset alone
+  // brings their reset values over as before.
   logic [39:10] ring_base_q;
   logic [15:0]  ring_size_q;
 
   always_ff @(posedge mem_clk) begin
-    if (rst || restart) begin
-      ring_base_q <= ring_base;
-      ring_size_q <= ring_size;
-    end
+    ring_base_q <= ring_base;
+    ring_size_q <= ring_size;
   end
 
   // A ring made smaller under the pointer restarts at its base.
