@@ -6,7 +6,7 @@ proc slack_by_clock {delay corner} {
   foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
                   -endpoint_path_count 1 -sort_by_slack] {
     set clock [get_property $path endpoint_clock]
-    set name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    set name [expr {$clock eq "" || $clock eq "NULL" ? "unclocked" : [get_name $clock]}]
     set slack [get_property $path slack]
     if {![dict exists $result $name]} {
       dict set result $name [list $slack 0.0 0 0]
