@@ -114,7 +114,10 @@ configuration stream and compares them with the model: ``TLP_COUNT``, ``DLLP_COU
 ``DATA_BEAT_COUNT``, ``OS_MARKER_COUNT``, ``NEXT_EXPECTED``, ``MERGE_DROPS<i>``,
 ``BURST_COUNT`` and ``BRESP_ERRORS``. ``WATERMARK`` is checked when no record of the port
 was lost since its last reset, and must then read 0, or the pulled-forward value once the
-port passed 65535 numbers.
+port passed 65535 numbers. It is also checked when the port's last loss lies more than 66,559
+numbers (65535 and 1024 to spare) before its next number, and must then read the
+pulled-forward value. Each ``MERGE_DROPS<i>`` that is not 0 is then written with all ones,
+and must read 0 afterwards while the next port's count is unchanged.
 
 Interface checks
 ~~~~~~~~~~~~~~~~
@@ -140,46 +143,51 @@ Runs
 ----
 
 The bench has twelve runs. Times are the CPU seconds that Verilator 5.046 reports for each
-run on one thread, measured in a sign-off run on the shared machine. All twelve take about
-21 s together (signoff's ``rtl_simulation_s`` 20.9). A failing run lists its misses in
+run on one thread, measured in a sign-off run on the shared machine. All twelve take 22 to
+28 s together, depending on the machine's load (signoff's ``rtl_simulation_s`` 25.0 at the top
+and 28.0 at the partition in the last runs). A failing run lists its misses in
 ``signoff/pending``.
 
 ==============================  ======  ======  ======  ============================================  ====================================
 run                             sim us  time s  result  covers                                        finding
 ==============================  ======  ======  ======  ============================================  ====================================
-``test=workload,seed=1``        9.4     1.0     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
+``test=workload,seed=1``        9.6     0.9     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
                                                         with replays, corruption, nullified TLPs and
                                                         ordered sets; the merge drops about three
                                                         quarters of the records
-``test=resets,seed=2``          12.2    1.3     pass    core reset alone in the middle of a burst     R1, R2, R3, R4
+``test=resets,seed=2``          12.4    1.3     pass    core reset alone in the middle of a burst     R1, R2, R3, R4
                                                         and a port read in the first cycle after it;
                                                         each pclk reset alone in random order; mem
                                                         reset alone in the middle of a burst
-``test=reset_min,seed=3``       22.9    2.4     pass    from a random start state: 40 ns resets       R1, S3
+``test=reset_min,seed=3``       23.1    2.5     pass    from a random start state: 40 ns resets       R1, S3
                                                         alone, together and overlapping in random
                                                         order; 24 pclk resets swept in 0.25 ns steps
                                                         across a beat's crossing; 16 core and mem
                                                         resets swept across a word's crossing
-``test=registers,seed=4``       10.9    0.7     pass    reset values, bad requests, unmapped          R3, port disable
-                                                        addresses, gate force, accesses to a
-                                                        disabled port, to an idle gated port, during
-                                                        traffic and in pclk reset, a clear of every
-                                                        port counter, a port disabled and enabled
-                                                        again in mid-traffic
-``test=resync,seed=5``          17.5    1.9     pass    link restarts on links 1 and 3 with the same  R4, S2
+``test=registers,seed=4``       11.3    0.7     pass    reset values, bad requests, unmapped and      R3, port disable
+                                                        unaligned addresses, gate force, accesses to
+                                                        a disabled port, to an idle gated port,
+                                                        during traffic and in pclk reset, a clear of
+                                                        every port counter, a port disabled and
+                                                        enabled again in mid-traffic; the host takes
+                                                        response words at random (6 in 10 cycles)
+``test=resync,seed=5``          20.5    2.2     pass    link restarts on links 1 and 3 with the same  R4, S2
                                                         lengths and numbers before and after; every
                                                         kind of framing error on every port; one TLP
                                                         bad at the analyzer, then 4,200 TLPs with
                                                         replays, one and three TLPs lost at the
                                                         analyzer; port 5 with analyzer losses among
                                                         replays; bursts on the other ports in which
-                                                        one or two TLPs are lost at the analyzer
-``test=watermark,seed=6``       74.6    5.7     pass    overload with short replays; ports 1 to 7     R5, S4, S5
+                                                        one or two TLPs are lost at the analyzer;
+                                                        a full window of 256 unacknowledged TLPs
+                                                        replayed twice on port 5; on port 7 a
+                                                        resynchronization inside a full window
+``test=watermark,seed=6``       74.9    7.5     pass    overload with short replays; ports 1 to 7     R5, S4, S5
                                                         reset after their drops, then folding with
                                                         light traffic; then port 0 past 65,536 and
                                                         131,072 record numbers with folds around
                                                         both
-``test=replay_numbers,seed=7``  12.1    0.9     pass    replays followed at once by new TLPs and      R6, mismatch
+``test=replay_numbers,seed=7``  12.3    1.1     pass    replays followed at once by new TLPs and      R6, mismatch
                                                         replays of those; long replays that fold,
                                                         mismatch (bad at the analyzer, altered,
                                                         nullified) or are cut; the same on ports 5
@@ -195,13 +203,13 @@ run                             sim us  time s  result  covers                  
                                                         flush write; a flush with the buffer full;
                                                         ``HOLDOFF`` 0, so the gates close as soon as
                                                         the ports allow
-``test=axi_random,seed=10``     7.5     0.6     pass    random AWREADY and WREADY, B latency 1 to 40  R13
+``test=axi_random,seed=10``     7.6     0.6     pass    random AWREADY and WREADY, B latency 1 to 40  R13
                                                         cycles, an error on every third B, a 3 KiB
                                                         ring at a high base address
 ``test=wakeup,seed=11``         10.4    0.6     pass    eight wake-ups of a gated port: one ordered-  gate wake-up
                                                         set block, then data at one beat per 1000
                                                         ps, phase stepped
-``test=model_cases,seed=12``    110.2   4.2     pass    the 13 cases of the Murphi models, each on    Murphi cases
+``test=model_cases,seed=12``    110.3   4.3     pass    the 13 cases of the Murphi models, each on    Murphi cases
                                                         its own port, and the outcomes they state
                                                         (48 rows, 344 TLPs and registers)
 ==============================  ======  ======  ======  ============================================  ====================================
@@ -289,6 +297,51 @@ of the ports' ``DATA_BEAT_COUNT``. It must be 0.
 W beat, counted from 800 ns into the workload, when the merge is already dropping records,
 to the end of the traffic. It must be at least 99.
 
+Coverage
+--------
+
+We measure coverage at each level with the same twelve runs:
+
+* ``signoff run signoff/ltc_top.toml --only coverage -j 2``
+* ``signoff run signoff/ltc_port.toml --only coverage -j 2``
+
+The partition's eight copies count as one module at both levels.
+
+============  ====================  ==================  =====
+level         lines                 branches            bar
+============  ====================  ==================  =====
+``ltc_top``   98.6% (1769 of 1795)  96.8% (659 of 681)  90%
+``ltc_port``  99.4% (951 of 957)    97.8% (351 of 359)  90%
+============  ====================  ==================  =====
+
+Before this round the top stood at 98.0% and 95.8% on the RTL of that time, and the partition
+as now. The registers run now reads and writes an unaligned top address and takes response
+words at random, and every run clears each non-zero ``MERGE_DROPS<i>`` at its end, which
+covers the decoder's alignment check, its stalled response and the merge's count clear.
+
+``signoff/ltc_top.toml`` excludes three points, each read from the RTL:
+
+* the ``default`` arm of the configuration decoder's request state machine, because its
+  register has 4 bits for 11 states and the reset and every arm load a named state;
+* the ``default`` arms of the capture buffer's write and read handshake state machines, because
+  each register has 3 bits for 5 states and the reset branch and every arm load a named state.
+
+The partition needs no exclusion. These points stay uncovered at one or both levels:
+
+* The record FIFO's drop path in the formatter (capacity with a marker pending, the loss
+  count, the own drop number) and the spine's count of a cause-0 marker. The FIFO passes two
+  records a core cycle, and no packet mix gives more than two records a beat on average
+  (DLLP pairs, or an STP with header DW0 and little more), so its six entries never fill from
+  the pins. It is not excluded, because the argument rests on the framer's output rather than
+  on the formatter's own code.
+* The capture buffer's handshake leaving its wait state out of reset. A side waits there only
+  while the other side still acknowledges its previous request, which ends about 15 ns into a
+  reset, so only a reset shorter than the 40 ns minimum leaves it there.
+* The decoder's time-out and settle states. The decoder holds the port's gate on and every
+  partition answers, so no access times out.
+* The scan arm of the clock mux, because the bench holds ``scan_mode`` at 0. The scan shift
+  simulation covers that mode.
+
 Mutants
 -------
 
@@ -298,27 +351,75 @@ partition, so a feature that only one port exercises catches a mutant of it one 
 eight. The runs therefore spread the port features over all ports: the model cases rotate
 over the ports, every port takes framing errors and bursts with analyzer losses in
 ``resync``, ports 1 to 7 are reset after merge drops and fold in ``watermark``, and every
-port has a mismatch record dropped alone in ``replay_numbers``.
+port has a mismatch record dropped alone in ``replay_numbers``. At the partition's own level
+a mutant sits in the module, so all eight copies carry it.
 
-============  ==============  ======================
-level         mutants caught  control mutants caught
-============  ==============  ======================
-``ltc_top``   26 of 30        14 of 20
-``ltc_port``  24 of 30        17 of 20
-============  ==============  ======================
+============  ==============  ======================  =================================================
+level         mutants caught  control mutants caught  command
+============  ==============  ======================  =================================================
+``ltc_top``   25 of 30        14 of 20                ``signoff run signoff/ltc_top.toml --only
+                                                      mutants -j 2``
+``ltc_port``  28 of 30        17 of 20                ``signoff run signoff/ltc_port.toml --only
+                                                      mutants -j 2``
+============  ==============  ======================  =================================================
 
-The bars are 26 of 30 and 14 of 20, so the top passes and the partition is open by two
-mutants. At the top a mutant sits in one copy of the partition; at the partition's own level
-it sits in the module, so all eight copies carry it.
+The bars are 26 of 30 and 14 of 20, so the partition passes. The top's figure comes from
+a run on the AXI4 writer that copied the ring registers at each restart (before its copy in
+every cycle). Its ring copy brought a new mutant into the draw: bit 27 of the held ``aw_addr_q`` stuck at 1, which changes AWADDR
+only while AWVALID waits for AWREADY. Only ``axi_random`` stalls AWREADY, and its ring base
+(ABCDEF0400h) had that bit set. The run now uses A543210400h, and the mutant, repeated alone
+on the same mutated netlist with ``+signoff_mutant=12``, fails ``axi_random`` with "AW changed
+or dropped while AWREADY was low". The full top draw was not run again after that change, so
+the top is expected at 26 of 30 but stands measured at 25. The partition's figure was
+measured with the full-window case on port 4. It now runs on port 5, where the top's draw
+puts more of its tracker mutants, and the three partition mutants that it catches were
+repeated alone on their mutated netlist and still fail ``resync``.
 
-These mutants of the top's draw survive:
+The partition stood at 24 of 30. Four of its survivors are now caught:
+
+* Bit 3 of entry 238's valid-set compare stuck at 1, so that a write of entry 230 also makes
+  entry 238 valid. The ``resync`` run now sends 256 unacknowledged TLPs on port 7 from entry
+  231, in which the analyzer loses the eleventh and twelfth and resynchronizes on the
+  thirteenth, and the transmitter then replays all 256. The first ten replays find their
+  entries invalid but holding the same TLPs, and must be recorded in full. Entries 231 to 238
+  are the oldest of the window, so they are looked up after the entries eight below them
+  were written again.
+* The skipped-entry clear stuck on, and the skip term stuck at 1. Both clear entry ``E`` when
+  no TLP was skipped. The ``resync`` run now sends 256 TLPs on port 5 with no ACK, and the
+  replay timer sends them twice. The first replay lies exactly 256 behind ``E`` and must fold
+  in both rounds.
+* Bit 8 of the watermark floor constant, which pulls the watermark 256 numbers short. The
+  scoreboard entered every epoch in its list of epochs with losses, even with none, so the
+  ``WATERMARK`` check never ran. It now runs, also when the last loss lies more than 66,559
+  numbers back, which port 0 of the ``watermark`` run meets at the end.
+
+These mutants of the partition's draw survive:
+
+==============================================  =============================================
+mutant                                          why no run sees it
+==============================================  =============================================
+reset value of the formatter's own drop number  the register loads a new number in every
+(bit 4)                                         cycle out of reset and is read only with the
+                                                own-drop flag, which the same reset clears;
+                                                the record FIFO never drops anyway (see
+                                                Coverage)
+reset value of the framer's third stage valid   the stage holds no beat at reset, so the extra
+                                                valid carries nothing that a count or record
+                                                shows
+read-side handshake terms of the port FIFO      the other terms of the handshake cover them in
+(``read_zero_q``, ``read_clear``), control      every reset order that the reset runs drive
+one store entry's near write select of the      not analysed; the same change on entry 3 fails
+record FIFO, control                            every run
+==============================================  =============================================
+
+These mutants of the top's draw survive, besides the one above:
 
 ==============================================  =============================================
 mutant                                          why no run sees it
 ==============================================  =============================================
 ``ltc_sync`` output taken from stage 0 (port 6  one synchronizer stage less moves a crossing
-read pointer, gate control's sample of the      by one cycle, which no pin shows in a zero-
-port 7 reset)                                   delay simulation; the crossings check holds
+read pointer; gate control's sample of the      by one cycle, which no pin shows in a zero-
+port 7 reset, control)                          delay simulation; the crossings check holds
                                                 the structure
 ``ltc_sram_crossing`` write clock of slice 4    the slice writes half a cycle later with the
 inverted                                        same address and data; only timing shows it
@@ -329,46 +430,20 @@ at 0 (port 3)                                   enable latency cover the cycle i
 ``drop_previous_q[11]`` of the formatter stuck  an unchanged merge drop number taken again is
 at 0 (port 4)                                   either not newer than the watermark or too
                                                 far behind, and then gives the floor
-``DROP_COUNT`` enable and ``last_numbered``     the record FIFO cannot fill from one port's
-with a loss in the record FIFO (ports 5, 2)     beats at two records a core cycle, so no
+``last_numbered`` with a loss in the record     the record FIFO cannot fill from one port's
+FIFO (port 2, control)                          beats at two records a core cycle, so no
                                                 input reaches its drop path
-tracker's capture of the skip flag (port 5)     the skip's valid clear matters only for an
-                                                entry that holds the TLP one lap older with
-                                                the same content, which ``model_skip_lap``
-                                                drives on one port (port 3)
+tracker's capture of the skip flag (port 5,     not analysed further; the full-window replay
+control)                                        of ``resync``, now on port 5, does not catch
+                                                it either
 ``~write_ack_q`` in the FIFO's ``write_up``     a beat may be taken one cycle early at the
-stuck at 1 (port 5)                             end of a reset handshake, inside the release
+stuck at 1 (port 5, control)                    end of a reset handshake, inside the release
                                                 window where the interface allows either
+counter reset condition of port 5 stuck at 1    not analysed
+(control)
 handshake terms of the capture buffer's         the merge gate's reset term holds the gate 16
-``write_busy`` stuck at 0                       cycles past the reset, longer than the
+``write_busy`` stuck at 0 (control)             cycles past the reset, longer than the
                                                 handshake takes
-==============================================  =============================================
-
-These mutants of the partition's draw survive:
-
-==============================================  =============================================
-mutant                                          why no run sees it
-==============================================  =============================================
-reset value of the formatter's own drop number  the record FIFO never drops (see above), so
-                                                its drop number is never used
-bit 8 of the watermark floor constant           the floor moves by 256 numbers, which matters
-                                                only for a fold target close to 65535 numbers
-                                                back, and the block clear keeps every target
-                                                far nearer
-skipped-entry clear stuck on, and the skip      both clear entry ``E``, which holds a valid
-term stuck at 1                                 entry only for the TLP exactly 256 behind
-                                                ``E``; no run replays that TLP
-one entry's valid-set compare with bit 3 stuck  for an entry with bit 3 set, a write of the
-at 1                                            entry 8 below sets its valid bit too; it shows
-                                                only when that entry is looked up while it
-                                                should be invalid and holds a matching TLP
-reset value of the framer's third stage valid   the stage holds no beat at reset, so the extra
-                                                valid carries nothing that a count or record
-                                                shows
-read-side handshake terms of the port FIFO      the other terms of the handshake cover them in
-(``read_zero_q``, ``read_clear``)               every reset order that the reset runs drive
-one store entry's near write select of the      not analysed; the same change on entry 3 fails
-record FIFO                                     every run
 ==============================================  =============================================
 
 Not covered
@@ -414,3 +489,69 @@ Decisions the bench makes where the interface document is open:
   document states, even where it stands later in the file (``model_resync_initfc``).
 * A block clear of the valid bits, like every other clear, is seen by a lookup later in its
   beat, so the TLP whose STP enters the new block is not a candidate.
+
+Own checks of the targets
+-------------------------
+
+Some targets of the requirements are not measured by signoff, so the project checks them
+with short scripts of its own under ``checks/``. Each runs from make, reads the databases,
+netlists and parasitics that its make variables name (by default the final ones in
+``build/ltc_port`` and ``build/ltc_top``), prints one PASS or FAIL line with its figure and
+writes its report to ``build/checks``. It fails when it cannot run, for a missing database,
+netlist, SPEF or report section, a line it cannot read, or a crash. Each was seen to fail
+once on a bad input, given in the table through the make variables.
+
+=========================  ============================================  ============================================
+make target                measures                                      seen to fail on
+=========================  ============================================  ============================================
+``flat-timing``            setup and hold slack per clock and the        the top's netlist from placement, whose
+                           failing endpoints, in both modes at SS and    clock trunk is not built yet
+                           FF, one sta session each, with the top's      (``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF=none``):
+                           final netlist and SPEF and the partition's    setup -10,595 ps, hold -11,756 ps
+                           netlist and SPEF for every ``u_port<i>``
+                           (``read_spef -path``); a warning of the
+                           Verilog or SPEF reader also fails it
+``clock-tree``             from the flat session in mode func at SS:     the arrivals of that same session:
+                           insertion (late arrival) and skew (mean       ``core_clk`` insertion 18,356 ps, block
+                           arrival) at the register clock pins of        skew 7,675 ps, ``mem_clk`` insertion
+                           ``pclk0`` to ``pclk7`` and ``mem_clk``        1,526 ps
+                           against 350 and 80 ps, ``core_clk``
+                           insertion against 590 ps, its skew over
+                           the block against 100 ps and within each
+                           partition against 80 ps
+``partition-utilization``  cell area of the partition's final            a copy of the placed top with ``u_port3``
+                           database over its core, taps counted and      moved 3 um east: channels 5.208 to
+                           fillers and decaps not, against at most       11.208 um
+                           58%, and the seven channels between the
+                           partitions in the top's database against
+                           10 um
+``slvt-share``             share of ``*_ASAP7_75t_SL`` cells among the   a copy of the routed partition with two
+                           standard cells of each level's final          cells in five swapped to SLVT: 40.0%
+                           database (taps, fillers and decaps aside)
+                           against 35%, and the share over the block
+``lookup-round-trip``      core_clk edges from the partition's lookup    a copy of the RTL (``LOOKUP_RTL``) with
+                           address register to the compare register      one more register on the spine's read
+                           that takes the entry read, for every lookup   data: 7 cycles on every port, with the
+                           of every port in two testbench runs           entry reaching the compare one beat late
+                           (``model_cases``, ``resync``), against 6;
+                           the entry must also meet its own beat there
+=========================  ============================================  ============================================
+
+The top has no routed database yet, so these are the runs behind the table:
+
+* ``flat-timing`` and ``clock-tree`` on the routed partition alone (``FLAT_LEVEL=ltc_port``,
+  its hand-off netlist and SPEF and its own constraints), where they give the figures of the
+  flow's final report of the partition;
+* the same two across both levels on a top netlist written from the top's placement, with every
+  ``u_port<i>`` linked to the partition's netlist and read with its SPEF, and no parasitics for
+  the top's own wires (``FLAT_TOP_SPEF=none``). That top has no clock tree, so its figures only
+  show that the checks run;
+* ``partition-utilization`` and ``slvt-share`` on the routed partition, with the placed top in
+  place of the final one;
+* ``lookup-round-trip`` on the RTL as it stands.
+
+The 58% utilization is read as a ceiling, because the core was sized for 58% after the trees and
+repair. A flat session of the top takes about 6 GB and 15 minutes, most of it in the
+constraints' search for the mean clock arrival, so ``flat-timing`` runs two sessions side by
+side (``FLAT_JOBS``). ``clock-tree`` reads the arrivals that ``flat-timing`` writes, so it runs
+after it.

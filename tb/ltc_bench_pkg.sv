@@ -471,6 +471,17 @@ package ltc_bench_pkg;
       cfg_read(8, 8'h1C, burst_count);
       cfg_read(8, 8'h30, bresp_errors);
 
+      // a write of any value clears one MERGE_DROPS counter and leaves the others
+      for (int i = 0; i < PORTS; i++) begin
+        if (merge_drops[i] != 0) begin
+          cfg_write(8, 8'h40 + 4 * i, 32'hFFFF_FFFF);
+          expect_read(8, 8'h40 + 4 * i, 32'hFFFF_FFFF, 32'h0, $sformatf("MERGE_DROPS%0d after a clear", i));
+          if (i + 1 < PORTS)
+            expect_read(8, 8'h40 + 4 * (i + 1), 32'hFFFF_FFFF, merge_drops[i + 1],
+                        $sformatf("MERGE_DROPS%0d after a clear of MERGE_DROPS%0d", i + 1, i));
+        end
+      end
+
       // model and scoreboard
       for (int i = 0; i < PORTS; i++)
         logs[i].resolve();
@@ -712,6 +723,9 @@ package ltc_bench_pkg;
       set_clocks(0);
       power_up();
 
+      // The host takes response words at random, so the decoder holds a stalled word.
+      cfg_out_ready_per_mille = 600;
+
       // a gated, disabled partition right after reset
       expect_read(5, 8'h00, 32'h0000_0003, 32'h0, "port 5 STATUS");
       expect_read(8, 8'h00, 32'hFFFF_FFFF, 32'h4C54_4301, "ID");
@@ -734,6 +748,11 @@ package ltc_bench_pkg;
       expect_read(8, 8'hFC, 32'hFFFF_FFFF, 32'h0, "unmapped top address FC after a write");
       cfg_write(8, 8'h00, 32'h1234_5678);
       expect_read(8, 8'h00, 32'hFFFF_FFFF, 32'h4C54_4301, "ID after a write");
+      expect_read(8, 8'h05, 32'hFFFF_FFFF, 32'h0, "unaligned top address 05");
+      cfg_write(8, 8'h05, 32'h0000_00FF);
+      cfg_write(8, 8'h0E, 32'h0);
+      expect_read(8, 8'h04, 32'hFFFF_FFFF, 32'h0, "PORT_ENABLE after a write to address 05");
+      expect_read(8, 8'h0C, 32'hFFFF_FFFF, 32'h1, "FOLD_ENABLE after a write to address 0E");
       for (int i = 0; i < PORTS; i++) begin
         expect_read(i, 8'h34, 32'h0001_FFFF, 32'h1, "NEXT_RECORD");
         expect_read(i, 8'h0C, 32'hFFFF_FFFF, 32'h0, "TLP_COUNT");
@@ -951,7 +970,66 @@ package ltc_bench_pkg;
       end
       dirs[0].active = 0;
       dirs[5].active = 0;
+
+      // a full window on port 5, then a resynchronization inside one on port 7, one
+      // after the other, because two ports of short TLPs make the merge drop
+      for (int i = 0; i < PORTS; i++)
+        dirs[i].active = 0;
+      while (!links_settled())
+        #20;
+      replay_full_window(5);
+      replay_after_resync(7);
       finish_run(0);
+    endtask
+
+    // No ACK reaches the transmitter while it sends 256 short TLPs, so the replay timer
+    // sends all of them again, twice. The first replay lies exactly 256 behind
+    // next-expected and must fold in both rounds, because only a skip clears that entry.
+    task replay_full_window(int p);
+      direction_c d;
+      longint replays;
+      d = dirs[p];
+      traffic(p, 0, 0, 0, 0, 0, 0, 0, 0);
+      traffic(p ^ 1, 0, 0, 0, 0, 0, 0, 0, 0);
+      d.ack_delay_ns = 100000.0;
+      for (int k = 0; k < 256; k++)
+        push_step(p, STEP_TLP, 5, FATE_CLEAN, 0);
+      replays = d.replays_sent;
+      while (d.replays_sent < replays + 512)
+        #20;
+      release_acks(p);
+    endtask
+
+    // The analyzer sees ten TLPs, loses two and resynchronizes on the next, and the
+    // transmitter replays all 256 from the first. The first ten entries still hold the
+    // same TLPs, but the resynchronization made them invalid, so those replays are
+    // recorded in full. The window starts at entry 231, so that its oldest entries are
+    // looked up after the entries eight below them were written again.
+    task replay_after_resync(int p);
+      direction_c d;
+      longint replays;
+      d = dirs[p];
+      traffic(p, 0, 0, 0, 0, 0, 0, 0, 0);
+      traffic(p ^ 1, 0, 0, 0, 0, 0, 0, 0, 0);
+      for (int k = int'(8'(8'd231 - d.tx_next[7:0])); k > 0; k--)
+        push_step(p, STEP_TLP, 5, FATE_CLEAN, 0);
+      while (d.script.size() > 0 || d.held.size() > 0)
+        #20;
+      d.ack_delay_ns = 100000.0;
+      for (int k = 0; k < 256; k++)
+        push_step(p, STEP_TLP, 5, k == 10 || k == 11 ? FATE_TAP_LOST : FATE_CLEAN, 0);
+      replays = d.replays_sent;
+      while (d.replays_sent < replays + 256)
+        #20;
+      release_acks(p);
+    endtask
+
+    // The receiver acknowledges at once what it holds, and again 60 ns after a TLP.
+    task release_acks(int p);
+      dirs[p].ack_delay_ns = 60.0;
+      dirs[p].rx_due_time = $realtime;
+      while (dirs[p].held.size() > 0 || dirs[p].replay_queue.size() > 0)
+        #20;
     endtask
 
 
@@ -1292,7 +1370,7 @@ package ltc_bench_pkg;
       axi_memory.b_latency_min = 1;
       axi_memory.b_latency_max = 40;
       axi_memory.bresp_error_every = 3;
-      configure(40'hAB_CDEF_0400, 3, 128, 64);
+      configure(40'hA5_4321_0400, 3, 128, 64);
       for (int i = 0; i < 4; i++) begin
         traffic(i, 300, 10, 2, 2, 0, 2, 50, 300);
       end

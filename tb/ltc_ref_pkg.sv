@@ -862,6 +862,7 @@ package ltc_ref_pkg;
     int zero_markers_in [int];
     longint lost_in [int];
     longint silent_in [int];
+    longint last_loss_serial_in [int];  // numbers allocated in the epoch before the end of its last gap with a loss
     longint cause0_in [int];
     longint cause1_in [int];
     bit merge_loss_in [int];
@@ -1262,9 +1263,11 @@ package ltc_ref_pkg;
       if (frames_seen < frames_expected && !merge_marker && !silent_ok)
         fail($sformatf("port %0d: %0d framing-loss markers before record %0d, expected %0d", port, frames_seen, number, frames_expected));
       if (silent_ok) begin
-        silent_in[epoch_at] = (silent_in.exists(epoch_at) ? silent_in[epoch_at] : 0) + high;
-        if (high > 0)
+        if (high > 0) begin
+          silent_in[epoch_at] = (silent_in.exists(epoch_at) ? silent_in[epoch_at] : 0) + high;
+          last_loss_serial_in[epoch_at] = ep.items[item].serial + longint'(sub);
           last_lost = last_missing > last_lost ? last_missing : last_lost;
+        end
       end else if (high == 0 && low == 0) begin
         if (counted > frames_expected - frames_seen || zero_markers > 0)
           fail($sformatf("port %0d: loss markers counting %0d records before record %0d, but none is missing", port, counted + zero_markers, number));
@@ -1293,7 +1296,12 @@ package ltc_ref_pkg;
       if (!silent_ok)
         note_gap_losses(ep, item, sub, zero_markers);
       lost_max += high;
-      lost_in[epoch_at] = (lost_in.exists(epoch_at) ? lost_in[epoch_at] : 0) + high + zero_markers;
+      // Only a gap that may hold a loss enters the epoch's losses, which the WATERMARK
+      // check reads, with the place of its end in the epoch's numbering.
+      if (high + zero_markers > 0) begin
+        lost_in[epoch_at] = (lost_in.exists(epoch_at) ? lost_in[epoch_at] : 0) + high + zero_markers;
+        last_loss_serial_in[epoch_at] = ep.items[item].serial + longint'(sub);
+      end
       pending.delete();
     endfunction
 
@@ -1638,14 +1646,19 @@ package ltc_ref_pkg;
         c.set(32'h04, longint'(model.expected), longint'(model.expected));
     end
     // The watermark starts at 0 with the port's reset and moves only with a drop, or with
-    // the pull-forward once the numbers pass 65535.
+    // the pull-forward once the numbers pass 65535. A loss more than 65535 numbers back
+    // (and 1024 more for the drop number's way to the port) is pulled forward as well.
     total_numbers = model.numbers_total;
-    if (from == model.epochs.size() - 1 && !tail_unsure && !scoreboard.lost_in.exists(from) && !scoreboard.silent_in.exists(from)
-        && !scoreboard.merge_loss_in.exists(from) && !scoreboard.cause0_in.exists(from) && !scoreboard.zero_markers_in.exists(from)) begin
-      if (total_numbers > 65535)
+    if (from == model.epochs.size() - 1 && !tail_unsure) begin
+      if (!scoreboard.lost_in.exists(from) && !scoreboard.silent_in.exists(from) && !scoreboard.merge_loss_in.exists(from)
+          && !scoreboard.cause0_in.exists(from) && !scoreboard.zero_markers_in.exists(from)) begin
+        if (total_numbers > 65535)
+          c.set(32'h30, longint'(17'(model.next_number - 17'd65535)), longint'(17'(model.next_number - 17'd65535)));
+        else
+          c.set(32'h30, 0, 0);
+      end else if (scoreboard.last_loss_serial_in.exists(from) && total_numbers - scoreboard.last_loss_serial_in[from] > 65535 + 1024) begin
         c.set(32'h30, longint'(17'(model.next_number - 17'd65535)), longint'(17'(model.next_number - 17'd65535)));
-      else
-        c.set(32'h30, 0, 0);
+      end
     end
     return c;
   endfunction
