@@ -9,8 +9,9 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_port](runs/ltc_port_routed.png)
 
-The design is not signed off. The partition is routed to GDS and meets timing, and the top is
-placed but misses `core_clk` by 448 ps on the hop from the spine to the merge.
+The design is not signed off. The partition is routed to GDS and passes sign-off's timing,
+layout and decks groups. The top is placed and meets 889 ps there; its clock trunk is built,
+but the gate outputs arrive at 615 to 691 ps against 230 to 270, and the top is not yet routed.
 
 ## Targets and results
 
@@ -20,48 +21,49 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +19.7 ps routed (+49.1 ps placed on the current RTL); top WNS -448.0 ps at global placement | port-rt-1, port-pl-3, top-gpl-2 |
-| pclk period | 1000 ps | partition WNS +179.2 ps routed | port-rt-1 |
-| mem_clk period | 1000 ps | top WNS -40.3 ps at global placement (estimate) | top-gpl-2 |
-| hold at FF | 0 | partition +6.5 ps routed | port-rt-1 |
-| partition cells | about 24,000 (locked plan 48,000) | 36,634 without buffers and ties | port-pl-3 |
-| top's own cells | about 15,000 (locked plan 30,000, limit 45,000) | 39,426 without buffers and ties | top-gpl-2 |
-| partition utilization | 58% | 56.5% routed | port-rt-1 |
-| partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 199.4 ps insertion, skew 18.5 ps; pclk 139.1 ps, skew 12.2 ps | port-rt-1 |
-| gate output arrival, insertion, block skew | 230 to 270 ps, 590 ps, 100 ps | not measured: the top's trunk is not built yet | |
-| SLVT share | at most 35% | partition 0.0% (2 cells) | port-rt-1 |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.23% | port-rt-1 |
-| DRC and LVS | clean | partition clean | port-rt-1 |
-| scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 237 to 287 | port-pl-3, top-gpl-2 |
+| core_clk period | 889 ps | partition WNS +17.2 ps routed; top WNS +1.1 ps placed, -454.5 ps after the trunk and trees | port-rt-4, top-pl-6, top-cts-2 |
+| pclk period | 1000 ps | partition WNS +141.8 ps routed; top +406.2 ps placed | port-rt-4, top-pl-6 |
+| mem_clk period | 1000 ps | top WNS +39.5 ps placed (estimate) | top-pl-6 |
+| hold at FF | 0 | partition +11.2 ps in mode func, +6.4 ps in mode shift, routed | port-rt-4 |
+| partition cells | about 24,000 (locked plan 48,000) | 36,634 without buffers and ties | port-rt-4 |
+| top's own cells | about 15,000 (locked plan 30,000, limit 45,000) | 43,027 without buffers and ties | top-pl-6 |
+| partition utilization | 58% | 58.1% routed (open, `signoff/pending`) | port-rt-4 |
+| channels between partitions | at most 10 um | 8.208 um | top-pl-6 |
+| partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 191.3 ps insertion, skew 15.8 ps; pclk 134.8 ps, skew 19.1 ps | port-rt-4 |
+| gate output arrival | 230 to 270 ps | 615.1 to 691.3 ps (placement estimate) | top-cts-2 |
+| core_clk insertion, block skew | 590 ps, 100 ps | 970.1 ps, 305.0 ps (placement estimate) | top-cts-2 |
+| lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
+| SLVT share | at most 35% | 0.0% at both levels | port-rt-4, top-pl-6 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.25% | port-rt-4 |
+| DRC and LVS | clean | partition clean | port-rt-4 |
+| scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 252 to 294; every chain of both levels shifts intact | port-rt-4, top-pl-6 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
+| coverage | 90% of lines and branches | top 98.6% and 96.8%, partition 99.4% and 97.8% | `signoff run --only coverage` |
 
-The bench passes all twelve runs at both levels. The mutant check passes at the top, where
-it notes 10 survivors, and misses at the partition with 22 of 30 mutants caught against 85%
-(listed in `signoff/pending`); each survivor still needs a sharper bench check. The project's own checks (`make scan-shift`,
-`make reset-xprop`) pass at the partition. At the top the reset check passes, and the scan
-shift has not yet run on a top placed with the 32-chain partition (listed in
-`signoff/pending`).
+The bench passes all twelve runs at both levels. The partition's mutant check catches 28 of 30.
+The top's caught 25 of 30 (bar 26) before the bench's last change, which catches the new
+survivor alone; the whole draw has not been run again since. The project's own checks
+(`make checks`, `make target-checks`) are described in `doc/verification.rst`.
 
 ## What is open
 
-- Top timing: the merge plans its lanes from the spine's second record stage in the same
-  cycle, and the placer spread that stage and the lane logic along the hop from the eastern
-  ports (top-gpl-2). The fix is a planning register held beside the merge, or a plan made a
-  cycle ahead from the first stage.
-- The merge's run-based round robin and its count of dropped port markers (review findings C1
-  and C3) landed after top-gpl-2 was synthesized; they add about 2,700 cells. Under all-port
-  overload the merge unit bench measures 12% of written lanes as loss markers (47.5% before).
-- The top's core_clk trunk, its trees, routing and GDS, and a whole `signoff run` at either
-  level have not been made. The partition's single sign-off groups (timing, layout, decks)
-  pass on port-rt-1 except 12 slew pins at FF, which the global route stage now repairs.
-- port-rt-1 routed the partition's RTL before the block clear and the watermark re-check.
-- Coverage has not been measured.
-- The merge unit bench fails its discard test at seeds 2, 7, 15 and 17 (a back-reference kept
-  whose target equals the watermark); the fault was there before this landing's merge changes
-  and is not yet fixed.
-- The top bench compares `MERGE_DROPS<i>` with the sum of the merge's marker counts, which a
-  dropped port marker now makes larger; no run has met that case yet.
+- The top's clock trunk (top-cts-2): each trunk stage costs about 45 ps per 100 um on the M5
+  estimate, and the farthest partition gate sits 828 um of trunk from the west-edge root, so
+  the gates arrive at 615 ps and later. The merge gate's tree over 3,184 sinks ends 200 ps
+  after the free taps' leaves. After the trees, the scan and reset inputs of mode `func` count
+  from the mean clock arrival and miss by up to 733 ps, and hold repair inserted 15,546
+  buffers for the skew. The next steps are the top's clocks on M6 and M7, the merge tree
+  balanced against the free taps, and those inputs timed from the clock pin.
+- The top is not routed, and no whole `signoff run` has been made at the top. The partition's
+  whole run is recorded in `runs/` once it has finished.
+- At the partition, sign-off's `rtl` check pairs 808 registers wrongly: the crossing FIFO's
+  storage is named as two words of 520 bits in the netlist and as eight entries of 130 in the
+  RTL (listed in `signoff/pending`). `equiv` passes.
+- Under bursts from several ports the merge drops some records below the memory's rate
+  (0.4 to 0.6% in the resync run at about 1.9 records/ns); a third FIFO entry a port would
+  cost about 3,000 to 4,000 cells (`doc/spec.rst`).
+- The partition's utilization is 58.1% against 58%.
 
 ## Tools
 
@@ -78,6 +80,8 @@ and `rumur` (Debian package) for `make model`.
 | `make place` | both levels from RTL through detailed placement |
 | `make ltc_port-handoff` | the partition to GDS and its hand-off views |
 | `make scan-shift`, `make reset-xprop` | the own scan shift and four-state reset simulations |
+| `make target-checks` | the own checks of flat timing, clock trees, utilization and channels, SLVT share and the lookup round trip |
+| `make ltc_top-handoff`, `make ltc_top-trunk` | the top's trunk, trees, routing and GDS, and the trunk and enable report |
 | `make model` | the Murphi models of the replay rules |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`),
