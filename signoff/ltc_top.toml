@@ -35,12 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
 
-# Scan ports and shift mode; the functional interfaces are the specification's
+# Scan ports and shift mode; the functional interfaces are the specification's.
+# In mode func the scan outputs carry nothing, and a chain's last register can
+# stand anywhere on the die, so they take no output delay.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
