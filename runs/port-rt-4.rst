@@ -37,3 +37,20 @@ electrical, corners and parasitics pass in both modes at SS and FF, and so do pl
 equiv, grid and lvs. structure and crossings fail, because the configuration lists no constant
 output, unread input or crossing scheme yet (12 constant record bits, ``pcs_block`` and
 ``scan_mode`` unread, 1,062 crossings unlisted). The remaining groups are in the run's report.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ltc_port.toml -j 4 --record`` on this database, after the structure and
+crossing entries were listed and the bench's last changes: 25 checks pass, among them bench,
+coverage, mutants (28 of 30), gatesim, equiv, slack, drc, lvs, ir (0.25%) and power
+(19.8 mW); one fails::
+
+    FAIL  rtl  808 of 8275 registers' next states differ from the RTL: u_fifo.storage_q[1][0], ...
+          861 registers of the RTL have no partner: u_fifo.storage_q[4][129], ...
+          625 registers of the final netlist have no partner: u_fifo.storage_q[0][131], ...
+
+Synthesis names the crossing FIFO's storage as two words of 520 bits, where the RTL has eight
+entries of 130, so the check pairs different bits. equiv (final netlist against synthesis)
+and gatesim (the bench on both netlists) pass. The run wrote the figures to
+``runs/signoff.csv``. The miss stands in ``signoff/pending``.
