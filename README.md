@@ -9,8 +9,8 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_port](runs/ltc_port_routed.png)
 
-The design is not signed off. The partition is routed to GDS and passes sign-off's timing,
-layout and decks groups. The top is placed and meets 889 ps there; its clock trunk is built,
+The design is not signed off. The partition is routed to GDS, and its whole sign-off run
+fails only the `rtl` check, on register names. The top is placed and meets 889 ps there; its clock trunk is built,
 but the gate outputs arrive at 615 to 691 ps against 230 to 270, and the top is not yet routed.
 
 ## Targets and results
@@ -55,8 +55,10 @@ of 70%), in the CI steps `ci-bench-port` and `ci-bench-top`. The project's own c
   from the mean clock arrival and miss by up to 733 ps, and hold repair inserted 15,546
   buffers for the skew. The next steps are the top's clocks on M6 and M7, the merge tree
   balanced against the free taps, and those inputs timed from the clock pin.
-- The top is not routed, and no whole `signoff run` has been made at the top. The partition's
-  whole run is recorded in `runs/` once it has finished.
+- The top is not routed, and no whole `signoff run` has been made at the top. Global route
+  of the top of top-cts-2 (on the RTL before the ring copy's last change) had not removed its
+  overflow after eight extra rounds in about 80 minutes and was stopped. The partition's
+  whole run (port-rt-4) passes 25 checks and fails one, `rtl`.
 - At the partition, sign-off's `rtl` check pairs 808 registers wrongly: the crossing FIFO's
   storage is named as two words of 520 bits in the netlist and as eight entries of 130 in the
   RTL (listed in `signoff/pending`). `equiv` passes.
