@@ -67,13 +67,13 @@ set_output_delay {*}$mem_outside -min 0 $axi_outputs
 # The chains shift only in mode shift (constraints/ltc_top_shift.sdc). In mode
 # func the scan inputs are held and the outputs are not observed, so both are
 # delayed against core_clk only to keep every endpoint constrained. The
-# outputs get the whole period, because a chain's last register can stand
+# outputs get nearly the whole period, because a chain's last register can stand
 # anywhere on the die while its port is on the west edge.
 set scan_inputs [get_ports {scan_in_top* scan_in_port*}]
 set scan_outputs [get_ports {scan_out_top* scan_out_port*}]
 set_input_delay {*}$core_outside -max 450 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 0 $scan_outputs
+set_output_delay {*}$core_outside -max 10 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # CROSSINGS

@@ -37,12 +37,12 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 
 # Scan ports and shift mode; the functional interfaces are the specification's.
 # In mode func the scan outputs carry nothing, and a chain's last register can
-# stand anywhere on the die, so they take no output delay.
+# stand anywhere on the die, so they take only 10 ps of output delay.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
