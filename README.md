@@ -66,6 +66,9 @@ of 70%), in the CI steps `ci-bench-port` and `ci-bench-top`. The project's own c
   (0.4 to 0.6% in the resync run at about 1.9 records/ns); a third FIFO entry a port would
   cost about 3,000 to 4,000 cells (`doc/spec.rst`).
 - The partition's utilization is 58.1% against 58%.
+- top-pl-6 ran on the RTL before the AXI writer's ring copy lost its load enable, and with the
+  func-mode scan outputs at 0 ps of output delay, where the constraints now give 10 ps
+  (sign-off wants a budget above zero). The top has not been placed again since.
 
 ## Tools
 
