@@ -152,8 +152,14 @@ build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/stamps/cts $$(BACKEND_NE
 	$$(call run,$(1),build/$(1)/logs/5_cts.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/$(1)/cts.tcl)
 build/$(1)/5_repair.odb: build/$(1)/5_cts.odb build/$(1)/stamps/repair
 	$$(call run,$(1),build/$(1)/logs/5_repair.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/repair.tcl)
+ifeq ($(1),ltc_top)
+build/$(1)/5_shift.odb: build/$(1)/5_repair.odb build/$(1)/stamps/shift
+	$$(call run,$(1),build/$(1)/logs/5_shift_SS.log,SHIFT_CORNER=SS SHIFT_SOURCE=5_repair SHIFT_STAGE=5_shift_SS $$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/shift_hold.tcl)
+	$$(call run,$(1),build/$(1)/logs/5_shift.log,SHIFT_CORNER=FF SHIFT_SOURCE=5_shift_SS SHIFT_STAGE=5_shift $$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/shift_hold.tcl)
+else
 build/$(1)/5_shift.odb: build/$(1)/5_repair.odb build/$(1)/stamps/shift
 	$$(call run,$(1),build/$(1)/logs/5_shift.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/shift_hold.tcl)
+endif
 build/$(1)/6_grt.odb: build/$(1)/5_shift.odb build/$(1)/stamps/grt
 	$$(call run,$(1),build/$(1)/logs/6_grt.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/global_route.tcl)
 build/$(1)/7_route.odb: build/$(1)/6_grt.odb build/$(1)/stamps/route

@@ -1,10 +1,22 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-# In mode shift every root mux passes scan_clk.
+# In mode shift every root mux passes scan_clk. Each mux output carries a
+# clock of its own, generated from scan_clk, so that each port group counts
+# from the registers behind its own mux: the core_clk trunk reaches its
+# registers about 500 ps after the mem_clk and pclk trees reach theirs.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 30 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set scan_roots [list core u_mux_core mem u_mux_mem]
+for {set port 0} {$port < 8} {incr port} {
+  lappend scan_roots pclk$port u_mux_pclk$port
+}
+foreach {name mux} $scan_roots {
+  # One clock for the registers behind this root mux, as above
+  create_generated_clock -name scan_$name -source [get_ports scan_clk] -combinational \
+    [get_pins $mux.u_and_or/Y]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -33,21 +45,54 @@ set_load 4 [all_outputs]
 set_load 10 [get_ports cfg_*]
 
 # PORTS
-# Every data port is timed against scan_clk with a fifth of the period
-# outside, the chain ends included.
-set scan_outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports {cfg_in_valid cfg_in_data* cfg_out_ready pcs* axi_awready axi_wready
-  axi_bvalid axi_bid* axi_bresp* scan_in_top* scan_in_port*}]
-set_input_delay {*}$scan_outside -max 2000 $data_inputs
-set_input_delay {*}$scan_outside -min 0 $data_inputs
-set_output_delay {*}$scan_outside -max 2000 [all_outputs]
-set_output_delay {*}$scan_outside -min 0 [all_outputs]
+# Every data port is timed against the registers of its own root mux, with
+# a fifth of the period outside, the chain ends included. The chains are
+# grouped by clock as in mode func: the top's chains 37 to 39 hold mem_clk
+# registers and each partition's chains 27 to 31 its pclk registers.
+set core_inputs {cfg_in_valid cfg_in_data* cfg_out_ready}
+set core_outputs {cfg_in_ready cfg_out_valid cfg_out_data*}
+for {set chain 0} {$chain < 37} {incr chain} {
+  lappend core_inputs "scan_in_top\[$chain\]"
+  lappend core_outputs "scan_out_top\[$chain\]"
+}
+for {set port 0} {$port < 8} {incr port} {
+  for {set chain 0} {$chain < 27} {incr chain} {
+    lappend core_inputs "scan_in_port${port}\[$chain\]"
+    lappend core_outputs "scan_out_port${port}\[$chain\]"
+  }
+}
+set mem_inputs {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* scan_in_top[37] scan_in_top[38]
+  scan_in_top[39]}
+set mem_outputs {axi_awvalid axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_wvalid
+  axi_wdata* axi_wstrb* axi_wlast axi_bready scan_out_top[37] scan_out_top[38] scan_out_top[39]}
+set port_groups [list core $core_inputs $core_outputs mem $mem_inputs $mem_outputs]
+for {set port 0} {$port < 8} {incr port} {
+  set inputs [list pcs${port}_*]
+  set outputs {}
+  for {set chain 27} {$chain < 32} {incr chain} {
+    lappend inputs "scan_in_port${port}\[$chain\]"
+    lappend outputs "scan_out_port${port}\[$chain\]"
+  }
+  lappend port_groups pclk$port $inputs $outputs
+}
+foreach {name inputs outputs} $port_groups {
+  set outside [at_mean_arrival scan_$name]
+  set_input_delay {*}$outside -max 2000 [get_ports $inputs]
+  set_input_delay {*}$outside -min 0 [get_ports $inputs]
+  set_output_delay {*}$outside -max 2000 [get_ports $outputs]
+  set_output_delay {*}$outside -min 0 [get_ports $outputs]
+}
 
 # RESETS
 # Asserted asynchronously and released through the reset synchronizers,
-# so bounded to one scan_clk period with no hold check.
+# so bounded to one scan_clk period with no hold check. Each counts from
+# its own root's clock, at the pin.
+set_input_delay -clock scan_core 0 [get_ports core_rst_n]
+set_input_delay -clock scan_mem 0 [get_ports mem_rst_n]
+for {set port 0} {$port < 8} {incr port} {
+  set_input_delay -clock scan_pclk$port 0 [get_ports pclk${port}_rst_n]
+}
 set reset_ports [get_ports {core_rst_n mem_rst_n pclk*_rst_n}]
-set_input_delay {*}$scan_outside 0 $reset_ports
 set_max_delay 10000 -ignore_clock_latency -from $reset_ports
 # Same reason as above.
 set_false_path -hold -from $reset_ports

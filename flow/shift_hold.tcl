@@ -9,7 +9,20 @@ source flow/report.tcl
 # buffers. The chain inputs, which count from the mean arrival over both
 # trees, lose hold to the later core_clk registers in the same way.
 set clock_tree_built 1
-read_db $out/5_repair.odb
+set source 5_repair
+set stage 5_shift
+
+# A level whose shift constraints generate a clock at each root mux repairs
+# one corner a session, SS and then FF. With both loaded, each generated
+# clock took the fast corner's latency up to its mux at SS, which showed
+# a hold miss of 189 ps from the pclk tree into the core_clk
+# synchronizers that a single corner does not have (run top-cts-5).
+if {[info exists ::env(SHIFT_CORNER)]} {
+  set corners [list $::env(SHIFT_CORNER)]
+  set source $::env(SHIFT_SOURCE)
+  set stage $::env(SHIFT_STAGE)
+}
+read_db $out/$source.odb
 read_libraries
 read_sdc constraints/${level}_shift.sdc
 set_kit_rc
@@ -96,5 +109,5 @@ if {[info exists legalize_displacement]} {
 check_placement -verbose
 global_connect
 
-write_db $out/5_shift.odb
-mode_report 5_shift shift
+write_db $out/$stage.odb
+mode_report $stage shift

@@ -40,6 +40,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
 
+# In mode shift each root mux's output carries a clock generated from scan_clk,
+# with scan_clk's period and uncertainty.
+[[timing.clock]]
+name = "scan_*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Scan ports and shift mode; the functional interfaces are the specification's.
 # In mode func the scan ports carry nothing. A chain's last register can stand
 # anywhere on the die, and the mem_clk chains' heads stand at the notch, so the
