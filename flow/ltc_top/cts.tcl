@@ -280,17 +280,9 @@ foreach iterm [$root_net getITerms] {
 puts "trunk: [llength $trunk_cells] buffers, $moved free sinks on [dict size $free_taps] taps"
 
 # TRUNK WIRES
-# The trunk's own nets take twice the width and spacing, to halve their
-# resistance, which sets most of the gates' arrival.
-create_ndr -name trunk_rule -spacing "$trunk_rule_layers *2" -width "$trunk_rule_layers *2"
-set wide_nets 0
-foreach inst $trunk_cells {
-  if {[string match trunk_* [$inst getName]]} {
-    assign_ndr -ndr trunk_rule -net [[[output_iterm $inst] getNet] getName]
-    incr wide_nets
-  }
-}
-puts "trunk: $wide_nets nets on the wide rule"
+# The trunk's nets keep the default width and spacing. On a rule of twice
+# both, the global router counted about 200 tracks of use in each gcell
+# that a trunk net crossed in the spine, where it needs two (run top-cts-5).
 
 # LEGALIZATION OF THE TRUNK
 # Trunk buffers and enable registers are legalized once and then locked, so
@@ -382,6 +374,7 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -dont_use_dummy_load \
+  -apply_ndr none \
   -repair_clock_nets
 
 # LEGALIZATION
