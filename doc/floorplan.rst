@@ -272,12 +272,7 @@ Each SRAM input needs room for about five hold buffers (50 ps of hold at every c
 29 um2, against 333 um2 of half channel beside it.
 
 The eight crossing SRAMs (8.36 x 28 um) stand in two columns of four against the notch's west
-inner edge, 2.16 um from it, facing each other across a 19.872 um channel. The columns start
-19.44 um above the spine, where the window columns start 4.32 um above it. The AW pins, the
-crossing SRAMs' read data and the eastern ports' records all meet west of the notch's corner,
-and with the columns down at the spine, M2 and M4 could not pass under them there: a global
-route of a placement at 0.45 density found 9,764 of its 24,941 overflow between x 200 and
-280 um and y 196 and 244 um, mostly on the gcells over and beside the columns (run top-cts-5). That channel holds the
+inner edge, 2.16 um from it, facing each other across a 19.872 um channel. That channel holds the
 capture buffer's SRAM-side registers and the AXI W registers, whose pins are just east of it on
 the notch edge, so ``axi_wready`` reaches its 580 load enables within about 30 um. The merge sits
 west of the crossing columns, between them and the window columns.
@@ -336,15 +331,12 @@ gates hang off a branch that halves east and west down to each gate, and the bra
 window and merge gates turns back west from a point chosen to give it about the same length.
 With the partitions 92.88 um wide, the farthest partition gate stands 828 um of trunk from the
 root. A repeated BUFx16f stage costs about 45 ps per 100 um at SS in LVT on M5 wires, so the
-trunk takes SLVT BUFx16f every 150 um, about 28 ps per 100 um on the M6 estimate with wires of
-twice the width and spacing (run top-cts-4). That still brings the partition gates' clock pins to about
+trunk takes SLVT BUFx16f every 150 um on M6 wires of twice the width and spacing, about 28 ps
+per 100 um on the M6 estimate. That still brings the partition gates' clock pins to about
 470 ps (run top-cts-3), and to 572 to 578 ps on the taller spine after the gate balance (run
 top-cts-4), so the window of 230 to 270 ps at the gate outputs and the 590 ps insertion cannot
-be met on this outline. The wide rule is no longer used: the global router counted about 200
-tracks of use in every gcell that a trunk net on it crossed, where the rule needs two, and
-overflowed along the trunk above port 3 (run top-cts-4). The tree builder's own half rule on
-the tree nets is left off too (``-apply_ndr none``). Without both, a global route of the same
-database started from 53,502 overflow instead of 61,439 (run top-cts-5).
+be met on this outline. The wide trunk wires also take a share of the spine's M6 tracks, and
+global route overflows along them above port 3 (run top-cts-4).
 
 After the trees, every tree is held back to the latest one, which is the merge gate's tree of
 3,184 sinks, by trim buffers at the roots of the top's trees and ahead of the partition gates.

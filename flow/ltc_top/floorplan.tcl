@@ -108,7 +108,7 @@ set crossings [instances_of fakeregfile_64x64 {^u_capture\.(?:g_slice\[(\d)\]\.u
 dict for {slice inst} $crossings {
   set column [expr {$slice / 4}]
   set x [expr {$column ? $east_column : $west_column}]
-  set y [expr {$half_height + $crossing_spine_gap + ($slice % 4) * ($crossing_height + $sram_stack_gap)}]
+  set y [expr {$half_height + $sram_spine_gap + ($slice % 4) * ($crossing_height + $sram_stack_gap)}]
   set orient [expr {$column ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list [on_grid $x $placement_grid] $y] -orientation $orient
 }

@@ -40,11 +40,6 @@ set window_west_offset 16.200
 set sram_channel 19.872
 set sram_back_gap 6.048
 set sram_spine_gap 4.320
-# The crossing columns stand higher, so that M2 and M4 pass under them
-# between the spine and the notch's corner, where the AW pins, the
-# crossing SRAMs' read data and the eastern ports' records meet (run
-# top-cts-5).
-set crossing_spine_gap 19.440
 set sram_stack_gap 2.160
 set crossing_notch_gap 2.160
 
@@ -89,11 +84,12 @@ set merge_input_margin 10.0
 # CLOCKS
 # The core_clk trunk: one buffer size throughout, repeated at most every
 # trunk_spacing um, so that every gate's path has about the same buffers.
-# Its buffers are SLVT, because the farthest gate stands 828 um of trunk
-# from the root (doc/floorplan.rst).
+# Its buffers are SLVT and its wires twice the width and spacing, because the
+# farthest gate stands 828 um of trunk from the root (doc/floorplan.rst).
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_spacing 150.0
 set free_tap_buffer BUFx16f_ASAP7_75t_SL
+set trunk_rule_layers M5:M7
 # A gate's own tap buffer stands this far above its clock pin, and the
 # branch back to the window and merge gates runs this far above the trunk.
 set gate_tap_offset 1.08
