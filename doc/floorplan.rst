@@ -318,6 +318,12 @@ link term from the spine to the northwest region and back (run top-pl-8). The ho
 counters then take their load value from the configuration register in one hop of up to
 650 um, which misses by about 40 ps at placement (run top-pl-9).
 
+Global placement runs at a target density of 0.45. At 0.60 it packed the northwest region's
+logic into about a third of the region around the merge and left its north part empty, and a
+global route of that placement started from 57,116 overflow. At 0.45 the same route started from
+24,941, and what remained lay west of the notch's corner and over the crossing columns, while
+the merge's worst setup path at placement fell from -204 to -363 ps (run top-cts-5).
+
 The spine's density limit is a blockage with a maximum density, which guides global placement
 only. The legalizer takes any blockage as closed, and this one stayed hard in the database
 although it was made soft, so global placement removes it once the cells have their places.
@@ -331,12 +337,15 @@ gates hang off a branch that halves east and west down to each gate, and the bra
 window and merge gates turns back west from a point chosen to give it about the same length.
 With the partitions 92.88 um wide, the farthest partition gate stands 828 um of trunk from the
 root. A repeated BUFx16f stage costs about 45 ps per 100 um at SS in LVT on M5 wires, so the
-trunk takes SLVT BUFx16f every 150 um on M6 wires of twice the width and spacing, about 28 ps
-per 100 um on the M6 estimate. That still brings the partition gates' clock pins to about
+trunk takes SLVT BUFx16f every 150 um, about 28 ps per 100 um on the M6 estimate with wires of
+twice the width and spacing (run top-cts-4). That still brings the partition gates' clock pins to about
 470 ps (run top-cts-3), and to 572 to 578 ps on the taller spine after the gate balance (run
 top-cts-4), so the window of 230 to 270 ps at the gate outputs and the 590 ps insertion cannot
-be met on this outline. The wide trunk wires also take a share of the spine's M6 tracks, and
-global route overflows along them above port 3 (run top-cts-4).
+be met on this outline. The wide rule is no longer used: the global router counted about 200
+tracks of use in every gcell that a trunk net on it crossed, where the rule needs two, and
+overflowed along the trunk above port 3 (run top-cts-4). The tree builder's own half rule on
+the tree nets is left off too (``-apply_ndr none``). Without both, a global route of the same
+database started from 53,502 overflow instead of 61,439 (run top-cts-5).
 
 After the trees, every tree is held back to the latest one, which is the merge gate's tree of
 3,184 sinks, by trim buffers at the roots of the top's trees and ahead of the partition gates.

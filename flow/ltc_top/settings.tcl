@@ -66,7 +66,10 @@ set scan_max_length 300
 set scan_edge west
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the placer packed the northwest region's logic into about a
+# third of it, and a global route of that placement started from 57,116
+# overflow; at 0.45 it started from 24,941 (run top-cts-5).
+set place_density 0.45
 # No routability mode. Its estimate spreads each net over its bounding box,
 # and the notch and the partitions have no horizontal tracks, so half the
 # tiles read as overflowed wherever the cells go: it ran all 40 rounds
@@ -84,12 +87,11 @@ set merge_input_margin 10.0
 # CLOCKS
 # The core_clk trunk: one buffer size throughout, repeated at most every
 # trunk_spacing um, so that every gate's path has about the same buffers.
-# Its buffers are SLVT and its wires twice the width and spacing, because the
-# farthest gate stands 828 um of trunk from the root (doc/floorplan.rst).
+# Its buffers are SLVT, because the farthest gate stands 828 um of trunk
+# from the root (doc/floorplan.rst).
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_spacing 150.0
 set free_tap_buffer BUFx16f_ASAP7_75t_SL
-set trunk_rule_layers M5:M7
 # A gate's own tap buffer stands this far above its clock pin, and the
 # branch back to the window and merge gates runs this far above the trunk.
 set gate_tap_offset 1.08
