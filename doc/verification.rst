@@ -360,7 +360,7 @@ level         mutants caught  control mutants caught  command
 ``ltc_top``   25 of 30        14 of 20                ``signoff run signoff/ltc_top.toml --only
                                                       mutants -j 2``
 ``ltc_port``  28 of 30        17 of 20                ``signoff run signoff/ltc_port.toml --only
-                                                      mutants -j 2``
+                                                      lock,design,bench,mutants -j 3``
 ============  ==============  ======================  =================================================
 
 The bars are 26 of 30 and 14 of 20, so the partition passes. The top's figure comes from
@@ -393,24 +393,75 @@ The partition stood at 24 of 30. Four of its survivors are now caught:
   ``WATERMARK`` check never ran. It now runs, also when the last loss lies more than 66,559
   numbers back, which port 0 of the ``watermark`` run meets at the end.
 
-These mutants of the partition's draw survive:
+The partition's figure was measured again on the current RTL and bench, with the same draw
+and the same five survivors, which are listed below. We worked each one through the RTL cycle
+by cycle against the interface document. None of them can show at the pins of the partition
+or the top a difference that the specification rules out, so no run was added for them.
 
 ==============================================  =============================================
-mutant                                          why no run sees it
+mutant                                          why no legal input shows it
 ==============================================  =============================================
-reset value of the formatter's own drop number  the register loads a new number in every
-(bit 4)                                         cycle out of reset and is read only with the
-                                                own-drop flag, which the same reset clears;
-                                                the record FIFO never drops anyway (see
-                                                Coverage)
-reset value of the framer's third stage valid   the stage holds no beat at reset, so the extra
-                                                valid carries nothing that a count or record
-                                                shows
-read-side handshake terms of the port FIFO      the other terms of the handshake cover them in
-(``read_zero_q``, ``read_clear``), control      every reset order that the reset runs drive
-one store entry's near write select of the      not analysed; the same change on entry 3 fails
-record FIFO, control                            every run
+bit 4 of the formatter's own drop number        the bit is inverted in every cycle, not only
+inverted (``own_drop_number_q``)                at reset, but the number is read only after
+                                                the record FIFO has dropped a record, and
+                                                that FIFO cannot drop
+framer's third stage valid set during the       the extra beat after the reset is empty, and
+framer's reset (``c3_valid``)                   it only lengthens ``busy``
+``read_pop`` stuck at 1 in the port FIFO's      the read side acknowledges, releases or parks
+``read_zero_q``, control                        up to two core cycles later
+``read_request_q`` stuck at 1 in the port       the extra pointer clear falls in the release
+FIFO's ``read_clear``, control                  state, where the pointer is already zero
+near select of store entry 1 in the guard of    the write select is one-hot, so the near and
+its far write, record FIFO, control             far selects of an entry are never set together
 ==============================================  =============================================
+
+The own drop number and the own drop flag load together in every cycle, and the number is used
+only where the flag is set, for the watermark and for the last lost number of the cause-0
+marker. The flag is set only when a group of records finds no room. The room check admits a
+group when the occupancy that it computes for the next cycle plus the group's size is at most
+6. A beat gives at most three records (for example the last data DW and the LCRC of a TLP with
+three DWs pending, then a DLLP), and the FIFO passes two a cycle. We walked every sequence of
+four-DW beats through the formatter's record count and that room check, with a beat or a
+bubble in every core cycle: TLPs of 5 to 40 DWs from every start DW, DLLPs in one beat or
+across two, IDL, EDB, EDS and every kind of framing loss with its cut record and marker. The
+occupancy ahead of a group never exceeds 3, so no group is ever cut. The formatter's unit bench
+also fails when a record is dropped from four-DW beats.
+
+The framer is reset by the core reset and by the FIFO's ``rd_down``, which stays high through a
+whole reset handshake or disable. Each of these lasts well over three core cycles, because the
+read side waits for the write side's answer through two synchronizers. From the second reset
+edge the framer's first stage holds no beat, so from the third every flag of the third stage is
+zero. With the mutant that stage stays valid through the reset and is passed on in the first
+cycle after the release. The empty beat runs down the holding delay and changes no record,
+counter, register or window access. It raises the partition's ``busy`` for 9 core cycles, one
+cycle after the crossing handshake has finished. We probed the partition's ``busy`` and its
+gate enable in a scratch simulation outside the testbench (which cannot look inside the DUT) on an idle enabled port.
+The gate closed 1 or 2 core cycles later after each of six pclk resets, and 4 or 5 cycles later
+after each of four enables. The busy term of the gate table follows the crossing handshake,
+whose end the interface document bounds only by the 24-cycle accept limit, so both closing
+times are allowed.
+
+With ``read_pop`` stuck in its branch, ``read_zero_q`` follows ``read_clear`` one cycle late
+instead of holding until the first pop. The settled flag is used only for the acknowledge, the
+release and the parked state, and each of these needs ``read_clear`` in the same cycle. The
+mutant therefore waits two cycles from the start of each clear, as the unmutated FIFO does
+whenever it has carried a beat since its previous clear. Nothing but that timing changes.
+
+With ``read_request_q`` stuck at 1, ``read_clear`` also holds while the write side's
+acknowledge is seen without a read request. The write side acknowledges only a request, and
+the read side drops its request only into its release state, which it leaves once the
+acknowledge has fallen. A release follows a settled pointer, so the extra clear finds the
+pointer at zero, and the release state pops nothing.
+
+A differential simulation of the FIFO alone, a scratch bench that is not kept in the repository, bore out both arguments. The unmutated FIFO and
+each of the two mutants took the same beats through eight seeds of 400 random pclk resets,
+core resets, disables and overlapping pairs. The second mutant matched in every cycle. The
+first delivered the same beats in the same order and differed only in ``fifo_busy``, for two
+cycles at the end of some disables.
+
+The mutated netlist keeps the near write of store entry 1 (write pointer at entry 1 or 0) and
+drops the near term only from the guard of its far write (pointer at entry 9 or 8).
+``write_select_q`` is reset one-hot and only rotates, so the two writes cannot coincide.
 
 These mutants of the top's draw survive, besides the one above:
 
