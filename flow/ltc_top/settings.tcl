@@ -130,9 +130,13 @@ set legalize_displacement {200 150}
 set max_fanout 64
 
 # ROUTING
-# Global route keeps 30% of every layer's tracks free, the same 70% use
-# from which the floorplan notes derive the spine height.
-set route_adjustment 0.3
+# Global route keeps 15% of every layer's tracks free. At 30%, the 70% use
+# from which the floorplan notes derive the spine height, the shift-stage
+# database started from 21,081 overflow around the notch's corner and the
+# crossing columns, and ten congestion rounds took 26 minutes on a similar
+# one; at 15% it started from 5,449 (run top-cts-5). The whole top uses
+# about a quarter of its tracks.
+set route_adjustment 0.15
 set route_slew_margin 25
 set route_iterations 64
 set antenna_rounds 3
