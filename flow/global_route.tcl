@@ -38,12 +38,15 @@ unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin 10
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+set setup_broken [expr {$route_setup_repair && [sta::worst_slack_cmd max] < 0}]
+if {$setup_broken || [sta::worst_slack_cmd min] < 0} {
   set slvt [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $slvt
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns \
-    -max_utilization $max_utilization
-  if {[sta::worst_slack_cmd max] < 0} {
+  if {$route_setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns \
+      -max_utilization $max_utilization
+  }
+  if {$route_setup_repair && [sta::worst_slack_cmd max] < 0} {
     unset_dont_use $slvt
     set_dont_use $dont_use_cells
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns \

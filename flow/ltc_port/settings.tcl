@@ -74,6 +74,7 @@ set route_adjustment 0.25
 # Slew margin of the repair on routed estimates, which put that net at least
 # 28% faster than the extracted route did
 set route_slew_margin 25
+set route_setup_repair 1
 set route_iterations 64
 set antenna_rounds 3
 

@@ -138,6 +138,10 @@ set max_fanout 64
 # about a quarter of its tracks.
 set route_adjustment 0.15
 set route_slew_margin 25
+# Setup is not repaired again on the routed estimates. At placement the
+# two repair passes took 3,700 moves for 20 ps on the merge's RTL-deep paths
+# (run top-cts-5), and on routed estimates each move costs more.
+set route_setup_repair 0
 set route_iterations 64
 set antenna_rounds 3
 
