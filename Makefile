@@ -213,6 +213,11 @@ ltc_top-picture: $(TOP)/4_place.odb
 	$(call run,ltc_top,$(TOP)/logs/def_4_place.log,DEF_STAGE=4_place $(call OPENROAD,ltc_top) flow/write_def.tcl)
 	$(PYTHON_EXE) flow/picture.py $(TOP)/4_place.def runs/ltc_top_placed.png $(abspath $(PORT)/ltc_port.lef)
 
+# The routed top's picture, wires only, with the partition from its abstract
+.PHONY: ltc_top-routed-picture
+ltc_top-routed-picture: $(TOP)/6_final.odb
+	$(PYTHON_EXE) flow/picture.py $(TOP)/6_final.def runs/ltc_top_routed.png $(abspath $(PORT)/ltc_port.lef) --wires
+
 # The top hands off its GDS, netlist, SPEF and both modes' constraints.
 $(TOP)/handoff/ltc_top_%.sdc: $(TOP)/6_final.odb constraints/ltc_top_%.sdc flow/write_sdc.tcl
 	$(call run,ltc_top,$(TOP)/logs/handoff_$*.log,SDC_MODE=$* $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/write_sdc.tcl)
