@@ -32,14 +32,18 @@ proc scan_load {net} {
 # Pin sides, layers and keep-outs of the floorplan, per level.
 set macro_halo_check 1.0
 set sram_channel_check 10.0
+# The scan port constraints give chains from the split index on the second
+# clock, and the others core_clk.
 if {$level eq "ltc_port"} {
   set planned_signal_layers M2-M6
   set planned_supply_pin_layer M6
   set top_pin_level 6
+  set chain_clock_split {27 pclk}
 } else {
   set planned_signal_layers M2-M7
   set planned_supply_pin_layer M9
   set top_pin_level 7
+  set chain_clock_split {37 mem_clk}
 }
 
 proc expected_side {name} {
@@ -268,6 +272,7 @@ if {[catch {
   set longest 0
   set chains 0
   set mixed {}
+  set misplaced {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "$scan_in_bus\[$chain\]"]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
@@ -293,10 +298,17 @@ if {[catch {
     if {[dict size $domains] > 1} {
       lappend mixed $chain
     }
+    lassign $chain_clock_split split second
+    set expected [expr {$chain >= $split ? $second : "core_clk"}]
+    if {[dict keys $domains] ne [list $expected]} {
+      lappend misplaced "$chain ([dict keys $domains], constrained as $expected)"
+    }
   }
   item [expr {$chains == $scan_chains}] "$chains of $scan_chains chains stitched"
   item [expr {$longest <= $scan_max_length}] "longest chain $longest flops, at most $scan_max_length" chain_length
   item [expr {[llength $mixed] == 0}] "chains in one clock domain each ([llength $mixed] mixed)"
+  item [expr {[llength $misplaced] == 0}] \
+    "chain clocks as the scan port constraints give them ([llength $misplaced] otherwise: [join $misplaced {, }])"
 } message]} {
   puts "FAIL  check could not run: $message"
   incr misses

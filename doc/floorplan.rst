@@ -533,6 +533,13 @@ and on anything it cannot read. We saw it fail on a copy of the placed partition
     FAIL  longest chain 429 flops, at most 300
     floorplan check: 2 misses
 
+It also holds each chain to the clock that the scan port constraints give it (the top's
+chains 37 to 39 ``mem_clk``, the partition's 27 to 31 ``pclk``, the others ``core_clk``). On a
+copy of the placed top with the inputs of chains 36 and 37 swapped it gave::
+
+    FAIL  chain clocks as the scan port constraints give them (2 otherwise: 36 (mem_clk,
+          constrained as core_clk), 37 (core_clk, constrained as mem_clk))
+
 ``make ci-place`` failed on its first run, because the buffers that timing-driven placement adds
 had no supply connection::
 
