@@ -174,8 +174,8 @@ build/$(1)/9_fill.odb: build/$(1)/8_antenna.odb build/$(1)/stamps/fill
 # and each corner's SPEF into the hand-off folder.
 build/$(1)/6_final.odb: build/$(1)/9_fill.odb build/$(1)/stamps/final
 	$$(call run,$(1),build/$(1)/logs/6_final.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/final.tcl)
-build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py
-	$$(call run,$(1),build/$(1)/logs/6_gds.log,$$(PYTHON_EXE) flow/stream.py build/$(1)/6_final.def $$@ $(1))
+build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $$(STREAM_BLOCKS_$(1))
+	$$(call run,$(1),build/$(1)/logs/6_gds.log,$$(STREAM_ENV_$(1)) $$(PYTHON_EXE) flow/stream.py build/$(1)/6_final.def $$@ $(1) $$(STREAM_LEFS_$(1)) $$(STREAM_BLOCKS_$(1)))
 
 .PHONY: $(1)-cts $(1)-repair $(1)-shift $(1)-grt $(1)-route $(1)-antenna $(1)-fill $(1)-final $(1)-gds
 $(1)-cts: build/$(1)/5_cts.odb
@@ -188,6 +188,13 @@ $(1)-fill: build/$(1)/9_fill.odb
 $(1)-final: build/$(1)/6_final.odb
 $(1)-gds: build/$(1)/6_final.gds
 endef
+
+# The top's stream merges the routed partition's GDS. The SRAMs ship a LEF
+# and no layout, so their cells stay empty.
+STREAM_LEFS_ltc_top = $(abspath $(PORT)/ltc_port.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+STREAM_BLOCKS_ltc_top = $(PORT)/6_final.gds
+STREAM_ENV_ltc_top = GDS_ALLOW_EMPTY='fakeregfile_.*'
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
@@ -218,10 +225,16 @@ ltc_top-picture: $(TOP)/4_place.odb
 ltc_top-routed-picture: $(TOP)/6_final.odb
 	$(PYTHON_EXE) flow/picture.py $(TOP)/6_final.def runs/ltc_top_routed.png $(abspath $(PORT)/ltc_port.lef) --wires
 
-# The top hands off its GDS, netlist, SPEF and both modes' constraints.
+# The top hands off its GDS, abstract, timing views one corner a session,
+# netlist, SPEF and both modes' constraints.
 $(TOP)/handoff/ltc_top_%.sdc: $(TOP)/6_final.odb constraints/ltc_top_%.sdc flow/write_sdc.tcl
 	$(call run,ltc_top,$(TOP)/logs/handoff_$*.log,SDC_MODE=$* $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/write_sdc.tcl)
-ltc_top-handoff: $(TOP)/6_final.gds $(foreach mode,func shift,$(TOP)/handoff/ltc_top_$(mode).sdc)
+$(TOP)/handoff/ltc_top_%.lib: $(TOP)/6_final.odb $(TOP)/stamps/views
+	$(call run,ltc_top,$(TOP)/logs/handoff_$*.log,VIEW_CORNER=$* VIEW_SOURCE=6_final $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/views.tcl)
+$(TOP)/handoff/ltc_top.lef: $(TOP)/handoff/ltc_top_SS.lib
+ltc_top-handoff: $(TOP)/6_final.gds $(TOP)/handoff/ltc_top.lef \
+  $(foreach corner,SS TT FF,$(TOP)/handoff/ltc_top_$(corner).lib) \
+  $(foreach mode,func shift,$(TOP)/handoff/ltc_top_$(mode).sdc)
 
 # Trunk and enable report of the top at its latest clock stage
 TRUNK_STAGE ?= 5_cts

@@ -8,23 +8,24 @@ connect it. Ports, registers and behaviour are in the interface document.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels under ``build/handoff/``:
+``make ltc_port-handoff`` and ``make ltc_top-handoff`` write the views of each level, and
+``make ltc_top-trunk TRUNK_STAGE=6_final`` the trunk report:
 
-==============================  =============================================================
-view                            content
-==============================  =============================================================
-``ltc_top.gds``                 layout, partitions merged in
-``ltc_top.lef``                 abstract with pins and obstructions up to M9
-``ltc_top_<corner>.lib``        timing model, one file per corner, each written in its own
-                                session
-``ltc_top.v``                   final netlist
-``ltc_top_<corner>.spef``       extracted parasitics
-``ltc_top_func.sdc``,           constraints by mode
-``ltc_top_shift.sdc``
-``ltc_port.*``                  the same views for the partition
-``trunk_report.txt``            arrival at every gate output and ``core_clk`` sink, and enable
-                                slack at every gate, at SS and FF
-==============================  =============================================================
+================================================  =================================================
+view                                              content
+================================================  =================================================
+``build/ltc_top/6_final.gds``                     layout, partitions merged in
+``build/ltc_top/handoff/ltc_top.lef``             abstract with pins and obstructions up to M9
+``build/ltc_top/handoff/ltc_top_<corner>.lib``    timing model for SS, TT and FF, each written in its
+                                                  own session from constraints without drivers
+``build/ltc_top/handoff/ltc_top.v``               final netlist
+``build/ltc_top/handoff/ltc_top_<corner>.spef``   extracted parasitics
+``build/ltc_top/handoff/ltc_top_<mode>.sdc``      constraints of modes ``func`` and ``shift``
+``build/ltc_port/6_final.gds``,                   the same views for the partition
+``build/ltc_port/handoff/ltc_port.*``
+``build/ltc_top/reports/6_final.trunk.txt``       arrival at every gate output and ``core_clk`` sink,
+                                                  and enable slack at every gate, at SS and FF
+================================================  =================================================
 
 Clocks and resets
 -----------------

@@ -20,8 +20,7 @@ options.lefdef_config.lef_files = (
     [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in vt_tags]
     + [os.path.abspath(name) for name in extra_lefs])
-cell_gds = ([os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in vt_tags]
-            + [os.path.abspath(name) for name in extra_gds])
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in vt_tags]
 
 # DEF, THEN CELL LAYOUTS
 # The LEF abstracts are emptied and filled again from the cells' GDS.
@@ -33,6 +32,14 @@ for cell in layout.each_cell():
         cell.clear()
 for name in cell_gds:
     layout.read(name)
+
+# A hardened block's GDS holds its own copies of the kit's cells and vias.
+# Read over the emptied abstract, each same-named cell takes the block's
+# copy, because adding to it would draw every kit cell twice.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+for name in extra_gds:
+    layout.read(os.path.abspath(name), block_options)
 
 stream = db.Layout()
 stream.dbu = layout.dbu
