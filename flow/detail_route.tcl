@@ -4,6 +4,37 @@ set clock_tree_built 1
 open_checkpoint $out/6_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PIN LAYERS
+# A level may move the pins that match a pattern to another horizontal
+# layer before routing, each centred on that layer's nearest track, with its
+# depth into the die kept.
+if {[info exists route_pin_layers]} {
+  set block [ord::get_db_block]
+  foreach {pattern layer_name} $route_pin_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set half [expr {[$layer getWidth] / 2}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set x0 [$box xMin]
+          set x1 [$box xMax]
+          set center [expr {([$box yMin] + [$box yMax]) / 2}]
+          set track [expr {$origin + round(double($center - $origin) / $step) * $step}]
+          odb::dbBox_destroy $box
+          odb::dbBox_create $bpin $layer $x0 [expr {$track - $half}] $x1 [expr {$track + $half}]
+          incr moved
+        }
+      }
+    }
+    puts "pin layers: $moved pins of $pattern on $layer_name"
+  }
+}
+
 # DETAILED ROUTE
 set drc_report $out/reports/7_route.drc.rpt
 detailed_route \

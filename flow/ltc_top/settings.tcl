@@ -142,6 +142,10 @@ set route_slew_margin 25
 # two repair passes took 3,700 moves for 20 ps on the merge's RTL-deep paths
 # (run top-cts-5), and on routed estimates each move costs more.
 set route_setup_repair 0
+# The AXI W pins on the notch's west inner edge move from M4 to M6. On M4
+# the router left 338 of them unreached behind the east crossing column,
+# which its wires cross on M6 only, and stopped (DRT-0206, run top-cts-5).
+set route_pin_layers {axi_w* M6}
 set route_iterations 64
 set antenna_rounds 3
 
