@@ -364,10 +364,15 @@ south                ``pcs<i>_*``, ``pclk<i>``, ``pclk<i>_rst_n``,              
 west                 ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``,      M4
                      ``scan_en`` in the spine; ``cfg_*`` beside the decoder;
                      ``scan_in_top``, ``scan_out_top`` beside partition 0
-notch, west edge     W channel: ``axi_wready``, ``axi_wvalid``, ``axi_wlast``,       M4
+notch, west edge     W channel: ``axi_wready``, ``axi_wvalid``, ``axi_wlast``,       M6
                      ``axi_wstrb``, ``axi_wdata``
 notch, south edge    ``mem_clk``, ``mem_rst_n``, AW and B channels                   M5
 ===================  ==============================================================  =========
+
+The W pins are placed on M4 and move to M6 at the start of detailed routing, each onto the
+nearest M6 track. Their wires cross the east crossing column on M6, the only horizontal layer
+over an SRAM, and with the pins on M4 the router reached 338 of the 579 through the via stacks
+in the 2 um between the column and the edge, then stopped (run top-cts-5).
 
 Layers
 ~~~~~~

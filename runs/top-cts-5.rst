@@ -131,3 +131,21 @@ buffers, and routed again in 1,536 s. On the routed estimates::
 
 The two hold misses are ``cfg_in_data[11]`` and ``cfg_in_data[5]`` into the decoder's input
 registers, which repair could not mend within its margin (RSZ-0064), as in top-cts-4.
+
+Detailed route
+--------------
+
+The first detailed route stopped at the end of its first iteration (15 minutes 38 seconds,
+31,047 violations)::
+
+    Error: axi_wdata[101] 1 pin not visited #guides = 24
+    Error: checkConnectivity break, net axi_wdata[100]
+    [ERROR DRT-0206] checkConnectivity error.
+
+383 nets were broken, all of the W channel: 338 of its 579 pins on M4 along the notch's west
+inner edge, spread over the whole edge. Every pin had five access points after pin access,
+and every broken wire reached the pin's position on M6, the only layer that crosses the east
+crossing column between the W registers and the pins, without the via stack down to M4 in
+the 2 um between the column and the edge. The route stage now moves the ``axi_w*`` pins to M6
+(centred on the nearest M6 track, depth kept) before routing. The second route passed the
+first iteration with 30,979 violations and went on.
