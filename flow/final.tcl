@@ -4,6 +4,19 @@ set clock_tree_built 1
 open_checkpoint $out/9_fill.odb
 global_connect
 
+# NET NAMES
+# Port buffering can leave a net inside the block with the name of a port
+# that now sits on another net, where several ports share one driver. The
+# netlist writer joins such a net to the port, so it takes a name of its own.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    puts "net names: [$net getName] renamed, its port is on [[$bterm getNet] getName]"
+    $net rename "[$net getName]_internal"
+  }
+}
+
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches. The netlist
 # leaves out taps and fillers, which have no function.
