@@ -10,9 +10,9 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
-top-cts-5   ``ltc_top``   global route,   -266.9 core_clk;  -188,820 core_clk;  -26.6 SS  0       n/a  11,763 um2 cells,
-                          detailed route  -196.4 mem_clk    -52,468 mem_clk     -20.6 FF               103,267 um2 macros
-                          running
+top-cts-5   ``ltc_top``   routed, GDS,    -326.0 core_clk;  -216,021 core_clk;  -36.6 FF  0       0    11,763 um2 cells
+                          SIGNOFF FAIL    -239.2 mem_clk    -80,166 mem_clk     -219.7                 at global route,
+                                                                                shift SS               103,267 um2 macros
 top-cts-4   ``ltc_top``   global route,   -164.1 core_clk;  -31,645 core_clk;   -3.1 FF   61.4k   n/a  11,171 um2 cells,
                           stopped         -45.3 mem_clk     -1,751 mem_clk                probe        103,267 um2 macros
 top-pl-9    ``ltc_top``   detailed place  -109.7 core_clk;  -8,973 core_clk;    not run   57.1k   n/a  10,182 um2 cells,

@@ -149,3 +149,68 @@ crossing column between the W registers and the pins, without the via stack down
 the 2 um between the column and the edge. The route stage now moves the ``axi_w*`` pins to M6
 (centred on the nearest M6 track, depth kept) before routing. The second route passed the
 first iteration with 30,979 violations and went on.
+
+The route converged to 0 violations in 14 iterations (3,356 s at 12 threads, about 16 GB);
+antenna repair found nothing (54 s), fill took 80 s. On the extracted route at SS, from the
+final report::
+
+    setup  core_clk  -326.0 ps (2,303 failing)   mem_clk  -239.2 ps (586 failing)
+    hold   core_clk   -34.4 ps SS, -23.9 ps FF (7 and 8 failing)
+
+The trunk report on the routed top (``make ltc_top-trunk TRUNK_STAGE=6_final``) gives gate
+outputs of 493 to 714 ps, insertion 1,042.9 ps and block skew 190.2 ps at SS (724.7 ps and
+148.5 ps at FF), with enable slack met at every gate.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ltc_top.toml -j 8 --out build/signoff/ltc_top`` on that database, 1 hour
+50 minutes::
+
+    SIGNOFF FAIL ltc_top (not signed off): 20 passed; failed: equiv, rtl, structure, crossings,
+    routing, ir, clocks, electrical, record; open: slack
+
+drc, lvs, grid, placement, macros, power, levels, bench, coverage, gatesim and mutants
+passed. Each failure now stands in ``signoff/pending``:
+
+=============  ==================================================================================
+check          figure
+=============  ==================================================================================
+slack          setup -326.0 ps at SS (2,890 of 28,129 endpoints); hold -36.6 ps at FF in mode func
+               (``cfg_in_data``), -219.7 ps at SS in mode shift (17 capture pointer synchronizer
+               first stages)
+electrical     ``u_mux_pclk7`` inputs at 5.97 ns of slew (``scan_mode``, unbuffered); 269 ports meet
+               logic with no buffer
+clocks         262.1 ps of clock pin slew at TT on 35 window bank read data registers
+ir             11.1% on VSS and 10.0% on VDD at the crossing SRAMs, with the M9 pins as sources
+crossings      two entries for the scan chains' ends match nothing
+routing        only the pending row ``ltc_top:routing``, which is now removed
+record         the run was made without ``--record``
+structure,     a loop and a driver fight on ``axi_wstrb[8]``, and 8 outputs different from the
+equiv, rtl     synthesized netlist and the RTL
+=============  ==================================================================================
+
+The last three checks came from the netlist writer, not from the layout. Port buffering left
+the net between the strobe logic and its two port buffers named ``axi_wstrb[8]``, while that
+port sits with five others on the buffered net, and ``write_verilog`` joined the two. The
+final stage now renames such a net (one at the top, none in the partition), and the final
+stage and stream were run again.
+
+While the run went on, a ``make`` of the routed picture started again from the tree stage,
+because the final script's edit changed the partition's stamp and its views were written
+again. It was stopped in global route; the tree, repair and shift databases it rewrote came
+out with the same sizes as before, and the routed databases were not touched.
+
+Not run on the routed top this session: the own flat-timing and clock-tree checks, the scan
+shift simulation on its final netlist, and an ECO stage for the hold misses.
+
+On the final database written again with the net renamed (``make ltc_top-gds``, final 283 s,
+stream 51 s), ``signoff run signoff/ltc_top.toml --only lock,structure,equiv,rtl -j 8 --out
+build/signoff/top_names`` gave::
+
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 90 s
+    PASS  rtl          6 of 6 items passed, 129 s
+
+The rename changes no shape, so the whole run's drc and lvs stand for the GDS streamed again;
+the whole run was not repeated.

@@ -7,16 +7,14 @@ TLPs and DLLPs, tracks the data link layer sequence numbers, folds a replayed TL
 512-bit AXI4 port. It is hardened on ASAP7 at a 1.125 GHz core clock in two levels: the
 partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
-![routed ltc_port](runs/ltc_port_routed.png)
+![routed ltc_top](runs/ltc_top_routed.png)
 
 The design is not signed off. The partition is routed to GDS and its whole sign-off run
-gives `SIGNOFF PASS` (port-rt-5). The top has a new outline with a taller spine (813.456 by
-432 um) and its chains stitched after the held registers, which cut the global route
-overflow of its placement by three quarters (top-grt-4). Its trunk and trees are built, but
-after the trees and repair it misses setup by up to 164 ps and the trunk targets by far
-(top-cts-4). Its global route still overflows beside the SRAM columns and along the trunk
-(61,439 before the congestion rounds, which did not clear it in 31 minutes). The top is not
-routed in detail, has no GDS and no whole sign-off run yet.
+gives `SIGNOFF PASS` (port-rt-5). The top is routed to GDS with no router violation, and its
+whole sign-off run in both modes at SS, TT and FF passes DRC, LVS, routing, the grid,
+placement, power, the bench, coverage and mutants, and fails timing, clock slew, electrical
+limits, IR drop and crossings, each listed in `signoff/pending` (top-cts-5). The merge misses
+setup by 326 ps on RTL-deep paths, and the trunk misses its targets by far on this outline.
 
 ## Targets and results
 
@@ -26,21 +24,21 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +25.9 ps routed; top -109.7 ps placed, -164.1 ps after the trees and repair (875 endpoints) | port-rt-5, top-pl-9, top-cts-4 |
-| pclk period | 1000 ps | partition WNS +179.9 ps routed; top +439.5 ps placed | port-rt-5, top-pl-9 |
-| mem_clk period | 1000 ps | top WNS -30.8 ps placed, -45.3 ps after the trees and repair (estimates) | top-pl-9, top-cts-4 |
-| hold at FF | 0 | partition +10.0 ps in mode func, +4.7 ps in mode shift, routed; top -3.1 ps on 3 `cfg_in_data` inputs after the shift stage | port-rt-5, top-cts-4 |
+| core_clk period | 889 ps | partition WNS +25.9 ps routed; top -326.0 ps routed (2,890 endpoints in mode func at SS, sign-off) | port-rt-5, top-cts-5 |
+| pclk period | 1000 ps | partition WNS +179.9 ps routed; top +327.9 ps routed | port-rt-5, top-cts-5 |
+| mem_clk period | 1000 ps | top WNS -239.2 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate) | top-cts-5 |
+| hold at FF | 0 | partition +10.0 ps in mode func, +4.7 ps in mode shift, routed; top -36.6 ps in mode func (25 endpoints, `cfg_in_data`), and -219.7 ps at SS in mode shift on 17 synchronizer first stages | port-rt-5, top-cts-5 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
 | top's own cells | about 15,000 (locked plan 30,000, limit 45,000) | 42,876 without buffers and ties at synthesis | top-pl-9 |
 | partition utilization | 58% | 57.6% routed | port-rt-5 |
 | channels between partitions | at most 10 um | 8.208 um | top-pl-9 |
 | partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 191.8 ps mean, skew 15.9 ps; pclk 131.2 ps mean, skew 17.2 ps | port-rt-5 |
-| gate output arrival | 230 to 270 ps | 544 to 604 ps (placement estimate, open) | top-cts-4 |
-| core_clk insertion, block skew | 590 ps, 100 ps | 882.4 ps, 131.9 ps (placement estimate, open) | top-cts-4 |
+| gate output arrival | 230 to 270 ps | 493 to 714 ps routed (open) | top-cts-5 |
+| core_clk insertion, block skew | 590 ps, 100 ps | 1042.9 ps, 190.2 ps routed (open) | top-cts-5 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
-| SLVT share | at most 35% | 0.0% in the partition, 2.3% at the top after repair | port-rt-5, top-cts-4 |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28% | port-rt-5 |
-| DRC and LVS | clean | partition clean | port-rt-5 |
+| SLVT share | at most 35% | 0.0% in the partition, 0.1% at the top after repair | port-rt-5, top-cts-5 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%; top 11.1% on VSS at the crossing SRAMs (estimate, open) | port-rt-5, top-cts-5 |
+| DRC and LVS | clean | both levels clean; top routed with 0 router violations | port-rt-5, top-cts-5 |
 | scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 252 to 294; all 296 shift through the top in simulation (shift-stage netlist) | port-rt-5, top-pl-9, top-cts-4 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
@@ -55,38 +53,41 @@ report and those checks.
 
 ## What is open
 
-- The top's clock targets (top-cts-4, `signoff/pending`). The gate outputs arrive at 544 to
-  604 ps against 230 to 270, the insertion is 882 ps against 590 and the block skew 132 ps
-  against 100, at SS on placement estimates. The farthest partition gate stands about 830 um
-  of trunk from the west-edge root, because the routed partition is 92.88 um wide where the
-  plan had 66, and every tree is held back to the merge gate's, which ends about 290 ps below
-  its gate. The outline cannot meet these targets as planned.
-- Setup at the top after the trees and repair: -164.1 ps on `core_clk` and -45.3 ps on
-  `mem_clk` (top-cts-4). The worst paths are the merge's lane selection behind the spine's
-  record valid bits (17 cells of logic, which met by 0.2 ps only at placement in top-pl-7),
-  `cfg_out_ready` into `cfg_out_data`, the window SRAMs' write data against their early
-  clocks, and the hold-off counters' load value, now 650 um from its configuration register.
-  The merge and the hold-off value want RTL stages.
-- In mode shift every port is timed against the mean arrival of all `scan_clk` registers,
-  which the core trunk sets at about 800 ps. The `mem_clk` and `pclk` chains and ports reach
-  their registers 250 to 600 ps earlier, so hold repair in mode shift put up to three delay
-  cells on each AXI output, which then miss setup in mode func by up to 109 ps. The shift
-  constraints need each port group referenced to its own root mux's registers.
-- The top's global route overflows beside the window columns and west of the crossing SRAMs,
-  where east-west wires can cross an SRAM on M6 only, and along the trunk's wide wires above
-  port 3: 61,439 before its congestion rounds, which did not clear it in 31 minutes
-  (top-cts-4). Detailed route, GDS and the top's whole `signoff run` wait for it. Of the
-  top's sign-off checks, `design`, `bench` and `mutants` pass in CI on this RTL, and
-  `coverage` and `size` passed on it in an earlier run.
-- Three mutants survive at the partition (port-rt-5): the formatter's drop number reset
-  value, the framer's `c3_valid` clear and the FIFO's `read_zero_q` clear. The bench needs
-  sharper checks there.
+Every miss of the top's whole sign-off run stands in `signoff/pending` with its figure and cause
+(top-cts-5, `doc/verification.rst` and `runs/top-cts-5.rst`).
+
+- Setup at the top, routed: -326.0 ps on `core_clk` in the merge's lane selection and
+  round-robin pointer behind the spine's record valid bits, which is RTL-deep and wants a
+  pipeline stage in the merge, and -239.2 ps on `mem_clk` from `axi_wready` into the crossing
+  SRAMs' read enables, whose clock pins the tree reaches about 150 ps before the registers.
+- Hold: 25 endpoints in mode func (`cfg_in_data` into the decoder, -36.6 ps at FF) and 17
+  first stages of the capture buffer's pointer synchronizers in mode shift (-219.7 ps at SS),
+  which the shift stage's wider margin does not yet match by name. An ECO stage on the
+  routed database is not written yet.
+- The trunk targets: gate outputs 493 to 714 ps against 230 to 270, insertion 1042.9 ps
+  against 590 and block skew 190.2 ps against 100. The farthest partition gate stands about
+  830 um of trunk from the west-edge root, because the routed partition is 92.88 um wide where
+  the plan had 66, and every tree is held back to the latest leaf. The outline cannot meet
+  these targets as planned.
+- Electrical limits and clock slew: `scan_mode` reaches the root muxes unbuffered (5.97 ns of
+  slew at `u_mux_pclk7`), 269 ports meet logic with no buffer, and 35 clock pins of the window
+  banks' read data registers see 262 ps of slew at TT.
+- Static IR drop at the top reads 11.1% at the crossing SRAMs with the top's M9 pins as
+  sources; the bump plan is not carried into the top's supply pins yet.
+- Two crossing entries for the scan chains' ends match nothing in the routed top, and the
+  run was made without `--record`.
+- The own flat-timing and clock-tree checks have not been run on the routed top.
 - Under bursts from several ports the merge drops some records below the memory's rate
   (0.4 to 0.6% in the resync run at about 1.9 records/ns); a third FIFO entry a port would
   cost about 3,000 to 4,000 cells (`doc/spec.rst`).
-- RTL freeze is not declared, since the top is not routed. The die outline is the L of
-  `doc/floorplan.rst`: a bounding box of 813.456 by 432 um with the northeast part from
-  x 271.296 um and y 216 um notched out, 234,306.43 um2, from the routed partitions at 57.6%.
+
+## RTL freeze
+
+The RTL is frozen as of run top-cts-5, the first pass of both levels to GDS and a whole
+sign-off run. Later RTL changes need a reason from a report, a review or a failing test; the
+merge's setup miss above is such a report. The die outline, from the routed partitions at
+57.6% utilization, is the L of `doc/floorplan.rst`: a bounding box of 813.456 by 432 um with
+the northeast part from x 271.296 um and y 216 um notched out, 234,306.43 um2.
 
 ## Tools
 
