@@ -588,7 +588,10 @@ make target                measures                                      seen to
                            the entry must also meet its own beat there
 =========================  ============================================  ============================================
 
-The top has no routed database yet, so these are the runs behind the table:
+On the routed top of run top-cts-5, ``partition-utilization`` (57.6%, channels 8.208 um) and
+``slvt-share`` (0.0% in the partition, 0.1% at the top) pass, and the trunk report gives the
+figures in ``signoff/pending``. ``flat-timing`` and ``clock-tree`` have not been run on the
+routed top yet. These are the earlier runs behind the table:
 
 * ``flat-timing`` and ``clock-tree`` on the routed partition alone (``FLAT_LEVEL=ltc_port``,
   its hand-off netlist and SPEF and its own constraints), where they give the figures of the
