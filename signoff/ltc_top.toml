@@ -108,20 +108,13 @@ names = ["axi_bid"]
 reason = "the writer uses one AXI ID, so B responses need no ID"
 
 # CROSSINGS
-# Listed first, so that a chain that ends on a synchronized register is taken here.
+# Listed first, so that a chain whose head is a synchronized register is taken here.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_port*.scan_out", "scan_in_port*"]
-to = ["scan_out_port*", "u_port*.scan_in"]
-reason = "both ends of the partitions' pclk scan chains: scan ports carry nothing in func, and the SDC gives them core_clk only to constrain them"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["*"]
-to = ["scan_out_top"]
-reason = "last flops of the top's mem_clk scan chains, whichever they are: scan outputs carry nothing in func, and the SDC gives them core_clk only to constrain them"
+from = ["scan_in_port*"]
+to = ["u_port*.scan_in"]
+reason = "heads of the partitions' pclk scan chains: scan inputs carry nothing in func, and the SDC gives them core_clk only to constrain them"
 
 [[crossing]]
 scheme = "reset"
