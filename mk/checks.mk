@@ -10,22 +10,29 @@ checks: scan-shift reset-xprop
 
 # CELL MODELS
 # The kit ships Verilog for RVT only. The L and SL copies differ in their
-# module names alone.
+# module names. In every copy, R included, a register's or latch's output
+# takes 50 ps: the models have no delays, so a register that sits behind
+# more clock buffers than the one before it in a chain took that one's new
+# value in the same time step, and the routed top's chains read 1 to 12
+# registers short. Clock gates keep their zero delay.
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v) $(wildcard $(KIT_VERILOG)/empty.v)
+STORAGE_OUTPUT_DELAY := 0.05
 
 build/dft_work/cells.f: $(KIT_MODELS) mk/checks.mk
 	@test -n "$(FLOW_HOME)" -a -f "$(KIT_VERILOG)/empty.v" || { echo "cell models: no kit Verilog under '$(KIT_VERILOG)'"; exit 1; }
 	@mkdir -p build/dft_work/cells
 	@rm -f $@.new
 	@for file in $(KIT_MODELS); do \
-	  echo $$file >> $@.new; \
-	  for vt in L SL; do \
+	  for vt in R L SL; do \
 	    copy=build/dft_work/cells/$$(basename $$file .v)_$$vt.v; \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $$file > $$copy; \
+	    sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' \
+	      -e 's/^\(\s*\)buf (\(QN*\), \(int_fwire_IQN*\));/\1buf #$(STORAGE_OUTPUT_DELAY) (\2, \3);/' $$file > $$copy; \
 	    echo $$copy >> $@.new; \
 	  done; \
 	done
+	@test $$(cat build/dft_work/cells/*_SEQ_*_R.v | grep -c 'buf #$(STORAGE_OUTPUT_DELAY) (Q') -ge 23 || \
+	  { echo "cell models: the storage cells' output buffers were not found"; exit 1; }
 	@mv $@.new $@
 
 # SCAN SHIFT
