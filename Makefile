@@ -37,6 +37,7 @@ SECTIONS_route := DESIGN ROUTING
 SECTIONS_antenna := DESIGN ROUTING
 SECTIONS_fill := DESIGN FINISH
 SECTIONS_final := DESIGN FINISH
+SECTIONS_eco := DESIGN PLACEMENT REPAIR ROUTING ECO FINISH
 
 # $(call stamp,LEVEL,STAGE,FILES): hash of the files and of the stage's
 # settings sections, rewritten only when it changes
@@ -172,8 +173,8 @@ build/$(1)/9_fill.odb: build/$(1)/8_antenna.odb build/$(1)/stamps/fill
 # The final database and GDS keep the names that both sign-off
 # configurations read. The final stage also writes the DEF, and the netlist
 # and each corner's SPEF into the hand-off folder.
-build/$(1)/6_final.odb: build/$(1)/9_fill.odb build/$(1)/stamps/final
-	$$(call run,$(1),build/$(1)/logs/6_final.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/final.tcl)
+build/$(1)/6_final.odb: build/$(1)/$$(FINAL_SOURCE_$(1)).odb build/$(1)/stamps/final
+	$$(call run,$(1),build/$(1)/logs/6_final.log,FINAL_SOURCE=$$(FINAL_SOURCE_$(1)) $$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/final.tcl)
 build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $$(STREAM_BLOCKS_$(1))
 	$$(call run,$(1),build/$(1)/logs/6_gds.log,$$(STREAM_ENV_$(1)) $$(PYTHON_EXE) flow/stream.py build/$(1)/6_final.def $$@ $(1) $$(STREAM_LEFS_$(1)) $$(STREAM_BLOCKS_$(1)))
 
@@ -196,7 +197,33 @@ STREAM_LEFS_ltc_top = $(abspath $(PORT)/ltc_port.lef) $(FLOW_HOME)/platforms/asa
 STREAM_BLOCKS_ltc_top = $(PORT)/6_final.gds
 STREAM_ENV_ltc_top = GDS_ALLOW_EMPTY='fakeregfile_.*'
 
+# The final stage reads the fill stage's database. The top's ECO below is
+# not yet in the chain: its first detailed route had not converged when this
+# was written (run top-eco-1), so the top's final stage still reads 9_fill.
+FINAL_SOURCE_ltc_port := 9_fill
+FINAL_SOURCE_ltc_top := 9_fill
+
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# ECO on the routed top (flow/ltc_top/eco.tcl), from the antenna stage's
+# database and the routed extraction: port buffers, the held scan inputs,
+# slow clock pin edges and hold in mode func at every corner; hold in mode
+# shift one corner a session; then the detailed route of the touched nets,
+# antenna repair and fill.
+build/ltc_top/stamps/eco: FORCE
+	$(call stamp,ltc_top,eco,$(BACKEND_COMMON_ltc_top) flow/ltc_top/eco.tcl constraints/ltc_top_shift.sdc)
+$(TOP)/9_eco.odb: $(TOP)/8_antenna.odb $(TOP)/stamps/eco
+	$(call run,ltc_top,$(TOP)/logs/9_eco_func.log,ECO_STEP=func ECO_CORNERS="SS TT FF" ECO_SOURCE=8_antenna ECO_STAGE=9_eco_func $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/ltc_top/eco.tcl)
+	$(call run,ltc_top,$(TOP)/logs/9_eco_shift_SS.log,ECO_STEP=shift ECO_CORNERS=SS ECO_SOURCE=9_eco_func ECO_STAGE=9_eco_shift_SS $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/ltc_top/eco.tcl)
+	$(call run,ltc_top,$(TOP)/logs/9_eco_shift_FF.log,ECO_STEP=shift ECO_CORNERS=FF ECO_SOURCE=9_eco_shift_SS ECO_STAGE=9_eco_edit $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/ltc_top/eco.tcl)
+	$(call run,ltc_top,$(TOP)/logs/9_eco_route.log,ECO_STEP=route ECO_SOURCE=9_eco_edit ECO_STAGE=9_eco $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/ltc_top/eco.tcl)
+.PHONY: ltc_top-eco
+ltc_top-eco: $(TOP)/9_eco.odb
+
+# The top's bump feed points into its sign-off configuration
+.PHONY: ltc_top-bump-sources
+ltc_top-bump-sources: $(TOP)/3_pdn.odb
+	python3 flow/bump_sources.py $(TOP)/reports/3_pdn.bumps.toml signoff/ltc_top.toml
 
 # Hand-off views of the routed partition, one corner or mode a session
 HANDOFF := $(PORT)/handoff

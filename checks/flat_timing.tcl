@@ -32,6 +32,20 @@ link_design $top
 # timed with the parasitics read after it.
 set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+# In mode shift the SDC holds scan_en at 1, which holds every clock gate's
+# SE, and OpenSTA passes no rising edge through an ICG whose SE is held: the
+# registers behind the gates would go untimed (10,455 scan_core endpoints of
+# 142,341 on the routed top). The constant moves to the scan flops' SE pins,
+# and the gates' SE pins stay free.
+if {$mode eq "shift" && [llength [get_ports -quiet scan_en]]} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+                      -filter "direction == input && name == SE"]
+  if {[llength $scan_enables] == 0} {
+    error "flat timing: no scan flop SE pins found"
+  }
+  set_case_analysis 1 $scan_enables
+}
 set spef_lines {}
 foreach entry $::env(FLAT_SPEF) {
   lassign [split $entry =] instance file

@@ -541,6 +541,28 @@ Decisions the bench makes where the interface document is open:
 * A block clear of the valid bits, like every other clear, is seen by a lookup later in its
   beat, so the TLP whose STP enters the new block is not a candidate.
 
+Scan shift and reset simulations
+--------------------------------
+
+``make scan-shift`` writes each level's netlist from the database that ``SCAN_STAGE`` names
+(the final one unless told), links every ``u_port<i>`` of the top to the partition's own
+netlist, and shifts a stretch of one PRBS-23 sequence through every chain in Icarus with
+``scan_mode`` and ``scan_en`` high and a 10 ns shift clock at ``scan_clk`` (at ``core_clk`` and
+``pclk`` for the partition alone). Each chain must return its pattern after exactly the length
+that the flow's chain report gives, inverted when that length is odd, since ``SDFHx1`` has only
+``QN``. ``make reset-xprop`` simulates each level's synthesized netlist from an unknown start,
+holds every reset for its 40 ns minimum and runs idle; no control output may be unknown after
+reset. Both were seen to fail on bad inputs: a broken chain, a register without reset and a
+missing netlist.
+
+The kit's cell models have no delays. On the routed top, whose core_clk registers sit behind
+the trunk, the regional gates and trees of different depths, 19 of the top's core_clk chains
+first read 1 to 12 registers short: a register behind more clock buffers than the one before it
+took that one's new value in the same time step. The copies of the models that both checks read
+now give every register's and latch's output 50 ps after its edge (clock gates keep zero), and
+with them all 296 chains of the routed top (top-cts-5, ``SCAN_STAGE=6_final``) and the 32 of the
+routed partition shift at their reported lengths, and the reset check passes at both levels.
+
 Own checks of the targets
 -------------------------
 
@@ -589,9 +611,17 @@ make target                measures                                      seen to
 =========================  ============================================  ============================================
 
 On the routed top of run top-cts-5, ``partition-utilization`` (57.6%, channels 8.208 um) and
-``slvt-share`` (0.0% in the partition, 0.1% at the top) pass, and the trunk report gives the
-figures in ``signoff/pending``. ``flat-timing`` and ``clock-tree`` have not been run on the
-routed top yet. These are the earlier runs behind the table:
+``slvt-share`` (0.0% in the partition, 0.1% at the top) pass, the trunk report gives the figures
+in ``signoff/pending``, and ``flat-timing`` and ``clock-tree`` run and fail with the figures of
+``runs/top-eco-1.rst``, listed in ``signoff/pending`` under ``flat-timing.ltc_top`` and
+``clock-tree.ltc_top``. In mode shift the first flat session timed only 10,455 of the
+top's 142,341 core_clk register inputs: the shift constraints hold ``scan_en`` at 1, which holds
+every clock gate's SE pin, and OpenSTA passes no rising edge through an ICG whose SE is held, so
+the registers behind the 17 regional gates went untimed. sign-off times them. The flat session
+now moves that constant from the port to the scan flops' SE pins in mode shift and leaves the
+gates' SE pins free. The flow's own shift stage has the same blind spot, which is why its
+repair never saw the -219.7 ps that sign-off reports; the ECO stage times it as the flat check
+does. These are the earlier runs behind the table:
 
 * ``flat-timing`` and ``clock-tree`` on the routed partition alone (``FLAT_LEVEL=ltc_port``,
   its hand-off netlist and SPEF and its own constraints), where they give the figures of the

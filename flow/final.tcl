@@ -1,7 +1,12 @@
 source flow/common.tcl
 source flow/report.tcl
 set clock_tree_built 1
-open_checkpoint $out/9_fill.odb
+# A level whose routed database takes an ECO names that stage's result.
+set source 9_fill
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+open_checkpoint $out/$source.odb
 global_connect
 
 # NET NAMES

@@ -10,6 +10,10 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-eco-1   ``ltc_top``   ECO edits;      -325.6 worst      -293,680 all        -0.3      n/a     43k  +277 port buffers,
+                          route not       of the edit       clocks, edit        func,                  19 clock and 43
+                          converged       session at SS     session             +10.0                  hold buffers
+                          (DRC: pass 1)                                         shift
 top-cts-5   ``ltc_top``   routed, GDS,    -326.0 core_clk;  -216,021 core_clk;  -36.6 FF  0       0    11,763 um2 cells
                           SIGNOFF FAIL    -239.2 mem_clk    -80,166 mem_clk     -219.7                 at global route,
                                                                                 shift SS               103,267 um2 macros

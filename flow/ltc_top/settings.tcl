@@ -149,6 +149,35 @@ set route_pin_layers {axi_w* M6}
 set route_iterations 64
 set antenna_rounds 3
 
+# ECO
+# Fixes on the routed top for the misses of its first whole sign-off run
+# (run top-cts-5): a buffer at every port, as in the partition; scan_mode
+# and scan_en, which case analysis holds, repeated to their loads; and a
+# buffer of their own for registers whose clock pin sees an edge slower than
+# sign-off's limit at TT on the extracted wires. The limit here is
+# sign-off's 60 ps less 5 ps for the difference between the flow's
+# extraction and sign-off's, which has not been measured.
+set eco_port_buffer BUFx4_ASAP7_75t_L
+set eco_held_inputs {scan_mode scan_en}
+# Slew and capacitance margin (%) of the ECO's design repair. At the global
+# route stage's 25% it found 9,763 nets on the extracted wires and buffered
+# 9,728 of them, far more than the 42 pins that sign-off found over the
+# limit, each one more net to route again.
+set eco_slew_margin 5
+# Hold misses that repair leaves take a delay cell at the register's pin,
+# at most this many rounds, while the pin's setup slack is at least the
+# reserve (ps): at SS the cell costs about twice what it gives at FF.
+set eco_hold_cell HB2xp67_ASAP7_75t_L
+set eco_hold_rounds 4
+set eco_hold_setup_reserve 60
+# The route step also routes again the nets of cells within this reach (um)
+# of a new or moved cell in its row, and tries the route this many times.
+set eco_neighbour_reach 1.0
+set eco_route_attempts 3
+set eco_clock_slew_corner TT
+set eco_clock_slew_limit 55
+set eco_clock_split_buffer BUFx4_ASAP7_75t_L
+
 # FINISH
 set fill_cells {}
 foreach tag $vt_tags {

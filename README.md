@@ -11,10 +11,12 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 The design is not signed off. The partition is routed to GDS and its whole sign-off run
 gives `SIGNOFF PASS` (port-rt-5). The top is routed to GDS with no router violation, and its
-whole sign-off run in both modes at SS, TT and FF passes DRC, LVS, routing, the grid,
-placement, power, the bench, coverage and mutants, and fails timing, clock slew, electrical
-limits, IR drop and crossings, each listed in `signoff/pending` (top-cts-5). The merge misses
-setup by 326 ps on RTL-deep paths, and the trunk misses its targets by far on this outline.
+whole recorded sign-off run in both modes at SS, TT and FF passes 24 checks, DRC, LVS, routing,
+the grid, placement, power, crossings, the bench, coverage and mutants among them, and leaves
+timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`
+(top-cts-5, recorded in top-eco-1). The merge misses setup by 326 ps on RTL-deep paths, and the
+trunk misses its targets by far on this outline. An ECO stage for the hold, slew and port-buffer
+misses is written and its first detailed route has not converged (top-eco-1).
 
 ## Targets and results
 
@@ -37,9 +39,9 @@ them are estimates.
 | core_clk insertion, block skew | 590 ps, 100 ps | 1042.9 ps, 190.2 ps routed (open) | top-cts-5 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
 | SLVT share | at most 35% | 0.0% in the partition, 0.1% at the top after repair | port-rt-5, top-cts-5 |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%; top 11.1% on VSS at the crossing SRAMs (estimate, open) | port-rt-5, top-cts-5 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%; top 11.1% on VSS at the crossing SRAMs, fed at the bumps (estimate, open) | port-rt-5, top-eco-1 |
 | DRC and LVS | clean | both levels clean; top routed with 0 router violations | port-rt-5, top-cts-5 |
-| scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 252 to 294; all 296 shift through the top in simulation (shift-stage netlist) | port-rt-5, top-pl-9, top-cts-4 |
+| scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 252 to 294; all 296 shift through the routed top in simulation (final netlists) | port-rt-5, top-pl-9, top-eco-1 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
 | coverage | 90% of lines and branches | top 98.6% and 96.8%, partition 99.4% and 97.8% | `signoff run --only coverage`, port-rt-5 |
@@ -53,30 +55,31 @@ report and those checks.
 
 ## What is open
 
-Every miss of the top's whole sign-off run stands in `signoff/pending` with its figure and cause
-(top-cts-5, `doc/verification.rst` and `runs/top-cts-5.rst`).
+Every miss of the top's whole sign-off run stands in `signoff/pending` with its figure and cause,
+and the own checks' misses under keys without a colon (`doc/verification.rst`,
+`runs/top-cts-5.rst`, `runs/top-eco-1.rst`).
 
 - Setup at the top, routed: -326.0 ps on `core_clk` in the merge's lane selection and
   round-robin pointer behind the spine's record valid bits, which is RTL-deep and wants a
   pipeline stage in the merge, and -239.2 ps on `mem_clk` from `axi_wready` into the crossing
   SRAMs' read enables, whose clock pins the tree reaches about 150 ps before the registers.
 - Hold: 25 endpoints in mode func (`cfg_in_data` into the decoder, -36.6 ps at FF) and 17
-  first stages of the capture buffer's pointer synchronizers in mode shift (-219.7 ps at SS),
-  which the shift stage's wider margin does not yet match by name. An ECO stage on the
-  routed database is not written yet.
+  first stages of the capture buffer's pointer synchronizers in mode shift (-219.7 ps at SS).
+  The shift misses sit behind the regional clock gates, which OpenSTA leaves untimed in the
+  flow's shift stage because `scan_en` holds their SE pins; the ECO stage times and mends them,
+  but its route is not finished (top-eco-1).
 - The trunk targets: gate outputs 493 to 714 ps against 230 to 270, insertion 1042.9 ps
-  against 590 and block skew 190.2 ps against 100. The farthest partition gate stands about
-  830 um of trunk from the west-edge root, because the routed partition is 92.88 um wide where
-  the plan had 66, and every tree is held back to the latest leaf. The outline cannot meet
-  these targets as planned.
+  against 590 and block skew 190.2 ps against 100; `mem_clk` insertion 378.3 ps against 350 and
+  skew 152.1 ps against 80. The farthest partition gate stands about 830 um of trunk from the
+  west-edge root, because the routed partition is 92.88 um wide where the plan had 66, and every
+  tree is held back to the latest leaf. The outline cannot meet these targets as planned.
 - Electrical limits and clock slew: `scan_mode` reaches the root muxes unbuffered (5.97 ns of
   slew at `u_mux_pclk7`), 269 ports meet logic with no buffer, and 35 clock pins of the window
-  banks' read data registers see 262 ps of slew at TT.
-- Static IR drop at the top reads 11.1% at the crossing SRAMs with the top's M9 pins as
-  sources; the bump plan is not carried into the top's supply pins yet.
-- Two crossing entries for the scan chains' ends match nothing in the routed top, and the
-  run was made without `--record`.
-- The own flat-timing and clock-tree checks have not been run on the routed top.
+  banks' read data registers see 262 ps of slew at TT. The ECO stage covers all three.
+- Static IR drop at the top reads 11.1% at the crossing SRAMs, with the bumps of the plan as
+  sources as with the M9 pins; the loss points to the grid over the crossing SRAM columns.
+- The ECO's detailed route: its first pass read 43,447 violations where the whole top's read
+  37,383, and it had not converged when this was written.
 - Under bursts from several ports the merge drops some records below the memory's rate
   (0.4 to 0.6% in the resync run at about 1.9 records/ns); a third FIFO entry a port would
   cost about 3,000 to 4,000 cells (`doc/spec.rst`).
@@ -87,7 +90,9 @@ The RTL is frozen as of run top-cts-5, the first pass of both levels to GDS and 
 sign-off run. Later RTL changes need a reason from a report, a review or a failing test; the
 merge's setup miss above is such a report. The die outline, from the routed partitions at
 57.6% utilization, is the L of `doc/floorplan.rst`: a bounding box of 813.456 by 432 um with
-the northeast part from x 271.296 um and y 216 um notched out, 234,306.43 um2.
+the northeast part from x 271.296 um and y 216 um notched out, 234,306.43 um2 of L. Sign-off's
+`die_area_um2` reads the bounding box, 351,413 um2 (351,412.99 = 813.456 x 432), and a goal on
+it holds that figure.
 
 ## Tools
 
@@ -106,6 +111,8 @@ and `rumur` (Debian package) for `make model`.
 | `make scan-shift`, `make reset-xprop` | the own scan shift and four-state reset simulations |
 | `make target-checks` | the own checks of flat timing, clock trees, utilization and channels, SLVT share and the lookup round trip |
 | `make ltc_top-handoff`, `make ltc_top-trunk` | the top's trunk, trees, routing and GDS, and the trunk and enable report |
+| `make ltc_top-eco` | the ECO stage on the routed top (not yet in the top's chain) |
+| `make ltc_top-bump-sources` | copies the power stage's bump feed points into `signoff/ltc_top.toml` |
 | `make signoff` | both levels to their hand-off, `signoff run` on each, the trunk report and the own checks |
 | `make model` | the Murphi models of the replay rules |
 
