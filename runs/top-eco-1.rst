@@ -47,9 +47,24 @@ Every pclk meets setup and hold in both modes. In mode shift that session timed 
 scan_core endpoints where mode func has 142,341: the shift constraints hold ``scan_en`` at 1,
 which holds every clock gate's SE, and OpenSTA passes no rising edge through an ICG whose SE is
 held, so the registers behind the 17 regional gates went untimed. sign-off times them. The
-check now moves the constant from the port to the scan flops' SE pins in mode shift; its
-figures after that change are in ``signoff/pending`` under ``flat-timing.ltc_top`` if the rerun
-finished, as stated there.
+check now moves the constant from the port to the scan flops' SE pins in mode shift, and its
+rerun there (``FLAT_MODES=shift``) times 142,438 scan_core endpoints:
+
+=====  ======  ==================================  ====================================
+mode   corner  scan_core hold                      scan_pclk4 to scan_pclk7 hold
+=====  ======  ==================================  ====================================
+shift  SS      -295.8 ps, 613 endpoints            -56.1 to -254.0 ps, 7 endpoints each
+shift  FF      -227.8 ps, 736 endpoints            -39.8 to -175.0 ps, 7 endpoints each
+=====  ======  ==================================  ====================================
+
+The worst run from each partition's pclk FIFO storage into its core_clk read registers
+(``u_port0/u_fifo.storage_q[2][98]`` to ``u_port0/rd_data[98]``, read in a session of its own with
+the same inputs): in mode shift the core_clk registers take their clock about 980 ps after
+``scan_clk``, through the trunk, and the pclk registers much earlier. Mode func treats these
+paths as asynchronous. They end on D pins of scan flops, which take SI while ``scan_en`` is 1,
+so they do not disturb shifting, but no exception covers them and the check counts them
+(``flat-timing.ltc_top``). sign-off, which reads the partition by its Liberty views, does not
+see paths inside it.
 
 ``make clock-tree`` on the same session's arrivals (func, SS): core_clk insertion 1042.9 ps and
 block skew 190.2 ps, as the trunk report; skew within each partition 15.9 ps; pclk insertion
@@ -108,11 +123,19 @@ Second trial, buffers only where a port met anything but a buffer (265 outputs, 
   an access point (DRT-1231, ``u_merge.entry_q[923]``'s SE). It stopped there again, on the same
   pin, after its first pass had reached 14,612 violations at half the die; the step removed that
   net's wires and ran the route again in the same session, which read 43,447 violations after its
-  first pass and about 35,000 a third of the way through its second, on 6 threads.
+  first pass, 18,929 after its second and 18,262 after its third, on 6 threads.
 
-That route had not converged when this record was written, so the ECO is not in the top's chain
-(``FINAL_SOURCE_ltc_top := 9_fill`` in the Makefile) and the misses it aims at stay in
-``signoff/pending``. The likely causes, not yet shown: the edit sessions' incremental global route
-of the touched nets starts from an empty grid, so their guides ignore the congestion of the
-nets that keep their wires, and the re-routed neighbours add 8,352 nets. The next trial should
-measure the violations by area from the router's report before changing either.
+The route then stopped on DRT-0206 (a pin not visited) on six port nets that it had routed again as neighbours:
+``pcs1_data[80]``, ``pcs4_data[63]``, ``pcs6_data[59]``, ``pcs6_data[74]``, ``scan_in_port2[28]`` and
+``axi_awaddr[26]``, about an hour into the step. The whole top's first route had read 10,136 after
+its second pass.
+
+So the ECO is not in the top's chain (``FINAL_SOURCE_ltc_top := 9_fill`` in the Makefile) and the
+misses it aims at stay in ``signoff/pending``. Likely causes, not yet shown: the edit sessions'
+incremental global route of the touched nets starts from an empty grid, so their guides ignore
+the congestion of the nets that keep their wires; the re-routed neighbours add 8,352 nets, port
+nets among them, whose pins the router reached only on the first route. Two changes follow from
+this run: leave port nets out of the neighbours, and read the violations by area from the
+router's report before the next trial. The other way is to make the same fixes in the flow's
+stages ahead of the detailed route (port buffers with the trees, ``scan_mode`` in the global-route
+repair, the gates' SE free in the shift stage) and route the top once more.

@@ -16,7 +16,7 @@ the grid, placement, power, crossings, the bench, coverage and mutants among the
 timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`
 (top-cts-5, recorded in top-eco-1). The merge misses setup by 326 ps on RTL-deep paths, and the
 trunk misses its targets by far on this outline. An ECO stage for the hold, slew and port-buffer
-misses is written and its first detailed route has not converged (top-eco-1).
+misses is written, and its first detailed route did not complete (top-eco-1).
 
 ## Targets and results
 
@@ -78,8 +78,12 @@ and the own checks' misses under keys without a colon (`doc/verification.rst`,
   banks' read data registers see 262 ps of slew at TT. The ECO stage covers all three.
 - Static IR drop at the top reads 11.1% at the crossing SRAMs, with the bumps of the plan as
   sources as with the M9 pins; the loss points to the grid over the crossing SRAM columns.
-- The ECO's detailed route: its first pass read 43,447 violations where the whole top's read
-  37,383, and it had not converged when this was written.
+- The ECO's detailed route: its passes read 43,447, 18,929 and 18,262 violations, and it then
+  stopped on six port nets that it had routed again (DRT-0206), so the ECO is not in the top's
+  chain (top-eco-1).
+- Flat timing in mode shift, with the clock gates timed, misses hold by up to 295.8 ps at SS on
+  613 endpoints, the worst from each partition's pclk FIFO storage into its core_clk read
+  registers' D pins, which a scan flop does not select while shifting (`flat-timing.ltc_top`).
 - Under bursts from several ports the merge drops some records below the memory's rate
   (0.4 to 0.6% in the resync run at about 1.9 records/ns); a third FIFO entry a port would
   cost about 3,000 to 4,000 cells (`doc/spec.rst`).
