@@ -148,7 +148,11 @@ if {$step eq "route"} {
   dict for {name inst} $neighbours {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      # A port's net keeps its wires unless an edit touched it: the route of
+      # top-eco-1 stopped on six port nets taken again as neighbours, whose
+      # pins it did not reach a second time (DRT-0206).
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
+          && [llength [$net getBTerms]] == 0} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
