@@ -459,10 +459,13 @@ extraction rules give them.
 
 ``flow/ltc_top/bumps.tcl`` names the bumps: the power stage writes each bump as five feed points
 along its M9 strap under the pad to ``build/ltc_top/reports/3_pdn.bumps.toml``, in the form that
-the sign-off configuration takes as ``power.sources`` (run ``ltc_top 3_pdn``: 135 VDD and 110
-VSS bumps, the difference being the rows that the L's edges cut off). The partition's share of
-the drop is 0.4% and the top's 1.6%. Neither is analyzed yet: the ir check runs on the routed
-levels.
+the sign-off configuration takes as ``power.sources``, and ``make ltc_top-bump-sources`` copies
+that list into ``signoff/ltc_top.toml`` (142 VDD and 130 VSS bumps on the current power stage,
+1,360 feed points, the difference being the rows that the L's edges cut off; an earlier power
+stage gave 135 and 110). The partition's share of the drop is 0.4% and the top's 1.6%. The
+routed partition reads 0.28% (port-rt-5); the routed top reads 11.1% on VSS at the crossing
+SRAMs whether it is fed at these bumps or at its M9 pins (top-eco-1), which points to the grid
+over the crossing SRAM columns.
 
 Scan
 ----

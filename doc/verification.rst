@@ -357,20 +357,20 @@ a mutant sits in the module, so all eight copies carry it.
 ============  ==============  ======================  =================================================
 level         mutants caught  control mutants caught  command
 ============  ==============  ======================  =================================================
-``ltc_top``   25 of 30        14 of 20                ``signoff run signoff/ltc_top.toml --only
-                                                      mutants -j 2``
+``ltc_top``   26 of 30        14 of 20                ``signoff run signoff/ltc_top.toml
+                                                      --record -j 8`` (whole run, top-eco-1)
 ``ltc_port``  28 of 30        17 of 20                ``signoff run signoff/ltc_port.toml --only
                                                       lock,design,bench,mutants -j 3``
 ============  ==============  ======================  =================================================
 
-The bars are 26 of 30 and 14 of 20, so the partition passes. The top's figure comes from
-a run on the AXI4 writer that copied the ring registers at each restart (before its copy in
-every cycle). Its ring copy brought a new mutant into the draw: bit 27 of the held ``aw_addr_q`` stuck at 1, which changes AWADDR
-only while AWVALID waits for AWREADY. Only ``axi_random`` stalls AWREADY, and its ring base
+The bars are 26 of 30 and 14 of 20, so both pass, the top exactly at both bars (one more of
+its mutants was proved equivalent). An earlier top draw stood at 25, on a run of the AXI4 writer
+that copied the ring registers at each restart (before its copy in every cycle). Its ring copy
+brought a new mutant into the draw: bit 27 of the held ``aw_addr_q`` stuck at 1, which changes
+AWADDR only while AWVALID waits for AWREADY. Only ``axi_random`` stalls AWREADY, and its ring base
 (ABCDEF0400h) had that bit set. The run now uses A543210400h, and the mutant, repeated alone
 on the same mutated netlist with ``+signoff_mutant=12``, fails ``axi_random`` with "AW changed
-or dropped while AWREADY was low". The full top draw was not run again after that change, so
-the top is expected at 26 of 30 but stands measured at 25. The partition's figure was
+or dropped while AWREADY was low". The partition's figure was
 measured with the full-window case on port 4. It now runs on port 5, where the top's draw
 puts more of its tracker mutants, and the three partition mutants that it catches were
 repeated alone on their mutated netlist and still fail ``resync``.
