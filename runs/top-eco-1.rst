@@ -130,12 +130,18 @@ The route then stopped on DRT-0206 (a pin not visited) on six port nets that it 
 ``axi_awaddr[26]``, about an hour into the step. The whole top's first route had read 10,136 after
 its second pass.
 
+A third route, with port nets left out of the neighbours (8,047 nets), stopped on the same SE
+pin at half its first pass (14,447 violations), and its second attempt stopped in its first pass
+on DRT-0206 on ``pcs0_data[71]``, about 35 minutes into the step. That port net was not among
+the neighbours, so it can only have lost its wires in an edit session (a pin of it changed or a
+cell on it moved), and its guides came from that session's incremental global route.
+
 So the ECO is not in the top's chain (``FINAL_SOURCE_ltc_top := 9_fill`` in the Makefile) and the
 misses it aims at stay in ``signoff/pending``. Likely causes, not yet shown: the edit sessions'
 incremental global route of the touched nets starts from an empty grid, so their guides ignore
 the congestion of the nets that keep their wires; the re-routed neighbours add 8,352 nets, port
-nets among them, whose pins the router reached only on the first route. Two changes follow from
-this run: leave port nets out of the neighbours, and read the violations by area from the
-router's report before the next trial. The other way is to make the same fixes in the flow's
+nets among them, whose pins the router reached only on the first route. Leaving port nets out of
+the neighbours was not enough, so the ports' own nets need guides that reach their pins, and the
+violations should be read by area from the router's report before the next trial. The other way is to make the same fixes in the flow's
 stages ahead of the detailed route (port buffers with the trees, ``scan_mode`` in the global-route
 repair, the gates' SE free in the shift stage) and route the top once more.

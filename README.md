@@ -79,8 +79,9 @@ and the own checks' misses under keys without a colon (`doc/verification.rst`,
 - Static IR drop at the top reads 11.1% at the crossing SRAMs, with the bumps of the plan as
   sources as with the M9 pins; the loss points to the grid over the crossing SRAM columns.
 - The ECO's detailed route: its passes read 43,447, 18,929 and 18,262 violations, and it then
-  stopped on six port nets that it had routed again (DRT-0206), so the ECO is not in the top's
-  chain (top-eco-1).
+  stopped on six port nets that it had routed again (DRT-0206); a third route with port nets
+  kept stopped on another port net that an edit had touched. The ECO is not in the top's chain
+  (top-eco-1).
 - Flat timing in mode shift, with the clock gates timed, misses hold by up to 295.8 ps at SS on
   613 endpoints, the worst from each partition's pclk FIFO storage into its core_clk read
   registers' D pins, which a scan flop does not select while shifting (`flat-timing.ltc_top`).
