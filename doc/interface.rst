@@ -315,7 +315,8 @@ Each core cycle the merge writes up to four records into the capture buffer, eac
 is followed by lane 0 of the next word, and a word is complete when its lane 3 is written.
 Ports are served in round-robin order, each with both of its entries, older first. The pointer
 moves once every 32 writing cycles (cycles in which the merge writes a record), past the last port
-served in that cycle, or onto it when that port kept an entry for want of lanes. Holding the
+served in that cycle, or onto it when that port kept an entry for want of lanes; the move takes
+effect from the second cycle after that writing cycle. Holding the
 pointer lets the ports it points at keep up under overload, so the other ports drop in long runs
 behind one marker each. The first port in order with records is always served whole, so the
 pointer passes at least one such port per move, and a port with records is served within

@@ -387,7 +387,11 @@ SRAM rows, continuing from the last lane written, so the buffer's 64-bit slices 
 under construction and no open or output word is kept in flops. A word is complete when its
 lane 3 is written. A port's records of one cycle land in neighbouring lanes, so at most one
 of them goes to an even lane and one to an odd lane, and each lane selects among eight ports
-rather than sixteen records. The merge writes
+rather than sixteen records. The round-robin pointer is not on that path: the lane plan of each
+cycle (the records ahead of each port, the entries each port takes, the total) is held in
+registers, and the pointer's move is found from them one cycle later. Found in the planning
+cycle, the move came after the prefix sum, 257 ps short of the period at SS even with ideal
+clocks on the routed top (top-cts-5), the worst path of the top. The merge writes
 only while the capture buffer has room for five more words, which covers the records already
 planned when the room flag falls.
 

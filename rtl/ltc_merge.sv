@@ -115,7 +115,12 @@ module ltc_merge (
   logic [LANES-1:0]              lane_write_q;
   logic [1:0]                    fill_q;     // next lane of the open row
   logic [PORTS-1:0]              upper_q;    // ports at or after the round-robin pointer
-  logic [$clog2(RUN)-1:0]        run_q;      // writing cycles since the pointer moved
+  logic [$clog2(RUN)-1:0]        run_q;      // writing cycles since the pointer moved, one cycle behind
+  logic [PORTS-1:0][3:0]         plan_ahead_q;   // the last cycle's lane plan, for the pointer
+  logic [PORTS-1:0]              plan_first_q;
+  logic [PORTS-1:0]              plan_second_q;
+  logic [PORTS-1:0]              plan_partial_q;
+  logic [3:0]                    plan_total_q;
 
   // ROOM STATE
   logic                          room_q;     // room flag of the last cycle
@@ -503,17 +508,26 @@ module ltc_merge (
   // when it keeps an entry for want of lanes, once every RUN writing cycles.
   // Holding it lets the ports it points at keep up under overload, so the
   // others drop in long runs behind one marker each.
+  // The move is found from the lane plan of the deciding cycle as registers
+  // hold it, and takes effect one edge later than that cycle's lanes: the
+  // planning path from the ports' valid bits through the prefix sum left no
+  // time for the pointer's compare and OR behind it. The run count follows
+  // the planned lanes, so it counts the same writing cycles one cycle late.
   logic [PORTS-1:0] last_port;
   logic [PORTS-1:0][3:0] port_end;
   logic [PORTS-1:0] upper_next;
+  logic             writing;          // the lanes of this cycle hold a record
+  logic             move;
 
   always_comb begin
+    writing = |lane_select_q;
+    move = writing && (run_q == $clog2(RUN)'(RUN - 1));
     for (int p = 0; p < PORTS; p++) begin
-      port_end[p] = count_add(ahead[p], {2'b00, take_second[p], take_first[p]});
-      last_port[p] = take_first[p] & (port_end[p] == total);
+      port_end[p] = count_add(plan_ahead_q[p], {2'b00, plan_second_q[p], plan_first_q[p]});
+      last_port[p] = plan_first_q[p] & (port_end[p] == plan_total_q);
     end
     for (int p = 0; p < PORTS; p++) begin
-      upper_next[p] = last_port[p] & partial[p];
+      upper_next[p] = last_port[p] & plan_partial_q[p];
       for (int q = 0; q < p; q++) begin
         upper_next[p] = upper_next[p] | last_port[q];
       end
@@ -547,13 +561,21 @@ module ltc_merge (
         keep_first_q[p]  <= ~free_next[p][0];
         keep_second_q[p] <= ~free_next[p][1];
       end
-      if (|take_first) begin
+      if (writing) begin
         run_q <= run_q + 1'b1;
       end
-      if (|take_first && run_q == $clog2(RUN)'(RUN - 1)) begin
+      if (move) begin
         upper_q <= upper_next;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    plan_ahead_q   <= ahead;
+    plan_first_q   <= take_first;
+    plan_second_q  <= take_second;
+    plan_partial_q <= partial;
+    plan_total_q   <= total;
   end
 
   // LANE DATA
