@@ -31,6 +31,7 @@ SECTIONS_place := DESIGN PLACEMENT
 SECTIONS_views := DESIGN
 SECTIONS_cts := DESIGN CLOCKS
 SECTIONS_repair := DESIGN PLACEMENT REPAIR
+SECTIONS_vt := DESIGN PLACEMENT REPAIR
 SECTIONS_shift := DESIGN PLACEMENT REPAIR
 SECTIONS_grt := DESIGN PLACEMENT REPAIR ROUTING
 SECTIONS_route := DESIGN ROUTING
@@ -154,8 +155,13 @@ build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/stamps/cts $$(BACKEND_NE
 build/$(1)/5_repair.odb: build/$(1)/5_cts.odb build/$(1)/stamps/repair
 	$$(call run,$(1),build/$(1)/logs/5_repair.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/repair.tcl)
 ifeq ($(1),ltc_top)
-build/$(1)/5_shift.odb: build/$(1)/5_repair.odb build/$(1)/stamps/shift
-	$$(call run,$(1),build/$(1)/logs/5_shift_SS.log,SHIFT_CORNER=SS SHIFT_SOURCE=5_repair SHIFT_STAGE=5_shift_SS $$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/shift_hold.tcl)
+# The top's failing paths take SLVT cells after repair (flow/ltc_top/vt_swap.tcl).
+build/$(1)/stamps/vt: FORCE
+	$$(call stamp,$(1),vt,$$(BACKEND_COMMON_$(1)) flow/$(1)/vt_swap.tcl)
+build/$(1)/5_vt.odb: build/$(1)/5_repair.odb build/$(1)/stamps/vt
+	$$(call run,$(1),build/$(1)/logs/5_vt.log,$$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/$(1)/vt_swap.tcl)
+build/$(1)/5_shift.odb: build/$(1)/5_vt.odb build/$(1)/stamps/shift
+	$$(call run,$(1),build/$(1)/logs/5_shift_SS.log,SHIFT_CORNER=SS SHIFT_SOURCE=5_vt SHIFT_STAGE=5_shift_SS $$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/shift_hold.tcl)
 	$$(call run,$(1),build/$(1)/logs/5_shift.log,SHIFT_CORNER=FF SHIFT_SOURCE=5_shift_SS SHIFT_STAGE=5_shift $$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/shift_hold.tcl)
 else
 build/$(1)/5_shift.odb: build/$(1)/5_repair.odb build/$(1)/stamps/shift
@@ -181,6 +187,10 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $$(STREAM_BLOCKS_$
 .PHONY: $(1)-cts $(1)-repair $(1)-shift $(1)-grt $(1)-route $(1)-antenna $(1)-fill $(1)-final $(1)-gds
 $(1)-cts: build/$(1)/5_cts.odb
 $(1)-repair: build/$(1)/5_repair.odb
+ifeq ($(1),ltc_top)
+.PHONY: $(1)-vt
+$(1)-vt: build/$(1)/5_vt.odb
+endif
 $(1)-shift: build/$(1)/5_shift.odb
 $(1)-grt: build/$(1)/6_grt.odb
 $(1)-route: build/$(1)/7_route.odb

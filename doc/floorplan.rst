@@ -138,6 +138,18 @@ leave. Setup repair keeps a 10 ps margin and hold repair 15 ps, because routing 
 from hold after repair on placement parasitics (run port-rt-1), and hold inside a block reads a
 few ps worse in flat timing across both levels than in the block alone.
 
+At the top, repair leaves the worst paths hundreds of ps short (top-cts-5: -276.7 ps at SS),
+and its sizing moves gained little on them. A stage of the top's own (``5_vt``,
+``flow/ltc_top/vt_swap.tcl``) then gives each logic cell and buffer on a path whose slack is
+under 20 ps the SLVT cell of the same function and size, on the same footprint, round by round
+along the worst path of each endpoint, up to 30% of the top's cells (the requirements allow
+35%). Registers, clock gates and clock tree cells keep their Vt. On the repaired database of
+top-cts-5, eight rounds swapped 12,169 cells (16.3% SLVT) and moved the worst setup slack at SS
+from -275.4 ps to +20.1 ps on placement parasitics; the hold repair that follows in the same
+stage read the configuration inputs into the decoder at -92.6 ps, where the repair stage's
+report had -54.3 ps at FF before the swap, and could not mend them within the setup margin
+(RSZ-0064). Both figures are from that probe, not from a routed run.
+
 Mode ``shift`` needs a repair of its own. There ``scan_clk`` drives both trees, so the path
 from a ``pclk`` register into the first stage of a ``core_clk`` synchronizer is a path of one
 clock with a hold check. Mode ``func`` drops hold between its asynchronous clocks, and the

@@ -121,6 +121,15 @@ set hold_margin 10
 # its 20,000 cells along the partitions' south pins and beside the crossing
 # SRAMs, and global route did not converge.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Logic cells on paths whose setup slack after repair is under vt_swap_slack
+# (ps, a reserve for the routed wires) take their SLVT cells, in up to
+# vt_swap_rounds rounds, until SLVT holds vt_swap_max_share of the level's
+# cells (flow/ltc_top/vt_swap.tcl).
+set vt_swap_slack 20
+set vt_swap_rounds 8
+set vt_swap_max_share 0.30
+# Inputs that case analysis holds in both modes, repaired in the same stage
+set held_inputs {scan_mode scan_en}
 # Chain inputs and synchronizer first stages in mode shift, as in the
 # partition
 set shift_hold_margin 25
