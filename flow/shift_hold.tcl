@@ -30,6 +30,24 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# CLOCK GATES
+# The shift constraints hold scan_en at 1, which holds every clock gate's
+# SE, and OpenSTA passes no rising edge through an ICG whose SE is held: the
+# registers behind the top's 17 gates went untimed here, and sign-off read
+# hold at -219.7 ps at SS on synchronizer first stages behind the merge gate
+# (run top-cts-5). Where a level has clock gates, the constant moves from the
+# port to the scan flops' SE pins, and the gates' SE pins stay free.
+if {[llength [get_cells -quiet -filter "ref_name =~ ICG*"]]} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] \
+                      -filter "direction == input && name == SE"]
+  if {[llength $scan_enables] == 0} {
+    error "shift hold: no scan flop SE pins found"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "shift hold: scan_en held at [llength $scan_enables] scan flop SE pins, clock gates free"
+}
+
 # First the margin of mode func, on every path, with the level's delay
 # cells free as in the repair stage.
 if {[info exists hold_delay_cells]} {
