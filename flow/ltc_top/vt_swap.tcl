@@ -128,6 +128,10 @@ for {set round 1} {$round <= $vt_swap_rounds && !$full} {incr round} {
       break
     }
   }
+  # A swapped cell's nets keep no estimate of their wires until they are
+  # estimated again, and timed without them the first trial read +20.1 ps
+  # where the stage's report, estimated again, read -159.9 ps.
+  estimate_parasitics -placement
   puts [format "vt swap round %d: %d paths within %.0f ps, %d cells swapped" $round [llength $paths] \
     $vt_swap_slack $swapped_now]
   slack_line "vt swap round $round"
@@ -141,9 +145,7 @@ if {$full} {
 
 # HOLD
 # A faster cell on a shared stretch can shorten a hold path too, so hold is
-# repaired again as in the repair stage, with scan_en free. The swapped
-# cells' pins take new loads and drives, so the wires are estimated again.
-estimate_parasitics -placement
+# repaired again as in the repair stage, with scan_en free.
 unset_case_analysis [get_ports scan_en]
 if {[info exists hold_delay_cells]} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
