@@ -143,12 +143,14 @@ and its sizing moves gained little on them. A stage of the top's own (``5_vt``,
 ``flow/ltc_top/vt_swap.tcl``) then gives each logic cell and buffer on a path whose slack is
 under 20 ps the SLVT cell of the same function and size, on the same footprint, round by round
 along the worst path of each endpoint, up to 30% of the top's cells (the requirements allow
-35%). Registers, clock gates and clock tree cells keep their Vt. On the repaired database of
-top-cts-5, eight rounds swapped 12,169 cells (16.3% SLVT) and moved the worst setup slack at SS
-from -275.4 ps to +20.1 ps on placement parasitics; the hold repair that follows in the same
-stage read the configuration inputs into the decoder at -92.6 ps, where the repair stage's
-report had -54.3 ps at FF before the swap, and could not mend them within the setup margin
-(RSZ-0064). Both figures are from that probe, not from a routed run.
+35%). Registers, clock gates and clock tree cells keep their Vt. The wires are estimated again
+after each round, since a swapped cell's nets otherwise keep no estimate (a first trial without
+it read +20.1 ps where the stage's own report read -159.9 ps). In run top-vt-1, eight rounds
+swapped 12,273 cells (16.6% SLVT) and took ``core_clk`` from -268.1 ps to -159.9 ps at SS on
+placement parasitics, with 166 endpoints failing where repair had left 1,750 at the tree
+stage; the worst paths left are wire across the die, such as the register read return from
+``u_spine7`` into the decoder. The same stage repairs ``scan_mode`` and ``scan_en``, which case
+analysis holds in both modes, with their constants taken off, and then hold.
 
 Mode ``shift`` needs a repair of its own. There ``scan_clk`` drives both trees, so the path
 from a ``pclk`` register into the first stage of a ``core_clk`` synchronizer is a path of one

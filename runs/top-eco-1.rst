@@ -26,6 +26,25 @@ made no crossing, and the two entries that named them had failed.
 
 ``die_area_um2`` is the bounding box of the L, 813.456 by 432 um.
 
+A second whole run with the bump feed points
+--------------------------------------------
+
+``signoff run signoff/ltc_top.toml -j 8 --record`` on the same database, with
+``signoff/ltc_top.toml`` feeding the IR analysis at the 142 VDD and 130 VSS bumps of the plan
+(710 and 650 points, ``make ltc_top-bump-sources``), 1 hour 48 minutes::
+
+    SIGNOFF OPEN ltc_top (not signed off): 25 passed; open: ir, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Every miss is the one its pending row names, with the same figures: setup -325.96 ps at SS in
+mode func (2,890 of 28,129 endpoints), hold -36.6 ps at FF in mode func (25 endpoints,
+``cfg_in_data``) and -219.7 ps at SS in mode shift (17 endpoints), 262.1 ps of clock pin slew at
+TT, ``scan_mode`` at 5.97 ns of slew, 269 ports without a buffer, and the static drop at 11.114%
+on VSS (77.8 mV at ``u_capture.g_slice[6].u_slice.u_ram``) and 9.989% on VDD (69.9 mV at
+``g_slice[5]``) against 1.6%. The figures that it wrote to ``runs/signoff.csv`` are those of the
+first recorded run. The drop with the bumps as sources is the drop with the M9 pins as sources,
+which places the loss in the grid between the mesh and the crossing SRAM columns.
+
 Own checks on the routed top
 ----------------------------
 
