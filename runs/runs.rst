@@ -10,6 +10,10 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-vt-1    ``ltc_top``   routed, GDS,    -408.8 core_clk;  -32,693 core_clk;   -33.5 FF  0       0    11,662 um2 cells
+                          SIGNOFF OPEN    -170.5 mem_clk    -7,486 mem_clk      -57.1                  at global route,
+                          (sign-off                                             shift FF               16.1% SLVT
+                          timing)
 top-eco-1   ``ltc_top``   ECO edits;      -325.6 worst      -293,680 all        -0.3      n/a     43k  +277 port buffers,
                           route not       of the edit       clocks, edit        func,                  19 clock and 43
                           converged       session at SS     session             +10.0                  hold buffers
@@ -65,7 +69,7 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+Records: ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make

@@ -11,12 +11,14 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 The design is not signed off. The partition is routed to GDS and its whole sign-off run
 gives `SIGNOFF PASS` (port-rt-5). The top is routed to GDS with no router violation, and its
-whole recorded sign-off run in both modes at SS, TT and FF passes 24 checks, DRC, LVS, routing,
-the grid, placement, power, crossings, the bench, coverage and mutants among them, and leaves
-timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`
-(top-cts-5, recorded in top-eco-1). The merge misses setup by 326 ps on RTL-deep paths, and the
-trunk misses its targets by far on this outline. An ECO stage for the hold, slew and port-buffer
-misses is written, and its first detailed route did not complete (top-eco-1).
+whole recorded sign-off run in both modes at SS, TT and FF (top-vt-1) passes DRC, LVS, routing,
+the grid, placement, power, crossings, the bench, coverage and mutants among its checks, and
+leaves timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`.
+The merge's round-robin pointer now moves from registers a cycle later, and a stage after
+repair gives the failing paths SLVT cells (16.1% of the top's cells): setup at SS went from
+-326.0 ps over 2,890 endpoints (top-cts-5) to -408.8 ps over 1,306, the worst now on two
+synchronizer inputs that the shift stage's hold repair delayed. The trunk misses its targets
+by far on this outline.
 
 ## Targets and results
 
@@ -26,22 +28,22 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +25.9 ps routed; top -326.0 ps routed (2,890 endpoints in mode func at SS, sign-off) | port-rt-5, top-cts-5 |
-| pclk period | 1000 ps | partition WNS +179.9 ps routed; top +327.9 ps routed | port-rt-5, top-cts-5 |
-| mem_clk period | 1000 ps | top WNS -239.2 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate) | top-cts-5 |
-| hold at FF | 0 | partition +10.0 ps in mode func, +4.7 ps in mode shift, routed; top -36.6 ps in mode func (25 endpoints, `cfg_in_data`), and -219.7 ps at SS in mode shift on 17 synchronizer first stages | port-rt-5, top-cts-5 |
+| core_clk period | 889 ps | partition WNS +25.9 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off; the merge about -95 ps) | port-rt-5, top-vt-1 |
+| pclk period | 1000 ps | partition WNS +179.9 ps routed; top +327.9 ps routed | port-rt-5, top-vt-1 |
+| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate) | top-vt-1 |
+| hold at FF | 0 | partition +10.0 ps in mode func, +4.7 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) | port-rt-5, top-vt-1 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
 | top's own cells | about 15,000 (locked plan 30,000, limit 45,000) | 42,876 without buffers and ties at synthesis | top-pl-9 |
 | partition utilization | 58% | 57.6% routed | port-rt-5 |
 | channels between partitions | at most 10 um | 8.208 um | top-pl-9 |
 | partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 191.8 ps mean, skew 15.9 ps; pclk 131.2 ps mean, skew 17.2 ps | port-rt-5 |
-| gate output arrival | 230 to 270 ps | 493 to 714 ps routed (open) | top-cts-5 |
-| core_clk insertion, block skew | 590 ps, 100 ps | 1042.9 ps, 190.2 ps routed (open) | top-cts-5 |
+| gate output arrival | 230 to 270 ps | 461.1 to 683.0 ps routed (open) | top-vt-1 |
+| core_clk insertion, block skew | 590 ps, 100 ps | 975.0 ps, 202.1 ps routed (open) | top-vt-1 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
-| SLVT share | at most 35% | 0.0% in the partition, 0.1% at the top after repair | port-rt-5, top-cts-5 |
+| SLVT share | at most 35% | 0.0% in the partition, 16.1% at the top, 2.9% over the block, routed | port-rt-5, top-vt-1 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%; top 11.1% on VSS at the crossing SRAMs, fed at the bumps (estimate, open) | port-rt-5, top-eco-1 |
-| DRC and LVS | clean | both levels clean; top routed with 0 router violations | port-rt-5, top-cts-5 |
-| scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 252 to 294; all 296 shift through the routed top in simulation (final netlists) | port-rt-5, top-pl-9, top-eco-1 |
+| DRC and LVS | clean | both levels clean; top routed with 0 router violations | port-rt-5, top-vt-1 |
+| scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 252 to 294; all 296 shift through the routed top in simulation (final netlists) | port-rt-5, top-pl-9, top-vt-1 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
 | coverage | 90% of lines and branches | top 98.6% and 96.8%, partition 99.4% and 97.8% | `signoff run --only coverage`, port-rt-5 |
