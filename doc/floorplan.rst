@@ -162,6 +162,14 @@ then only the chain heads and the synchronizers' first stages at 25 ps, because 
 to 17 ps from those (run port-rt-3) and a 25 ps margin on every path of mode ``shift`` cost
 7,515 buffers (run port-rt-4).
 
+At the top the shift constraints hold ``scan_en`` at 1, which holds every regional gate's SE,
+and OpenSTA passes no edge through an ICG whose SE is held. The stage therefore moves the
+constant from the port to the scan flops' SE pins wherever a level has clock gates, so that the
+registers behind the 17 gates are timed and repaired (run top-vt-1: sign-off's hold in mode
+shift went from -219.7 ps at SS to -10.0 ps). The same stage now puts about 430 ps of delay at
+SS on the two pclk-to-core_clk synchronizer inputs whose trunk arrives latest, which breaks
+their bound in mode func (``signoff/pending``).
+
 Routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~
 

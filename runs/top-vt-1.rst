@@ -102,7 +102,7 @@ func   SS      hold   -27.6 (12)                        +32.6
 func   FF      setup  -3.4 (1)                          +30.5
 func   FF      hold   -51.3 (160)                       +8.9
 shift  SS      hold   -444.9 (817)                      +32.6
-shift  FF      hold   -343.7 (1,132)                    met
+shift  FF      hold   -343.7 (1,132)                    +8.9
 =====  ======  =====  ================================  ==========================
 
 The flat worst setup path is the synchronizer input of port 0 above, the flat worst hold paths

@@ -59,34 +59,32 @@ report and those checks.
 
 Every miss of the top's whole sign-off run stands in `signoff/pending` with its figure and cause,
 and the own checks' misses under keys without a colon (`doc/verification.rst`,
-`runs/top-cts-5.rst`, `runs/top-eco-1.rst`).
+`runs/top-vt-1.rst`, `runs/top-eco-1.rst`).
 
-- Setup at the top, routed: -326.0 ps on `core_clk` in the merge's lane selection and
-  round-robin pointer behind the spine's record valid bits, which is RTL-deep and wants a
-  pipeline stage in the merge, and -239.2 ps on `mem_clk` from `axi_wready` into the crossing
-  SRAMs' read enables, whose clock pins the tree reaches about 150 ps before the registers.
-- Hold: 25 endpoints in mode func (`cfg_in_data` into the decoder, -36.6 ps at FF) and 17
-  first stages of the capture buffer's pointer synchronizers in mode shift (-219.7 ps at SS).
-  The shift misses sit behind the regional clock gates, which OpenSTA leaves untimed in the
-  flow's shift stage because `scan_en` holds their SE pins; the ECO stage times and mends them,
-  but its route is not finished (top-eco-1).
-- The trunk targets: gate outputs 493 to 714 ps against 230 to 270, insertion 1042.9 ps
-  against 590 and block skew 190.2 ps against 100; `mem_clk` insertion 378.3 ps against 350 and
-  skew 152.1 ps against 80. The farthest partition gate stands about 830 um of trunk from the
+- Setup at the top, routed (top-vt-1): -408.8 ps at SS over 1,306 endpoints. The worst are the
+  synchronizer inputs `u_port0/link_active` and `u_port1/link_active` into `u_link_sync`: in mode
+  shift the core_clk trunk reaches them about 930 ps after `scan_clk` and the pclk trees about
+  250 ps, so the shift stage's hold repair put nine delay cells on them, which break their
+  data-only bound of 889 ps in mode func. Then `cfg_out_ready` into the configuration output
+  registers (-272.8 ps, behind a hold delay cell), `axi_wready` into the crossing SRAMs' read
+  enables on `mem_clk` (-170.5 ps, the SRAMs' clock pins reached before the registers'), and
+  the long hops from the spine ports across the die; the merge's own worst is about -95 ps.
+- Hold: 55 endpoints in mode func at FF (`cfg_in_data` into the decoder, -33.5 ps) and 43 in
+  mode shift at FF (the synchronizer inputs, -57.1 ps).
+- The trunk targets: gate outputs 461.1 to 683.0 ps against 230 to 270, insertion 975.0 ps
+  against 590 and block skew 202.1 ps against 100; `mem_clk` insertion 369.6 ps against 350 and
+  skew 146.8 ps against 80. The farthest partition gate stands about 830 um of trunk from the
   west-edge root, because the routed partition is 92.88 um wide where the plan had 66, and every
   tree is held back to the latest leaf. The outline cannot meet these targets as planned.
-- Electrical limits and clock slew: `scan_mode` reaches the root muxes unbuffered (5.97 ns of
-  slew at `u_mux_pclk7`), 269 ports meet logic with no buffer, and 35 clock pins of the window
-  banks' read data registers see 262 ps of slew at TT. The ECO stage covers all three.
-- Static IR drop at the top reads 11.1% at the crossing SRAMs, with the bumps of the plan as
-  sources as with the M9 pins; the loss points to the grid over the crossing SRAM columns.
-- The ECO's detailed route: its passes read 43,447, 18,929 and 18,262 violations, and it then
-  stopped on six port nets that it had routed again (DRT-0206); a third route with port nets
-  kept stopped on another port net that an edit had touched. The ECO is not in the top's chain
+- Electrical limits: 268 ports meet logic with no buffer, and the merge gate's tree root sees
+  358.7 ps of slew against 320 ps. `scan_mode` is now repaired.
+- Static IR drop at the top reads about 11% at the crossing SRAMs with the bumps of the plan as
+  sources; the loss points to the grid over the crossing SRAM columns.
+- The ECO stage for the routed top is not in the chain: its detailed route did not complete
   (top-eco-1).
-- Flat timing in mode shift, with the clock gates timed, misses hold by up to 295.8 ps at SS on
-  613 endpoints, the worst from each partition's pclk FIFO storage into its core_clk read
-  registers' D pins, which a scan flop does not select while shifting (`flat-timing.ltc_top`).
+- Flat timing in mode shift misses hold by up to 444.9 ps at SS on 817 endpoints, the worst from
+  each partition's pclk FIFO storage into its core_clk read registers' D pins, which a scan flop
+  does not select while shifting (`flat-timing.ltc_top`).
 - Under bursts from several ports the merge drops some records below the memory's rate
   (0.4 to 0.6% in the resync run at about 1.9 records/ns); a third FIFO entry a port would
   cost about 3,000 to 4,000 cells (`doc/spec.rst`).
@@ -94,9 +92,11 @@ and the own checks' misses under keys without a colon (`doc/verification.rst`,
 ## RTL freeze
 
 The RTL is frozen as of run top-cts-5, the first pass of both levels to GDS and a whole
-sign-off run. Later RTL changes need a reason from a report, a review or a failing test; the
-merge's setup miss above is such a report. The die outline, from the routed partitions at
-57.6% utilization, is the L of `doc/floorplan.rst`: a bounding box of 813.456 by 432 um with
+sign-off run. Later RTL changes need a reason from a report, a review or a failing test. One
+has been made since: the merge's round-robin pointer moves from registers one cycle after the
+cycle that decides it, because the setup report of top-cts-5 had the pointer's update as the
+top's worst path (257 ps short with ideal clocks); run top-vt-1 is the first on it.
+The die outline, from the routed partitions at 57.6% utilization, is the L of `doc/floorplan.rst`: a bounding box of 813.456 by 432 um with
 the northeast part from x 271.296 um and y 216 um notched out, 234,306.43 um2 of L. Sign-off's
 `die_area_um2` reads the bounding box, 351,413 um2 (351,412.99 = 813.456 x 432), and a goal on
 it holds that figure.
