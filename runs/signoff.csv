@@ -16,16 +16,16 @@ ltc_port,timed_endpoints,35238
 ltc_port,wire_length_um,236563
 ltc_top,bench_axi_w_beat_pct,100
 ltc_top,bench_pcs_beats_lost,0
-ltc_top,cell_area_um2,11068.8
+ltc_top,cell_area_um2,10968.3
 ltc_top,core_area_um2,348727
 ltc_top,die_area_um2,351413
 ltc_top,excepted_endpoints,370
 ltc_top,exceptions,12
-ltc_top,hold_slack_ns,-0.21969
+ltc_top,hold_slack_ns,-0.057088
 ltc_top,max_delays_ns,10.889
 ltc_top,period_ns,0.889
-ltc_top,power_mw,383.891
-ltc_top,setup_slack_ns,-0.325963
-ltc_top,synth_cells,47322
-ltc_top,timed_endpoints,58158
-ltc_top,wire_length_um,3.27932e+06
+ltc_top,power_mw,225.841
+ltc_top,setup_slack_ns,-0.408775
+ltc_top,synth_cells,47767
+ltc_top,timed_endpoints,58398
+ltc_top,wire_length_um,3.11516e+06

@@ -88,6 +88,42 @@ SPEF with the sign-off constraints) its worst endpoints read about -95 ps
 Hold at the final stage: ``core_clk`` -10.0 ps at SS (4 endpoints) and -16.0 ps at FF (26),
 the configuration inputs into the decoder.
 
+Sign-off, recorded
+------------------
+
+``signoff run signoff/ltc_top.toml -j 10 --record --out build/signoff/ltc_top_vt1``, with the
+bump feed points as IR sources, beside the own checks and CI for part of its 3 hours 5 minutes::
+
+    SIGNOFF FAIL ltc_top (not signed off): 23 passed; failed: routing, levels;
+    open: ir, slack, clocks, electrical
+
+    figures: synth_cells=47767 die_area_um2=3.5141e+05 core_area_um2=3.4873e+05
+      cell_area_um2=10968 wire_length_um=3.1152e+06 power_mw=225.84 period_ns=0.889
+      setup_slack_ns=-0.40877 hold_slack_ns=-0.057088 timed_endpoints=58398
+
+DRC, LVS, the grid, placement, power, crossings, equivalence, the bench, coverage, gatesim and
+mutants pass. The misses, each under its row in ``signoff/pending``:
+
+=============  ==================================================================================
+check          figure
+=============  ==================================================================================
+slack          setup -408.8 ps at SS in mode func (1,306 of 28,249 endpoints, 41.9 ns in all),
+               -107.7 ps at TT and -23.8 ps at FF (``cfg_out_ready``); hold in mode func -33.5 ps
+               at FF (55 endpoints, ``cfg_in_data``), -10.0 ps at SS (6); hold in mode shift
+               -57.1 ps at FF (43, the synchronizer inputs), -10.0 ps at SS (4); one output
+               ``cfg_out_valid`` 5.1 ps short at SS
+electrical     268 ports without a buffer; 358.7 ps of slew at the merge gate's tree root
+               (``clkbuf_0_merge_clk/A``) against 320 ps; ``scan_mode`` now within its limits
+clocks         194.7 ps of clock pin slew at TT on 44 window bank read data registers; port
+               register skew 45.7 ps on core_clk and 60.3 ps on mem_clk, one register each
+ir             11.18% on VSS and 10.0% on VDD at the crossing SRAMs, fed at the bumps
+routing        one Corner_Spacing rule on M3 (``net57111`` and ``net74707`` at 77.427, 254.244 um),
+               which the detailed router's own check did not report
+levels         no run of the partition's own had judged its GDS: the partition's stream was
+               written again in this run's build folder (its script's file date was newer), and
+               the new file differs from the one that port-rt-5 signed off (LEVELS_NOTE)
+=============  ==================================================================================
+
 Own checks on the routed top
 ----------------------------
 

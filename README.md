@@ -11,9 +11,11 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 The design is not signed off. The partition is routed to GDS and its whole sign-off run
 gives `SIGNOFF PASS` (port-rt-5). The top is routed to GDS with no router violation, and its
-whole recorded sign-off run in both modes at SS, TT and FF (top-vt-1) passes DRC, LVS, routing,
-the grid, placement, power, crossings, the bench, coverage and mutants among its checks, and
-leaves timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`.
+whole recorded sign-off run in both modes at SS, TT and FF (top-vt-1) passes 23 checks, DRC,
+LVS, the grid, placement, power, crossings, the bench, coverage and mutants among them, leaves
+timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`, and
+fails on one M3 corner spacing in the routing and on the partition's GDS, streamed again in
+that run's build folder, which no partition run had yet judged.
 The merge's round-robin pointer now moves from registers a cycle later, and a stage after
 repair gives the failing paths SLVT cells (16.1% of the top's cells): setup at SS went from
 -326.0 ps over 2,890 endpoints (top-cts-5) to -408.8 ps over 1,306, the worst now on two
@@ -80,6 +82,8 @@ and the own checks' misses under keys without a colon (`doc/verification.rst`,
   358.7 ps of slew against 320 ps. `scan_mode` is now repaired.
 - Static IR drop at the top reads about 11% at the crossing SRAMs with the bumps of the plan as
   sources; the loss points to the grid over the crossing SRAM columns.
+- Routing: one M3 corner spacing between two nets of the routed top (77.427, 254.244 um), which
+  the detailed router's own check did not report.
 - The ECO stage for the routed top is not in the chain: its detailed route did not complete
   (top-eco-1).
 - Flat timing in mode shift misses hold by up to 444.9 ps at SS on 817 endpoints, the worst from
