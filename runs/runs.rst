@@ -11,7 +11,7 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 top-vt-1    ``ltc_top``   routed, GDS,    -408.8 core_clk;  -32,693 core_clk;   -33.5 FF  0       0    11,662 um2 cells
-                          SIGNOFF OPEN    -170.5 mem_clk    -7,486 mem_clk      -57.1                  at global route,
+                          SIGNOFF FAIL    -170.5 mem_clk    -7,486 mem_clk      -57.1                  at global route,
                           (sign-off                                             shift FF               16.1% SLVT
                           timing)
 top-eco-1   ``ltc_top``   ECO edits;      -325.6 worst      -293,680 all        -0.3      n/a     43k  +277 port buffers,

@@ -15,7 +15,8 @@ whole recorded sign-off run in both modes at SS, TT and FF (top-vt-1) passes 23 
 LVS, the grid, placement, power, crossings, the bench, coverage and mutants among them, leaves
 timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`, and
 fails on one M3 corner spacing in the routing and on the partition's GDS, streamed again in
-that run's build folder, which no partition run had yet judged.
+that run's build folder, which no partition run had yet judged; the partition's whole run on
+that GDS then passed, and the top's `levels` check with it.
 The merge's round-robin pointer now moves from registers a cycle later, and a stage after
 repair gives the failing paths SLVT cells (16.1% of the top's cells): setup at SS went from
 -326.0 ps over 2,890 endpoints (top-cts-5) to -408.8 ps over 1,306, the worst now on two
