@@ -121,9 +121,9 @@ routing        one Corner_Spacing rule on M3 (``net57111`` and ``net74707`` at 7
                which the detailed router's own check did not report
 levels         no run of the partition's own had judged its GDS: the partition's stream was
                written again in this run's build folder (its script's file date was newer), and
-               the new file differs from the one that port-rt-5 signed off ; ``signoff run signoff/ltc_port.toml -j 14``
-               on that GDS then gave ``SIGNOFF PASS ltc_port: 27 passed`` (31 minutes), and
-               ``--only levels`` at the top passes
+               the new file differs from the one that port-rt-5 signed off; ``signoff run
+               signoff/ltc_port.toml -j 14`` on that GDS then gave ``SIGNOFF PASS ltc_port: 27
+               passed`` (31 minutes), and ``--only levels`` at the top passes
 =============  ==================================================================================
 
 Own checks on the routed top
