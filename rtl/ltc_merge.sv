@@ -24,6 +24,7 @@ module ltc_merge (
   localparam int PORTS   = 8;
   localparam int LANES   = 4;
   localparam int PLACES  = 2 * PORTS;
+  localparam int DEPTH   = 4;            // entries in each port's FIFO
   localparam int RUN     = 32;           // writing cycles the pointer stays on its ports
   localparam int PAUSE   = 8;            // cycles the merge stops for when the room flag falls
 
@@ -74,32 +75,39 @@ module ltc_merge (
     end
   endfunction
 
+  // Next place of a one-hot ring position.
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] place);
+    rotate = {place[DEPTH-2:0], place[DEPTH-1]};
+  endfunction
+
   // Value modulo 4 of a thermometer count.
   function automatic logic [1:0] count_value(input logic [3:0] count);
     count_value = {count[1] & ~count[3], ^count};
   endfunction
 
   // PORT FIFOS
-  // Each port has a FIFO of two entries, both of which the lanes read.
-  // Entry 0 takes only in0 and entry 1 only in1 or a loss marker, so each
-  // entry bit has a single data input besides its own. A loss marker is an
-  // entry like any record. The entry loads are registers, set with the lane
-  // assignment one cycle ahead.
-  entry_t [PORTS-1:0][1:0] entry_q;
-  logic   [PORTS-1:0][1:0] entry_valid_q;
-  logic   [PORTS-1:0][1:0] stale_q;          // back-reference to replace
-  logic   [PORTS-1:0]      oldest_q;         // entry 1 holds the older record
-  logic   [PORTS-1:0]      load_first_q;     // entry 0 is free after this cycle
-  logic   [PORTS-1:0]      load_second_q;    // entry 1 is free and takes in1
-  logic   [PORTS-1:0]      load_marker_q;    // the FIFO is empty and entry 1 takes a marker
-  logic   [PORTS-1:0]      keep_first_q;     // entry 0 holds
-  logic   [PORTS-1:0]      keep_second_q;    // entry 1 holds
+  // Each port has a ring of DEPTH entries, and the lanes read its two
+  // oldest. A loss marker is an entry like any record. Arrivals are written
+  // at the tail whether they are kept or not, so the entry loads are
+  // registers, set with the lane assignment one cycle ahead, and only the
+  // ring's count and tail follow the accept decision.
+  entry_t [PORTS-1:0][DEPTH-1:0] entry_q;
+  logic   [PORTS-1:0][DEPTH-1:0] stale_q;          // back-reference to replace
+  logic   [PORTS-1:0][DEPTH-1:0] remain_q;         // thermometer: entries left after this cycle's lanes
+  logic   [PORTS-1:0][DEPTH-1:0] head_q;           // one-hot: oldest entry left after this cycle's lanes
+  logic   [PORTS-1:0][DEPTH-1:0] tail_q;           // one-hot: first free entry
+  logic   [PORTS-1:0][DEPTH-1:0] load_first_q;     // entry takes in0
+  logic   [PORTS-1:0][DEPTH-1:0] load_second_q;    // entry takes in1
+  logic   [PORTS-1:0][DEPTH-1:0] load_marker_q;    // entry takes the loss marker
+  logic   [PORTS-1:0][DEPTH-1:0] hold_q;           // entry keeps its record
+  logic   [PORTS-1:0]            marker_due_q;     // the FIFO is empty and takes a marker
+  logic   [PORTS-1:0]            held_q;           // entries held in this cycle
 
   // LOSS AND WATERMARK STATE
   logic [PORTS-1:0]        loss_pending_q;
   logic [PORTS-1:0][15:0]  loss_count_q;
   logic [PORTS-1:0][47:0]  stamp_q;          // timestamp of the newest stamped record kept
-  logic [PORTS-1:0][3:0]   capture_q;        // entry and stamp field of that record, loaded at the last edge
+  logic [PORTS-1:0][DEPTH-1:0][1:0] capture_q;  // entry and stamp field of that record, loaded at the last edge
   logic [PORTS-1:0]        keep_stamp_q;
   logic [PORTS-1:0][16:0]  drop_q;
   logic [PORTS-1:0]        ancient_q;        // drop_q fell 65536 or more behind the arrivals
@@ -110,8 +118,8 @@ module ltc_merge (
 
   // LANE STATE
   logic [LANES-1:0][PORTS-1:0]   lane_select_q;
-  logic [PORTS-1:0]              swap_q;     // the record for an even lane is in entry 1
-  logic [PORTS-1:0]              swap_n_q;
+  logic [PORTS-1:0][DEPTH-1:0]   even_select_q;  // one-hot: entry that an even lane reads
+  logic [PORTS-1:0][DEPTH-1:0]   odd_select_q;
   logic [LANES-1:0]              lane_write_q;
   logic [1:0]                    fill_q;     // next lane of the open row
   logic [PORTS-1:0]              upper_q;    // ports at or after the round-robin pointer
@@ -135,11 +143,11 @@ module ltc_merge (
   logic [15:0] idle_count_q;
 
   // ACCEPT OR DROP
-  // in0 is kept when entry 0 is free, and in1 when the whole FIFO is. After
-  // a loss, the loss marker goes into entry 1 as soon as the FIFO is empty,
-  // and the records of that cycle are dropped and counted in it, unless a
-  // single record fits into entry 0 behind it. Records come again from the
-  // next cycle, so a port that sends two records in every cycle recovers.
+  // in0 is kept when one entry is free after this cycle's lanes, and in1
+  // when two are. After a loss, the loss marker goes in as soon as the FIFO
+  // is empty, and the records of that cycle are dropped and counted in it,
+  // unless a single record fits behind it. Records come again from the next
+  // cycle, so a port that sends two records in every cycle recovers.
   // Outside a discard a kept record lies between two markers.
   entry_t [PORTS-1:0][1:0]  arrival;
   logic   [PORTS-1:0][1:0]  arrival_valid;
@@ -147,12 +155,11 @@ module ltc_merge (
   logic   [PORTS-1:0][1:0]  arrival_stamped;
   logic   [PORTS-1:0][1:0]  arrival_backref;
   logic   [PORTS-1:0][1:0]  arrival_stale;
-  logic   [PORTS-1:0][1:0]  remain;
-  logic   [PORTS-1:0]       empty;
-  logic   [PORTS-1:0][1:0]  valid_next;
-  logic   [PORTS-1:0]       oldest_next;
   logic   [PORTS-1:0]       force_drop;
   logic   [PORTS-1:0][1:0]  keep;
+  logic   [PORTS-1:0]       added_any;          // the FIFO takes one record or more
+  logic   [PORTS-1:0]       added_two;
+  logic   [PORTS-1:0][DEPTH-1:0] occupied;      // thermometer: entries held after this cycle
   logic   [PORTS-1:0][1:0]  drop;
   logic   [PORTS-1:0]       numbered_drop;
   logic   [PORTS-1:0]       pending_next;
@@ -171,7 +178,7 @@ module ltc_merge (
   logic   [PORTS-1:0]       ancient;            // no back-reference target can be as old as the watermark
   logic   [PORTS-1:0][1:0]  kept_stamped;
   logic   [PORTS-1:0][1:0]  arrival_dllp;
-  logic   [PORTS-1:0][3:0]  capture_next;
+  logic   [PORTS-1:0][DEPTH-1:0][1:0] capture_next;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -195,28 +202,22 @@ module ltc_merge (
                             & (buffer_discard | (~ancient[p] & !newer(arrival[p][s][16:0], drop_q[p])));
       end
 
-      remain[p] = {~(load_second_q[p] | load_marker_q[p]), ~load_first_q[p]};
-      empty[p] = ~remain[p][0] & ~remain[p][1];
-
       force_drop[p] = discarded_q[p] | (buffer_discard & unwatched_q[p]);
-      keep[p][0] = arrival_valid[p][0] & ~remain[p][0] & ~force_drop[p]
-                 & (~loss_pending_q[p] | (load_marker_q[p] & ~arrival_valid[p][1]));
-      keep[p][1] = arrival_valid[p][1] & empty[p] & ~loss_pending_q[p] & ~force_drop[p];
+      keep[p][0] = arrival_valid[p][0] & ~remain_q[p][DEPTH-1] & ~force_drop[p]
+                 & (~loss_pending_q[p] | (marker_due_q[p] & ~arrival_valid[p][1]));
+      keep[p][1] = arrival_valid[p][1] & ~remain_q[p][DEPTH-2] & ~loss_pending_q[p] & ~force_drop[p];
       drop[p] = arrival_valid[p] & ~keep[p];
       numbered_drop[p] = (drop[p][0] & arrival_numbered[p][0]) | (drop[p][1] & arrival_numbered[p][1]);
 
-      valid_next[p][0] = remain[p][0] | keep[p][0];
-      valid_next[p][1] = remain[p][1] | load_marker_q[p] | keep[p][1];
-      if (load_marker_q[p]) begin
-        oldest_next[p] = ~remain[p][0];
-      end else if (empty[p]) begin
-        oldest_next[p] = 1'b0;
-      end else if (remain[p][0] & remain[p][1]) begin
-        oldest_next[p] = oldest_q[p];
-      end else begin
-        oldest_next[p] = remain[p][1];
+      // in1 is kept only with in0, and a marker only into an empty FIFO
+      added_any[p] = keep[p][0] | marker_due_q[p];
+      added_two[p] = keep[p][0] & (keep[p][1] | marker_due_q[p]);
+      for (int k = 0; k < DEPTH; k++) begin
+        occupied[p][k] = remain_q[p][k]
+                       | (added_any[p] & ((k == 0) || remain_q[p][(k + DEPTH - 1) % DEPTH]))
+                       | (added_two[p] & ((k <= 1) || remain_q[p][(k + DEPTH - 2) % DEPTH]));
       end
-      pending_next[p] = ~load_marker_q[p] & (loss_pending_q[p] | drop[p][0] | drop[p][1]);
+      pending_next[p] = ~marker_due_q[p] & (loss_pending_q[p] | drop[p][0] | drop[p][1]);
 
       // The records that each arrival stands for come registered from the
       // spine. The sums for each pattern of drops are formed from them alone,
@@ -249,8 +250,12 @@ module ltc_merge (
       kept_stamped[p][0] = arrival_stamped[p][0] & keep[p][0] & ~kept_stamped[p][1];
       for (int s = 0; s < 2; s++) begin
         arrival_dllp[p][s] = arrival[p][s][121:119] == KIND_DLLP;
-        capture_next[p][2*s]   = kept_stamped[p][s] & ~arrival_dllp[p][s];
-        capture_next[p][2*s+1] = kept_stamped[p][s] & arrival_dllp[p][s];
+      end
+      for (int k = 0; k < DEPTH; k++) begin
+        capture_next[p][k][0] = (kept_stamped[p][0] & load_first_q[p][k] & ~arrival_dllp[p][0])
+                              | (kept_stamped[p][1] & load_second_q[p][k] & ~arrival_dllp[p][1]);
+        capture_next[p][k][1] = (kept_stamped[p][0] & load_first_q[p][k] & arrival_dllp[p][0])
+                              | (kept_stamped[p][1] & load_second_q[p][k] & arrival_dllp[p][1]);
       end
 
     end
@@ -267,11 +272,12 @@ module ltc_merge (
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      stamp_next[p] = (entry_q[p][0][95:48] & {48{capture_q[p][0]}})
-                    | (entry_q[p][0][79:32] & {48{capture_q[p][1]}})
-                    | (entry_q[p][1][95:48] & {48{capture_q[p][2]}})
-                    | (entry_q[p][1][79:32] & {48{capture_q[p][3]}})
-                    | (stamp_q[p] & {48{keep_stamp_q[p]}});
+      stamp_next[p] = stamp_q[p] & {48{keep_stamp_q[p]}};
+      for (int k = 0; k < DEPTH; k++) begin
+        stamp_next[p] = stamp_next[p]
+                      | (entry_q[p][k][95:48] & {48{capture_q[p][k][0]}})
+                      | (entry_q[p][k][79:32] & {48{capture_q[p][k][1]}});
+      end
       marker[p] = {KIND_LOSS, drop_next[p], CAUSE_MERGE, stamp_next[p], 32'd0, loss_saturated[p]};
     end
   end
@@ -284,12 +290,13 @@ module ltc_merge (
 
   // ENTRIES
   // Each load and its complement have their own register, so that an entry
-  // bit maps to a single AND-OR gate on the flops' outputs.
+  // bit maps to one AND-OR gate on the flops' outputs.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      entry_q[p][0] <= (arrival[p][0] & {122{load_first_q[p]}}) | (entry_q[p][0] & {122{keep_first_q[p]}});
-      entry_q[p][1] <= (arrival[p][1] & {122{load_second_q[p]}}) | (marker[p] & {122{load_marker_q[p]}})
-                     | (entry_q[p][1] & {122{keep_second_q[p]}});
+      for (int k = 0; k < DEPTH; k++) begin
+        entry_q[p][k] <= (arrival[p][0] & {122{load_first_q[p][k]}}) | (arrival[p][1] & {122{load_second_q[p][k]}})
+                       | (marker[p] & {122{load_marker_q[p][k]}}) | (entry_q[p][k] & {122{hold_q[p][k]}});
+      end
     end
   end
 
@@ -298,8 +305,7 @@ module ltc_merge (
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (rst) begin
-        entry_valid_q[p]  <= '0;
-        oldest_q[p]       <= 1'b0;
+        held_q[p]         <= 1'b0;
         stale_q[p]        <= '0;
         capture_q[p]      <= '0;
         keep_stamp_q[p]   <= 1'b0;
@@ -307,25 +313,23 @@ module ltc_merge (
         loss_count_q[p]   <= '0;
         dropped_q[p]      <= '0;
       end else begin
-        entry_valid_q[p]  <= valid_next[p];
-        oldest_q[p]       <= oldest_next[p];
+        held_q[p]         <= occupied[p][0];
         loss_pending_q[p] <= pending_next[p];
         dropped_q[p]      <= {drop[p][0] & drop[p][1], drop[p][0] ^ drop[p][1]};
         capture_q[p]      <= capture_next[p];
         keep_stamp_q[p]   <= ~|capture_next[p];
-        if (load_first_q[p]) begin
-          stale_q[p][0] <= arrival_stale[p][0];
-        end else begin
-          stale_q[p][0] <= stale_q[p][0] | (buffer_discard & (entry_q[p][0][121:119] == KIND_BACKREF));
+        for (int k = 0; k < DEPTH; k++) begin
+          if (load_first_q[p][k]) begin
+            stale_q[p][k] <= arrival_stale[p][0];
+          end else if (load_second_q[p][k]) begin
+            stale_q[p][k] <= arrival_stale[p][1];
+          end else if (load_marker_q[p][k]) begin
+            stale_q[p][k] <= 1'b0;
+          end else begin
+            stale_q[p][k] <= stale_q[p][k] | (buffer_discard & (entry_q[p][k][121:119] == KIND_BACKREF));
+          end
         end
-        if (load_marker_q[p]) begin
-          stale_q[p][1] <= 1'b0;
-        end else if (load_second_q[p]) begin
-          stale_q[p][1] <= arrival_stale[p][1];
-        end else begin
-          stale_q[p][1] <= stale_q[p][1] | (buffer_discard & (entry_q[p][1][121:119] == KIND_BACKREF));
-        end
-        if (load_marker_q[p]) begin
+        if (marker_due_q[p]) begin
           loss_count_q[p] <= '0;
         end else begin
           loss_count_q[p] <= loss_saturated[p];
@@ -399,14 +403,14 @@ module ltc_merge (
 
   // LANE ASSIGNMENT
   // The lanes of the next cycle are assigned one cycle ahead, for the
-  // entries that each FIFO will hold then, older entry first. Ports are
+  // entries that each FIFO will hold then, oldest first. Ports are
   // taken in round-robin order as a saturating prefix sum over sixteen
   // places: the ports at or after the pointer, then the others. Record k of
   // a cycle goes to lane fill + k, and lanes after lane 3 start the next row.
   // A port's records of a cycle take neighbouring lanes, so at most one goes
   // to an even lane and one to an odd lane: even lanes read a port's record
-  // A, odd lanes its record B, and the port's swap bit says which entry each
-  // one is.
+  // A, odd lanes its record B, and the port's two entry selects say which
+  // entry each one is.
   logic [PORTS-1:0][1:0]         left;       // thermometer: at least 1, 2 entries
   logic [PLACES-1:0][3:0]        element;
   logic [PLACES-1:0][3:0]        prefix;
@@ -419,19 +423,27 @@ module ltc_merge (
   logic [LANES-1:0][3:0]         lane_place;  // one-hot: places after the open lane
   logic [PORTS-1:0][3:0]         ahead_place; // one-hot: records ahead, 0 to 3
   logic [LANES-1:0][PORTS-1:0]   lane_select;
-  logic [PORTS-1:0]              swap;
-  logic [PORTS-1:0][1:0]         taken_next;
+  logic [PORTS-1:0][DEPTH-1:0]   second_place;   // one-hot: entry after the oldest
+  logic [PORTS-1:0][DEPTH-1:0]   even_select;
+  logic [PORTS-1:0][DEPTH-1:0]   odd_select;
   logic [LANES-1:0]              lane_used;
   logic [1:0]                    used_count;
   logic                          any_left;
   logic                          pad;
   logic [1:0]                    fill_next;
-  logic [PORTS-1:0][1:0]         free_next;
+  logic [PORTS-1:0][DEPTH-1:0]   remain_next;
+  logic [PORTS-1:0][DEPTH-1:0]   head_next;
+  logic [PORTS-1:0][DEPTH-1:0]   tail_next;
+  logic [PORTS-1:0][DEPTH-1:0]   first_place;    // one-hot: where in0 goes in the next cycle
+  logic [PORTS-1:0]              marker_next;
+  logic [PORTS-1:0][DEPTH-1:0]   load_first_next;
+  logic [PORTS-1:0][DEPTH-1:0]   load_second_next;
+  logic [PORTS-1:0][DEPTH-1:0]   load_marker_next;
 
   always_comb begin
     any_left = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
-      left[p] = {valid_next[p][0] & valid_next[p][1], valid_next[p][0] | valid_next[p][1]};
+      left[p] = occupied[p][1:0];
       any_left = any_left | left[p][0];
     end
 
@@ -478,13 +490,43 @@ module ltc_merge (
       end
     end
 
-    // The older entry goes first. Entries free after the next cycle take
-    // that cycle's arrivals.
+    // The oldest entry goes first, to the port's first lane. The next
+    // cycle's arrivals are written at the tail of what its lanes leave, a
+    // marker ahead of them.
     for (int p = 0; p < PORTS; p++) begin
-      swap[p] = oldest_next[p] ^ first_lane[p][0];
-      taken_next[p][0] = oldest_next[p] ? take_second[p] : take_first[p];
-      taken_next[p][1] = oldest_next[p] ? take_first[p] : take_second[p];
-      free_next[p] = ~valid_next[p] | taken_next[p];
+      second_place[p] = rotate(head_q[p]);
+      even_select[p] = first_lane[p][0] ? second_place[p] : head_q[p];
+      odd_select[p]  = first_lane[p][0] ? head_q[p] : second_place[p];
+
+      for (int k = 0; k < DEPTH; k++) begin
+        if (take_second[p]) begin
+          remain_next[p][k] = (k + 2 < DEPTH) && occupied[p][(k + 2) % DEPTH];
+        end else if (take_first[p]) begin
+          remain_next[p][k] = (k + 1 < DEPTH) && occupied[p][(k + 1) % DEPTH];
+        end else begin
+          remain_next[p][k] = occupied[p][k];
+        end
+      end
+      if (take_second[p]) begin
+        head_next[p] = rotate(second_place[p]);
+      end else if (take_first[p]) begin
+        head_next[p] = second_place[p];
+      end else begin
+        head_next[p] = head_q[p];
+      end
+      if (added_two[p]) begin
+        tail_next[p] = rotate(rotate(tail_q[p]));
+      end else if (added_any[p]) begin
+        tail_next[p] = rotate(tail_q[p]);
+      end else begin
+        tail_next[p] = tail_q[p];
+      end
+
+      marker_next[p] = pending_next[p] & ~remain_next[p][0];
+      first_place[p] = marker_next[p] ? rotate(tail_next[p]) : tail_next[p];
+      load_marker_next[p] = tail_next[p] & {DEPTH{marker_next[p]}};
+      load_first_next[p]  = first_place[p] & {DEPTH{~remain_next[p][DEPTH-1]}};
+      load_second_next[p] = rotate(tail_next[p]) & {DEPTH{~remain_next[p][DEPTH-2] & ~marker_next[p]}};
     end
 
     // A pad writes fillers into the rest of the open row.
@@ -537,30 +579,34 @@ module ltc_merge (
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_select_q <= '0;
-      swap_q        <= '0;
-      swap_n_q      <= '1;
+      even_select_q <= {PORTS{DEPTH'(1)}};
+      odd_select_q  <= {PORTS{DEPTH'(2)}};
       lane_write_q  <= '0;
       fill_q        <= '0;
       upper_q       <= '1;
       run_q         <= '0;
-      load_first_q  <= '1;
-      load_second_q <= '1;
+      remain_q      <= '0;
+      head_q        <= {PORTS{DEPTH'(1)}};
+      tail_q        <= {PORTS{DEPTH'(1)}};
+      marker_due_q  <= '0;
+      load_first_q  <= {PORTS{DEPTH'(1)}};
+      load_second_q <= {PORTS{DEPTH'(2)}};
       load_marker_q <= '0;
-      keep_first_q  <= '0;
-      keep_second_q <= '0;
+      hold_q        <= {PORTS{~DEPTH'(3)}};
     end else begin
       lane_select_q <= lane_select;
-      swap_q        <= swap;
-      swap_n_q      <= ~swap;
+      even_select_q <= even_select;
+      odd_select_q  <= odd_select;
       lane_write_q  <= lane_used;
       fill_q        <= fill_next;
-      for (int p = 0; p < PORTS; p++) begin
-        load_first_q[p]  <= free_next[p][0];
-        load_second_q[p] <= free_next[p][1] & ~(free_next[p][0] & pending_next[p]);
-        load_marker_q[p] <= free_next[p][1] & free_next[p][0] & pending_next[p];
-        keep_first_q[p]  <= ~free_next[p][0];
-        keep_second_q[p] <= ~free_next[p][1];
-      end
+      remain_q      <= remain_next;
+      head_q        <= head_next;
+      tail_q        <= tail_next;
+      marker_due_q  <= marker_next;
+      load_first_q  <= load_first_next;
+      load_second_q <= load_second_next;
+      load_marker_q <= load_marker_next;
+      hold_q        <= ~(load_first_next | load_second_next | load_marker_next);
       if (writing) begin
         run_q <= run_q + 1'b1;
       end
@@ -590,10 +636,14 @@ module ltc_merge (
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      pair[p][0] = (entry_q[p][0] & {122{swap_n_q[p]}}) | (entry_q[p][1] & {122{swap_q[p]}});
-      pair[p][1] = (entry_q[p][1] & {122{swap_n_q[p]}}) | (entry_q[p][0] & {122{swap_q[p]}});
-      pair_stale[p][0] = (stale_q[p][0] & swap_n_q[p]) | (stale_q[p][1] & swap_q[p]);
-      pair_stale[p][1] = (stale_q[p][1] & swap_n_q[p]) | (stale_q[p][0] & swap_q[p]);
+      pair[p] = '0;
+      pair_stale[p] = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        pair[p][0] = pair[p][0] | (entry_q[p][k] & {122{even_select_q[p][k]}});
+        pair[p][1] = pair[p][1] | (entry_q[p][k] & {122{odd_select_q[p][k]}});
+        pair_stale[p][0] = pair_stale[p][0] | (stale_q[p][k] & even_select_q[p][k]);
+        pair_stale[p][1] = pair_stale[p][1] | (stale_q[p][k] & odd_select_q[p][k]);
+      end
     end
     for (int l = 0; l < LANES; l++) begin
       lane_entry[l] = '0;
@@ -629,11 +679,7 @@ module ltc_merge (
   logic idle_fire;
 
   always_comb begin
-    held = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      held = held | entry_valid_q[p][0] | entry_valid_q[p][1];
-    end
-    held = held | (|lane_write_q) | (fill_q != 2'd0);
+    held = (|held_q) | (|lane_write_q) | (fill_q != 2'd0);
     idle = (held | unflushed_q) & ~(|in_valid) & ~flush_pending_q;
     idle_fire = idle & (idle_flush_cycles != 16'd0) & (idle_count_q + 16'd1 == idle_flush_cycles);
   end
