@@ -141,6 +141,10 @@ module ltc_cfg_decoder (
 
   logic [15:0] burst_gray_sync;
   logic [15:0] bresp_gray_sync;
+  logic [15:0] burst_gray_last_q;
+  logic [15:0] bresp_gray_last_q;
+  logic [15:0] burst_gray_q;
+  logic [15:0] bresp_gray_q;
   logic [15:0] burst_count;
   logic [15:0] bresp_errors;
   logic [9:0]  gate_status_q;
@@ -403,7 +407,11 @@ module ltc_cfg_decoder (
   end
 
   // CAPTURE COUNTERS
-  // Both counters are Gray coded in the memory domain.
+  // Both counters are Gray coded in the memory domain, but a ring restart
+  // or a mem reset clears them in one step, which changes many bits at once,
+  // so a sample taken then can mix the old and new values. A value is taken
+  // only when two samples in a row agree: with every bit of the bus bounded
+  // to one core_clk period, the sample after a mixed one is clean.
   ltc_sync #(.WIDTH(16)) u_burst_sync (
     .clk (clk),
     .d   (burst_count_gray),
@@ -416,10 +424,21 @@ module ltc_cfg_decoder (
     .q   (bresp_gray_sync)
   );
 
+  always_ff @(posedge clk) begin
+    burst_gray_last_q <= burst_gray_sync;
+    bresp_gray_last_q <= bresp_gray_sync;
+    if (burst_gray_sync == burst_gray_last_q) begin
+      burst_gray_q <= burst_gray_sync;
+    end
+    if (bresp_gray_sync == bresp_gray_last_q) begin
+      bresp_gray_q <= bresp_gray_sync;
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      burst_count[b]  = ^(burst_gray_sync >> b);
-      bresp_errors[b] = ^(bresp_gray_sync >> b);
+      burst_count[b]  = ^(burst_gray_q >> b);
+      bresp_errors[b] = ^(bresp_gray_q >> b);
     end
   end
 

@@ -56,8 +56,10 @@ module ltc_cfg_decoder_tb;
     return value ^ (value >> 1);
   endfunction
 
-  assign burst_count_gray  = to_gray(16'h1234);
-  assign bresp_errors_gray = to_gray(16'h00A5);
+  initial begin
+    burst_count_gray  = to_gray(16'h1234);
+    bresp_errors_gray = to_gray(16'h00A5);
+  end
 
   for (genvar i = 0; i < 8; i++) begin : g_drops
     assign drop_count[32*i +: 32] = 32'h1000_0000 + 32'(i * 32'h111);
@@ -740,6 +742,40 @@ module ltc_cfg_decoder_tb;
       errors++;
     end
     expect_read(4'd8, 8'h0C, 32'd1, "read after the release");
+
+    // A ring restart clears BURST_COUNT and a mem reset both counters in one
+    // step, so the synchronizer can take one sample that mixes the old and
+    // new bits. Such a sample is driven for one cycle at every offset from a
+    // read, and each read must return the old value or the new one.
+    for (int trial = 0; trial < 24; trial++) begin
+      logic [3:0]  status;
+      logic [31:0] data;
+      logic [7:0]  address;
+      int          offset;
+      address = (trial < 12) ? 8'h1C : 8'h30;
+      offset = trial % 12;
+      burst_count_gray  = to_gray(16'h1234);
+      bresp_errors_gray = to_gray(16'h00A5);
+      settle(6);
+      fork
+        request(4'd1, 4'd8, 8'(trial), address, 32'd0, status, data, cycles);
+        begin
+          settle(offset);
+          burst_count_gray  = to_gray(16'h1234) & 16'hFF00;
+          bresp_errors_gray = to_gray(16'h00A5) & 16'h00F0;
+          settle(1);
+          burst_count_gray  = '0;
+          bresp_errors_gray = '0;
+        end
+      join
+      if (status != 4'd0 || !(data == 32'd0 || data == ((address == 8'h1C) ? 32'h1234 : 32'h00A5))) begin
+        $display("ERROR read of %h with a mixed sample %0d cycles after its header: %h", address, offset, data);
+        errors++;
+      end
+    end
+    settle(6);
+    expect_read(4'd8, 8'h1C, 32'd0, "BURST_COUNT after the clear");
+    expect_read(4'd8, 8'h30, 32'd0, "BRESP_ERRORS after the clear");
 
     $display("cycles %0d", cycle);
     if (errors == 0) begin
