@@ -93,6 +93,15 @@ module ltc_merge_tb;
   int           number_index [PORTS][];  // record number to index
   int unsigned  next_number [PORTS];
 
+  // Envelope shaping: at most four records a cycle, and a memory bucket of
+  // 32 ninths of a record a cycle (4 a mem_clk cycle) that holds
+  // BUFFER_ALLOWANCE more.
+  localparam int BUFFER_ALLOWANCE = 160;
+  bit           shaped = 1'b0;
+  int           core_tokens = 0;
+  int           memory_ninths = 0;
+  int           forced [PORTS] = '{default: -1};   // records of the next cycle, or -1 for the rate
+
   function automatic logic [127:0] make_record(int port, int index, int number, int unsigned stamp);
     logic [127:0] record;
     logic [22:0]  id;
@@ -151,16 +160,34 @@ module ltc_merge_tb;
     logic [2047:0] data;
     int            slots;
     int            number;
+    int            first_port;
     cycle <= cycle + 1;
     valid = '0;
     data = '0;
-    for (int p = 0; p < PORTS; p++) begin
+    if (shaped) begin
+      core_tokens = 4;
+      memory_ninths = (memory_ninths + 32 > 9 * (4 + BUFFER_ALLOWANCE)) ? 9 * (4 + BUFFER_ALLOWANCE) : memory_ninths + 32;
+    end
+    first_port = $urandom_range(PORTS - 1);
+    for (int q = 0; q < PORTS; q++) begin
+      int p;
+      p = (first_port + q) % PORTS;
       slots = 0;
       if (!rst && $urandom_range(99) < rate[p]) begin
         slots = 1;
         if ($urandom_range(99) < rate[p]) begin
           slots = 2;
         end
+      end
+      if (!rst && forced[p] >= 0) begin
+        slots = forced[p];
+      end
+      if (shaped) begin
+        while (slots > 0 && (slots > core_tokens || 9 * slots > memory_ninths)) begin
+          slots--;
+        end
+        core_tokens -= slots;
+        memory_ninths -= 9 * slots;
       end
       for (int s = 0; s < slots; s++) begin
         if (jump_number[p] != 0) begin
@@ -187,6 +214,7 @@ module ltc_merge_tb;
   // reads three cycles late, like the real write side. Lanes must be written
   // in order, so a row is complete when its lane 3 is written.
   int    drain_pct = 100;
+  bit    drain_steady = 1'b0;      // eight words in every nine cycles, the memory's pace
   bit    room_block = 1'b0;
   int    words_in = 0;
   int    words_out = 0;
@@ -233,7 +261,7 @@ module ltc_merge_tb;
       out_seen[2] = out_seen[1];
       out_seen[1] = out_seen[0];
       out_seen[0] = words_out;
-      if (words_out < words_in && $urandom_range(99) < drain_pct) begin
+      if (words_out < words_in && (drain_steady ? (cycle % 9 != 0) : ($urandom_range(99) < drain_pct))) begin
         words_out++;
       end
     end
@@ -832,6 +860,85 @@ module ltc_merge_tb;
       end
       own_marker_pct = 2;
       backref_pct = 10;
+    end
+
+    // Inside the envelope nothing is dropped, whatever the mix of ports:
+    // random rates, at most four records a cycle, shaped by the memory
+    // bucket and drained at the memory's pace, so the buffer fills deep.
+    if (test == "all" || test == "envelope") begin
+      int deepest;
+      reset_all();
+      own_marker_pct = 0;
+      drain_steady = 1'b1;
+      shaped = 1'b1;
+      memory_ninths = 9 * (4 + BUFFER_ALLOWANCE);
+      deepest = 0;
+      for (int round = 0; round < 40; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          rate[p] = ($urandom_range(3) == 0) ? 100 : $urandom_range(60);
+        end
+        repeat ($urandom_range(150, 20)) begin
+          @(negedge clk);
+          if (words_in - words_out > deepest) begin
+            deepest = words_in - words_out;
+          end
+        end
+      end
+      shaped = 1'b0;
+      drain_steady = 1'b0;
+      drain("envelope");
+      $display("envelope: sent %0d, delivered %0d, dropped %0d, buffer %0d words deep at most",
+               sum(sent_count), sum(delivered), sum(dropped), deepest);
+      if (sum(dropped) != 0 || sum(markers) != 0) begin
+        error($sformatf("envelope: %0d records dropped behind %0d markers", sum(dropped), sum(markers)));
+      end
+      if (deepest < 30) begin
+        error($sformatf("envelope: the buffer held at most %0d words", deepest));
+      end
+      own_marker_pct = 2;
+    end
+
+    // Peaks above four records a cycle wait in the rings. The pattern of the
+    // top bench's resync run: two ports of short TLPs and a partner's DLLP
+    // give five records, and the port cut short presents two more at once.
+    if (test == "all" || test == "peak") begin
+      int first;
+      int second;
+      int third;
+      reset_all();
+      own_marker_pct = 0;
+      for (int round = 0; round < 300; round++) begin
+        first = $urandom_range(PORTS - 1);
+        second = (first + $urandom_range(PORTS - 1, 1)) % PORTS;
+        third = (second + $urandom_range(PORTS - 1, 1)) % PORTS;
+        if (third == first) begin
+          third = (third + 1) % PORTS;
+          if (third == second) begin
+            third = (third + 1) % PORTS;
+          end
+        end
+        forced = '{default: 0};
+        forced[first] = 2;
+        forced[second] = 2;
+        forced[third] = 1;
+        @(negedge clk);
+        forced = '{default: 0};
+        forced[first] = 2;
+        forced[second] = 2;
+        @(negedge clk);
+        forced[first] = 2;
+        forced[second] = 1;
+        @(negedge clk);
+        forced = '{default: 0};
+        repeat ($urandom_range(3, 1)) @(negedge clk);
+      end
+      forced = '{default: -1};
+      drain("peak");
+      $display("peak: sent %0d, delivered %0d, dropped %0d", sum(sent_count), sum(delivered), sum(dropped));
+      if (sum(dropped) != 0) begin
+        error($sformatf("peak: %0d records dropped", sum(dropped)));
+      end
+      own_marker_pct = 2;
     end
 
     // a dropped loss marker of the port adds its own count to the merge's marker
