@@ -24,7 +24,7 @@ module ltc_merge (
   localparam int PORTS   = 8;
   localparam int LANES   = 4;
   localparam int PLACES  = 2 * PORTS;
-  localparam int DEPTH   = 4;            // entries in each port's FIFO
+  localparam int DEPTH   = 3;            // entries in each port's FIFO
   localparam int RUN     = 32;           // writing cycles the pointer stays on its ports
   localparam int PAUSE   = 8;            // cycles the merge stops for when the room flag falls
 
