@@ -295,10 +295,11 @@ marker of cause 0.
 Merge and capture memory
 ------------------------
 
-The merge keeps an input FIFO of two entries per port. The first record that a port presents
-in a cycle (slot 0) is kept when entry 0 is free after that cycle's lanes, and the second
-(slot 1) when both entries are. Any other record is dropped and counted in ``MERGE_DROPS<i>``,
-one cycle later. A dropped loss marker counts there as one record, so the counts of a port's
+The merge keeps an input FIFO of three entries per port. The first record that a port
+presents in a cycle (slot 0) is kept when at least one entry is free after that cycle's lanes,
+and the second (slot 1) when at least two are. Any other record is dropped and counted in
+``MERGE_DROPS<i>``, one cycle later. The traffic under which nothing is dropped is the merge
+envelope of the specification. A dropped loss marker counts there as one record, so the counts of a port's
 cause 1 markers can exceed ``MERGE_DROPS<i>`` by the counts of the cause 0 markers it dropped.
 
 After a drop, a loss marker of cause 1 enters the FIFO as soon as the FIFO is empty. It counts
@@ -313,7 +314,8 @@ kept record lies between two markers of a port.
 Each core cycle the merge writes up to four records into the capture buffer, each lane of the
 512-bit word at its own SRAM row. A record goes to the lane after the last one written, lane 3
 is followed by lane 0 of the next word, and a word is complete when its lane 3 is written.
-Ports are served in round-robin order, each with both of its entries, older first. The pointer
+Ports are served in round-robin order, each with up to two of its oldest entries, oldest
+first. The pointer
 moves once every 32 writing cycles (cycles in which the merge writes a record), past the last port
 served in that cycle, or onto it when that port kept an entry for want of lanes; the move takes
 effect from the second cycle after that writing cycle. Holding the
@@ -382,7 +384,10 @@ cycles the response has status 1. An access to a disabled, idle or gated port co
 normally. Unmapped addresses read 0 and ignore writes, and so do writes to read-only
 registers. Registers are 32 bits. Counters wrap at 2**32, and a write of any value clears them,
 except ``BURST_COUNT`` and ``BRESP_ERRORS``, which count in the ``mem_clk`` domain and are
-cleared only by ``mem_rst_n``. At the top, an address whose bits [1:0] are not zero is
+cleared only by ``mem_rst_n`` (``BURST_COUNT`` also by a ring restart). A read of either
+returns a value that the counter held at most 12 ``core_clk`` cycles before the read, never a
+mix of the bits before and after a clear, because the decoder takes a synchronized value only
+when two samples in a row agree. At the top, an address whose bits [1:0] are not zero is
 unmapped; port addresses are passed to the partition unchanged.
 
 Top registers (target 8)

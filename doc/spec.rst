@@ -58,16 +58,48 @@ header DW0 beside the timestamp and sequence number. At one record per core cycl
 ns) a single port with short TLPs would drop records while memory had room, so ``rec_``
 carries two records a cycle (2.25 per ns), above the worst case. Even long TLPs give more
 than one record a cycle, because a record carries three DWs against four on the wire. The
-merge fills four
-128-bit lanes a core cycle (4.5 records per ns) against the AXI4 port's 4 records per ns, so
-with all ports busy the merge is where records are dropped, behind loss markers. Each port's
-FIFO in the merge holds two records, so a cycle in which more than four records wait drops
-records of the ports last in round-robin order even while memory has room. Bursts from several
-ports therefore lose some records below the memory's rate: in the resync run, with two ports
-and one burst at a time at about 1.9 records/ns, 0.4 to 0.6% of the records (seeds 1 to 6).
-Three entries a port would bring that near zero for about 3,000 to 4,000 cells, which the top's
-cell limit does not leave. The workload run measures both
-figures.
+merge fills four 128-bit lanes a core cycle (4.5 records per ns) against the AXI4 port's 4
+records per ns, so with all ports busy the merge is where records are dropped, behind loss
+markers.
+
+Merge envelope
+~~~~~~~~~~~~~~
+
+With ``axi_wready`` high, ``axi_awready`` high and every B response within 32 ``mem_clk``
+cycles of its WLAST, the merge drops no record while the records offered on the eight
+``rec_`` streams are at most four in any ``core_clk`` cycle and at most 4N + B in any N
+``mem_clk`` cycles, with B = 160. Outside this envelope a full input FIFO drops records and
+counts them, and the port's next kept record is preceded by a loss marker with the count.
+
+Inside the envelope every record offered in a cycle gets a lane in the next one, so the
+merge FIFOs hold only the last cycle's records, at most four. B then comes from the capture
+buffer:
+
+* The merge stops when the buffer holds more than 59 of its 64 words as the write side sees
+  them. The read pointer reaches the write side up to 4 reads late, so 55 words (220 records)
+  can wait before the room flag falls.
+* After the buffer ran empty, the first W beat leaves up to 12 ``mem_clk`` cycles after the
+  first word is written (pointer crossing, count register, AW issue, W register), so 48
+  records can be offered before the drain starts.
+* The open word holds up to 3 records and the merge FIFOs up to 4.
+* 220 - 48 - 3 - 4 = 165 records, which we round down to B = 160.
+
+The 32-cycle bound on B responses comes from the four bursts that the writer keeps in flight,
+64 beats against the AW and W pipeline. The 12-cycle start and the 4-read lag are read from
+the RTL and were not measured. The merge's unit bench runs random traffic inside the envelope
+with the buffer drained at the memory's pace, and drops nothing (``test=envelope``).
+
+Each port's FIFO in the merge is a ring of three entries, and the lanes read its two oldest.
+The ring takes peaks above four records a cycle, which are outside the envelope but common
+when two ports send short TLPs while a third port's burst and the partners' ACK DLLPs come in.
+With two entries, a port cut short by one lane in such a cycle could keep only one of its next
+two records: in the resync run, between 8.3 and 14.5 us at about 1.9 records per ns, the
+merge dropped 57 records, and with three entries 4. A fourth entry drops none there but
+brings the top to about 56,900 cells against its limit of 54,000. Peaks cannot be counted
+into B, because a port is written at most two records a cycle: a port that keeps presenting
+two a cycle does not shrink the backlog that a peak left in its ring, and behind further
+peaks it can fill the ring. The workload run measures ``pcs_beats_lost`` and
+``axi_w_beat_pct``.
 
 Clocks and modes
 ----------------
@@ -379,10 +411,11 @@ decoder ORs the eight ports' read data without a select, and the hop from the sp
 that OR and the result register.
 
 The merge takes each port's records straight from the spine's second stage and plans the
-lanes from their valid bits in the same cycle. Each port has a two-entry FIFO: entry 0 takes
-the port's first record of a cycle, entry 1 its second record or a loss marker. With the lanes
-planned on arrival, two entries sustain two records a cycle from a port, where a registered
-input row would need four. The four lanes are written into the capture buffer at their own
+lanes from their valid bits in the same cycle. Each port has a ring of three entries. Its
+arrivals and loss markers are written at the tail into entries that the last cycle's plan left
+free, with the loads held in registers, and the lanes read its two oldest entries through
+one-hot selects that are also registered. With the lanes planned on arrival, the ring sustains
+two records a cycle from a port and holds one more when a port is cut short. The four lanes are written into the capture buffer at their own
 SRAM rows, continuing from the last lane written, so the buffer's 64-bit slices hold the word
 under construction and no open or output word is kept in flops. A word is complete when its
 lane 3 is written. A port's records of one cycle land in neighbouring lanes, so at most one
