@@ -126,3 +126,35 @@ the top's own cells may exceed 15,000             the first synthesis decides; t
                                                   is kept                                     first synthesis
 eight crossing SRAMs do not fit one column        two columns of four along the notch edge    floorplan check
 ================================================  ==========================================  ==================
+
+Trunk reach
+-----------
+
+The first full pass showed that the routed partition is 92.88 um wide, so the trunk cannot
+reach gates at every partition pin in time. The trunk was redesigned (floorplan notes, clock
+trunk), and that change was reviewed against the requirements and the specification in the
+same way. T1 to T3 are its findings.
+
+================================  ========  ==========================================  =====================
+failing case                      severity  fix                                         covered by
+================================  ========  ==========================================  =====================
+T1: the trunk budget allowed a    high      every partition pin arrives at 330 to 345   trunk report at SS on
+design that fails 590 ps                    ps and each gated line is derived from it;  the placed and the
+insertion or 100 ps of skew                 insertion at most 555 ps; the sum is        routed top
+                                            checked against the wire cost measured on   (``TRUNK_STAGE=5_cts``
+                                            the placed trunk                            and ``make
+                                                                                        ltc_top-trunk``)
+T2: with matched-wire balancing,  high      each port's spine registers take a free     flat hold at FF in
+the western partitions and their            line that splits from the port's own tap    both modes over every
+spine registers come apart at FF            at its gate and runs beside the gated line  partition boundary
+and miss hold                               with the same buffers and wire rule         (``flat-timing``),
+                                                                                        trunk report at FF
+T3: the merge's no-drop rule      high      the specification states the envelope       ``short_burst`` and
+could be neither tested nor met             (4N + B over N mem_clk cycles, at most      the bench's directed
+as written                                  four records in a core_clk cycle), each     runs printing
+                                            port's FIFO holds three records, and every  ``records_lost_
+                                            bench run inside the envelope prints        within_rate``; merge
+                                            ``FIGURE records_lost_within_rate``         unit bench
+                                                                                        ``envelope`` and
+                                                                                        ``peak``
+================================  ========  ==========================================  =====================

@@ -354,25 +354,44 @@ Cells that spill past the notch's corner are moved back to the nearest rows.
 Clock trunk
 ~~~~~~~~~~~
 
-The trunk leaves the root mux at the west edge along the middle of the spine. The partition
-gates hang off a branch that halves east and west down to each gate, and the branch to the
-window and merge gates turns back west from a point chosen to give it about the same length.
-With the partitions 92.88 um wide, the farthest partition gate stands 828 um of trunk from the
-root. A repeated BUFx16f stage costs about 45 ps per 100 um at SS in LVT on M5 wires, so the
-trunk takes SLVT BUFx16f every 150 um, about 28 ps per 100 um on the M6 estimate with wires of
-twice the width and spacing (run top-cts-4). That still brings the partition gates' clock pins to about
-470 ps (run top-cts-3), and to 572 to 578 ps on the taller spine after the gate balance (run
-top-cts-4), so the window of 230 to 270 ps at the gate outputs and the 590 ps insertion cannot
-be met on this outline. The wide rule is no longer used: the global router counted about 200
-tracks of use in every gcell that a trunk net on it crossed, where the rule needs two, and
-overflowed along the trunk above port 3 (run top-cts-4). The tree builder's own half rule on
-the tree nets is left off too (``-apply_ndr none``). Without both, a global route of the same
-database started from 53,502 overflow instead of 61,439 (run top-cts-5).
+``core_clk`` enters through a BUFx16f (SLVT) at its pin, so that the port's driver sees one
+input, and the root mux drives the trunk, which runs east along the middle row of the spine
+with a BUFx16f (SLVT) at most every 150 um as far as 490 um from the pin. Each of the
+partition gates 0 to 3 stands above its partition's ``core_clk`` pin and takes a tap from the
+stretch above it. The gates of partitions 4 to 7, whose pins lie 500 to 803 um east of the
+root, stand one above the other at the trunk's east end, 4.32 um apart, with their enable
+registers beside them. The window and merge gates take a branch north from the stretch under
+their middle, halving down to each gate. Every gate's clock pin is then held back by trim
+buffers (BUFx4, about 27 ps at SS) to the latest one.
 
-After the trees, every tree is held back to the latest one, which is the merge gate's tree of
-3,184 sinks, by trim buffers at the roots of the top's trees and ahead of the partition gates.
-The balance is made at SS. At FF a trim is about half as long, and the wire-heavy trees shrink
-less, so the trees spread again there (run top-cts-3).
+Each gate output runs on a gated line of the same BUFx16f, starting with one beside the gate:
+a partition gate's to its partition's pin, in its own lane, and a window or merge gate's to
+the middle of its registers. Each port's spine registers above its partition take a free line
+that splits from the gate's own tap beside the gate and runs 2.16 um from the gated line with
+the same buffers, so that the partition and the registers it talks to share their route and
+differ only in the gate and the last trees. The lines are padded after the gate, and the free
+line after its split by the same count, until every partition pin is reached within half a
+trim of the latest. The trunk, the gated and the free lines take twice the width and spacing
+on M6 and M7.
+
+Trees are built below the line ends and the free taps only (one beside each trunk buffer and
+two on the region branch), and every tree is then held back to the latest one, a partition's
+leaves counting the partition's own insertion (191.3 ps at SS) after its pin. The crossing
+SRAMs' clock pins, on the merge tree and on ``mem_clk``, get trims beside them until they are
+at their tree's register mean.
+
+The wire rule was dropped after run top-cts-4, where the global router was read to count
+about 200 tracks of use in every gcell that a trunk net crossed. A global route of the placed
+top with the rule on M6 and M7 (270 trunk and line nets, 4,300 um) and again on M5 to M7
+raised the demand by about 10,000 track-gcells in all, about what twice the width and spacing
+cost on that length, so the count of top-cts-4 was not seen again (run top-cts-6). Its
+database is gone, so the cause of that reading was not found.
+
+The plan's budget counts 28 ps per 100 um of trunk. On the placement estimate, which takes
+every clock wire at the default M6 width, a stretch of 122 um costs 55 to 60 ps at SS with
+the derate, about 47 ps per 100 um, so the gate clock pins read 322 to 363 ps and the partition
+pins 471 to 493 ps at SS (run top-cts-6). The wider wires halve the resistance once routed, and
+the routed trunk's cost is the figure that the budget is checked against.
 
 Pins
 ~~~~

@@ -122,14 +122,23 @@ place_mux u_mux_core [expr {$core_margin + 1.0}] $y
 lassign [port_center mem_clk] x y
 place_mux u_mux_mem $x [expr {$half_height - $core_margin - 1.0}]
 
+# Partition gates within the trunk's reach stand above their partition's
+# core_clk pin. Those beyond it stand one above the other at the trunk's
+# east end and reach their partitions by gated lines, each on its own lane.
+lassign [port_center core_clk] root_x root_y
+set far 0
 dict for {port inst} $partitions {
-  # pclk root below the partition's pclk pin
   lassign [pin_center $inst pclk] x y
   place_mux u_mux_pclk$port $x [expr {$core_margin + 0.54}]
 
-  # partition gate in the spine above the partition's core_clk pin
   lassign [pin_center $inst core_clk] x y
-  place_gate u_gate_port$port $x [expr {$y + $macro_halo + 0.54}]
+  if {$x - $root_x <= $trunk_reach} {
+    place_gate u_gate_port$port $x [expr {$y + $macro_halo + 0.54}]
+  } else {
+    place_gate u_gate_port$port [expr {$root_x + $trunk_reach}] \
+      [expr {$root_y - $gate_row_offset - $far * $far_gate_pitch}]
+    incr far
+  }
 }
 
 # window gates in the channel beside each port's bank pair

@@ -111,6 +111,60 @@ proc branch {name net from gates row_y} {
   }
 }
 
+# PORT BUFFERS
+# Every port meets a buffer at its pin. An output whose net holds only a
+# buffer or a tie keeps it, since buffer_ports skips a net that is
+# dont_touch. The clock pins take a large buffer each, so that a port's
+# driver sees one input and the root mux a sharp edge.
+set core [$block getCoreArea]
+set held_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {([llength $masters] == 1 && [regexp {^(BUF|HB)} [lindex $masters 0]])
+      || [lsearch -regexp $masters {^TIE}] >= 0 || [llength $masters] == 0} {
+    lappend held_nets $net
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+buffer_ports -outputs -buffer_cell $port_buffer
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+proc pin_location {bterm} {
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$::core xMin]), [$::core xMax]) / double($::units)}]
+  set y [expr {min(max([$pin yCenter], [$::core yMin]), [$::core yMax] - round($::row_height * $::units)) / double($::units)}]
+  return [list $x $y]
+}
+set inputs 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set cell [expr {[regexp {^(core_clk|mem_clk|pclk\d|scan_clk)$} $port] ? $clock_pin_buffer : $port_buffer}]
+  insert_buffer -net $port -buffer_cell $cell -location [pin_location $bterm] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_pin_net
+  incr inputs
+}
+puts "port buffers: [llength $held_nets] outputs kept their buffer or tie, $inputs inputs buffered"
+
 # REGIONAL GATES
 # Each gate is the ICG cell inside a gate wrapper instance, u_gate_port<i>,
 # u_gate_window<i> and u_gate_merge.
@@ -190,32 +244,49 @@ puts "enable registers: [llength $enable_registers] cells beside their gates,\
   [llength $repair_buffers] repair buffers removed"
 
 # TRUNK
-# core_clk runs from the root mux at the west edge east along the middle of
-# the spine. The partition gates hang off a balanced branch over the spine.
-# The window and merge gates sit near the root, so their branch leaves the
-# trunk part way and turns back west, to give them about the same wire
-# length and buffer count as the partition gates.
+# core_clk runs from the root mux east along the spine's middle row, with a
+# buffer at most every trunk_spacing um, as far as trunk_reach. Each partition
+# gate takes a tap from the stretch above it, the gates at the east end from
+# the last one, and the window and merge gates a balanced branch north from
+# the stretch under their middle.
 set trunk_cells {}
 set branch_points {}
 set root_driver [$block findInst u_mux_core.u_and_or]
 set root_net [[output_iterm $root_driver] getNet]
 lassign [iterm_center [output_iterm $root_driver]] root_x root_y
 set row_y $root_y
-set trunk_net [clock_buffer trunk_root $trunk_buffer [expr {$root_x + 1.0}] $root_y $root_net]
-set start [list [expr {$root_x + 1.0}] $row_y]
-
-set port_xs {}
-foreach gate $port_gates {
-  lappend port_xs [lindex [iterm_center [$gate findITerm CLK]] 0]
+set start_x [expr {$root_x + 1.0}]
+set trunk_net [clock_buffer trunk_root $trunk_buffer $start_x $row_y $root_net]
+set stretches [list [list $start_x $trunk_net]]
+set end_x [expr {$root_x + $trunk_reach}]
+set count [expr {int(ceil(($end_x - $start_x) / $trunk_spacing - 1e-6))}]
+set net $trunk_net
+for {set step 1} {$step <= $count} {incr step} {
+  set x [expr {$start_x + ($end_x - $start_x) * $step / $count}]
+  set net [clock_buffer trunk_east_$step $trunk_buffer $x $row_y $net]
+  lappend stretches [list $x $net]
 }
-set center [list [mean $port_xs] $row_y]
 
-# Length of the partition gates' path from the root, on the branch's
-# halving points, and of the region gates' path from their middle point
-set port_length [expr {[lindex $center 0] - [lindex $start 0]}]
-set span [expr {[tcl::mathfunc::max {*}$port_xs] - [tcl::mathfunc::min {*}$port_xs]}]
-set port_length [expr {$port_length + $span / 2.0 + [lindex $center 1] - \
-  [lindex [iterm_center [[lindex $port_gates 0] findITerm CLK]] 1] - $gate_tap_offset}]
+proc stretch_at {x} {
+  set found [lindex $::stretches 0 1]
+  foreach stretch $::stretches {
+    lassign $stretch start net
+    if {$start <= $x + 1e-6} {
+      set found $net
+    }
+  }
+  return $found
+}
+
+foreach gate $port_gates {
+  set clock_pin [$gate findITerm CLK]
+  lassign [iterm_center $clock_pin] x y
+  set name trunk_[lindex [split [$gate getName] .] 0]
+  set tap [trunk_wire $name [list $x $row_y] [list $x [expr {$y + $gate_tap_offset}]] [stretch_at $x]]
+  $clock_pin disconnect
+  $clock_pin connect $tap
+}
+
 set region_xs {}
 set region_ys {}
 foreach gate $region_gates {
@@ -224,35 +295,25 @@ foreach gate $region_gates {
   lappend region_ys $y
 }
 set region_middle [list [mean $region_xs] [mean $region_ys]]
-set region_spread 0.0
-foreach x $region_xs y $region_ys {
-  set region_spread [expr {$region_spread + abs($x - [lindex $region_middle 0]) + abs($y - [lindex $region_middle 1])}]
-}
-set region_spread [expr {$region_spread / [llength $region_gates]}]
-
-# The turning point x satisfies
-# (x - start) + (x - middle x) + (middle y - row) + spread = port length.
-set turn_x [expr {($port_length - $region_spread - ([lindex $region_middle 1] - $row_y) \
-  + [lindex $start 0] + [lindex $region_middle 0]) / 2.0}]
-set turn_x [expr {min(max($turn_x, [lindex $start 0]), [lindex $center 0])}]
-set turn [list $turn_x $row_y]
-puts [format "trunk: partition gate path %.0f um, region branch turns at x %.1f um" $port_length $turn_x]
-
-set turn_net [trunk_wire trunk_east $start $turn $trunk_net]
-set center_net [trunk_wire trunk_center $turn $center $turn_net]
-branch trunk_port $center_net $center $port_gates $row_y
-set back_net [trunk_wire trunk_back [list $turn_x [expr {$row_y + $trunk_track_offset}]] \
-  $region_middle $turn_net]
-branch trunk_region $back_net $region_middle $region_gates ""
+set region_x [lindex $region_middle 0]
+set north_net [trunk_wire trunk_north [list $region_x $row_y] $region_middle [stretch_at $region_x]]
+branch trunk_region $north_net $region_middle $region_gates ""
 
 # FREE TAPS
-# The top's own registers on the free trunk go to the nearest of the tap
-# buffers at the spine's last branch points and at the region branch's
-# first ones. Each tap gets a tree of its own below.
+# The top's registers on the free trunk go to the nearest tap: one beside
+# each trunk buffer and one at each of the region branch's first points.
+# The spine registers move to their ports' free lines below.
 set free_taps {}
-dict for {name point_net} $branch_points {
-  lassign $point_net point net
-  if {[regexp {^trunk_port[we][we]$} $name] || $name eq "trunk_regionw" || $name eq "trunk_regione"} {
+set index 0
+foreach stretch $stretches {
+  lassign $stretch x net
+  set tap_net [clock_buffer free_trunk_$index $free_tap_buffer $x [expr {$row_y - $trunk_track_offset}] $net]
+  dict set free_taps $tap_net [list $x $row_y]
+  incr index
+}
+foreach name {trunk_regionw trunk_regione} {
+  if {[dict exists $branch_points $name]} {
+    lassign [dict get $branch_points $name] point net
     lassign $point x y
     set tap_net [clock_buffer free_$name $free_tap_buffer $x [expr {$y - $trunk_track_offset}] $net]
     dict set free_taps $tap_net $point
@@ -279,11 +340,6 @@ foreach iterm [$root_net getITerms] {
 }
 puts "trunk: [llength $trunk_cells] buffers, $moved free sinks on [dict size $free_taps] taps"
 
-# TRUNK WIRES
-# The trunk's nets keep the default width and spacing. On a rule of twice
-# both, the global router counted about 200 tracks of use in each gcell
-# that a trunk net crossed in the spine, where it needs two (run top-cts-5).
-
 # LEGALIZATION OF THE TRUNK
 # Trunk buffers and enable registers are legalized once and then locked, so
 # that the trees and later stages build around them.
@@ -294,28 +350,27 @@ foreach inst [concat $trunk_cells $enable_registers] {
 global_connect
 
 # GATE BALANCE
-# The region gates' path has more buffers than the partition gates', and
-# the halving leaves some spread. A gate whose clock pin is reached more
-# than half a trim buffer before the latest one gets a trim buffer ahead of
-# its pin, and this repeats until none does. The latest arrival is taken
-# once, before any trim, so that a trim which overshoots does not raise it.
+# A gate whose clock pin is reached more than half a trim buffer before the
+# latest one gets a trim buffer ahead of its pin, and this repeats until none
+# does. The latest arrival is taken once, before any trim, so that a trim
+# which overshoots does not raise it.
 set clock_tree_built 1
 source constraints/${level}_func.sdc
 estimate_parasitics -placement
-proc gate_arrival {gate} {
-  return [pin_arrival [sta::find_pin [$gate getName]/CLK]]
-}
-proc pin_arrival {pin} {
+proc pin_arrival {pin {wanted core_clk}} {
   sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
   set late 0.0
   dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
     lassign $key clock corner edge
-    if {$clock eq "core_clk" && $corner eq "SS"} {
+    if {$clock eq $wanted && $corner eq "SS"} {
       set late [expr {$seconds * 1e12}]
     }
   }
   return $late
+}
+proc gate_arrival {gate} {
+  return [pin_arrival [sta::find_pin [$gate getName]/CLK]]
 }
 set trims 0
 set latest [tcl::mathfunc::max {*}[lmap gate $gates {gate_arrival $gate}]]
@@ -341,6 +396,181 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts [format "trunk: %d trim buffers, gate clock pins from %.1f to %.1f ps late at SS" $trims \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# GATED LINES AND FREE LINES
+# Each gate's output runs on a line of trunk buffers to its region: the
+# partition's core_clk pin, or the middle of the window or merge registers.
+# The line starts with a buffer at the gate. Each port's spine registers
+# take a free line that splits from the gate's own tap beside the gate and
+# runs along the gated line with the same buffers to the partition's pin,
+# so that both sides of the partition boundary share their route.
+proc line_wire {name from to count input_net} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set net [clock_buffer ${name}_0 $::trunk_buffer $x0 $y0 $input_net]
+  for {set step 1} {$step <= $count} {incr step} {
+    set distance [expr {$length * $step / $count}]
+    if {$distance <= $across} {
+      set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $distance}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($distance - $across)}]
+    }
+    set net [clock_buffer ${name}_$step $::trunk_buffer $x $y $net]
+  }
+  return $net
+}
+proc line_count {from to} {
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  return [expr {max(1, int(ceil($length / $::trunk_spacing - 1e-6)))}]
+}
+proc move_loads {net new_net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+}
+# The loads of a net move behind a chain of trim buffers at (x, y).
+proc hold_back {net count name x y} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set end $net
+  for {set step 0} {$step < $count} {incr step} {
+    set end [clock_buffer ${name}_$step $::trim_buffer $x $y $end]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $end
+  }
+}
+proc sink_middle {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [mean $xs] [mean $ys]]
+}
+
+set lines {}
+set free_lines {}
+foreach gate $port_gates {
+  regexp {^u_gate_port(\d)} [$gate getName] -> port
+  set partition [$block findInst u_port$port]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  lassign [iterm_center [$gate findITerm GCLK]] gate_x gate_y
+  lassign [iterm_center [$partition findITerm core_clk]] pin_x pin_y
+  set lane_y $gate_y
+  set from [list $gate_x $lane_y]
+  set to [list $pin_x [expr {$pin_y + $gate_tap_offset}]]
+  set count [line_count $from $to]
+  set gated_start [odb::dbNet_create $block gline_port${port}_in]
+  $gated_start setSigType CLOCK
+  move_loads $gate_net $gated_start
+  set end [line_wire gline_port$port $from $to $count $gate_net]
+  move_loads $gated_start $end
+  odb::dbNet_destroy $gated_start
+  dict set lines $port [list $gate_net $end]
+
+  set split_net [clock_buffer free_split_port$port $trim_buffer $gate_x [expr {$gate_y + 2 * $gate_tap_offset}] \
+                   [[$gate findITerm CLK] getNet]]
+  set free_from [list $gate_x [expr {$lane_y + $trunk_track_offset}]]
+  set free_to [list $pin_x [expr {$pin_y + $gate_tap_offset + $trunk_track_offset}]]
+  set free_end [line_wire fline_port$port $free_from $free_to $count $split_net]
+  dict set free_lines $port [list $split_net $free_end]
+}
+
+# Spine registers of each port onto its free line, those above their
+# partition only. The rest of a port's spine stands at the merge's inputs
+# and keeps the nearest free tap.
+set spine_moved 0
+dict for {tap_net point} $free_taps {
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isInputSignal]
+        || ![regexp {^u_spine(\d)\.} [[$iterm getInst] getName] -> port]} {
+      continue
+    }
+    set box [[$block findInst u_port$port] getBBox]
+    lassign [iterm_center $iterm] x y
+    if {$x >= [microns [$box xMin]] - $channel_target && $x <= [microns [$box xMax]] + $channel_target
+        && $y < [microns [$box yMax]] + $spine_height} {
+      $iterm disconnect
+      $iterm connect [lindex [dict get $free_lines $port] 1]
+      incr spine_moved
+    }
+  }
+}
+puts "lines: [dict size $lines] gated lines, $spine_moved spine register clock pins on the free lines"
+
+# Window and merge gates: one line to the middle of their sinks
+foreach gate $region_gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set from [iterm_center [$gate findITerm GCLK]]
+  set to [sink_middle $loads]
+  set gated_start [odb::dbNet_create $block gline_[lindex [split [$gate getName] .] 0]_in]
+  $gated_start setSigType CLOCK
+  move_loads $gate_net $gated_start
+  set end [line_wire gline_[lindex [split [$gate getName] .] 0] $from $to [line_count $from $to] $gate_net]
+  move_loads $gated_start $end
+  odb::dbNet_destroy $gated_start
+  dict set lines [$gate getName] [list $gate_net $end]
+}
+
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus LOCKED
+}
+
+# PARTITION PIN BALANCE
+# Each gated line gets trim buffers after its gate until its partition's pin
+# is reached within half a trim of the latest, and the free line beside it
+# the same number after its split.
+estimate_parasitics -placement
+proc partition_pin_arrival {port} {
+  return [pin_arrival [sta::find_pin u_port$port/core_clk]]
+}
+set latest [tcl::mathfunc::max {*}[lmap port [dict keys $free_lines] {partition_pin_arrival $port}]]
+set padded 0
+for {set round 0} {$round < 10} {incr round} {
+  set added 0
+  foreach port [dict keys $free_lines] {
+    set arrival [partition_pin_arrival $port]
+    if {$latest - $arrival <= $trim_step / 2.0} {
+      continue
+    }
+    set gate [$block findInst u_gate_port$port.u_icg]
+    lassign [iterm_center [$gate findITerm GCLK]] x y
+    hold_back [lindex [dict get $lines $port] 0] 1 gline_port${port}_pad$round $x $y
+    hold_back [lindex [dict get $free_lines $port] 0] 1 fline_port${port}_pad$round $x \
+      [expr {$y + 2 * $gate_tap_offset}]
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  incr padded $added
+  estimate_parasitics -placement
+}
+set pin_arrivals [lmap port [dict keys $free_lines] {partition_pin_arrival $port}]
+puts [format "lines: %d pads, partition pins from %.1f to %.1f ps at SS" $padded \
+  [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals]]
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus LOCKED
@@ -348,13 +578,18 @@ foreach inst $trunk_cells {
 unset_propagated_clock [all_clocks]
 
 # TREES BELOW THE TAPS
-# Only the tap nets get trees: the gate outputs, the free taps, and the
-# pclk and mem_clk roots. The trunk above them stays as built. The tree
-# builder splits the list at spaces and looks each database name up as it
-# stands, so the list goes in as plain text.
+# Only the line ends and free taps get trees, and the pclk and mem_clk roots.
+# The trunk and lines above them stay as built. The tree builder splits the
+# list at spaces and looks each database name up as it stands, so the list
+# goes in as plain text.
 set tap_nets {}
-foreach gate $gates {
-  lappend tap_nets [[[$gate findITerm GCLK] getNet] getName]
+dict for {name line} $lines {
+  if {![string is integer -strict $name]} {
+    lappend tap_nets [[lindex $line 1] getName]
+  }
+}
+dict for {port line} $free_lines {
+  lappend tap_nets [[lindex $line 1] getName]
 }
 dict for {tap_net point} $free_taps {
   lappend tap_nets [$tap_net getName]
@@ -373,6 +608,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels \
   -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
@@ -386,8 +622,9 @@ global_connect
 # Every core_clk tree is held back to the latest one. A partition's leaves
 # come its own insertion after its clock pin, and a top tree's are measured
 # on at most leaf_sample of its leaves, evenly spread. A top tree gets trim
-# buffers at its root, after its gate, and a partition gets them ahead of its
-# gate. The latest tree is taken once, before any trim.
+# buffers at its root. A partition gets them after its gate, and its free
+# line the same number after its split, which then waits a round. The
+# latest tree is taken once, before any trim.
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -401,79 +638,83 @@ proc tree_sinks {net} {
       if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
         lappend nets [[output_iterm $inst] getNet]
       } else {
-        lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lappend sinks $iterm
       }
     }
   }
   return $sinks
 }
-
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc is_macro {iterm} {
+  return [string match fakeregfile* [[[$iterm getInst] getMaster] getName]]
+}
+proc register_mean {net clock} {
+  set registers {}
+  foreach iterm [tree_sinks $net] {
+    if {![is_macro $iterm]} {
+      lappend registers $iterm
+    }
+  }
+  set stride [expr {max(1, [llength $registers] / $::leaf_sample)}]
+  set arrivals {}
+  for {set index 0} {$index < [llength $registers]} {incr index $stride} {
+    lappend arrivals [pin_arrival [sta_pin [lindex $registers $index]] $clock]
+  }
+  return [mean $arrivals]
+}
 proc leaf_arrival {tree} {
   lassign $tree kind object
   if {$kind eq "partition"} {
-    regexp {^u_gate_port(\d)} [$object getName] -> port
-    return [expr {[pin_arrival [sta::find_pin u_port$port/core_clk]] + $::partition_insertion}]
+    return [expr {[partition_pin_arrival $object] + $::partition_insertion}]
   }
-  set sinks [tree_sinks $object]
-  set stride [expr {max(1, [llength $sinks] / $::leaf_sample)}]
-  set sample {}
-  for {set index 0} {$index < [llength $sinks]} {incr index $stride} {
-    lappend sample [lindex $sinks $index]
-  }
-  return [mean [lmap pin $sample {pin_arrival $pin}]]
-}
-
-# The loads of a net move behind a chain of trim buffers at (x, y).
-proc hold_back {net count name x y} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set end $net
-  for {set step 0} {$step < $count} {incr step} {
-    set end [clock_buffer ${name}_$step $::trim_buffer $x $y $end]
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $end
-  }
+  return [register_mean $object core_clk]
 }
 
 set clock_tree_built 1
 source constraints/${level}_func.sdc
 estimate_parasitics -placement
 set trees {}
-foreach gate $port_gates {
-  dict set trees [$gate getName] [list partition $gate]
+dict for {port line} $free_lines {
+  dict set trees partition$port [list partition $port]
+  dict set trees spine$port [list top [lindex $line 1] $port]
 }
-foreach gate $region_gates {
-  dict set trees [$gate getName] [list top [[$gate findITerm GCLK] getNet] \
-    [iterm_center [$gate findITerm GCLK]]]
+dict for {name line} $lines {
+  if {![string is integer -strict $name]} {
+    dict set trees $name [list top [lindex $line 1]]
+  }
 }
 dict for {tap_net point} $free_taps {
-  dict set trees [$tap_net getName] [list top $tap_net $point]
+  dict set trees [$tap_net getName] [list top $tap_net]
 }
 set latest [tcl::mathfunc::max {*}[lmap tree [dict values $trees] {leaf_arrival $tree}]]
 set held 0
 for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
   set added 0
+  set waiting {}
   dict for {name tree} $trees {
+    lassign $tree kind object port
+    if {$kind eq "top" && $port ne "" && [lsearch -exact $waiting $port] >= 0} {
+      continue
+    }
     set leaves [leaf_arrival $tree]
     set count [expr {int(round(($latest - $leaves) / $trim_step))}]
-    puts [format "leaf balance %d: %-24s leaves %.1f ps, latest %.1f ps, %d trims" \
+    puts [format "leaf balance %d: %-28s leaves %.1f ps, latest %.1f ps, %d trims" \
       $round $name $leaves $latest [expr {max($count, 0)}]]
     if {$count < 1} {
       continue
     }
-    lassign $tree kind object point
     if {$kind eq "partition"} {
-      set clock_pin [$object findITerm CLK]
-      lassign [iterm_center $clock_pin] x y
-      hold_back [$clock_pin getNet] $count ${name}_hold$round $x [expr {$y + $gate_tap_offset}]
+      set gate [$block findInst u_gate_port$object.u_icg]
+      lassign [iterm_center [$gate findITerm GCLK]] x y
+      hold_back [lindex [dict get $lines $object] 0] $count gline_port${object}_hold$round $x $y
+      hold_back [lindex [dict get $free_lines $object] 0] $count fline_port${object}_hold$round $x \
+        [expr {$y + 2 * $gate_tap_offset}]
+      lappend waiting $object
     } else {
-      lassign $point x y
+      set driver [output_iterm_of_net $object]
+      lassign [iterm_center $driver] x y
       hold_back $object $count ${name}_hold$round $x $y
     }
     incr added $count
@@ -485,11 +726,71 @@ for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
   estimate_parasitics -placement
 }
 puts "trunk: $held trim buffers to hold the trees back to the latest"
+
+# CROSSING SRAM CLOCK PINS
+# The tree builder reaches an SRAM's clock pin straight from its root, well
+# before the registers. Each crossing SRAM's clock pins, on the merge tree
+# and on mem_clk, get trim buffers beside them until they are within half a
+# trim of their tree's register mean.
+set macro_trims 0
+set macro_chains 0
+set macro_roots {}
+lappend macro_roots [list [lindex [dict get $lines u_gate_merge.u_icg] 1] core_clk]
+lappend macro_roots [list [[output_iterm [$block findInst u_mux_mem.u_and_or]] getNet] mem_clk]
+set macro_means {}
+foreach root $macro_roots {
+  lassign $root net clock
+  lappend macro_means [register_mean $net $clock]
+}
+for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
+  set added 0
+  foreach root $macro_roots mean $macro_means {
+    lassign $root net clock
+    foreach iterm [tree_sinks $net] {
+      if {![is_macro $iterm]} {
+        continue
+      }
+      set count [expr {int(round(($mean - [pin_arrival [sta_pin $iterm] $clock]) / $trim_step))}]
+      if {$count < 1} {
+        continue
+      }
+      lassign [iterm_center $iterm] x y
+      set end [$iterm getNet]
+      for {set step 0} {$step < $count} {incr step} {
+        set end [clock_buffer macro_trim_${macro_chains}_$step $trim_buffer [expr {$x - 1.0}] $y $end]
+      }
+      $iterm disconnect
+      $iterm connect $end
+      incr macro_chains
+      incr macro_trims $count
+      incr added $count
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "trunk: $macro_trims trim buffers ahead of SRAM clock pins"
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus LOCKED
 }
 global_connect
+
+# TRUNK WIRES
+# The trunk and the gated and free lines take twice the width and spacing
+# on M6 and M7, to halve their resistance.
+create_ndr -name trunk_rule -spacing "$trunk_rule_layers *2" -width "$trunk_rule_layers *2"
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^(trunk_|gline_|fline_).*_clk$} [$net getName]]} {
+    assign_ndr -ndr trunk_rule -net [$net getName]
+    incr wide_nets
+  }
+}
+puts "trunk: $wide_nets nets on the wide rule"
 
 # TREE FIGURES
 set clock_tree_built 1

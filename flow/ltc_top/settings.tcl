@@ -43,6 +43,14 @@ set sram_spine_gap 4.320
 set sram_stack_gap 2.160
 set crossing_notch_gap 2.160
 
+# Gates whose partition pin lies beyond trunk_reach um east of the core_clk
+# pin stand at the trunk's east end, from gate_row_offset um below its row
+# and far_gate_pitch um apart, each line's lane (doc/floorplan.rst, clock
+# trunk).
+set trunk_reach 490.0
+set gate_row_offset 3.0
+set far_gate_pitch 4.32
+
 # Pin layers: vertical edges take M4, horizontal edges M5
 set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
@@ -86,16 +94,19 @@ set merge_input_margin 10.0
 
 # CLOCKS
 # The core_clk trunk: one buffer size throughout, repeated at most every
-# trunk_spacing um, so that every gate's path has about the same buffers.
-# Its buffers are SLVT, because the farthest gate stands 828 um of trunk
-# from the root (doc/floorplan.rst).
+# trunk_spacing um, on SLVT. The gated and free lines to the partitions take
+# the same buffers.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_spacing 150.0
 set free_tap_buffer BUFx16f_ASAP7_75t_SL
-# A gate's own tap buffer stands this far above its clock pin, and the
-# branch back to the window and merge gates runs this far above the trunk.
+set trunk_rule_layers M6:M7
+# A gate's own tap buffer stands this far above its clock pin, and a free
+# line this far from its gated line.
 set gate_tap_offset 1.08
 set trunk_track_offset 2.16
+# Every port meets a buffer at its pin, the clock ports a large one.
+set port_buffer BUFx4_ASAP7_75t_L
+set clock_pin_buffer BUFx16f_ASAP7_75t_SL
 # Trees below the taps, as in the partition
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

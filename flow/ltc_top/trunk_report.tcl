@@ -118,6 +118,9 @@ proc clock_group {iterm} {
       regexp {^([^.]+)} $name -> name
       return $name
     }
+    if {[regexp {^fline_port(\d)_} $name -> port]} {
+      return spine$port
+    }
     if {[string match free_* $name]} {
       return free
     }
@@ -173,6 +176,30 @@ foreach corner $corners {
     dict set gate_figures $corner $gate [list $early $late]
     puts $report [format "%-16s %7.1f/%-7.1f %7.1f/%-7.1f %7.1f %9s %9s %6s" $gate $clock_early $clock_late \
                     $early $late $mean {*}$slacks $verdict]
+  }
+}
+
+# PARTITION PINS
+set pin_min 330.0
+set pin_max 345.0
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ltc_port"} {
+    lappend partitions [$inst getName]
+  }
+}
+foreach corner $corners {
+  puts $report ""
+  puts $report "PARTITION CORE_CLK PINS AT $corner"
+  puts $report [format "%-16s %15s %7s %6s" partition "early/late" mean target]
+  foreach inst [lsort -dictionary $partitions] {
+    lassign [arrival [get_pins $inst/core_clk] $corner] early late
+    set mean [expr {($early + $late) / 2}]
+    set verdict ""
+    if {$corner eq "SS"} {
+      set verdict [expr {$mean >= $pin_min && $mean <= $pin_max ? "ok" : "MISS"}]
+    }
+    puts $report [format "%-16s %7.1f/%-7.1f %7.1f %6s" $inst $early $late $mean $verdict]
   }
 }
 
@@ -248,4 +275,7 @@ foreach corner $corners {
   }
 }
 close $report
-puts [exec cat $out/reports/${stage}.trunk.txt]
+# Line by line, since the tool repeats bytes at the 4 KiB mark of one long puts
+foreach line [split [exec cat $out/reports/${stage}.trunk.txt] \n] {
+  puts $line
+}
