@@ -1,3 +1,14 @@
+# ECHO A REPORT
+# OpenROAD's stdout channel repeats a few bytes at the 4 KiB mark of a single
+# long write, so a report goes to the log one line at a time.
+proc echo_report {path} {
+  set file [open $path]
+  foreach line [split [string trimright [read $file] \n] \n] {
+    puts $line
+  }
+  close $file
+}
+
 # SLACK BY CLOCK
 # Worst slack, total negative slack and failing endpoints per capture clock,
 # for one delay type (max or min) at one corner
@@ -93,7 +104,7 @@ proc tree_report {stage} {
     -fields {fanout cap slew} -digits 1 > $::out/reports/$stage.hold.txt
   report_clock_skew -setup -digits 1 > $::out/reports/$stage.skew.txt
   report_clock_skew -hold -digits 1 >> $::out/reports/$stage.skew.txt
-  puts [exec cat $::out/reports/$stage.txt]
+  echo_report $::out/reports/$stage.txt
 }
 
 # SLACK OF ONE MODE
@@ -110,5 +121,5 @@ proc mode_report {report mode} {
     }
   }
   close $file
-  puts [exec cat $name]
+  echo_report $name
 }
