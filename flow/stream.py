@@ -1,3 +1,4 @@
+import filecmp
 import os
 import re
 import sys
@@ -77,5 +78,18 @@ if vias == 0:
 
 if errors:
     sys.exit(f"{errors} errors, {gds_path} not written")
-stream.write(gds_path)
-print(f"wrote {gds_path}")
+
+# WRITE
+# GDS headers carry the time of writing unless told not to. Without them, one
+# database always streams to the same bytes, and a file that comes out equal
+# is left as it was.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+stream.write(gds_path + ".new", save_options)
+if os.path.exists(gds_path) and filecmp.cmp(gds_path + ".new", gds_path, shallow=False):
+    os.remove(gds_path + ".new")
+    print(f"{gds_path} unchanged")
+else:
+    os.replace(gds_path + ".new", gds_path)
+    print(f"wrote {gds_path}")
