@@ -4,7 +4,7 @@
 # output folder, because a run empties it first.
 # ============================================================================
 
-CI_STEPS := ci-lock ci-bench-top ci-bench-port ci-place ci-floorplan ci-early-port ci-early-top
+CI_STEPS := ci-lock ci-bench-top ci-bench-port ci-unit-merge ci-place ci-floorplan ci-early-port ci-early-top
 
 .PHONY: ci ci-steps $(CI_STEPS)
 ci-steps:
@@ -26,6 +26,21 @@ ci-bench-top:
 
 ci-bench-port:
 	signoff run signoff/ltc_port.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_ltc_port
+
+# The merge's unit bench: its envelope, overload and marker cases, which the
+# top's bench reaches only through the spine. MERGE_RTL can name a changed
+# copy for a trial.
+MERGE_RTL ?= rtl/ltc_merge.sv
+ci-unit-merge:
+	@rm -rf build/unit/ltc_merge_tb
+	@mkdir -p build/unit
+	@verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ltc_merge_tb \
+	  -Mdir build/unit/ltc_merge_tb tests/unit/ltc_merge_tb.sv $(MERGE_RTL) > build/unit/ltc_merge_tb.build.log 2>&1 || \
+	  { tail -20 build/unit/ltc_merge_tb.build.log; echo "ci: the merge bench did not build"; exit 1; }
+	@build/unit/ltc_merge_tb/Vltc_merge_tb > build/unit/ltc_merge_tb.log 2>&1; \
+	status=$$?; \
+	grep -E '^(BENCH|FIGURE)|FAIL|ERROR' build/unit/ltc_merge_tb.log; \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' build/unit/ltc_merge_tb.log && ! grep -q 'BENCH FAIL' build/unit/ltc_merge_tb.log
 
 ci-floorplan: build/ltc_port/3_gpl.odb
 	LEVEL=ltc_port CHECK_DB=build/ltc_port/3_gpl.odb openroad -no_init -no_splash -exit \
