@@ -24,4 +24,38 @@ if {$routed} {
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
+
+  # The abstract's obstructions fill the bounding box on every layer, the
+  # notch of an L outline included. They are cut back to the L, so that the
+  # chip can place and route the capture memory controller in the notch.
+  set outline [die_outline]
+  if {[dict get $outline notch_x] ne ""} {
+    set file [open $views/$top.lef]
+    set text [read $file]
+    close $file
+    set width [dict get $outline width]
+    set height [dict get $outline height]
+    set notch_x [dict get $outline notch_x]
+    set notch_y [dict get $outline notch_y]
+    set lines {}
+    set count 0
+    foreach line [split $text \n] {
+      if {[regexp {^(\s*)RECT\s+0\s+0\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent right upper] &&
+          abs($right - $width) < 1e-6 && abs($upper - $height) < 1e-6} {
+        lappend lines [format {%sRECT  0 0 %.3f %.3f ;} $indent $width $notch_y]
+        lappend lines [format {%sRECT  0 %.3f %.3f %.3f ;} $indent $notch_y $notch_x $height]
+        incr count
+      } else {
+        lappend lines $line
+      }
+    }
+    if {$count == 0} {
+      error "abstract: no obstruction of the whole bounding box to cut back to the L"
+    }
+    set text [join $lines \n]
+    set file [open $views/$top.lef w]
+    puts -nonewline $file $text
+    close $file
+    puts "abstract: $count obstructions cut back to the L outline"
+  }
 }
