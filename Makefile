@@ -45,16 +45,15 @@ SECTIONS_eco := DESIGN PLACEMENT REPAIR ROUTING ECO FINISH
 SECTIONS_sdc := DESIGN
 SECTIONS_trunk := DESIGN CLOCKS
 
-# $(call inputs,LEVEL,STAGE,TARGET), the recipe of a stamp whose order-only
-# prerequisites are the stage's input files: their hashes, the stage's
-# settings sections and FIFO_DEPTH. The target's recipe ends with
-# $(record_inputs), which keeps the stamp as STAMP.built. While the two agree
-# and the target exists, the stamp is dated 1970, so that it never looks newer
-# than its target, and a fresh checkout over an old build folder reruns
-# nothing. Otherwise the record is dropped first, so that a stage that fails
-# runs again whatever its inputs are next time. With ADOPT=1, an existing
-# target that has no record yet (a build folder from before these stamps)
-# takes its inputs as they stand.
+# $(call inputs,LEVEL,STAGE,TARGET) writes a stage's stamp: the hashes of its
+# order-only prerequisites, which are the stage's input files, of its settings
+# sections and of FIFO_DEPTH. The stage's recipe ends with $(record_inputs),
+# which keeps the stamp as STAMP.built. While the two agree and the target
+# exists, the stamp is dated 1970 so that it never looks newer than the target,
+# and a fresh checkout over an old build folder reruns nothing. A stage whose
+# inputs changed loses its record before it runs, so that it runs again after
+# a failure. ADOPT=1 takes an existing target that has no record yet as built
+# from its inputs as they stand.
 define inputs
 	@mkdir -p $(@D)
 	@sha256sum $| > $@
