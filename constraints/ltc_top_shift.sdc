@@ -96,3 +96,26 @@ set reset_ports [get_ports {core_rst_n mem_rst_n pclk*_rst_n}]
 set_max_delay 10000 -ignore_clock_latency -from $reset_ports
 # Same reason as above.
 set_false_path -hold -from $reset_ports
+
+# CROSSINGS
+# In this mode the crossings between functional domains become paths
+# between the root clocks above, which share scan_clk. A chain stays in one
+# domain, so such a path ends only on a synchronizer's first stage or on a
+# scan flop's D pin, which scan_en deselects while the chains shift. Neither
+# carries shift data, so the hold check of these crossings is dropped below;
+# their setup check stays. The scan shift simulation drives every one of
+# these endpoints to X while every chain shifts its pattern intact.
+for {set port 0} {$port < 8} {incr port} {
+  # Link activity of partition i into its core_clk synchronizer, as above
+  set_false_path -hold -from [get_clocks scan_pclk$port] -to [get_pins u_spine$port.u_link_sync.stage_q\[0\]*/D]
+}
+# Capture buffer read side and AXI response counts into core_clk, as above
+set_false_path -hold -from [get_clocks scan_mem] -to [get_pins {u_capture.u_read_peer_*.stage_q[0]*/D
+  u_cfg_decoder.u_burst_sync.stage_q[0]*/D u_cfg_decoder.u_bresp_sync.stage_q[0]*/D}]
+# Capture buffer write side, flush and ring restart into mem_clk, as above
+set_false_path -hold -from [get_clocks scan_core] -to [get_pins {u_capture.u_write_peer_*.stage_q[0]*/D
+  u_capture.u_read_flush.stage_q[0]*/D u_axi_writer.u_restart.stage_q[0]*/D}]
+# Ring registers copied onto mem_clk, scan flops whose D pin scan_en
+# deselects, as above
+set_false_path -hold -from [get_clocks scan_core] -to [get_pins {u_axi_writer.ring_base_q*/D
+  u_axi_writer.ring_size_q*/D}]
