@@ -110,10 +110,10 @@ for {set port 0} {$port < 8} {incr port} {
   set_false_path -hold -from [get_clocks scan_pclk$port] -to [get_pins u_spine$port.u_link_sync.stage_q\[0\]*/D]
 }
 # Capture buffer read side and AXI response counts into core_clk, as above
-set_false_path -hold -from [get_clocks scan_mem] -to [get_pins {u_capture.u_read_peer_*.stage_q[0]*/D
+set_false_path -hold -from [get_clocks scan_mem] -to [get_pins {u_capture.u_write_peer_*.stage_q[0]*/D
   u_cfg_decoder.u_burst_sync.stage_q[0]*/D u_cfg_decoder.u_bresp_sync.stage_q[0]*/D}]
 # Capture buffer write side, flush and ring restart into mem_clk, as above
-set_false_path -hold -from [get_clocks scan_core] -to [get_pins {u_capture.u_write_peer_*.stage_q[0]*/D
+set_false_path -hold -from [get_clocks scan_core] -to [get_pins {u_capture.u_read_peer_*.stage_q[0]*/D
   u_capture.u_read_flush.stage_q[0]*/D u_axi_writer.u_restart.stage_q[0]*/D}]
 # Ring registers copied onto mem_clk, scan flops whose D pin scan_en
 # deselects, as above
