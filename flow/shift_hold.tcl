@@ -2,12 +2,13 @@ source flow/common.tcl
 source flow/report.tcl
 
 # MODE SHIFT
-# scan_clk runs on both trees in mode shift, so the crossings from the pclk
-# tree into the core_clk synchronizers become paths of one clock with a hold
-# check, which mode func drops between its asynchronous clocks. The pclk
-# tree arrives earlier than the core_clk tree, so those paths need hold
-# buffers. The chain inputs, which count from the mean arrival over both
-# trees, lose hold to the later core_clk registers in the same way.
+# scan_clk runs on every tree in mode shift, so the crossings between
+# functional domains become paths of one clock. They end only on
+# synchronizer first stages and on D pins that scan_en deselects, and the
+# shift constraints drop their hold check. Mode func bounds them by a
+# data-only maximum delay, which a delay cell here would spend. The chain
+# inputs, which count from the mean arrival over every tree, lose hold to
+# the later core_clk registers and take a wider margin.
 set clock_tree_built 1
 set source 5_repair
 set stage 5_shift
@@ -48,6 +49,72 @@ if {[llength [get_cells -quiet -filter "ref_name =~ ICG*"]]} {
   puts "shift hold: scan_en held at [llength $scan_enables] scan flop SE pins, clock gates free"
 }
 
+# SYNCHRONIZER FIRST STAGES
+# Taken from the list that synthesis writes for the scan swap. Each one
+# must have no hold check left in mode shift: the stage stops rather than
+# delay a crossing.
+set block [ord::get_db_block]
+set file [open $out/1_synth.sync.txt]
+set first_names {}
+foreach name [split [read $file] \n] {
+  if {[regexp {\.stage_q\[0\]} $name]} {
+    dict set first_names $name 1
+  }
+}
+close $file
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {[dict exists $first_names [string map {\\ {}} [$inst getName]]]} {
+    lappend first_stages [$inst getName]
+  }
+}
+if {[llength $first_stages] == 0 || [llength $first_stages] != [dict size $first_names]} {
+  error "shift hold: [llength $first_stages] of [dict size $first_names] synchronizer first stages\
+    of $out/1_synth.sync.txt found in the database"
+}
+proc first_stages_checked {first_stages} {
+  set checked {}
+  foreach name $first_stages {
+    set pin [sta::find_pin $name/D]
+    foreach path [find_timing_paths -path_delay min -to $pin] {
+      lappend checked $name
+      puts [format "shift hold: %s from %s (%s to %s) keeps its hold check" [get_full_name $pin] \
+              [get_full_name [get_property $path startpoint]] [get_name [get_property $path startpoint_clock]] \
+              [get_name [get_property $path endpoint_clock]]]
+    }
+  }
+  if {[llength $checked]} {
+    error "shift hold: [llength $checked] synchronizer first stages keep a hold check in mode shift,\
+      the first [lindex $checked 0]"
+  }
+}
+first_stages_checked $first_stages
+
+# Crossing endpoints that the root clocks show, scan flops' D pins among
+# them. A level with one shift clock shows only its first stages.
+set crossing_pins [lmap name $first_stages {sta::find_pin $name/D}]
+set domain_clocks [lsearch -all -inline -not [all_clocks] [get_clocks -quiet scan_clk]]
+foreach clock $domain_clocks {
+  set others [lsearch -all -inline -not $domain_clocks $clock]
+  if {![llength $others]} {
+    continue
+  }
+  foreach path [find_timing_paths -path_delay max -from $clock -to $others -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+      lappend crossing_pins $pin
+    }
+  }
+}
+set crossing_pins [lsort -unique $crossing_pins]
+puts "shift hold: [llength $first_stages] synchronizer first stages without a hold check,\
+  [llength $crossing_pins] crossing endpoints in all"
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [string map {\\ {}} [$inst getName]] 1
+}
+
 # First the margin of mode func, on every path, with the level's delay
 # cells free as in the repair stage.
 if {[info exists hold_delay_cells]} {
@@ -55,15 +122,12 @@ if {[info exists hold_delay_cells]} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
-# Then the wider margin, only where routing took the most hold in mode
-# shift: the chain heads, whose inputs count from the mean arrival over both
-# trees, and the first stages of the synchronizers, which the pclk tree
-# reaches earlier than the core_clk tree. Every other register input leaves
-# the hold check for this repair alone, by a false path taken back at once;
-# a wider margin there would buffer every chain link and every data path
+# Then the wider margin on the chain heads alone, whose inputs count from
+# the mean arrival over every tree. Every other register input leaves the
+# hold check for this repair alone, by a false path taken back at once; a
+# wider margin there would buffer every chain link and every data path
 # that mode shift times.
 set targets {}
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {![string match "${scan_in_bus}\\\[*" [$bterm getName]]} {
     continue
@@ -86,12 +150,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 set heads [dict size $targets]
-foreach inst [$block getInsts] {
-  # the database keeps the brackets of flattened names escaped
-  if {[regexp {u_sync[^.]*\.stage_q\\?\[0\\?\]} [$inst getName]]} {
-    dict set targets [$inst getName]/D 1
-  }
-}
 set others {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -104,8 +162,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "shift hold: $heads chain heads and [expr {[dict size $targets] - $heads}] synchronizer stages\
-  at the wider margin, [llength $others] register inputs at the func margin"
+puts "shift hold: $heads chain heads at the wider margin, [llength $others] register inputs at the func margin"
 if {$heads != [llength [get_ports ${scan_in_bus}*]]} {
   error "shift hold: found $heads chain heads for [llength [get_ports ${scan_in_bus}*]] chain inputs"
 }
@@ -114,6 +171,31 @@ repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utiliz
 sta::unset_path_exceptions -hold -to $others
 if {[llength [find_timing_paths -path_delay min -to [lindex $others 0]]] != 1} {
   error "shift hold: the hold check did not come back after the repair"
+}
+
+# Taking the false path back also takes back the constraints' own
+# exceptions to those pins, so their crossings section is applied again.
+set file [open constraints/${level}_shift.sdc]
+if {![regexp {\n# CROSSINGS\n(.*?)(?:\n# [A-Z][A-Z ]+\n|$)} [read $file] -> crossings]} {
+  error "shift hold: constraints/${level}_shift.sdc has no CROSSINGS section"
+}
+close $file
+eval $crossings
+first_stages_checked $first_stages
+
+# No cell that this stage added may drive a crossing endpoint.
+set delayed {}
+foreach pin $crossing_pins {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [string map {\\ {}} [get_full_name [get_cells -of_objects $driver]]]
+    if {![dict exists $cells_before $cell]} {
+      lappend delayed [get_full_name $pin]
+    }
+  }
+}
+if {[llength $delayed]} {
+  error "shift hold: hold repair put a cell in front of [llength $delayed] crossing endpoints,\
+    the first [lindex $delayed 0]"
 }
 
 # LEGALIZATION
