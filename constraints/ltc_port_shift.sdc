@@ -44,3 +44,18 @@ set_input_delay {*}$scan_outside 0 [get_ports {core_rst_n pclk_rst_n}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n pclk_rst_n}]
 # Same reason as above.
 set_false_path -hold -from [get_ports {core_rst_n pclk_rst_n}]
+
+# CROSSINGS
+# In this mode both clock pins carry scan_clk, so the crossings between the
+# FIFO's pclk and core_clk sides become paths of one clock. A chain stays in
+# one domain, so such a path ends only on a synchronizer's first stage or on
+# a scan flop's D pin, which scan_en deselects while the chains shift.
+# Neither carries shift data, so the hold check of these crossings is
+# dropped below; their setup check stays. At the top the two trees are
+# reached far apart, the core_clk trunk about 930 ps and a pclk tree about
+# 250 ps after scan_clk. The scan shift simulation drives every one of these
+# endpoints to X while every chain shifts its pattern intact.
+# Every path into a first stage comes from the other side, as above.
+set_false_path -hold -to [get_pins {u_fifo.u_sync_*.stage_q[0]*/D}]
+# FIFO storage on pclk into the core_clk read registers, as above
+set_false_path -hold -from [get_cells u_fifo.storage_q*] -to [get_pins {rd_data*/D u_fifo.rd_entry_q*/D}]
