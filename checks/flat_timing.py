@@ -74,6 +74,10 @@ def session(mode, corner):
         raise RuntimeError(f"sta stopped in {mode} {corner} (status {status}), see {log}")
     for error in re.findall(r"^(?:Error|\[ERROR[^\]]*\]).*$", text, re.M):
         raise RuntimeError(f"{mode} {corner}: {error}")
+    # A name in the constraints that matches nothing leaves an exception
+    # wider than written, or none.
+    for missing in re.findall(r"^Warning \d+: .* not found\.$", text, re.M):
+        raise RuntimeError(f"{mode} {corner}: {missing}")
     # Warnings of the Verilog reader (2xx) and of the SPEF reader (16xx) mean
     # that the netlists or the parasitics do not belong together.
     disagreements = re.findall(r"^Warning (?:2\d\d|16\d\d):.*$", text, re.M)

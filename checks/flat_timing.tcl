@@ -46,6 +46,30 @@ if {$mode eq "shift" && [llength [get_ports -quiet scan_en]]} {
   }
   set_case_analysis 1 $scan_enables
 }
+# PARTITION CROSSINGS
+# Sign-off times the top with the partition's Liberty view, so the top's
+# shift constraints name no pin inside a partition. The partition's own
+# crossing exceptions of mode shift are applied to each instance here, as
+# its constraints write them. In mode func the top's exceptions between
+# clocks already cover the crossings inside the partitions.
+set crossings {}
+if {$top eq "ltc_top" && $mode eq "shift"} {
+  set partition_sdc [string map {ltc_top ltc_port} $::env(FLAT_SDC)]
+  set file [open $partition_sdc]
+  set text [read $file]
+  close $file
+  if {![regexp {\n# CROSSINGS\n(.*?)(?:\n# [A-Z][A-Z ]+\n|$)} $text -> crossings]} {
+    error "flat timing: $partition_sdc has no CROSSINGS section"
+  }
+  if {![regexp {set_false_path|set_max_delay|set_multicycle_path} $crossings]} {
+    error "flat timing: the CROSSINGS section of $partition_sdc holds no exception"
+  }
+  foreach instance [get_cells u_port*] {
+    current_instance $instance
+    eval $crossings
+    current_instance
+  }
+}
 set spef_lines {}
 foreach entry $::env(FLAT_SPEF) {
   lassign [split $entry =] instance file
@@ -63,6 +87,9 @@ foreach netlist $::env(FLAT_NETLISTS) {
   puts $report "netlist $netlist"
 }
 puts $report "constraints $::env(FLAT_SDC)"
+if {$crossings ne ""} {
+  puts $report "crossing exceptions of $partition_sdc on every u_port instance"
+}
 if {![llength $spef_lines]} {
   puts $report "parasitics none"
 }
