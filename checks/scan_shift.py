@@ -7,8 +7,13 @@ import time
 from pathlib import Path
 
 level = sys.argv[1]
+# The mutant run shifts the partition with the head of its first chain
+# moved onto another clock port (checks/scan_shift.tcl), and passes only
+# when that chain fails.
+mutant_run = len(sys.argv) > 2 and sys.argv[2] == "mutant"
+tag = f"{level}_mutant" if mutant_run else level
 work = Path("build/dft_work")
-report = Path(f"build/checks/scan_shift_{level}.txt")
+report = Path(f"build/checks/scan_shift_{tag}.txt")
 lines = []
 misses = []
 
@@ -68,6 +73,30 @@ def run(command, log):
     return time.time() - start
 
 
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+# The crossing list that checks/scan_shift.tcl writes beside each netlist
+def crossings(path):
+    if not Path(path).exists():
+        raise RuntimeError(f"no crossing list {path}")
+    firsts, ends, mutant = [], [], None
+    for row in Path(path).read_text().splitlines():
+        fields = row.split()
+        if len(fields) == 2 and fields[0] == "first":
+            firsts.append(fields[1])
+        elif len(fields) == 4 and fields[0] == "end":
+            ends.append((fields[1], fields[2], fields[3]))
+        elif len(fields) == 4 and fields[0] == "mutant":
+            mutant = (fields[1], fields[2])
+        else:
+            raise RuntimeError(f"{path}: cannot read '{row}'")
+    if not firsts:
+        raise RuntimeError(f"{path} lists no synchronizer first stage")
+    return firsts, ends, mutant
+
+
 def prbs23(count):
     state = 1
     bits = []
@@ -82,8 +111,8 @@ try:
     # CHAINS
     # Each chain: its scan input and output bits and the length and clock
     # domain that the flow's chain report gives.
-    netlist = work / f"{level}_scan.v"
-    note(f"scan shift {level}: {netlist}, lengths from build/{level}/reports/3_gpl.chains.txt")
+    netlist = work / f"{tag}_scan.v"
+    note(f"scan shift {tag}: {netlist}, lengths from build/{level}/reports/3_gpl.chains.txt")
     top_ports = ports(netlist, level)
     buses = [(*settings(level), chain_report(level))]
     if level == "ltc_top":
@@ -110,6 +139,38 @@ try:
             domain, length = reported[index] if index < len(reported) else ("unknown", None)
             chains.append((f"{in_name}[{index}]", domain, length))
 
+    # CROSSINGS
+    # Every synchronizer first stage holds X, and every crossing endpoint
+    # pin reads X inside its cell, for the whole shift. A scan flop whose D
+    # pin ends a crossing must still take SI.
+    firsts, ends, mutant = crossings(work / f"{tag}_crossings.txt")
+    places = [("", firsts, ends)]
+    if level == "ltc_top":
+        port_firsts, port_ends, _ = crossings(work / "ltc_port_crossings.txt")
+        places += [(f"u_port{port}.", port_firsts, port_ends) for port in range(8)]
+    forces = []
+    first_paths = []
+    for prefix, stages, endpoints in places:
+        held = set(stages)
+        for name in stages:
+            path = f"dut.{prefix}{verilog_name(name)}"
+            forces.append(f"force {path}.int_fwire_IQN = 1'bx;")
+            first_paths.append(path)
+        for name, pin, cell in endpoints:
+            if name in held:
+                continue
+            if not re.match(r"(SDF|DFF)", cell):
+                raise RuntimeError(f"crossing endpoint {prefix}{name}/{pin} is a {cell}, which the bench cannot drive")
+            forces.append(f"force dut.{prefix}{verilog_name(name)}.delayed_{pin} = 1'bx;")
+    note(f"X held on {len(first_paths)} synchronizer first stages and on "
+         f"{len(forces) - len(first_paths)} other crossing endpoints for the whole shift")
+    if mutant_run:
+        if not mutant:
+            raise RuntimeError("the mutant run's crossing list names no mutant")
+        note(f"mutant: head {mutant[1]} of chain {mutant[0]} moved onto another clock port; that chain must fail")
+    force_lines = "\n    ".join(forces)
+    x_count = " +\n      ".join(f"(({path}.QN === 1'bx) ? 1 : 0)" for path in first_paths)
+
     # PATTERN
     # Every chain gets its own stretch of one PRBS-23 sequence. Any 23 bits in
     # a row occur once in the whole sequence, so a shifted, dropped, doubled or
@@ -122,7 +183,7 @@ try:
     cycles = search + longest + 64
     sequence = prbs23(cycles * len(chains))
     streams = [sequence[k * cycles:(k + 1) * cycles] for k in range(len(chains))]
-    with open(work / f"{level}_shift_in.txt", "w") as file:
+    with open(work / f"{tag}_shift_in.txt", "w") as file:
         for cycle in range(cycles):
             file.write("".join(str(streams[k][cycle]) for k in reversed(range(len(chains)))) + "\n")
 
@@ -154,7 +215,7 @@ try:
         connections.append(f".{name}({value})")
     total = len(chains)
     port_list = ",\n    ".join(connections)
-    bench = work / f"{level}_shift_tb.sv"
+    bench = work / f"{tag}_shift_tb.sv"
     bench.write_text(f"""`timescale 1ns/1ps
 module scan_shift_tb;
   logic clock = 1'b0;
@@ -168,8 +229,12 @@ module scan_shift_tb;
   );
 
   initial begin
-    $readmemb("{work}/{level}_shift_in.txt", pattern);
-    file = $fopen("{work}/{level}_shift_out.txt", "w");
+    {force_lines}
+  end
+
+  initial begin
+    $readmemb("{work}/{tag}_shift_in.txt", pattern);
+    file = $fopen("{work}/{tag}_shift_out.txt", "w");
     for (int cycle = 0; cycle < {cycles}; cycle++) begin
       shift_in = pattern[cycle];
       #4 $fwrite(file, "%b\\n", shift_out);
@@ -177,6 +242,7 @@ module scan_shift_tb;
       #5 clock = 1'b0;
       #1;
     end
+    $fwrite(file, "x_held %0d\\n", {x_count});
     $fwrite(file, "done\\n");
     $fclose(file);
     $finish;
@@ -191,24 +257,29 @@ endmodule
     files = [str(bench), str(netlist)] + models
     if level == "ltc_top":
         files += [str(port_netlist)] + sorted(str(path) for path in Path("rtl/macro").glob("*.sv"))
-    out_file = work / f"{level}_shift_out.txt"
+    out_file = work / f"{tag}_shift_out.txt"
     out_file.unlink(missing_ok=True)
-    compile_time = run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(work / f"{level}_shift.vvp")]
-                       + files, work / f"{level}_shift_compile.log")
+    compile_time = run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(work / f"{tag}_shift.vvp")]
+                       + files, work / f"{tag}_shift_compile.log")
     # Before version 13, Icarus leaves the delayed nets of the cells' timing
     # checks undriven, so no flop ever clocks.
-    if "will not be driven" in (work / f"{level}_shift_compile.log").read_text():
+    if "will not be driven" in (work / f"{tag}_shift_compile.log").read_text():
         raise RuntimeError("iverilog leaves the cell models' delayed nets undriven; Icarus 13 or later is needed")
-    simulate_time = run(["vvp", "-n", str(work / f"{level}_shift.vvp")], work / f"{level}_shift_sim.log")
-    (work / f"{level}_shift.vvp").unlink()
+    simulate_time = run(["vvp", "-n", str(work / f"{tag}_shift.vvp")], work / f"{tag}_shift_sim.log")
+    (work / f"{tag}_shift.vvp").unlink()
 
     # COMPARISON
     # A chain of N inverting SDFH flops returns the pattern N cycles later,
     # inverted when N is odd. Every delay up to the longest reported chain
     # plus 64 is tried with both polarities, and exactly one must match.
     rows = Path(out_file).read_text().split("\n")
-    if len(rows) < cycles + 1 or rows[cycles] != "done":
+    if len(rows) < cycles + 2 or rows[cycles + 1] != "done":
         raise RuntimeError(f"{out_file} is incomplete")
+    held = re.fullmatch(r"x_held (\d+)", rows[cycles])
+    if not held:
+        raise RuntimeError(f"{out_file}: cannot read '{rows[cycles]}'")
+    if int(held.group(1)) != len(first_paths):
+        miss(f"only {held.group(1)} of {len(first_paths)} synchronizer first stages read X at the end")
     for row in rows[:cycles]:
         if not re.fullmatch(rf"[01xz]{{{total}}}", row):
             raise RuntimeError(f"{out_file}: cannot read '{row[:60]}'")
@@ -244,10 +315,23 @@ endmodule
         note(f"{name:20} {domain:12} {str(length):>6} {str(measured):>8}  {polarity:8}  {result}")
 except (OSError, KeyError, ValueError, RuntimeError) as error:
     miss(f"check could not run: {error}")
+    mutant = None
 
 # VERDICT
 note("")
-note(f"scan shift {level}: " + (f"FAIL, {len(misses)} misses" if misses else "PASS"))
+if not mutant_run:
+    passed = not misses
+    note(f"scan shift {tag}: " + (f"FAIL, {len(misses)} misses" if misses else "PASS"))
+else:
+    ran = not any(text.startswith("check could not run") for text in misses)
+    passed = ran and mutant is not None and mutant[0] in misses
+    if passed:
+        note(f"scan shift {tag}: PASS, the X at the crossing broke chain {mutant[0]}, "
+             f"{len(misses)} chains failed in all")
+    elif ran and mutant is not None:
+        note(f"scan shift {tag}: FAIL, chain {mutant[0]} crosses domains and still shifted intact")
+    else:
+        note(f"scan shift {tag}: FAIL, the mutant run did not complete")
 report.parent.mkdir(parents=True, exist_ok=True)
 report.write_text("\n".join(lines) + "\n")
-sys.exit(1 if misses else 0)
+sys.exit(0 if passed else 1)

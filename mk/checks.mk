@@ -5,8 +5,8 @@
 # build/checks, work files to build/dft_work.
 # ============================================================================
 
-.PHONY: checks scan-shift reset-xprop
-checks: scan-shift reset-xprop
+.PHONY: checks scan-shift scan-shift-mutant reset-xprop
+checks: scan-shift scan-shift-mutant reset-xprop
 
 # CELL MODELS
 # The kit ships Verilog for RVT only. The L and SL copies differ in their
@@ -39,18 +39,32 @@ build/dft_work/cells.f: $(KIT_MODELS) mk/checks.mk
 # Chains exist only in the databases, so each level's netlist is written
 # from the stage that SCAN_STAGE names first, the final one unless told. The top's run takes the partition's own netlist
 # for every u_port instance, so a partition chain is shifted through the top.
+# The same session lists the level's crossings in mode func, whose endpoints
+# and synchronizer first stages the simulation holds at X while the chains
+# shift; the partition comes first, because the top's run reads its list.
 # The checks read the flow's results as they stand and never start the flow.
 SCAN_STAGE ?= 6_final
 scan-shift: build/dft_work/cells.f
 	@status=0; \
 	for level in $(LEVELS); do \
 	  netlist=build/dft_work/$${level}_scan.v; \
-	  rm -f $$netlist; \
-	  CHECK_DB=build/$$level/$(SCAN_STAGE).odb CHECK_NETLIST=$$netlist \
-	    openroad -no_init -no_splash -exit checks/scan_shift.tcl > build/dft_work/$${level}_scan.log 2>&1; \
+	  rm -f $$netlist build/dft_work/$${level}_crossings.txt; \
+	  LEVEL=$$level BLOCK_VIEWS=handoff CHECK_DB=build/$$level/$(SCAN_STAGE).odb CHECK_NETLIST=$$netlist \
+	    CHECK_CROSSINGS=build/dft_work/$${level}_crossings.txt \
+	    openroad -no_init -no_splash -threads 1 -exit checks/scan_shift.tcl > build/dft_work/$${level}_scan.log 2>&1; \
 	  SCAN_STAGE=$(SCAN_STAGE) python3 checks/scan_shift.py $$level || status=1; \
 	done; \
 	exit $$status
+
+# The check's own test, on the partition: the head of its first chain moves
+# onto the other clock port, and the X at that crossing must break the chain.
+scan-shift-mutant: build/dft_work/cells.f
+	@netlist=build/dft_work/ltc_port_mutant_scan.v; \
+	rm -f $$netlist build/dft_work/ltc_port_mutant_crossings.txt; \
+	LEVEL=ltc_port CHECK_MUTANT=clock CHECK_DB=build/ltc_port/$(SCAN_STAGE).odb CHECK_NETLIST=$$netlist \
+	  CHECK_CROSSINGS=build/dft_work/ltc_port_mutant_crossings.txt \
+	  openroad -no_init -no_splash -threads 1 -exit checks/scan_shift.tcl > build/dft_work/ltc_port_mutant_scan.log 2>&1; \
+	SCAN_STAGE=$(SCAN_STAGE) python3 checks/scan_shift.py ltc_port mutant
 
 # RESET AND X
 # Four-state simulation of each level's synthesized netlist from an unknown
