@@ -417,6 +417,30 @@ sized for the estimate of 24,000 cells. The first placed partition holds 8,486 s
 which needs at least 29 chains of 300, so we widened the ports to 32 and keep some room for
 later flops. The top has 40 chains of its own on the west edge.
 
+In mode shift every root mux passes ``scan_clk``, so the crossings between functional domains
+become paths of one clock, and at the top the core_clk trunk reaches its registers far later
+than a pclk or mem_clk tree reaches its own. Because a chain stays in one domain, such a path
+ends only on a synchronizer's first stage or on a scan flop's D pin, which ``scan_en``
+deselects. Neither carries shift data, so the shift constraints of both levels drop the hold
+check of these crossings and keep their setup check. The exception holds for shifting only. A
+capture cycle would clock every domain from ``scan_clk`` too, so a capture mode would need the
+crossings masked or the domains pulsed one at a time.
+
+=============  ===================================================  ==========
+level          crossing endpoints without a hold check in shift     count
+=============  ===================================================  ==========
+``ltc_port``   first stages of the FIFO's pointer and handshake     13
+               synchronizers, both directions
+``ltc_port``   D pins of the core_clk read registers that the       130
+               pclk FIFO storage feeds
+``ltc_top``    first stages of ``u_link_sync`` (pclk to core_clk),  60
+               the capture buffer's peer synchronizers, the
+               flush and restart synchronizers and the AXI
+               response counts
+``ltc_top``    D pins of the AXI writer's ring registers on         46
+               mem_clk, fed from the core_clk configuration
+=============  ===================================================  ==========
+
 Power
 -----
 

@@ -563,6 +563,52 @@ now give every register's and latch's output 50 ps after its edge (clock gates k
 with them all 296 chains of the routed top (top-cts-5, ``SCAN_STAGE=6_final``) and the 32 of the
 routed partition shift at their reported lengths, and the reset check passes at both levels.
 
+Crossings in mode shift
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift constraints of both levels drop the hold check of the crossings between functional
+domains, which in mode shift run on one clock, and keep their setup check. The reason is
+given in the specification's scan section: such a path ends only on a synchronizer's first
+stage or on a scan flop's D pin, which ``scan_en`` deselects while the chains shift. On the
+routed top (top-vt-1) the core_clk trunk reaches its registers about 930 ps after
+``scan_clk`` and a pclk tree about 250 ps after it, so these paths read up to -444.9 ps of hold
+at SS in flat timing, and the shift stage of the flow had put 34 delay cells on
+``u_port0/link_active`` to ``u_port6/link_active`` into ``u_link_sync``, spending the data-only
+bound that mode func sets on those crossings.
+
+The proof is part of ``make scan-shift``. The session that writes each level's netlist also
+lists that level's crossings in mode func: every synchronizer first stage from the synthesis
+list, and every register input reached from a register of another clock. The simulation holds
+the state of each first stage at X, and each such input pin at X inside its cell, for the
+whole shift, and every chain must still return its pattern. The top's run applies the
+partition's list to every ``u_port<i>``. ``make scan-shift-mutant`` is the check's own test:
+the head of the partition's first chain is moved onto the pclk tree, so that chain crosses
+domains, and the run passes only when that chain fails. The check also fails when a crossing
+list is missing or names a cell that the netlist does not hold.
+
+=====================================  ==========================  ==========================
+run                                    held at X                   result
+=====================================  ==========================  ==========================
+routed partition (port-rt-5)           15 first stages, 130 D      32 chains intact
+                                       pins
+routed top (top-vt-1), partitions      194 first stages, 1,086 D   296 chains intact
+from their own netlist                 pins
+partition mutant                       15 first stages, 130 D      ``scan_in[0]`` fails, the
+                                       pins, 3 pins of the moved   other 31 intact
+                                       flop's crossing
+partition mutant, the one X at         as above less one           ``scan_in[0]`` shifts
+``u_fifo.read_select_q[1]/SI`` left                                intact, so the X is what
+out (run by hand)                                                  breaks it
+=====================================  ==========================  ==========================
+
+Flat timing applies the same exceptions. The top's shift constraints cannot name pins inside a
+partition, because sign-off times the top with the partition's Liberty view, so
+``flat-timing`` applies the CROSSINGS section of the partition's shift constraints to each
+``u_port<i>`` and keeps ``scan_en`` held at the scan flops' SE pins, as the shift stage does.
+On top-vt-1's hand-off netlists and SPEF, hold in mode shift went from -444.9 ps on 817
+endpoints to -10.0 ps on 4 at SS, and from -343.7 ps on 1,132 to -22.7 ps on 37 at FF. What is
+left are paths within core_clk (``cfg_in_data`` and the window read data into the spine).
+
 Own checks of the targets
 -------------------------
 
