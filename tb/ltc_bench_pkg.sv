@@ -80,8 +80,12 @@ package ltc_bench_pkg;
 
     // CONFIGURATION ACCESSES
 
+    // A call in the time step of a core_clk edge may still see that edge, before the
+    // word is on the pins, so only a later edge can take it.
     task cfg_put(input bit [31:0] word);
       int waited;
+      realtime start;
+      start = $realtime;
       vif.cfg_in_valid <= 1;
       vif.cfg_in_data <= word;
       waited = 0;
@@ -92,7 +96,7 @@ package ltc_bench_pkg;
           fail($sformatf("configuration stream: word %08h not taken in 5000 cycles", word));
           end_run();
         end
-      end while (vif.cfg_in_ready !== 1'b1);
+      end while ($realtime == start || vif.cfg_in_ready !== 1'b1);
       vif.cfg_in_valid <= 0;
     endtask
 
