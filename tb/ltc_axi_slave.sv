@@ -156,6 +156,8 @@ module ltc_axi_slave (
       end
 
       // write channel
+      if (!axi_wready)
+        axi_memory.wready_low_cycles++;
       if (axi_memory.measure && axi_wready) begin
         axi_memory.ready_cycles++;
         if (axi_wvalid === 1'b1)

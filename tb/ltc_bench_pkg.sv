@@ -23,6 +23,7 @@ package ltc_bench_pkg;
   rng random;
   int cfg_out_ready_per_mille = 1000;
   realtime watchdog_ns = 200000.0;
+  int burst_allowance = 128;            // B of the merge's envelope, in records
 
   // TEST PROGRAM
   class bench;
@@ -69,7 +70,7 @@ package ltc_bench_pkg;
         "short_burst": test_short_burst();
         "flush": test_flush();
         "axi_random": test_axi_random();
-        "wakeup": test_wakeup();
+        "three_ports": test_three_ports();
         "model_cases": test_model_cases();
         default: begin
           fail($sformatf("unknown test %s", test_name));
@@ -439,6 +440,110 @@ package ltc_bench_pkg;
       end
     endtask
 
+    // ENVELOPE OF THE OFFERED RECORDS
+    // A record counts in the mem_clk cycle in which the DW that completes it was on the
+    // PCS pins: the header at header DW0, a data record at its last DW or the LCRC, a
+    // single-record outcome at the TLP's end.
+    function void offer_record(int p, wire_item w, int dw, ref int offered [longint]);
+      longint beat;
+      longint cycle;
+      beat = w.dw_first < 0 ? w.beat_last : w.beat_first + longint'((w.dw_first + dw) / 4);
+      if (beat > w.beat_last)
+        beat = w.beat_last;
+      cycle = logs[p].beat_mem_cycle[beat];
+      offered[cycle] = offered.exists(cycle) ? offered[cycle] + 1 : 1;
+    endfunction
+
+    // The largest excess of the records offered in N mem_clk cycles over 4N, over every
+    // window. The excess is carried from cycle to cycle and never falls below 0.
+    function longint envelope_excess(port_model models [PORTS], output longint total, output longint span);
+      int offered [longint];
+      longint first;
+      longint last;
+      longint excess;
+      longint worst;
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (models[p].epochs[k]) begin
+          foreach (models[p].epochs[k].items[j]) begin
+            exp_item e;
+            e = models[p].epochs[k].items[j];
+            if (e.kind != ITEM_TLP)
+              offer_record(p, e.w, 1, offered);
+            else if (e.outcome == OUT_FOLD || e.outcome == OUT_MISMATCH)
+              offer_record(p, e.w, e.w.len - 1, offered);
+            else begin
+              offer_record(p, e.w, 1, offered);
+              for (int r = 1; r < e.full_records(); r++)
+                offer_record(p, e.w, 1 + 3 * r < e.w.len - 1 ? 1 + 3 * r : e.w.len - 1, offered);
+            end
+          end
+        end
+      end
+      total = 0;
+      span = 0;
+      worst = 0;
+      if (offered.size() == 0)
+        return 0;
+      void'(offered.first(first));
+      void'(offered.last(last));
+      span = last - first + 1;
+      excess = 0;
+      for (longint c = first; c <= last; c++) begin
+        if (offered.exists(c)) begin
+          excess += offered[c];
+          total += offered[c];
+        end
+        excess = excess > 4 ? excess - 4 : 0;
+        if (excess > worst)
+          worst = excess;
+      end
+      return worst;
+    endfunction
+
+    // A run stays inside the envelope when WREADY was high in every mem_clk cycle, no core
+    // or mem reset followed the power-up, and no window offered more than 4N + B records.
+    // Such a run prints the records lost, as loss markers, counters or gaps in memory
+    // show them, and fails when any was lost.
+    function void check_envelope(port_model models [PORTS], port_checker checkers [PORTS], bit [31:0] registers [PORTS][int],
+                                 bit [31:0] merge_drops [PORTS]);
+      longint excess;
+      longint total;
+      longint span;
+      longint lost;
+      string outside;
+      excess = envelope_excess(models, total, span);
+      lost = 0;
+      for (int i = 0; i < PORTS; i++) begin
+        longint by_markers;
+        longint by_counters;
+        longint port_lost;
+        by_markers = checkers[i].cause0_sum + checkers[i].cause1_sum + checkers[i].cause1_zero;
+        by_counters = longint'(registers[i][8'h1C]) + longint'(merge_drops[i]);
+        port_lost = by_markers;
+        if (by_counters > port_lost)
+          port_lost = by_counters;
+        if (checkers[i].lost_min > port_lost)
+          port_lost = checkers[i].lost_min;
+        lost += port_lost;
+      end
+      outside = "";
+      if (axi_memory.wready_low_cycles > 0)
+        outside = $sformatf("WREADY low in %0d mem_clk cycles", axi_memory.wready_low_cycles);
+      else if (capture.core_releases.size() > 1 || capture.mem_resets.size() > 0)
+        outside = "a core or mem reset after the power-up";
+      else if (excess > burst_allowance)
+        outside = $sformatf("excess over 4 records a cycle reaches %0d, B is %0d", excess, burst_allowance);
+      $display("envelope: %0d records offered in %0d mem_clk cycles, largest excess over 4N %0d records, B %0d",
+               total, span, excess, burst_allowance);
+      if (outside.len() > 0) begin
+        $display("envelope: outside (%s), %0d records lost", outside, lost);
+      end else begin
+        $display("FIGURE records_lost_within_rate %0d", lost);
+        if (lost > 0)
+          fail($sformatf("%0d records lost while the offered records stayed inside the envelope", lost));
+      end
+    endfunction
+
     // FINAL CHECKS
     task read_port_registers(int i, output bit [31:0] values [int]);
       int addresses [$];
@@ -546,6 +651,7 @@ package ltc_bench_pkg;
           fail($sformatf("port %0d lost records while memory had room: DROP_COUNT %0d, MERGE_DROPS %0d, loss markers count %0d",
                          i, registers[i][8'h1C], merge_drops[i], checkers[i].cause0_sum + checkers[i].cause1_sum));
       end
+      check_envelope(models, checkers, registers, merge_drops);
       if (watch_wrap) begin
         $display("port 0: %0d back-references past 65,536 numbers, %0d past 131,072", checkers[0].folds_past_65536, checkers[0].folds_past_131072);
         if (checkers[0].folds_past_65536 == 0 || checkers[0].folds_past_131072 == 0)
@@ -922,7 +1028,7 @@ package ltc_bench_pkg;
       kinds = '{FE_TOKEN, FE_FP, FE_LEN, FE_EDB, FE_OS_IN_TLP, FE_SYNC, FE_EDS_DATA, FE_OS_IN_TLP};
       for (int direction = 0; direction < 2; direction++) begin
         for (int i = 0; i < PORTS; i++)
-          traffic(i, i % 2 == direction ? 400 : 0, 20, 0, 0, 0, 0, 30, 0);
+          traffic(i, i % 2 == direction ? 300 : 0, 20, 0, 0, 0, 0, 30, 0);
         foreach (kinds[k]) begin
           #300;
           for (int i = direction; i < PORTS; i += 2)
@@ -1282,7 +1388,66 @@ package ltc_bench_pkg;
       traffic(2, 1000, 0, 0, 0, 0, 0, 0, 0);
       dirs[2].lens = '{6};
       #1500;
+
+      // the same two ports in bursts of back-to-back 6 DW TLPs, about 1.9 records/ns
+      // together, well inside the merge's envelope
+      dirs[0].active = 0;
+      dirs[2].active = 0;
+      fork
+        six_dw_bursts(0, 8000.0, 160, 320);
+        six_dw_bursts(2, 8000.0, 160, 320);
+      join
       finish_run(1);
+    endtask
+
+    // Bursts of 4 to 12 back-to-back 6 DW TLPs, two records each. A burst of K TLPs
+    // takes 1.5K beats, and a gap of K times gap_low to gap_high hundredths of a DW
+    // follows it: 2.4K DWs on average bring the port to about 0.95 records/ns.
+    task six_dw_bursts(int p, realtime length, int gap_low, int gap_high);
+      realtime stop;
+      stop = $realtime + length;
+      while ($realtime < stop) begin
+        if (dirs[p].script.size() < 4) begin
+          int count;
+          count = random.range(4, 12);
+          for (int k = 0; k < count; k++)
+            push_step(p, STEP_TLP, 6, FATE_CLEAN, 0);
+          push_step(p, STEP_IDLE_DWS, 0, 0, (count * random.range(gap_low, gap_high)) / 100);
+        end
+        #10;
+      end
+      while (dirs[p].script.size() > 0)
+        #10;
+    endtask
+
+    // Three ports of three links, with their partners carrying the ACKs and NAKs:
+    // mixed lengths with replays that fold at about 3.3 records/ns together, then bursts
+    // of back-to-back 6 DW TLPs at about 3.6 records/ns, in which up to six records reach
+    // the merge in one core cycle while the average stays below memory's 4 records/ns.
+    task test_three_ports();
+      int senders [3];
+      watchdog_ns = 40000.0;
+      set_clocks(1);
+      power_up();
+      configure(40'h00_0600_0000, 256, 128, 64);
+      senders = '{0, 3, 5};
+      for (int i = 0; i < PORTS; i++)
+        traffic(i, 0, 0, 0, 0, 0, 0, 0, 0);
+      foreach (senders[k]) begin
+        traffic(senders[k], 500, 20, 0, 0, 0, 0, 40, 0);
+        dirs[senders[k]].lens = '{5, 6, 8, 12, 20, 36};
+      end
+      enable_ports(8'h3F);
+      #5000;
+
+      foreach (senders[k])
+        dirs[senders[k]].active = 0;
+      fork
+        six_dw_bursts(senders[0], 4000.0, 40, 100);
+        six_dw_bursts(senders[1], 4000.0, 40, 100);
+        six_dw_bursts(senders[2], 4000.0, 40, 100);
+      join
+      finish_run(0);
     endtask
 
     function longint records_in_memory(int port);
@@ -1301,7 +1466,7 @@ package ltc_bench_pkg;
 
     task test_flush();
       watchdog_ns = 40000.0;
-      set_clocks(0);
+      set_clocks(1);
       power_up();
       configure(40'h00_0300_0000, 64, 200, 0);
       traffic(0, 0, 0, 0, 0, 0, 0, 0, 0);
@@ -1362,6 +1527,7 @@ package ltc_bench_pkg;
       #300;
       axi_memory.w_ready_per_mille = 1000;
       cfg_write(8, 8'h24, 200);
+      wakeups();
       finish_run(0);
     endtask
 
@@ -1385,16 +1551,16 @@ package ltc_bench_pkg;
       finish_run(0);
     endtask
 
-    task test_wakeup();
+    // Eight wake-ups of gated ports 0 and 1, each with one ordered-set block and then data
+    // at one beat per 1000 ps, the phase stepped from one to the next. The flush run keeps
+    // every pclk at exactly 1000 ps for them.
+    task wakeups();
       bit [31:0] status;
-      watchdog_ns = 40000.0;
-      set_clocks(1);
-      power_up();
-      configure(40'h00_0400_0000, 64, 128, 16);
+      cfg_write(8, 8'h24, 128);
+      cfg_write(8, 8'h28, 16);
       traffic(0, 1000, 0, 0, 0, 0, 0, 0, 0);
       dirs[0].lens = '{68, 36, 24, 130};
       traffic(1, 0, 0, 0, 0, 0, 0, 0, 0);
-      enable_ports(8'h03);
       #300;
       for (int round = 0; round < 8; round++) begin
         push_step(0, STEP_SLEEP, 0, 0, 0);
@@ -1414,7 +1580,6 @@ package ltc_bench_pkg;
         #(400.0 + real'(random.range(0, 200)));
       end
       dirs[0].active = 0;
-      finish_run(1);
     endtask
 
     // MODEL CASES

@@ -181,6 +181,7 @@ package ltc_pcs_pkg;
       fcrc = 4'(random.next());
       length = 11'(len);
       fp = ^{length, fcrc};
+      w.dw_first = part_count;
       w.beat_first = put_dw({seq[7:0], seq[11:8], fcrc, fp, length[10:4], length[3:0], 4'hF});
       foreach (body[i])
         void'(put_dw(body[i]));
@@ -202,6 +203,7 @@ package ltc_pcs_pkg;
       w.kind = ITEM_DLLP;
       w.dllp = dllp;
       w.crc_ok = !corrupt;
+      w.dw_first = part_count;
       w.beat_first = put_dw({dllp[15:0], 16'hACF0});
       w.beat_last = put_dw({crc, dllp[31:16]});
       log.items.push_back(w);

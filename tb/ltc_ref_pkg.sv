@@ -162,6 +162,7 @@ package ltc_ref_pkg;
     bit crc_ok;
     longint beat_first;
     longint beat_last;
+    int dw_first = -1;                  // DW of the first beat that holds the STP or SDP
     realtime t_first;
     realtime t_last;
     longint cycle_first;
@@ -194,6 +195,7 @@ package ltc_ref_pkg;
     wire_item items[$];
     realtime beat_time[$];
     longint beat_cycle[$];
+    longint beat_mem_cycle[$];          // mem_clk cycles counted when the beat was on the pins
     byte beat_kind[$];
     byte beat_accept[$];
     event_item events[$];
@@ -832,6 +834,7 @@ package ltc_ref_pkg;
     longint bursts_completed;
     longint bresp_errors;
     longint zero_beats;
+    longint wready_low_cycles;          // mem_clk cycles out of reset with WREADY low
   endclass
 
   memory_control axi_memory = new();
@@ -854,6 +857,7 @@ package ltc_ref_pkg;
     longint cause1_zero;
     longint cause2_seen;
     longint lost_max;
+    longint lost_min;                   // records surely formatted and not in memory
     longint records_checked;
     longint folds_past_65536;
     longint folds_past_131072;
@@ -1293,8 +1297,10 @@ package ltc_ref_pkg;
           fail($sformatf("port %0d loss marker %032h names record %0d, but the last record lost before record %0d belongs to %s",
                          port, pending[0], pending[0][120:104], number, where(e)));
       end
-      if (!silent_ok)
+      if (!silent_ok) begin
         note_gap_losses(ep, item, sub, zero_markers);
+        lost_min += low;
+      end
       lost_max += high;
       // Only a gap that may hold a loss enters the epoch's losses, which the WATERMARK
       // check reads, with the place of its end in the epoch's numbering.
@@ -1353,6 +1359,10 @@ package ltc_ref_pkg;
         exp_item e;
         e = ep.items[j];
         if (e.kind != ITEM_FRAMING && !e.maybe && (ep.final_epoch || drained_before_resets || e.w.t_last < ep.t_end - DRAIN_LIMIT_NS)) begin
+          int low;
+          int high;
+          e.record_range(low, high);
+          lost_min += low;
           missing++;
           if (missing <= 3)
             fail($sformatf("%s: never reached memory", where(e)));
@@ -1364,6 +1374,7 @@ package ltc_ref_pkg;
         if (e.kind == ITEM_TLP && e.outcome == OUT_FULL && sub_at < e.full_records() - 1 && e.w.cut_at < 0 && !e.maybe
             && (ep.final_epoch || drained_before_resets || e.w.t_last < ep.t_end - DRAIN_LIMIT_NS)) begin
           missing++;
+          lost_min += e.full_records() - 1 - sub_at;
           fail($sformatf("%s: only %0d of its %0d records reached memory", where(e), sub_at + 1, e.full_records()));
         end
       end

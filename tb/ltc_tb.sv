@@ -257,6 +257,7 @@ module ltc_tb;
     block = b.beat_block.pop_front();
     logs[i].beat_time.push_back($realtime);
     logs[i].beat_cycle.push_back(pclk_cycle[i]);
+    logs[i].beat_mem_cycle.push_back(mem_cycle);
     logs[i].beat_kind.push_back(kind);
     logs[i].beat_accept.push_back(accept_state[i]);
   endfunction
@@ -342,6 +343,7 @@ module ltc_tb;
       test_program.test_name = "workload";
     void'($value$plusargs("seed=%d", test_program.seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("burst_allowance=%d", burst_allowance));
     random = new(64'(test_program.seed));
     u_memory.random = new(64'(test_program.seed) + 64'd1000);
     for (int i = 0; i < PORTS; i++) begin
