@@ -76,7 +76,7 @@
       "+test=short_burst +seed=8",
       "+test=flush +seed=9",
       "+test=axi_random +seed=10",
-      "+test=wakeup +seed=11",
+      "+test=three_ports +seed=11",
       "+test=model_cases +seed=12"
     ]
   },
