@@ -1095,12 +1095,18 @@ package ltc_bench_pkg;
     // No ACK reaches the transmitter while it sends 256 short TLPs, so the replay timer
     // sends all of them again, twice. The first replay lies exactly 256 behind
     // next-expected and must fold in both rounds, because only a skip clears that entry.
+    // The window runs from sequence number 3839, so that next-expected stands at 4095
+    // while the replays end, where one more number wraps to 0.
     task replay_full_window(int p);
       direction_c d;
       longint replays;
       d = dirs[p];
       traffic(p, 0, 0, 0, 0, 0, 0, 0, 0);
       traffic(p ^ 1, 0, 0, 0, 0, 0, 0, 0, 0);
+      for (int k = int'(12'(12'd3839 - d.tx_next)); k > 0; k--)
+        push_step(p, STEP_TLP, 5, FATE_CLEAN, 0);
+      while (d.script.size() > 0 || d.held.size() > 0)
+        #20;
       d.ack_delay_ns = 100000.0;
       for (int k = 0; k < 256; k++)
         push_step(p, STEP_TLP, 5, FATE_CLEAN, 0);
@@ -1151,13 +1157,17 @@ package ltc_bench_pkg;
       power_up();
       configure(40'h02_0000_0000, 1024, 128, 64);
 
-      // overload with replays of short TLPs, so the merge drops originals
+      // Overload with replays of short TLPs, so the merge drops originals. It lasts until
+      // every port has placed 3,400 numbers, so that the merge's last drop of each port
+      // has bits 11 and 10 set, which a watermark restarted at 0 must not take up.
       for (int i = 0; i < PORTS; i++) begin
         traffic(i, 1000, 40, 0, 0, 0, 0, 150, 0);
         dirs[i].lens = '{5, 6, 6, 9};
       end
       enable_ports(8'hFF);
-      #1500;
+      for (int i = 0; i < PORTS; i++)
+        while (builders[i].numbers_placed < 3400)
+          #100;
       for (int i = 0; i < PORTS; i++)
         dirs[i].active = 0;
       while (!links_settled())
@@ -1173,6 +1183,8 @@ package ltc_bench_pkg;
         join_none
       end
       #200;
+      for (int i = 1; i < PORTS; i++)
+        expect_read(i, 8'h30, 32'h0001_FFFF, 32'h0, $sformatf("WATERMARK of port %0d after its pclk reset", i));
       for (int i = 1; i < PORTS; i++)
         traffic(i, 120, 60, 0, 0, 0, 0, 0, 0);
       #1200;
@@ -1469,29 +1481,34 @@ package ltc_bench_pkg;
       set_clocks(1);
       power_up();
       configure(40'h00_0300_0000, 64, 200, 0);
-      traffic(0, 0, 0, 0, 0, 0, 0, 0, 0);
-      traffic(1, 0, 0, 0, 0, 0, 0, 0, 0);
-      enable_ports(8'h03);
+      for (int i = 0; i < PORTS; i++)
+        traffic(i, 0, 0, 0, 0, 0, 0, 0, 0);
+      enable_ports(8'hFF);
       #200;
 
-      // a few records, then silence: the idle flush must bring them out
-      for (int round = 0; round < 6; round++) begin
+      // A few records, then silence: the idle flush must bring them out. The rounds move
+      // over every port, because each port's formatter keeps its own gate on.
+      for (int round = 0; round < PORTS; round++) begin
         int count;
+        int p;
         realtime deadline;
+        p = round;
         count = random.range(1, 25);
         for (int k = 0; k < count; k++)
-          push_step(0, k % 3 == 0 ? STEP_TLP : STEP_DLLP, 5 + k, FATE_CLEAN, 0);
-        push_step(0, STEP_SLEEP, 0, 0, 0);
-        wake(0);
-        while (!(dirs[0].script.size() == 0))
+          push_step(p, k % 3 == 0 ? STEP_TLP : STEP_DLLP, 5 + k, FATE_CLEAN, 0);
+        push_step(p, STEP_SLEEP, 0, 0, 0);
+        wake(p);
+        while (!(dirs[p].script.size() == 0))
           #20;
-        while (!(builders[0].queued() == 0))
+        while (!(builders[p].queued() == 0))
           #20;
         deadline = $realtime + 120.0 + 200.0 * core_period + 400.0;
         #(deadline - $realtime);
-        if (records_in_memory(0) != builders[0].numbers_placed - dirs[1].tlps_sent * 0)
-          fail($sformatf("idle flush: %0d records of port 0 in memory, %0d sent, at the flush deadline",
-                         records_in_memory(0), builders[0].numbers_placed));
+        if (records_in_memory(p) != builders[p].numbers_placed)
+          fail($sformatf("idle flush: %0d records of port %0d in memory, %0d sent, at the flush deadline",
+                         records_in_memory(p), p, builders[p].numbers_placed));
+        // awake again, so that it acknowledges its partner's TLPs
+        wake(p);
         #(real'(random.range(0, 300)));
       end
 
@@ -1499,21 +1516,24 @@ package ltc_bench_pkg;
       cfg_write(8, 8'h24, 0);
       for (int round = 0; round < 4; round++) begin
         int count;
+        int p;
+        p = 2 * round + 1;
         count = random.range(1, 25);
         for (int k = 0; k < count; k++)
-          push_step(0, STEP_DLLP, 0, 0, 0);
-        push_step(0, STEP_SLEEP, 0, 0, 0);
-        wake(0);
-        while (!(dirs[0].script.size() == 0))
+          push_step(p, STEP_DLLP, 0, 0, 0);
+        push_step(p, STEP_SLEEP, 0, 0, 0);
+        wake(p);
+        while (!(dirs[p].script.size() == 0))
           #20;
-        while (!(builders[0].queued() == 0))
+        while (!(builders[p].queued() == 0))
           #20;
         #150;
         cfg_write(8, 8'h20, 1);
         #400;
-        if (records_in_memory(0) != builders[0].numbers_placed)
-          fail($sformatf("register flush: %0d records of port 0 in memory 400 ns after the flush, %0d sent",
-                         records_in_memory(0), builders[0].numbers_placed));
+        if (records_in_memory(p) != builders[p].numbers_placed)
+          fail($sformatf("register flush: %0d records of port %0d in memory 400 ns after the flush, %0d sent",
+                         records_in_memory(p), p, builders[p].numbers_placed));
+        wake(p);
       end
 
       // a flush while the capture buffer is full waits for room
