@@ -156,8 +156,8 @@ module ltc_axi_slave (
       end
 
       // write channel
-      if (!axi_wready)
-        axi_memory.wready_low_cycles++;
+      if (!axi_wready || !axi_awready)
+        axi_memory.ready_low_cycles++;
       if (axi_memory.measure && axi_wready) begin
         axi_memory.ready_cycles++;
         if (axi_wvalid === 1'b1)
@@ -190,6 +190,8 @@ module ltc_axi_slave (
           w_beat = 0;
           b_pending_burst.push_back(w_bursts);
           b_due.push_back(cycle + longint'(random.range(axi_memory.b_latency_min, axi_memory.b_latency_max)));
+          if (b_due[$] - cycle > 32)
+            axi_memory.late_b_responses++;
           w_bursts++;
         end
       end

@@ -23,7 +23,7 @@ package ltc_bench_pkg;
   rng random;
   int cfg_out_ready_per_mille = 1000;
   realtime watchdog_ns = 200000.0;
-  int burst_allowance = 128;            // B of the merge's envelope, in records
+  int burst_allowance = 160;            // B of the merge's envelope, in records
 
   // TEST PROGRAM
   class bench;
@@ -441,57 +441,65 @@ package ltc_bench_pkg;
     endtask
 
     // ENVELOPE OF THE OFFERED RECORDS
-    // A record counts in the mem_clk cycle in which the DW that completes it was on the
-    // PCS pins: the header at header DW0, a data record at its last DW or the LCRC, a
-    // single-record outcome at the TLP's end.
-    function void offer_record(int p, wire_item w, int dw, ref int offered [longint]);
+    // A record counts at the beat that holds the DW completing it: the header at header
+    // DW0, a data record at its last DW or the LCRC, a single-record outcome at the TLP's
+    // end.
+    int offered_mem [longint];          // records by mem_clk cycle of their beat
+    int offered_beat [PORTS][longint];  // records by beat of each port
+
+    function void offer_record(int p, wire_item w, int dw);
       longint beat;
       longint cycle;
       beat = w.dw_first < 0 ? w.beat_last : w.beat_first + longint'((w.dw_first + dw) / 4);
       if (beat > w.beat_last)
         beat = w.beat_last;
       cycle = logs[p].beat_mem_cycle[beat];
-      offered[cycle] = offered.exists(cycle) ? offered[cycle] + 1 : 1;
+      offered_mem[cycle] = offered_mem.exists(cycle) ? offered_mem[cycle] + 1 : 1;
+      offered_beat[p][beat] = offered_beat[p].exists(beat) ? offered_beat[p][beat] + 1 : 1;
     endfunction
 
-    // The largest excess of the records offered in N mem_clk cycles over 4N, over every
-    // window. The excess is carried from cycle to cycle and never falls below 0.
-    function longint envelope_excess(port_model models [PORTS], output longint total, output longint span);
-      int offered [longint];
-      longint first;
-      longint last;
-      longint excess;
-      longint worst;
+    function void collect_offered(port_model models [PORTS]);
+      offered_mem.delete();
       for (int p = 0; p < PORTS; p++) begin
+        offered_beat[p].delete();
         foreach (models[p].epochs[k]) begin
           foreach (models[p].epochs[k].items[j]) begin
             exp_item e;
             e = models[p].epochs[k].items[j];
             if (e.kind != ITEM_TLP)
-              offer_record(p, e.w, 1, offered);
+              offer_record(p, e.w, 1);
             else if (e.outcome == OUT_FOLD || e.outcome == OUT_MISMATCH)
-              offer_record(p, e.w, e.w.len - 1, offered);
+              offer_record(p, e.w, e.w.len - 1);
             else begin
-              offer_record(p, e.w, 1, offered);
+              offer_record(p, e.w, 1);
               for (int r = 1; r < e.full_records(); r++)
-                offer_record(p, e.w, 1 + 3 * r < e.w.len - 1 ? 1 + 3 * r : e.w.len - 1, offered);
+                offer_record(p, e.w, 1 + 3 * r < e.w.len - 1 ? 1 + 3 * r : e.w.len - 1);
             end
           end
         end
       end
+    endfunction
+
+    // The largest excess of the records offered in N mem_clk cycles over 4N, over every
+    // window. The excess is carried from cycle to cycle and never falls below 0.
+    function longint window_excess(output longint total, output longint span);
+      longint first;
+      longint last;
+      longint excess;
+      longint worst;
       total = 0;
       span = 0;
       worst = 0;
-      if (offered.size() == 0)
+      if (offered_mem.size() == 0)
         return 0;
-      void'(offered.first(first));
-      void'(offered.last(last));
+      void'(offered_mem.first(first));
+      void'(offered_mem.last(last));
       span = last - first + 1;
       excess = 0;
       for (longint c = first; c <= last; c++) begin
-        if (offered.exists(c)) begin
-          excess += offered[c];
-          total += offered[c];
+        if (offered_mem.exists(c)) begin
+          excess += offered_mem[c];
+          total += offered_mem[c];
         end
         excess = excess > 4 ? excess - 4 : 0;
         if (excess > worst)
@@ -500,18 +508,63 @@ package ltc_bench_pkg;
       return worst;
     endfunction
 
-    // A run stays inside the envelope when WREADY was high in every mem_clk cycle, no core
-    // or mem reset followed the power-up, and no window offered more than 4N + B records.
-    // Such a run prints the records lost, as loss markers, counters or gaps in memory
-    // show them, and fails when any was lost.
+    // An upper bound on the records that the eight rec_ streams present in one core cycle.
+    // A port presents at most two a cycle and a beat's records in the cycle that takes the
+    // beat or later, so a port's beats are passed through a queue of two a beat. Its beats
+    // meet the other ports' with an offset of a few cycles that the pins do not show, so each
+    // port counts with the most it presents within PEAK_SKEW_NS either side.
+    localparam int PEAK_SKEW_NS = 6;
+
+    function int cycle_peak();
+      int window [longint];
+      int sum [longint];
+      int worst;
+      worst = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        longint backlog;
+        longint previous;
+        window.delete();
+        backlog = 0;
+        previous = -1;
+        foreach (offered_beat[p][b]) begin
+          int presented;
+          longint slot;
+          if (previous >= 0 && b > previous + 1)
+            backlog = backlog > 2 * (b - previous - 1) ? backlog - 2 * (b - previous - 1) : 0;
+          previous = b;
+          backlog += offered_beat[p][b];
+          presented = backlog > 2 ? 2 : int'(backlog);
+          backlog -= presented;
+          slot = longint'(logs[p].beat_time[b]);
+          for (longint k = slot - PEAK_SKEW_NS; k <= slot + PEAK_SKEW_NS; k++)
+            if (!window.exists(k) || window[k] < presented)
+              window[k] = presented;
+        end
+        foreach (window[k]) begin
+          sum[k] = (sum.exists(k) ? sum[k] : 0) + window[k];
+          if (sum[k] > worst)
+            worst = sum[k];
+        end
+      end
+      return worst;
+    endfunction
+
+    // A run stays inside the merge's envelope when AWREADY and WREADY were high in every
+    // mem_clk cycle, every B came within 32 cycles of its WLAST, no core or mem reset
+    // followed the power-up, at most four records reached the merge in any core cycle and
+    // no window of N mem_clk cycles offered more than 4N + B. Such a run prints the records
+    // lost, as loss markers, counters or gaps in memory show them, and fails when any was.
     function void check_envelope(port_model models [PORTS], port_checker checkers [PORTS], bit [31:0] registers [PORTS][int],
                                  bit [31:0] merge_drops [PORTS]);
       longint excess;
       longint total;
       longint span;
+      int peak;
       longint lost;
       string outside;
-      excess = envelope_excess(models, total, span);
+      collect_offered(models);
+      excess = window_excess(total, span);
+      peak = cycle_peak();
       lost = 0;
       for (int i = 0; i < PORTS; i++) begin
         longint by_markers;
@@ -527,14 +580,18 @@ package ltc_bench_pkg;
         lost += port_lost;
       end
       outside = "";
-      if (axi_memory.wready_low_cycles > 0)
-        outside = $sformatf("WREADY low in %0d mem_clk cycles", axi_memory.wready_low_cycles);
+      if (axi_memory.ready_low_cycles > 0)
+        outside = $sformatf("AWREADY or WREADY low in %0d mem_clk cycles", axi_memory.ready_low_cycles);
+      else if (axi_memory.late_b_responses > 0)
+        outside = $sformatf("%0d B responses later than 32 cycles", axi_memory.late_b_responses);
       else if (capture.core_releases.size() > 1 || capture.mem_resets.size() > 0)
         outside = "a core or mem reset after the power-up";
+      else if (peak > 4)
+        outside = $sformatf("up to %0d records may reach the merge in one core cycle", peak);
       else if (excess > burst_allowance)
-        outside = $sformatf("excess over 4 records a cycle reaches %0d, B is %0d", excess, burst_allowance);
-      $display("envelope: %0d records offered in %0d mem_clk cycles, largest excess over 4N %0d records, B %0d",
-               total, span, excess, burst_allowance);
+        outside = $sformatf("excess over 4N reaches %0d, B is %0d", excess, burst_allowance);
+      $display("envelope: %0d records offered in %0d mem_clk cycles, largest excess over 4N %0d (B %0d), at most %0d a core cycle",
+               total, span, excess, burst_allowance, peak);
       if (outside.len() > 0) begin
         $display("envelope: outside (%s), %0d records lost", outside, lost);
       end else begin
@@ -1028,7 +1085,7 @@ package ltc_bench_pkg;
       kinds = '{FE_TOKEN, FE_FP, FE_LEN, FE_EDB, FE_OS_IN_TLP, FE_SYNC, FE_EDS_DATA, FE_OS_IN_TLP};
       for (int direction = 0; direction < 2; direction++) begin
         for (int i = 0; i < PORTS; i++)
-          traffic(i, i % 2 == direction ? 300 : 0, 20, 0, 0, 0, 0, 30, 0);
+          traffic(i, i % 2 == direction ? 400 : 0, 20, 0, 0, 0, 0, 30, 0);
         foreach (kinds[k]) begin
           #300;
           for (int i = direction; i < PORTS; i += 2)
@@ -1368,7 +1425,10 @@ package ltc_bench_pkg;
       set_clocks(1);
       power_up();
       configure(40'h00_0200_0000, 256, 128, 64);
-      no_loss_ports = 8'h0F;
+
+      // Ports 0 and 2 alone are enabled, and their partners' ACKs stay on the pins, so
+      // that at most four records reach the merge in a core cycle.
+      no_loss_ports = 8'h05;
 
       // one port alone with back-to-back 6 DW MWr TLPs
       traffic(0, 1000, 0, 0, 0, 0, 0, 0, 0);
@@ -1376,7 +1436,7 @@ package ltc_bench_pkg;
       traffic(1, 0, 0, 0, 0, 0, 0, 0, 0);
       traffic(2, 0, 0, 0, 0, 0, 0, 0, 0);
       traffic(3, 0, 0, 0, 0, 0, 0, 0, 0);
-      enable_ports(8'h0F);
+      enable_ports(8'h05);
       #2000;
 
       // DLLP pairs at full rate, then short TLPs mixed with DLLP pairs
@@ -1432,34 +1492,48 @@ package ltc_bench_pkg;
         #10;
     endtask
 
-    // Three ports of three links, with their partners carrying the ACKs and NAKs:
-    // mixed lengths with replays that fold at about 3.3 records/ns together, then bursts
-    // of back-to-back 6 DW TLPs at about 3.6 records/ns, in which up to six records reach
-    // the merge in one core cycle while the average stays below memory's 4 records/ns.
+    // Three ports of three links, with their partners disabled. Port 0 sends mixed lengths
+    // with replays that fold, then bursts of back-to-back 6 DW TLPs, up to two records a
+    // cycle. Ports 3 and 5 send 6 DW TLPs that each start a beat and end with two idle DWs,
+    // one record a beat. So at most four records reach the merge in a core cycle, about
+    // 3.3 records/ns in all.
     task test_three_ports();
-      int senders [3];
+      int aligned [2];
       watchdog_ns = 40000.0;
       set_clocks(1);
       power_up();
       configure(40'h00_0600_0000, 256, 128, 64);
-      senders = '{0, 3, 5};
+      aligned = '{3, 5};
       for (int i = 0; i < PORTS; i++)
         traffic(i, 0, 0, 0, 0, 0, 0, 0, 0);
-      foreach (senders[k]) begin
-        traffic(senders[k], 500, 20, 0, 0, 0, 0, 40, 0);
-        dirs[senders[k]].lens = '{5, 6, 8, 12, 20, 36};
-      end
-      enable_ports(8'h3F);
-      #5000;
-
-      foreach (senders[k])
-        dirs[senders[k]].active = 0;
+      traffic(0, 1000, 20, 0, 0, 0, 0, 40, 0);
+      dirs[0].lens = '{5, 6, 8, 12, 20, 36};
+      enable_ports(8'h29);
       fork
-        six_dw_bursts(senders[0], 4000.0, 40, 100);
-        six_dw_bursts(senders[1], 4000.0, 40, 100);
-        six_dw_bursts(senders[2], 4000.0, 40, 100);
+        one_record_a_beat(aligned[0], 9000.0);
+        one_record_a_beat(aligned[1], 9000.0);
+        begin
+          #5000;
+          dirs[0].active = 0;
+          six_dw_bursts(0, 4000.0, 40, 100);
+        end
       join
       finish_run(0);
+    endtask
+
+    // 6 DW TLPs from the first DW of a beat, each followed by two idle DWs
+    task one_record_a_beat(int p, realtime length);
+      realtime stop;
+      stop = $realtime + length;
+      while ($realtime < stop) begin
+        while (dirs[p].script.size() < 8) begin
+          push_step(p, STEP_TLP, 6, FATE_CLEAN, 0);
+          push_step(p, STEP_IDLE_DWS, 0, 0, 2);
+        end
+        #10;
+      end
+      while (dirs[p].script.size() > 0)
+        #10;
     endtask
 
     function longint records_in_memory(int port);

@@ -834,7 +834,8 @@ package ltc_ref_pkg;
     longint bursts_completed;
     longint bresp_errors;
     longint zero_beats;
-    longint wready_low_cycles;          // mem_clk cycles out of reset with WREADY low
+    longint ready_low_cycles;           // mem_clk cycles out of reset with AWREADY or WREADY low
+    longint late_b_responses;           // B responses due more than 32 cycles after WLAST
   endclass
 
   memory_control axi_memory = new();
