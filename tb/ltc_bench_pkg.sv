@@ -1372,11 +1372,15 @@ package ltc_bench_pkg;
       finish_run(0);
     endtask
 
-    // The filler port fills the capture buffer with WREADY low, a DLLP of each port of
-    // the mask waits in the merge, and the mismatch record of a long replay that follows
-    // it is dropped on its own.
+    // The filler port fills the capture buffer with WREADY low, three DLLPs of each port of
+    // the mask fill its three entries in the merge, and the mismatch record of a long replay
+    // that follows them is dropped on its own: MERGE_DROPS of each such port moves by one.
     task drop_mismatch_alone(bit [7:0] ports, int filler);
       tlp_c original [PORTS];
+      bit [31:0] drops_before [PORTS];
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          cfg_read(8, 8'h40 + 4 * p, drops_before[p]);
       for (int p = 0; p < PORTS; p++) begin
         if (ports[p]) begin
           traffic(p, 0, 0, 0, 0, 0, 0, 0, 0);
@@ -1399,7 +1403,8 @@ package ltc_bench_pkg;
       #100;
       for (int p = 0; p < PORTS; p++)
         if (ports[p])
-          void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
+          for (int k = 0; k < 3; k++)
+            void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
       #50;
       for (int p = 0; p < PORTS; p++)
         if (ports[p])
@@ -1418,6 +1423,15 @@ package ltc_bench_pkg;
       while (!links_settled())
         #20;
       #100;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) begin
+          bit [31:0] drops;
+          cfg_read(8, 8'h40 + 4 * p, drops);
+          if (drops != drops_before[p] + 1)
+            fail($sformatf("MERGE_DROPS%0d moved from %0d to %0d while its mismatch record was to be dropped alone",
+                           p, drops_before[p], drops));
+        end
+      end
     endtask
 
     task test_short_burst();
