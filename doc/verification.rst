@@ -143,35 +143,35 @@ Runs
 ----
 
 The bench has twelve runs. Times are the CPU seconds that Verilator 5.046 reports for each
-run on one thread, measured in a sign-off run on the shared machine. All twelve take 22 to
-28 s together, depending on the machine's load (signoff's ``rtl_simulation_s`` 25.0 at the top
-and 28.0 at the partition in the last runs). A failing run lists its misses in
-``signoff/pending``.
+run on one thread, measured in a sign-off run of the top's bench on the shared machine
+(``--only lock,design,bench,mutants -j 4``). All twelve took 14.8 s together there, with the
+machine lightly loaded. Under load the same runs have taken 22 to 28 s. A failing run lists
+its misses in ``signoff/pending``.
 
 ==============================  ======  ======  ======  ============================================  ====================================
 run                             sim us  time s  result  covers                                        finding
 ==============================  ======  ======  ======  ============================================  ====================================
-``test=workload,seed=1``        9.6     0.9     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
+``test=workload,seed=1``        9.6     0.7     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
                                                         with replays, corruption, nullified TLPs and
                                                         ordered sets; the merge drops about three
                                                         quarters of the records
-``test=resets,seed=2``          12.4    1.3     pass    core reset alone in the middle of a burst     R1, R2, R3, R4
+``test=resets,seed=2``          12.4    0.8     pass    core reset alone in the middle of a burst     R1, R2, R3, R4
                                                         and a port read in the first cycle after it;
                                                         each pclk reset alone in random order; mem
                                                         reset alone in the middle of a burst
-``test=reset_min,seed=3``       23.1    2.5     pass    from a random start state: 40 ns resets       R1, S3
+``test=reset_min,seed=3``       23.1    1.7     pass    from a random start state: 40 ns resets       R1, S3
                                                         alone, together and overlapping in random
                                                         order; 24 pclk resets swept in 0.25 ns steps
                                                         across a beat's crossing; 16 core and mem
                                                         resets swept across a word's crossing
-``test=registers,seed=4``       11.3    0.7     pass    reset values, bad requests, unmapped and      R3, port disable
+``test=registers,seed=4``       11.3    0.4     pass    reset values, bad requests, unmapped and      R3, port disable
                                                         unaligned addresses, gate force, accesses to
                                                         a disabled port, to an idle gated port,
                                                         during traffic and in pclk reset, a clear of
                                                         every port counter, a port disabled and
                                                         enabled again in mid-traffic; the host takes
                                                         response words at random (6 in 10 cycles)
-``test=resync,seed=5``          20.5    2.2     pass    link restarts on links 1 and 3 with the same  R4, S2
+``test=resync,seed=5``          22.6    1.4     pass    link restarts on links 1 and 3 with the same  R4, S2
                                                         lengths and numbers before and after; every
                                                         kind of framing error on every port; one TLP
                                                         bad at the analyzer, then 4,200 TLPs with
@@ -180,41 +180,54 @@ run                             sim us  time s  result  covers                  
                                                         replays; bursts on the other ports in which
                                                         one or two TLPs are lost at the analyzer;
                                                         a full window of 256 unacknowledged TLPs
-                                                        replayed twice on port 5; on port 7 a
-                                                        resynchronization inside a full window
-``test=watermark,seed=6``       74.9    7.5     pass    overload with short replays; ports 1 to 7     R5, S4, S5
-                                                        reset after their drops, then folding with
+                                                        from sequence number 3839 replayed twice on
+                                                        port 5, so that next-expected stands at
+                                                        4095; on port 7 a resynchronization inside
+                                                        a full window
+``test=watermark,seed=6``       74.8    3.9     pass    overload with short replays until every port  R5, S4, S5
+                                                        has placed 3,400 numbers; ports 1 to 7
+                                                        reset after their drops, ``WATERMARK`` 0
+                                                        right after each reset, then folding with
                                                         light traffic; then port 0 past 65,536 and
                                                         131,072 record numbers with folds around
                                                         both
-``test=replay_numbers,seed=7``  12.3    1.1     pass    replays followed at once by new TLPs and      R6, mismatch
+``test=replay_numbers,seed=7``  12.2    0.6     pass    replays followed at once by new TLPs and      R6, mismatch
                                                         replays of those; long replays that fold,
                                                         mismatch (bad at the analyzer, altered,
                                                         nullified) or are cut; the same on ports 5
                                                         and 7 while WREADY drops out at random; on
                                                         every port a mismatch record that the merge
                                                         drops alone; folding off
-``test=short_burst,seed=8``     11.1    0.8     pass    one port with back-to-back 6 DW TLPs, DLLP    R7, R12, S1
-                                                        pairs, short TLPs with DLLP pairs, back-to-
-                                                        back short replays, then two such ports; no
-                                                        record may be lost
-``test=flush,seed=9``           13.8    0.8     pass    records left when traffic stops reach memory  R8
-                                                        by the idle flush time, and 400 ns after a
-                                                        flush write; a flush with the buffer full;
-                                                        ``HOLDOFF`` 0, so the gates close as soon as
-                                                        the ports allow
-``test=axi_random,seed=10``     7.6     0.6     pass    random AWREADY and WREADY, B latency 1 to 40  R13
+``test=short_burst,seed=8``     19.1    0.8     pass    ports 0 and 2 alone: one port with back-to-   R7, R12, S1, merge envelope
+                                                        back 6 DW TLPs, DLLP pairs, short TLPs with
+                                                        DLLP pairs, back-to-back short replays, then
+                                                        two such ports at 2.7 records/ns, then both
+                                                        in bursts of 4 to 12 back-to-back 6 DW TLPs
+                                                        at about 1.9 records/ns; no record may be
+                                                        lost
+``test=flush,seed=9``           22.3    0.8     pass    records left when traffic stops reach memory  R8, gate wake-up
+                                                        by the idle flush time (each port in turn)
+                                                        and 400 ns after a flush write (odd ports);
+                                                        a flush with the buffer full; ``HOLDOFF`` 0,
+                                                        so the gates close as soon as the ports
+                                                        allow; then eight wake-ups of gated ports 0
+                                                        and 1: one ordered-set block, then data at
+                                                        one beat per 1000 ps, phase stepped
+``test=axi_random,seed=10``     7.6     0.3     pass    random AWREADY and WREADY, B latency 1 to 40  R13
                                                         cycles, an error on every third B, a 3 KiB
                                                         ring at a high base address
-``test=wakeup,seed=11``         10.4    0.6     pass    eight wake-ups of a gated port: one ordered-  gate wake-up
-                                                        set block, then data at one beat per 1000
-                                                        ps, phase stepped
-``test=model_cases,seed=12``    110.3   4.3     pass    the 13 cases of the Murphi models, each on    Murphi cases
+``test=three_ports,seed=11``    16.2    0.7     pass    ports 0, 3 and 5 of three links with their    merge envelope
+                                                        partners disabled: port 0 with mixed
+                                                        lengths and folding replays, then bursts of
+                                                        6 DW TLPs; ports 3 and 5 one record a beat;
+                                                        at most four records a core cycle, about
+                                                        3.3 records/ns
+``test=model_cases,seed=12``    110.3   2.7     pass    the 13 cases of the Murphi models, each on    Murphi cases
                                                         its own port, and the outcomes they state
                                                         (48 rows, 344 TLPs and registers)
 ==============================  ======  ======  ======  ============================================  ====================================
 
-The wake-up run uses the partition as ``ltc_top`` places it, with ``FIFO_DEPTH`` 8. A run
+The wake-up rounds use the partition as ``ltc_top`` places it, with ``FIFO_DEPTH`` 8. A run
 cannot have a depth of its own: ``design.json`` gives each run only its plusargs, its
 ``defines`` hold for every run, the bench may not override a parameter, and a hardened block
 stands in the top's RTL with no parameter override. The depth-6 wake-up is therefore left to
@@ -297,6 +310,59 @@ of the ports' ``DATA_BEAT_COUNT``. It must be 0.
 W beat, counted from 800 ns into the workload, when the merge is already dropping records,
 to the end of the traffic. It must be at least 99.
 
+Every run whose traffic stays inside the merge envelope of the specification prints
+``records_lost_within_rate``, which must be 0. Signoff takes the largest over the runs as
+``bench_max_records_lost_within_rate``. We judge the envelope from the pins, over the whole
+run:
+
+* ``axi_awready`` and ``axi_wready`` are high in every mem_clk cycle, and every B response is
+  due within 32 cycles of its WLAST;
+* no core or mem reset follows the power-up, since those discard records by design;
+* at most four records reach the merge in any core cycle;
+* the records offered in any N mem_clk cycles are at most 4N + B, with B = 160
+  (``+burst_allowance`` overrides it).
+
+Each record that the reference model expects is placed at the beat that holds the DW which
+completes it (header DW0 for a header, the last DW or the LCRC for a data record, the TLP's end
+for a back-reference or a mismatch record), and the mem_clk cycle counted at that beat. The
+4N + B test carries the excess over four records a cycle from cycle to cycle, never below 0,
+and its largest value must not pass B. The rec_ streams are inside the block, so the four-a-cycle
+test is a bound: each port presents at most two records a cycle, its beats pass through a
+queue of two a beat, and since the ports' offsets at the merge do not show at the pins, each port
+counts with the most it presents within 6 ns either side. The bound is loose for mixed traffic,
+so the runs meant to be inside are shaped to stay at four. Two ports that each present up to two
+a cycle stay inside, as do one such port and two that give one record a beat.
+
+The records lost are the largest of three counts for each port: the loss markers' counts
+(count-0 merge markers as one), ``DROP_COUNT`` plus ``MERGE_DROPS<i>``, and the records the
+model expects that are missing from memory. A run inside the envelope with any loss fails.
+
+======================  =============================  ===============  ==============
+run                     envelope                       largest 4N over  lost
+======================  =============================  ===============  ==============
+``registers``           inside, 4 a cycle at most      0                0
+``short_burst``         inside, 4 a cycle at most      0                0
+``three_ports``         inside, 4 a cycle at most      0                0
+``workload``            outside, 16 a cycle            39,409           40,446
+``watermark``           outside, 16 a cycle            17,533           18,072
+``resync``              outside, 13 a cycle            1,538            2,333
+``resets``              outside, resets                35,776           37,488
+``reset_min``           outside, resets                50,741           55,473
+``replay_numbers``      outside, WREADY low            4                1,672
+``flush``               outside, WREADY low            1                2,027
+``axi_random``          outside, AWREADY, WREADY low   68               8,763
+``model_cases``         outside, WREADY low, resets    0                805
+======================  =============================  ===============  ==============
+
+The overload runs (``workload``, ``watermark``) keep showing the drops behind loss markers,
+which the scoreboard checks record by record. The check was seen to fail on a scratch copy of
+the merge that keeps a port's second record of a cycle only when its ring is not empty:
+``registers`` lost 2,821 records, ``short_burst`` 8,005 and ``three_ports`` 4,130. On the
+merge with two-entry FIFOs, before its three-entry ring, the same three runs also read 0,
+because inside the envelope every record gets a lane in the cycle after it arrives. That
+merge lost records with peaks above four a cycle, as in the bursts of ``resync``, which lie
+outside the envelope.
+
 Coverage
 --------
 
@@ -310,7 +376,7 @@ The partition's eight copies count as one module at both levels.
 ============  ====================  ==================  =====
 level         lines                 branches            bar
 ============  ====================  ==================  =====
-``ltc_top``   98.6% (1769 of 1795)  96.8% (659 of 681)  90%
+``ltc_top``   98.6% (1809 of 1835)  96.8% (669 of 691)  90%
 ``ltc_port``  99.4% (951 of 957)    97.8% (351 of 359)  90%
 ============  ====================  ==================  =====
 
@@ -350,21 +416,23 @@ lock,design,bench,mutants`` in both bench steps). A mutant sits in one placed co
 partition, so a feature that only one port exercises catches a mutant of it one time in
 eight. The runs therefore spread the port features over all ports: the model cases rotate
 over the ports, every port takes framing errors and bursts with analyzer losses in
-``resync``, ports 1 to 7 are reset after merge drops and fold in ``watermark``, and every
-port has a mismatch record dropped alone in ``replay_numbers``. At the partition's own level
+``resync``, ports 1 to 7 are reset after merge drops and fold in ``watermark``, every
+port has a mismatch record dropped alone in ``replay_numbers``, and every port's gate closes
+after an idle flush in ``flush``. At the partition's own level
 a mutant sits in the module, so all eight copies carry it.
 
 ============  ==============  ======================  =================================================
 level         mutants caught  control mutants caught  command
 ============  ==============  ======================  =================================================
-``ltc_top``   26 of 30        14 of 20                ``signoff run signoff/ltc_top.toml
-                                                      --record -j 8`` (whole run, top-eco-1)
+``ltc_top``   26 of 30        15 of 20                ``signoff run signoff/ltc_top.toml --only
+                                                      lock,design,bench,mutants -j 4``
 ``ltc_port``  28 of 30        17 of 20                ``signoff run signoff/ltc_port.toml --only
                                                       lock,design,bench,mutants -j 3``
 ============  ==============  ======================  =================================================
 
-The bars are 26 of 30 and 14 of 20, so both pass, the top exactly at both bars (one more of
-its mutants was proved equivalent). An earlier top draw stood at 25, on a run of the AXI4 writer
+The bars are 26 of 30 and 14 of 20, so both pass, the top exactly at the first (one more of
+its mutants was proved equivalent). The top's figure is that of the merge with its three-entry
+ring; on the merge before it, the whole run top-eco-1 read 26 of 30 and 14 of 20. An earlier top draw stood at 25, on a run of the AXI4 writer
 that copied the ring registers at each restart (before its copy in every cycle). Its ring copy
 brought a new mutant into the draw: bit 27 of the held ``aw_addr_q`` stuck at 1, which changes
 AWADDR only while AWVALID waits for AWREADY. Only ``axi_random`` stalls AWREADY, and its ring base
@@ -463,7 +531,29 @@ The mutated netlist keeps the near write of store entry 1 (write pointer at entr
 drops the near term only from the guard of its far write (pointer at entry 9 or 8).
 ``write_select_q`` is reset one-hot and only rotates, so the two writes cannot coincide.
 
-These mutants of the top's draw survive, besides the one above:
+The merge's three-entry ring changed the top's draw in ``ltc_merge``, which then stood at
+25 of 30 and 15 of 20 (``--only lock,design,bench,mutants -j 4``). Three survivors of the
+earlier draw and one of the new draw are now caught, each repeated alone on its mutated
+netlist with ``+signoff_mutant=N``:
+
+* The tracker's skip flag loaded outside the STP cycle (port 5). Outside an STP the start
+  sequence number reads 0, which is ``E + 1`` when ``E`` is 4095, so the flag is set there and
+  the end of any good TLP clears entry 255. The full-window replay of ``resync`` now runs from
+  sequence number 3839, so ``E`` stands at 4095 while the first round of replays ends, and the
+  first replay of the second round, 256 behind ``E``, must still fold.
+* Bit 11 of the formatter's ``drop_previous_q`` stuck at 0 (port 4). An unchanged merge drop
+  number with that bit set is taken as new after a pclk reset, and pulls the watermark to its
+  floor. The ``watermark`` run overloads until every port has placed 3,400 numbers, so that
+  the merge's last drop of each port has bits 11 and 10 set, and reads every ``WATERMARK``
+  200 ns after the pclk resets, where it must be 0. The check at the end of the run had
+  missed it on the two-entry merge, whose later drops on ports 1 to 7 left it unchecked.
+* Mismatch records taken as unnumbered in the merge (``kind != 3'd7`` read as
+  ``kind != 3'd5``). With three entries, the one DLLP that ``replay_numbers`` left waiting in
+  each port's FIFO no longer filled it, so the mismatch record was kept and the check that a
+  merge marker names the dropped mismatch record had lapsed without notice. Three DLLPs now
+  fill the ring, and each port's ``MERGE_DROPS`` must move by exactly one across the step.
+
+These mutants of the top's draw survive:
 
 ==============================================  =============================================
 mutant                                          why no run sees it
@@ -474,24 +564,29 @@ port 7 reset, control)                          delay simulation; the crossings 
                                                 the structure
 ``ltc_sram_crossing`` write clock of slice 4    the slice writes half a cycle later with the
 inverted                                        same address and data; only timing shows it
-slot terms of the formatter's ``busy`` stuck    the other ``busy`` terms and the gate's
-at 0 (port 3)                                   enable latency cover the cycle in which
-                                                records sit only in the slots; the flush run
-                                                with ``HOLDOFF`` 0 never closes the gate then
-``drop_previous_q[11]`` of the formatter stuck  an unchanged merge drop number taken again is
-at 0 (port 4)                                   either not newer than the watermark or too
-                                                far behind, and then gives the floor
+slot terms of the formatter's ``busy`` stuck    ``busy`` is registered and the gate enable
+at 0 (port 3)                                   follows it several cycles later, while records
+                                                leave the slots for the record FIFO, whose
+                                                occupancy keeps ``busy`` high, in the next
+                                                cycle; at most one partition edge is skipped,
+                                                which delays records by a cycle; the idle
+                                                flush on every port in ``flush`` does not
+                                                catch it
+bit 37 of the merge's marker timestamp stuck    the 48-bit timestamp counts core cycles from
+at 0                                            reset and reaches bit 37 after 2**37 cycles,
+                                                about 122 s
 ``last_numbered`` with a loss in the record     the record FIFO cannot fill from one port's
 FIFO (port 2, control)                          beats at two records a core cycle, so no
                                                 input reaches its drop path
-tracker's capture of the skip flag (port 5,     not analysed further; the full-window replay
-control)                                        of ``resync``, now on port 5, does not catch
-                                                it either
+increment enable of port 5's ``DROP_COUNT``     the counter counts the record FIFO's drops,
+stuck at 0 (reported as the counter reset       which cannot happen (above)
+condition, control)
 ``~write_ack_q`` in the FIFO's ``write_up``     a beat may be taken one cycle early at the
 stuck at 1 (port 5, control)                    end of a reset handshake, inside the release
-                                                window where the interface allows either
-counter reset condition of port 5 stuck at 1    not analysed
-(control)
+                                                window where the interface allows either;
+                                                the write side also waits for the read
+                                                side's ready flag, which rises only after the
+                                                acknowledge has fallen
 handshake terms of the capture buffer's         the merge gate's reset term holds the gate 16
 ``write_busy`` stuck at 0 (control)             cycles past the reset, longer than the
                                                 handshake takes
