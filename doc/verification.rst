@@ -144,34 +144,35 @@ Runs
 
 The bench has twelve runs. Times are the CPU seconds that Verilator 5.046 reports for each
 run on one thread, measured in a sign-off run of the top's bench on the shared machine
-(``--only lock,design,bench,mutants -j 4``). All twelve took 14.8 s together there, with the
-machine lightly loaded. Under load the same runs have taken 22 to 28 s. A failing run lists
+(``--only lock,design,bench,mutants -j 4``). All twelve took 18.4 s together there
+(signoff's ``rtl_simulation_s``), and 14.8 s on the same bench with the machine lightly
+loaded. Under heavy load the runs have taken 22 to 28 s. A failing run lists
 its misses in ``signoff/pending``.
 
 ==============================  ======  ======  ======  ============================================  ====================================
 run                             sim us  time s  result  covers                                        finding
 ==============================  ======  ======  ======  ============================================  ====================================
-``test=workload,seed=1``        9.6     0.7     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
+``test=workload,seed=1``        9.6     0.9     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
                                                         with replays, corruption, nullified TLPs and
                                                         ordered sets; the merge drops about three
                                                         quarters of the records
-``test=resets,seed=2``          12.4    0.8     pass    core reset alone in the middle of a burst     R1, R2, R3, R4
+``test=resets,seed=2``          12.4    1.3     pass    core reset alone in the middle of a burst     R1, R2, R3, R4
                                                         and a port read in the first cycle after it;
                                                         each pclk reset alone in random order; mem
                                                         reset alone in the middle of a burst
-``test=reset_min,seed=3``       23.1    1.7     pass    from a random start state: 40 ns resets       R1, S3
+``test=reset_min,seed=3``       23.1    2.9     pass    from a random start state: 40 ns resets       R1, S3
                                                         alone, together and overlapping in random
                                                         order; 24 pclk resets swept in 0.25 ns steps
                                                         across a beat's crossing; 16 core and mem
                                                         resets swept across a word's crossing
-``test=registers,seed=4``       11.3    0.4     pass    reset values, bad requests, unmapped and      R3, port disable
+``test=registers,seed=4``       11.3    0.5     pass    reset values, bad requests, unmapped and      R3, port disable
                                                         unaligned addresses, gate force, accesses to
                                                         a disabled port, to an idle gated port,
                                                         during traffic and in pclk reset, a clear of
                                                         every port counter, a port disabled and
                                                         enabled again in mid-traffic; the host takes
                                                         response words at random (6 in 10 cycles)
-``test=resync,seed=5``          22.6    1.4     pass    link restarts on links 1 and 3 with the same  R4, S2
+``test=resync,seed=5``          22.6    2.3     pass    link restarts on links 1 and 3 with the same  R4, S2
                                                         lengths and numbers before and after; every
                                                         kind of framing error on every port; one TLP
                                                         bad at the analyzer, then 4,200 TLPs with
@@ -184,14 +185,14 @@ run                             sim us  time s  result  covers                  
                                                         port 5, so that next-expected stands at
                                                         4095; on port 7 a resynchronization inside
                                                         a full window
-``test=watermark,seed=6``       74.8    3.9     pass    overload with short replays until every port  R5, S4, S5
+``test=watermark,seed=6``       74.8    4.1     pass    overload with short replays until every port  R5, S4, S5
                                                         has placed 3,400 numbers; ports 1 to 7
                                                         reset after their drops, ``WATERMARK`` 0
                                                         right after each reset, then folding with
                                                         light traffic; then port 0 past 65,536 and
                                                         131,072 record numbers with folds around
                                                         both
-``test=replay_numbers,seed=7``  12.2    0.6     pass    replays followed at once by new TLPs and      R6, mismatch
+``test=replay_numbers,seed=7``  12.4    0.6     pass    replays followed at once by new TLPs and      R6, mismatch
                                                         replays of those; long replays that fold,
                                                         mismatch (bad at the analyzer, altered,
                                                         nullified) or are cut; the same on ports 5
@@ -205,7 +206,7 @@ run                             sim us  time s  result  covers                  
                                                         in bursts of 4 to 12 back-to-back 6 DW TLPs
                                                         at about 1.9 records/ns; no record may be
                                                         lost
-``test=flush,seed=9``           22.3    0.8     pass    records left when traffic stops reach memory  R8, gate wake-up
+``test=flush,seed=9``           22.3    1.2     pass    records left when traffic stops reach memory  R8, gate wake-up
                                                         by the idle flush time (each port in turn)
                                                         and 400 ns after a flush write (odd ports);
                                                         a flush with the buffer full; ``HOLDOFF`` 0,
@@ -216,13 +217,13 @@ run                             sim us  time s  result  covers                  
 ``test=axi_random,seed=10``     7.6     0.3     pass    random AWREADY and WREADY, B latency 1 to 40  R13
                                                         cycles, an error on every third B, a 3 KiB
                                                         ring at a high base address
-``test=three_ports,seed=11``    16.2    0.7     pass    ports 0, 3 and 5 of three links with their    merge envelope
+``test=three_ports,seed=11``    16.2    0.8     pass    ports 0, 3 and 5 of three links with their    merge envelope
                                                         partners disabled: port 0 with mixed
                                                         lengths and folding replays, then bursts of
                                                         6 DW TLPs; ports 3 and 5 one record a beat;
                                                         at most four records a core cycle, about
                                                         3.3 records/ns
-``test=model_cases,seed=12``    110.3   2.7     pass    the 13 cases of the Murphi models, each on    Murphi cases
+``test=model_cases,seed=12``    110.3   2.8     pass    the 13 cases of the Murphi models, each on    Murphi cases
                                                         its own port, and the outcomes they state
                                                         (48 rows, 344 TLPs and registers)
 ==============================  ======  ======  ======  ============================================  ====================================
@@ -301,7 +302,8 @@ The pins cannot reproduce every detail of a case:
 Figures
 -------
 
-The workload run prints the two figures that the limits name.
+The workload run prints ``pcs_beats_lost`` and ``axi_w_beat_pct``, two of the figures that the
+limits name.
 
 ``pcs_beats_lost`` is the number of data beats taken at the eight PCS ports minus the sum
 of the ports' ``DATA_BEAT_COUNT``. It must be 0.
@@ -336,9 +338,11 @@ a cycle stay inside, as do one such port and two that give one record a beat.
 The records lost are the largest of three counts for each port: the loss markers' counts
 (count-0 merge markers as one), ``DROP_COUNT`` plus ``MERGE_DROPS<i>``, and the records the
 model expects that are missing from memory. A run inside the envelope with any loss fails.
+In the top's bench run of this round (``--only lock,design,bench,mutants -j 4``, on the merge
+with its three-entry ring) the runs stand as follows.
 
 ======================  =============================  ===============  ==============
-run                     envelope                       largest 4N over  lost
+run                     envelope                       excess over 4N   lost
 ======================  =============================  ===============  ==============
 ``registers``           inside, 4 a cycle at most      0                0
 ``short_burst``         inside, 4 a cycle at most      0                0
@@ -348,7 +352,7 @@ run                     envelope                       largest 4N over  lost
 ``resync``              outside, 13 a cycle            1,538            2,333
 ``resets``              outside, resets                35,776           37,488
 ``reset_min``           outside, resets                50,741           55,473
-``replay_numbers``      outside, WREADY low            4                1,672
+``replay_numbers``      outside, WREADY low            20               1,682
 ``flush``               outside, WREADY low            1                2,027
 ``axi_random``          outside, AWREADY, WREADY low   68               8,763
 ``model_cases``         outside, WREADY low, resets    0                805
@@ -597,6 +601,14 @@ Not covered
 
 These are not checked, or are checked only loosely:
 
+* The burst allowance B of the merge envelope. With every pclk at 1000 ps a port gives at most
+  two records a beat, so only three or more ports can offer more than 4 records/ns, and
+  whether they then stay at four records a core cycle depends on their alignment at the merge,
+  which the bench does not control. The runs inside the envelope never pass 4N (largest excess
+  0), so B = 160 is not exercised at the top. The merge's unit bench covers it.
+* The four-records-a-core-cycle rule of the envelope is judged from the pins with a bound, so
+  runs with mixed traffic on three or more ports (``resync``) count as outside and their drops
+  are not judged against it.
 * A register access that times out (status 1). Every partition answers, so no input leads
   there.
 * The FIFO at depth 6, which no run can set (see Runs).
