@@ -1262,6 +1262,18 @@ package ltc_bench_pkg;
         traffic(0, 1000, 0, 0, 0, 0, 0, 0, 0);
         dirs[0].lens = '{5};
         dirs[0].hold_limit = 64;
+
+        // Both points start a block of 32768 numbers. A TLP bad at the receiver a few TLPs
+        // ahead has those on both sides of the block clear replayed, and the ones that end
+        // after the clear must fold.
+        fork
+          begin
+            automatic longint boundary = wrap_points[w];
+            while (builders[0].numbers_placed < boundary - 24)
+              #1;
+            dirs[0].fate_queue.push_front(FATE_RX_BAD);
+          end
+        join_none
         while (builders[0].numbers_placed < wrap_points[w] + 1500) begin
           if (dirs[0].fate_queue.size() < 40) begin
             dirs[0].fate_queue.push_back(FATE_RX_BAD);
