@@ -145,8 +145,9 @@ Runs
 The bench has twelve runs. Times are the CPU seconds that Verilator 5.046 reports for each
 run on one thread, measured in a sign-off run of the top's bench on the shared machine
 (``--only lock,design,bench,mutants -j 4``). All twelve took 18.4 s together there
-(signoff's ``rtl_simulation_s``), and 14.8 s on the same bench with the machine lightly
-loaded. Under heavy load the runs have taken 22 to 28 s. A failing run lists
+(signoff's ``rtl_simulation_s``), 14.8 s with the machine lightly loaded, and 22.7 s in the
+last run of this round under heavier load, with ``watermark`` at 75.9 us. Under heavy load
+the runs have taken up to 28 s. A failing run lists
 its misses in ``signoff/pending``.
 
 ==============================  ======  ======  ======  ============================================  ====================================
@@ -191,7 +192,9 @@ run                             sim us  time s  result  covers                  
                                                         right after each reset, then folding with
                                                         light traffic; then port 0 past 65,536 and
                                                         131,072 record numbers with folds around
-                                                        both
+                                                        both, and a TLP bad at the receiver just
+                                                        ahead of each, so that TLPs on both sides
+                                                        of the block clear are replayed
 ``test=replay_numbers,seed=7``  12.4    0.6     pass    replays followed at once by new TLPs and      R6, mismatch
                                                         replays of those; long replays that fold,
                                                         mismatch (bad at the analyzer, altered,
@@ -384,8 +387,9 @@ level         lines                 branches            bar
 ``ltc_port``  99.4% (951 of 957)    97.8% (351 of 359)  90%
 ============  ====================  ==================  =====
 
-Before this round the top stood at 98.0% and 95.8% on the RTL of that time, and the partition
-as now. The registers run now reads and writes an unaligned top address and takes response
+Both figures come from runs of this round with coverage (``-j 4``), on the merge with its
+three-entry ring, which gives the top 40 more lines and 10 more branches to cover. The
+partition stands as before. Earlier the top stood at 98.0% and 95.8% on the RTL of that time. The registers run now reads and writes an unaligned top address and takes response
 words at random, and every run clears each non-zero ``MERGE_DROPS<i>`` at its end, which
 covers the decoder's alignment check, its stalled response and the merge's count clear.
 
@@ -431,7 +435,7 @@ level         mutants caught  control mutants caught  command
 ``ltc_top``   26 of 30        15 of 20                ``signoff run signoff/ltc_top.toml --only
                                                       lock,design,bench,mutants -j 4``
 ``ltc_port``  28 of 30        17 of 20                ``signoff run signoff/ltc_port.toml --only
-                                                      lock,design,bench,mutants -j 3``
+                                                      lock,design,bench,mutants -j 4``
 ============  ==============  ======================  =================================================
 
 The bars are 26 of 30 and 14 of 20, so both pass, the top exactly at the first (one more of
@@ -465,8 +469,14 @@ The partition stood at 24 of 30. Four of its survivors are now caught:
   ``WATERMARK`` check never ran. It now runs, also when the last loss lies more than 66,559
   numbers back, which port 0 of the ``watermark`` run meets at the end.
 
-The partition's figure was measured again on the current RTL and bench, with the same draw
-and the same five survivors, which are listed below. We worked each one through the RTL cycle
+The partition's figure was measured again on the bench of this round (``--only
+lock,design,bench,mutants -j 4``). The longer overload of ``watermark`` had moved port 0's
+numbers against its wrap phases, and bit 0 of the matcher's ``last_write_seq_q`` inverted,
+which makes the block clear spare the entry next to the one just written, survived there.
+A TLP bad at the receiver 24 numbers ahead of 65,536 and of 131,072 now has the TLPs on both
+sides of each block clear replayed, and the mutant, repeated alone, fails ``watermark`` with a
+back-reference where the model allows none. The draw keeps the same five survivors as before,
+which are listed below. We worked each one through the RTL cycle
 by cycle against the interface document. None of them can show at the pins of the partition
 or the top a difference that the specification rules out, so no run was added for them.
 
