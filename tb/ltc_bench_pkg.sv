@@ -23,6 +23,7 @@ package ltc_bench_pkg;
   rng random;
   int cfg_out_ready_per_mille = 1000;
   realtime watchdog_ns = 200000.0;
+  int burst_allowance = 160;            // B of the merge's envelope, in records
 
   // TEST PROGRAM
   class bench;
@@ -69,7 +70,7 @@ package ltc_bench_pkg;
         "short_burst": test_short_burst();
         "flush": test_flush();
         "axi_random": test_axi_random();
-        "wakeup": test_wakeup();
+        "three_ports": test_three_ports();
         "model_cases": test_model_cases();
         default: begin
           fail($sformatf("unknown test %s", test_name));
@@ -80,8 +81,12 @@ package ltc_bench_pkg;
 
     // CONFIGURATION ACCESSES
 
+    // A call in the time step of a core_clk edge may still see that edge, before the
+    // word is on the pins, so only a later edge can take it.
     task cfg_put(input bit [31:0] word);
       int waited;
+      realtime start;
+      start = $realtime;
       vif.cfg_in_valid <= 1;
       vif.cfg_in_data <= word;
       waited = 0;
@@ -92,7 +97,7 @@ package ltc_bench_pkg;
           fail($sformatf("configuration stream: word %08h not taken in 5000 cycles", word));
           end_run();
         end
-      end while (vif.cfg_in_ready !== 1'b1);
+      end while ($realtime == start || vif.cfg_in_ready !== 1'b1);
       vif.cfg_in_valid <= 0;
     endtask
 
@@ -435,6 +440,167 @@ package ltc_bench_pkg;
       end
     endtask
 
+    // ENVELOPE OF THE OFFERED RECORDS
+    // A record counts at the beat that holds the DW completing it: the header at header
+    // DW0, a data record at its last DW or the LCRC, a single-record outcome at the TLP's
+    // end.
+    int offered_mem [longint];          // records by mem_clk cycle of their beat
+    int offered_beat [PORTS][longint];  // records by beat of each port
+
+    function void offer_record(int p, wire_item w, int dw);
+      longint beat;
+      longint cycle;
+      beat = w.dw_first < 0 ? w.beat_last : w.beat_first + longint'((w.dw_first + dw) / 4);
+      if (beat > w.beat_last)
+        beat = w.beat_last;
+      cycle = logs[p].beat_mem_cycle[beat];
+      offered_mem[cycle] = offered_mem.exists(cycle) ? offered_mem[cycle] + 1 : 1;
+      offered_beat[p][beat] = offered_beat[p].exists(beat) ? offered_beat[p][beat] + 1 : 1;
+    endfunction
+
+    function void collect_offered(port_model models [PORTS]);
+      offered_mem.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        offered_beat[p].delete();
+        foreach (models[p].epochs[k]) begin
+          foreach (models[p].epochs[k].items[j]) begin
+            exp_item e;
+            e = models[p].epochs[k].items[j];
+            if (e.kind != ITEM_TLP)
+              offer_record(p, e.w, 1);
+            else if (e.outcome == OUT_FOLD || e.outcome == OUT_MISMATCH)
+              offer_record(p, e.w, e.w.len - 1);
+            else begin
+              offer_record(p, e.w, 1);
+              for (int r = 1; r < e.full_records(); r++)
+                offer_record(p, e.w, 1 + 3 * r < e.w.len - 1 ? 1 + 3 * r : e.w.len - 1);
+            end
+          end
+        end
+      end
+    endfunction
+
+    // The largest excess of the records offered in N mem_clk cycles over 4N, over every
+    // window. The excess is carried from cycle to cycle and never falls below 0.
+    function longint window_excess(output longint total, output longint span);
+      longint first;
+      longint last;
+      longint excess;
+      longint worst;
+      total = 0;
+      span = 0;
+      worst = 0;
+      if (offered_mem.size() == 0)
+        return 0;
+      void'(offered_mem.first(first));
+      void'(offered_mem.last(last));
+      span = last - first + 1;
+      excess = 0;
+      for (longint c = first; c <= last; c++) begin
+        if (offered_mem.exists(c)) begin
+          excess += offered_mem[c];
+          total += offered_mem[c];
+        end
+        excess = excess > 4 ? excess - 4 : 0;
+        if (excess > worst)
+          worst = excess;
+      end
+      return worst;
+    endfunction
+
+    // An upper bound on the records that the eight rec_ streams present in one core cycle.
+    // A port presents at most two a cycle and a beat's records in the cycle that takes the
+    // beat or later, so a port's beats are passed through a queue of two a beat. Its beats
+    // meet the other ports' with an offset of a few cycles that the pins do not show, so each
+    // port counts with the most it presents within PEAK_SKEW_NS either side.
+    localparam int PEAK_SKEW_NS = 6;
+
+    function int cycle_peak();
+      int window [longint];
+      int sum [longint];
+      int worst;
+      worst = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        longint backlog;
+        longint previous;
+        window.delete();
+        backlog = 0;
+        previous = -1;
+        foreach (offered_beat[p][b]) begin
+          int presented;
+          longint slot;
+          if (previous >= 0 && b > previous + 1)
+            backlog = backlog > 2 * (b - previous - 1) ? backlog - 2 * (b - previous - 1) : 0;
+          previous = b;
+          backlog += offered_beat[p][b];
+          presented = backlog > 2 ? 2 : int'(backlog);
+          backlog -= presented;
+          slot = longint'(logs[p].beat_time[b]);
+          for (longint k = slot - PEAK_SKEW_NS; k <= slot + PEAK_SKEW_NS; k++)
+            if (!window.exists(k) || window[k] < presented)
+              window[k] = presented;
+        end
+        foreach (window[k]) begin
+          sum[k] = (sum.exists(k) ? sum[k] : 0) + window[k];
+          if (sum[k] > worst)
+            worst = sum[k];
+        end
+      end
+      return worst;
+    endfunction
+
+    // A run stays inside the merge's envelope when AWREADY and WREADY were high in every
+    // mem_clk cycle, every B came within 32 cycles of its WLAST, no core or mem reset
+    // followed the power-up, at most four records reached the merge in any core cycle and
+    // no window of N mem_clk cycles offered more than 4N + B. Such a run prints the records
+    // lost, as loss markers, counters or gaps in memory show them, and fails when any was.
+    function void check_envelope(port_model models [PORTS], port_checker checkers [PORTS], bit [31:0] registers [PORTS][int],
+                                 bit [31:0] merge_drops [PORTS]);
+      longint excess;
+      longint total;
+      longint span;
+      int peak;
+      longint lost;
+      string outside;
+      collect_offered(models);
+      excess = window_excess(total, span);
+      peak = cycle_peak();
+      lost = 0;
+      for (int i = 0; i < PORTS; i++) begin
+        longint by_markers;
+        longint by_counters;
+        longint port_lost;
+        by_markers = checkers[i].cause0_sum + checkers[i].cause1_sum + checkers[i].cause1_zero;
+        by_counters = longint'(registers[i][8'h1C]) + longint'(merge_drops[i]);
+        port_lost = by_markers;
+        if (by_counters > port_lost)
+          port_lost = by_counters;
+        if (checkers[i].lost_min > port_lost)
+          port_lost = checkers[i].lost_min;
+        lost += port_lost;
+      end
+      outside = "";
+      if (axi_memory.ready_low_cycles > 0)
+        outside = $sformatf("AWREADY or WREADY low in %0d mem_clk cycles", axi_memory.ready_low_cycles);
+      else if (axi_memory.late_b_responses > 0)
+        outside = $sformatf("%0d B responses later than 32 cycles", axi_memory.late_b_responses);
+      else if (capture.core_releases.size() > 1 || capture.mem_resets.size() > 0)
+        outside = "a core or mem reset after the power-up";
+      else if (peak > 4)
+        outside = $sformatf("up to %0d records may reach the merge in one core cycle", peak);
+      else if (excess > burst_allowance)
+        outside = $sformatf("excess over 4N reaches %0d, B is %0d", excess, burst_allowance);
+      $display("envelope: %0d records offered in %0d mem_clk cycles, largest excess over 4N %0d (B %0d), at most %0d a core cycle",
+               total, span, excess, burst_allowance, peak);
+      if (outside.len() > 0) begin
+        $display("envelope: outside (%s), %0d records lost", outside, lost);
+      end else begin
+        $display("FIGURE records_lost_within_rate %0d", lost);
+        if (lost > 0)
+          fail($sformatf("%0d records lost while the offered records stayed inside the envelope", lost));
+      end
+    endfunction
+
     // FINAL CHECKS
     task read_port_registers(int i, output bit [31:0] values [int]);
       int addresses [$];
@@ -542,6 +708,7 @@ package ltc_bench_pkg;
           fail($sformatf("port %0d lost records while memory had room: DROP_COUNT %0d, MERGE_DROPS %0d, loss markers count %0d",
                          i, registers[i][8'h1C], merge_drops[i], checkers[i].cause0_sum + checkers[i].cause1_sum));
       end
+      check_envelope(models, checkers, registers, merge_drops);
       if (watch_wrap) begin
         $display("port 0: %0d back-references past 65,536 numbers, %0d past 131,072", checkers[0].folds_past_65536, checkers[0].folds_past_131072);
         if (checkers[0].folds_past_65536 == 0 || checkers[0].folds_past_131072 == 0)
@@ -985,12 +1152,18 @@ package ltc_bench_pkg;
     // No ACK reaches the transmitter while it sends 256 short TLPs, so the replay timer
     // sends all of them again, twice. The first replay lies exactly 256 behind
     // next-expected and must fold in both rounds, because only a skip clears that entry.
+    // The window runs from sequence number 3839, so that next-expected stands at 4095
+    // while the replays end, where one more number wraps to 0.
     task replay_full_window(int p);
       direction_c d;
       longint replays;
       d = dirs[p];
       traffic(p, 0, 0, 0, 0, 0, 0, 0, 0);
       traffic(p ^ 1, 0, 0, 0, 0, 0, 0, 0, 0);
+      for (int k = int'(12'(12'd3839 - d.tx_next)); k > 0; k--)
+        push_step(p, STEP_TLP, 5, FATE_CLEAN, 0);
+      while (d.script.size() > 0 || d.held.size() > 0)
+        #20;
       d.ack_delay_ns = 100000.0;
       for (int k = 0; k < 256; k++)
         push_step(p, STEP_TLP, 5, FATE_CLEAN, 0);
@@ -1041,13 +1214,17 @@ package ltc_bench_pkg;
       power_up();
       configure(40'h02_0000_0000, 1024, 128, 64);
 
-      // overload with replays of short TLPs, so the merge drops originals
+      // Overload with replays of short TLPs, so the merge drops originals. It lasts until
+      // every port has placed 3,400 numbers, so that the merge's last drop of each port
+      // has bits 11 and 10 set, which a watermark restarted at 0 must not take up.
       for (int i = 0; i < PORTS; i++) begin
         traffic(i, 1000, 40, 0, 0, 0, 0, 150, 0);
         dirs[i].lens = '{5, 6, 6, 9};
       end
       enable_ports(8'hFF);
-      #1500;
+      for (int i = 0; i < PORTS; i++)
+        while (builders[i].numbers_placed < 3400)
+          #100;
       for (int i = 0; i < PORTS; i++)
         dirs[i].active = 0;
       while (!links_settled())
@@ -1063,6 +1240,8 @@ package ltc_bench_pkg;
         join_none
       end
       #200;
+      for (int i = 1; i < PORTS; i++)
+        expect_read(i, 8'h30, 32'h0001_FFFF, 32'h0, $sformatf("WATERMARK of port %0d after its pclk reset", i));
       for (int i = 1; i < PORTS; i++)
         traffic(i, 120, 60, 0, 0, 0, 0, 0, 0);
       #1200;
@@ -1083,6 +1262,18 @@ package ltc_bench_pkg;
         traffic(0, 1000, 0, 0, 0, 0, 0, 0, 0);
         dirs[0].lens = '{5};
         dirs[0].hold_limit = 64;
+
+        // Both points start a block of 32768 numbers. A TLP bad at the receiver a few TLPs
+        // ahead has those on both sides of the block clear replayed, and the ones that end
+        // after the clear must fold.
+        fork
+          begin
+            automatic longint boundary = wrap_points[w];
+            while (builders[0].numbers_placed < boundary - 24)
+              #1;
+            dirs[0].fate_queue.push_front(FATE_RX_BAD);
+          end
+        join_none
         while (builders[0].numbers_placed < wrap_points[w] + 1500) begin
           if (dirs[0].fate_queue.size() < 40) begin
             dirs[0].fate_queue.push_back(FATE_RX_BAD);
@@ -1193,11 +1384,15 @@ package ltc_bench_pkg;
       finish_run(0);
     endtask
 
-    // The filler port fills the capture buffer with WREADY low, a DLLP of each port of
-    // the mask waits in the merge, and the mismatch record of a long replay that follows
-    // it is dropped on its own.
+    // The filler port fills the capture buffer with WREADY low, three DLLPs of each port of
+    // the mask fill its three entries in the merge, and the mismatch record of a long replay
+    // that follows them is dropped on its own: MERGE_DROPS of each such port moves by one.
     task drop_mismatch_alone(bit [7:0] ports, int filler);
       tlp_c original [PORTS];
+      bit [31:0] drops_before [PORTS];
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          cfg_read(8, 8'h40 + 4 * p, drops_before[p]);
       for (int p = 0; p < PORTS; p++) begin
         if (ports[p]) begin
           traffic(p, 0, 0, 0, 0, 0, 0, 0, 0);
@@ -1220,7 +1415,8 @@ package ltc_bench_pkg;
       #100;
       for (int p = 0; p < PORTS; p++)
         if (ports[p])
-          void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
+          for (int k = 0; k < 3; k++)
+            void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
       #50;
       for (int p = 0; p < PORTS; p++)
         if (ports[p])
@@ -1239,6 +1435,15 @@ package ltc_bench_pkg;
       while (!links_settled())
         #20;
       #100;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) begin
+          bit [31:0] drops;
+          cfg_read(8, 8'h40 + 4 * p, drops);
+          if (drops != drops_before[p] + 1)
+            fail($sformatf("MERGE_DROPS%0d moved from %0d to %0d while its mismatch record was to be dropped alone",
+                           p, drops_before[p], drops));
+        end
+      end
     endtask
 
     task test_short_burst();
@@ -1246,7 +1451,10 @@ package ltc_bench_pkg;
       set_clocks(1);
       power_up();
       configure(40'h00_0200_0000, 256, 128, 64);
-      no_loss_ports = 8'h0F;
+
+      // Ports 0 and 2 alone are enabled, and their partners' ACKs stay on the pins, so
+      // that at most four records reach the merge in a core cycle.
+      no_loss_ports = 8'h05;
 
       // one port alone with back-to-back 6 DW MWr TLPs
       traffic(0, 1000, 0, 0, 0, 0, 0, 0, 0);
@@ -1254,7 +1462,7 @@ package ltc_bench_pkg;
       traffic(1, 0, 0, 0, 0, 0, 0, 0, 0);
       traffic(2, 0, 0, 0, 0, 0, 0, 0, 0);
       traffic(3, 0, 0, 0, 0, 0, 0, 0, 0);
-      enable_ports(8'h0F);
+      enable_ports(8'h05);
       #2000;
 
       // DLLP pairs at full rate, then short TLPs mixed with DLLP pairs
@@ -1278,7 +1486,80 @@ package ltc_bench_pkg;
       traffic(2, 1000, 0, 0, 0, 0, 0, 0, 0);
       dirs[2].lens = '{6};
       #1500;
+
+      // the same two ports in bursts of back-to-back 6 DW TLPs, about 1.9 records/ns
+      // together, well inside the merge's envelope
+      dirs[0].active = 0;
+      dirs[2].active = 0;
+      fork
+        six_dw_bursts(0, 8000.0, 160, 320);
+        six_dw_bursts(2, 8000.0, 160, 320);
+      join
       finish_run(1);
+    endtask
+
+    // Bursts of 4 to 12 back-to-back 6 DW TLPs, two records each. A burst of K TLPs
+    // takes 1.5K beats, and a gap of K times gap_low to gap_high hundredths of a DW
+    // follows it: 2.4K DWs on average bring the port to about 0.95 records/ns.
+    task six_dw_bursts(int p, realtime length, int gap_low, int gap_high);
+      realtime stop;
+      stop = $realtime + length;
+      while ($realtime < stop) begin
+        if (dirs[p].script.size() < 4) begin
+          int count;
+          count = random.range(4, 12);
+          for (int k = 0; k < count; k++)
+            push_step(p, STEP_TLP, 6, FATE_CLEAN, 0);
+          push_step(p, STEP_IDLE_DWS, 0, 0, (count * random.range(gap_low, gap_high)) / 100);
+        end
+        #10;
+      end
+      while (dirs[p].script.size() > 0)
+        #10;
+    endtask
+
+    // Three ports of three links, with their partners disabled. Port 0 sends mixed lengths
+    // with replays that fold, then bursts of back-to-back 6 DW TLPs, up to two records a
+    // cycle. Ports 3 and 5 send 6 DW TLPs that each start a beat and end with two idle DWs,
+    // one record a beat. So at most four records reach the merge in a core cycle, about
+    // 3.3 records/ns in all.
+    task test_three_ports();
+      int aligned [2];
+      watchdog_ns = 40000.0;
+      set_clocks(1);
+      power_up();
+      configure(40'h00_0600_0000, 256, 128, 64);
+      aligned = '{3, 5};
+      for (int i = 0; i < PORTS; i++)
+        traffic(i, 0, 0, 0, 0, 0, 0, 0, 0);
+      traffic(0, 1000, 20, 0, 0, 0, 0, 40, 0);
+      dirs[0].lens = '{5, 6, 8, 12, 20, 36};
+      enable_ports(8'h29);
+      fork
+        one_record_a_beat(aligned[0], 9000.0);
+        one_record_a_beat(aligned[1], 9000.0);
+        begin
+          #5000;
+          dirs[0].active = 0;
+          six_dw_bursts(0, 4000.0, 40, 100);
+        end
+      join
+      finish_run(0);
+    endtask
+
+    // 6 DW TLPs from the first DW of a beat, each followed by two idle DWs
+    task one_record_a_beat(int p, realtime length);
+      realtime stop;
+      stop = $realtime + length;
+      while ($realtime < stop) begin
+        while (dirs[p].script.size() < 8) begin
+          push_step(p, STEP_TLP, 6, FATE_CLEAN, 0);
+          push_step(p, STEP_IDLE_DWS, 0, 0, 2);
+        end
+        #10;
+      end
+      while (dirs[p].script.size() > 0)
+        #10;
     endtask
 
     function longint records_in_memory(int port);
@@ -1297,32 +1578,37 @@ package ltc_bench_pkg;
 
     task test_flush();
       watchdog_ns = 40000.0;
-      set_clocks(0);
+      set_clocks(1);
       power_up();
       configure(40'h00_0300_0000, 64, 200, 0);
-      traffic(0, 0, 0, 0, 0, 0, 0, 0, 0);
-      traffic(1, 0, 0, 0, 0, 0, 0, 0, 0);
-      enable_ports(8'h03);
+      for (int i = 0; i < PORTS; i++)
+        traffic(i, 0, 0, 0, 0, 0, 0, 0, 0);
+      enable_ports(8'hFF);
       #200;
 
-      // a few records, then silence: the idle flush must bring them out
-      for (int round = 0; round < 6; round++) begin
+      // A few records, then silence: the idle flush must bring them out. The rounds move
+      // over every port, because each port's formatter keeps its own gate on.
+      for (int round = 0; round < PORTS; round++) begin
         int count;
+        int p;
         realtime deadline;
+        p = round;
         count = random.range(1, 25);
         for (int k = 0; k < count; k++)
-          push_step(0, k % 3 == 0 ? STEP_TLP : STEP_DLLP, 5 + k, FATE_CLEAN, 0);
-        push_step(0, STEP_SLEEP, 0, 0, 0);
-        wake(0);
-        while (!(dirs[0].script.size() == 0))
+          push_step(p, k % 3 == 0 ? STEP_TLP : STEP_DLLP, 5 + k, FATE_CLEAN, 0);
+        push_step(p, STEP_SLEEP, 0, 0, 0);
+        wake(p);
+        while (!(dirs[p].script.size() == 0))
           #20;
-        while (!(builders[0].queued() == 0))
+        while (!(builders[p].queued() == 0))
           #20;
         deadline = $realtime + 120.0 + 200.0 * core_period + 400.0;
         #(deadline - $realtime);
-        if (records_in_memory(0) != builders[0].numbers_placed - dirs[1].tlps_sent * 0)
-          fail($sformatf("idle flush: %0d records of port 0 in memory, %0d sent, at the flush deadline",
-                         records_in_memory(0), builders[0].numbers_placed));
+        if (records_in_memory(p) != builders[p].numbers_placed)
+          fail($sformatf("idle flush: %0d records of port %0d in memory, %0d sent, at the flush deadline",
+                         records_in_memory(p), p, builders[p].numbers_placed));
+        // awake again, so that it acknowledges its partner's TLPs
+        wake(p);
         #(real'(random.range(0, 300)));
       end
 
@@ -1330,21 +1616,24 @@ package ltc_bench_pkg;
       cfg_write(8, 8'h24, 0);
       for (int round = 0; round < 4; round++) begin
         int count;
+        int p;
+        p = 2 * round + 1;
         count = random.range(1, 25);
         for (int k = 0; k < count; k++)
-          push_step(0, STEP_DLLP, 0, 0, 0);
-        push_step(0, STEP_SLEEP, 0, 0, 0);
-        wake(0);
-        while (!(dirs[0].script.size() == 0))
+          push_step(p, STEP_DLLP, 0, 0, 0);
+        push_step(p, STEP_SLEEP, 0, 0, 0);
+        wake(p);
+        while (!(dirs[p].script.size() == 0))
           #20;
-        while (!(builders[0].queued() == 0))
+        while (!(builders[p].queued() == 0))
           #20;
         #150;
         cfg_write(8, 8'h20, 1);
         #400;
-        if (records_in_memory(0) != builders[0].numbers_placed)
-          fail($sformatf("register flush: %0d records of port 0 in memory 400 ns after the flush, %0d sent",
-                         records_in_memory(0), builders[0].numbers_placed));
+        if (records_in_memory(p) != builders[p].numbers_placed)
+          fail($sformatf("register flush: %0d records of port %0d in memory 400 ns after the flush, %0d sent",
+                         records_in_memory(p), p, builders[p].numbers_placed));
+        wake(p);
       end
 
       // a flush while the capture buffer is full waits for room
@@ -1358,6 +1647,7 @@ package ltc_bench_pkg;
       #300;
       axi_memory.w_ready_per_mille = 1000;
       cfg_write(8, 8'h24, 200);
+      wakeups();
       finish_run(0);
     endtask
 
@@ -1381,16 +1671,16 @@ package ltc_bench_pkg;
       finish_run(0);
     endtask
 
-    task test_wakeup();
+    // Eight wake-ups of gated ports 0 and 1, each with one ordered-set block and then data
+    // at one beat per 1000 ps, the phase stepped from one to the next. The flush run keeps
+    // every pclk at exactly 1000 ps for them.
+    task wakeups();
       bit [31:0] status;
-      watchdog_ns = 40000.0;
-      set_clocks(1);
-      power_up();
-      configure(40'h00_0400_0000, 64, 128, 16);
+      cfg_write(8, 8'h24, 128);
+      cfg_write(8, 8'h28, 16);
       traffic(0, 1000, 0, 0, 0, 0, 0, 0, 0);
       dirs[0].lens = '{68, 36, 24, 130};
       traffic(1, 0, 0, 0, 0, 0, 0, 0, 0);
-      enable_ports(8'h03);
       #300;
       for (int round = 0; round < 8; round++) begin
         push_step(0, STEP_SLEEP, 0, 0, 0);
@@ -1410,7 +1700,6 @@ package ltc_bench_pkg;
         #(400.0 + real'(random.range(0, 200)));
       end
       dirs[0].active = 0;
-      finish_run(1);
     endtask
 
     // MODEL CASES
