@@ -149,12 +149,14 @@ the western partitions and their            line that splits from the port's own
 spine registers come apart at FF            at its gate and runs beside the gated line  partition boundary
 and miss hold                               with the same buffers and wire rule         (``flat-timing``),
                                                                                         trunk report at FF
-T3: the merge's no-drop rule      high      the specification states the envelope       ``short_burst`` and
-could be neither tested nor met             (4N + B over N mem_clk cycles, at most      the bench's directed
-as written                                  four records in a core_clk cycle), each     runs printing
-                                            port's FIFO holds three records, and every  ``records_lost_
-                                            bench run inside the envelope prints        within_rate``; merge
-                                            ``FIGURE records_lost_within_rate``         unit bench
-                                                                                        ``envelope`` and
-                                                                                        ``peak``
+T3: the merge's no-drop rule      high      the specification states the envelope       ``registers``,
+could be neither tested nor met             (4N + B over N mem_clk cycles, at most      ``short_burst``,
+as written                                  four records in a core_clk cycle), each     ``three_ports``, each
+                                            port's FIFO holds three records, and every  printing
+                                            bench run inside the envelope prints        ``records_lost_
+                                            ``FIGURE records_lost_within_rate``         within_rate``;
+                                                                                        ``workload`` and
+                                                                                        ``watermark`` outside
+                                                                                        it; merge unit bench
+                                                                                        ``envelope``, ``peak``
 ================================  ========  ==========================================  =====================
