@@ -101,6 +101,13 @@ sign-off run. Later RTL changes need a reason from a report, a review or a faili
 has been made since: the merge's round-robin pointer moves from registers one cycle after the
 cycle that decides it, because the setup report of top-cts-5 had the pointer's update as the
 top's worst path (257 ps short with ideal clocks); run top-vt-1 is the first on it.
+Two more followed. Each port's FIFO in the merge holds three records instead of two, because
+the merge must drop nothing inside the specification's envelope, and the bench's resync run
+lost 0.4 to 0.6% of its records at about 1.9 records/ns with the capture buffer's room flag
+high (57 drops in its peak part, 4 after). The configuration decoder takes `BURST_COUNT` and
+`BRESP_ERRORS` only when two synchronized samples agree, because a ring restart or a mem reset
+clears them in one step and a read could return a mix of old and new bits (the decoder's unit
+bench showed such a read). Run top-cts-6 is the first on both.
 The die outline, from the routed partitions at 57.6% utilization, is the L of `doc/floorplan.rst`: a bounding box of 813.456 by 432 um with
 the northeast part from x 271.296 um and y 216 um notched out, 234,306.43 um2 of L. Sign-off's
 `die_area_um2` reads the bounding box, 351,413 um2 (351,412.99 = 813.456 x 432), and a goal on
@@ -117,16 +124,20 @@ and `rumur` (Debian package) for `make model`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench and mutants at both levels, the partition through global placement, the floorplan check and the early sign-off runs |
+| `.ci/run` | the test command: lock, design, bench and mutants at both levels, the merge's unit bench, the partition through global placement, the floorplan check and the early sign-off runs |
 | `make place` | both levels from RTL through detailed placement |
 | `make ltc_port-handoff` | the partition to GDS and its hand-off views |
 | `make scan-shift`, `make reset-xprop` | the own scan shift and four-state reset simulations |
 | `make target-checks` | the own checks of flat timing, clock trees, utilization and channels, SLVT share and the lookup round trip |
 | `make ltc_top-handoff`, `make ltc_top-trunk` | the top's trunk, trees, routing and GDS, and the trunk and enable report |
-| `make ltc_top-eco` | the ECO stage on the routed top (not yet in the top's chain) |
+| `make ltc_top-eco` | the ECO stage on the routed top |
+| `make handoff` | both levels to GDS with their hand-off views, the trunk report and the flat clock arrivals, collected in `build/handoff` with a manifest (`HANDOFF_RUN=NAME`); `make handoff-collect HANDOFF_FROM=FOLDER` only copies |
 | `make ltc_top-bump-sources` | copies the power stage's bump feed points into `signoff/ltc_top.toml` |
 | `make signoff` | both levels to their hand-off, `signoff run` on each, the trunk report and the own checks |
 | `make model` | the Murphi models of the replay rules |
+
+A stage reruns only when the content of its inputs changes, never because of a file's date.
+`ADOPT=1` takes a build folder made before these content stamps as it stands.
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`),
 the floorplan (`floorplan.rst`), verification (`verification.rst`), the models (`models.rst`),
