@@ -1,7 +1,11 @@
-# Bump locations: each rail's M9 straps crossed with its own M8 straps,
-# inside the L outline. A bump is a 16 um pad, so it feeds its M9 strap at
-# five points along the pad.
+# Bump locations: every bump pitch along each rail's own M9 and M8 straps,
+# inside the L outline. The VDD and VSS rows are taken from different M8
+# straps, so that the two rails' pads stand apart. A bump is a 16 um pad, and
+# it feeds its M9 strap at five points whose squares of strap width stay
+# under the pad.
 set pad_size 16.0
+set row_step [expr {round($bump_pitch / $m8_strap_pitch)}]
+set column_step [expr {round($bump_pitch / $m9_strap_pitch)}]
 
 proc strap_centers {net layer_name direction} {
   set centers {}
@@ -31,12 +35,29 @@ proc inside_outline {x y} {
 set bump_file [open $out/reports/3_pdn.bumps.toml w]
 puts $bump_file "# Written by flow/ltc_top/bumps.tcl from $out/3_pdn.odb: M9 feed points, um"
 set margin [expr {round($pad_size / 2 * $units)}]
+set point_step [expr {($pad_size - $m9_strap_width) / 4}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
+  set rows {}
+  set index 0
+  foreach y [strap_centers $net M8 horizontal] {
+    if {$index % $row_step == [dict get $bump_row_phase $net_name]} {
+      lappend rows $y
+    }
+    incr index
+  }
+  set columns {}
+  set index 0
+  foreach x [strap_centers $net M9 vertical] {
+    if {$index % $column_step == [dict get $bump_column_phase $net_name]} {
+      lappend columns $x
+    }
+    incr index
+  }
   set points {}
   set bumps 0
-  foreach x [strap_centers $net M9 vertical] {
-    foreach y [strap_centers $net M8 horizontal] {
+  foreach x $columns {
+    foreach y $rows {
       if {![inside_outline [expr {$x - $margin}] [expr {$y - $margin}]] ||
           ![inside_outline [expr {$x + $margin}] [expr {$y + $margin}]] ||
           ![inside_outline [expr {$x - $margin}] [expr {$y + $margin}]] ||
@@ -45,7 +66,7 @@ foreach net_name {VDD VSS} {
       }
       incr bumps
       foreach step {-2 -1 0 1 2} {
-        set point_y [expr {$y + $step * $pad_size / 4 * $units}]
+        set point_y [expr {$y + $step * $point_step * $units}]
         lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($units)}] \
                           [expr {$point_y / double($units)}]]
       }

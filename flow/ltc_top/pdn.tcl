@@ -15,19 +15,18 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# VDD and VSS straps alternate, so each rail's M8 and M9 straps stand one
-# bump pitch apart and every bump lands on a strap of its own rail.
-set mesh_pitch $bump_pitch
+# VDD and VSS straps alternate on every layer. The bumps stand on every
+# second M9 strap of their rail.
 define_pdn_grid -name core -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $rail_strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing [expr {$mesh_pitch / 2 - $mesh_strap_width}] \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing [expr {$mesh_pitch / 2 - $mesh_strap_width}] \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
+  -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] \
+  -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,50 +41,26 @@ define_pdn_grid -name partitions -macro -cells ltc_port -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS
-# Supply pins run across on M4; M5 straps over each SRAM meet them and the
-# M6 straps above.
+# Supply pins run across on M4 in pairs every 1.536 um. The M5 straps over
+# each SRAM meet them, and the M6 and M7 straps above carry the current up
+# to the M8 mesh. One M5 strap of each rail stands beside the middle of the
+# macro, because the drop analysis takes each pin's current there.
 define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.8
+set sram_width [expr {[[[ord::get_db] findMaster [lindex $level_macros 0]] getWidth] / double($units)}]
+set sram_m5_spacing [expr {$sram_m5_pitch / 2 - $sram_m5_width}]
+set sram_m5_offset [expr {$sram_width / 2 - $sram_m5_pitch / 4 - $sram_m5_pitch}]
+add_pdn_stripe -grid srams -layer M5 -width $sram_m5_width -spacing $sram_m5_spacing -pitch $sram_m5_pitch \
+  -offset $sram_m5_offset
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch $sram_m6_pitch -offset 0.513
+add_pdn_stripe -grid srams -layer M7 -width $sram_m7_width -spacing [expr {$sram_m5_pitch / 2 - $sram_m7_width}] \
+  -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M7 M8}
 
 pdngen
-
-# NORTHWEST STRAPS
-# The SRAM region draws about 2 W/mm2, so its M8 and M9 straps are widened
-# by shapes of the same rail laid over them.
-set northwest [list 0 [expr {round($half_height * $units)}] \
-                 [expr {round($notch_x * $units)}] [expr {round($die_height * $units)}]]
-lassign $northwest nw_x0 nw_y0 nw_x1 nw_y1
-set extra [expr {round(($northwest_strap_width - $mesh_strap_width) / 2 * $units)}]
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set widened [odb::dbSWire_create $net ROUTED]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set layer [$box getTechLayer]
-      if {[$layer getName] ni {M8 M9}} {
-        continue
-      }
-      set x0 [expr {max([$box xMin], $nw_x0)}]
-      set y0 [expr {max([$box yMin], $nw_y0)}]
-      set x1 [expr {min([$box xMax], $nw_x1)}]
-      set y1 [expr {min([$box yMax], $nw_y1)}]
-      if {$x0 >= $x1 || $y0 >= $y1} {
-        continue
-      }
-      if {[$layer getName] eq "M8"} {
-        odb::dbSBox_create $widened $layer $x0 [expr {$y0 - $extra}] $x1 [expr {$y1 + $extra}] STRIPE
-      } else {
-        odb::dbSBox_create $widened $layer [expr {$x0 - $extra}] $y0 [expr {$x1 + $extra}] $y1 STRIPE
-      }
-    }
-  }
-}
 
 # BUMPS
 # One bump of each rail every bump pitch in both directions, on the crossing
