@@ -459,35 +459,104 @@ their pins. In mode ``shift`` the reset bound is one ``scan_clk`` period.
 Power grid and bumps
 --------------------
 
-========  ======================================  =======================================
-layer     straps                                  purpose
-========  ======================================  =======================================
-M1, M2    rails, 0.54 um pitch                    rows
-M5        0.12 um, pair every 10.8 um             rows to M6; 2.4 um over each SRAM
-M6        0.288 um, pair every 10.8 um            spine and northwest region
-M7        0.544 um, pair every 10.8 um            onto the partitions' M6 pins and the M6
-                                                  straps
-M8, M9    1.6 um, each rail every 40 um           mesh under the bumps; 3.2 um wide over
-                                                  the northwest region
-========  ======================================  =======================================
+========  ==========================================  ===================================
+layer     straps                                      purpose
+========  ==========================================  ===================================
+M1, M2    rails, 0.54 um pitch                        rows
+M5        0.12 um, pair every 2.7 um                  rows to M6
+M6        0.288 um, pair every 10.8 um                M5 to M7
+M7        0.544 um, pair every 10.8 um                onto the partitions' M6 pins, and
+                                                      M6 to M8
+M8        1.5 um, each rail every 5 um                M7 to M9, and across to the bumps
+M9        8 um, each rail every 20 um                 under the bumps
+SRAM M5   0.504 um, seven across each macro           onto the M4 supply pins
+SRAM M6   0.288 um, pair every 4.32 um                M5 to M7 over the macro
+SRAM M7   0.544 um, over each SRAM M5 strap           M6 to M8 over the macro
+========  ==========================================  ===================================
 
-Each rail has a 16 um bump every 40 um in both directions, on the crossing of its own M8 and M9
-straps, over the whole die. That meets the 40 um limit over the northwest region, where the
-24 SRAMs draw 56 mW at about 1 W/mm2 of the region, and holds the partitions, whose density is
-higher still. Over the northwest region the M8 and M9 straps are widened to 3.2 um by shapes of
-the same rail laid over them. The M6 to M7 and M8 to M9 via arrays use cut pitches of 0.078 um
-and 0.114 um, inside the kit's spacing. M8 and M9 take 8.4 and 8.9 mohm/um in the flow, as the
-extraction rules give them.
+Each rail has a 16 um bump every 40 um in both directions. Its rows sit on every eighth of its
+M8 straps and its columns on every second of its M9 straps, and the VDD and VSS rows stand 17.5
+and 22.5 um apart in turn, so that no two pads touch. The M9 straps are offset so that a VDD
+bump stands 2 um west of the middle of the east crossing column and a VSS bump 12 um west of
+it, as near as the notch edge allows (a pad must lie inside the die). Each bump feeds its M9
+strap at five points 2 um apart, whose squares of strap width stay inside the pad. The power
+stage writes them to ``build/ltc_top/reports/3_pdn.bumps.toml`` and ``make
+ltc_top-bump-sources`` copies them into ``signoff/ltc_top.toml`` (136 VDD and 135 VSS bumps,
+1,355 feed points). Via arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.078
+um and 0.114 um, inside the kit's spacing, and M8 stays at 1.5 um because the kit allows at
+most 2 um on M8.
 
-``flow/ltc_top/bumps.tcl`` names the bumps: the power stage writes each bump as five feed points
-along its M9 strap under the pad to ``build/ltc_top/reports/3_pdn.bumps.toml``, in the form that
-the sign-off configuration takes as ``power.sources``, and ``make ltc_top-bump-sources`` copies
-that list into ``signoff/ltc_top.toml`` (142 VDD and 130 VSS bumps on the current power stage,
-1,360 feed points, the difference being the rows that the L's edges cut off; an earlier power
-stage gave 135 and 110). The partition's share of the drop is 0.4% and the top's 1.6%. The
-routed partition reads 0.28% (port-rt-5); the routed top reads 11.1% on VSS at the crossing
-SRAMs whether it is fed at these bumps or at its M9 pins (top-eco-1), which points to the grid
-over the crossing SRAM columns.
+The drop is set by the SRAMs. The ir check takes each SRAM's Liberty power at the workload's
+activity plus the plan's 2.5 mW (window) or 2.0 mW (crossing), which gives 6.6 mW and 7.9 mW,
+169 mW of the top's 226 mW (run top-vt-1). Under its own 8.36 x 28 um outline a crossing SRAM
+draws about 34 W/mm2, and a column of four draws 45 mA from each rail. The analysis joins all
+supply pins of a macro at one node and feeds it at the middle of each M4 pin, so the M5 straps
+of both rails beside the macro's middle count most.
+
+The first grid read 11.18% on VSS and 10.0% on VDD (run top-vt-1), 78 mV at the east crossing
+column. In its IR map the drop grows from the bumps towards the crossing columns, the window
+SRAMs read 19 to 28 mV and the cells of the northwest region 15 to 25 mV. We found three
+causes:
+
+- The east crossing column had no VSS M9 strap within 35 um. The strap planned over it would
+  have crossed the notch edge and was left out, and the M8 straps there ended 2.6 um inside the
+  column, at the last M7 strap.
+- Between the mesh and the pins, each SRAM had four 0.12 um M5 straps per rail (3.9 ohm/um)
+  and the core grid's M6 and M7 straps every 10.8 um. M8 came every 40 um, so the M7 straps
+  over a column carried its current up to 20 um at 0.74 ohm/um.
+- M8 and M9 have 0.4 ohm per square in sign-off, so 3.2 um straps 40 um apart spread the
+  region's current poorly. Their 3.2 um width was also made by laying a second shape over the
+  strap, beyond the kit's 2 um limit on M8.
+
+The grid in the table carries each column's current straight up. M7 straps stand over the
+SRAM's own M5 straps, so M6 only joins them, M8 comes every 5 um a rail, and a strap of each
+rail passes within 10 um of every column on M9. The core M5 straps every 2.7 um keep the large
+clock buffers beside the crossing columns (two BUFx12f on one rail draw 186 uA) within about
+1.3 um of a strap.
+
+We rebuilt the grid on the routed top-vt-1 database for each step and ran the ir check's
+analysis on it, with its resistances, instance powers and bumps, but without the filler cells.
+On the first grid it gave the sign-off figures (11.18% and 9.99%). Run top-ir-1 is the ir check
+itself on top-vt-1's routed database with the final grid laid over it. The figures are
+estimates, because the SRAMs have typical views only and their power rests on the plan's
+figures.
+
+==================================================  ========  ========
+grid                                                VDD       VSS
+==================================================  ========  ========
+first grid (run top-vt-1)                           10.00%    11.18%
+M8 every 8 um, M9 every 20 um, SRAM M6 and M7       2.33%     2.43%
+core M5 5.4 um, SRAM M5 0.504 um, VSS bumps moved   1.52%     1.10%
+M8 every 5 um, core M5 2.7 um, VDD bumps moved      1.37%     1.18%
+SRAM M7 over SRAM M5, SRAM M6 4.32 um (final)       1.34%     1.22%
+final grid, ir check (run top-ir-1)                 1.32%     1.22%
+==================================================  ========  ========
+
+In run top-ir-1 the worst points are the east crossing column (9.27 mV on VDD at
+``u_capture.g_slice[5]``, 8.51 mV on VSS at ``g_slice[6]``) and the merge clock buffers beside
+it (8.64 mV on VDD). The window SRAMs read 6.3 mV at most. On an intermediate grid, feeding
+that column ideally at its M7 straps took about 5 mV off its 9.6 mV, so the rest is shared
+between the bump spacing above M7 and the straps below it.
+
+The new straps take tracks from the top's signal layers. The table gives the share (%) of each
+layer under supply metal in the first grid and in the new one, and the share that the signal
+wires of the routed top-vt-1 took:
+
+=============================  ==============  ==============  ==============
+region                         M5              M6              M7
+=============================  ==============  ==============  ==============
+west crossing column           9 / 39 / 21     5 / 9 / 46      4 / 41 / 21
+east crossing column           9 / 39 / 17     5 / 9 / 16      13 / 41 / 16
+window column, ports 3 and 7   9 / 40 / 1      5 / 9 / 50      13 / 42 / 2
+channel, crossing columns      1 / 7 / 51      5 / 4 / 20      9 / 5 / 22
+spine                          2 / 9 / 4       5 / 5 / 8       10 / 10 / 1
+=============================  ==============  ==============  ==============
+
+The crossing columns keep about 40% of their M5 and M7 tracks free over the wires they carried.
+M6, the busiest layer over the columns, gains only 4 points. In the channels the core M6 and
+M7 straps now end at the SRAMs' halos, where the macro grid takes over, and pdngen keeps only
+the parts that join other straps. No routing has been run with this grid yet: the flow from
+the power stage on, and drc on the new via arrays, are still to run.
 
 Scan
 ----
