@@ -271,26 +271,27 @@ STREAM_ENV_ltc_top = GDS_ALLOW_EMPTY='fakeregfile_.*'
 SHIFT_SOURCE_ltc_port := 5_repair
 SHIFT_SOURCE_ltc_top := 5_vt
 
-# The final stage reads the fill stage's database. The top's ECO below is
-# not yet in the chain: its first detailed route had not converged when this
-# was written (run top-eco-1), so the top's final stage still reads 9_fill.
+# The final stage reads the fill stage's database, and the top's final
+# stage the ECO's below.
 FINAL_SOURCE_ltc_port := 9_fill
-FINAL_SOURCE_ltc_top := 9_fill
+FINAL_SOURCE_ltc_top := 9_eco
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
 # ECO on the routed top (flow/ltc_top/eco.tcl), from the antenna stage's
-# database and the routed extraction: port buffers, the held scan inputs,
-# slow clock pin edges and hold in mode func at every corner; hold in mode
-# shift one corner a session; then the detailed route of the touched nets,
-# antenna repair and fill.
-build/ltc_top/stamps/eco: FORCE
-	$(call stamp,ltc_top,eco,$(BACKEND_COMMON_ltc_top) flow/ltc_top/eco.tcl constraints/ltc_top_shift.sdc)
-$(TOP)/9_eco.odb: $(TOP)/8_antenna.odb $(TOP)/stamps/eco
+# database and the routed extraction: SLVT on failing setup paths and hold
+# in mode func at every corner, hold in mode shift one corner a session,
+# then the detailed route of the touched nets, antenna check and fill.
+build/ltc_top/stamps/eco: FORCE | $(TOP)/8_antenna.odb $(TOP)/7_route.spef $(BACKEND_INPUTS_ltc_top) \
+  flow/ltc_top/eco.tcl constraints/ltc_top_shift.sdc
+	$(call inputs,ltc_top,eco,$(TOP)/9_eco.odb)
+$(TOP)/7_route.spef: $(TOP)/7_route.odb
+$(TOP)/9_eco.odb: $(TOP)/stamps/eco
 	$(call run,ltc_top,$(TOP)/logs/9_eco_func.log,ECO_STEP=func ECO_CORNERS="SS TT FF" ECO_SOURCE=8_antenna ECO_STAGE=9_eco_func $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/ltc_top/eco.tcl)
 	$(call run,ltc_top,$(TOP)/logs/9_eco_shift_SS.log,ECO_STEP=shift ECO_CORNERS=SS ECO_SOURCE=9_eco_func ECO_STAGE=9_eco_shift_SS $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/ltc_top/eco.tcl)
 	$(call run,ltc_top,$(TOP)/logs/9_eco_shift_FF.log,ECO_STEP=shift ECO_CORNERS=FF ECO_SOURCE=9_eco_shift_SS ECO_STAGE=9_eco_edit $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/ltc_top/eco.tcl)
 	$(call run,ltc_top,$(TOP)/logs/9_eco_route.log,ECO_STEP=route ECO_SOURCE=9_eco_edit ECO_STAGE=9_eco $(BACKEND_ENV_ltc_top) $(call OPENROAD,ltc_top) flow/ltc_top/eco.tcl)
+	$(record_inputs)
 .PHONY: ltc_top-eco
 ltc_top-eco: $(TOP)/9_eco.odb
 

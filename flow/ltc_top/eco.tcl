@@ -1,26 +1,19 @@
 source flow/common.tcl
 set clock_tree_built 1
 
-# ECO ON THE ROUTED TOP
-# The misses that sign-off found on the routed top and that cells can mend,
-# changed on the routed database, so that every wire outside the touched
-# nets stays as routed. Steps, each a session of its own:
-#   func   port buffers, scan_mode and scan_en repeated to the root muxes,
-#          clock pins with slow edges split off their leaf, hold in mode func
-#   shift  hold in mode shift, one corner a session (a generated clock takes
-#          the other corner's latency up to its mux when two are loaded)
-#   route  detailed route of the touched nets, antenna check and repair, fill
-# An edit step routes the nets that it touched globally, with their old
-# wires removed, and the route step routes them in detail.
+# Each step is a session of its own: func (SLVT on failing setup paths,
+# hold in mode func at every corner), shift (hold in mode shift, one corner
+# a session) and route. Only the cells that an edit adds move, so only
+# their nets and the nets that the routing check names are routed again.
 set step $::env(ECO_STEP)
 set source $::env(ECO_SOURCE)
 set stage $::env(ECO_STAGE)
 if {[info exists ::env(ECO_CORNERS)]} {
   set corners $::env(ECO_CORNERS)
 }
+set setup_file $out/reports/9_eco.func_setup.txt
 
-# Each signal net's pins, and each instance's place, so that the nets that
-# an edit changes or whose cells legalization moved can be found after it.
+# NETS AND PLACES BEFORE AN EDIT
 proc net_pins {} {
   set result {}
   foreach net [[ord::get_db_block] getNets] {
@@ -29,7 +22,7 @@ proc net_pins {} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [$iterm getId]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -55,14 +48,17 @@ proc touched_nets {pins_before places_before} {
       dict set touched $name 1
     }
   }
+  set added 0
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places_before $name]
-        && [dict get $places_before $name] eq "[$inst getLocation] [$inst getOrient]"} {
+    if {![dict exists $places_before $name]} {
+      incr added
+    } elseif {[dict get $places_before $name] eq "[$inst getLocation] [$inst getOrient]"} {
       continue
+    } else {
+      incr moved
     }
-    incr moved
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -70,32 +66,77 @@ proc touched_nets {pins_before places_before} {
       }
     }
   }
-  puts "eco: [dict size $touched] nets touched, $moved cells new or moved"
+  puts "eco: [dict size $touched] nets touched, $added cells added, $moved moved"
+  if {$moved > 0} {
+    error "eco: $moved cells that the legalizer held moved"
+  }
   return [dict keys $touched]
 }
 
-# Worst slack of each check in this session's mode and corners
-proc slack_summary {label} {
-  puts [format "eco %s: setup worst %.1f ps, hold worst %.1f ps, setup total %.1f ps" $label \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-    [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-}
-
-# Register clock pins whose slew at the corner named exceeds the limit
-proc slow_clock_pins {corner limit} {
+proc unrouted_nets {} {
   set result {}
-  foreach pin [all_registers -clock_pins] {
-    sta::redirect_string_begin
-    report_slews -corner $corner $pin
-    set text [sta::redirect_string_end]
-    if {![regexp {\^\s+[0-9.]+:([0-9.]+)\s+v\s+[0-9.]+:([0-9.]+)} $text -> rise fall]} {
-      error "eco: no slew read for [get_full_name $pin]: $text"
-    }
-    if {max($rise, $fall) > $limit} {
-      lappend result $pin
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set result [$net getName] 1
     }
   }
   return $result
+}
+
+proc slack_summary {label} {
+  puts [format "eco %s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+}
+
+# Whether a port's net has a wire segment on the layer of one of the
+# port's pin shapes that overlaps that shape
+proc port_wire_touches_pin {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [[$bterm getNet] getWire]
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set previous {}
+      continue
+    }
+    if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } else {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    }
+    set layer [[$decoder getLayer] getName]
+    if {[llength $previous] && $previous ne $point} {
+      lassign $previous x0 y0
+      lassign $point x1 y1
+      foreach box $boxes {
+        lassign $box pin_layer bx0 by0 bx1 by1
+        if {$pin_layer eq $layer && min($x0, $x1) <= $bx1 && max($x0, $x1) >= $bx0
+            && min($y0, $y1) <= $by1 && max($y0, $y1) >= $by0} {
+          $decoder -delete
+          return 1
+        }
+      }
+    }
+    set previous $point
+  }
+  $decoder -delete
+  return 0
 }
 
 if {$step eq "route"} {
@@ -105,97 +146,53 @@ if {$step eq "route"} {
   read_db $out/$source.odb
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
 
-  # NEIGHBOURS
-  # A cell beside a new or moved one can lose the access point of a pin
-  # whose net keeps its wires, and the router then stops (DRT-1231: the
-  # first route of this ECO stopped so on a scan flop's SE pin in the merge).
-  # The nets of every cell in the same row within the reach below of a cell
-  # on an unrouted net are routed again too.
-  set reach [expr {round($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+  # NETS AT THE ROUTING MARKERS
+  # Sign-off's routing check found markers that the router's own check,
+  # run on its worker tiles, did not report. Both nets at each marker
+  # lose their wires and keep their guides.
+  foreach net_name $eco_reroute_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco route: no routed net $net_name"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+
+  # PORTS REACHED BY A VIA ALONE
+  # The router takes a via that lands on a port pin, in wiring that it did
+  # not make in the same run, for no connection: a worker that rips up such
+  # a net finds one pin, routes nothing and leaves the net open, and the run
+  # stops on DRT-0206. That stopped every route of run top-eco-1 that had
+  # run once before in the session, on port nets with off-track pins. Every
+  # port net whose wiring touches its pin by a via alone loses its wires,
+  # so that this run makes them.
+  set bare 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    if {![port_wire_touches_pin $bterm]} {
+      odb::dbWire_destroy [$net getWire]
+      incr bare
+    }
   }
-  set touched {}
+  puts "eco route: wires of $bare port nets reached by a via alone removed"
+
+  set unrouted 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      dict set touched [[$iterm getInst] getName] 1
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
     }
   }
-  set neighbours {}
-  foreach name [dict keys $touched] {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry x0 x1 other
-      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-  set destroyed 0
-  dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      # A port's net keeps its wires unless an edit touched it: the route of
-      # top-eco-1 stopped on six port nets taken again as neighbours, whose
-      # pins it did not reach a second time (DRT-0206).
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
-          && [llength [$net getBTerms]] == 0} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-  }
-  puts "eco route: [dict size $touched] cells on unrouted nets, [dict size $neighbours] cells beside\
-    them, wires of $destroyed more nets removed"
+  puts "eco route: $unrouted nets to route"
 
   # DETAILED ROUTE
-  # Should the router still stop on a pin without an access point, that
-  # pin's net loses its wires too and the route runs again.
   set drc_report $out/reports/9_eco.drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= $eco_route_attempts || [llength $pins] == 0} {
-      error "eco route: $message"
-    }
-    foreach {line pin} $pins {
-      set pin [string map {\\ {}} $pin]
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco route: no instance for $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco route: attempt $attempt stopped at $pin, wires of [$net getName] removed"
-    }
-  }
-  puts "eco route: $violations router violations"
+  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
 
   set report $out/reports/9_eco.antenna.txt
   set antenna [check_antennas -report_file $report]
@@ -208,6 +205,26 @@ if {$step eq "route"} {
   if {$antenna > 0} {
     error "$antenna nets still break the antenna rules"
   }
+
+  # ROUTER CHECK AT THE MARKERS
+  # The router's checker once more, on a window centred on each marker, so
+  # that no marker sits at a tile edge.
+  set markers 0
+  foreach {x y} $eco_marker_points {
+    set half [expr {round($eco_marker_window / 2.0 * $units)}]
+    set cx [expr {round($x * $units)}]
+    set cy [expr {round($y * $units)}]
+    set file $out/reports/9_eco.markers_${x}_$y.rpt
+    drt::check_drc -box [list [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]] \
+      -output_file $file -marker_name eco_check
+    set count [[$block findMarkerCategory eco_check] getMarkerCount]
+    puts "eco route: $count router markers within [expr {$eco_marker_window / 2.0}] um of ($x, $y)"
+    incr markers $count
+  }
+  if {$markers > 0} {
+    error "eco route: $markers router markers left at the sign-off markers"
+  }
+
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
@@ -217,10 +234,10 @@ if {$step eq "route"} {
 
 # ============================================================================
 # EDIT STEPS
-# Every net is first estimated from placement, and the routed wires'
-# parasitics as extracted after detailed routing then replace the estimate
-# on each net that the extraction holds. A net that an edit makes or changes
-# is estimated again from placement.
+# Every net is estimated from placement, and the routed wires' parasitics
+# as extracted after detailed routing then replace the estimate on each net
+# that the extraction holds. A net that an edit makes or changes is
+# estimated again from placement.
 # ============================================================================
 read_db $out/$source.odb
 read_libraries
@@ -230,18 +247,15 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $out/7_route.spef
+  read_spef -corner $corner $out/$eco_parasitics.spef
 }
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# In mode shift scan_en holds every clock gate's SE at 1, and OpenSTA passes
-# no rising edge through an ICG whose SE is held, so the registers behind
-# the gates went untimed here while sign-off timed them: it read hold at
-# -219.7 ps at SS on synchronizer first stages behind u_gate_merge that this
-# session did not see (run top-cts-5). The constant moves from the port to
-# the scan flops' SE pins, and the gates' SE pins stay free.
+# In mode shift the constant on scan_en moves to the scan flops' SE pins,
+# as in the shift stage, so that the registers behind the clock gates are
+# timed.
 if {$step eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == SE"]
@@ -251,116 +265,119 @@ if {$step eq "shift"} {
   set_case_analysis 1 $scan_enables
   puts "eco: scan_en held at [llength $scan_enables] scan flop SE pins, clock gates free"
 }
-set pins_before [net_pins]
-set places_before [instance_places]
 slack_summary "$step before"
-global_route -start_incremental
 
 if {$step eq "func"} {
-  # PORT BUFFERS
-  # Every digital port meets a buffer at its pin: before the ECO, 267 ports
-  # met a partition's pin and two outputs shared their net with the top's
-  # logic (run top-cts-5). An output whose net holds only a buffer's output
-  # keeps it: buffer_ports on every output put 940 buffers along the edges,
-  # the AXI outputs at the notch among them, and the route of that ECO read
-  # 72,369 violations after its first pass where the whole top's first route
-  # read 37,383. buffer_ports skips a net that is dont_touch, so those nets
-  # are so for the command. Tie cells' outputs stay as they are.
-  set held_nets {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+  # SLVT ON THE FAILING SETUP PATHS
+  # As in the SLVT stage, now on the routed wires. The SLVT cell stands on
+  # the same footprint with the same pins, so the wires stay as they are.
+  # The swap goes through the database, which keeps each net's extracted
+  # parasitics (the resizer's replace_cell estimates them again from
+  # placement). It comes ahead of the incremental global route, which takes
+  # every net of a swapped cell for changed and removes its wires. Hold
+  # buffers and delay cells keep their Vt: the first trial swapped the delay
+  # cells on the link_active synchronizer inputs, which mode shift needs for
+  # hold and this session does not time.
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
       continue
     }
-    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-    if {([llength $masters] == 1 && [regexp {^(BUF|HB)} [lindex $masters 0]])
-        || [lsearch -regexp $masters {^TIE}] >= 0 || [llength $masters] == 0} {
-      lappend held_nets $net
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
     }
   }
-  foreach net $held_nets {
-    $net setDoNotTouch 1
-  }
-  buffer_ports -outputs -buffer_cell $eco_port_buffer
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-  puts "eco: [llength $held_nets] outputs kept their buffer or tie"
-  set core [$block getCoreArea]
-  set units [$block getDbUnitsPerMicron]
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  lappend clock_ports scan_clk
-  set inputs 0
-  foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
-        || [lsearch -exact $clock_ports $port] >= 0} {
-      continue
-    }
-    set buffered 1
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set buffered 0
+  set room [expr {int(floor($vt_swap_max_share * $cells)) - $slvt}]
+  report_parasitic_annotation
+  set swapped 0
+  for {set round 1} {$round <= $vt_swap_rounds && $swapped < $room} {incr round} {
+    set swapped_now 0
+    foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $eco_vt_swap_slack -sort_by_slack] {
+      set start [get_full_name [get_property $path startpoint]]
+      set on_data 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {!$on_data} {
+          set on_data [expr {[get_full_name $pin] eq $start}]
+          continue
+        }
+        set inst [get_cells -quiet -of_objects $pin]
+        if {[llength $inst] == 0} {
+          continue
+        }
+        set name [get_full_name $inst]
+        set ref [get_property $inst ref_name]
+        if {[regexp {^(u_mux_|trunk_|free_|clkbuf_|clkload|u_gate_|hold|eco_hold)} $name]
+            || [regexp {^(SDF|DFF|ICG|TIE|HB)} $ref]
+            || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $ref -> base]} {
+          continue
+        }
+        set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$master eq "NULL" || $swapped >= $room} {
+          continue
+        }
+        [sta::sta_to_db_inst $inst] swapMaster $master
+        incr swapped
+        incr swapped_now
       }
     }
-    if {$buffered} {
-      continue
+    puts "eco: SLVT round $round, $swapped_now cells swapped"
+    slack_summary "SLVT round $round"
+    if {$swapped_now == 0} {
+      break
     }
-    set pin [$bterm getBBox]
-    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / double($units)}]
-    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - round($row_height * $units)) / double($units)}]
-    insert_buffer -net $port -buffer_cell $eco_port_buffer -location [list $x $y] \
-      -buffer_name eco_port_buffer_$inputs -net_name eco_port_net_$inputs
-    incr inputs
   }
-  puts "eco: $inputs input ports buffered at their pins"
+  # The estimator does not follow a swap made in the database, and repair
+  # then stops (EST-0104), so the estimate and the extraction are read again.
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $out/$eco_parasitics.spef
+  }
+  report_parasitic_annotation
+  puts [format "eco: %d cells swapped to SLVT, %d of %d cells (%.1f%%)" $swapped \
+    [expr {$slvt + $swapped}] $cells [expr {100.0 * ($slvt + $swapped) / $cells}]]
+}
 
-  # HELD INPUTS
-  # scan_mode and scan_en run from their pins to the root muxes and every
-  # scan flop. Case analysis holds them in both modes, so repair sees them
-  # only with it taken off for the repair.
-  foreach port $eco_held_inputs {
-    unset_case_analysis [get_ports $port]
-  }
-  set_max_fanout $max_fanout [current_design]
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  foreach port $eco_held_inputs {
-    set_case_analysis 0 [get_ports $port]
-  }
+set pins_before [net_pins]
+set places_before [instance_places]
+set unrouted_before [unrouted_nets]
+global_route -start_incremental
 
-  # CLOCK PIN EDGES
-  # A leaf net whose far registers see a slow edge gives those registers a
-  # buffer of their own, at their centre.
-  set slow [slow_clock_pins $eco_clock_slew_corner $eco_clock_slew_limit]
-  set groups {}
-  foreach pin $slow {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend groups $net $pin
-  }
-  set index 0
-  dict for {net pins} $groups {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
+# FUNC SETUP OF THE SHIFT REPAIR
+# A hold buffer put in for mode shift costs setup in mode func, which a
+# session in mode shift does not see: the shift stage's buffers on the
+# link_active synchronizer inputs took port 0's data-only bound to -408.8 ps
+# at SS (run top-vt-1). The func step writes the endpoints whose setup
+# slack at SS is under a bound, and the shift steps leave out each endpoint
+# whose repair would cost more than its slack, at the ratio of the settings.
+if {$step eq "shift"} {
+  set func_setup {}
+  set file [open $setup_file]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      dict set func_setup {*}$line
     }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]
-    insert_buffer -load_pins $pins -buffer_cell $eco_clock_split_buffer -location [list $x $y] \
-      -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index
-    incr index
   }
-  puts "eco: [llength $slow] register clock pins over $eco_clock_slew_limit ps at\
-    $eco_clock_slew_corner on [dict size $groups] leaf nets, each group split off"
+  close $file
+  set held {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set hold [get_property $path slack]
+    set cost [expr {$eco_hold_cost_ratio * ($hold_margin - $hold)}]
+    if {[dict exists $func_setup $pin] && [dict get $func_setup $pin] < $cost} {
+      lappend held [get_property $path endpoint]
+      puts [format "eco: %s keeps hold slack %.1f ps, its setup slack in mode func at SS is %.1f ps" \
+        $pin $hold [dict get $func_setup $pin]]
+    }
+  }
+  if {[llength $held]} {
+    set_false_path -hold -to $held
+  }
 }
 
 # HOLD
@@ -368,23 +385,19 @@ if {$step eq "func"} {
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
-# Where repair stopped short (RSZ-0064: the configuration inputs into the
-# decoder at -27.7 ps at FF, whose setup had 96 ps at SS), each endpoint
-# still under zero takes a delay cell at its pin, while its setup slack
-# keeps the reserve.
+# Where repair stopped short (RSZ-0064 on the configuration inputs into the
+# decoder in run top-eco-1), each endpoint still under zero in mode func
+# takes a delay cell at its pin, while its setup slack keeps the reserve.
 set mended 0
-for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path endpoint]
-  }
-  if {[llength $endpoints] == 0} {
-    break
-  }
+for {set round 1} {$step eq "func" && $round <= $eco_hold_rounds} {incr round} {
   set round_mended 0
-  foreach pin [lsort -unique $endpoints] {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach pin $pins {
     set setup [get_property $pin slack_max]
-    if {$setup ne "" && $setup < $eco_hold_setup_reserve} {
+    if {$setup ne "" && $setup < $eco_setup_reserve} {
       puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [format %.1f $setup] ps"
       continue
     }
@@ -396,15 +409,50 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     incr mended
     incr round_mended
   }
-  puts "eco: hold round $round, [llength $endpoints] endpoints under zero, $round_mended delay cells"
+  puts "eco: hold round $round, [llength $pins] endpoints under zero, $round_mended delay cells"
   if {$round_mended == 0} {
     break
   }
 }
 
-# LEGALIZATION AND GLOBAL ROUTE OF THE TOUCHED NETS
+if {$step eq "func"} {
+  set file [open $setup_file w]
+  foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max $eco_func_setup_bound] {
+    puts $file [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $file
+}
+
+# LEGALIZATION
+# Every cell that was placed before the edits is locked, so that only the
+# new cells move. They keep a site free on each side, because a new cell
+# abutting a routed one can take the last access point of its pins
+# (DRT-1231 in run top-eco-1).
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $places_before [$inst getName]]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set new_names [lmap inst $new_cells {$inst getName}]
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells $new_names] -left $eco_padding -right $eco_padding
+}
 detailed_placement -max_displacement $legalize_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells $new_names] -left 0 -right 0
+}
 check_placement -verbose
+
+# GLOBAL ROUTE OF THE TOUCHED NETS
 set touched [touched_nets $pins_before $places_before]
 set destroyed 0
 foreach name $touched {
@@ -426,6 +474,24 @@ foreach name $touched {
 }
 if {$unguided > 0} {
   error "eco: $unguided touched nets have no route guide"
+}
+# The global router removes the wires of every net that it takes for
+# changed, which can reach beyond the touched nets.
+set lost {}
+dict for {name flag} [unrouted_nets] {
+  if {![dict exists $unrouted_before $name] && [lsearch -exact $touched $name] < 0} {
+    lappend lost $name
+  }
+}
+puts "eco: [dict size [unrouted_nets]] nets without wires, [llength $lost] of them neither touched nor so\
+  before: $lost"
+if {[llength $lost] > $eco_max_lost_nets} {
+  error "eco: [llength $lost] nets that no edit touched lost their wires"
+}
+foreach name $lost {
+  if {[llength [[$block findNet $name] getGuides]] == 0} {
+    error "eco: $name lost its wires and has no route guide"
+  }
 }
 slack_summary "$step after"
 global_connect

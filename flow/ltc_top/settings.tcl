@@ -170,33 +170,35 @@ set route_iterations 64
 set antenna_rounds 3
 
 # ECO
-# Fixes on the routed top for the misses of its first whole sign-off run
-# (run top-cts-5): a buffer at every port, as in the partition; scan_mode
-# and scan_en, which case analysis holds, repeated to their loads; and a
-# buffer of their own for registers whose clock pin sees an edge slower than
-# sign-off's limit at TT on the extracted wires. The limit here is
-# sign-off's 60 ps less 5 ps for the difference between the flow's
-# extraction and sign-off's, which has not been measured.
-set eco_port_buffer BUFx4_ASAP7_75t_L
-set eco_held_inputs {scan_mode scan_en}
-# Slew and capacitance margin (%) of the ECO's design repair. At the global
-# route stage's 25% it found 9,763 nets on the extracted wires and buffered
-# 9,728 of them, far more than the 42 pins that sign-off found over the
-# limit, each one more net to route again.
-set eco_slew_margin 5
+# Fixes on the routed top for the misses of its recorded sign-off run
+# (top-vt-1). Extracted wires of the detailed route time every net that no
+# edit touches.
+set eco_parasitics 7_route
+# SLVT on the paths still under this setup slack (ps) at SS, in the rounds
+# and up to the share that the REPAIR section sets
+set eco_vt_swap_slack 0
 # Hold misses that repair leaves take a delay cell at the register's pin,
-# at most this many rounds, while the pin's setup slack is at least the
-# reserve (ps): at SS the cell costs about twice what it gives at FF.
+# at most this many rounds, while the pin's setup slack keeps the reserve
+# (ps). A delay cell costs about twice at SS what it gives at FF, which is
+# the ratio that the shift steps hold each endpoint's repair to against its
+# setup slack in mode func.
 set eco_hold_cell HB2xp67_ASAP7_75t_L
 set eco_hold_rounds 4
-set eco_hold_setup_reserve 60
-# The route step also routes again the nets of cells within this reach (um)
-# of a new or moved cell in its row, and tries the route this many times.
-set eco_neighbour_reach 1.0
-set eco_route_attempts 3
-set eco_clock_slew_corner TT
-set eco_clock_slew_limit 55
-set eco_clock_split_buffer BUFx4_ASAP7_75t_L
+set eco_setup_reserve 60
+set eco_hold_cost_ratio 2.0
+# The func step lists the endpoints under this setup slack (ps) at SS
+set eco_func_setup_bound 300
+# Sites kept free on each side of a new cell while it is legalized
+set eco_padding 1
+# Nets beyond the touched ones that an edit step may leave without wires
+set eco_max_lost_nets 20
+# The nets at the one Corner_Spacing marker on M3 that sign-off's routing
+# check found at (77.427, 254.244) um and the router's own check did not
+# (top-vt-1), and the window (um) of the router's check on that point after
+# the route
+set eco_reroute_nets {net57111 net74707}
+set eco_marker_points {77.427 254.244}
+set eco_marker_window 20.0
 
 # FINISH
 set fill_cells {}
