@@ -1,10 +1,6 @@
 source flow/common.tcl
 set clock_tree_built 1
 
-# Each step is a session of its own: func (SLVT on failing setup paths,
-# hold in mode func at every corner), shift (hold in mode shift, one corner
-# a session) and route. Only the cells that an edit adds move, so only
-# their nets and the nets that the routing check names are routed again.
 set step $::env(ECO_STEP)
 set source $::env(ECO_SOURCE)
 set stage $::env(ECO_STAGE)
@@ -164,22 +160,42 @@ if {$step eq "route"} {
   # The router takes a via that lands on a port pin, in wiring that it did
   # not make in the same run, for no connection: a worker that rips up such
   # a net finds one pin, routes nothing and leaves the net open, and the run
-  # stops on DRT-0206. That stopped every route of run top-eco-1 that had
-  # run once before in the session, on port nets with off-track pins. Every
-  # port net whose wiring touches its pin by a via alone loses its wires,
-  # so that this run makes them.
-  set bare 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+  # stops on DRT-0206. Every DRT-0206 of run top-eco-1 came so, in the
+  # second route of a session, on port nets with off-track pins that the
+  # first had routed. A worker rips up a routed net where a new wire meets
+  # it, so each such port net near a net to be routed loses its wires, and
+  # this run makes them.
+  set reach [expr {round($eco_port_reach * $units)}]
+  set near {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
       continue
     }
-    if {![port_wire_touches_pin $bterm]} {
-      odb::dbWire_destroy [$net getWire]
-      incr bare
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set i [expr {([$box xMin] - $reach) / $reach}]} {$i <= ([$box xMax] + $reach) / $reach} {incr i} {
+        for {set j [expr {([$box yMin] - $reach) / $reach}]} {$j <= ([$box yMax] + $reach) / $reach} {incr j} {
+          dict set near "$i $j" 1
+        }
+      }
     }
   }
-  puts "eco route: wires of $bare port nets reached by a via alone removed"
+  set bare 0
+  set bare_near 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [port_wire_touches_pin $bterm]} {
+      continue
+    }
+    incr bare
+    set box [$bterm getBBox]
+    if {[dict exists $near "[expr {[$box xCenter] / $reach}] [expr {[$box yCenter] / $reach}]"]} {
+      odb::dbWire_destroy [$net getWire]
+      incr bare_near
+    }
+  }
+  puts "eco route: $bare port nets reached by a via alone, wires of the $bare_near near a net to be\
+    routed removed"
 
   set unrouted 0
   foreach net [$block getNets] {

@@ -192,6 +192,9 @@ set eco_func_setup_bound 300
 set eco_padding 1
 # Nets beyond the touched ones that an edit step may leave without wires
 set eco_max_lost_nets 20
+# Port nets whose pin lies within this reach (um) of a net to be routed are
+# routed again where their wiring reaches the pin by a via alone
+set eco_port_reach 20.0
 # The nets at the one Corner_Spacing marker on M3 that sign-off's routing
 # check found at (77.427, 254.244) um and the router's own check did not
 # (top-vt-1), and the window (um) of the router's check on that point after
