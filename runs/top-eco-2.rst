@@ -82,7 +82,9 @@ to route) and was killed by the kernel for memory at 70% of its first pass, whil
 the rest of the machine. The narrower rule above then ran alone on the edit steps' database
 (the edit steps of both scripts are the same). The ECO's stamp was then written again and its
 databases touched, so that ``make ltc_top-final THREADS=4`` read the result without running the
-stage once more.
+stage once more. The ECO's rules were afterwards moved onto the flow's content stamps (the
+stamp lists the antenna database, the routed extraction, the partition's views, the scripts and
+both modes' constraints), and in that form they have not been run.
 
 Figures
 -------
