@@ -15,12 +15,14 @@ Every DRT-0206 of top-eco-1 (``pcs0_data[71]``, ``pcs1_data[80]``, ``pcs4_data[6
 detailed route of a session, the one that the step started after DRT-1231, and each named a
 port net. An edit or the neighbour rule had removed their wires, but the first attempt of the
 same session had routed them again without complaint, so neither a moved buffer nor a pin layer
-explains the stop. The pins of these ports lie off their layer's tracks. The full route's log warns about 1,174 ports so (DRT-0421, no track crosses the
-pin, and DRT-0422, none crosses its centre), and the router reached them with a via alone. In
+explains the stop. The pins of these ports lie off their layer's tracks. The full route's log
+warns about 1,174 ports so (DRT-0421, no track crosses the pin, and DRT-0422, none crosses its
+centre), and the router reached them with a via alone. In
 the antenna stage's database ``pcs0_data[71]`` has its M5 pin at x 8.421 to 8.445 um, between the
 M5 tracks at 8.412 and 8.460 um, and its wiring starts with a ``VIA56`` at (8.433, 0.080) um up to
 M6, with no M5 wire on the pin. Of the top's 2,381 routed port nets, 1,170 touch their pin with
-a via alone, the seven above among them. ``pcs0_data[70]``, whose pin is on a track, has an M5
+a via alone, among them the six above that were looked at (``pcs6_data[74]`` was not).
+``pcs0_data[70]``, whose pin is on a track, has an M5
 wire on its pin.
 
 The installed router does not count such a via as a connection to the port when the via stands
@@ -46,7 +48,7 @@ The stage has four sessions, each writing its own database:
 * ``9_eco_func`` (SS, TT and FF, routed extraction): SLVT cells on the paths that still fail
   setup at SS, then hold repair in mode func. The swap keeps footprint and pins, and it runs
   before the incremental global route. A first trial swapped inside the global route's window,
-  and the router then took each net of a swapped cell for changed and removed its wires (2,790
+  and the global router then took each net of a swapped cell for changed and removed its wires (2,790
   nets, shown on one cell in a probe). Hold buffers and delay cells keep their Vt, because
   swapping those on the ``link_active`` synchronizer inputs would take hold from mode shift.
 * ``9_eco_shift_SS`` and ``9_eco_edit`` (mode shift, one corner a session): hold repair, except
