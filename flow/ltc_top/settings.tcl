@@ -216,12 +216,13 @@ set eco_max_lost_nets 20
 # Port nets whose pin lies within this reach (um) of a net to be routed are
 # routed again where their wiring reaches the pin by a via alone
 set eco_port_reach 20.0
-# The nets at the one Corner_Spacing marker on M3 that sign-off's routing
-# check found at (77.427, 254.244) um and the router's own check did not
-# (top-vt-1), and the window (um) of the router's check on that point after
-# the route
-set eco_reroute_nets {net57111 net74707}
-set eco_marker_points {77.427 254.244}
+# Nets at markers that sign-off's routing check found and the router's own
+# check did not, and the window (um) of the router's check on each point
+# after the route. They belong to one layout: top-vt-1's Corner_Spacing on M3
+# was between net57111 and net74707 at (77.427, 254.244) um (top-eco-2), and
+# a new layout starts with none until its routing check has run.
+set eco_reroute_nets {}
+set eco_marker_points {}
 set eco_marker_window 20.0
 
 # FINISH
