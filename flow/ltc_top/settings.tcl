@@ -56,15 +56,36 @@ set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
 
 # POWER
-# Straps: M5 and M6 for the rows, M7 down onto the partitions' M6 pins and
-# the SRAM straps, M8 and M9 as the mesh under the bumps. Each rail's bumps
-# stand 40 um apart over the whole die, and the northwest region's M8 and M9
-# straps are doubled in width over the SRAMs (doc/floorplan.rst).
-set rail_strap_pitch 10.8
+# Straps: M5 and M6 for the rows, M7 down onto the partitions' M6 pins, M8
+# and M9 as the mesh under the bumps. Each rail has a 16 um bump every 40 um
+# in both directions. The SRAM columns draw about 35 W/mm2 under their own
+# outline, so M8 runs at 5 um a rail, close enough that the M7 straps over a
+# column reach it within a few microns, and M9 at 20 um a rail, so that a
+# strap of each rail passes within 10 um of every column (doc/floorplan.rst).
+# M8 straps stay at 1.5 um, inside the kit's largest M8 width of 2 um.
+set m5_strap_pitch 2.7
+set m5_strap_width 0.12
+set m6_strap_pitch 10.8
 set m7_strap_pitch 10.8
+set m8_strap_pitch 5.0
+set m8_strap_width 1.5
+set m9_strap_pitch 20.0
+set m9_strap_width 8.0
+set m9_strap_offset 2.2
 set bump_pitch 40.0
-set mesh_strap_width 1.6
-set northwest_strap_width 3.2
+# Bump rows and columns: which of each rail's M8 and M9 straps, counted from
+# the south and the west, carry them. The M9 offset and the columns put a
+# VDD bump 2 um west of the middle of the east crossing column and a VSS
+# bump 12 um west of it, as close as the notch edge allows.
+set bump_row_phase {VDD 2 VSS 6}
+set bump_column_phase {VDD 1 VSS 0}
+# SRAM straps: seven M5 straps across each macro, one of each rail beside
+# the middle, where the drop analysis takes the pins' current; M7 straps
+# stand over the M5 straps, so that M6 only joins them.
+set sram_m5_pitch 2.09
+set sram_m5_width 0.504
+set sram_m6_pitch 4.32
+set sram_m7_width 0.544
 
 # SCAN
 set scan_in_bus scan_in_top
@@ -170,33 +191,39 @@ set route_iterations 64
 set antenna_rounds 3
 
 # ECO
-# Fixes on the routed top for the misses of its first whole sign-off run
-# (run top-cts-5): a buffer at every port, as in the partition; scan_mode
-# and scan_en, which case analysis holds, repeated to their loads; and a
-# buffer of their own for registers whose clock pin sees an edge slower than
-# sign-off's limit at TT on the extracted wires. The limit here is
-# sign-off's 60 ps less 5 ps for the difference between the flow's
-# extraction and sign-off's, which has not been measured.
-set eco_port_buffer BUFx4_ASAP7_75t_L
-set eco_held_inputs {scan_mode scan_en}
-# Slew and capacitance margin (%) of the ECO's design repair. At the global
-# route stage's 25% it found 9,763 nets on the extracted wires and buffered
-# 9,728 of them, far more than the 42 pins that sign-off found over the
-# limit, each one more net to route again.
-set eco_slew_margin 5
+# Fixes on the routed top for the misses of its recorded sign-off run
+# (top-vt-1). Extracted wires of the detailed route time every net that no
+# edit touches.
+set eco_parasitics 7_route
+# SLVT on the paths still under this setup slack (ps) at SS, in the rounds
+# and up to the share that the REPAIR section sets
+set eco_vt_swap_slack 0
 # Hold misses that repair leaves take a delay cell at the register's pin,
-# at most this many rounds, while the pin's setup slack is at least the
-# reserve (ps): at SS the cell costs about twice what it gives at FF.
+# at most this many rounds, while the pin's setup slack keeps the reserve
+# (ps). A delay cell costs about twice at SS what it gives at FF, which is
+# the ratio that the shift steps hold each endpoint's repair to against its
+# setup slack in mode func.
 set eco_hold_cell HB2xp67_ASAP7_75t_L
 set eco_hold_rounds 4
-set eco_hold_setup_reserve 60
-# The route step also routes again the nets of cells within this reach (um)
-# of a new or moved cell in its row, and tries the route this many times.
-set eco_neighbour_reach 1.0
-set eco_route_attempts 3
-set eco_clock_slew_corner TT
-set eco_clock_slew_limit 55
-set eco_clock_split_buffer BUFx4_ASAP7_75t_L
+set eco_setup_reserve 60
+set eco_hold_cost_ratio 2.0
+# The func step lists the endpoints under this setup slack (ps) at SS
+set eco_func_setup_bound 300
+# Sites kept free on each side of a new cell while it is legalized
+set eco_padding 1
+# Nets beyond the touched ones that an edit step may leave without wires
+set eco_max_lost_nets 20
+# Port nets whose pin lies within this reach (um) of a net to be routed are
+# routed again where their wiring reaches the pin by a via alone
+set eco_port_reach 20.0
+# Nets at markers that sign-off's routing check found and the router's own
+# check did not, and the window (um) of the router's check on each point
+# after the route. They belong to one layout: top-vt-1's Corner_Spacing on M3
+# was between net57111 and net74707 at (77.427, 254.244) um (top-eco-2), and
+# a new layout starts with none until its routing check has run.
+set eco_reroute_nets {}
+set eco_marker_points {}
+set eco_marker_window 20.0
 
 # FINISH
 set fill_cells {}
