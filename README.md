@@ -10,18 +10,29 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 ![routed ltc_top](runs/ltc_top_routed.png)
 
 The design is not signed off. The partition is routed to GDS and its whole sign-off run
-gives `SIGNOFF PASS` (port-rt-5). The top is routed to GDS with no router violation, and its
-whole recorded sign-off run in both modes at SS, TT and FF (top-vt-1) passes 23 checks, DRC,
-LVS, the grid, placement, power, crossings, the bench, coverage and mutants among them, leaves
-timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`, and
-fails on one M3 corner spacing in the routing and on the partition's GDS, streamed again in
-that run's build folder, which no partition run had yet judged; the partition's whole run on
-that GDS then passed, and the top's `levels` check with it.
-The merge's round-robin pointer now moves from registers a cycle later, and a stage after
-repair gives the failing paths SLVT cells (16.1% of the top's cells): setup at SS went from
--326.0 ps over 2,890 endpoints (top-cts-5) to -408.8 ps over 1,306, the worst now on two
-synchronizer inputs that the shift stage's hold repair delayed. The trunk misses its targets
-by far on this outline.
+gives `SIGNOFF PASS` (port-rt-5). The last routed top (top-vt-1) passes 23 checks of its whole
+recorded sign-off run in both modes at SS, TT and FF, DRC, LVS, the grid, placement, power,
+crossings, the bench, coverage and mutants among them, and leaves timing, clock slew,
+electrical limits, IR drop and one M3 corner spacing open, each listed in `signoff/pending`.
+
+Since that run, each part of the closure has been built and judged short of a new routed top:
+
+- The core_clk trunk is redesigned to end 490 um from the root, with the far partitions'
+  gates at its east end driving gated lines, and each port's spine registers on a free line
+  beside its partition's (floorplan notes). On the placed top (top-cts-6) the gate outputs
+  read 322 to 363 ps and the insertion 780 ps at SS on the placement estimate, against 461 to
+  683 ps and 975 ps routed before; the targets are still missed, and the wire rule's gain
+  comes only with routing.
+- After the SLVT stage on that placement, setup at SS reads -61.0 ps on 232 endpoints
+  (top-vt-1 read -159.9 ps at the same stage).
+- Mode shift drops the hold check of the crossings between functional domains, with a
+  four-state scan shift run as its proof, and the shift stage no longer delays a crossing.
+- A new power grid reads 1.32% and 1.22% of drop on the top's rails in the ir check on the
+  last routed database (top-ir-1, estimate), against 10.0% and 11.18%.
+- The ECO stage on the routed top is in the chain and its incremental route completes
+  (top-eco-2).
+- The merge holds three records a port, and every bench run inside the specification's
+  envelope reads 0 records lost.
 
 ## Targets and results
 
@@ -31,68 +42,70 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +25.9 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off; the merge about -95 ps) | port-rt-5, top-vt-1 |
+| core_clk period | 889 ps | partition WNS +25.9 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off), -61.0 ps (232 endpoints) after the SLVT stage on placement estimates | port-rt-5, top-vt-1, top-cts-6 |
 | pclk period | 1000 ps | partition WNS +179.9 ps routed; top +327.9 ps routed | port-rt-5, top-vt-1 |
-| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate) | top-vt-1 |
-| hold at FF | 0 | partition +10.0 ps in mode func, +4.7 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) | port-rt-5, top-vt-1 |
+| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); -7.9 ps after the SLVT stage on placement estimates | top-vt-1, top-cts-6 |
+| hold at FF | 0 | partition +10.0 ps in mode func, +4.7 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO | port-rt-5, top-vt-1, top-eco-2 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
-| top's own cells | about 15,000 (locked plan 30,000, limit 45,000) | 42,876 without buffers and ties at synthesis | top-pl-9 |
+| top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them) | top-cts-6 |
 | partition utilization | 58% | 57.6% routed | port-rt-5 |
 | channels between partitions | at most 10 um | 8.208 um | top-pl-9 |
 | partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 191.8 ps mean, skew 15.9 ps; pclk 131.2 ps mean, skew 17.2 ps | port-rt-5 |
-| gate output arrival | 230 to 270 ps | 461.1 to 683.0 ps routed (open) | top-vt-1 |
-| core_clk insertion, block skew | 590 ps, 100 ps | 975.0 ps, 202.1 ps routed (open) | top-vt-1 |
+| gate output arrival | 230 to 270 ps | 461.1 to 683.0 ps routed; 322.3 to 362.8 ps on the placed new trunk, estimate without the wire rule (open) | top-vt-1, top-cts-6 |
+| partition pin arrival | plan 330 to 345 ps | 471.4 to 493.1 ps on the placed new trunk (open) | top-cts-6 |
+| core_clk insertion, block skew | 590 ps, 100 ps | 975.0 ps, 202.1 ps routed; 779.6 ps, 115.1 ps placed on the new trunk (open) | top-vt-1, top-cts-6 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
 | SLVT share | at most 35% | 0.0% in the partition, 16.1% at the top, 2.9% over the block, routed | port-rt-5, top-vt-1 |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%; top 11.1% on VSS at the crossing SRAMs, fed at the bumps (estimate, open) | port-rt-5, top-eco-1 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%; top 11.18% routed, 1.32% VDD and 1.22% VSS with the new grid laid over that database (estimate) | port-rt-5, top-vt-1, top-ir-1 |
 | DRC and LVS | clean | both levels clean; top routed with 0 router violations | port-rt-5, top-vt-1 |
 | scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 252 to 294; all 296 shift through the routed top in simulation (final netlists) | port-rt-5, top-pl-9, top-vt-1 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
+| records lost within rate | 0 inside the merge envelope | 0 (`registers`, `short_burst`, `three_ports`) | bench runs inside the envelope |
 | coverage | 90% of lines and branches | top 98.6% and 96.8%, partition 99.4% and 97.8% | `signoff run --only coverage`, port-rt-5 |
 
 The bench passes all twelve runs at both levels. The mutant checks pass: the partition's
-catches 28 of 30 (17 of 20 in control logic, port-rt-5), the top's 26 of 30 (14 of 20, exactly
-at the bar of 70%), in the CI steps `ci-bench-port` and `ci-bench-top`. The project's own checks
+catches 28 of 30 (17 of 20 in control logic), the top's 26 of 30 (15 of 20) on the merge with
+its three-entry ring, in the CI steps `ci-bench-port` and `ci-bench-top`. The project's own checks
 (`make checks`, `make target-checks`) are described in `doc/verification.rst`, and
 `make signoff` runs both levels to their hand-off, the sign-off command on each, the trunk
 report and those checks.
 
 ## What is open
 
-Every miss of the top's whole sign-off run stands in `signoff/pending` with its figure and cause,
-and the own checks' misses under keys without a colon (`doc/verification.rst`,
-`runs/top-vt-1.rst`, `runs/top-eco-1.rst`).
+Every miss of the top's last whole sign-off run stands in `signoff/pending` with its figure and
+cause, and the own checks' misses under keys without a colon (`doc/verification.rst`,
+`runs/top-vt-1.rst`, `runs/top-cts-6.rst`, `runs/top-eco-2.rst`).
 
-- Setup at the top, routed (top-vt-1): -408.8 ps at SS over 1,306 endpoints. The worst are the
-  synchronizer inputs `u_port0/link_active` and `u_port1/link_active` into `u_link_sync`: in mode
-  shift the core_clk trunk reaches them about 930 ps after `scan_clk` and the pclk trees about
-  250 ps, so the shift stage's hold repair put nine delay cells on them, which break their
-  data-only bound of 889 ps in mode func. Then `cfg_out_ready` into the configuration output
-  registers (-272.8 ps, behind a hold delay cell), `axi_wready` into the crossing SRAMs' read
-  enables on `mem_clk` (-170.5 ps, the SRAMs' clock pins reached before the registers'), and
-  the long hops from the spine ports across the die; the merge's own worst is about -95 ps.
-- Hold: 55 endpoints in mode func at FF (`cfg_in_data` into the decoder, -33.5 ps) and 43 in
-  mode shift at FF (the synchronizer inputs, -57.1 ps).
-- The trunk targets: gate outputs 461.1 to 683.0 ps against 230 to 270, insertion 975.0 ps
-  against 590 and block skew 202.1 ps against 100; `mem_clk` insertion 369.6 ps against 350 and
-  skew 146.8 ps against 80. The farthest partition gate stands about 830 um of trunk from the
-  west-edge root, because the routed partition is 92.88 um wide where the plan had 66, and every
-  tree is held back to the latest leaf. The outline cannot meet these targets as planned.
-- Electrical limits: 268 ports meet logic with no buffer, and the merge gate's tree root sees
-  358.7 ps of slew against 320 ps. `scan_mode` is now repaired.
-- Static IR drop at the top reads about 11% at the crossing SRAMs with the bumps of the plan as
-  sources; the loss points to the grid over the crossing SRAM columns.
-- Routing: one M3 corner spacing between two nets of the routed top (77.427, 254.244 um), which
-  the detailed router's own check did not report.
-- The ECO stage for the routed top is not in the chain: its detailed route did not complete
-  (top-eco-1).
-- Flat timing in mode shift misses hold by up to 444.9 ps at SS on 817 endpoints, the worst from
-  each partition's pclk FIFO storage into its core_clk read registers' D pins, which a scan flop
-  does not select while shifting (`flat-timing.ltc_top`).
-- Under bursts from several ports the merge drops some records below the memory's rate
-  (0.4 to 0.6% in the resync run at about 1.9 records/ns); a third FIFO entry a port would
-  cost about 3,000 to 4,000 cells (`doc/spec.rst`).
+- No top has been routed on the new trunk, the new grid, the port buffers and the merge's
+  three-entry rings together. The global route of top-cts-6 (on the old grid) had not finished
+  when this was written, and the partition still carries port-rt-5's shift stage, built before
+  its shift constraints gained the crossing exception. The next step is a clean rebuild of both
+  levels and a whole sign-off run.
+- The trunk targets: on the placement estimate a trunk stretch costs about 47 ps per 100 um at
+  SS against the plan's 28 ps, so the gate outputs (322 to 363 ps), the partition pins (471 to
+  493 ps) and the insertion (780 ps) miss, and the block skew (115 ps) comes from the free taps'
+  own trees and the window SRAMs' early clock pins. The wire rule's lower resistance is not in
+  the estimate, so the budget is to be checked on the routed trunk.
+- `mem_clk` insertion and skew (281 to 430 ps at SS on the placed top): the AXI writer's
+  registers are placed across the northwest region, up to 220 um from the root at the notch.
+- Setup classes after the SLVT stage (top-cts-6, placement estimates): `axi_wready` into the
+  AXI writer and the crossing SRAMs' read enables, `buffer_discard` into the merge's hold
+  registers, the spine's record stages into the merge, and `cfg_out_ready` into the
+  configuration outputs. The routed top-vt-1 also missed on the long hops from the spine ports.
+- Hold after the ECO on top-vt-1: five endpoints in mode func at FF (-2.2 ps) and three in mode
+  shift at FF (-22.7 ps), and the ECO's hold cells on six `cfg_in_data` inputs cost them 50 to
+  76 ps of setup, for a reason not found (top-eco-2).
+- The merge's envelope adds a bound of four records in any core_clk cycle to the 4N + B form,
+  so the resync run, whose bursts reach 13 records a cycle, is outside it and still loses 4
+  records at about 1.9 records/ns; a four-entry ring loses none there but puts the top's cells
+  over the limit. B = 160 is exercised only by the merge's unit bench, since no top run can
+  offer more than 4N while staying at four records a cycle.
+- Electrical limits and clock pin slew are not judged on a layout with the port buffers yet.
+- The top's IR analysis gives the partitions no current, and sign-off counts a partition's own
+  power only when the `levels` check passes.
+- Timing views of the top's Liberty are not byte-reproducible (the same lines come in another
+  order), so the `rebuilt` check cannot hold them.
 
 ## RTL freeze
 
