@@ -104,8 +104,8 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
 - Electrical limits and clock pin slew are not judged on a layout with the port buffers yet.
 - The top's IR analysis gives the partitions no current, and sign-off counts a partition's own
   power only when the `levels` check passes.
-- Timing views of the top's Liberty are not byte-reproducible (the same lines come in another
-  order), so the `rebuilt` check cannot hold them.
+- The Liberty views are not byte-reproducible: two sessions on one database wrote the same
+  lines in another order.
 
 ## RTL freeze
 
