@@ -110,3 +110,6 @@ Not run or not finished
 Global route started at 8 threads and, beside it, a copy without the wide rule at 4 threads;
 neither had finished when this record was written (below). No detailed route, no extraction,
 no sign-off run on this layout.
+
+``runs/ltc_top_placed.png`` is this run's detailed placement (``flow/picture.py`` on the DEF of
+``4_place.odb``), with the partitions drawn from their abstract.
