@@ -42,14 +42,17 @@ proc clock_buffer {name master_name x y input_net} {
 }
 
 # Buffers every trunk_spacing um along a path that runs east or west first
-# and then north or south, the last one at the far end. The output net of
-# the last buffer is returned.
-proc trunk_wire {name from to input_net} {
+# and then north or south, the last one at the far end, or count buffers
+# evenly where a count is given. The output net of the last buffer is
+# returned.
+proc trunk_wire {name from to input_net {count ""}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set across [expr {abs($x1 - $x0)}]
   set length [expr {$across + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / $::trunk_spacing - 1e-6)))}]
+  if {$count eq ""} {
+    set count [expr {max(1, int(ceil($length / $::trunk_spacing - 1e-6)))}]
+  }
   set net $input_net
   for {set step 1} {$step <= $count} {incr step} {
     set distance [expr {$length * $step / $count}]
@@ -405,23 +408,8 @@ puts [format "trunk: %d trim buffers, gate clock pins from %.1f to %.1f ps late 
 # runs along the gated line with the same buffers to the partition's pin,
 # so that both sides of the partition boundary share their route.
 proc line_wire {name from to count input_net} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set across [expr {abs($x1 - $x0)}]
-  set length [expr {$across + abs($y1 - $y0)}]
-  set net [clock_buffer ${name}_0 $::trunk_buffer $x0 $y0 $input_net]
-  for {set step 1} {$step <= $count} {incr step} {
-    set distance [expr {$length * $step / $count}]
-    if {$distance <= $across} {
-      set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $distance}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($distance - $across)}]
-    }
-    set net [clock_buffer ${name}_$step $::trunk_buffer $x $y $net]
-  }
-  return $net
+  set net [clock_buffer ${name}_0 $::trunk_buffer {*}$from $input_net]
+  return [trunk_wire $name $from $to $net $count]
 }
 proc line_count {from to} {
   set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
