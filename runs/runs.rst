@@ -10,6 +10,16 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-cts-6   ``ltc_top``   SLVT stage;     -61.0 core_clk;   -5,125 core_clk;    +10.0 FF  n/a     n/a  115,578 um2 cells
+                          global route    -7.9 mem_clk      -15 mem_clk         func                   without fillers,
+                          not finished                                                             11.8% SLVT
+                          (new trunk)
+top-ir-1    ``ltc_top``   ir check only,  n/a               n/a                 n/a       n/a     n/a  top-vt-1 with the
+                          new grid on                                                              new grid: VDD
+                          top-vt-1                                                                 1.32%, VSS 1.22%
+top-eco-2   ``ltc_top``   ECO routed,     -409.1 core_clk   -32.9 ns all        -2.2 FF,  n/a     0    +166 hold cells,
+                          final (sign-                                          -22.7               18.0% SLVT
+                          off slack)                                            shift FF
 top-vt-1    ``ltc_top``   routed, GDS,    -408.8 core_clk;  -32,693 core_clk;   -33.5 FF  0       0    11,662 um2 cells
                           SIGNOFF FAIL    -170.5 mem_clk    -7,486 mem_clk      -57.1                  at global route,
                           (sign-off                                             shift FF               16.1% SLVT
