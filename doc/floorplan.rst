@@ -389,7 +389,7 @@ database is gone, so the cause of that reading was not found.
 
 The plan's budget counts 28 ps per 100 um of trunk. On the placement estimate, which takes
 every clock wire at the default M6 width, a stretch of 122 um costs 55 to 60 ps at SS with
-the derate, about 47 ps per 100 um, so the gate clock pins read 322 to 363 ps and the partition
+the derate, about 47 ps per 100 um, so the gate outputs read 322 to 363 ps and the partition
 pins 471 to 493 ps at SS (run top-cts-6). The wider wires halve the resistance once routed, and
 the routed trunk's cost is the figure that the budget is checked against.
 
