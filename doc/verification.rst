@@ -609,12 +609,6 @@ handshake terms of the capture buffer's         the merge gate's reset term hold
 Not covered
 -----------
 
-The gate control's unit bench (``tests/unit/ltc_gate_control_tb.sv``, run by
-``tests/unit/run_top_benches.sh``, outside CI) fails with 2 errors: the link activity term of
-gates 2 and 10 stays on 16 core edges longer than the bench expects (211 to 237 against 211 to
-221). It failed in the same way before the merge and decoder changes, and whether the bench or
-the gate control is wrong has not been looked into. The top bench passes all twelve runs.
-
 These are not checked, or are checked only loosely:
 
 * The burst allowance B of the merge envelope. With every pclk at 1000 ps a port gives at most

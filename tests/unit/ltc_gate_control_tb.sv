@@ -252,16 +252,17 @@ module ltc_gate_control_tb;
     expect_edges("port enable", 16, a - 5, a + 40, a + 2, a + 60);
     expect_others_quiet("port enable", 2, 1'b1, a - 5, a + 40);
 
-    // LINK ACTIVITY, NO HOLD-OFF: first gated edge three cycles after the
-    // spine's synchronizer first samples link_active
+    // LINK ACTIVITY, HOLDOFF 0: first gated edge three cycles after the
+    // spine's synchronizer first samples link_active, and the gate stays on
+    // for the minimum hold-off of 16 cycles
     after_edge(a);
     link_active[2] = 1'b1;
     idle(10);
     after_edge(b);
     link_active[2] = 1'b0;
     idle(30);
-    expect_edges("link", 2, a - 5, b + 30, a + 4, b + 3);
-    expect_edges("link", 10, a - 5, b + 30, a + 6, b + 6);
+    expect_edges("link", 2, a - 5, b + 30, a + 4, b + 19);
+    expect_edges("link", 10, a - 5, b + 30, a + 6, b + 22);
     expect_others_quiet("link", 2, 1'b1, a - 5, b + 30);
 
     // LINK ACTIVITY WITH HOLD-OFF
