@@ -107,9 +107,16 @@ into the configuration outputs (31, -99 ps).
 Not run or not finished
 -----------------------
 
-Global route started at 8 threads and, beside it, a copy without the wide rule at 4 threads;
-neither had finished when this record was written (below). No detailed route, no extraction,
-no sign-off run on this layout.
+Global route started at 8 threads and, beside it, a copy of the same database without the
+wide rule at 4 threads. Both spent most of their time in congestion rounds on one thread (the
+first at round 33 of 50 after 68 minutes, the copy at round 21 after 30), and neither had
+finished when this record was written, so whether the wide rule or the larger merge makes the
+congestion is not known. No detailed route, no extraction and no sign-off run were made on
+this layout.
+
+A clean rebuild of both levels on the same commit's successors (new power grid, the
+partition's shift constraints, the ECO stage in the chain) was started in a build folder of
+its own afterwards.
 
 ``runs/ltc_top_placed.png`` is this run's detailed placement (``flow/picture.py`` on the DEF of
 ``4_place.odb``), with the partitions drawn from their abstract.
