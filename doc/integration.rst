@@ -224,8 +224,10 @@ The block has one supply, ``VDD``, and its ground, ``VSS``. M8 and M9 form a mes
 whole L, with 1.6 um straps and one strap of each rail every 40 um, widened to 3.2 um over the
 SRAMs in the northwest region. The bumps stand where a rail's M9 and M8 straps cross inside the
 L, as ``flow/ltc_top/bumps.tcl`` lists them: 16 um pads with 40 um pitch on each rail, ``VDD``
-at (11.08 + 40 m, 11.08 + 40 n) um and ``VSS`` at (31.08 + 40 m, 31.08 + 40 n) um, 142 of
-``VDD`` and 130 of ``VSS``. The sign-off IR analysis feeds each rail at those bumps.
+at (43.28 + 40 m, 12.33 + 40 n) um and ``VSS`` at (13.28 + 40 m, 34.83 + 40 n) um inside the L,
+136 of ``VDD`` and 135 of ``VSS``. The columns put a ``VDD`` bump 2 um and a ``VSS`` bump 12 um
+west of the middle of the east crossing SRAM column. The sign-off IR analysis feeds each rail at
+those bumps (``signoff/ltc_top.toml``, written by ``make ltc_top-bump-sources``).
 
 Static IR drop is at most 2% of the supply per rail inside the block, 0.4% in a partition and
 1.6% at the top, because the drops of the two levels add. The drop from the supply to the
@@ -263,9 +265,12 @@ The chip cannot yet rely on the following (top-vt-1, each listed in ``signoff/pe
   975.0 ps against 590 ps and block skew 202.1 ps against 100 ps. ``mem_clk`` insertion is 369.6
   ps against 350 ps and its skew 146.8 ps against 80 ps. The enable slack is met at every gate
   at SS and FF.
-* Static IR drop at the top reads 11.18% on ``VSS`` and 10.0% on ``VDD`` at the crossing SRAMs
-  against 1.6% (estimate). The partition reads 0.28% (port-rt-5).
+* Static IR drop at the top read 11.18% on ``VSS`` and 10.0% on ``VDD`` at the crossing SRAMs
+  against 1.6% (estimate). The grid and bumps above, laid over that routed database, read 1.32%
+  and 1.22% in the sign-off ir check (top-ir-1, estimate), but no layout has yet been routed on
+  them. The partition reads 0.28% (port-rt-5).
 * 268 ports meet logic with no buffer between, one M3 corner spacing in the routing, and clock
-  pin slew up to 194.7 ps at TT on 44 window bank registers.
+  pin slew up to 194.7 ps at TT on 44 window bank registers. The flow now buffers every port
+  at its pin, which no routed layout carries yet.
 * Capture-mode constraints and test patterns, as above.
 * The SRAMs' typical-only views, and so every figure marked as an estimate.
