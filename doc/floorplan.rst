@@ -384,8 +384,10 @@ The wire rule was dropped after run top-cts-4, where the global router was read 
 about 200 tracks of use in every gcell that a trunk net crossed. A global route of the placed
 top with the rule on M6 and M7 (270 trunk and line nets, 4,300 um) and again on M5 to M7
 raised the demand by about 10,000 track-gcells in all, about what twice the width and spacing
-cost on that length, so the count of top-cts-4 was not seen again (run top-cts-6). Its
-database is gone, so the cause of that reading was not found.
+cost on that length. On the shift-stage database of run top-cts-6 the count of top-cts-4 came
+back on one net alone, the first stretch of port 6's gated line, at a usage of 200 in every
+gcell along it against a capacity of 21, while the other 143 nets on the rule read normally.
+Why the router counts that net so was not found.
 
 The plan's budget counts 28 ps per 100 um of trunk. On the placement estimate, which takes
 every clock wire at the default M6 width, a stretch of 122 um costs 55 to 60 ps at SS with

@@ -36,9 +36,30 @@ twice on M6 and M7                367,010      5,392,087    7,673
 twice on M5 to M7                 364,470      5,394,950    7,660
 ================================  ===========  ===========  ==============
 
-The rule costs about 10,000 track-gcells over all layers, not 200 tracks a gcell, so the
-reading of top-cts-4 was not seen again. Its database is gone and its cause was not found.
-The rule is back on M6 and M7.
+Over all nets the rule costs about 10,000 track-gcells, what twice the width and spacing
+should. The rule is back on M6 and M7.
+
+The same route without congestion rounds on this run's own shift-stage database, with its
+congestion report binned by place, showed the reading of top-cts-4 again on one net alone: the
+first stretch of port 6's gated line (``gline_port6_0_clk``, 120 um on the lane at y 163.4 um)
+reads a usage of 200 in every gcell along it, against a capacity of 21, and that net makes
+about 1,800 of the overflow. The other 143 nets on the rule, port 7's first stretch of the same
+shape among them, read normally. Giving the rule explicit layers below M6 changed nothing. Why
+the router counts that one net so was not found.
+
+=================================  ========  ========  ========  ========
+shift-stage database, no rounds    M2 ovf    M4 ovf    all ovf   usage 200
+=================================  ========  ========  ========  ========
+rule on the 144 trunk and lines    3,940     8,717     15,086    192 gcells
+no rule                            3,511     7,507     13,255    0
+=================================  ========  ========  ========  ========
+
+Without the rule the overflow still starts from 13,255, against about 5,449 on top-vt-1, and
+it lies in the northwest region: 4,022 around (200 to 250, 200 to 250) um at the crossing
+columns and the merge's input band, and 4,146 around (50 to 100, 200 to 300) um at the foot of
+the window columns, with a few hundred in the strip under the partitions where the port
+buffers stand. The merge's three-entry rings (6,000 more cells) are the likely cause there,
+which the next placement has to make room for.
 
 Trunk on the placement estimate
 -------------------------------
@@ -108,11 +129,10 @@ Not run or not finished
 -----------------------
 
 Global route started at 8 threads and, beside it, a copy of the same database without the
-wide rule at 4 threads. Both spent most of their time in congestion rounds on one thread (the
-first at round 33 of 50 after 68 minutes, the copy at round 21 after 30), and neither had
-finished when this record was written, so whether the wide rule or the larger merge makes the
-congestion is not known. No detailed route, no extraction and no sign-off run were made on
-this layout.
+wide rule at 4 threads. Both spent most of their time in congestion rounds on one thread, and
+both were stopped once the routes without rounds above had shown where the overflow lies (the
+first at round 33 of 50 after 68 minutes, the copy at round 21). No detailed route, no
+extraction and no sign-off run were made on this layout.
 
 A clean rebuild of both levels on the same commit's successors (new power grid, the
 partition's shift constraints, the ECO stage in the chain) was started in a build folder of
