@@ -78,10 +78,15 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
 `runs/top-vt-1.rst`, `runs/top-cts-6.rst`, `runs/top-eco-2.rst`).
 
 - No top has been routed on the new trunk, the new grid, the port buffers and the merge's
-  three-entry rings together. The global route of top-cts-6 (on the old grid) had not finished
-  when this was written, and the partition still carries port-rt-5's shift stage, built before
+  three-entry rings together. The global route of top-cts-6 (on the old grid) was stopped in
+  its congestion rounds, and the partition still carries port-rt-5's shift stage, built before
   its shift constraints gained the crossing exception. The next step is a clean rebuild of both
   levels and a whole sign-off run.
+- Global route of top-cts-6 starts from 13,255 overflow without congestion rounds (about
+  5,449 for top-vt-1), in the northwest region around the crossing columns, the merge's input
+  band and the foot of the window columns, where the merge's larger rings now stand. With the
+  wire rule, one line net (`gline_port6_0_clk`) reads 200 tracks of use in every gcell along it
+  against a capacity of 21, for a reason not found; the other 143 nets on the rule read normally.
 - The trunk targets: on the placement estimate a trunk stretch costs about 47 ps per 100 um at
   SS against the plan's 28 ps, so the gate outputs (322 to 363 ps), the partition pins (471 to
   493 ps) and the insertion (780 ps) miss, and the block skew (115 ps) comes from the free taps'
