@@ -10,6 +10,12 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-cts-7   ``ltc_top``   trees (clean    -265.9 core_clk;  -161,237 core_clk;  not run   n/a     n/a  new power grid,
+                          rebuild, new    -156.0 mem_clk    -45,962 mem_clk                            insertion 781.1 ps
+                          grid)
+port-rt-6   ``ltc_port``  routed, GDS,    +18.3 core_clk;   0                   +9.6 FF   0       0    6,632 um2 cells,
+                          27 checks pass  +178.6 pclk                           +4.6                   57.4%
+                          (clean)                                               shift FF
 top-cts-6   ``ltc_top``   SLVT stage;     -61.0 core_clk;   -5,125 core_clk;    +10.0 FF  n/a     n/a  115,578 um2 cells
                           global route    -7.9 mem_clk      -15 mem_clk         func                   without fillers,
                           not finished                                                             11.8% SLVT
