@@ -14,7 +14,9 @@ trees 50 s, repair 139 s, mode shift 96 s, global route 80 s, detailed route 1,8
 Whole sign-off run (``signoff run signoff/ltc_port.toml -j 4``): 27 checks passed, and
 ``record`` failed, as it must after the constraints changed: 14 exceptions covering 465
 endpoints where runs/signoff.csv had 12 and 322, and the new figure
-``bench_records_lost_within_rate``. A run with ``--record`` followed (below).
+``bench_records_lost_within_rate``. The run with ``--record`` that followed (``-j 6``, 20
+minutes) gives ``SIGNOFF PASS ltc_port: 27 passed`` and wrote the partition's rows of
+runs/signoff.csv.
 
 =======================  ===========  ===========
 figure                   port-rt-5    port-rt-6

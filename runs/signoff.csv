@@ -1,19 +1,20 @@
 name,figure,value
 ltc_port,bench_axi_w_beat_pct,100
 ltc_port,bench_pcs_beats_lost,0
-ltc_port,cell_area_um2,6656.31
+ltc_port,bench_records_lost_within_rate,0
+ltc_port,cell_area_um2,6631.65
 ltc_port,core_area_um2,11634.8
 ltc_port,die_area_um2,12112.5
-ltc_port,excepted_endpoints,322
-ltc_port,exceptions,12
-ltc_port,hold_slack_ns,0.004684
+ltc_port,excepted_endpoints,465
+ltc_port,exceptions,14
+ltc_port,hold_slack_ns,0.004627
 ltc_port,max_delays_ns,10.889
 ltc_port,period_ns,0.889
-ltc_port,power_mw,19.6677
-ltc_port,setup_slack_ns,0.025886
+ltc_port,power_mw,19.6319
+ltc_port,setup_slack_ns,0.018332
 ltc_port,synth_cells,40332
 ltc_port,timed_endpoints,35238
-ltc_port,wire_length_um,236563
+ltc_port,wire_length_um,236339
 ltc_top,bench_axi_w_beat_pct,100
 ltc_top,bench_pcs_beats_lost,0
 ltc_top,cell_area_um2,10968.3

@@ -9,8 +9,9 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_top](runs/ltc_top_routed.png)
 
-The design is not signed off. The partition is routed to GDS and its whole sign-off run
-gives `SIGNOFF PASS` (port-rt-5). The last routed top (top-vt-1) passes 23 checks of its whole
+The design is not signed off. The partition is routed to GDS and its whole recorded sign-off
+run gives `SIGNOFF PASS` (port-rt-6, rebuilt from an empty build folder with the shift-mode
+crossing exception). The last routed top (top-vt-1) passes 23 checks of its whole
 recorded sign-off run in both modes at SS, TT and FF, DRC, LVS, the grid, placement, power,
 crossings, the bench, coverage and mutants among them, and leaves timing, clock slew,
 electrical limits, IR drop and one M3 corner spacing open, each listed in `signoff/pending`.
@@ -42,13 +43,13 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +25.9 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off), -61.0 ps (232 endpoints) after the SLVT stage on placement estimates | port-rt-5, top-vt-1, top-cts-6 |
-| pclk period | 1000 ps | partition WNS +179.9 ps routed; top +327.9 ps routed | port-rt-5, top-vt-1 |
+| core_clk period | 889 ps | partition WNS +18.3 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off), -61.0 ps (232 endpoints) after the SLVT stage on placement estimates | port-rt-6, top-vt-1, top-cts-6 |
+| pclk period | 1000 ps | partition WNS +178.6 ps routed; top +327.9 ps routed | port-rt-6, top-vt-1 |
 | mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); -7.9 ps after the SLVT stage on placement estimates | top-vt-1, top-cts-6 |
-| hold at FF | 0 | partition +10.0 ps in mode func, +4.7 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO | port-rt-5, top-vt-1, top-eco-2 |
+| hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO | port-rt-6, top-vt-1, top-eco-2 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them) | top-cts-6 |
-| partition utilization | 58% | 57.6% routed | port-rt-5 |
+| partition utilization | 58% | 57.4% routed | port-rt-6 |
 | channels between partitions | at most 10 um | 8.208 um | top-pl-9 |
 | partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 191.8 ps mean, skew 15.9 ps; pclk 131.2 ps mean, skew 17.2 ps | port-rt-5 |
 | gate output arrival | 230 to 270 ps | 461.1 to 683.0 ps routed; 322.3 to 362.8 ps on the placed new trunk, estimate without the wire rule (open) | top-vt-1, top-cts-6 |
