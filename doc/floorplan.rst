@@ -299,6 +299,16 @@ capture buffer's SRAM-side registers and the AXI W registers, whose pins are jus
 the notch edge, so ``axi_wready`` reaches its 580 load enables within about 30 um. The merge sits
 west of the crossing columns, between them and the window columns.
 
+Both kinds of column stand 32.4 um above the spine, not 4.32 um. Over an SRAM only M6 runs
+east-west, so every wire that meets a pin from the far side of its column, or passes between
+the merge and the channels, takes M6 there. With the columns at the spine, the global route of
+the placed top read 26,811 overflow, nearly all of it over the lowest SRAMs of the window
+columns 2 and 3 and of the west crossing column, where the merge, its input band and the
+windows' data to the spine meet (run top-cts-7). The strip below the columns lets those wires
+pass under them on M2, M4 and M6. A 21.6 um strip read 39,862 after global placement, because
+the merge's input band and the merge moved up with the columns and packed against them, and
+32.4 um read 13,295 there and 10,961 after placement (run top-fp-1).
+
 Every macro keeps a 1.08 um row keep-out (the tap command cuts the rows around it).
 
 Clock cells
@@ -405,7 +415,7 @@ south                ``pcs<i>_*``, ``pclk<i>``, ``pclk<i>_rst_n``,              
                      ``scan_in_port<i>``, ``scan_out_port<i>``, each straight under  partition
                      partition i's pin of the same name                              pin
 west                 ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``,      M4
-                     ``scan_en`` in the spine; ``cfg_*`` beside the decoder;
+                     ``scan_en`` in the spine, ``cfg_*`` above them in the spine;
                      ``scan_in_top``, ``scan_out_top`` beside partition 0
 notch, west edge     W channel: ``axi_wready``, ``axi_wvalid``, ``axi_wlast``,       M6
                      ``axi_wstrb``, ``axi_wdata``

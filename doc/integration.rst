@@ -63,8 +63,9 @@ partition's own pin of the same name, and the other groups as rows beside the lo
 serve. The route stage moves the W channel from M4 to M6 (``route_pin_layers`` in the top's
 settings), because M6 is the only horizontal layer over the crossing SRAM column behind that
 edge. The coordinates of every pin are those of the routed DEF (``build/ltc_top/6_final.def``)
-and of the hand-off LEF. The table gives the ranges of the top-vt-1 route. Bits are not placed
-in index order, so the LEF is the reference for each bit.
+and of the hand-off LEF. The table gives the ranges as placed in run top-fp-1 (the W channel
+before its move to M6, which shifts each pin by less than one M6 track). Bits are not placed in
+index order, so the LEF is the reference for each bit.
 
 ================  =====  =================================================  =====================
 edge              layer  pins                                               position (um)
@@ -73,7 +74,7 @@ west (x = 0)      M4     ``scan_in_top[39:0]``, ``scan_out_top[39:0]``,     y 14
                          in pairs                                           pitch 0.96
 west              M4     ``core_clk``, ``core_rst_n``, ``scan_clk``,        y 174.69 to 178.53,
                          ``scan_mode``, ``scan_en``                         pitch 0.96
-west              M4     ``cfg_in_valid``, ``cfg_in_ready``,                y 236.00 to 268.16,
+west              M4     ``cfg_in_valid``, ``cfg_in_ready``,                y 181.69 to 213.85,
                          ``cfg_in_data[31:0]``, ``cfg_out_valid``,          pitch 0.48
                          ``cfg_out_ready``, ``cfg_out_data[31:0]``
 south (y = 0)     M5     port i: ``pcs<i>_data[127:0]``,                    x 7.065 + 101.088 i
@@ -81,7 +82,7 @@ south (y = 0)     M5     port i: ``pcs<i>_data[127:0]``,                    x 7.
                          ``pcs<i>_block``, ``pclk<i>``, ``pclk<i>_rst_n``,
                          ``scan_in_port<i>``, ``scan_out_port<i>``
                          (32 each)
-notch west edge   M6     ``axi_wready``, ``axi_wvalid``, ``axi_wlast``,     y 219.984 to 358.736,
+notch west edge   M6     ``axi_wready``, ``axi_wvalid``, ``axi_wlast``,     y 248.40 to 387.12,
 (x = 271.296)            ``axi_wstrb[63:0]``, ``axi_wdata[511:0]``          pitch 0.24
 notch south edge  M5     ``mem_clk``, ``mem_rst_n``, AW channel             x 275.296 to 307.936,
 (y = 216)                (``axi_aw*``), B channel (``axi_b*``)              pitch 0.48

@@ -74,12 +74,13 @@ dict for {port inst} $partitions {
 }
 
 # WEST: core_clk and the scan controls at the trunk root in the spine,
-# the configuration stream in the northwest region beside the decoder,
+# the configuration stream above them in the spine's upper half, below the
+# window columns, whose wires would otherwise cross the columns over M6,
 # and the top's chain ends beside partition 0.
 set spine_middle [expr {$spine_bottom + $spine_height / 2}]
 edge_row [port_names {core_clk core_rst_n scan_clk scan_mode scan_en}] west $spine_middle 0.960
 edge_row [port_names {cfg_in_valid cfg_in_ready cfg_in_data* cfg_out_valid cfg_out_ready cfg_out_data*}] \
-  west [expr {$half_height + 20.0}] 0.480
+  west [expr {$spine_middle + 7.0}] 0.480
 set chain_ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_ends "scan_in_top\[$chain\]" "scan_out_top\[$chain\]"
@@ -89,7 +90,7 @@ edge_row $chain_ends west [expr {$south_margin + 10.0}] 0.960
 # NOTCH: the W channel along the west inner edge beside the crossing SRAMs,
 # AW, B, mem_clk and mem_rst_n along the south inner edge near the corner.
 edge_row [port_names {axi_wready axi_wvalid axi_wlast axi_wstrb* axi_wdata*}] \
-  notch_west [expr {$half_height + 4.0}] 0.240
+  notch_west [expr {$half_height + $sram_spine_gap}] 0.240
 edge_row [port_names {mem_clk mem_rst_n axi_awready axi_awvalid axi_awid* axi_awaddr* axi_awlen*
   axi_awsize* axi_awburst* axi_bready axi_bvalid axi_bid* axi_bresp*}] \
   notch_south [expr {$notch_x + 4.0}] 0.480

@@ -35,11 +35,16 @@ set spine_height 79.920
 set spine_density 30
 set macro_halo 1.080
 
-# SRAM columns in the northwest region, pins facing a logic channel
+# SRAM columns in the northwest region, pins facing a logic channel. The
+# columns stand sram_spine_gap um above the spine, so that the channels'
+# wires and the merge's reach the spine and the crossing channel under the
+# columns rather than over them, where only M6 runs east-west: 4.32 um left
+# 10,000 to 20,000 overflow over the window and crossing columns in the global
+# route of the three-entry merge (runs top-cts-6 and top-cts-7).
 set window_west_offset 16.200
 set sram_channel 19.872
 set sram_back_gap 6.048
-set sram_spine_gap 4.320
+set sram_spine_gap 32.400
 set sram_stack_gap 2.160
 set crossing_notch_gap 2.160
 
