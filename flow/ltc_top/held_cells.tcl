@@ -1,7 +1,10 @@
 # SPINE REGISTERS
 # The registers on each partition's north pins are placed in the spine right
 # above their pins, so that the partition's port budgets hold, and are held
-# there while the rest is placed around them.
+# there while the rest is placed around them. Those that drive the partition's
+# inputs count too: left free, port 7's read data return stood beside the
+# window bank, on the northwest region's free tree, and its hop to the pin
+# missed setup by 78 ps (top-cts-7).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -47,7 +50,29 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    # A register that drives an input pin does so through the inverter that
+    # the scan swap put after its QN, so an inverter on the pin's net is
+    # followed back to the register behind it.
+    set candidates {}
     foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lappend candidates $other
+      set driver [$other getInst]
+      if {[regexp {^INV} [[$driver getMaster] getName]] && [$other isOutputSignal]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            foreach behind [[$input getNet] getITerms] {
+              if {[[$behind getMTerm] getName] eq "QN"} {
+                lappend candidates $behind
+              }
+            }
+          }
+        }
+      }
+    }
+    foreach other $candidates {
       set flop [$other getInst]
       set master [[$flop getMaster] getName]
       if {[[$other getMTerm] getName] in {D QN} && [regexp {^(SDF|DFF)} $master]
