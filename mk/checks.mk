@@ -134,6 +134,18 @@ slvt-share:
 lookup-round-trip:
 	@LOOKUP_RTL=$(LOOKUP_RTL) LOOKUP_THREADS=$(CHECK_THREADS) python3 checks/lookup_round_trip.py
 
+# A global route without congestion rounds of one stage's database, with its
+# overflow mapped in 25 um tiles, to judge a floorplan or placement
+PROBE_LEVEL ?= ltc_top
+PROBE_STAGE ?= 4_place
+.PHONY: route-probe
+route-probe:
+	@mkdir -p build/$(PROBE_LEVEL)/reports build/$(PROBE_LEVEL)/logs
+	@PROBE_STAGE=$(PROBE_STAGE) LEVEL=$(PROBE_LEVEL) openroad -no_init -no_splash -threads 1 -exit \
+	  flow/route_probe.tcl > build/$(PROBE_LEVEL)/logs/$(PROBE_STAGE).probe.log 2>&1
+	@grep -A11 'Final congestion report' build/$(PROBE_LEVEL)/logs/$(PROBE_STAGE).probe.log | tail -10
+	@python3 checks/congestion_map.py build/$(PROBE_LEVEL)/reports/$(PROBE_STAGE).probe.rpt
+
 # ============================================================================
 # SIGN-OFF
 # Both levels to GDS with their hand-off views, the sign-off command on each
