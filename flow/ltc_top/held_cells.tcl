@@ -448,3 +448,70 @@ foreach gate [$block getInsts] {
   }
 }
 puts "gate enable terms: $cone_cells cells and $term_count term registers held beside their enable registers"
+
+# WINDOW READ DATA REGISTERS
+# Each window's read data register and its bank select stand on the pin
+# side of its two banks, between them. Left free, the placer pulled them
+# towards the port's spine registers, one window's up to 600 um away, so the
+# SRAM's clock-to-output took the long hop and the window gate's line ran
+# after its registers (1.0 ns of insertion on the window 6 tree, run top-fp-1).
+set window_count 0
+foreach bank0 [$block getInsts] {
+  if {![regexp {^u_window(\d)\.u_bank0\.u_ram$} [string map {\\ {}} [$bank0 getName]] -> port]} {
+    continue
+  }
+  set bank1 [$block findInst "u_window$port.u_bank1.u_ram"]
+  set box0 [$bank0 getBBox]
+  set box1 [$bank1 getBBox]
+  set step [expr {round(($sram_channel / 4) * $units)}]
+  if {[$bank0 getOrient] eq "R0"} {
+    set x [expr {[$box0 xMin] - round($macro_halo * $units) - $step}]
+  } else {
+    set x [expr {[$box0 xMax] + round($macro_halo * $units) + $step}]
+  }
+  set y [expr {([$box0 yMax] + [$box1 yMin]) / 2}]
+  set registers {}
+  foreach iterm [$bank0 getITerms] {
+    if {![string match rdata_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set mux [$load getInst]
+      if {$mux eq $bank0 || ![$load isInputSignal]} {
+        continue
+      }
+      foreach out [$mux getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$out getNet] getITerms] {
+          set flop [$sink getInst]
+          if {[[$sink getMTerm] getName] eq "D" && [regexp {^(SDF|DFF)} [[$flop getMaster] getName]]
+              && $flop ni $registers} {
+            lappend registers $flop
+          }
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string first "u_window$port.select_q" [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] < 64} {
+    error "window $port: found [llength $registers] read data registers"
+  }
+  foreach flop $registers {
+    if {[$flop getPlacementStatus] eq "LOCKED"} {
+      continue
+    }
+    lassign [nearest_site $x $y [[$flop getMaster] getWidth] 20] site_x site_y orient
+    $flop setOrient $orient
+    $flop setLocation $site_x $site_y
+    $flop setPlacementStatus LOCKED
+    lappend held $flop
+    incr window_count
+  }
+}
+puts "window read data: $window_count registers held beside their banks"
