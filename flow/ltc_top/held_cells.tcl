@@ -480,11 +480,11 @@ foreach bank0 [$block getInsts] {
       if {$mux eq $bank0 || ![$load isInputSignal]} {
         continue
       }
-      foreach out [$mux getITerms] {
-        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+      foreach mux_pin [$mux getITerms] {
+        if {![$mux_pin isOutputSignal] || [$mux_pin getNet] eq "NULL"} {
           continue
         }
-        foreach sink [[$out getNet] getITerms] {
+        foreach sink [[$mux_pin getNet] getITerms] {
           set flop [$sink getInst]
           if {[[$sink getMTerm] getName] eq "D" && [regexp {^(SDF|DFF)} [[$flop getMaster] getName]]
               && $flop ni $registers} {
