@@ -148,9 +148,9 @@ dict for {key inst} $windows {
     continue
   }
   set box [$inst getBBox]
-  set column [expr {$port % 4}]
-  # Two columns share a channel, so each gate keeps to its own half.
-  if {$column % 2} {
+  # Each gate stands on its column's pin side, in its own half of a shared
+  # channel.
+  if {[$inst getOrient] eq "R0"} {
     set x [expr {[microns [$box xMin]] - $sram_channel / 4 - 2.0}]
   } else {
     set x [expr {[microns [$box xMax]] + $sram_channel / 4}]

@@ -90,8 +90,11 @@ dict for {key inst} $windows {
   set row [expr {2 * $pair + $bank}]
   set x [lindex $column_x $column]
   set y [expr {$half_height + $sram_spine_gap + $row * ($window_height + $sram_stack_gap)}]
-  # Pins are on the west edge in R0; columns 0 and 2 turn them east (MY).
-  set orient [expr {$column % 2 ? "R0" : "MY"}]
+  # Pins are on the west edge in R0; columns 0, 2 and 3 turn them east (MY).
+  # Column 3's banks take their data from the east, where the read data
+  # mux stood beyond the column with the pins facing west, so every data
+  # bit crossed the column on M6 (run top-cts-7).
+  set orient [expr {$column == 1 ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
