@@ -7,6 +7,7 @@ module ltc_capture_buffer (
   input  logic [511:0] write_data,
   output logic         write_room,
   output logic         write_discard,
+  output logic         write_discard_next,
   output logic         write_busy,
   input  logic         write_flush_toggle,
 
@@ -63,6 +64,7 @@ module ltc_capture_buffer (
   logic [2:0] write_state_q;
   logic       write_request;
   logic       write_ack_q;
+  logic       write_ack_next;
   logic [2:0] write_drain_q;
   logic       write_peer_request;
   logic       write_peer_ack;
@@ -133,16 +135,16 @@ module ltc_capture_buffer (
     end
   end
 
+  // The merge takes the acknowledge's next state too, and registers its
+  // discard terms from it.
+  assign write_ack_next = ~write_rst & write_peer_request & (write_ack_q | (write_drain_q == DRAIN_CYCLES));
+
   always_ff @(posedge core_clk) begin
+    write_ack_q <= write_ack_next;
     if (write_rst || !write_peer_request) begin
-      write_ack_q   <= 1'b0;
       write_drain_q <= '0;
-    end else if (!write_ack_q) begin
-      if (write_drain_q == DRAIN_CYCLES) begin
-        write_ack_q <= 1'b1;
-      end else begin
-        write_drain_q <= write_drain_q + 3'd1;
-      end
+    end else if (!write_ack_q && write_drain_q != DRAIN_CYCLES) begin
+      write_drain_q <= write_drain_q + 3'd1;
     end
   end
 
@@ -215,6 +217,8 @@ module ltc_capture_buffer (
   assign write_discard = write_ack_q;
   assign write_busy    = (write_state_q != STATE_RUN) | write_ack_q | write_peer_request
                        | (write_used != 7'd0) | (write_flush_q != write_flush_toggle);
+
+  assign write_discard_next = write_ack_next;
 
   // SRAM SLICES
   // Slices 2l and 2l+1 hold lane l.

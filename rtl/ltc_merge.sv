@@ -17,6 +17,7 @@ module ltc_merge (
   output logic [511:0]  lane_data,
   input  logic          buffer_room,
   input  logic          buffer_discard,
+  input  logic          buffer_discard_next,
   input  logic          buffer_busy,
   output logic          flush_toggle
 );
@@ -111,7 +112,8 @@ module ltc_merge (
   logic [PORTS-1:0]        keep_stamp_q;
   logic [PORTS-1:0][16:0]  drop_q;
   logic [PORTS-1:0]        ancient_q;        // drop_q fell 65536 or more behind the arrivals
-  logic [PORTS-1:0]        discarded_q;      // a discard came, and no numbered record was dropped since
+  logic [PORTS-1:0]        force_drop_q;     // arrivals of this cycle are dropped for a discard
+  logic [PORTS-1:0]        discard_backref_q;  // a discard comes while the FIFO holds a back-reference
   logic [PORTS-1:0]        unwatched_q;      // a numbered record arrived after the watermark was set
   logic [PORTS-1:0][1:0]   dropped_q;
   logic [PORTS-1:0][31:0]  drop_count_q;
@@ -137,6 +139,7 @@ module ltc_merge (
 
   // FLUSH STATE
   logic        flush_pending_q;
+  logic        flush_ready_q;     // a flush is pending and the capture buffer is not discarded
   logic        toggle_pending_q;
   logic        flush_toggle_q;
   logic        unflushed_q;
@@ -155,7 +158,6 @@ module ltc_merge (
   logic   [PORTS-1:0][1:0]  arrival_stamped;
   logic   [PORTS-1:0][1:0]  arrival_backref;
   logic   [PORTS-1:0][1:0]  arrival_stale;
-  logic   [PORTS-1:0]       force_drop;
   logic   [PORTS-1:0][1:0]  keep;
   logic   [PORTS-1:0]       added_any;          // the FIFO takes one record or more
   logic   [PORTS-1:0]       added_two;
@@ -202,10 +204,9 @@ module ltc_merge (
                             & (buffer_discard | (~ancient[p] & !newer(arrival[p][s][16:0], drop_q[p])));
       end
 
-      force_drop[p] = discarded_q[p] | (buffer_discard & unwatched_q[p]);
-      keep[p][0] = arrival_valid[p][0] & ~remain_q[p][DEPTH-1] & ~force_drop[p]
+      keep[p][0] = arrival_valid[p][0] & ~remain_q[p][DEPTH-1] & ~force_drop_q[p]
                  & (~loss_pending_q[p] | (marker_due_q[p] & ~arrival_valid[p][1]));
-      keep[p][1] = arrival_valid[p][1] & ~remain_q[p][DEPTH-2] & ~loss_pending_q[p] & ~force_drop[p];
+      keep[p][1] = arrival_valid[p][1] & ~remain_q[p][DEPTH-2] & ~loss_pending_q[p] & ~force_drop_q[p];
       drop[p] = arrival_valid[p] & ~keep[p];
       numbered_drop[p] = (drop[p][0] & arrival_numbered[p][0]) | (drop[p][1] & arrival_numbered[p][1]);
 
@@ -291,17 +292,38 @@ module ltc_merge (
   // ENTRIES
   // Each load and its complement have their own register, so that an entry
   // bit maps to one AND-OR gate on the flops' outputs.
+  entry_t [PORTS-1:0][DEPTH-1:0] entry_next;
+  logic   [PORTS-1:0]            backref_next;   // a back-reference is held after this edge
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      backref_next[p] = 1'b0;
+      for (int k = 0; k < DEPTH; k++) begin
+        entry_next[p][k] = (arrival[p][0] & {122{load_first_q[p][k]}}) | (arrival[p][1] & {122{load_second_q[p][k]}})
+                         | (marker[p] & {122{load_marker_q[p][k]}}) | (entry_q[p][k] & {122{hold_q[p][k]}});
+        backref_next[p] = backref_next[p] | (entry_next[p][k][121:119] == KIND_BACKREF);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < DEPTH; k++) begin
-        entry_q[p][k] <= (arrival[p][0] & {122{load_first_q[p][k]}}) | (arrival[p][1] & {122{load_second_q[p][k]}})
-                       | (marker[p] & {122{load_marker_q[p][k]}}) | (entry_q[p][k] & {122{hold_q[p][k]}});
+        entry_q[p][k] <= entry_next[p][k];
       end
     end
   end
 
   // A discard of the buffer may take the target of a back-reference that
   // already waits in an entry, so every such back-reference is replaced.
+  // The term that marks them is registered from the discard flag's next
+  // state, to keep the flag's fan-out small.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      discard_backref_q[p] <= buffer_discard_next & backref_next[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (rst) begin
@@ -326,7 +348,7 @@ module ltc_merge (
           end else if (load_marker_q[p][k]) begin
             stale_q[p][k] <= 1'b0;
           end else begin
-            stale_q[p][k] <= stale_q[p][k] | (buffer_discard & (entry_q[p][k][121:119] == KIND_BACKREF));
+            stale_q[p][k] <= stale_q[p][k] | (discard_backref_q[p] & (entry_q[p][k][121:119] == KIND_BACKREF));
           end
         end
         if (marker_due_q[p]) begin
@@ -357,18 +379,21 @@ module ltc_merge (
   // numbered one, which sets the watermark past everything written. Once the
   // watermark falls 65536 records behind, no back-reference target can be as
   // old, and the check passes them all until the next drop.
+  // The drop term is registered from the next state of the discard flag and
+  // of the port's own state, because the accept logic behind the flag's
+  // fan-out missed setup.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (rst) begin
-        drop_q[p]      <= '0;
-        ancient_q[p]   <= 1'b0;
-        discarded_q[p] <= 1'b0;
-        unwatched_q[p] <= 1'b0;
+        drop_q[p]       <= '0;
+        ancient_q[p]    <= 1'b0;
+        force_drop_q[p] <= 1'b0;
+        unwatched_q[p]  <= 1'b0;
       end else begin
-        drop_q[p]      <= drop_next[p];
-        discarded_q[p] <= force_drop[p] & ~numbered_drop[p];
-        unwatched_q[p] <= ~numbered_drop[p] & (unwatched_q[p] | any_numbered[p]);
-        ancient_q[p]   <= ~numbered_drop[p] & ancient[p];
+        drop_q[p]       <= drop_next[p];
+        force_drop_q[p] <= ~numbered_drop[p] & (force_drop_q[p] | (buffer_discard_next & (unwatched_q[p] | any_numbered[p])));
+        unwatched_q[p]  <= ~numbered_drop[p] & (unwatched_q[p] | any_numbered[p]);
+        ancient_q[p]    <= ~numbered_drop[p] & ancient[p];
       end
     end
   end
@@ -531,7 +556,7 @@ module ltc_merge (
 
     // A pad writes fillers into the rest of the open row.
     used_count = count_value(total);
-    pad = flush_pending_q & ~any_left & room & ~buffer_discard;
+    pad = flush_ready_q & ~any_left & room;
     for (int l = 0; l < LANES; l++) begin
       if (pad) begin
         lane_used[l] = (fill_q != 2'd0) & (2'(l) >= fill_q);
@@ -677,26 +702,32 @@ module ltc_merge (
   logic held;
   logic idle;
   logic idle_fire;
+  logic flush_pending_next;
 
   always_comb begin
     held = (|held_q) | (|lane_write_q) | (fill_q != 2'd0);
     idle = (held | unflushed_q) & ~(|in_valid) & ~flush_pending_q;
     idle_fire = idle & (idle_flush_cycles != 16'd0) & (idle_count_q + 16'd1 == idle_flush_cycles);
+    if (flush | idle_fire) begin
+      flush_pending_next = 1'b1;
+    end else if (pad) begin
+      flush_pending_next = 1'b0;
+    end else begin
+      flush_pending_next = flush_pending_q;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_pending_q  <= 1'b0;
+      flush_ready_q    <= 1'b0;
       toggle_pending_q <= 1'b0;
       flush_toggle_q   <= 1'b0;
       unflushed_q      <= 1'b0;
       idle_count_q     <= '0;
     end else begin
-      if (flush | idle_fire) begin
-        flush_pending_q <= 1'b1;
-      end else if (pad) begin
-        flush_pending_q <= 1'b0;
-      end
+      flush_pending_q  <= flush_pending_next;
+      flush_ready_q    <= flush_pending_next & ~buffer_discard_next;
       toggle_pending_q <= pad;
       flush_toggle_q   <= flush_toggle_q ^ toggle_pending_q;
       if (pad) begin

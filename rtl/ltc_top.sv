@@ -215,6 +215,7 @@ module ltc_top (
   logic [511:0]  word_data;
   logic          buffer_room;
   logic          buffer_discard;
+  logic          buffer_discard_next;
   logic          buffer_busy;
   logic          flush_toggle;
   logic          buffer_read;
@@ -1291,23 +1292,24 @@ module ltc_top (
   );
 
   ltc_merge u_merge (
-    .clk               (merge_clk),
-    .rst               (core_rst),
-    .in_valid          (merge_in_valid),
-    .in_data           (merge_in_data),
-    .in_lost           (merge_in_lost),
-    .drop_number       (merge_drop_number),
-    .drop_count        (merge_drop_count),
-    .drop_count_clear  (drop_count_clear),
-    .flush             (flush),
-    .idle_flush_cycles (idle_flush_cycles),
-    .busy              (merge_busy),
-    .lane_write        (word_lanes),
-    .lane_data         (word_data),
-    .buffer_room       (buffer_room),
-    .buffer_discard    (buffer_discard),
-    .buffer_busy       (buffer_busy),
-    .flush_toggle      (flush_toggle)
+    .clk                 (merge_clk),
+    .rst                 (core_rst),
+    .in_valid            (merge_in_valid),
+    .in_data             (merge_in_data),
+    .in_lost             (merge_in_lost),
+    .drop_number         (merge_drop_number),
+    .drop_count          (merge_drop_count),
+    .drop_count_clear    (drop_count_clear),
+    .flush               (flush),
+    .idle_flush_cycles   (idle_flush_cycles),
+    .busy                (merge_busy),
+    .lane_write          (word_lanes),
+    .lane_data           (word_data),
+    .buffer_room         (buffer_room),
+    .buffer_discard      (buffer_discard),
+    .buffer_discard_next (buffer_discard_next),
+    .buffer_busy         (buffer_busy),
+    .flush_toggle        (flush_toggle)
   );
 
   ltc_capture_buffer u_capture (
@@ -1317,6 +1319,7 @@ module ltc_top (
     .write_data         (word_data),
     .write_room         (buffer_room),
     .write_discard      (buffer_discard),
+    .write_discard_next (buffer_discard_next),
     .write_busy         (buffer_busy),
     .write_flush_toggle (flush_toggle),
     .mem_clk            (mem_root),
