@@ -424,9 +424,14 @@ rather than sixteen records. The round-robin pointer is not on that path: the la
 cycle (the records ahead of each port, the entries each port takes, the total) is held in
 registers, and the pointer's move is found from them one cycle later. Found in the planning
 cycle, the move came after the prefix sum, 257 ps short of the period at SS even with ideal
-clocks on the routed top (top-cts-5), the worst path of the top. The merge writes
-only while the capture buffer has room for five more words, which covers the records already
-planned when the room flag falls.
+clocks on the routed top (top-cts-5), the worst path of the top. Nor is the capture buffer's
+discard flag. The buffer also gives the next state of its acknowledge register, and the merge
+registers from it, one cycle early, each port's forced drop, the stale marking of the
+back-references waiting in a port's entries, and the enable of the pad. Read directly, the flag
+and its fan-out led the top's setup paths at SS after the SLVT stage of top-cts-7, 89 ps short
+into the lane plan. The flag itself now reaches only the stale marking of arriving records and
+the clear of the open lane. The merge writes only while the capture buffer has room for five
+more words, which covers the records already planned when the room flag falls.
 
 ``cfg_in_ready`` and ``cfg_out_valid`` are gated by a reset synchronizer of their own beside the
 stream pins (``u_stream_reset_sync``), because the core synchronizer drives the reset of the
