@@ -31,6 +31,7 @@ module ltc_merge_tb;
   logic [511:0]  lane_data;
   logic          buffer_room = 1'b0;
   logic          buffer_discard = 1'b0;
+  logic          buffer_discard_next = 1'b0;
   logic          buffer_busy;
   logic          flush_toggle;
 
@@ -65,6 +66,7 @@ module ltc_merge_tb;
     .lane_data         (lane_data),
     .buffer_room       (buffer_room),
     .buffer_discard    (buffer_discard),
+    .buffer_discard_next (buffer_discard_next),
     .buffer_busy       (buffer_busy),
     .flush_toggle      (flush_toggle)
   );
@@ -268,6 +270,12 @@ module ltc_merge_tb;
   end
 
   assign buffer_busy = (words_in != words_out);
+
+  // The discard flag is the write side's acknowledge register, and the
+  // merge takes its next state as well.
+  always @(posedge clk) begin
+    buffer_discard <= buffer_discard_next;
+  end
 
   // OUTPUT CHECKER
   int          last_index [PORTS];
@@ -739,14 +747,16 @@ module ltc_merge_tb;
       rate[5] = 0;
       repeat (20) @(negedge clk);
       room_block = 1'b1;
-      repeat (8) @(negedge clk);
+      repeat (7) @(negedge clk);
+      buffer_discard_next <= 1'b1;
+      @(negedge clk);
       discarding = 1'b1;
       discard_start = int'(cycle);
-      buffer_discard <= 1'b1;
       repeat (4) @(negedge clk);
       rate[2] = 40;
-      repeat (8) @(negedge clk);
-      buffer_discard <= 1'b0;
+      repeat (7) @(negedge clk);
+      buffer_discard_next <= 1'b0;
+      @(negedge clk);
       discarding = 1'b0;
       discard_end = int'(cycle);
       for (int p = 0; p < PORTS; p++) begin
