@@ -271,9 +271,14 @@ Northwest region
 ~~~~~~~~~~~~~~~~
 
 The region is 271.296 x 216.0 um. The window SRAMs (8.36 x 33.6 um, pins on the west edge on
-M4 in R0) stand in four columns of four. Columns face each other in pairs across a 19.872 um
+M4 in R0) stand in four columns of four. Columns 0 and 1 face each other across a 19.872 um
 channel that holds each port's bank steering and read data register, with the pins of both
-columns on the channel. Column 0 and 2 are flipped (MY) so that their pins face east.
+columns on the channel. Column 2 faces east into the next channel, and column 3 faces east
+into the merge's side, because its banks take their data from the east: facing west, its read
+data muxes stood beyond the column and every data bit crossed it on M6 (top-cts-7, top-fp-1).
+Each window's 64 read data registers and two bank selects are held on the pin side between its
+two banks. Left free, they followed their spine registers, one window's about 600 um away, and
+the window gate's line ran after them (979 ps on one window tree, top-fp-1).
 
 ======  =============  ======  =====================================================
 column  x (um)         orient  banks, from the spine upwards
@@ -281,7 +286,7 @@ column  x (um)         orient  banks, from the spine upwards
 0       16.200         MY      port 4 bank 0 and 1, port 0 bank 0 and 1
 1       44.432         R0      port 5, port 1
 2       58.840         MY      port 6, port 2
-3       87.072         R0      port 7, port 3
+3       87.072         MY      port 7, port 3
 ======  =============  ======  =====================================================
 
 The eastern ports' pairs sit nearest the spine, the easternmost port in the easternmost column,
