@@ -16,16 +16,21 @@ recorded sign-off run in both modes at SS, TT and FF, DRC, LVS, the grid, placem
 crossings, the bench, coverage and mutants among them, and leaves timing, clock slew,
 electrical limits, IR drop and one M3 corner spacing open, each listed in `signoff/pending`.
 
-Since that run, each part of the closure has been built and judged short of a new routed top:
+Since that run, each part of the closure has been built and judged short of a signed-off top:
 
-- The core_clk trunk is redesigned to end 490 um from the root, with the far partitions'
-  gates at its east end driving gated lines, and each port's spine registers on a free line
-  beside its partition's (floorplan notes). On the placed top (top-cts-6) the gate outputs
-  read 322 to 363 ps and the insertion 780 ps at SS on the placement estimate, against 461 to
-  683 ps and 975 ps routed before; the targets are still missed, and the wire rule's gain
-  comes only with routing.
-- After the SLVT stage on that placement, setup at SS reads -61.0 ps on 232 endpoints
-  (top-vt-1 read -159.9 ps at the same stage).
+- The northwest region's SRAM columns now stand 32.4 um above the spine, with each window's
+  read data registers held beside its banks and window column 3 facing east. The placed top
+  had overflowed in global route over the lowest SRAMs, where only M6 runs east-west
+  (26,811 without congestion rounds, top-cts-7); the new floorplan's global route ends with
+  no overflow (top-fp-1, top-grt-5), and the top is being routed on it.
+- The core_clk trunk ends 490 um from the root, with the far partitions' gates at its east end
+  driving gated lines, and each port's spine registers on a free line beside its partition's
+  (floorplan notes). On the placement estimate (top-grt-5) the gate outputs read 322 to 365 ps,
+  the partition pins 466 to 491 ps and the insertion 799 ps at SS, against 461 to 683 ps and
+  975 ps routed before; the targets are still missed.
+- The capture buffer's discard flag no longer heads the merge's lane planning: the merge
+  registers its discard terms from the flag's next state, proved equal cycle for cycle, and
+  the merge's setup classes pass after the SLVT stage (top-cts-8).
 - Mode shift drops the hold check of the crossings between functional domains, with a
   four-state scan shift run as its proof, and the shift stage no longer delays a crossing.
 - A new power grid reads 1.32% and 1.22% of drop on the top's rails in the ir check on the
@@ -43,18 +48,18 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +18.3 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off), -61.0 ps (232 endpoints) after the SLVT stage on placement estimates | port-rt-6, top-vt-1, top-cts-6 |
+| core_clk period | 889 ps | partition WNS +18.3 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan -101.1 ps (257 endpoints) after the SLVT stage and -227.9 ps (958) on the global route's estimate; the merge's classes pass after the SLVT stage with the registered discard terms | port-rt-6, top-vt-1, top-grt-5, top-cts-8 |
 | pclk period | 1000 ps | partition WNS +178.6 ps routed; top +327.9 ps routed | port-rt-6, top-vt-1 |
-| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); -7.9 ps after the SLVT stage on placement estimates | top-vt-1, top-cts-6 |
+| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); -6.9 ps after the SLVT stage and -35.2 ps on the global route's estimate on the new floorplan | top-vt-1, top-grt-5 |
 | hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO | port-rt-6, top-vt-1, top-eco-2 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
-| top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them) | top-cts-6 |
+| top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
 | partition utilization | 58% | 57.4% routed | port-rt-6 |
 | channels between partitions | at most 10 um | 8.208 um | top-pl-9 |
 | partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 191.8 ps mean, skew 15.9 ps; pclk 131.2 ps mean, skew 17.2 ps | port-rt-5 |
-| gate output arrival | 230 to 270 ps | 461.1 to 683.0 ps routed; 322.3 to 362.8 ps on the placed new trunk, estimate without the wire rule (open) | top-vt-1, top-cts-6 |
-| partition pin arrival | plan 330 to 345 ps | 471.4 to 493.1 ps on the placed new trunk (open) | top-cts-6 |
-| core_clk insertion, block skew | 590 ps, 100 ps | 975.0 ps, 202.1 ps routed; 779.6 ps, 115.1 ps placed on the new trunk (open) | top-vt-1, top-cts-6 |
+| gate output arrival | 230 to 270 ps | 461.1 to 683.0 ps routed; 322.4 to 364.5 ps on the placed new trunk, estimate without the wire rule (open) | top-vt-1, top-grt-5 |
+| partition pin arrival | plan 330 to 345 ps | 465.6 to 491.1 ps on the placed new trunk (open) | top-grt-5 |
+| core_clk insertion, block skew | 590 ps, 100 ps | 975.0 ps, 202.1 ps routed; 798.8 ps, 125.3 ps placed on the new trunk and floorplan (open) | top-vt-1, top-grt-5 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
 | SLVT share | at most 35% | 0.0% in the partition, 16.1% at the top, 2.9% over the block, routed | port-rt-5, top-vt-1 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%; top 11.18% routed, 1.32% VDD and 1.22% VSS with the new grid laid over that database (estimate) | port-rt-5, top-vt-1, top-ir-1 |
@@ -78,16 +83,14 @@ Every miss of the top's last whole sign-off run stands in `signoff/pending` with
 cause, and the own checks' misses under keys without a colon (`doc/verification.rst`,
 `runs/top-vt-1.rst`, `runs/top-cts-6.rst`, `runs/top-eco-2.rst`).
 
-- No top has been routed on the new trunk, the new grid, the port buffers and the merge's
-  three-entry rings together. The global route of top-cts-6 (on the old grid) was stopped in
-  its congestion rounds, and the partition still carries port-rt-5's shift stage, built before
-  its shift constraints gained the crossing exception. The next step is a clean rebuild of both
-  levels and a whole sign-off run.
-- Global route of top-cts-6 starts from 13,255 overflow without congestion rounds (about
-  5,449 for top-vt-1), in the northwest region around the crossing columns, the merge's input
-  band and the foot of the window columns, where the merge's larger rings now stand. With the
-  wire rule, one line net (`gline_port6_0_clk`) reads 200 tracks of use in every gcell along it
-  against a capacity of 21, for a reason not found; the other 143 nets on the rule read normally.
+- No top has been routed and signed off on the new trunk, grid, port buffers, merge and
+  floorplan together. Variant B of top-fp-1 (columns raised, window registers free) is in
+  detailed routing as top-rt-1, and top-grt-5 (the floorplan on main) follows it; the
+  registered discard terms (top-cts-8) are not yet placed on the new floorplan. The partition
+  is signed off (port-rt-6). The next step is the routed top's whole sign-off run.
+- The global route now keeps every net of the wide rule on it; the 200-track reading on one
+  line net of top-cts-4 and top-cts-6 did not come back once congestion rounds ran, and its
+  cause was not found.
 - The trunk targets: on the placement estimate a trunk stretch costs about 47 ps per 100 um at
   SS against the plan's 28 ps, so the gate outputs (322 to 363 ps), the partition pins (471 to
   493 ps) and the insertion (780 ps) miss, and the block skew (115 ps) comes from the free taps'
@@ -95,10 +98,10 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   the estimate, so the budget is to be checked on the routed trunk.
 - `mem_clk` insertion and skew (281 to 430 ps at SS on the placed top): the AXI writer's
   registers are placed across the northwest region, up to 220 um from the root at the notch.
-- Setup classes after the SLVT stage (top-cts-6, placement estimates): `axi_wready` into the
-  AXI writer and the crossing SRAMs' read enables, `buffer_discard` into the merge's hold
-  registers, the spine's record stages into the merge, and `cfg_out_ready` into the
-  configuration outputs. The routed top-vt-1 also missed on the long hops from the spine ports.
+- Setup classes after the SLVT stage (top-grt-5, placement estimates): `axi_wready` into the
+  AXI writer's W registers, and `cfg_out_ready` into the configuration outputs (-17.3 ps in
+  top-cts-8). On the global route's estimate the merge's lane selects into the crossing SRAMs'
+  write data lead. The routed top-vt-1 also missed on the long hops from the spine ports.
 - Hold after the ECO on top-vt-1: five endpoints in mode func at FF (-2.2 ps) and three in mode
   shift at FF (-22.7 ps), and the ECO's hold cells on six `cfg_in_data` inputs cost them 50 to
   76 ps of setup, for a reason not found (top-eco-2).
@@ -127,6 +130,13 @@ high (57 drops in its peak part, 4 after). The configuration decoder takes `BURS
 `BRESP_ERRORS` only when two synchronized samples agree, because a ring restart or a mem reset
 clears them in one step and a read could return a mix of old and new bits (the decoder's unit
 bench showed such a read). Run top-cts-6 is the first on both.
+One more followed. The capture buffer also gives the next state of its acknowledge, and the
+merge registers its discard terms from it (each port's forced drop, the stale marking of the
+back-references waiting in its entries, the pad's enable), because the setup classes of run
+top-cts-7 after its SLVT stage had the discard flag at the head of the top's worst paths
+(`buffer_discard` into `u_merge.plan_partial_q` 89.3 ps short at SS, 230 endpoints). A
+sequential equivalence check of the merge with the capture buffer shows the two versions equal
+in every cycle. Run top-cts-8 is the first on it.
 The die outline, from the routed partitions at 57.6% utilization, is the L of `doc/floorplan.rst`: a bounding box of 813.456 by 432 um with
 the northeast part from x 271.296 um and y 216 um notched out, 234,306.43 um2 of L. Sign-off's
 `die_area_um2` reads the bounding box, 351,413 um2 (351,412.99 = 813.456 x 432), and a goal on
@@ -153,6 +163,7 @@ and `rumur` (Debian package) for `make model`.
 | `make handoff` | both levels to GDS with their hand-off views, the trunk report and the flat clock arrivals, collected in `build/handoff` with a manifest (`HANDOFF_RUN=NAME`); `make handoff-collect HANDOFF_FROM=FOLDER` only copies |
 | `make ltc_top-bump-sources` | copies the power stage's bump feed points into `signoff/ltc_top.toml` |
 | `make signoff` | both levels to their hand-off, `signoff run` on each, the trunk report and the own checks |
+| `make route-probe PROBE_STAGE=4_place` | a global route without congestion rounds of one stage's database and its overflow map |
 | `make model` | the Murphi models of the replay rules |
 
 A stage reruns only when the content of its inputs changes, never because of a file's date.
