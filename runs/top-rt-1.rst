@@ -7,8 +7,8 @@ registers free, window column 3 facing west), RTL of top-cts-7, partition of por
 shift 147 s, global route 3,334 s (no overflow after 12 congestion rounds; the rest is the
 hold repair on the routed estimate, 1,353 endpoints), detailed route 5,970 s.
 
-The detailed router ended its 64 rounds with 2 violations (36,593 after its first round at
-50%, 53,491 after it, 12,581 after the third), both Metal Spacing against the outline on the
+The detailed router ended its 64 rounds with 2 violations (53,491 after its first round,
+12,581 after the third), both Metal Spacing against the outline on the
 notch's west edge, at x 271.24 to 271.30 um and y 232.0 (M2, ``net53826``) and 245.2 um (M4,
 ``net65416``), below the W pins: a scan and a repeater net running up the edge between the spine
 and the crossing channel. top-vt-1 had converged in 5 rounds from 29,940. The routed picture
