@@ -10,6 +10,17 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-1    ``ltc_top``   detailed route  -367.2 core_clk;  -33,376 core_clk;   -61.9 FF  0       2    116,224 um2 cells
+                          (columns        -112.5 mem_clk    -25,111 mem_clk     func                   without fillers,
+                          raised)                                                                  10.2% SLVT
+top-grt-5   ``ltc_top``   global route    -227.9 core_clk;  -35,431 core_clk;   not run   0       n/a  insertion 798.8 ps
+                          (floorplan on   -35.2 mem_clk     -483 mem_clk                               placed
+                          main)
+top-cts-8   ``ltc_top``   SLVT stage      merge classes     n/a                 not run   n/a     n/a  54,745 cells at
+                          (discard        +17.7 at worst;                                              synthesis
+                          terms)          -17.3 cfg_out
+top-fp-1    ``ltc_top``   route probes    n/a               n/a                 n/a       10,961  n/a  seven floorplan
+                                                                                          (B)          variants
 top-cts-7   ``ltc_top``   trees (clean    -265.9 core_clk;  -161,237 core_clk;  not run   n/a     n/a  new power grid,
                           rebuild, new    -156.0 mem_clk    -45,962 mem_clk                            insertion 781.1 ps
                           grid)
@@ -85,8 +96,8 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+Records: ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make
-ltc_port-picture``) and the placed top in ``ltc_top_placed.png``.
+ltc_port-picture``) the placed top in ``ltc_top_placed.png`` and the routed top of top-rt-1 (detailed route, before its ECO) in ``ltc_top_routed.png``.

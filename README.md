@@ -9,7 +9,8 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_top](runs/ltc_top_routed.png)
 
-The design is not signed off. The partition is routed to GDS and its whole recorded sign-off
+The design is not signed off. The picture is the top routed on its new floorplan (top-rt-1,
+before its ECO). The partition is routed to GDS and its whole recorded sign-off
 run gives `SIGNOFF PASS` (port-rt-6, rebuilt from an empty build folder with the shift-mode
 crossing exception). The last routed top (top-vt-1) passes 23 checks of its whole
 recorded sign-off run in both modes at SS, TT and FF, DRC, LVS, the grid, placement, power,
@@ -84,8 +85,10 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
 `runs/top-vt-1.rst`, `runs/top-cts-6.rst`, `runs/top-eco-2.rst`).
 
 - No top has been routed and signed off on the new trunk, grid, port buffers, merge and
-  floorplan together. Variant B of top-fp-1 (columns raised, window registers free) is in
-  detailed routing as top-rt-1, and top-grt-5 (the floorplan on main) follows it; the
+  floorplan together. Variant B of top-fp-1 (columns raised, window registers free) is routed
+  as top-rt-1, with 2 router violations against the outline on the notch's west edge and setup
+  -367.2 ps at SS before its ECO (-217.7 ps after the ECO's SLVT step); its final stage and
+  sign-off run follow. top-grt-5 (the floorplan on main) is in detailed routing, and the
   registered discard terms (top-cts-8) are not yet placed on the new floorplan. The partition
   is signed off (port-rt-6). The next step is the routed top's whole sign-off run.
 - The global route now keeps every net of the wide rule on it; the 200-track reading on one
