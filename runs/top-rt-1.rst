@@ -34,6 +34,8 @@ which top-grt-5 removes.
 The ECO stage's timing steps on this route: 3,349 cells to SLVT (14.5% of cells) took setup
 from -367.2 to -217.7 ps, and 859 delay cells took hold in mode func from -61.9 to -14.3 ps (2
 endpoints left, ``u_window6.select_q[0]`` and ``u_cfg_decoder.in_data_q[22]``, whose setup
-reserve the stage keeps); mode shift then met hold (+10.0 ps). Its incremental route was
-running when this record was written, and the final stage, the hand-off views and the sign-off
-run follow in the next session.
+reserve the stage keeps); mode shift then met hold (+10.0 ps). Its incremental route of
+1,715 nets stopped 15 minutes in, at 70% of its first round, with DRT-1231: the scan enable pin
+of ``u_spine6.bank_write_index[1]``, on a net that no edit touched, had no access point left.
+The stage has no retry for that error yet, so this layout has no final stage, hand-off views or
+sign-off run.
