@@ -207,8 +207,38 @@ if {$step eq "route"} {
   puts "eco route: $unrouted nets to route"
 
   # DETAILED ROUTE
+  # The router can stop with DRT-1231 on a pin of a net that no edit
+  # touched, once a new cell beside it leaves its wires no access point.
+  # That net loses its wires too, keeps its guides, and the route starts
+  # again, at most eco_access_retries times.
   set drc_report $out/reports/9_eco.drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt >= $eco_access_retries || ![llength $pins]} {
+      error "eco route: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco route: no instance for the pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {![llength [$net getGuides]]} {
+        error "eco route: [$net getName] has no guides to route $pin again"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco route: [$net getName] at $pin loses its wires and is routed again"
+    }
+  }
 
   set report $out/reports/9_eco.antenna.txt
   set antenna [check_antennas -report_file $report]

@@ -229,6 +229,8 @@ set eco_port_reach 20.0
 set eco_reroute_nets {}
 set eco_marker_points {}
 set eco_marker_window 20.0
+# Routes started again after a pin loses its access point (DRT-1231)
+set eco_access_retries 3
 
 # FINISH
 set fill_cells {}
