@@ -37,5 +37,6 @@ endpoints left, ``u_window6.select_q[0]`` and ``u_cfg_decoder.in_data_q[22]``, w
 reserve the stage keeps); mode shift then met hold (+10.0 ps). Its incremental route of
 1,715 nets stopped 15 minutes in, at 70% of its first round, with DRT-1231: the scan enable pin
 of ``u_spine6.bank_write_index[1]``, on a net that no edit touched, had no access point left.
-The stage has no retry for that error yet, so this layout has no final stage, hand-off views or
-sign-off run.
+The stage then had no retry for that error, so this layout has no final stage, hand-off views
+or sign-off run. The retry now in the stage (the net at the pin loses its wires and the route
+starts again) was running on these edits when this record was written.

@@ -89,7 +89,8 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   as top-rt-1, with 2 router violations against the outline on the notch's west edge and setup
   -367.2 ps at SS before its ECO (-217.7 ps after the ECO's SLVT step). The ECO's incremental
   route stopped with DRT-1231 (a scan enable pin of an untouched net left without an access
-  point), which the stage does not yet retry, so that layout has no final stage or sign-off run. top-grt-5 (the floorplan on main) is in detailed routing, and the
+  point), so that layout has no final stage or sign-off run yet. The stage now reroutes such a
+  net and starts the route again; that retry has not yet been seen to succeed. top-grt-5 (the floorplan on main) is in detailed routing, and the
   registered discard terms (top-cts-8) are not yet placed on the new floorplan. The partition
   is signed off (port-rt-6). The next step is the routed top's whole sign-off run.
 - The global route now keeps every net of the wide rule on it; the 200-track reading on one
