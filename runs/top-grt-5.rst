@@ -46,4 +46,19 @@ After the SLVT stage the misses are the discard flag into the merge (top-cts-8 r
 class) and ``axi_wready`` into the W registers. On the global route's estimate the merge's lane
 selects into the crossing SRAMs' write data and ``axi_wready`` lead.
 
-Detailed routing started after this record was written; the run goes on in the next session.
+Detailed route (5,956 s beside other runs) ended with 1 violation (51,608 after its first
+round, 11,208 after its third), a Metal Spacing against the outline on the notch's west edge
+(M4, x 271.24 to 271.30 um, y 231.6 um, ``net62929``), as in top-rt-1. On the extracted route:
+
+==================  ======================  ======================
+check               core_clk                mem_clk
+==================  ======================  ======================
+setup at SS         -237.9 ps (1,303)       -25.6 ps (16)
+hold at FF          -23.5 ps (65)           -7.3 ps (1)
+==================  ======================  ======================
+
+The worst setup paths are the merge's lane selects (``u_merge.even_select_q``) into crossing
+slice 5's write data (-237.9 to -186.0 ps), then ``axi_wready`` into the crossing SRAMs' read
+enables. The ECO stage's func step swapped 4,184 cells to SLVT (14.1% of cells) and then
+stopped in its legalization check (DPL-0033): an inverter of the netlist, ``_68373_``, overlapped
+a tap cell. That is not yet understood, and this layout has no final stage either.

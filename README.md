@@ -90,9 +90,14 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   -367.2 ps at SS before its ECO (-217.7 ps after the ECO's SLVT step). The ECO's incremental
   route stopped with DRT-1231 (a scan enable pin of an untouched net left without an access
   point), so that layout has no final stage or sign-off run yet. The stage now reroutes such a
-  net and starts the route again; that retry has not yet been seen to succeed. top-grt-5 (the floorplan on main) is in detailed routing, and the
-  registered discard terms (top-cts-8) are not yet placed on the new floorplan. The partition
-  is signed off (port-rt-6). The next step is the routed top's whole sign-off run.
+  net and starts the route again; that retry has not yet been seen to succeed.
+- top-grt-5, on the floorplan of main, is routed with 1 router violation (the same spacing
+  against the notch's edge), setup -237.9 ps (1,303 endpoints) on core_clk and -25.6 ps on
+  mem_clk at SS, hold -23.5 ps at FF; its ECO stopped in legalization (an inverter of the
+  netlist left on a tap cell, DPL-0033), not yet understood. The registered discard terms
+  (top-cts-8) are not yet placed on the new floorplan. The partition is signed off
+  (port-rt-6). The next steps are the ECO's two stops, the notch edge's spacing, and the routed
+  top's whole sign-off run.
 - The global route now keeps every net of the wide rule on it; the 200-track reading on one
   line net of top-cts-4 and top-cts-6 did not come back once congestion rounds ran, and its
   cause was not found.
