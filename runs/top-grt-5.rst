@@ -61,4 +61,8 @@ The worst setup paths are the merge's lane selects (``u_merge.even_select_q``) i
 slice 5's write data (-237.9 to -186.0 ps), then ``axi_wready`` into the crossing SRAMs' read
 enables. The ECO stage's func step swapped 4,184 cells to SLVT (14.1% of cells) and then
 stopped in its legalization check (DPL-0033): an inverter of the netlist, ``_68373_``, overlapped
-a tap cell. That is not yet understood, and this layout has no final stage either.
+a tap cell. It is the last cell of port 2's gate enable chain, which the tree stage places in a
+row beside the gate and locks; there it fitted as INVx1 (x 300.294 to 300.456 um, the tap from
+300.456 um), and the repair on the global route's estimate sized it to INVx2 in place, 54 nm
+over the tap. Every database from that stage on carries the overlap, which no stage before the
+ECO checked. This layout has no final stage either.

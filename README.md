@@ -93,8 +93,9 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   net and starts the route again; that retry has not yet been seen to succeed.
 - top-grt-5, on the floorplan of main, is routed with 1 router violation (the same spacing
   against the notch's edge), setup -237.9 ps (1,303 endpoints) on core_clk and -25.6 ps on
-  mem_clk at SS, hold -23.5 ps at FF; its ECO stopped in legalization (an inverter of the
-  netlist left on a tap cell, DPL-0033), not yet understood. The registered discard terms
+  mem_clk at SS, hold -23.5 ps at FF; its ECO stopped in legalization (DPL-0033): the repair
+  on the global route's estimate sized a locked gate enable inverter (`_68373_`, beside port
+  2's gate) from INVx1 to INVx2, over the tap cell that stood one site after it. The registered discard terms
   (top-cts-8) are not yet placed on the new floorplan. The partition is signed off
   (port-rt-6). The next steps are the ECO's two stops, the notch edge's spacing, and the routed
   top's whole sign-off run.
