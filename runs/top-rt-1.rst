@@ -39,4 +39,8 @@ reserve the stage keeps); mode shift then met hold (+10.0 ps). Its incremental r
 of ``u_spine6.bank_write_index[1]``, on a net that no edit touched, had no access point left.
 The stage then had no retry for that error, so this layout has no final stage, hand-off views
 or sign-off run. The retry now in the stage (the net at the pin loses its wires and the route
-starts again) was running on these edits when this record was written.
+starts again) was then run on these edits alone (``ECO_STEP=route``): the first route stopped
+at the same pin, the retry took the wires of ``net68399`` (the scan enable branch on that pin)
+and started again, and the second route passed the point of the first stop and ended its first
+round with 11,563 violations. It was then killed for memory (16 GB) beside another detailed
+route, in its second round, so the retry is not yet seen to finish.
