@@ -55,7 +55,14 @@ if {$setup_broken || [sta::worst_slack_cmd min] < 0} {
   if {[info exists hold_delay_cells]} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
   }
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  # A level that sets hold_setup_reserve keeps that much setup slack on
+  # every path that a hold delay goes on: without it, the top's one hold
+  # buffer at this stage went on axi_wready and cost its paths into the
+  # crossing SRAMs' read enables and the W data registers 172 ps at SS
+  # (run top-rt-2's global route).
+  set reserve [expr {[info exists hold_setup_reserve] ? $hold_setup_reserve : 0}]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $reserve \
+    -max_utilization $max_utilization
 }
 if {[info exists legalize_displacement]} {
   detailed_placement -max_displacement $legalize_displacement
@@ -71,6 +78,9 @@ if {[regexp {Total\s} $log]} {
 global_connect
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
+# A locked cell that repair sized up in place overlaps its neighbour, and
+# the stage stops here rather than route over it.
+check_placement -verbose
 
 tree_report 6_grt
 set file [open $out/reports/6_grt.txt a]

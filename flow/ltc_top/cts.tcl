@@ -230,8 +230,10 @@ foreach gate $gates {
 if {[llength $repair_buffers]} {
   remove_buffers {*}$repair_buffers
 }
-# The register goes next to the gate and its inverter last in the row,
-# because repair may size the inverter up once both are locked.
+# The register goes next to the gate and its inverter last in the row. Once
+# locked, the chain is also dont_touch: a later repair that sized the locked
+# inverter up in place overlapped the next cell in the row (DPL-0033 in the
+# ECO's legalization of run top-grt-5).
 set enable_registers {}
 foreach gate $gates {
   lassign [$gate getLocation] x y
@@ -349,6 +351,9 @@ puts "trunk: [llength $trunk_cells] buffers, $moved free sinks on [dict size $fr
 detailed_placement
 foreach inst [concat $trunk_cells $enable_registers] {
   $inst setPlacementStatus LOCKED
+}
+foreach inst $enable_registers {
+  $inst setDoNotTouch 1
 }
 global_connect
 
@@ -779,6 +784,12 @@ foreach net [$block getNets] {
   }
 }
 puts "trunk: $wide_nets nets on the wide rule"
+
+# NOTCH EDGE
+# The routing keep-out along the notch's west edge (flow/ltc_top/notch.tcl)
+# stands from here on, so that global and detailed route keep off it.
+source flow/ltc_top/notch.tcl
+notch_keepout
 
 # TREE FIGURES
 set clock_tree_built 1

@@ -156,6 +156,20 @@ if {$step eq "route"} {
     odb::dbWire_destroy [$net getWire]
   }
 
+  # NETS AT THE NOTCH EDGE
+  # The notch edge's keep-out (flow/ltc_top/notch.tcl) stands on a layout
+  # routed before it too. The router's checker runs on the edge, and every
+  # net at one of its markers there loses its wires and keeps its guides, so
+  # that this route makes it again clear of the edge.
+  source flow/ltc_top/notch.tcl
+  notch_keepout
+  set notch_nets [notch_marker_nets $out/reports/9_eco.notch_markers.rpt]
+  foreach net $notch_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
   # PORTS REACHED BY A VIA ALONE
   # The router takes a via that lands on a port pin, in wiring that it did
   # not make in the same run, for no connection: a worker that rips up such
@@ -269,6 +283,11 @@ if {$step eq "route"} {
   }
   if {$markers > 0} {
     error "eco route: $markers router markers left at the sign-off markers"
+  }
+  set notch_nets [notch_marker_nets $out/reports/9_eco.notch_markers_after.rpt]
+  if {[llength $notch_nets]} {
+    error "eco route: router markers left at the notch's west edge on\
+      [lmap net $notch_nets {$net getName}]"
   }
 
   filler_placement $fill_cells

@@ -154,6 +154,12 @@ set leaf_sample 64
 # REPAIR
 set setup_margin 10
 set hold_margin 10
+# Hold repair after the SLVT stage and at global route keeps this much setup
+# slack (ps) on every path that a delay goes on, as the ECO does
+# (eco_setup_reserve): at global route a delay on axi_wready had cost its
+# paths 172 ps at SS. Hold misses left go to the ECO's delay cells at the
+# registers' pins.
+set hold_setup_reserve 60
 # Hold repair also takes the delay cells. With buffers alone it put most of
 # its 20,000 cells along the partitions' south pins and beside the crossing
 # SRAMs, and global route did not converge.

@@ -145,12 +145,14 @@ if {$full} {
 
 # HOLD
 # A faster cell on a shared stretch can shorten a hold path too, so hold is
-# repaired again as in the repair stage, with scan_en free.
+# repaired again as in the repair stage, with scan_en free, keeping
+# hold_setup_reserve of setup slack on every path that a delay goes on.
 unset_case_analysis [get_ports scan_en]
 if {[info exists hold_delay_cells]} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_reserve \
+  -max_utilization $max_utilization
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

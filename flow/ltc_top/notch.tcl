@@ -1,0 +1,112 @@
+# NOTCH EDGE KEEP-OUT
+# The detailed router left wires within spacing of the L outline on the
+# notch's west edge below the first pin there: Metal Spacing against the
+# outline on M2 and M4 at x 271.24 to 271.30 um (runs top-rt-1 and
+# top-grt-5). A routing obstruction notch_keepout um wide along that edge,
+# on every routing layer up to the top signal layer, from the notch's inner
+# corner to notch_keepout_clearance um below the lowest pin on the edge,
+# keeps wires off it. The pins above stay reachable from the west.
+set notch_keepout 0.2
+set notch_keepout_clearance 1.0
+
+# Makes the strip where it does not yet stand; returns the number of
+# obstructions made. A rectangular outline gets none.
+proc notch_keepout {} {
+  set outline [die_outline]
+  if {[dict get $outline notch_x] eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set notch_x [expr {round([dict get $outline notch_x] * $units)}]
+  set notch_y [expr {round([dict get $outline notch_y] * $units)}]
+  set top [expr {round([dict get $outline height] * $units)}]
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {abs([$box xMax] - $notch_x) <= 1 && [$box yMin] >= $notch_y && [$box yMin] < $top} {
+          set top [$box yMin]
+        }
+      }
+    }
+  }
+  set x0 [expr {$notch_x - round($::notch_keepout * $units)}]
+  set y1 [expr {$top - round($::notch_keepout_clearance * $units)}]
+  if {$y1 <= $notch_y} {
+    error "notch keep-out: the lowest pin on the notch edge stands within\
+      $::notch_keepout_clearance um of the corner"
+  }
+  set last [lindex [split $::signal_layers -] end]
+  set made 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set exists 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $layer && [$box xMin] == $x0 && [$box yMin] == $notch_y
+          && [$box xMax] == $notch_x && [$box yMax] == $y1} {
+        set exists 1
+      }
+    }
+    if {!$exists} {
+      odb::dbObstruction_create $block $layer $x0 $notch_y $notch_x $y1
+      incr made
+    }
+    if {[$layer getName] eq $last} {
+      break
+    }
+  }
+  puts [format "notch keep-out: %d obstructions %.3f um wide from y %.3f to %.3f um" $made \
+    $::notch_keepout [expr {$notch_y / double($units)}] [expr {$y1 / double($units)}]]
+  return $made
+}
+
+# The nets at the router checker's markers within notch_check_reach um of
+# the notch's west edge, from its inner corner to the die's top. The
+# checker's report goes to the file given.
+set notch_check_reach 5.0
+proc notch_marker_nets {report} {
+  set outline [die_outline]
+  if {[dict get $outline notch_x] eq ""} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {round($::notch_check_reach * $units)}]
+  set notch_x [expr {round([dict get $outline notch_x] * $units)}]
+  set notch_y [expr {round([dict get $outline notch_y] * $units)}]
+  set top [expr {round([dict get $outline height] * $units)}]
+  file delete $report
+  drt::check_drc -box [list [expr {$notch_x - $reach}] [expr {$notch_y - $reach}] $notch_x $top] \
+    -output_file $report -marker_name notch_check
+  set category [$block findMarkerCategory notch_check]
+  if {$category eq "NULL"} {
+    error "notch check: the router's checker made no marker category"
+  }
+  set markers [$category getMarkerCount]
+  set nets {}
+  if {$markers == 0} {
+    puts "notch check: 0 router markers at the notch's west edge"
+    return {}
+  }
+  if {![file exists $report]} {
+    error "notch check: $markers markers and no report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {[regexp -all {violation type:} $text] != $markers} {
+    error "notch check: $markers markers, [regexp -all {violation type:} $text] in the report"
+  }
+  foreach item [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+    set net [$block findNet [string range $item 4 end]]
+    if {$net eq "NULL"} {
+      error "notch check: no net [string range $item 4 end] in the design"
+    }
+    lappend nets $net
+  }
+  puts "notch check: $markers router markers at the notch's west edge, [llength $nets] nets"
+  return $nets
+}
