@@ -231,9 +231,7 @@ if {[llength $repair_buffers]} {
   remove_buffers {*}$repair_buffers
 }
 # The register goes next to the gate and its inverter last in the row. Once
-# locked, the chain is also dont_touch: a later repair that sized the locked
-# inverter up in place overlapped the next cell in the row (DPL-0033 in the
-# ECO's legalization of run top-grt-5).
+# the trees are built, the chain is also dont_touch (ENABLE CHAINS below).
 set enable_registers {}
 foreach gate $gates {
   lassign [$gate getLocation] x y
@@ -351,9 +349,6 @@ puts "trunk: [llength $trunk_cells] buffers, $moved free sinks on [dict size $fr
 detailed_placement
 foreach inst [concat $trunk_cells $enable_registers] {
   $inst setPlacementStatus LOCKED
-}
-foreach inst $enable_registers {
-  $inst setDoNotTouch 1
 }
 global_connect
 
@@ -784,6 +779,15 @@ foreach net [$block getNets] {
   }
 }
 puts "trunk: $wide_nets nets on the wide rule"
+
+# ENABLE CHAINS
+# The locked enable chains become dont_touch once the tree builder has
+# connected the registers' clock pins: a later repair that sized a locked
+# inverter up in place overlapped the next cell in its row (DPL-0033 in the
+# ECO's legalization of run top-grt-5).
+foreach inst $enable_registers {
+  $inst setDoNotTouch 1
+}
 
 # NOTCH EDGE
 # The routing keep-out along the notch's west edge (flow/ltc_top/notch.tcl)
