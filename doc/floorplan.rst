@@ -432,6 +432,13 @@ nearest M6 track. Their wires cross the east crossing column on M6, the only hor
 over an SRAM, and with the pins on M4 the router reached 338 of the 579 through the via stacks
 in the 2 um between the column and the edge, then stopped (run top-cts-5).
 
+Below the W pins the detailed router left wires within spacing of the outline on the notch's
+west edge (Metal Spacing on M2 and M4 at x 271.24 to 271.30 um; runs top-rt-1 and top-grt-5).
+From the tree stage on, a routing obstruction 0.2 um wide stands along that edge on M1 to M7,
+from the notch's corner to 1 um below the lowest pin there (``flow/ltc_top/notch.tcl``). The ECO
+stage lays it on a layout routed before it too, runs the router's checker within 5 um of the
+edge, and routes the nets at its markers again; the stage fails if a marker is left there.
+
 Layers
 ~~~~~~
 

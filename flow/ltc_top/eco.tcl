@@ -31,9 +31,14 @@ proc net_pins {} {
 proc instance_places {} {
   set result {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set result [$inst getName] "[$inst getLocation] [$inst getOrient]"
+    dict set result [$inst getName] "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
   }
   return $result
+}
+
+# Whether a cell that stood before the edits now has another master
+proc resized {inst places_before} {
+  return [expr {[lindex [dict get $places_before [$inst getName]] 3] ne [[$inst getMaster] getName]}]
 }
 
 proc touched_nets {pins_before places_before} {
@@ -45,12 +50,15 @@ proc touched_nets {pins_before places_before} {
     }
   }
   set added 0
+  set sized 0
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $places_before $name]} {
       incr added
-    } elseif {[dict get $places_before $name] eq "[$inst getLocation] [$inst getOrient]"} {
+    } elseif {[resized $inst $places_before]} {
+      incr sized
+    } elseif {[dict get $places_before $name] eq "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"} {
       continue
     } else {
       incr moved
@@ -62,7 +70,7 @@ proc touched_nets {pins_before places_before} {
       }
     }
   }
-  puts "eco: [dict size $touched] nets touched, $added cells added, $moved moved"
+  puts "eco: [dict size $touched] nets touched, $added cells added, $sized resized, $moved moved"
   if {$moved > 0} {
     error "eco: $moved cells that the legalizer held moved"
   }
@@ -445,10 +453,30 @@ if {$step eq "shift"} {
   }
 }
 
+# SIZING ON THE FAILING SETUP PATHS
+# Setup is not repaired on the global route's estimate, so repeaters that
+# placement sized for short wires drive the long hops: 11 buffers of 40 to
+# 97 ps each, most of them BUFx3, carry a window's read data to port 6's
+# spine registers (run top-rt-2's global route). The func step sizes cells
+# up on the paths still failing after the SLVT swap, in their own Vt, with
+# no new buffer. A sized cell moves in legalization, and its nets are routed
+# again.
+if {$step eq "func" && $eco_sizing} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -max_utilization $max_utilization \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down \
+    -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $dont_use_cells
+  slack_summary "sizing"
+}
+
 # HOLD
-# With the level's delay cells free, as in the repair stage.
+# With the level's delay cells free, as in the repair stage, keeping the
+# setup reserve on every path that a delay goes on.
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_reserve \
+  -max_utilization $max_utilization
 
 # Where repair stopped short (RSZ-0064 on the configuration inputs into the
 # decoder in run top-eco-1), each endpoint still under zero in mode func
@@ -494,11 +522,18 @@ if {$step eq "func"} {
 # new cells move. They keep a site free on each side, because a new cell
 # abutting a routed one can take the last access point of its pins
 # (DRT-1231 in run top-eco-1).
+# A cell sized up moves too; one that an earlier stage had locked is
+# unlocked for this legalization and locked again after it.
 set new_cells {}
 set locked {}
+set relocked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $places_before [$inst getName]]} {
+  if {![dict exists $places_before [$inst getName]] || [resized $inst $places_before]} {
     lappend new_cells $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      lappend relocked $inst
+    }
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -511,6 +546,12 @@ if {[llength $new_cells]} {
 detailed_placement -max_displacement $legalize_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $relocked {
+  $inst setPlacementStatus LOCKED
+}
+if {[llength $relocked]} {
+  puts "eco: [llength $relocked] locked cells sized up and legalized"
 }
 if {[llength $new_cells]} {
   set_placement_padding -instances [get_cells $new_names] -left 0 -right 0

@@ -237,6 +237,9 @@ set eco_marker_points {}
 set eco_marker_window 20.0
 # Routes started again after a pin loses its access point (DRT-1231)
 set eco_access_retries 3
+# The func step sizes cells up on the paths still failing after the SLVT
+# swap (flow/ltc_top/eco.tcl, SIZING)
+set eco_sizing 1
 
 # FINISH
 set fill_cells {}
