@@ -231,7 +231,7 @@ if {[llength $repair_buffers]} {
   remove_buffers {*}$repair_buffers
 }
 # The register goes next to the gate and its inverter last in the row. Once
-# the trees are built, the chain is also dont_touch (ENABLE CHAINS below).
+# the trees are built, its inverter is also dont_touch (ENABLE CHAINS below).
 set enable_registers {}
 foreach gate $gates {
   lassign [$gate getLocation] x y
@@ -781,13 +781,19 @@ foreach net [$block getNets] {
 puts "trunk: $wide_nets nets on the wide rule"
 
 # ENABLE CHAINS
-# The locked enable chains become dont_touch once the tree builder has
-# connected the registers' clock pins: a later repair that sized a locked
-# inverter up in place overlapped the next cell in its row (DPL-0033 in the
-# ECO's legalization of run top-grt-5).
+# The locked inverters of the enable chains become dont_touch: a later
+# repair that sized one up in place overlapped the next cell in its row
+# (DPL-0033 in the ECO's legalization of run top-grt-5). The registers stay
+# free, since the tree builder connects their clock pins and repair buffers
+# their scan pins (RSZ-3006 on a dont_touch SE pin).
+set fixed_inverters 0
 foreach inst $enable_registers {
-  $inst setDoNotTouch 1
+  if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr fixed_inverters
+  }
 }
+puts "enable chains: $fixed_inverters locked inverters dont_touch"
 
 # NOTCH EDGE
 # The routing keep-out along the notch's west edge (flow/ltc_top/notch.tcl)
