@@ -569,7 +569,32 @@ foreach name $touched {
   }
 }
 puts "eco: wires of $destroyed nets removed"
-global_route -end_incremental
+# The incremental global route may end with a little overflow, which the
+# detailed route then resolves; it is counted from the router's last
+# congestion table and held to eco_max_overflow. Without -allow_congestion
+# the router stopped (GRT-0116) on run top-rt-2's 24 sized and 255 new
+# cells, before it gave a figure.
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set log [utl::teeStringEnd]
+set overflow ""
+foreach line [split $log \n] {
+  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq ""} {
+  # The router prints no table when it met no congestion; any word of
+  # congestion without a table is an unread figure.
+  if {[regexp -nocase {congest|overflow} $log]} {
+    error "eco: the incremental global route reports congestion without a table"
+  }
+  set overflow 0
+}
+puts "eco: incremental global route overflow $overflow"
+if {$overflow > $eco_max_overflow} {
+  error "eco: incremental global route overflow $overflow, more than $eco_max_overflow"
+}
 set unguided 0
 foreach name $touched {
   set net [$block findNet $name]

@@ -240,6 +240,8 @@ set eco_access_retries 3
 # The func step sizes cells up on the paths still failing after the SLVT
 # swap (flow/ltc_top/eco.tcl, SIZING)
 set eco_sizing 1
+# Overflow that the incremental global route may leave to the detailed route
+set eco_max_overflow 100
 
 # FINISH
 set fill_cells {}
