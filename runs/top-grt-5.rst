@@ -66,3 +66,11 @@ row beside the gate and locks; there it fitted as INVx1 (x 300.294 to 300.456 um
 300.456 um), and the repair on the global route's estimate sized it to INVx2 in place, 54 nm
 over the tap. Every database from that stage on carries the overlap, which no stage before the
 ECO checked. This layout has no final stage either.
+
+Trunk report on the detailed route (added later, by hand: the trunk report script of this run's
+worktree on ``7_route.odb``, with ``7_route.spef`` standing in for the hand-off SPEF at SS and
+FF, written to a scratch folder): gate outputs 309.8 to 368.8 ps (mean at SS), partition pins
+444.7 to 477.2 ps, insertion 800.8 ps and block skew 148.1 ps at SS (548.5 ps and 147.7 ps at
+FF), skew within a partition 27.9 ps; the free taps' trees spread from 601.2 to 736.5 ps. The
+extraction reads the trunk about as the placement estimate did, about 46 ps per 100 um of
+trunk at SS (top-cts-9).
