@@ -239,6 +239,17 @@ if {$step eq "route"} {
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
+      # The route must end clean: one run of this stage ended its rounds
+      # with 1,047 violations and wrote its database (top-rt-2).
+      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+      if {![llength $counts]} {
+        error "eco route: the router gave no violation count"
+      }
+      set violations [lindex $counts end]
+      puts "eco route: $violations router violations at the end of the route"
+      if {$violations > 0} {
+        error "eco route: $violations router violations left (report $drc_report)"
+      }
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]

@@ -3,9 +3,12 @@
 # notch's west edge below the first pin there: Metal Spacing against the
 # outline on M2 and M4 at x 271.24 to 271.30 um (runs top-rt-1 and
 # top-grt-5). A routing obstruction notch_keepout um wide along that edge,
-# on every routing layer up to the top signal layer, from the notch's inner
-# corner to notch_keepout_clearance um below the lowest pin on the edge,
-# keeps wires off it. The pins above stay reachable from the west.
+# on every routing layer up to the top signal layer, from
+# notch_keepout_clearance um above the notch's inner corner to as far below
+# the lowest pin on the edge, keeps wires off it. The pins above stay
+# reachable from the west, and the wires along the notch's south edge pass
+# under the strip: laid from the corner itself, it left 5 spacing markers
+# on M6 and M7 there (run top-rt-2's ECO route).
 set notch_keepout 0.2
 set notch_keepout_clearance 1.0
 
@@ -31,10 +34,11 @@ proc notch_keepout {} {
     }
   }
   set x0 [expr {$notch_x - round($::notch_keepout * $units)}]
+  set y0 [expr {$notch_y + round($::notch_keepout_clearance * $units)}]
   set y1 [expr {$top - round($::notch_keepout_clearance * $units)}]
-  if {$y1 <= $notch_y} {
+  if {$y1 <= $y0} {
     error "notch keep-out: the lowest pin on the notch edge stands within\
-      $::notch_keepout_clearance um of the corner"
+      [expr {2 * $::notch_keepout_clearance}] um of the corner"
   }
   set last [lindex [split $::signal_layers -] end]
   set made 0
@@ -45,13 +49,13 @@ proc notch_keepout {} {
     set exists 0
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
-      if {[$box getTechLayer] eq $layer && [$box xMin] == $x0 && [$box yMin] == $notch_y
+      if {[$box getTechLayer] eq $layer && [$box xMin] == $x0 && [$box yMin] == $y0
           && [$box xMax] == $notch_x && [$box yMax] == $y1} {
         set exists 1
       }
     }
     if {!$exists} {
-      odb::dbObstruction_create $block $layer $x0 $notch_y $notch_x $y1
+      odb::dbObstruction_create $block $layer $x0 $y0 $notch_x $y1
       incr made
     }
     if {[$layer getName] eq $last} {
@@ -59,7 +63,7 @@ proc notch_keepout {} {
     }
   }
   puts [format "notch keep-out: %d obstructions %.3f um wide from y %.3f to %.3f um" $made \
-    $::notch_keepout [expr {$notch_y / double($units)}] [expr {$y1 / double($units)}]]
+    $::notch_keepout [expr {$y0 / double($units)}] [expr {$y1 / double($units)}]]
   return $made
 }
 

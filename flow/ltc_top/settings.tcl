@@ -225,8 +225,10 @@ set eco_padding 1
 # Nets beyond the touched ones that an edit step may leave without wires
 set eco_max_lost_nets 20
 # Port nets whose pin lies within this reach (um) of a net to be routed are
-# routed again where their wiring reaches the pin by a via alone
-set eco_port_reach 20.0
+# routed again where their wiring reaches the pin by a via alone. At 20 um,
+# 837 of them lost their wires on top-rt-2's ECO, and the route ended with
+# 1,047 violations, half of them on PCS nets along the south edge.
+set eco_port_reach 5.0
 # Nets at markers that sign-off's routing check found and the router's own
 # check did not, and the window (um) of the router's check on each point
 # after the route. They belong to one layout: top-vt-1's Corner_Spacing on M3
@@ -236,7 +238,7 @@ set eco_reroute_nets {}
 set eco_marker_points {}
 set eco_marker_window 20.0
 # Routes started again after a pin loses its access point (DRT-1231)
-set eco_access_retries 3
+set eco_access_retries 5
 # The func step sizes cells up on the paths still failing after the SLVT
 # swap (flow/ltc_top/eco.tcl, SIZING)
 set eco_sizing 1
