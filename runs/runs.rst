@@ -10,6 +10,15 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-3    ``ltc_top``   global route    -192.8 core_clk;  -20,723 core_clk;   -8.9 FF   0       n/a  hold repair with
+                          (setup reserve  -21.0 mem_clk     -69 mem_clk         func                   60 ps setup reserve
+                          in hold repair)
+top-cts-9   ``ltc_top``   trees (root     n/a               n/a                 not run   n/a     n/a  insertion 864.8 ps,
+                          mid-spine, not                                                               gate outputs 415.1
+                          adopted)                                                                     to 446.6 ps
+top-rt-2    ``ltc_top``   detailed route  -193.4 core_clk;  -46,755 core_clk;   -47.2 FF  0       0    116,528 um2 cells
+                          and ECO edits   -209.7 mem_clk    -64,209 mem_clk     func                   without fillers,
+                          (discard terms)                                                              9.3% SLVT before ECO
 top-rt-1    ``ltc_top``   detailed route  -367.2 core_clk;  -33,376 core_clk;   -61.9 FF  0       2    116,224 um2 cells
                           (columns        -112.5 mem_clk    -25,111 mem_clk     func                   without fillers,
                           raised)                                                                  10.2% SLVT
@@ -96,7 +105,7 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+Records: ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make

@@ -1,0 +1,33 @@
+top-rt-3: the flow's fixes on top-rt-2's placement
+====================================================
+
+top-rt-2's placed database (same RTL, floorplan and partition) taken from the tree stage on
+at commit a73ba82: the enable chains' locked inverters dont_touch after the trees, the routing
+keep-out along the notch's west edge from the tree stage on (then laid from the notch's corner;
+commit 09f75f6 starts it 1 um above), a placement check at the end of global route, and hold
+repair after the SLVT stage and at global route keeping 60 ps of setup slack on every path that
+a delay goes on. The partition's global route record was adopted (``ADOPT=1``): its script
+changed only in the top's reserve, which the partition does not set, and the placement check.
+``make THREADS=6`` beside two other runs: trees 1,326 s (a first try stopped: a dont_touch enable
+register refused the tree builder, ODB-0370, and then repair's buffering of its scan enable,
+RSZ-3006, so only the inverters are dont_touch), repair 1,900 s, SLVT 398 s, shift 167 s,
+global route 2,950 s.
+
+The trees and the SLVT stage read as top-rt-2's (the SLVT stage's hold repair found nothing to
+do that the reserve changed). At the global route:
+
+==================  ======================  ======================
+setup at SS         top-rt-2                top-rt-3
+==================  ======================  ======================
+core_clk            -190.8 ps (677)         -192.8 ps (565)
+mem_clk             -165.4 ps (523)         -21.0 ps (9)
+hold at FF          -44.2 ps (10)           -8.9 ps (3)
+==================  ======================  ======================
+
+With the reserve, hold repair on the routed estimate put 1,037 hold cells, none on
+``axi_wready``: mem_clk's worst is now the AXI writer's burst offset into ``axi_awaddr``
+(-21.0 ps). The core_clk misses are the long hops from the window read data registers into
+ports 7 and 6's spine registers (-192.8 and -174.8 ps) and the merge's lane selects into
+crossing slice 5's write data (-167.2 ps), which the routed estimate lengthens: after the SLVT
+stage, on placement estimates, core_clk read -43.7 ps (79 endpoints). Global route ended with
+no overflow.
