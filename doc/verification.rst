@@ -680,6 +680,17 @@ now give every register's and latch's output 50 ps after its edge (clock gates k
 with them all 296 chains of the routed top (top-cts-5, ``SCAN_STAGE=6_final``) and the 32 of the
 routed partition shift at their reported lengths, and the reset check passes at both levels.
 
+Write strobes
+~~~~~~~~~~~~~
+
+``make wstrb-drivers`` traces each ``axi_wstrb`` pin of the top's final database
+(``WSTRB_STAGE``) back through buffers and inverters to its register, which must be
+``u_axi_writer.g_strobe[k/8]``, its own slice's: the synthesised netlist of top-cts-5 named the
+net between one slice's strobe logic and its port buffers ``axi_wstrb[8]`` while it carried
+another slice's strobe. The same run expecting the next slice must fail, which is the check's own
+test. On top-rt-2's routed database (``WSTRB_STAGE=8_antenna``) all 64 pins pass, and the test
+fails on all 64; on top-rt-1's route the check passes too.
+
 Crossings in mode shift
 ~~~~~~~~~~~~~~~~~~~~~~~
 

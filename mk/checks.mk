@@ -5,8 +5,8 @@
 # build/checks, work files to build/dft_work.
 # ============================================================================
 
-.PHONY: checks scan-shift scan-shift-mutant reset-xprop
-checks: scan-shift scan-shift-mutant reset-xprop
+.PHONY: checks scan-shift scan-shift-mutant reset-xprop wstrb-drivers
+checks: scan-shift scan-shift-mutant reset-xprop wstrb-drivers
 
 # CELL MODELS
 # The kit ships Verilog for RVT only. The L and SL copies differ in their
@@ -65,6 +65,23 @@ scan-shift-mutant: build/dft_work/cells.f
 	  CHECK_CROSSINGS=build/dft_work/ltc_port_mutant_crossings.txt \
 	  openroad -no_init -no_splash -threads 1 -exit checks/scan_shift.tcl > build/dft_work/ltc_port_mutant_scan.log 2>&1; \
 	SCAN_STAGE=$(SCAN_STAGE) python3 checks/scan_shift.py ltc_port mutant
+
+# WRITE STROBES
+# Each axi_wstrb bit is driven by its own slice's strobe register in the
+# top's database that WSTRB_STAGE names (the final one unless told); the
+# same check expecting the next slice must fail.
+WSTRB_STAGE ?= 6_final
+wstrb-drivers:
+	@mkdir -p build/checks
+	@CHECK_DB=build/ltc_top/$(WSTRB_STAGE).odb openroad -no_init -no_splash -threads 1 -exit \
+	  checks/wstrb_drivers.tcl > build/checks/wstrb_drivers.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' build/checks/wstrb_drivers.log | tail -1; \
+	CHECK_DB=build/ltc_top/$(WSTRB_STAGE).odb CHECK_SLICE_OFFSET=1 openroad -no_init -no_splash -threads 1 -exit \
+	  checks/wstrb_drivers.tcl > build/checks/wstrb_drivers_mutant.log 2>&1 && \
+	  { echo "FAIL  wstrb-drivers: the check passed on the next slice's registers"; exit 1; }; \
+	grep -q '^FAIL  wstrb-drivers' build/checks/wstrb_drivers_mutant.log || \
+	  { echo "FAIL  wstrb-drivers: its own test did not run"; exit 1; }; \
+	exit $$status
 
 # RESET AND X
 # Four-state simulation of each level's synthesized netlist from an unknown
