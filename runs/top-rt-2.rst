@@ -63,3 +63,21 @@ since it did not look at the count: it now fails on any violation left, removes 
 port nets within 5 um of a net to route instead of 20, starts the keep-out 1 um above the
 corner and allows five retries. The route step was run again by hand on the same edits
 (``ECO_STEP=route``, commit 09f75f6).
+
+Second run of the route step (by hand, 2,230 s): 363 port nets lost their wires within the new
+5 um reach, 954 nets were to be routed; the keep-out stood from y 217.0 um and the checker found
+33 markers on 9 nets at the notch edge. The route stopped on the same two DRT-1231 pins, was
+mended the same way, and its third route went from 2,382 violations after its first round to
+589, where it stayed for the remaining rounds; the stage then stopped on the count, as it now
+must. The PCS cluster along the south edge is gone (82 markers name a port net). The rest are
+the clusters that the first run also had, most of them in the merge between x 160 and 260 um
+and y 240 and 300 um: 340 shorts, 154 end-of-line keep-outs, 36 spacing. The densest box, 20 by
+25 um around (243, 288) um, holds 637 cells, among them nine of the func step's new HB4xp67 hold
+cells and 44 cells swapped or sized (one INVx1 to INVx2), and the detailed router finds no room
+for their wires there. top-rt-3's global route met hold at FF but for 3 endpoints (-8.9 ps)
+with the setup reserve, so its ECO should need far fewer hold cells. This layout has no final
+stage, hand-off views or sign-off run.
+
+The ``axi_wstrb`` drivers check (``make wstrb-drivers WSTRB_STAGE=8_antenna``) passes on this
+route: each strobe pin is driven by its own slice's register.
+

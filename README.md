@@ -10,7 +10,8 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 ![routed ltc_top](runs/ltc_top_routed.png)
 
 The design is not signed off. The picture is the top routed on its new floorplan (top-rt-1,
-before its ECO). The partition is routed to GDS and its whole recorded sign-off
+before its ECO); top-rt-2, with the registered discard terms, is routed with no router
+violation, and its ECO route is not yet clean. The partition is routed to GDS and its whole recorded sign-off
 run gives `SIGNOFF PASS` (port-rt-6, rebuilt from an empty build folder with the shift-mode
 crossing exception). The last routed top (top-vt-1) passes 23 checks of its whole
 recorded sign-off run in both modes at SS, TT and FF, DRC, LVS, the grid, placement, power,
@@ -85,28 +86,36 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
 `runs/top-vt-1.rst`, `runs/top-cts-6.rst`, `runs/top-eco-2.rst`).
 
 - No top has been routed and signed off on the new trunk, grid, port buffers, merge and
-  floorplan together. Variant B of top-fp-1 (columns raised, window registers free) is routed
-  as top-rt-1, with 2 router violations against the outline on the notch's west edge and setup
-  -367.2 ps at SS before its ECO (-217.7 ps after the ECO's SLVT step). The ECO's incremental
-  route stopped with DRT-1231 (a scan enable pin of an untouched net left without an access
-  point), so that layout has no final stage or sign-off run yet. The stage now reroutes such a
-  net and starts the route again; that retry has not yet been seen to succeed.
-- top-grt-5, on the floorplan of main, is routed with 1 router violation (the same spacing
-  against the notch's edge), setup -237.9 ps (1,303 endpoints) on core_clk and -25.6 ps on
-  mem_clk at SS, hold -23.5 ps at FF; its ECO stopped in legalization (DPL-0033): the repair
-  on the global route's estimate sized a locked gate enable inverter (`_68373_`, beside port
-  2's gate) from INVx1 to INVx2, over the tap cell that stood one site after it. The registered discard terms
-  (top-cts-8) are not yet placed on the new floorplan. The partition is signed off
-  (port-rt-6). The next steps are the ECO's two stops, the notch edge's spacing, and the routed
-  top's whole sign-off run.
+  floorplan together. top-rt-2 (the registered discard terms on the floorplan of main) is
+  routed with 0 router violations; on its extraction setup reads -193.4 ps (1,147 endpoints) on
+  core_clk and -209.7 ps on mem_clk at SS, hold -47.2 ps at FF. Its ECO's SLVT swap and the new
+  sizing step took setup to -80.3 ps on the timer's estimate, and hold repair met hold but for
+  one endpoint (-1.4 ps). Its first ECO route ended its rounds with 1,047 violations, half of
+  them on PCS nets along the south edge whose wires the stage had removed, and the stage now
+  fails on any violation left. Run again with fewer port nets rerouted, it stopped at 589
+  violations, most of them shorts in the merge's densest 20 by 25 um, where its hold repair had
+  put nine HB4xp67 cells beside sized cells. So top-rt-2 has no final stage or sign-off run.
+- Global route's hold repair had put a 172 ps delay cell on `axi_wready` in top-rt-2 and
+  delays of 100 to 170 ps on the merge's and the spine's long hops. With 60 ps of setup slack
+  kept on every delayed path, top-rt-3's global route reads -21.0 ps on mem_clk against
+  -165.4 ps, and -192.8 ps (565 endpoints) on core_clk, the window read data into ports 6
+  and 7's spine registers and the merge's lane selects into crossing slice 5; it is in detailed
+  route.
+- The DRT-1231 retry of the ECO route is seen to work (two stops on top-rt-2, each mended by
+  one net's reroute). The enable chains' inverters are dont_touch from the tree stage on (the
+  cause of top-grt-5's DPL-0033), and a routing keep-out along the notch's west edge stands from
+  the tree stage on; top-rt-3 is the first layout routed with both.
 - The global route now keeps every net of the wide rule on it; the 200-track reading on one
   line net of top-cts-4 and top-cts-6 did not come back once congestion rounds ran, and its
   cause was not found.
-- The trunk targets: on the placement estimate a trunk stretch costs about 47 ps per 100 um at
-  SS against the plan's 28 ps, so the gate outputs (322 to 363 ps), the partition pins (471 to
-  493 ps) and the insertion (780 ps) miss, and the block skew (115 ps) comes from the free taps'
-  own trees and the window SRAMs' early clock pins. The wire rule's lower resistance is not in
-  the estimate, so the budget is to be checked on the routed trunk.
+- The trunk targets: a trunk stretch costs about 46 ps per 100 um at SS on the routed
+  extraction of top-grt-5 as on the placement estimate, against the plan's 28 ps, so with
+  about 495 um from the root to the farthest gate the gate outputs (309.8 to 368.8 ps routed),
+  the partition pins (444.7 to 477.2 ps) and the insertion (800.8 ps) miss, and the block skew
+  (148.1 ps) comes from the free taps' own trees. A third attempt, the root in the spine's middle
+  under pins on the notch's south edge (top-cts-9), made every figure later (insertion 864.8 ps
+  at the trees), because the region branch's buffer levels outweigh the gated lines it removed;
+  it stays on its branch. The merge's tree, about 330 ps below its gate, sets the latest leaf.
 - `mem_clk` insertion and skew (281 to 430 ps at SS on the placed top): the AXI writer's
   registers are placed across the northwest region, up to 220 um from the root at the notch.
 - Setup classes after the SLVT stage (top-grt-5, placement estimates): `axi_wready` into the
