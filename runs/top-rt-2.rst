@@ -64,7 +64,7 @@ port nets within 5 um of a net to route instead of 20, starts the keep-out 1 um 
 corner and allows five retries. The route step was run again by hand on the same edits
 (``ECO_STEP=route``, commit 09f75f6).
 
-Second run of the route step (by hand, 2,230 s): 363 port nets lost their wires within the new
+Second run of the route step (by hand, about 43 minutes): 363 port nets lost their wires within the new
 5 um reach, 954 nets were to be routed; the keep-out stood from y 217.0 um and the checker found
 33 markers on 9 nets at the notch edge. The route stopped on the same two DRT-1231 pins, was
 mended the same way, and its third route went from 2,382 violations after its first round to
