@@ -10,8 +10,8 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
-top-rt-3    ``ltc_top``   global route    -192.8 core_clk;  -20,723 core_clk;   -8.9 FF   0       n/a  hold repair with
-                          (setup reserve  -21.0 mem_clk     -69 mem_clk         func                   60 ps setup reserve
+top-rt-3    ``ltc_top``   detailed route  -224.3 core_clk;  -48,705 core_clk;   -42.5 FF  0       0    hold repair with
+                          (setup reserve  -39.6 mem_clk     -242 mem_clk        func                   60 ps setup reserve
                           in hold repair)
 top-cts-9   ``ltc_top``   trees (root     n/a               n/a                 not run   n/a     n/a  insertion 864.8 ps,
                           mid-spine, not                                                               gate outputs 415.1

@@ -31,3 +31,25 @@ ports 7 and 6's spine registers (-192.8 and -174.8 ps) and the merge's lane sele
 crossing slice 5's write data (-167.2 ps), which the routed estimate lengthens: after the SLVT
 stage, on placement estimates, core_clk read -43.7 ps (79 endpoints). Global route ended with
 no overflow.
+
+Detailed route (5,327 s beside another detailed route) ended with 0 violations (53,333 after its
+first round, 13,504 after the second, 18 before the last); the keep-out along the notch's west
+edge left no wire against the outline there. On its extraction, against top-rt-2's:
+
+==================  ======================  ======================
+check               top-rt-2                top-rt-3
+==================  ======================  ======================
+setup at SS         -193.4 ps (1,147)       -224.3 ps (1,187)
+core_clk
+setup at SS         -209.7 ps (545)         -39.6 ps (11)
+mem_clk
+hold at SS          -50.6 ps (13 in all)    -51.3 ps (9 in all)
+hold at FF          -47.2 ps (59 in all)    -42.5 ps (99 in all)
+==================  ======================  ======================
+
+The worst setup paths are the window read data registers into ports 6 and 7's spine registers
+(-224.3 and -220.5 ps), the merge's lane selects into crossing slice 5 (-188.7 ps) and spine
+records into the merge's stale marks (-184.9 ps); mem_clk's is the AXI writer's burst offset into
+``axi_awaddr`` (-39.6 ps). The antenna stage ran after it; the ECO, final stage and sign-off run
+are next.
+

@@ -99,8 +99,10 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   delays of 100 to 170 ps on the merge's and the spine's long hops. With 60 ps of setup slack
   kept on every delayed path, top-rt-3's global route reads -21.0 ps on mem_clk against
   -165.4 ps, and -192.8 ps (565 endpoints) on core_clk, the window read data into ports 6
-  and 7's spine registers and the merge's lane selects into crossing slice 5; it is in detailed
-  route.
+  and 7's spine registers and the merge's lane selects into crossing slice 5. Routed with 0
+  violations (no wire against the notch edge), its extraction reads -224.3 ps (1,187) on
+  core_clk and -39.6 ps on mem_clk at SS, hold -42.5 ps at FF; its ECO, final stage and sign-off
+  run are next.
 - The DRT-1231 retry of the ECO route is seen to work (two stops on top-rt-2, each mended by
   one net's reroute). The enable chains' inverters are dont_touch from the tree stage on (the
   cause of top-grt-5's DPL-0033), and a routing keep-out along the notch's west edge stands from
