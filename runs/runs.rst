@@ -109,4 +109,4 @@ Records: ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make
-ltc_port-picture``) the placed top in ``ltc_top_placed.png`` and the routed top of top-rt-1 (detailed route, before its ECO) in ``ltc_top_routed.png``.
+ltc_port-picture``) the placed top in ``ltc_top_placed.png`` and the routed top of top-rt-3 (detailed route, before its ECO; drawn by ``flow/picture.py --wires`` from that stage's DEF, which ``flow/write_def.tcl`` wrote with ``DEF_STAGE=7_route``) in ``ltc_top_routed.png``.

@@ -9,9 +9,9 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_top](runs/ltc_top_routed.png)
 
-The design is not signed off. The picture is the top routed on its new floorplan (top-rt-1,
-before its ECO); top-rt-2, with the registered discard terms, is routed with no router
-violation, and its ECO route is not yet clean. The partition is routed to GDS and its whole recorded sign-off
+The design is not signed off. The picture is the top routed on its new floorplan with the
+registered discard terms (top-rt-3, detailed route with no router violation, before its ECO,
+wires only). The partition is routed to GDS and its whole recorded sign-off
 run gives `SIGNOFF PASS` (port-rt-6, rebuilt from an empty build folder with the shift-mode
 crossing exception). The last routed top (top-vt-1) passes 23 checks of its whole
 recorded sign-off run in both modes at SS, TT and FF, DRC, LVS, the grid, placement, power,
