@@ -222,8 +222,10 @@ set eco_hold_cost_ratio 2.0
 set eco_func_setup_bound 300
 # Sites kept free on each side of a new cell while it is legalized
 set eco_padding 1
-# Nets beyond the touched ones that an edit step may leave without wires
-set eco_max_lost_nets 20
+# Nets beyond the touched ones that an edit step may leave without wires;
+# each must keep its guides, and the route step makes them. top-rt-3's func
+# step, with 336 new and 127 sized cells, left 42 (at 20 the step stopped).
+set eco_max_lost_nets 100
 # Port nets whose pin lies within this reach (um) of a net to be routed are
 # routed again where their wiring reaches the pin by a via alone. At 20 um,
 # 837 of them lost their wires on top-rt-2's ECO, and the route ended with
