@@ -101,8 +101,9 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   -165.4 ps, and -192.8 ps (565 endpoints) on core_clk, the window read data into ports 6
   and 7's spine registers and the merge's lane selects into crossing slice 5. Routed with 0
   violations (no wire against the notch edge), its extraction reads -224.3 ps (1,187) on
-  core_clk and -39.6 ps on mem_clk at SS, hold -42.5 ps at FF; its ECO, final stage and sign-off
-  run are next.
+  core_clk and -39.6 ps on mem_clk at SS, hold -42.5 ps at FF. Its ECO's func step (SLVT and
+  sizing, -89.8 ps on the timer's estimate) stopped on its bound of untouched nets left without
+  wires (42 against 20, now 100); the ECO, final stage and sign-off run are next.
 - The DRT-1231 retry of the ECO route is seen to work (two stops on top-rt-2, each mended by
   one net's reroute). The enable chains' inverters are dont_touch from the tree stage on (the
   cause of top-grt-5's DPL-0033), and a routing keep-out along the notch's west edge stands from
