@@ -50,9 +50,9 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +18.3 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan -101.1 ps (257 endpoints) after the SLVT stage and -227.9 ps (958) on the global route's estimate; the merge's classes pass after the SLVT stage with the registered discard terms | port-rt-6, top-vt-1, top-grt-5, top-cts-8 |
+| core_clk period | 889 ps | partition WNS +18.3 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -89.8 ps after the ECO's SLVT and sizing on the timer's estimate | port-rt-6, top-vt-1, top-rt-3 |
 | pclk period | 1000 ps | partition WNS +178.6 ps routed; top +327.9 ps routed | port-rt-6, top-vt-1 |
-| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); -6.9 ps after the SLVT stage and -35.2 ps on the global route's estimate on the new floorplan | top-vt-1, top-grt-5 |
+| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); on the new floorplan -209.7 ps on the route's extraction with a hold delay on `axi_wready`, -39.6 ps with the hold repair's setup reserve (estimate) | top-vt-1, top-rt-2, top-rt-3 |
 | hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO | port-rt-6, top-vt-1, top-eco-2 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
