@@ -171,6 +171,12 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 set vt_swap_slack 20
 set vt_swap_rounds 8
 set vt_swap_max_share 0.30
+# With vt_route_pass 1 the SLVT stage also routes globally and, on that
+# estimate, swaps the cells of paths under vt_route_slack (ps; routed
+# extraction read top-rt-3 31.5 ps worse than its global route) and sizes
+# cells up on the paths still under it, with no new buffer.
+set vt_route_pass 1
+set vt_route_slack 20
 # Inputs that case analysis holds in both modes, repaired in the same stage
 set held_inputs {scan_mode scan_en}
 # Chain inputs and synchronizer first stages in mode shift, as in the

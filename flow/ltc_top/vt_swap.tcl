@@ -77,70 +77,109 @@ puts [format "vt swap: %d cells, %d SLVT, room for %d more at %.0f%%" $cells $sl
   [expr {100.0 * $vt_swap_max_share}]]
 slack_line "vt swap before"
 
-set swapped 0
-set full 0
-for {set round 1} {$round <= $vt_swap_rounds && !$full} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner SS -group_path_count 1000000 \
-               -endpoint_path_count 1 -slack_max $vt_swap_slack -sort_by_slack]
-  if {[llength $paths] == 0} {
-    break
-  }
-  set swapped_now 0
-  foreach path $paths {
-    set start [get_full_name [get_property $path startpoint]]
-    set on_data 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set name [get_full_name $pin]
-      if {!$on_data} {
-        set on_data [expr {$name eq $start}]
-        continue
+# One pass of SLVT rounds on the paths whose slack is under the given
+# bound, each round timed again after the estimate command, until no cell
+# is left to swap or SLVT reaches the budget. Returns the cells swapped.
+proc slvt_rounds {label bound budget estimate} {
+  set swapped 0
+  set full 0
+  for {set round 1} {$round <= $::vt_swap_rounds && !$full} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner SS -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max $bound -sort_by_slack]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set swapped_now 0
+    foreach path $paths {
+      set start [get_full_name [get_property $path startpoint]]
+      set on_data 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        if {!$on_data} {
+          set on_data [expr {$name eq $start}]
+          continue
+        }
+        set inst [get_cells -quiet -of_objects $pin]
+        if {[llength $inst] == 0} {
+          continue
+        }
+        set inst_name [get_full_name $inst]
+        if {[clock_cell $inst_name]} {
+          continue
+        }
+        set ref [get_property $inst ref_name]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|ASYNC)} $ref]} {
+          continue
+        }
+        set target [slvt_name $ref]
+        if {$target eq ""} {
+          continue
+        }
+        set lib_cell [lindex [get_lib_cells -quiet */$target] 0]
+        if {$lib_cell eq ""} {
+          continue
+        }
+        if {$swapped >= $budget} {
+          set full 1
+          break
+        }
+        replace_cell $inst $lib_cell
+        incr swapped
+        incr swapped_now
       }
-      set inst [get_cells -quiet -of_objects $pin]
-      if {[llength $inst] == 0} {
-        continue
-      }
-      set inst_name [get_full_name $inst]
-      if {[clock_cell $inst_name]} {
-        continue
-      }
-      set ref [get_property $inst ref_name]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|ASYNC)} $ref]} {
-        continue
-      }
-      set target [slvt_name $ref]
-      if {$target eq ""} {
-        continue
-      }
-      set lib_cell [lindex [get_lib_cells -quiet */$target] 0]
-      if {$lib_cell eq ""} {
-        continue
-      }
-      if {$swapped >= $budget} {
-        set full 1
+      if {$full} {
         break
       }
-      replace_cell $inst $lib_cell
-      incr swapped
-      incr swapped_now
     }
-    if {$full} {
+    # A swapped cell's nets keep no estimate of their wires until they are
+    # estimated again, and timed without them the first trial read +20.1 ps
+    # where the stage's report, estimated again, read -159.9 ps.
+    {*}$estimate
+    puts [format "%s round %d: %d paths within %.0f ps, %d cells swapped" $label $round \
+      [llength $paths] $bound $swapped_now]
+    slack_line "$label round $round"
+    if {$swapped_now == 0} {
       break
     }
   }
-  # A swapped cell's nets keep no estimate of their wires until they are
-  # estimated again, and timed without them the first trial read +20.1 ps
-  # where the stage's report, estimated again, read -159.9 ps.
-  estimate_parasitics -placement
-  puts [format "vt swap round %d: %d paths within %.0f ps, %d cells swapped" $round [llength $paths] \
-    $vt_swap_slack $swapped_now]
-  slack_line "vt swap round $round"
-  if {$swapped_now == 0} {
-    break
+  if {$full} {
+    puts "$label: stopped at the share limit"
   }
+  return $swapped
 }
-if {$full} {
-  puts "vt swap: stopped at the share limit"
+
+set swapped [slvt_rounds "vt swap" $vt_swap_slack $budget {estimate_parasitics -placement}]
+
+# ON THE GLOBAL ROUTE'S ESTIMATE
+# Placement's estimate reads the long hops far short of their routed wires:
+# top-rt-3 read -43.7 ps after this stage and -192.8 ps at global route,
+# the window read data into ports 6 and 7's spine registers (their repeaters
+# sized for short wires, BUFx3 and BUFx5 of 75 to 133 ps each) and the
+# merge's lane selects into crossing slice 5. Its ECO, on the routed wires,
+# took -224.3 ps to -89.8 ps by SLVT and sizing alone, but with 311 sized
+# and 336 new cells in the routed merge its incremental route did not end
+# clean. With vt_route_pass set, the stage routes globally as the global
+# route stage does, swaps to SLVT again on that estimate, and sizes cells
+# up on the paths still failing, in their own Vt and with no new buffer,
+# so that the detailed route lays these cells out with the rest.
+if {$vt_route_pass} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  slack_line "vt swap on the global route"
+  lassign [std_cell_count $block] cells slvt_now
+  set budget [expr {int(floor($vt_swap_max_share * $cells)) - $slvt_now}]
+  incr swapped [slvt_rounds "vt swap routed" $vt_route_slack $budget {estimate_parasitics -global_routing}]
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin $vt_route_slack -repair_tns $repair_tns \
+    -max_utilization $max_utilization -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $dont_use_cells
+  slack_line "vt swap routed, sizing"
 }
 
 # HOLD
