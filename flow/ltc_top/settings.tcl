@@ -171,12 +171,6 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 set vt_swap_slack 20
 set vt_swap_rounds 8
 set vt_swap_max_share 0.30
-# With vt_route_pass 1 the SLVT stage also routes globally and, on that
-# estimate, swaps the cells of paths under vt_route_slack (ps; routed
-# extraction read top-rt-3 31.5 ps worse than its global route) and sizes
-# cells up on the paths still under it, with no new buffer.
-set vt_route_pass 1
-set vt_route_slack 20
 # Inputs that case analysis holds in both modes, repaired in the same stage
 set held_inputs {scan_mode scan_en}
 # Chain inputs and synchronizer first stages in mode shift, as in the
@@ -200,6 +194,13 @@ set route_slew_margin 25
 # two repair passes took 3,700 moves for 20 ps on the merge's RTL-deep paths
 # (run top-cts-5), and on routed estimates each move costs more.
 set route_setup_repair 0
+# With vt_route_pass 1 the SLVT stage (flow/ltc_top/vt_swap.tcl) also
+# routes globally and, on that estimate, swaps the cells of paths under
+# vt_route_slack (ps; top-rt-3's routed extraction read 31.5 ps worse than
+# its global route) and sizes cells up on the paths still under it, with
+# no new buffer.
+set vt_route_pass 1
+set vt_route_slack 20
 # The AXI W pins on the notch's west inner edge move from M4 to M6. On M4
 # the router left 338 of them unreached behind the east crossing column,
 # which its wires cross on M6 only, and stopped (DRT-0206, run top-cts-5).
