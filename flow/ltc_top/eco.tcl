@@ -232,45 +232,76 @@ if {$step eq "route"} {
   # The router can stop with DRT-1231 on a pin of a net that no edit
   # touched, once a new cell beside it leaves its wires no access point.
   # That net loses its wires too, keeps its guides, and the route starts
-  # again, at most eco_access_retries times.
+  # again, at most eco_access_retries times. Returns the violations left.
   set drc_report $out/reports/9_eco.drc.rpt
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      # The route must end clean: one run of this stage ended its rounds
-      # with 1,047 violations and wrote its database (top-rt-2).
-      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-      if {![llength $counts]} {
-        error "eco route: the router gave no violation count"
+  proc route_with_retries {block drc_report} {
+    for {set attempt 0} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::route_iterations \
+                           -verbose 1} message]
+      set log [utl::teeStringEnd]
+      if {!$failed} {
+        set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+        if {![llength $counts]} {
+          error "eco route: the router gave no violation count"
+        }
+        return [lindex $counts end]
       }
-      set violations [lindex $counts end]
-      puts "eco route: $violations router violations at the end of the route"
-      if {$violations > 0} {
-        error "eco route: $violations router violations left (report $drc_report)"
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+      if {$attempt >= $::eco_access_retries || ![llength $pins]} {
+        error "eco route: $message"
       }
-      break
+      foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco route: no instance for the pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {![llength [$net getGuides]]} {
+          error "eco route: [$net getName] has no guides to route $pin again"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco route: [$net getName] at $pin loses its wires and is routed again"
+      }
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= $eco_access_retries || ![llength $pins]} {
-      error "eco route: $message"
+  }
+  # The route must end clean: one run of this stage ended its rounds with
+  # 1,047 violations and wrote its database (top-rt-2). Where the edits sit
+  # in the densest logic, the router cannot fit the new wires among the old
+  # ones: top-rt-3's ECO ended at 5,960 violations, 3,079 of them shorts,
+  # most of them in the merge's 125 by 100 um. With eco_reroute_all set,
+  # every signal net then loses its wires and keeps its guides, and the
+  # whole layout is routed again as in the detailed route stage, which had
+  # routed that layout without a violation. At 2 the incremental route is
+  # left out.
+  set violations 1
+  if {$eco_reroute_all < 2} {
+    set violations [route_with_retries $block $drc_report]
+    puts "eco route: $violations router violations at the end of the route"
+  }
+  if {$violations > 0 && $eco_reroute_all} {
+    if {[file exists $drc_report]} {
+      file copy -force $drc_report $out/reports/9_eco.drc_incremental.rpt
     }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco route: no instance for the pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {![llength [$net getGuides]]} {
-        error "eco route: [$net getName] has no guides to route $pin again"
-      }
-      if {[$net getWire] ne "NULL"} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {![llength [$net getGuides]]} {
+          error "eco route: [$net getName] has no guides to route it again"
+        }
         odb::dbWire_destroy [$net getWire]
+        incr cleared
       }
-      puts "eco route: [$net getName] at $pin loses its wires and is routed again"
     }
+    puts "eco route: $cleared nets lose their wires, and the whole layout is routed again"
+    set violations [route_with_retries $block $drc_report]
+    puts "eco route: $violations router violations at the end of the whole route"
+  }
+  if {$violations > 0} {
+    error "eco route: $violations router violations left (report $drc_report)"
   }
 
   set report $out/reports/9_eco.antenna.txt

@@ -248,6 +248,10 @@ set eco_marker_points {}
 set eco_marker_window 20.0
 # Routes started again after a pin loses its access point (DRT-1231)
 set eco_access_retries 5
+# Where the incremental route ends with violations left (1), or in every
+# case (2), every signal net is routed again from its guides (about 90
+# minutes at the top); 0 keeps the incremental route alone
+set eco_reroute_all 1
 # The func step sizes cells up on the paths still failing after the SLVT
 # swap (flow/ltc_top/eco.tcl, SIZING)
 set eco_sizing 1
