@@ -100,6 +100,9 @@ proc slvt_rounds {label bound budget estimate} {
           set on_data [expr {$name eq $start}]
           continue
         }
+        if {[$pin is_top_level_port]} {
+          continue
+        }
         set inst [get_cells -quiet -of_objects $pin]
         if {[llength $inst] == 0} {
           continue
@@ -163,16 +166,25 @@ set swapped [slvt_rounds "vt swap" $vt_swap_slack $budget {estimate_parasitics -
 # route stage does, swaps to SLVT again on that estimate, and sizes cells
 # up on the paths still failing, in their own Vt and with no new buffer,
 # so that the detailed route lays these cells out with the rest.
-if {$vt_route_pass} {
+proc route_pass {} {
+  global signal_layers clock_layers route_adjustment route_slew_margin vt_swap_max_share \
+    vt_route_slack repair_tns max_utilization dont_use_cells block swapped
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $route_adjustment
-  global_route -congestion_iterations 50 -allow_congestion
+  global_route -congestion_iterations 50 -allow_congestion -verbose
   estimate_parasitics -global_routing
-  global_route -start_incremental
   slack_line "vt swap on the global route"
+  # Slew and capacitance on the routed estimate first, as the global route
+  # stage repairs them: without it one trial read -1,299.6 ps here.
+  global_route -start_incremental
+  repair_design -slew_margin $route_slew_margin -cap_margin 10
+  global_route -end_incremental -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  slack_line "vt swap on the global route, slew and capacitance repaired"
   lassign [std_cell_count $block] cells slvt_now
   set budget [expr {int(floor($vt_swap_max_share * $cells)) - $slvt_now}]
   incr swapped [slvt_rounds "vt swap routed" $vt_route_slack $budget {estimate_parasitics -global_routing}]
+  global_route -start_incremental
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -setup -setup_margin $vt_route_slack -repair_tns $repair_tns \
     -max_utilization $max_utilization -skip_buffering -skip_gate_cloning -skip_pin_swap \
@@ -180,6 +192,12 @@ if {$vt_route_pass} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
   slack_line "vt swap routed, sizing"
+}
+if {$vt_route_pass} {
+  if {[catch route_pass message]} {
+    puts $::errorInfo
+    error "vt swap: $message"
+  }
 }
 
 # HOLD
