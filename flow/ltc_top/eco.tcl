@@ -300,8 +300,14 @@ if {$step eq "route"} {
     set violations [route_with_retries $block $drc_report]
     puts "eco route: $violations router violations at the end of the whole route"
   }
+  # A route that does not end clean keeps its database under another name,
+  # for the next step to start from or to be read.
+  proc route_failed {message} {
+    write_db $::out/9_eco.unfinished.odb
+    error "$message (database kept as 9_eco.unfinished.odb)"
+  }
   if {$violations > 0} {
-    error "eco route: $violations router violations left (report $drc_report)"
+    route_failed "eco route: $violations router violations left (report $drc_report)"
   }
 
   set report $out/reports/9_eco.antenna.txt
@@ -332,12 +338,32 @@ if {$step eq "route"} {
     incr markers $count
   }
   if {$markers > 0} {
-    error "eco route: $markers router markers left at the sign-off markers"
+    route_failed "eco route: $markers router markers left at the sign-off markers"
   }
-  set notch_nets [notch_marker_nets $out/reports/9_eco.notch_markers_after.rpt]
-  if {[llength $notch_nets]} {
-    error "eco route: router markers left at the notch's west edge on\
-      [lmap net $notch_nets {$net getName}]"
+  # The router's checker at the notch's west edge once more: the whole
+  # route of top-rt-3's ECO ended with 0 violations and left three
+  # Lef58EolKeepOut markers on one M6 net 1.3 um west of the edge, which
+  # the router's own count did not hold. Each net at a marker there loses
+  # its wires and is routed again, up to eco_notch_rounds times.
+  for {set round 0} {1} {incr round} {
+    set notch_nets [notch_marker_nets $out/reports/9_eco.notch_markers_after.rpt]
+    if {![llength $notch_nets]} {
+      break
+    }
+    set names [lmap net $notch_nets {$net getName}]
+    if {$round >= $eco_notch_rounds} {
+      route_failed "eco route: router markers left at the notch's west edge on $names"
+    }
+    foreach net $notch_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco route: $names at the notch's west edge lose their wires and are routed again"
+    set violations [route_with_retries $block $drc_report]
+    if {$violations > 0} {
+      route_failed "eco route: $violations router violations left after the notch round"
+    }
   }
 
   filler_placement $fill_cells

@@ -252,6 +252,8 @@ set eco_access_retries 5
 # case (2), every signal net is routed again from its guides (about 90
 # minutes at the top); 0 keeps the incremental route alone
 set eco_reroute_all 1
+# Routes again of the nets at router markers on the notch's west edge
+set eco_notch_rounds 2
 # The func step sizes cells up on the paths still failing after the SLVT
 # swap (flow/ltc_top/eco.tcl, SIZING)
 set eco_sizing 1
