@@ -184,6 +184,14 @@ proc route_pass {} {
   lassign [std_cell_count $block] cells slvt_now
   set budget [expr {int(floor($vt_swap_max_share * $cells)) - $slvt_now}]
   incr swapped [slvt_rounds "vt swap routed" $vt_route_slack $budget {estimate_parasitics -global_routing}]
+  # After estimates made outside the resizer, its next repair stops with
+  # EST-0104 (inconsistent parasitics), in or out of an incremental route
+  # (top-rt-4's first tries, and three variants on the partition's
+  # database). An estimate from placement and then from the global route
+  # again clears that state; the sizing and the hold repair that follow run
+  # in an incremental route, as at the global route stage.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   global_route -start_incremental
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -setup -setup_margin $vt_route_slack -repair_tns $repair_tns \
@@ -191,6 +199,10 @@ proc route_pass {} {
     -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
+  report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 \
+    -format end > $::out/reports/5_vt.routed_ends.txt
+  report_checks -path_delay max -corner SS -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $::out/reports/5_vt.routed_path.txt
   slack_line "vt swap routed, sizing"
 }
 if {$vt_route_pass} {
