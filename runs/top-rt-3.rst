@@ -63,3 +63,32 @@ database. Each such net keeps its guides for the route step; the bound is now 10
 to run again.
 
 
+ECO again
+---------
+
+At commit 3a9679a (the bound of untouched nets without wires at 100), ``make THREADS=8
+ltc_top-eco`` in the same build folder. The func step (339 s) repeated the figures above:
+4,096 cells to SLVT, setup -224.3 to -176.4 ps, sizing to -89.8 ps (total -12,709 ps) on the
+timer's estimate, 24 hold buffers and 8 delay cells, hold +1.8 ps at worst; 336 cells added and
+127 resized, 851 nets touched; the incremental global route left 2 overflow and 42 untouched
+nets without wires (bound 100). The shift steps took 86 s and 85 s.
+
+The incremental route (1,279 nets, among them 364 port nets within 5 um of a net to route)
+stopped three times on DRT-1231 at scan enable pins of untouched registers
+(``u_merge.entry_q[1114]``, ``u_spine4.stage1_data_q[12]``, ``bus_wdata[12]``), each mended by
+its net's reroute, and ended its rounds with 5,960 violations: 3,079 shorts, 1,638
+Lef58EolKeepOut, 495 metal spacing, 310 end-of-line spacing, 207 cut spacing, most on M2 to M4,
+and most of them in the merge's 125 by 100 um (x 175 to 300 um, y 200 to 300 um), the rest along
+the south edge near x 300 um. The stage failed, as it must, without writing its database.
+
+Whole route after the edits (commit f8256af, ``eco_reroute_all`` set to 2 in the worktree for
+this run only, so that the incremental route was left out; the route step run by hand from the
+edit steps' database): every one of 91,382 signal nets lost its wires and kept its guides, and
+the router made them all again with 0 violations and 0 antenna violations (53,797 after its
+first round, 14,257 after the second, as in the detailed route stage). The router's checker at
+the notch's west edge then found three Lef58EolKeepOut markers on M6 on one net (``net74153``
+at 270.0, 217.4 um, 1.3 um west of the edge and 1.4 um above the notch's corner), which the
+router's own count did not hold, and the step stopped there without writing its database
+(4,443 s). The stage now keeps such a database as ``9_eco.unfinished.odb`` and routes the nets
+at those markers again up to twice; at commit be83bb7 the whole route ran again and gave the
+same result, and each reroute of ``net74153`` brought the same three markers back.
