@@ -10,18 +10,31 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-4    ``ltc_top``   SLVT stage      -373.1 core_clk   -4,120 on the       not run   165     n/a  3,674 SLVT cells
+                          with a global   after SLVT on     global route                  (own         on the routed
+                          route pass      the global        estimate                      GR)          estimate; sizing
+                          (stopped,       route estimate                                               stopped, EST-0104
+                          runs again)
+top-rt-3    ``ltc_top``   ECO, whole      -94.0 core_clk;   -13,647 core_clk;   -21.9 FF  2       0    11,957 SLVT cells
+                          reroute, final  +6.5 mem_clk      0 mem_clk           func (3)  (incr.       (13.8%); notch
+                          (by hand)                                                       GR)          check 3 markers
+port-rt-7   ``ltc_port``  routed, GDS,    +18.3 core_clk    0                   +4.6      0       0    6,632 um2 cells,
+                          28 checks pass                                        shift FF               as port-rt-6
+                          (clean)
 top-rt-3    ``ltc_top``   detailed route  -224.3 core_clk;  -48,705 core_clk;   -42.5 FF  0       0    hold repair with
                           (setup reserve  -39.6 mem_clk     -242 mem_clk        func                   60 ps setup reserve
-                          in hold repair)
+                          in hold
+                          repair)
 top-cts-9   ``ltc_top``   trees (root     n/a               n/a                 not run   n/a     n/a  insertion 864.8 ps,
                           mid-spine, not                                                               gate outputs 415.1
                           adopted)                                                                     to 446.6 ps
 top-rt-2    ``ltc_top``   detailed route  -193.4 core_clk;  -46,755 core_clk;   -47.2 FF  0       0    116,528 um2 cells
                           and ECO edits   -209.7 mem_clk    -64,209 mem_clk     func                   without fillers,
-                          (discard terms)                                                              9.3% SLVT before ECO
+                          (discard                                                                     9.3% SLVT before ECO
+                          terms)
 top-rt-1    ``ltc_top``   detailed route  -367.2 core_clk;  -33,376 core_clk;   -61.9 FF  0       2    116,224 um2 cells
                           (columns        -112.5 mem_clk    -25,111 mem_clk     func                   without fillers,
-                          raised)                                                                  10.2% SLVT
+                          raised)                                                                      10.2% SLVT
 top-grt-5   ``ltc_top``   global route    -227.9 core_clk;  -35,431 core_clk;   not run   0       n/a  insertion 798.8 ps
                           (floorplan on   -35.2 mem_clk     -483 mem_clk                               placed
                           main)
@@ -38,13 +51,13 @@ port-rt-6   ``ltc_port``  routed, GDS,    +18.3 core_clk;   0                   
                           (clean)                                               shift FF
 top-cts-6   ``ltc_top``   SLVT stage;     -61.0 core_clk;   -5,125 core_clk;    +10.0 FF  n/a     n/a  115,578 um2 cells
                           global route    -7.9 mem_clk      -15 mem_clk         func                   without fillers,
-                          not finished                                                             11.8% SLVT
+                          not finished                                                                 11.8% SLVT
                           (new trunk)
 top-ir-1    ``ltc_top``   ir check only,  n/a               n/a                 n/a       n/a     n/a  top-vt-1 with the
-                          new grid on                                                              new grid: VDD
-                          top-vt-1                                                                 1.32%, VSS 1.22%
+                          new grid on                                                                  new grid: VDD
+                          top-vt-1                                                                     1.32%, VSS 1.22%
 top-eco-2   ``ltc_top``   ECO routed,     -409.1 core_clk   -32.9 ns all        -2.2 FF,  n/a     0    +166 hold cells,
-                          final (sign-                                          -22.7               18.0% SLVT
+                          final (sign-                                          -22.7                   18.0% SLVT
                           off slack)                                            shift FF
 top-vt-1    ``ltc_top``   routed, GDS,    -408.8 core_clk;  -32,693 core_clk;   -33.5 FF  0       0    11,662 um2 cells
                           SIGNOFF FAIL    -170.5 mem_clk    -7,486 mem_clk      -57.1                  at global route,
@@ -105,7 +118,7 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+Records: ``top-rt-4.rst``, ``port-rt-7.rst``, ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make

@@ -92,3 +92,45 @@ router's own count did not hold, and the step stopped there without writing its 
 (4,443 s). The stage now keeps such a database as ``9_eco.unfinished.odb`` and routes the nets
 at those markers again up to twice; at commit be83bb7 the whole route ran again and gave the
 same result, and each reroute of ``net74153`` brought the same three markers back.
+
+The final stage, run by hand on that kept database (``FINAL_SOURCE=9_eco.unfinished``; it
+lacks the fill that the ECO's route step places after its checks), 220 s, reads on its own
+extraction, against the detailed route's:
+
+==================  ======================  ======================
+check               top-rt-3 routed         top-rt-3 after ECO
+==================  ======================  ======================
+setup at SS         -224.3 ps (1,187)       -94.0 ps (435)
+core_clk                                    total -13,646.9 ps
+setup at SS         -39.6 ps (11)           +6.5 ps
+mem_clk
+setup at FF         met                     +102.6 ps core_clk
+hold at SS          -51.3 ps (9 in all)     +10.6 ps core_clk, +31.8 ps mem_clk
+hold at FF          -42.5 ps (99 in all)    -21.9 ps (3), the ``cfg_in_data`` inputs
+                                            into the decoder; mem_clk +9.0 ps
+==================  ======================  ======================
+
+Cells by Vt after the ECO: 40.4% RVT, 45.8% LVT, 13.8% SLVT (11,957 cells); cells without
+fillers 116,591 um2, 33.4% of the core. The three hold misses are the configuration inputs
+whose repair the shift steps left out for their setup in mode func (``in_data_q[31]`` keeps
+-16.4 ps in mode shift at FF, with 10.7 ps of setup slack at SS). These are the stage's
+figures on its own extraction, not a sign-off run; the SRAMs' views are typical-only, so the
+mem_clk figures are estimates. The routed picture in the README is this layout (its final
+DEF, wires only).
+
+Sign-off's slack check on that final database (``signoff run signoff/ltc_top.toml --only slack
+-j 4`` with its own ``--out``, 7 minutes)::
+
+    OPEN  slack        41 of 42 items passed, 415 s
+            fail setup/func/SS: -0.1136 ns (at least 0), cfg_in_data[23] to
+            u_cfg_decoder.in_data_q[23]$_DFF_P_/D; 465 of 30699 endpoints miss, by 14.92 ns in all
+    figures: period_ns=0.889 setup_slack_ns=-0.1136 hold_slack_ns=0.002317
+
+Every other slack item passes: setup at TT and FF, mode shift, and hold at SS and FF in both
+modes (+2.3 ps at worst). The worst setup paths at SS: the ``cfg_in_data`` inputs into the
+decoder's input registers (-113.6 to -103.0 ps; ``cfg_in_data[23]`` arrives 490 ps after its
+reference register's clock and passes two HB4xp67 hold cells of 129 and 131 ps that the global
+route stage put there, and one HB2xp67 of the ECO), then the merge's lane planning
+(``u_merge.force_drop_q[0]`` to ``u_merge.hold_q[10]``, -94.0 ps); mem_clk's worst is
+``axi_wready`` at +3.4 ps (estimate, typical SRAM views). This is the first sign-off timing of a
+routed top on the new floorplan; no other check has run on it.

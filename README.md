@@ -10,13 +10,13 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 ![routed ltc_top](runs/ltc_top_routed.png)
 
 The design is not signed off. The picture is the top routed on its new floorplan with the
-registered discard terms (top-rt-3, detailed route with no router violation, before its ECO,
-wires only). The partition is routed to GDS and its whole recorded sign-off
-run gives `SIGNOFF PASS` (port-rt-6, rebuilt from an empty build folder with the shift-mode
-crossing exception). The last routed top (top-vt-1) passes 23 checks of its whole
-recorded sign-off run in both modes at SS, TT and FF, DRC, LVS, the grid, placement, power,
-crossings, the bench, coverage and mutants among them, and leaves timing, clock slew,
-electrical limits, IR drop and one M3 corner spacing open, each listed in `signoff/pending`.
+registered discard terms after its ECO edits (top-rt-3, every net routed again after the edits
+with no router violation, wires only). The partition is routed to GDS and its whole sign-off
+run gives `SIGNOFF PASS` (port-rt-7, rebuilt from an empty build folder at commit 3a9679a;
+port-rt-6 before it). The last top with a whole recorded sign-off run (top-vt-1) passes 23
+checks in both modes at SS, TT and FF, DRC, LVS, the grid, placement, power, crossings, the
+bench, coverage and mutants among them, and leaves timing, clock slew, electrical limits, IR
+drop and one M3 corner spacing open, each listed in `signoff/pending`.
 
 Since that run, each part of the closure has been built and judged short of a signed-off top:
 
@@ -50,10 +50,10 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +18.3 ps routed; top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -89.8 ps after the ECO's SLVT and sizing on the timer's estimate | port-rt-6, top-vt-1, top-rt-3 |
+| core_clk period | 889 ps | partition WNS +18.3 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute | port-rt-7, top-vt-1, top-rt-3 |
 | pclk period | 1000 ps | partition WNS +178.6 ps routed; top +327.9 ps routed | port-rt-6, top-vt-1 |
-| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); on the new floorplan -209.7 ps on the route's extraction with a hold delay on `axi_wready`, -39.6 ps with the hold repair's setup reserve (estimate) | top-vt-1, top-rt-2, top-rt-3 |
-| hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO | port-rt-6, top-vt-1, top-eco-2 |
+| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); on the new floorplan -209.7 ps on the route's extraction with a hold delay on `axi_wready`, -39.6 ps with the hold repair's setup reserve, +6.5 ps after the ECO on the final stage's extraction (estimates) | top-vt-1, top-rt-2, top-rt-3 |
+| hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan -21.9 ps in mode func (3, `cfg_in_data`) after the ECO on the final stage's extraction | port-rt-6, port-rt-7, top-vt-1, top-eco-2, top-rt-3 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
 | partition utilization | 58% | 57.4% routed | port-rt-6 |
@@ -86,26 +86,26 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
 `runs/top-vt-1.rst`, `runs/top-cts-6.rst`, `runs/top-eco-2.rst`).
 
 - No top has been routed and signed off on the new trunk, grid, port buffers, merge and
-  floorplan together. top-rt-2 (the registered discard terms on the floorplan of main) is
-  routed with 0 router violations; on its extraction setup reads -193.4 ps (1,147 endpoints) on
-  core_clk and -209.7 ps on mem_clk at SS, hold -47.2 ps at FF. Its ECO's SLVT swap and the new
-  sizing step took setup to -80.3 ps on the timer's estimate, and hold repair met hold but for
-  one endpoint (-1.4 ps). Its first ECO route ended its rounds with 1,047 violations, half of
-  them on PCS nets along the south edge whose wires the stage had removed, and the stage now
-  fails on any violation left. Run again with fewer port nets rerouted, it stopped at 589
-  violations, most of them shorts in the merge's densest 20 by 25 um, where its hold repair had
-  put nine HB4xp67 cells beside sized cells. So top-rt-2 has no final stage or sign-off run.
-- Global route's hold repair had put a 172 ps delay cell on `axi_wready` in top-rt-2 and
-  delays of 100 to 170 ps on the merge's and the spine's long hops. With 60 ps of setup slack
-  kept on every delayed path, top-rt-3's global route reads -21.0 ps on mem_clk against
-  -165.4 ps, and -192.8 ps (565 endpoints) on core_clk, the window read data into ports 6
-  and 7's spine registers and the merge's lane selects into crossing slice 5. Routed with 0
-  violations (no wire against the notch edge), its extraction reads -224.3 ps (1,187) on
-  core_clk and -39.6 ps on mem_clk at SS, hold -42.5 ps at FF. Its ECO's func step (SLVT and
-  sizing, -89.8 ps on the timer's estimate) stopped on its bound of untouched nets left without
-  wires (42 against 20, now 100); the ECO, final stage and sign-off run are next.
-- The DRT-1231 retry of the ECO route is seen to work (two stops on top-rt-2, each mended by
-  one net's reroute). The enable chains' inverters are dont_touch from the tree stage on (the
+  floorplan together. top-rt-3 (the registered discard terms on the floorplan of main, hold
+  repair keeping 60 ps of setup slack) is routed with 0 router violations; its ECO's SLVT swap
+  (4,096 cells) and sizing (127 cells) took setup from -224.3 to -89.8 ps on the timer's
+  estimate. The incremental ECO route ended with 5,960 violations, most in the merge's 125 by
+  100 um, as top-rt-2's had (1,047 and 589), so the ECO now routes every signal net again from
+  its guides where the incremental route leaves violations; on top-rt-3 that whole route ended
+  with 0 violations. On the final stage's own extraction (run by hand on that database, not a
+  sign-off run) setup reads -94.0 ps (435 endpoints) on core_clk and +6.5 ps on mem_clk at SS,
+  hold -21.9 ps at FF on three `cfg_in_data` inputs (top-rt-3). The router's checker then
+  found three end-of-line keep-out markers on one M6 net 1.3 um west of the notch's edge, which
+  its own count did not hold and two reroutes of the net brought back; their cause is not found,
+  so the ECO stage stops there and the layout has no GDS or hand-off views yet.
+- The SLVT stage gains a pass on the global route's estimate (SLVT rounds and sizing there, so
+  that the detailed route lays out what the ECO had to fit among routed wires). Its first
+  tries on top-rt-3's repaired database stopped: -1,299.6 ps without slew repair on that
+  estimate, then EST-0104 (inconsistent parasitics) at the sizing after -373.1 ps with SLVT;
+  the order that ran through on the partition's database is in, and top-rt-4 runs it. It is
+  not yet judged at global route.
+- The DRT-1231 retry of the ECO route works (five stops on top-rt-2 and top-rt-3, each mended
+  by one net's reroute). The enable chains' inverters are dont_touch from the tree stage on (the
   cause of top-grt-5's DPL-0033), and a routing keep-out along the notch's west edge stands from
   the tree stage on; top-rt-3 is the first layout routed with both.
 - The global route now keeps every net of the wide rule on it; the 200-track reading on one
