@@ -50,10 +50,10 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +18.3 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute | port-rt-7, top-vt-1, top-rt-3 |
+| core_clk period | 889 ps | partition WNS +18.3 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute, -113.6 ps (465, the `cfg_in_data` inputs) in sign-off's slack check there | port-rt-7, top-vt-1, top-rt-3 |
 | pclk period | 1000 ps | partition WNS +178.6 ps routed; top +327.9 ps routed | port-rt-6, top-vt-1 |
 | mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); on the new floorplan -209.7 ps on the route's extraction with a hold delay on `axi_wready`, -39.6 ps with the hold repair's setup reserve, +6.5 ps after the ECO on the final stage's extraction (estimates) | top-vt-1, top-rt-2, top-rt-3 |
-| hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan -21.9 ps in mode func (3, `cfg_in_data`) after the ECO on the final stage's extraction | port-rt-6, port-rt-7, top-vt-1, top-eco-2, top-rt-3 |
+| hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan -21.9 ps in mode func (3, `cfg_in_data`) after the ECO on the final stage's extraction, and +2.3 ps at worst in both modes at SS and FF in sign-off's slack check there | port-rt-6, port-rt-7, top-vt-1, top-eco-2, top-rt-3 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
 | partition utilization | 58% | 57.4% routed | port-rt-6 |
@@ -94,7 +94,10 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   its guides where the incremental route leaves violations; on top-rt-3 that whole route ended
   with 0 violations. On the final stage's own extraction (run by hand on that database, not a
   sign-off run) setup reads -94.0 ps (435 endpoints) on core_clk and +6.5 ps on mem_clk at SS,
-  hold -21.9 ps at FF on three `cfg_in_data` inputs (top-rt-3). The router's checker then
+  hold -21.9 ps at FF on three `cfg_in_data` inputs (top-rt-3). Sign-off's slack check on it
+  reads -113.6 ps at SS (465 endpoints), the `cfg_in_data` inputs behind three hold cells each,
+  then the merge's lane planning (-94.0 ps), and passes its 41 other items, hold in both modes
+  at SS and FF among them. The router's checker then
   found three end-of-line keep-out markers on one M6 net 1.3 um west of the notch's edge, which
   its own count did not hold and two reroutes of the net brought back; their cause is not found,
   so the ECO stage stops there and the layout has no GDS or hand-off views yet.
