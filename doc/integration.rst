@@ -261,7 +261,10 @@ The chip cannot yet rely on the following (top-vt-1, each listed in ``signoff/pe
 
 * Timing at the top: setup misses by 408.8 ps at SS in mode func, hold by 33.5 ps at FF in mode
   func and 57.1 ps in mode shift. The block's own side of two budgets is short: ``cfg_out_ready``
-  by 272.8 ps and ``axi_wready`` by 170.5 ps at SS.
+  by 272.8 ps and ``axi_wready`` by 170.5 ps at SS. On the new floorplan, sign-off's slack check
+  on the routed top after its ECO (top-rt-3, a layout with no GDS yet) reads setup -113.6 ps at
+  SS in mode func (465 endpoints), the worst the block's side of the ``cfg_in_data`` budget,
+  ``axi_wready`` +3.4 ps (estimate), and hold met in both modes at SS and FF.
 * The ``core_clk`` trunk: gate outputs at 461.1 to 683.0 ps against 230 to 270 ps, insertion
   975.0 ps against 590 ps and block skew 202.1 ps against 100 ps. ``mem_clk`` insertion is 369.6
   ps against 350 ps and its skew 146.8 ps against 80 ps. The enable slack is met at every gate
