@@ -91,7 +91,12 @@ at 270.0, 217.4 um, 1.3 um west of the edge and 1.4 um above the notch's corner)
 router's own count did not hold, and the step stopped there without writing its database
 (4,443 s). The stage now keeps such a database as ``9_eco.unfinished.odb`` and routes the nets
 at those markers again up to twice; at commit be83bb7 the whole route ran again and gave the
-same result, and each reroute of ``net74153`` brought the same three markers back.
+same result, and each reroute of ``net74153`` brought the same three markers back. Read from
+the kept database: the markers sit on a 92 nm M6 jog of that net itself (x 269.968 to 270.060 um
+at y 217.424 um), between its M7 wire and its M5 wire; no special wire on M6, V5 or V6 lies
+within about 0.5 um, and the nearest cells are the edge row's tap cells. So the checker flags an
+end-of-line keep-out on the net's own short jog, which the router accepted; whether sign-off's
+routing and DRC checks see it has not been run.
 
 The final stage, run by hand on that kept database (``FINAL_SOURCE=9_eco.unfinished``; it
 lacks the fill that the ECO's route step places after its checks), 220 s, reads on its own
