@@ -95,13 +95,13 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   with 0 violations. On the final stage's own extraction (run by hand on that database, not a
   sign-off run) setup reads -94.0 ps (435 endpoints) on core_clk and +6.5 ps on mem_clk at SS,
   hold -21.9 ps at FF on three `cfg_in_data` inputs (top-rt-3). Sign-off's slack check on it
-  reads -113.6 ps at SS (465 endpoints), the `cfg_in_data` inputs behind three hold cells each,
-  then the merge's lane planning (-94.0 ps), and passes its 41 other items, hold in both modes
-  at SS and FF among them. The router's checker then
-  found three end-of-line keep-out markers on a 92 nm M6 jog of one net 1.3 um west of the
-  notch's edge, which its own count did not hold and two reroutes of the net brought back; whether
-  sign-off's checks see them is not yet known,
-  so the ECO stage stops there and the layout has no GDS or hand-off views yet.
+  reads -113.6 ps at SS (465 endpoints), the worst the `cfg_in_data` inputs (`cfg_in_data[23]`
+  passes three hold cells), then the merge's lane planning (-94.0 ps), and passes its 41 other
+  items, hold in both modes at SS and FF among them. The router's checker then found three
+  end-of-line keep-out markers on a 92 nm M6 jog of one net 1.3 um west of the notch's edge,
+  which its own count did not hold and two reroutes of the net brought back; whether sign-off's
+  checks see them is not yet known, so the ECO stage stops there and the layout has no GDS or
+  hand-off views yet.
 - The SLVT stage gains a pass on the global route's estimate (SLVT rounds and sizing there, so
   that the detailed route lays out what the ECO had to fit among routed wires). Its first
   tries on top-rt-3's repaired database stopped: -1,299.6 ps without slew repair on that
