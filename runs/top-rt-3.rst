@@ -134,8 +134,8 @@ Sign-off's slack check on that final database (``signoff run signoff/ltc_top.tom
 Every other slack item passes: setup at TT and FF, mode shift, and hold at SS and FF in both
 modes (+2.3 ps at worst). The worst setup paths at SS: the ``cfg_in_data`` inputs into the
 decoder's input registers (-113.6 to -103.0 ps; ``cfg_in_data[23]`` arrives 490 ps after its
-reference register's clock and passes two HB4xp67 hold cells of 129 and 131 ps that the global
-route stage put there, and one HB2xp67 of the ECO), then the merge's lane planning
+reference register's clock and passes two HB4xp67 hold cells of 129 and 131 ps from the stages' hold
+repair, and one HB2xp67 of the ECO; so do the next three), then the merge's lane planning
 (``u_merge.force_drop_q[0]`` to ``u_merge.hold_q[10]``, -94.0 ps); mem_clk's worst is
 ``axi_wready`` at +3.4 ps (estimate, typical SRAM views). This is the first sign-off timing of a
 routed top on the new floorplan; no other check has run on it.
