@@ -331,7 +331,7 @@ Each record that the reference model expects is placed at the beat that holds th
 completes it (header DW0 for a header, the last DW or the LCRC for a data record, the TLP's end
 for a back-reference or a mismatch record), and the mem_clk cycle counted at that beat. The
 4N + B test carries the excess over four records a cycle from cycle to cycle, never below 0,
-and its largest value must not pass B. The rec_ streams are inside the block, so the four-a-cycle
+and its largest value must not pass B. The ``rec_`` streams are inside the block, so the four-a-cycle
 test is a bound: each port presents at most two records a cycle, its beats pass through a
 queue of two a beat, and since the ports' offsets at the merge do not show at the pins, each port
 counts with the most it presents within 6 ns either side. The bound is loose for mixed traffic,

@@ -20,18 +20,18 @@ from 54.5% to 55.7%. Global route with a 0.25 adjustment on M2 to M6::
 
 With parasitics from the global route, in mode func:
 
-==============  ===========  ===========  ===========  ===========
-figure          after tree   after repair global route  target
-==============  ===========  ===========  ===========  ===========
-core_clk setup  +12.3 ps     +12.3 ps     +7.3 ps      0
-pclk setup      +158.3 ps    +159.6 ps    +153.4 ps    0
-hold at SS      -22.4 ps     +20.5 ps     +22.2 ps     0
-hold at FF      -20.9 ps     +10.0 ps     +3.4 ps      0
-core_clk tree   217.1 ps,    217.1 ps,    225.5 ps,    270 ps,
-                skew 13.6    skew 13.6    skew 16.3    skew 45
-pclk tree       144.2 ps,    144.2 ps,    150.4 ps,    330 ps,
-                skew 10.3    skew 10.3    skew 12.4    skew 60
-==============  ===========  ===========  ===========  ===========
+==============  ===========  ============  ============  ===========
+figure          after tree   after repair  global route   target
+==============  ===========  ============  ============  ===========
+core_clk setup  +12.3 ps     +12.3 ps      +7.3 ps       0
+pclk setup      +158.3 ps    +159.6 ps     +153.4 ps     0
+hold at SS      -22.4 ps     +20.5 ps      +22.2 ps      0
+hold at FF      -20.9 ps     +10.0 ps      +3.4 ps       0
+core_clk tree   217.1 ps,    217.1 ps,     225.5 ps,     270 ps,
+                skew 13.6    skew 13.6     skew 16.3     skew 45
+pclk tree       144.2 ps,    144.2 ps,     150.4 ps,     330 ps,
+                skew 10.3    skew 10.3     skew 12.4     skew 60
+==============  ===========  ============  ============  ===========
 
 The same database read with the shift constraints failed hold::
 

@@ -14,20 +14,20 @@ record and the clear of the fill count, one gate each.
 
 Worst setup slack at SS after the SLVT stage, by endpoint family (placement estimates):
 
-=========================  ===========================  ===================
-endpoints                  top-cts-7 (from the flag)    top-cts-8
-=========================  ===========================  ===================
-``u_merge.plan_partial_q``   -89.3                      +47.9
-``u_merge.hold_q``           -84.1                      +17.7
-``u_merge.lane_select_q``    -81.7                      +44.1
-``u_merge.load_first_q``     -79.8                      +23.8
-``u_merge.head_q``           -78.9                      +21.4
-``u_merge.even_select_q``    -78.4                      +18.5
-``u_merge.remain_q``         -68.4                      +46.5
-``u_merge.fill_q``           -45.7                      +32.8
-``u_capture.write_lanes``    -45.6                      +30.4
-``u_merge.stale_q``          -31.6 (from ``u_spine1``)  +29.4
-=========================  ===========================  ===================
+==========================  ===========================  ===================
+endpoints                   top-cts-7 (from the flag)    top-cts-8
+==========================  ===========================  ===================
+``u_merge.plan_partial_q``    -89.3                      +47.9
+``u_merge.hold_q``            -84.1                      +17.7
+``u_merge.lane_select_q``     -81.7                      +44.1
+``u_merge.load_first_q``      -79.8                      +23.8
+``u_merge.head_q``            -78.9                      +21.4
+``u_merge.even_select_q``     -78.4                      +18.5
+``u_merge.remain_q``          -68.4                      +46.5
+``u_merge.fill_q``            -45.7                      +32.8
+``u_capture.write_lanes``     -45.6                      +30.4
+``u_merge.stale_q``           -31.6 (from ``u_spine1``)  +29.4
+==========================  ===========================  ===================
 
 No path from the flag ends on those registers now, except ``fill_q`` (+518.0 ps) and
 ``stale_q`` (+332.0 ps). Of the top's own paths only ``cfg_out_ready`` into

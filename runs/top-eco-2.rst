@@ -95,20 +95,20 @@ Figures
 final database (29 minutes), against the recorded run of top-vt-1, worst slack in ps with the
 failing endpoints:
 
-=====  ======  ===========  ==========================  ==========================
-mode   corner  check        top-vt-1                    top-eco-2
-=====  ======  ===========  ==========================  ==========================
-func   SS      setup        -408.8 (1,306, 41.91 ns)    -409.1 (882, 32.91 ns)
-func   SS      hold         -10.0 (6)                   met
-func   TT      setup        -107.7 (27)                 -107.8 (26)
-func   TT      hold         -23.1 (8)                   met
-func   FF      setup        -23.8 (2)                   -24.1 (2)
-func   FF      hold         -33.5 (55)                  -2.2 (5)
-shift  SS      hold         -10.0 (4)                   met
-shift  TT      hold         -18.1 (9)                   met
-shift  FF      hold         -57.1 (43)                  -22.7 (3)
-func   SS      output setup -5.1 (1)                    -4.6 (1)
-=====  ======  ===========  ==========================  ==========================
+=====  ======  ============  ==========================  ==========================
+mode   corner  check         top-vt-1                    top-eco-2
+=====  ======  ============  ==========================  ==========================
+func   SS      setup         -408.8 (1,306, 41.91 ns)    -409.1 (882, 32.91 ns)
+func   SS      hold          -10.0 (6)                   met
+func   TT      setup         -107.7 (27)                 -107.8 (26)
+func   TT      hold          -23.1 (8)                   met
+func   FF      setup         -23.8 (2)                   -24.1 (2)
+func   FF      hold          -33.5 (55)                  -2.2 (5)
+shift  SS      hold          -10.0 (4)                   met
+shift  TT      hold          -18.1 (9)                   met
+shift  FF      hold          -57.1 (43)                  -22.7 (3)
+func   SS      output setup  -5.1 (1)                    -4.6 (1)
+=====  ======  ============  ==========================  ==========================
 
 ``openroad`` on the final database and its hand-off SPEF (the flow's extraction), one session
 a mode and mode shift one corner a session, gives the same picture. The flow's extraction reads

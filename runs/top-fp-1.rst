@@ -11,22 +11,22 @@ column 3 were its banks' read data to the mux beyond the column, and merge logic
 spread into the window channels; over the crossing column, merge and capture buffer nets
 between the merge and the channel.
 
-=======  ==============================================================  ======  =========
-variant  floorplan                                                       stage   overflow
-=======  ==============================================================  ======  =========
-base     top-cts-7: columns 4.32 um above the spine                      gpl     33,035
-                                                                         place   26,811
-A        columns 21.6 um above the spine, configuration pins in the      gpl     39,862
+=======  ================================================================  ========  =========
+variant  floorplan                                                         stage     overflow
+=======  ================================================================  ========  =========
+base     top-cts-7: columns 4.32 um above the spine                        gpl       33,035
+                                                                           place     26,811
+A        columns 21.6 um above the spine, configuration pins in the        gpl       39,862
          spine, W pins from the crossing columns' foot, spine registers
          that drive partition inputs held above their pins
-B        as A, columns 32.4 um above the spine                           gpl     13,295
-                                                                         place   10,961
-C        B, window column 3 facing east                                  gpl     13,090
-D        C, west crossing column facing west                             gpl     16,163
-F        B, window read data registers held beside their banks          gpl     33,355
-                                                                         place   26,065
-G        F and C                                                         place   28,043
-=======  ==============================================================  ======  =========
+B        as A, columns 32.4 um above the spine                             gpl       13,295
+                                                                           place     10,961
+C        B, window column 3 facing east                                    gpl       13,090
+D        C, west crossing column facing west                               gpl       16,163
+F        B, window read data registers held beside their banks          g  pl     3  3,355
+                                                                           place     26,065
+G        F and C                                                           place     28,043
+=======  ================================================================  ========  =========
 
 In A the merge's input band and the merge moved up with the columns and packed against them,
 and the overflow moved into the merge. B cleared the columns' foot. B went on through the

@@ -15,16 +15,16 @@ trees, and inserted 68 hold buffers after 733 buffers of slew repair.
 
 The trunk report at the trees (placement estimates, clock wires on M6):
 
-==============================  =============  =============  =============  ==========
-figure                          top-cts-7      top-fp-1 B     top-grt-5      target
-==============================  =============  =============  =============  ==========
-gate outputs at SS, mean        322.3 to 364.0 321.9 to 367.8 322.4 to 364.5 230 to 270
-partition pins at SS, mean      467.5 to 491.5 736.1 to 784.9 465.6 to 491.1 330 to 345
-insertion at SS, latest leaf    781.1 ps       1,161.2 ps     798.8 ps       590 ps
-block skew at SS                113.4 ps       238.3 ps       125.3 ps       100 ps
-insertion, block skew at FF     520.8, 108.0   n/a            541.0, 126.2
-worst enable setup at SS        met            -47.9 ps       +122.7 ps      met
-==============================  =============  =============  =============  ==========
+==============================  ==============  ==============  ==============  ==========
+figure                          top-cts-7       top-fp-1 B      top-grt-5       target
+==============================  ==============  ==============  ==============  ==========
+gate outputs at SS, mean        322.3 to 364.0  321.9 to 367.8  322.4 to 364.5  230 to 270
+partition pins at SS, mean      467.5 to 491.5  736.1 to 784.9  465.6 to 491.1  330 to 345
+insertion at SS, latest leaf    781.1 ps        1,161.2 ps      798.8 ps        590 ps
+block skew at SS                113.4 ps        238.3 ps        125.3 ps        100 ps
+insertion, block skew at FF     520.8, 108.0    n/a             541.0, 126.2
+worst enable setup at SS        met             -47.9 ps        +122.7 ps       met
+==============================  ==============  ==============  ==============  ==========
 
 Holding the window registers took the window trees from 979 ps (B) back to about 660 ps, and
 every tree with them. The block skew comes from the free taps' own trees, which spread from

@@ -1,5 +1,5 @@
 top-ir-1: the top's new power grid, judged by the ir check alone
-===============================================================
+================================================================
 
 The grid of ``flow/ltc_top/pdn.tcl`` as it now stands was rebuilt over top-vt-1's routed
 database (the old grid's special wires removed, the new power script run on it), and

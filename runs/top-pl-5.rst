@@ -24,15 +24,15 @@ database (``isSoft`` read 0), so every cell in the spine searched past the windo
 placement now removes blockages with a density limit once the cells have their places, and
 moves cells that spilled into the notch back to the rows (151 here). Legalization then took 4 s.
 
-================  ==============  ===========  ===========
-figure            top-gpl-2       top-pl-5     top-pl-5
-                  global place    global place  after repair
-================  ==============  ===========  ===========
-core_clk WNS      -448.0 ps       -194.0 ps    -249.5 ps
-core_clk TNS      -87,705 ps      -1,188 ps    -366.6 ps
-failing           420             84           2
-mem_clk WNS       -40.3 ps        +43.8 ps     +44.4 ps
-================  ==============  ===========  ===========
+================  ==============  ============  ===========
+figure            top-gpl-2       top-pl-5      top-pl-5
+                  global place    global place   after repair
+================  ==============  ============  ===========
+core_clk WNS      -448.0 ps       -194.0 ps     -249.5 ps
+core_clk TNS      -87,705 ps      -1,188 ps     -366.6 ps
+failing           420             84            2
+mem_clk WNS       -40.3 ps        +43.8 ps      +44.4 ps
+================  ==============  ============  ===========
 
 Synthesis gives 43,027 cells without buffers and ties (limit 45,000). Global placement took
 1,153 s and the placement stage 188 s.
