@@ -26,4 +26,7 @@ First tries, each stopped:
   stopped the same way; an estimate from placement and then from the global route again
   before the sizing cleared it, and the sizing and a hold repair ran through.
 
-The stage runs again with that order.
+The stage runs again with that order (commit 1845676). Its global route gave the same 165
+overflow (40 minutes) and the same -1,299.6 ps, and the run was in its slew and capacitance
+repair on that estimate when the session ended; the next session reruns the stage and judges
+top-rt-4 at global route.
