@@ -147,86 +147,97 @@ if {$step eq "route"} {
   # ==========================================================================
   # ROUTE
   # ==========================================================================
-  read_db $out/$source.odb
+  # With ECO_ROUTE_RESUME set, the step starts from the database that a
+  # failed route kept (9_eco.unfinished.odb) and runs only the checks and
+  # rounds after the route; make never sets it.
+  set resume [expr {[info exists ::env(ECO_ROUTE_RESUME)] && $::env(ECO_ROUTE_RESUME)}]
+  if {$resume} {
+    read_db $out/9_eco.unfinished.odb
+  } else {
+    read_db $out/$source.odb
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
-  # NETS AT THE ROUTING MARKERS
-  # Sign-off's routing check found markers that the router's own check,
-  # run on its worker tiles, did not report. Both nets at each marker
-  # lose their wires and keep their guides.
-  foreach net_name $eco_reroute_nets {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco route: no routed net $net_name"
-    }
-    odb::dbWire_destroy [$net getWire]
-  }
-
-  # NETS AT THE NOTCH EDGE
-  # The notch edge's keep-out (flow/ltc_top/notch.tcl) stands on a layout
-  # routed before it too. The router's checker runs on the edge, and every
-  # net at one of its markers there loses its wires and keeps its guides, so
-  # that this route makes it again clear of the edge.
-  source flow/ltc_top/notch.tcl
-  notch_keepout
-  set notch_nets [notch_marker_nets $out/reports/9_eco.notch_markers.rpt]
-  foreach net $notch_nets {
-    if {[$net getWire] ne "NULL"} {
+  if {!$resume} {
+    # NETS AT THE ROUTING MARKERS
+    # Sign-off's routing check found markers that the router's own check,
+    # run on its worker tiles, did not report. Both nets at each marker
+    # lose their wires and keep their guides.
+    foreach net_name $eco_reroute_nets {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco route: no routed net $net_name"
+      }
       odb::dbWire_destroy [$net getWire]
     }
-  }
 
-  # PORTS REACHED BY A VIA ALONE
-  # The router takes a via that lands on a port pin, in wiring that it did
-  # not make in the same run, for no connection: a worker that rips up such
-  # a net finds one pin, routes nothing and leaves the net open, and the run
-  # stops on DRT-0206. Every DRT-0206 of run top-eco-1 came so, in the
-  # second route of a session, on port nets with off-track pins that the
-  # first had routed. A worker rips up a routed net where a new wire meets
-  # it, so each such port net near a net to be routed loses its wires, and
-  # this run makes them.
-  set reach [expr {round($eco_port_reach * $units)}]
-  set near {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
+    # NETS AT THE NOTCH EDGE
+    # The notch edge's keep-out (flow/ltc_top/notch.tcl) stands on a layout
+    # routed before it too. The router's checker runs on the edge, and every
+    # net at one of its markers there loses its wires and keeps its guides, so
+    # that this route makes it again clear of the edge.
+    source flow/ltc_top/notch.tcl
+    notch_keepout
+    set notch_nets [notch_marker_nets $out/reports/9_eco.notch_markers.rpt]
+    foreach net $notch_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      for {set i [expr {([$box xMin] - $reach) / $reach}]} {$i <= ([$box xMax] + $reach) / $reach} {incr i} {
-        for {set j [expr {([$box yMin] - $reach) / $reach}]} {$j <= ([$box yMax] + $reach) / $reach} {incr j} {
-          dict set near "$i $j" 1
+
+    # PORTS REACHED BY A VIA ALONE
+    # The router takes a via that lands on a port pin, in wiring that it did
+    # not make in the same run, for no connection: a worker that rips up such
+    # a net finds one pin, routes nothing and leaves the net open, and the run
+    # stops on DRT-0206. Every DRT-0206 of run top-eco-1 came so, in the
+    # second route of a session, on port nets with off-track pins that the
+    # first had routed. A worker rips up a routed net where a new wire meets
+    # it, so each such port net near a net to be routed loses its wires, and
+    # this run makes them.
+    set reach [expr {round($eco_port_reach * $units)}]
+    set near {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for {set i [expr {([$box xMin] - $reach) / $reach}]} {$i <= ([$box xMax] + $reach) / $reach} {incr i} {
+          for {set j [expr {([$box yMin] - $reach) / $reach}]} {$j <= ([$box yMax] + $reach) / $reach} {incr j} {
+            dict set near "$i $j" 1
+          }
         }
       }
     }
-  }
-  set bare 0
-  set bare_near 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [port_wire_touches_pin $bterm]} {
-      continue
+    set bare 0
+    set bare_near 0
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [port_wire_touches_pin $bterm]} {
+        continue
+      }
+      incr bare
+      set box [$bterm getBBox]
+      if {[dict exists $near "[expr {[$box xCenter] / $reach}] [expr {[$box yCenter] / $reach}]"]} {
+        odb::dbWire_destroy [$net getWire]
+        incr bare_near
+      }
     }
-    incr bare
-    set box [$bterm getBBox]
-    if {[dict exists $near "[expr {[$box xCenter] / $reach}] [expr {[$box yCenter] / $reach}]"]} {
-      odb::dbWire_destroy [$net getWire]
-      incr bare_near
-    }
-  }
-  puts "eco route: $bare port nets reached by a via alone, wires of the $bare_near near a net to be\
-    routed removed"
+    puts "eco route: $bare port nets reached by a via alone, wires of the $bare_near near a net to be\
+      routed removed"
 
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+      }
     }
+    puts "eco route: $unrouted nets to route"
+
   }
-  puts "eco route: $unrouted nets to route"
 
   # DETAILED ROUTE
   # The router can stop with DRT-1231 on a pin of a net that no edit
@@ -268,6 +279,12 @@ if {$step eq "route"} {
       }
     }
   }
+  # A route that does not end clean keeps its database under another name,
+  # for the next step to start from or to be read.
+  proc route_failed {message} {
+    write_db $::out/9_eco.unfinished.odb
+    error "$message (database kept as 9_eco.unfinished.odb)"
+  }
   # The route must end clean: one run of this stage ended its rounds with
   # 1,047 violations and wrote its database (top-rt-2). Where the edits sit
   # in the densest logic, the router cannot fit the new wires among the old
@@ -277,37 +294,33 @@ if {$step eq "route"} {
   # whole layout is routed again as in the detailed route stage, which had
   # routed that layout without a violation. At 2 the incremental route is
   # left out.
-  set violations 1
-  if {$eco_reroute_all < 2} {
-    set violations [route_with_retries $block $drc_report]
-    puts "eco route: $violations router violations at the end of the route"
-  }
-  if {$violations > 0 && $eco_reroute_all} {
-    if {[file exists $drc_report]} {
-      file copy -force $drc_report $out/reports/9_eco.drc_incremental.rpt
+  if {!$resume} {
+    set violations 1
+    if {$eco_reroute_all < 2} {
+      set violations [route_with_retries $block $drc_report]
+      puts "eco route: $violations router violations at the end of the route"
     }
-    set cleared 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        if {![llength [$net getGuides]]} {
-          error "eco route: [$net getName] has no guides to route it again"
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    if {$violations > 0 && $eco_reroute_all} {
+      if {[file exists $drc_report]} {
+        file copy -force $drc_report $out/reports/9_eco.drc_incremental.rpt
       }
+      set cleared 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          if {![llength [$net getGuides]]} {
+            error "eco route: [$net getName] has no guides to route it again"
+          }
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      puts "eco route: $cleared nets lose their wires, and the whole layout is routed again"
+      set violations [route_with_retries $block $drc_report]
+      puts "eco route: $violations router violations at the end of the whole route"
     }
-    puts "eco route: $cleared nets lose their wires, and the whole layout is routed again"
-    set violations [route_with_retries $block $drc_report]
-    puts "eco route: $violations router violations at the end of the whole route"
-  }
-  # A route that does not end clean keeps its database under another name,
-  # for the next step to start from or to be read.
-  proc route_failed {message} {
-    write_db $::out/9_eco.unfinished.odb
-    error "$message (database kept as 9_eco.unfinished.odb)"
-  }
-  if {$violations > 0} {
-    route_failed "eco route: $violations router violations left (report $drc_report)"
+    if {$violations > 0} {
+      route_failed "eco route: $violations router violations left (report $drc_report)"
+    }
   }
 
   set report $out/reports/9_eco.antenna.txt
@@ -343,10 +356,15 @@ if {$step eq "route"} {
   # The router's checker at the notch's west edge once more: the whole
   # route of top-rt-3's ECO ended with 0 violations and left three
   # Lef58EolKeepOut markers on one M6 net 1.3 um west of the edge, which
-  # the router's own count did not hold. Each net at a marker there loses
-  # its wires and is routed again, up to eco_notch_rounds times.
+  # the router's own count did not hold. They sat on a 92 nm M6 jog of
+  # that net itself between its V5 and V6 vias, and two plain reroutes of
+  # the net laid the same jog again. Each net at a marker there loses its
+  # wires and is routed again, with a temporary obstruction on the marker's
+  # track (notch_marker_blocks) so that the jog goes elsewhere, up to
+  # eco_notch_rounds times; the obstructions go once the route is done.
   for {set round 0} {1} {incr round} {
-    set notch_nets [notch_marker_nets $out/reports/9_eco.notch_markers_after.rpt]
+    set report $out/reports/9_eco.notch_markers_after.rpt
+    set notch_nets [notch_marker_nets $report]
     if {![llength $notch_nets]} {
       break
     }
@@ -354,13 +372,19 @@ if {$step eq "route"} {
     if {$round >= $eco_notch_rounds} {
       route_failed "eco route: router markers left at the notch's west edge on $names"
     }
+    file copy -force $report $out/reports/9_eco.notch_markers_round$round.rpt
     foreach net $notch_nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "eco route: $names at the notch's west edge lose their wires and are routed again"
+    set blocks [notch_marker_blocks $report]
+    puts "eco route: $names at the notch's west edge lose their wires and are routed again\
+      beside [llength $blocks] obstructions on the markers' tracks"
     set violations [route_with_retries $block $drc_report]
+    foreach obstruction $blocks {
+      odb::dbObstruction_destroy $obstruction
+    }
     if {$violations > 0} {
       route_failed "eco route: $violations router violations left after the notch round"
     }

@@ -114,3 +114,44 @@ proc notch_marker_nets {report} {
   puts "notch check: $markers router markers at the notch's west edge, [llength $nets] nets"
   return $nets
 }
+
+# A temporary routing obstruction over each marker of a notch check report,
+# on the marker's layer, along the marker's track and notch_block_extend um
+# beyond it at each end. A reroute of the marked net then takes another
+# track or layer there. Returns the obstructions, for the caller to remove
+# once the route is done.
+set notch_block_extend 0.1
+proc notch_marker_blocks {report} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set made {}
+  set pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {match x0 y0 x1 y1 name} [regexp -all -inline $pattern $text] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      error "notch block: no routing layer $name in the technology"
+    }
+    set extend [expr {round($::notch_block_extend * $units)}]
+    set half [expr {[$layer getWidth] / 2}]
+    set box [list [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+      [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+    lassign $box bx0 by0 bx1 by1
+    # The track through the marker's centre, along the layer's direction.
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set cy [expr {($by0 + $by1) / 2}]
+      set box [list [expr {$bx0 - $extend}] [expr {$cy - $half}] [expr {$bx1 + $extend}] [expr {$cy + $half}]]
+    } else {
+      set cx [expr {($bx0 + $bx1) / 2}]
+      set box [list [expr {$cx - $half}] [expr {$by0 - $extend}] [expr {$cx + $half}] [expr {$by1 + $extend}]]
+    }
+    lappend made [odb::dbObstruction_create $block $layer {*}$box]
+  }
+  if {[regexp -all {violation type:} $text] != [llength $made]} {
+    error "notch block: [regexp -all {violation type:} $text] markers, [llength $made] boxes read"
+  }
+  return $made
+}
