@@ -159,6 +159,7 @@ if {$step eq "route"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  source flow/ltc_top/notch.tcl
 
   if {!$resume} {
     # NETS AT THE ROUTING MARKERS
@@ -178,7 +179,6 @@ if {$step eq "route"} {
     # routed before it too. The router's checker runs on the edge, and every
     # net at one of its markers there loses its wires and keeps its guides, so
     # that this route makes it again clear of the edge.
-    source flow/ltc_top/notch.tcl
     notch_keepout
     set notch_nets [notch_marker_nets $out/reports/9_eco.notch_markers.rpt]
     foreach net $notch_nets {
