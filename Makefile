@@ -177,7 +177,7 @@ BACKEND_COMMON_$(1) := $$(FLOW_COMMON) flow/report.tcl constraints/$(1)_func.sdc
 BACKEND_INPUTS_$(1) := $$(BACKEND_COMMON_$(1)) $$(BACKEND_NEEDS_$(1))
 
 build/$(1)/stamps/cts: FORCE | build/$(1)/4_place.odb $$(BACKEND_INPUTS_$(1)) flow/$(1)/cts.tcl \
-  $$(wildcard flow/$(1)/notch.tcl)
+  $$(wildcard flow/$(1)/notch.tcl) $$(wildcard flow/$(1)/names.tcl)
 	$$(call inputs,$(1),cts,build/$(1)/5_cts.odb)
 build/$(1)/stamps/repair: FORCE | build/$(1)/5_cts.odb $$(BACKEND_INPUTS_$(1)) flow/repair.tcl
 	$$(call inputs,$(1),repair,build/$(1)/5_repair.odb)
@@ -284,7 +284,7 @@ $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 # in mode func at every corner, hold in mode shift one corner a session,
 # then the detailed route of the touched nets, antenna check and fill.
 build/ltc_top/stamps/eco: FORCE | $(TOP)/8_antenna.odb $(TOP)/7_route.spef $(BACKEND_INPUTS_ltc_top) \
-  flow/ltc_top/eco.tcl flow/ltc_top/notch.tcl constraints/ltc_top_shift.sdc
+  flow/ltc_top/eco.tcl flow/ltc_top/notch.tcl flow/ltc_top/names.tcl constraints/ltc_top_shift.sdc
 	$(call inputs,ltc_top,eco,$(TOP)/9_eco.odb)
 $(TOP)/7_route.spef: $(TOP)/7_route.odb
 $(TOP)/9_eco.odb: $(TOP)/stamps/eco

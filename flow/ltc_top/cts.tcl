@@ -167,6 +167,8 @@ foreach bterm [$block getBTerms] {
   incr inputs
 }
 puts "port buffers: [llength $held_nets] outputs kept their buffer or tie, $inputs inputs buffered"
+source flow/ltc_top/names.tcl
+unbracket_names
 
 # REGIONAL GATES
 # Each gate is the ICG cell inside a gate wrapper instance, u_gate_port<i>,

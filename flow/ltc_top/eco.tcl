@@ -390,6 +390,10 @@ if {$step eq "route"} {
     }
   }
 
+  # A database from a tree stage before flow/ltc_top/names.tcl still holds
+  # bracketed names in the middle of port buffers' names.
+  source flow/ltc_top/names.tcl
+  unbracket_names
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
