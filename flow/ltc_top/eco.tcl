@@ -356,12 +356,13 @@ if {$step eq "route"} {
   # The router's checker at the notch's west edge once more: the whole
   # route of top-rt-3's ECO ended with 0 violations and left three
   # Lef58EolKeepOut markers on one M6 net 1.3 um west of the edge, which
-  # the router's own count did not hold. They sat on a 92 nm M6 jog of
-  # that net itself between its V5 and V6 vias, and two plain reroutes of
-  # the net laid the same jog again. Each net at a marker there loses its
-  # wires and is routed again, with a temporary obstruction on the marker's
-  # track (notch_marker_blocks) so that the jog goes elsewhere, up to
-  # eco_notch_rounds times; the obstructions go once the route is done.
+  # the router's own count did not hold. They sit on a 92 nm M6 jog of that
+  # net itself between its V5 and V6 vias; routed again, alone or beside an
+  # obstruction on that track, the net took the same jog each time, and
+  # sign-off's routing check passed that layout with the jog in it. Each
+  # net at a marker there loses its wires and is routed again up to
+  # eco_notch_rounds times; markers still left are reported
+  # (9_eco.notch_markers_after.rpt) for sign-off's routing check to judge.
   for {set round 0} {1} {incr round} {
     set report $out/reports/9_eco.notch_markers_after.rpt
     set notch_nets [notch_marker_nets $report]
@@ -370,21 +371,16 @@ if {$step eq "route"} {
     }
     set names [lmap net $notch_nets {$net getName}]
     if {$round >= $eco_notch_rounds} {
-      route_failed "eco route: router markers left at the notch's west edge on $names"
+      puts "eco route: router markers left at the notch's west edge on $names, see $report"
+      break
     }
-    file copy -force $report $out/reports/9_eco.notch_markers_round$round.rpt
     foreach net $notch_nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set blocks [notch_marker_blocks $report]
-    puts "eco route: $names at the notch's west edge lose their wires and are routed again\
-      beside [llength $blocks] obstructions on the markers' tracks"
+    puts "eco route: $names at the notch's west edge lose their wires and are routed again"
     set violations [route_with_retries $block $drc_report]
-    foreach obstruction $blocks {
-      odb::dbObstruction_destroy $obstruction
-    }
     if {$violations > 0} {
       route_failed "eco route: $violations router violations left after the notch round"
     }

@@ -252,8 +252,12 @@ set eco_access_retries 5
 # case (2), every signal net is routed again from its guides (about 90
 # minutes at the top); 0 keeps the incremental route alone
 set eco_reroute_all 1
-# Routes again of the nets at router markers on the notch's west edge
-set eco_notch_rounds 2
+# Routes again of the nets at router markers on the notch's west edge. On
+# top-rt-3 each of three (two alone, one beside an obstruction on the
+# marker's track, 35 minutes beside other runs) brought the same markers
+# back, and sign-off's routing check passed the layout with them, so none
+# is run.
+set eco_notch_rounds 0
 # The func step sizes cells up on the paths still failing after the SLVT
 # swap (flow/ltc_top/eco.tcl, SIZING)
 set eco_sizing 1
