@@ -248,6 +248,65 @@ foreach gate $gates {
 puts "enable registers: [llength $enable_registers] cells beside their gates,\
   [llength $repair_buffers] repair buffers removed"
 
+# CONFIGURATION PORT REGISTERS
+# The configuration inputs' budget counts from the registers' mean clock
+# arrival with no minimum delay outside, so hold at FF rests on the path
+# inside alone. Against the 5% derates on about 440 ps of clock at FF, the
+# registers that placement put within 80 um of their pins missed hold by up
+# to 42 ps after the trees (top-rt-3's database), and the stages' hold
+# repair gave them HB4xp67 delay cells, which cost 130 ps each at SS for 51
+# ps at FF and left those inputs 113.6 ps short of setup at sign-off. A
+# wire costs the same at SS as at FF: each register that an input reaches
+# through buffers alone moves east, to cfg_register_reach um of Manhattan
+# distance from its pin, and legalization below places it there. Hold there
+# is met by the wire (cfg_in_data[2], 160 um from its pin with no delay
+# cell, read +35.8 ps at FF and +82.9 ps of setup at SS after top-rt-3's
+# trees).
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      return ""
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[output_iterm $inst] getNet]
+  }
+  return ""
+}
+set cfg_moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^cfg_} [$bterm getName]]} {
+    continue
+  }
+  set register [port_register $bterm]
+  if {$register eq ""} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  if {[$pin xMin] > [[$block getDieArea] xMin]} {
+    error "[$bterm getName] is not on the west edge, where the registers' move east assumes it"
+  }
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$register getLocation] x y
+  set reach [expr {round($cfg_register_reach * $units)}]
+  set wanted [expr {$px + $reach - abs($y - $py)}]
+  if {abs($x - $px) + abs($y - $py) >= $reach || $wanted <= $x} {
+    continue
+  }
+  $register setLocation $wanted $y
+  incr cfg_moved
+}
+puts "configuration port registers: $cfg_moved moved to $cfg_register_reach um from their pins"
+
 # TRUNK
 # core_clk runs from the root mux east along the spine's middle row, with a
 # buffer at most every trunk_spacing um, as far as trunk_reach. Each partition

@@ -150,6 +150,9 @@ set trim_step 27.0
 set partition_insertion 191.3
 set leaf_balance_rounds 3
 set leaf_sample 64
+# Manhattan distance (um) from its pin at which each configuration input's
+# register stands (flow/ltc_top/cts.tcl, CONFIGURATION PORT REGISTERS)
+set cfg_register_reach 180
 
 # REPAIR
 set setup_margin 10
