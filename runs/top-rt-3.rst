@@ -139,3 +139,64 @@ repair, and one HB2xp67 of the ECO; so do the next three), then the merge's lane
 (``u_merge.force_drop_q[0]`` to ``u_merge.hold_q[10]``, -94.0 ps); mem_clk's worst is
 ``axi_wready`` at +3.4 ps (estimate, typical SRAM views). This is the first sign-off timing of a
 routed top on the new floorplan; no other check has run on it.
+
+
+Routing and clock checks, names, and the final database
+-------------------------------------------------------
+
+Sign-off's routing check alone on that final database (``--only routing -j 4``, its own
+``--out``, 1,834 s)::
+
+    FAIL  routing      6 of 7 items passed, 1834 s
+            fail pending/*: nothing fails under the pending row ltc_top:routing: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=3.229e+06
+
+Every rule, open, short and inside item passes, with the three markers on ``net74153`` in the
+layout: the check that sign-off runs does not count them. The pending routing row (top-vt-1's
+M3 corner spacing) is removed.
+
+Sign-off's clocks check alone on it (``--only clocks -j 2``, 4,209 s): 11 of 16 items pass
+(the trees in both modes, mem_clk's port register skew at every corner, every port register
+skew in mode shift); clock pin slew at TT reads up to 154.7 ps against at most 60 ps on 37 of
+13,068 pins (``u_spine6.ack_valid`` the worst), and core_clk's port register skew in mode func
+misses at every corner: 97.6 ps at SS (40 of 132 port registers over 44.45 ps), 84.8 ps at TT
+(84) and 80.5 ps at FF (109), ``u_spine0.port_edge`` the farthest from the mean each time.
+
+Names. The timer's log in that sign-off run (and in the slack check before it) reports 1,001
+SPEF instances and nets that it could not find (the first 414 nets named before its warnings
+stopped), and the timing facts list 2,658 nets without parasitics. They are the port buffers
+and their nets that the tree stage named after their bus ports (``pcs0_data[5]_pin_buffer79004``
+and the like) and the nets that buffer_ports named after output bits: such a name keeps its
+brackets as written in the middle of the name, while the netlist's own names keep theirs
+escaped, so the extracted parasitics found no net. Those nets, among them every configuration
+input's, were timed without their wires. ``flow/ltc_top/names.tcl`` now renames each instance
+and net whose name holds an unescaped bracket other than at its end (2,841 on this database):
+the tree stage calls it after the port buffers, and the ECO's route step before it writes its
+database.
+
+The notch markers once more (commit 93a2104 then 736d2c1, the route step started by hand from
+``9_eco.unfinished.odb`` with ``ECO_ROUTE_RESUME=1``, 4 threads beside other runs): with a
+temporary obstruction on the marker's M6 track, 242 nm long, the reroute of ``net74153``
+(33 minutes, 0 violations) laid the same jog and the checker found the same three markers; the
+second round was stopped by hand. Since sign-off's routing check passed the layout with them,
+the ECO now reports the markers left there (``9_eco.notch_markers_after.rpt``) and goes on, and
+runs no notch reroute (``eco_notch_rounds`` 0). The resumed route step then renamed the 2,841
+names, placed the fill and wrote ``9_eco.odb``; the final stage (by hand, ``FINAL_SOURCE=9_eco``)
+and the stream followed (6_final.gds, 529 MB).
+
+Final stage on its own extraction with the names mended, against the same stage on the
+database before them:
+
+==================  ==============================  ==================================
+check               before (by hand, unfinished)    with the names (9_eco)
+==================  ==============================  ==================================
+setup at SS         -94.0 ps (435)                  -94.0 ps (435)
+core_clk            total -13,646.9 ps              total -13,684.5 ps
+setup at SS         +6.5 ps                         +6.5 ps
+mem_clk
+hold at FF          -21.9 ps (3, cfg_in_data)       +2.3 ps core_clk, +9.0 ps mem_clk
+==================  ==============================  ==================================
+
+The three hold misses on the configuration inputs were the wires left out: with them those
+paths pass.

@@ -201,8 +201,13 @@ set route_setup_repair 0
 # routes globally and, on that estimate, swaps the cells of paths under
 # vt_route_slack (ps; top-rt-3's routed extraction read 31.5 ps worse than
 # its global route) and sizes cells up on the paths still under it, with
-# no new buffer.
-set vt_route_pass 1
+# no new buffer. Off until that pass is judged: on top-rt-4 its global
+# route, on the SLVT stage's database, left 165 overflow and read -1,299.6 ps
+# before slew repair and -442.6 ps after it, where top-rt-3's global route
+# stage read -192.8 ps and its routed extraction -224.3 ps; the ECO's SLVT
+# swap and sizing on the routed extraction, with every net routed again,
+# serve meanwhile.
+set vt_route_pass 0
 set vt_route_slack 20
 # The AXI W pins on the notch's west inner edge move from M4 to M6. On M4
 # the router left 338 of them unreached behind the east crossing column,
