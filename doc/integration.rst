@@ -261,10 +261,12 @@ The chip cannot yet rely on the following (top-vt-1, each listed in ``signoff/pe
 
 * Timing at the top: setup misses by 408.8 ps at SS in mode func, hold by 33.5 ps at FF in mode
   func and 57.1 ps in mode shift. The block's own side of two budgets is short: ``cfg_out_ready``
-  by 272.8 ps and ``axi_wready`` by 170.5 ps at SS. On the new floorplan, sign-off's slack check
-  on the routed top after its ECO (top-rt-3, a layout with no GDS yet) reads setup -113.6 ps at
-  SS in mode func (465 endpoints), the worst the block's side of the ``cfg_in_data`` budget,
-  ``axi_wready`` +3.4 ps (estimate), and hold met in both modes at SS and FF.
+  by 272.8 ps and ``axi_wready`` by 170.5 ps at SS. On the new floorplan, the sign-off run on
+  the routed top after its ECO (top-rt-3, final database and GDS) reads setup -113.6 ps at SS
+  in mode func (467 endpoints), the worst the block's side of the ``cfg_in_data`` budget,
+  and hold met in both modes at SS and FF. The flow now stands each configuration input's
+  register 180 um from its pin, so that the block's own wire meets hold there against the
+  budget's 0 ps minimum, with no delay cell (top-rt-5, through its global route).
 * The ``core_clk`` trunk: gate outputs at 461.1 to 683.0 ps against 230 to 270 ps, insertion
   975.0 ps against 590 ps and block skew 202.1 ps against 100 ps. ``mem_clk`` insertion is 369.6
   ps against 350 ps and its skew 146.8 ps against 80 ps. The enable slack is met at every gate
@@ -273,8 +275,9 @@ The chip cannot yet rely on the following (top-vt-1, each listed in ``signoff/pe
   against 1.6% (estimate). The grid and bumps above, laid over that routed database, read 1.32%
   and 1.22% in the sign-off ir check (top-ir-1, estimate), but no layout has yet been routed on
   them. The partition reads 0.28% (port-rt-5).
-* 268 ports meet logic with no buffer between, one M3 corner spacing in the routing, and clock
-  pin slew up to 194.7 ps at TT on 44 window bank registers. The flow now buffers every port
-  at its pin, which no routed layout carries yet.
+* Clock pin slew up to 154.7 ps at TT on 37 register clock pins and ``core_clk``'s port
+  register skew up to 97.6 ps at SS against 44.45 ps (top-rt-3, clocks check alone), and slew
+  up to 353.9 ps on six data pins at SS. Every port now meets a buffer at its pin on the routed
+  top, and sign-off's routing check passes it (top-rt-3).
 * Capture-mode constraints and test patterns, as above.
 * The SRAMs' typical-only views, and so every figure marked as an estimate.

@@ -10,14 +10,22 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
-top-rt-4    ``ltc_top``   SLVT stage      -373.1 core_clk   -4,120 on the       not run   165     n/a  3,674 SLVT cells
-                          with a global   after SLVT on     global route                  (own         on the routed
-                          route pass      the global        estimate                      GR)          estimate; sizing
-                          (stopped,       route estimate                                               stopped, EST-0104
-                          runs again)
-top-rt-3    ``ltc_top``   ECO, whole      -94.0 core_clk;   -13,647 core_clk;   -21.9 FF  2       0    11,957 SLVT cells
-                          reroute, final  +6.5 mem_clk      0 mem_clk           func (3)  (incr.       (13.8%); notch
-                          (by hand)                                                       GR)          check 3 markers
+top-rt-5    ``ltc_top``   global route    -178.1 core_clk;  -31,425 core_clk;   -11.0 FF  0       n/a  configuration
+                          (configuration  -21.5 mem_clk     -77 mem_clk         func (3)               registers 180 um
+                          registers                                                                    from their pins;
+                          moved; routing                                                               9.3% SLVT
+                          runs)
+top-rt-4    ``ltc_top``   global route    -388.3 core_clk;  -17,235 core_clk;   -11.4 FF  0       n/a  11,440 SLVT cells
+                          (SLVT and       -169.6 mem_clk    -52,883 mem_clk     func (5)               (13.3%); not
+                          sizing on the                                                                adopted
+                          global route
+                          estimate)
+top-rt-3    ``ltc_top``   ECO, whole      -94.0 core_clk;   -13,685 core_clk;   +2.3 FF   2       0    11,957 SLVT cells
+                          reroute,        +6.5 mem_clk      0 mem_clk           func      (incr.       (13.8%); sign-off
+                          final, GDS                                                      GR)          -113.6 ps setup,
+                          (by hand);                                                                   18 checks pass
+                          part of a
+                          sign-off run
 port-rt-7   ``ltc_port``  routed, GDS,    +18.3 core_clk    0                   +4.6      0       0    6,632 um2 cells,
                           28 checks pass                                        shift FF               as port-rt-6
                           (clean)
@@ -118,8 +126,8 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``top-rt-4.rst``, ``port-rt-7.rst``, ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+Records: ``top-rt-5.rst``, ``top-rt-4.rst``, ``port-rt-7.rst``, ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make
-ltc_port-picture``) the placed top in ``ltc_top_placed.png`` and the routed top of top-rt-3 (detailed route, before its ECO; drawn by ``flow/picture.py --wires`` from that stage's DEF, which ``flow/write_def.tcl`` wrote with ``DEF_STAGE=7_route``) in ``ltc_top_routed.png``.
+ltc_port-picture``) the placed top in ``ltc_top_placed.png`` and the routed top of top-rt-3 after its ECO (every net routed again; drawn by ``flow/picture.py --wires`` from the final stage's DEF of the database before the fill) in ``ltc_top_routed.png``.

@@ -200,3 +200,42 @@ hold at FF          -21.9 ps (3, cfg_in_data)       +2.3 ps core_clk, +9.0 ps me
 
 The three hold misses on the configuration inputs were the wires left out: with them those
 paths pass.
+
+Whole sign-off run on that layout (``signoff run signoff/ltc_top.toml -j 4``, its own ``--out``,
+from a worktree at commit 736d2c1, beside top-rt-5's global route and detailed route). 21
+checks reported before the run stopped:
+
+==============  =================================================================
+check           result
+==============  =================================================================
+lock, size,     pass (2, 2, 7, 14 and 6 items)
+structure,
+design, equiv
+crossings,      pass (10, 25, 5, 6 and 24 items)
+bench,
+coverage, rtl,
+gatesim
+placement,      pass (4, 7, 2, 7, 15 and 13 items); LVS traces the GDS's metal and
+grid, mutants,  vias to the cells' pins (the kit has no LVS deck)
+lvs, macros,
+power
+parasitics,     pass (3 and 11 items)
+corners
+electrical      open, 9 of 13: slew at SS on 6 data pins up to 353.9 ps against
+                320 ps (``place57052/A``), 1 at TT (325.0 ps), in both modes; every
+                port meets a buffer at its pin
+slack           open, 41 of 42: setup in mode func at SS -113.6 ps (467 of 30,699
+                endpoints, 14.98 ns in all), ``cfg_in_data[23]`` the worst as
+                before; every net now has its wires
+rebuilt,        not applicable
+frozen,
+antenna
+==============  =================================================================
+
+The kernel's out-of-memory killer then ended the run's main process (20 GB resident, beside the
+detailed route's 19 GB) while the routing, DRC and IR checks ran, so routing, drc, ir, clocks,
+sdc, constrained, exceptions, levels, goals, faults and record did not report. A second run of
+drc, ir and levels alone grew to 16 GB in its main process and 9.4 GB in the IR session and was
+stopped by hand to keep the detailed route alive. On this layout the routing check (before the
+fill and the renaming) and the clocks check (same trees) are those above; DRC, IR and the
+levels check have not run on it.

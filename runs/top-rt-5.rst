@@ -28,3 +28,25 @@ The repair stage (2,004 s): setup -176.3 ps (1,341 endpoints) at SS, hold at FF 
 no hold cell on any configuration input: each reaches its register through its pin buffer
 alone (top-rt-3's repair stage: -187.0 ps, 1,379 endpoints; its final database had an HB4xp67 on 30
 of the 33 inputs).
+
+The SLVT stage (438 s, placement estimate): -47.4 ps (50 endpoints, total -545 ps) after its
+rounds, 7,817 SLVT cells (9.3%), hold at FF +10.0 ps (top-rt-3's: -43.7 ps, 79 endpoints). The
+shift steps took 70 s and 66 s. The global route stage (2,550 s, no overflow), against
+top-rt-3's:
+
+==================  ==========================  ==========================
+check               top-rt-3 (global route)     top-rt-5 (global route)
+==================  ==========================  ==========================
+setup at SS         -192.8 ps (565)             -178.1 ps (905)
+core_clk            total -20,723 ps            total -31,425 ps
+setup at SS         -21.0 ps (9)                -21.5 ps (11)
+mem_clk             total -69 ps                total -77 ps
+hold at SS          met                         -2.0 ps (4)
+hold at FF          -8.9 ps (3)                 -11.0 ps (3)
+==================  ==========================  ==========================
+
+The worst setup paths there: window read data into port 7's spine (``bank_read_data[61]`` to
+``u_spine7.win_read_data[61]``, -178.1 ps), the merge's drop numbers into port 7's spine
+(``merge_drop_number[130]`` to ``u_spine7.rec_drop_number[11]``, -166.2 ps) and the merge's
+lane selects into the crossing SRAM of slice 5 (-163.9 ps); no configuration input among
+them. mem_clk's worst is ``u_axi_writer.offset_q[13]`` into ``axi_awaddr[36]`` (-21.5 ps).

@@ -13,10 +13,14 @@ The design is not signed off. The picture is the top routed on its new floorplan
 registered discard terms after its ECO edits (top-rt-3, every net routed again after the edits
 with no router violation, wires only). The partition is routed to GDS and its whole sign-off
 run gives `SIGNOFF PASS` (port-rt-7, rebuilt from an empty build folder at commit 3a9679a;
-port-rt-6 before it). The last top with a whole recorded sign-off run (top-vt-1) passes 23
-checks in both modes at SS, TT and FF, DRC, LVS, the grid, placement, power, crossings, the
-bench, coverage and mutants among them, and leaves timing, clock slew, electrical limits, IR
-drop and one M3 corner spacing open, each listed in `signoff/pending`.
+port-rt-6 before it). top-rt-3 now has its final database and GDS, and a whole sign-off run on
+it reported 21 checks before the machine ran out of memory: 18 pass (LVS, the grid, placement,
+power, crossings, the bench, coverage and mutants among them), setup in mode func at SS misses
+by 113.6 ps (467 endpoints) and slew by 33.9 ps on six data pins; its routing check passes and
+its clocks check misses on clock pin slew and core_clk's port register skew (run alone on the
+same layout); DRC, IR and the levels check have not run on it. The last top with a whole
+recorded sign-off run to its verdict (top-vt-1, old floorplan) passes 23 checks and leaves
+timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`.
 
 Since that run, each part of the closure has been built and judged short of a signed-off top:
 
@@ -50,10 +54,10 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +18.3 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute, -113.6 ps (465, the `cfg_in_data` inputs) in sign-off's slack check there | port-rt-7, top-vt-1, top-rt-3 |
+| core_clk period | 889 ps | partition WNS +18.3 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute, -113.6 ps (467, the `cfg_in_data` inputs behind hold cells) in its sign-off run with every net's wires annotated | port-rt-7, top-vt-1, top-rt-3 |
 | pclk period | 1000 ps | partition WNS +178.6 ps routed; top +327.9 ps routed | port-rt-6, top-vt-1 |
 | mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); on the new floorplan -209.7 ps on the route's extraction with a hold delay on `axi_wready`, -39.6 ps with the hold repair's setup reserve, +6.5 ps after the ECO on the final stage's extraction (estimates) | top-vt-1, top-rt-2, top-rt-3 |
-| hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan -21.9 ps in mode func (3, `cfg_in_data`) after the ECO on the final stage's extraction, and +2.3 ps at worst in both modes at SS and FF in sign-off's slack check there | port-rt-6, port-rt-7, top-vt-1, top-eco-2, top-rt-3 |
+| hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan +2.3 ps after the ECO on the final stage's extraction once every net's wires were annotated (-21.9 ps on three `cfg_in_data` inputs before), and met in both modes at SS and FF in its sign-off run | port-rt-6, port-rt-7, top-vt-1, top-eco-2, top-rt-3 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
 | partition utilization | 58% | 57.4% routed | port-rt-6 |
@@ -65,7 +69,7 @@ them are estimates.
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
 | SLVT share | at most 35% | 0.0% in the partition, 16.1% at the top, 2.9% over the block, routed | port-rt-5, top-vt-1 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%; top 11.18% routed, 1.32% VDD and 1.22% VSS with the new grid laid over that database (estimate) | port-rt-5, top-vt-1, top-ir-1 |
-| DRC and LVS | clean | both levels clean; top routed with 0 router violations | port-rt-5, top-vt-1 |
+| DRC and LVS | clean | both levels clean; top routed with 0 router violations; on the new floorplan LVS passes and sign-off's routing check passes, DRC not yet run | port-rt-5, top-vt-1, top-rt-3 |
 | scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 252 to 294; all 296 shift through the routed top in simulation (final netlists) | port-rt-5, top-pl-9, top-vt-1 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
@@ -85,29 +89,31 @@ Every miss of the top's last whole sign-off run stands in `signoff/pending` with
 cause, and the own checks' misses under keys without a colon (`doc/verification.rst`,
 `runs/top-vt-1.rst`, `runs/top-cts-6.rst`, `runs/top-eco-2.rst`).
 
-- No top has been routed and signed off on the new trunk, grid, port buffers, merge and
-  floorplan together. top-rt-3 (the registered discard terms on the floorplan of main, hold
-  repair keeping 60 ps of setup slack) is routed with 0 router violations; its ECO's SLVT swap
-  (4,096 cells) and sizing (127 cells) took setup from -224.3 to -89.8 ps on the timer's
-  estimate. The incremental ECO route ended with 5,960 violations, most in the merge's 125 by
-  100 um, as top-rt-2's had (1,047 and 589), so the ECO now routes every signal net again from
-  its guides where the incremental route leaves violations; on top-rt-3 that whole route ended
-  with 0 violations. On the final stage's own extraction (run by hand on that database, not a
-  sign-off run) setup reads -94.0 ps (435 endpoints) on core_clk and +6.5 ps on mem_clk at SS,
-  hold -21.9 ps at FF on three `cfg_in_data` inputs (top-rt-3). Sign-off's slack check on it
-  reads -113.6 ps at SS (465 endpoints), the worst the `cfg_in_data` inputs (`cfg_in_data[23]`
-  passes three hold cells), then the merge's lane planning (-94.0 ps), and passes its 41 other
-  items, hold in both modes at SS and FF among them. The router's checker then found three
-  end-of-line keep-out markers on a 92 nm M6 jog of one net 1.3 um west of the notch's edge,
-  which its own count did not hold and two reroutes of the net brought back; whether sign-off's
-  checks see them is not yet known, so the ECO stage stops there and the layout has no GDS or
-  hand-off views yet.
-- The SLVT stage gains a pass on the global route's estimate (SLVT rounds and sizing there, so
-  that the detailed route lays out what the ECO had to fit among routed wires). Its first
-  tries on top-rt-3's repaired database stopped: -1,299.6 ps without slew repair on that
-  estimate, then EST-0104 (inconsistent parasitics) at the sizing after -373.1 ps with SLVT;
-  the order that ran through on the partition's database is in, and top-rt-4 runs it. It is
-  not yet judged at global route.
+- No top has been signed off on the new trunk, grid, port buffers, merge and floorplan
+  together. top-rt-3 (routed with 0 router violations; its ECO's SLVT swap and sizing, then
+  every signal net routed again from its guides, 0 violations) reads -113.6 ps of setup at SS
+  in its sign-off run, the worst the `cfg_in_data` inputs, each behind HB4xp67 hold cells
+  (129 to 131 ps at SS for about 51 ps at FF) that the stages' hold repair put there, then the
+  merge's lane planning (-94.0 ps), the merge's drop numbers into port 7's spine and the window
+  read data into ports 6 and 7. Hold passes in both modes at SS and FF.
+- The configuration inputs: their budget counts from the registers' mean clock arrival with
+  no minimum delay outside, and against the 5% derates on about 440 ps of clock at FF the
+  registers that placement put within 80 um of their pins missed hold by up to 42 ps. The tree
+  stage now moves each input's register to 180 um from its pin, and the wire meets its hold:
+  on top-rt-5, after the trees, every `cfg_in_data` input reads +27.5 to +51.3 ps of hold at
+  FF and +61 to +93 ps of setup at SS with no delay cell, and none gets one through its global
+  route. top-rt-5 is being routed; its ECO, final stage and sign-off run are next.
+- Names: the port buffers and nets named after bus ports kept their brackets unescaped in the
+  middle of the name, so sign-off's timer found no parasitics for them (at least 414 nets, the
+  configuration inputs' among them, timed without wires); the tree stage and the ECO now
+  rename them (2,841 names on top-rt-3).
+- The router's checker flags three end-of-line keep-out markers on a 92 nm M6 jog of one net
+  1.3 um west of the notch's edge on top-rt-3, which three reroutes of the net brought back;
+  sign-off's routing check passes that layout with them, so the ECO reports them and goes on.
+- The SLVT stage's pass on the global route's estimate (top-rt-4) is not adopted: at global
+  route it read -388.3 ps on core_clk and -169.6 ps on mem_clk against top-rt-3's -192.8 and
+  -21.0 ps; its estimate read one merge-to-spine path 250 ps worse than top-rt-3's sign-off.
+  It is off (`vt_route_pass` 0).
 - The DRT-1231 retry of the ECO route works (five stops on top-rt-2 and top-rt-3, each mended
   by one net's reroute). The enable chains' inverters are dont_touch from the tree stage on (the
   cause of top-grt-5's DPL-0033), and a routing keep-out along the notch's west edge stands from
