@@ -10,11 +10,10 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
-top-rt-5    ``ltc_top``   global route    -178.1 core_clk;  -31,425 core_clk;   -11.0 FF  0       n/a  configuration
-                          (configuration  -21.5 mem_clk     -77 mem_clk         func (3)               registers 180 um
+top-rt-5    ``ltc_top``   detailed route  -209.4 core_clk;  -45,122 core_clk;   -34.2 FF  0       0    configuration
+                          (configuration  -37.2 mem_clk     -235 mem_clk        func                   registers 180 um
                           registers                                                                    from their pins;
-                          moved; routing                                                               9.3% SLVT
-                          runs)
+                          moved)                                                                       9.3% SLVT
 top-rt-4    ``ltc_top``   global route    -388.3 core_clk;  -17,235 core_clk;   -11.4 FF  0       n/a  11,440 SLVT cells
                           (SLVT and       -169.6 mem_clk    -52,883 mem_clk     func (5)               (13.3%); not
                           sizing on the                                                                adopted

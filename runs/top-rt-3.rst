@@ -236,6 +236,8 @@ The kernel's out-of-memory killer then ended the run's main process (20 GB resid
 detailed route's 19 GB) while the routing, DRC and IR checks ran, so routing, drc, ir, clocks,
 sdc, constrained, exceptions, levels, goals, faults and record did not report. A second run of
 drc, ir and levels alone grew to 16 GB in its main process and 9.4 GB in the IR session and was
-stopped by hand to keep the detailed route alive. On this layout the routing check (before the
-fill and the renaming) and the clocks check (same trees) are those above; DRC, IR and the
-levels check have not run on it.
+stopped by hand to keep the detailed route alive, and a third, drc and levels alone at two
+jobs, was stopped by hand after 15 of its DRC windows (about 16 minutes): the killed run had
+taken 82 minutes at four jobs for 392 windows without reaching its verdict. On this layout the
+routing check (before the fill and the renaming) and the clocks check (same trees) are those
+above; DRC, IR and the levels check have no verdict on it.

@@ -50,3 +50,29 @@ The worst setup paths there: window read data into port 7's spine (``bank_read_d
 (``merge_drop_number[130]`` to ``u_spine7.rec_drop_number[11]``, -166.2 ps) and the merge's
 lane selects into the crossing SRAM of slice 5 (-163.9 ps); no configuration input among
 them. mem_clk's worst is ``u_axi_writer.offset_q[13]`` into ``axi_awaddr[36]`` (-21.5 ps).
+
+Detailed route (6,574 s beside other runs, 6 threads): 0 violations (53,123 after its first
+round, 13,351 after the second). On its own extraction, against top-rt-3's detailed route:
+
+==================  ==========================  ==========================
+check               top-rt-3 (detailed route)   top-rt-5 (detailed route)
+==================  ==========================  ==========================
+setup at SS         -224.3 ps (1,187)           -209.4 ps (1,182)
+core_clk            total -48,705 ps            total -45,122 ps
+setup at SS         -39.6 ps (11)               -37.2 ps (11)
+mem_clk             total -242 ps               total -235 ps
+hold at SS          -51.3 ps (9 in all)         -25.1 ps (11)
+hold at FF          -42.5 ps (99 in all)        -34.2 ps (88)
+==================  ==========================  ==========================
+
+The worst setup paths: window read data into ports 6 and 7's spine registers
+(``bank_read_data[98]`` to ``u_spine6.win_read_data[34]``, -209.4 ps), then the merge's lane
+selects into slice 5's crossing SRAM (-182.0 ps); mem_clk's worst is ``axi_awaddr[36]``
+(-37.2 ps, estimate). No configuration input is among the worst setup and hold paths that the
+stage reports (``7_route.paths.txt``, ``7_route.hold.txt``); the worst hold paths at FF run into
+the merge's drop counters (``merge_drop_count[239]``, -34.2 ps). The
+antenna stage, the ECO, the final stage and the sign-off run come next.
+
+The antenna stage (75 s) followed at the same commit. In its database each configuration
+input reaches its register through its pin buffer and, on 22 of them, one BUFx16f repeater of
+the global route stage's slew repair; none passes a delay cell.

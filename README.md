@@ -101,8 +101,10 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   registers that placement put within 80 um of their pins missed hold by up to 42 ps. The tree
   stage now moves each input's register to 180 um from its pin, and the wire meets its hold:
   on top-rt-5, after the trees, every `cfg_in_data` input reads +27.5 to +51.3 ps of hold at
-  FF and +61 to +93 ps of setup at SS with no delay cell, and none gets one through its global
-  route. top-rt-5 is being routed; its ECO, final stage and sign-off run are next.
+  FF and +61 to +93 ps of setup at SS with no delay cell, and none gets one through its
+  detailed route. top-rt-5's detailed route ends with 0 violations and reads -209.4 ps of setup at SS
+  (window read data into ports 6 and 7) and -34.2 ps of hold at FF on its own extraction, no
+  configuration input among the stage's reported worst paths; its ECO, final stage and sign-off run are next.
 - Names: the port buffers and nets named after bus ports kept their brackets unescaped in the
   middle of the name, so sign-off's timer found no parasitics for them (at least 414 nets, the
   configuration inputs' among them, timed without wires); the tree stage and the ECO now
