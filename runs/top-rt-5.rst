@@ -76,3 +76,13 @@ antenna stage, the ECO, the final stage and the sign-off run come next.
 The antenna stage (75 s) followed at the same commit. In its database each configuration
 input reaches its register through its pin buffer and, on 22 of them, one BUFx16f repeater of
 the global route stage's slew repair; none passes a delay cell.
+
+The ECO's func step alone, run by hand on the antenna stage's database as a preview (make runs
+the whole ECO stage again): 3,906 cells to SLVT (11,729, 13.9% of cells) took setup from
+-209.4 to -165.7 ps on the timer's estimate, the sizing (171 cells resized, 321 added) to
+-155.7 ps (total -8,327 ps), and hold at every corner to +4.7 ps. The worst paths left:
+``merge_drop_number[130]`` into ``u_spine7.rec_drop_number[11]`` (-155.7 ps, one path; the next
+of that class -85.1 ps), the merge's ``stale_q`` (-101.1 ps) and ``hold_q`` (-70.0 ps) lane
+planning, and window read data into port 6's spine (-89.8 ps). Against top-rt-3's func step
+(-89.8 ps after sizing) the worst is worse and falls on a different class; the total is lower
+(-8,327 against -12,709 ps).
