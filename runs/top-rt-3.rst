@@ -240,4 +240,6 @@ stopped by hand to keep the detailed route alive, and a third, drc and levels al
 jobs, was stopped by hand after 15 of its DRC windows (about 16 minutes): the killed run had
 taken 82 minutes at four jobs for 392 windows without reaching its verdict. On this layout the
 routing check (before the fill and the renaming) and the clocks check (same trees) are those
-above; DRC, IR and the levels check have no verdict on it.
+above; DRC, IR and the levels check have no verdict on it. A fourth run, drc alone at six
+jobs (beside a CI check and, at first, a preview step), cut the layout into 722 windows and had checked 500 of
+them after an hour when it was stopped by hand at the session's end, without a verdict.
