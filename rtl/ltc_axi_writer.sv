@@ -252,7 +252,12 @@ module ltc_axi_writer (
   assign offset_use   = (offset_q >= ring_size_q) ? 16'd0 : offset_q;
   assign offset_after = {1'b0, offset_use} + 17'd1;
 
-  ltc_sync u_restart (
+  // A core reset clears the toggle as well. The writer takes that change as
+  // the toggle's level without a restart, because it arrives while the
+  // capture buffer's discard is seen here: the toggle passes four stages and
+  // the buffer's reset request two, and the discard lasts until after the
+  // core side's release, before which no ring register can be written.
+  ltc_sync #(.STAGES(4)) u_restart (
     .clk (mem_clk),
     .d   (ring_restart_toggle),
     .q   (restart_sync)
@@ -262,7 +267,7 @@ module ltc_axi_writer (
     restart_last_q <= restart_sync;
   end
 
-  assign restart = ~rst & (restart_sync ^ restart_last_q);
+  assign restart = ~rst & ~buffer_discard & (restart_sync ^ restart_last_q);
 
   always_ff @(posedge mem_clk) begin
     if (rst) begin

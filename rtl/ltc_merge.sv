@@ -112,9 +112,8 @@ module ltc_merge (
   logic [PORTS-1:0]        keep_stamp_q;
   logic [PORTS-1:0][16:0]  drop_q;
   logic [PORTS-1:0]        ancient_q;        // drop_q fell 65536 or more behind the arrivals
-  logic [PORTS-1:0]        force_drop_q;     // arrivals of this cycle are dropped for a discard
+  logic [PORTS-1:0][16:0]  newest_q;         // newest numbered arrival, kept or dropped
   logic [PORTS-1:0]        discard_backref_q;  // a discard comes while the FIFO holds a back-reference
-  logic [PORTS-1:0]        unwatched_q;      // a numbered record arrived after the watermark was set
   logic [PORTS-1:0][1:0]   dropped_q;
   logic [PORTS-1:0][31:0]  drop_count_q;
 
@@ -204,9 +203,9 @@ module ltc_merge (
                             & (buffer_discard | (~ancient[p] & !newer(arrival[p][s][16:0], drop_q[p])));
       end
 
-      keep[p][0] = arrival_valid[p][0] & ~remain_q[p][DEPTH-1] & ~force_drop_q[p]
+      keep[p][0] = arrival_valid[p][0] & ~remain_q[p][DEPTH-1]
                  & (~loss_pending_q[p] | (marker_due_q[p] & ~arrival_valid[p][1]));
-      keep[p][1] = arrival_valid[p][1] & ~remain_q[p][DEPTH-2] & ~loss_pending_q[p] & ~force_drop_q[p];
+      keep[p][1] = arrival_valid[p][1] & ~remain_q[p][DEPTH-2] & ~loss_pending_q[p];
       drop[p] = arrival_valid[p] & ~keep[p];
       numbered_drop[p] = (drop[p][0] & arrival_numbered[p][0]) | (drop[p][1] & arrival_numbered[p][1]);
 
@@ -375,25 +374,33 @@ module ltc_merge (
   // DROP WATERMARK
   // A record dropped here is always the port's newest numbered arrival. A
   // discard of the capture buffer takes records that the watermark may not
-  // cover yet, so the merge then drops arrivals until it has dropped a
-  // numbered one, which sets the watermark past everything written. Once the
-  // watermark falls 65536 records behind, no back-reference target can be as
-  // old, and the check passes them all until the next drop.
-  // The drop term is registered from the next state of the discard flag and
-  // of the port's own state, because the accept logic behind the flag's
-  // fan-out missed setup.
+  // cover yet, so when the discard starts the watermark takes the newest
+  // numbered record that arrived before it. Records that arrive later are
+  // kept as usual. Once the watermark falls 65536 records behind, no
+  // back-reference target can be as old, and the check passes them all until
+  // the watermark moves again.
+  // The discard start is taken from the next state of the flag, so that the
+  // watermark covers the discard from its first cycle.
+  logic discard_start;
+
+  assign discard_start = buffer_discard_next & ~buffer_discard;
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (rst) begin
-        drop_q[p]       <= '0;
-        ancient_q[p]    <= 1'b0;
-        force_drop_q[p] <= 1'b0;
-        unwatched_q[p]  <= 1'b0;
+        drop_q[p]    <= '0;
+        newest_q[p]  <= '0;
+        ancient_q[p] <= 1'b0;
       end else begin
-        drop_q[p]       <= drop_next[p];
-        force_drop_q[p] <= ~numbered_drop[p] & (force_drop_q[p] | (buffer_discard_next & (unwatched_q[p] | any_numbered[p])));
-        unwatched_q[p]  <= ~numbered_drop[p] & (unwatched_q[p] | any_numbered[p]);
-        ancient_q[p]    <= ~numbered_drop[p] & ancient[p];
+        if (numbered_drop[p]) begin
+          drop_q[p] <= arrival_number[p];
+        end else if (discard_start) begin
+          drop_q[p] <= newest_q[p];
+        end
+        if (any_numbered[p]) begin
+          newest_q[p] <= arrival_number[p];
+        end
+        ancient_q[p] <= ~numbered_drop[p] & ~discard_start & ancient[p];
       end
     end
   end

@@ -113,6 +113,15 @@ module ltc_port_framer (
     lcrc_apply(LCRC_DW4, 32'hFFFF_FFFF)
   };
 
+  // All ones seen from DW j after only the last two bytes of DW j: the initial value of a TLP
+  // whose CRC starts at the sequence field in bytes 2 and 3 of its STP
+  localparam logic [127:0] LCRC_PREFIX_ONES_TO_END = {
+    lcrc_apply(lcrc_matrix(16), 32'hFFFF_FFFF),
+    lcrc_apply(lcrc_matrix(48), 32'hFFFF_FFFF),
+    lcrc_apply(lcrc_matrix(80), 32'hFFFF_FFFF),
+    lcrc_apply(lcrc_matrix(112), 32'hFFFF_FFFF)
+  };
+
   localparam logic [511:0] DLLP_MATRIX = dllp_matrix();
   localparam logic [15:0] DLLP_INITIAL = dllp_serial(16'hFFFF, 32'd0);
 
@@ -147,10 +156,10 @@ module ltc_port_framer (
       word = rd_data[32*dw +: 32];
       length = {word[14:8], word[7:4]};
 
-      // STP holds {len[3:0], F}, {fp, len[10:4]}, {seq[11:8], fcrc}, seq[7:0]; EDS also ends in F
+      // STP holds {len[3:0], F}, {fp, len[10:4]}, {fcrc, seq[11:8]}, seq[7:0]; EDS also ends in F
       decode_eds[dw] = word == TOKEN_EDS;
       decode_stp[dw] = (word[3:0] == 4'hF) & ~decode_eds[dw];
-      decode_stp_good[dw] = decode_stp[dw] & (word[15] == ^{length, word[19:16]}) & (length >= 11'd5);
+      decode_stp_good[dw] = decode_stp[dw] & (word[15] == ^{length, word[23:20]}) & (length >= 11'd5);
       decode_sdp[dw] = word[15:0] == TOKEN_SDP;
       decode_idl[dw] = word == 32'd0;
       decode_edb[dw] = word == TOKEN_EDB;
@@ -234,6 +243,8 @@ module ltc_port_framer (
   logic [2:0] dllp_at;
   logic       beat_error;
   logic       cut;
+  logic       end_edb;
+  logic       edb_first;
 
   always_comb begin
     data_beat = d1_valid & ~d1_os & ~d1_sync_error;
@@ -273,6 +284,10 @@ module ltc_port_framer (
                | (d1_valid & d1_os & (tlp_q | dllp_q))
                | (d1_valid & d1_sync_error & ~search_q);
     cut = d1_valid & (d1_os | d1_sync_error) & tlp_q;
+
+    // EDB right after the LCRC, in this beat or at DW 0 of the next
+    end_edb = parse & cont_end & (tlp_end_pos_q != 2'd3) & d1_edb[tlp_end_pos_q + 2'd1];
+    edb_first = parse & after_tlp_q & d1_edb[0];
   end
 
   // Next parse state
@@ -367,6 +382,8 @@ module ltc_port_framer (
   logic [2:0]       p2_cont_count;
   logic             p2_end;
   logic             p2_cut;
+  logic             p2_end_edb;
+  logic             p2_edb_first;
   logic [1:0]       p2_end_pos;
   logic             p2_middle;
   logic [1:0]       p2_dllp_valid;
@@ -394,6 +411,8 @@ module ltc_port_framer (
     p2_cont_count <= (parse & cont_whole) ? 3'd4 : (parse & cont_end) ? {1'b0, tlp_end_pos_q} : 3'd0;
     p2_end <= (parse & cont_end) | cut;
     p2_cut <= cut;
+    p2_end_edb <= end_edb;
+    p2_edb_first <= edb_first;
     p2_end_pos <= tlp_end_pos_q;
     p2_middle <= parse & cont_whole;
 
@@ -451,8 +470,8 @@ module ltc_port_framer (
     end_lcrc = p2_cut ? 32'd0 : p2_word[p2_end_pos];
     end_sum = part_prefix[p2_end_pos];
 
-    // The sequence prefix 00 00 {seq[11:8],0} seq[7:0] is the STP DW with its low 20 bits
-    // cleared, so it enters the CRC at the STP's own position.
+    // The CRC starts with the bytes {0000b, seq[11:8]} and seq[7:0], which are bytes 2 and 3
+    // of the STP DW without the frame CRC, so they enter at the STP's own position.
     stp_seq = '0;
     stp_len = '0;
     start_crc = '0;
@@ -460,9 +479,9 @@ module ltc_port_framer (
     start_count = '0;
     for (int dw = 0; dw < 4; dw++) begin
       if (p2_start_at[dw]) begin
-        stp_seq = {p2_data[32*dw+20 +: 4], p2_data[32*dw+24 +: 8]};
+        stp_seq = {p2_data[32*dw+16 +: 4], p2_data[32*dw+24 +: 8]};
         stp_len = {p2_data[32*dw+8 +: 7], p2_data[32*dw+4 +: 4]};
-        start_crc = LCRC_ONES_TO_END[32*dw +: 32] ^ lcrc_apply(LCRC_TO_END[1024*dw +: 1024], p2_word[dw] & 32'hFFF0_0000) ^ part_suffix[dw];
+        start_crc = LCRC_PREFIX_ONES_TO_END[32*dw +: 32] ^ lcrc_apply(LCRC_TO_END[1024*dw +: 1024], p2_word[dw] & 32'hFF0F_0000) ^ part_suffix[dw];
         start_count = 2'(3 - dw);
         for (int slot = 0; slot < 3; slot++) begin
           if (dw + 1 + slot < 4) begin
@@ -490,6 +509,8 @@ module ltc_port_framer (
   logic [127:0] c3_cont_dw;
   logic         c3_end;
   logic         c3_cut;
+  logic         c3_end_edb;
+  logic         c3_edb_first;
   logic [31:0]  c3_end_lcrc;
   logic [1:0]   c3_end_pos;
   logic [31:0]  c3_end_sum;
@@ -522,6 +543,8 @@ module ltc_port_framer (
     c3_cont_dw <= cont_words;
     c3_end <= p2_end;
     c3_cut <= p2_cut;
+    c3_end_edb <= p2_end_edb;
+    c3_edb_first <= p2_edb_first;
     c3_end_lcrc <= end_lcrc;
     c3_end_pos <= p2_end_pos;
     c3_end_sum <= end_sum;
@@ -552,9 +575,41 @@ module ltc_port_framer (
   logic [31:0] crc_q;
   logic [31:0] crc_advanced;
   logic [31:0] crc_check;
+  logic        check_good;
+  logic        check_inverted;
 
   assign crc_advanced = lcrc_apply(LCRC_DW4, crc_q);
   assign crc_check = crc_advanced ^ c3_end_sum;
+  assign check_good = crc_check == LCRC_ONES_TO_END[32*c3_end_pos +: 32];
+  assign check_inverted = crc_check == 32'd0;
+
+  // A TLP is good with a good LCRC and no EDB, nullified with the inverted LCRC and EDB, and
+  // bad otherwise. When the LCRC is the beat's last DW, the EDB can only be in the next beat,
+  // so that end leaves with the next beat (data, ordered set or sync error) and its LCRC
+  // result waits here.
+  logic        end_wait;
+  logic        wait_q;
+  logic [31:0] wait_lcrc_q;
+  logic        wait_good_q;
+  logic        wait_inverted_q;
+
+  assign end_wait = c3_end & ~c3_cut & (c3_end_pos == 2'd3);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      wait_q <= 1'b0;
+    end else if (c3_valid) begin
+      wait_q <= end_wait;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (end_wait) begin
+      wait_lcrc_q <= c3_end_lcrc;
+      wait_good_q <= check_good;
+      wait_inverted_q <= check_inverted;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (c3_valid) begin
@@ -581,10 +636,17 @@ module ltc_port_framer (
   always_ff @(posedge core_clk) begin
     frm_cont_count <= c3_cont_count;
     frm_cont_dw <= c3_cont_dw;
-    frm_end <= c3_end;
-    frm_end_lcrc <= c3_end_lcrc;
-    frm_end_lcrc_ok <= c3_end & ~c3_cut & (crc_check == LCRC_ONES_TO_END[32*c3_end_pos +: 32]);
-    frm_end_nullified <= c3_end & ~c3_cut & (crc_check == 32'd0);
+    if (wait_q & c3_valid) begin
+      frm_end <= 1'b1;
+      frm_end_lcrc <= wait_lcrc_q;
+      frm_end_lcrc_ok <= wait_good_q & ~c3_edb_first;
+      frm_end_nullified <= wait_inverted_q & c3_edb_first;
+    end else begin
+      frm_end <= c3_end & ~end_wait;
+      frm_end_lcrc <= c3_end_lcrc;
+      frm_end_lcrc_ok <= c3_end & ~c3_cut & check_good & ~c3_end_edb;
+      frm_end_nullified <= c3_end & ~c3_cut & check_inverted & c3_end_edb;
+    end
     frm_end_cut <= c3_cut;
     frm_dllp_valid <= c3_dllp_valid;
     frm_dllp_data <= c3_dllp_data;

@@ -149,7 +149,7 @@ reason = "flush toggle through a three-stage ltc_sync, so that it arrives no ear
 scheme = "static"
 from = ["ring_base", "ring_size"]
 to = ["u_axi_writer.ring_base_q", "u_axi_writer.ring_size_q"]
-reason = "ring registers, copied in every mem_clk cycle; the specification allows writes only while every port is disabled and the capture path is idle, and each write sends a restart through a synchronized toggle after the copy has settled"
+reason = "ring registers, copied in every mem_clk cycle; the specification allows writes only while every port is disabled and the capture path is idle, and each write sends a restart through a synchronized toggle after the copy has settled. A core reset also returns them to their reset values; the writer issues no AW until it has seen the core side released, by which time its copies have settled"
 
 [[crossing]]
 scheme = "other"
