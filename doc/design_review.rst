@@ -121,7 +121,10 @@ a port disabled in mid-traffic                    its crossing is reset as a uni
                                                   tracker is unsynchronized
 Gray pointers at every depth from 6 to 12         pointers count over twice the depth with a  FIFO unit bench
                                                   one-bit-per-step code
-wake-up at FIFO depth 6                           shown cycle by cycle in the specification   ``flush``
+wake-up at FIFO depth 6                           shown cycle by cycle in the specification   FIFO unit bench at
+                                                                                              depth 6, run by
+                                                                                              hand (verification
+                                                                                              notes, Runs)
 the top's own cells may exceed 15,000             the first synthesis decides; the function   runs record of the
                                                   is kept                                     first synthesis
 eight crossing SRAMs do not fit one column        two columns of four along the notch edge    floorplan check

@@ -40,6 +40,8 @@ reset               what it does alone
                     buffer as units, discarding their contents. The AXI4 writer completes
                     every burst whose AW was accepted, with WSTRB all zero on the beats it
                     has no data for, and issues no new AW until the core side is released.
+                    The ring and ``BURST_COUNT`` go on: the next burst follows the last
+                    one, at the ring registers' reset values from the writer's next AW.
 ``pclk<i>_rst_n``   Clears port i's pclk side and resets port i's crossing FIFO as a unit.
                     Port i ignores ``pcs<i>_valid`` while in reset. Forces port i's gate on
                     so the read side can see the reset. Port i's framer restarts in its
@@ -123,9 +125,9 @@ change only on such a beat. The beats carry the link's de-striped byte stream, s
 link fills at most one beat per cycle.
 
 Ordered-set beats are not decoded. A run of consecutive ordered-set beats is reduced to one
-marker on the write side of the port FIFO. After electrical idle the link sends at least one
-whole ordered-set block (4 beats) before the first data beat, which the wake-up of a gated
-port relies on.
+marker on the write side of the port FIFO. Cycles with ``pcs<i>_valid`` low do not end a run.
+After electrical idle the link sends at least one whole ordered-set block (4 beats) before the
+first data beat, which the wake-up of a gated port relies on.
 
 A data block carries framing tokens, TLPs and DLLPs, each starting on a DW boundary
 (DW k of a beat is bits [32k+31:32k]). Where a token is expected the framer accepts:
@@ -140,29 +142,35 @@ EDB         C0 C0 C0 C0                  ends a nullified TLP; only right after 
 EDS         1F 80 90 00                  end of data stream; the next beat is an ordered set
 ==========  ===========================  ====================================================
 
-The STP token holds ``{len[3:0], 4'hF}``, ``{fp, len[10:4]}``, ``{seq[11:8], fcrc[3:0]}`` and
-``seq[7:0]`` in bytes 0 to 3. ``len`` is the TLP's length in DWs including the STP DW and the
-LCRC DW. ``fp`` must equal the XOR of ``len`` and ``fcrc``, and ``len`` must be at least 5;
-``fcrc`` itself is not checked. The header and data DWs follow the STP DW, and the LCRC DW is
-the last of the ``len`` DWs. The rest of the beat after EDS is ignored.
+The STP token holds ``{len[3:0], 4'hF}``, ``{fp, len[10:4]}``, ``{fcrc[3:0], seq[11:8]}`` and
+``seq[7:0]`` in bytes 0 to 3, as in the PCI Express Base Specification. ``len`` is the TLP's
+length in DWs including the STP DW and the LCRC DW. ``fp`` must equal the XOR of ``len`` and
+``fcrc``, and ``len`` must be at least 5; ``fcrc`` itself is not checked. The header and data
+DWs follow the STP DW, and the LCRC DW is the last of the ``len`` DWs. The rest of the beat
+after EDS is ignored.
 
 The LCRC is the CRC-32 of IEEE 802.3 (reflected polynomial EDB88320h, initial value FFFFFFFFh,
-result complemented, the value of zlib's ``crc32``) over the bytes ``00``, ``00``,
-``{seq[11:8], 4'h0}``, ``seq[7:0]``, then every header and data byte in wire order. The LCRC
-DW holds the value with its least significant byte first. A TLP whose LCRC DW equals the
-complement of that value is nullified, and must be followed by EDB.
+result complemented, the value of zlib's ``crc32``) over the bytes ``{4'h0, seq[11:8]}`` and
+``seq[7:0]``, then every header and data byte in wire order. The LCRC DW holds the value with
+its least significant byte first. A TLP is good when its LCRC is correct and no EDB follows
+it, and nullified when its LCRC DW holds the complement of that value and EDB follows it. Any
+other TLP is bad, one with a correct LCRC and EDB included. When the LCRC is the last DW of a
+beat, the EDB can only be DW 0 of the next beat, so that TLP's end is decided with the next
+beat.
 
 A DLLP is the 4 bytes after SDP, followed by a 16-bit CRC: reflected polynomial D008h (100Bh
 bit-reversed), initial value FFFFh, result complemented, least significant byte first. DLLP
 byte 0 is its type. ACK is 00h and NAK is 10h, and both carry ``AckNak_Seq_Num`` as
 ``{4'h0, seq[11:8]}``, ``seq[7:0]`` in bytes 2 and 3. An InitFC1 DLLP for VC0 (types 40h,
-50h, 60h) marks a link restart.
+50h, 60h) with a good CRC marks a link restart.
 
 A framing error is any other DW where a token is expected, a data beat where an ordered set
 must follow EDS, an ordered-set beat inside a TLP or DLLP, a bad ``fp`` or ``len``, an EDB
 that does not follow a TLP, or an invalid sync header. On a framing error the framer drops
 the packet in progress (a TLP in progress ends with its cut flag), emits a loss marker of
-cause 2, and searches: it discards data beats until an ordered-set beat.
+cause 2, and searches: it discards data beats until an ordered-set beat. While it searches it
+reports no further framing error. An ordered-set beat that causes a framing error also ends
+the search.
 
 Records
 -------
@@ -175,6 +183,7 @@ bits         field
 [127:124]    kind
 [123:121]    port number, set by the merge (0 to 7)
 [120:104]    record number (17 bits), or for a loss marker the number of the last lost record
+             (cause 2: the last number allocated before it)
 [103:96]     flags, by kind
 [95:0]       payload, DW0 in [31:0]
 ===========  =======================================================================
@@ -202,27 +211,29 @@ kind   record             flags and payload
 
 The TLP header record carries header DW0. DW1 onwards and the data DWs go three to a TLP data
 record, so a TLP of length ``len`` takes ``1 + ceil((len - 3) / 3)`` records; the last one
-carries the LCRC status. The timestamp is the value of the 48-bit timestamp counter when the
-record is formatted; it counts core cycles from core reset. Timestamps never decrease within a
-port.
+carries the LCRC status. A cut TLP ends with its last formatted record, which carries flags [2]
+and [5]. A TLP cut before its header DW gives no record. The timestamp is the value of the
+48-bit timestamp counter when the record is formatted; it counts core cycles from core reset.
+Timestamps never decrease within a port.
 
 Record numbers and folding
 --------------------------
 
 Each port numbers its records from 1 after a core reset or pclk reset of that port, modulo
-2**17. The numbers are allocated in wire order: a TLP takes ``1 + ceil((len - 3) / 3)``
-numbers at its STP, and a DLLP takes one. A TLP recorded in full uses them in order. A
-folded TLP is written as one back-reference that takes the first number of its allocation,
-and a candidate that mismatches is written as one mismatch record that takes the first number;
-the other numbers of the allocation are skipped. Loss markers take no number. A record's number
-``N`` is newer than ``W`` when ``(N - W) mod 2**17`` lies in 1 to 65535.
+2**17. The numbers are allocated in wire order: a TLP takes ``1 + ceil((len - 3) / 3)`` numbers
+at its STP, and a DLLP takes one at its end, so a DLLP dropped by a framing loss takes none. A
+TLP recorded in full uses them in order. A folded TLP is written as one back-reference that
+takes the first number of its allocation, and a candidate that mismatches is written as one
+mismatch record that takes the first number; the other numbers of the allocation are skipped.
+Loss markers take no number. A record's number ``N`` is newer than ``W`` when ``(N - W) mod
+2**17`` lies in 1 to 65535.
 
 The tracker of each port holds next-expected ``E`` and acknowledged ``A`` (12 bits), and a
 synchronized flag. ``A`` is the port's ``ack_in_seq`` level, the latest ``AckNak_Seq_Num`` of
 the partner direction. In the cycle a beat leaves the framer, the tracker first completes the
 TLP that ends in the beat and then classifies the TLP that starts in it.
 
-A good TLP has a correct LCRC and is neither nullified nor cut. When a good TLP with sequence
+A good TLP has a correct LCRC, no EDB after it, and is not cut. When a good TLP with sequence
 number ``s`` ends and the tracker is synchronized, ``E`` becomes ``s + 1`` when ``s`` is ``E``
 or ``E + 1``. In the second case the analyzer lost TLP ``E``, and the valid bit of entry
 ``E mod 256`` is cleared, because that entry may still hold the TLP one lap of 4096 older. A
@@ -278,14 +289,15 @@ The watermark is read 7 cycles after the beat with the STP left the framer, and 
 candidate again 7 cycles after the beat with its end. A number on ``rec_drop_number`` is in
 the watermark 2 cycles after it is at the pin.
 
-The drop watermark of a port is the number of the last record of that port dropped anywhere:
-by its own record FIFO, by the merge, or discarded from the capture buffer by ``mem_rst_n``.
-It starts at 0 after reset and is pulled forward to ``(next number - 65535)`` when it falls
-further behind, so that the modulo comparison stays valid. Because of the block clear, a fold
-target lies less than 32768 numbers plus one TLP's allocation behind the fold's own number, so
-an entry older than 65535 records is never used for a fold. The merge also checks every
-back-reference against its own latest drop of that port, and replaces a back-reference whose
-target is not newer with a loss marker of cause 1 and count 0.
+The drop watermark of a port is the number of the last record of that port dropped anywhere: by
+its own record FIFO, by the merge, or discarded from the capture buffer by ``mem_rst_n``. It
+starts at 0 after reset, takes ``rec_drop_number`` only when that level changes, and is pulled
+forward to ``(next number - 65535)`` when it falls further behind, so that the modulo
+comparison stays valid. Because of the block clear, a fold target lies less than 32768 numbers
+plus one TLP's allocation behind the fold's own number, so an entry older than 65535 records is
+never used for a fold. The merge also checks every back-reference against its own latest drop
+of that port, and replaces a back-reference whose target is not newer with a loss marker of
+cause 1 and count 0. The marker carries the replaced back-reference's number and timestamp.
 
 Each port can format several records in one cycle (a short TLP and two DLLPs in one beat). They
 enter the port's record FIFO, which passes up to two a core cycle to the merge. When it is
@@ -295,64 +307,69 @@ marker of cause 0.
 Merge and capture memory
 ------------------------
 
-The merge keeps an input FIFO of three entries per port. The first record that a port
-presents in a cycle (slot 0) is kept when at least one entry is free after that cycle's lanes,
-and the second (slot 1) when at least two are. Any other record is dropped and counted in
+The merge keeps an input FIFO of three entries per port. The first record that a port presents
+in a cycle (slot 0) is kept when at least one entry is free after that cycle's lanes, and the
+second (slot 1) when at least two are. Any other record is dropped and counted in
 ``MERGE_DROPS<i>``, one cycle later. The traffic under which nothing is dropped is the merge
-envelope of the specification. A dropped loss marker counts there as one record, so the counts of a port's
-cause 1 markers can exceed ``MERGE_DROPS<i>`` by the counts of the cause 0 markers it dropped.
+envelope of the specification. A dropped loss marker counts there as one record, so the counts
+of a port's cause 1 markers can exceed ``MERGE_DROPS<i>`` by the counts of the cause 0 markers
+it dropped.
 
 After a drop, a loss marker of cause 1 enters the FIFO as soon as the FIFO is empty. It counts
-every record dropped up to and including that cycle, a dropped loss marker of cause 0 adding its
-own count and any other record adding one, saturating at 65535. It names the newest numbered
-record among them, and carries the newest timestamp of the records the merge has kept for that port. In the
-cycle that the marker enters, a single arriving record is kept behind it, and two arriving
-records are both dropped and counted in it. A port that presents two records in every cycle
-therefore keeps records again from the next cycle. Outside a discard of the capture buffer, a
-kept record lies between two markers of a port.
+every record dropped up to and including that cycle, a dropped loss marker of cause 0 adding
+its own count and any other record adding one, saturating at 65535. It names the newest
+numbered record among them, and carries the newest timestamp of the records the merge has kept
+for that port. In the cycle that the marker enters, a single arriving record is kept behind it,
+and two arriving records are both dropped and counted in it. A port that presents two records
+in every cycle therefore keeps records again from the next cycle. Outside a discard of the
+capture buffer, a kept record lies between two markers of a port.
 
 Each core cycle the merge writes up to four records into the capture buffer, each lane of the
 512-bit word at its own SRAM row. A record goes to the lane after the last one written, lane 3
 is followed by lane 0 of the next word, and a word is complete when its lane 3 is written.
-Ports are served in round-robin order, each with up to two of its oldest entries, oldest
-first. The pointer
-moves once every 32 writing cycles (cycles in which the merge writes a record), past the last port
-served in that cycle, or onto it when that port kept an entry for want of lanes; the move takes
-effect from the second cycle after that writing cycle. Holding the
-pointer lets the ports it points at keep up under overload, so the other ports drop in long runs
-behind one marker each. The first port in order with records is always served whole, so the
-pointer passes at least one such port per move, and a port with records is served within
-256 writing cycles. Within a port, records reach memory in record-number order. The order of different
-ports' records, within a word and between words, is free. A record is written into the capture
-buffer two core cycles after it leaves the spine at the earliest, and the merge writes only
-while the capture buffer has room for five more words. When that room flag falls, the merge
-writes nothing for the next 8 cycles, because a stop of one cycle would make every port being
-served drop and write a marker. The buffer still holds about 50 words when writing resumes.
+Ports are served in round-robin order, each with up to two of its oldest entries, oldest first.
+The pointer moves once every 32 writing cycles (cycles in which the merge writes a record),
+past the last port served in that cycle, or onto it when that port kept an entry for want of
+lanes; the move takes effect from the second cycle after that writing cycle. Holding the
+pointer lets the ports it points at keep up under overload, so the other ports drop in long
+runs behind one marker each. The first port in order with records is always served whole, so
+the pointer passes at least one such port per move, and a port with records is served within
+256 writing cycles. Within a port, records reach memory in record-number order. The order of
+different ports' records, within a word and between words, is free. A record is written into
+the capture buffer two core cycles after it leaves the spine at the earliest, and the merge
+writes only while the capture buffer has room for five more words. When that room flag falls,
+the merge writes nothing for the next 8 cycles, because a stop of one cycle would make every
+port being served drop and write a marker. The buffer still holds about 50 words when writing
+resumes.
 
 The drop watermark that the merge returns to a port is the number of the newest numbered
-record of that port that the merge dropped. The merge does not pull it forward. Once a record
+record of that port that the merge dropped, or that arrived before a discard of the capture
+buffer. The merge does not pull it forward. Once a record
 arrives whose number is 65536 or more ahead of it, no back-reference target can be as old, and
 the merge passes every back-reference of that port until its next drop. Every back-reference is
 checked on arrival against the watermark of that moment. A back-reference that fails, or that
 arrives or waits in a FIFO while the capture buffer is discarded, is replaced as described
 above.
 
-When ``mem_rst_n`` discards the capture buffer, and a port has presented numbered records
-since its watermark was set, the merge drops that port's records from the discard on until it
-has dropped a numbered one. That record becomes the watermark, which so covers every record
-the discard took. These drops are counted and marked like any other. The rule holds for as long
-as the discard lasts. A record that arrives during the discard and is kept waits in its FIFO
-and reaches memory, so it can be the target of a later back-reference.
+When ``mem_rst_n`` discards the capture buffer, the merge sets each port's watermark, in the
+first cycle of the discard, to the newest numbered record of that port that arrived before
+it, so the watermark covers every record that the discard took. The discard drops no record at
+the merge. A record that arrives during the discard is kept as usual, waits in its FIFO and
+reaches memory, so it can be the target of a later back-reference. Records that waited in a
+FIFO across the discard also reach memory, but a later replay of one of them is recorded in
+full.
 
 A flush pads the open word. Once no FIFO holds a record, the merge writes fillers into the
-lanes after the last one written, and the AXI4 writer completes the open burst with filler
-words. A flush happens on a write of 1 to ``CONTROL[0]``, and when records have been held for
-``IDLE_FLUSH`` core cycles with no new record arriving. Every record that entered the merge
-before a flush is in memory 400 ns after the flush.
+lanes after the last one written, and the AXI4 writer completes the open burst, with filler
+words or with records that arrive meanwhile. A flush happens on a write of 1 to ``CONTROL[0]``,
+and when records have been held for ``IDLE_FLUSH`` core cycles with no new record arriving.
+Every record that entered the merge before a flush is in memory 400 ns after the flush.
 
 The AXI4 writer writes 16-beat INCR bursts of 64-byte beats into a ring of ``RING_SIZE`` KiB
 starting at ``RING_BASE``, one burst per KiB, wrapping to the base. It starts at the base after
-``mem_rst_n`` and after a write of ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE``. It may
+``mem_rst_n`` and after a write of ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE``. The fold
+reach is not bounded by the ring, so a back-reference can name a record that the ring has
+already overwritten. It may
 issue AW before the burst's data is in the capture buffer, with at most four bursts accepted
 and not yet completed by B. After each AW handshake ``axi_awvalid`` stays low for at least one
 cycle. W beats follow AW order, one per cycle while data is buffered and
@@ -369,7 +386,7 @@ cycle with ``valid`` and ``ready`` high. Requests are handled one at a time, in 
 
 ===============  ========================================================================
 request word 0   ``[31:28]`` opcode (1 read, 2 write), ``[27:24]`` target (0 to 7 port,
-                 8 top), ``[23:16]`` tag, ``[15:8]`` zero, ``[7:0]`` byte address
+                 8 top), ``[23:16]`` tag, ``[15:8]`` ignored, ``[7:0]`` byte address
 request word 1   write data (writes only)
 response word 0  ``[31:28]`` status (0 done, 1 time-out, 2 bad request), ``[27:24]`` target,
                  ``[23:16]`` tag, ``[7:0]`` address
@@ -388,7 +405,8 @@ cleared only by ``mem_rst_n`` (``BURST_COUNT`` also by a ring restart). A read o
 returns a value that the counter held at most 12 ``core_clk`` cycles before the read, never a
 mix of the bits before and after a clear, because the decoder takes a synchronized value only
 when two samples in a row agree. At the top, an address whose bits [1:0] are not zero is
-unmapped; port addresses are passed to the partition unchanged.
+unmapped; port addresses are passed to the partition unchanged. The partition treats such an
+address as unmapped too.
 
 Top registers (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,7 +424,7 @@ addr     name                   type  reset      meaning
 0x18     ``RING_SIZE``          RW    1024       [15:0] ring size in KiB; 0 is not allowed
 0x1C     ``BURST_COUNT``        RO    0          [15:0] bursts completed by B since the ring
                                                  started
-0x20     ``CONTROL``            WO    0          [0] flush
+0x20     ``CONTROL``            WO    0          [0] flush; reads 0
 0x24     ``IDLE_FLUSH``         RW    1024       [15:0] idle core cycles before a flush;
                                                  0 disables it
 0x28     ``HOLDOFF``            RW    64         [15:0] core cycles a port's gate stays on
@@ -431,7 +449,8 @@ Port registers (targets 0 to 7)
 addr     name                      type  reset  meaning
 =======  ========================  ====  =====  =============================================
 0x00     ``STATUS``                RO           [0] framer in a data stream, [1] tracker
-                                                synchronized, [2] busy
+                                                synchronized, [2] busy, which reads 1
+                                                because the read is itself an access
 0x04     ``NEXT_EXPECTED``         RO    0      [11:0] ``E``
 0x08     ``ACKNOWLEDGED``          RO    0      [11:0] ``A``, [16] ``ack_in_valid``
 0x0C     ``TLP_COUNT``             RO    0      TLPs that ended, any status
@@ -439,9 +458,9 @@ addr     name                      type  reset  meaning
 0x14     ``FOLD_COUNT``            RO    0      back-references formatted
 0x18     ``MISMATCH_COUNT``        RO    0      mismatch records formatted
 0x1C     ``DROP_COUNT``            RO    0      records dropped by the record FIFO
-0x20     ``LCRC_ERROR_COUNT``      RO    0      TLPs with a bad, not nullified, LCRC
+0x20     ``LCRC_ERROR_COUNT``      RO    0      bad TLPs, neither good, nullified nor cut
 0x24     ``FRAMING_LOSS_COUNT``    RO    0      framing errors
-0x28     ``LINK_RESTART_COUNT``    RO    0      InitFC1 DLLPs for VC0
+0x28     ``LINK_RESTART_COUNT``    RO    0      InitFC1 DLLPs for VC0 with a good CRC
 0x2C     ``SCRATCH``               RW    0      no function
 0x30     ``WATERMARK``             RO    0      [16:0] drop watermark
 0x34     ``NEXT_RECORD``           RO    1      [16:0] next record number to allocate
@@ -465,27 +484,34 @@ window write and lookup of one entry in one cycle  the lookup reads the old entr
 two ports' records in one merge cycle              each is kept if its own FIFO has room; the
                                                    lane and word order between ports is free
 a port's two records in one cycle                  slot 0 is older and reaches memory first;
-                                                   slot 1 is kept only into an empty FIFO
+                                                   slot 1 is kept when at least two entries
+                                                   are free
 a port's loss marker and its records in one cycle  the marker enters an empty FIFO; a single
                                                    record is kept behind it, two are dropped
                                                    and counted in it
-``mem_rst_n`` while records arrive                 from the discard on, each port that has
-                                                   presented numbered records since its
-                                                   watermark drops records until one numbered
-                                                   record is dropped. Records kept after that
-                                                   reach memory
+``mem_rst_n`` while records arrive                 each port's watermark takes its newest
+                                                   numbered record that arrived before the
+                                                   discard; the merge drops no record for it,
+                                                   and records that arrive during or after
+                                                   the discard reach memory
 ``PORT_ENABLE`` write racing traffic               records of packets that started before the
                                                    change reached the port (at most 8 core
                                                    cycles after the response) may or may not
                                                    be written; none after it. Disabling resets
                                                    the port's crossing as a unit, and enabling
-                                                   leaves the tracker unsynchronized
+                                                   leaves the tracker unsynchronized. A
+                                                   disabled port's tracker reads as
+                                                   unsynchronized
 ``FOLD_ENABLE`` write racing traffic               a TLP whose first record is formatted after
                                                    the change reached the port uses the new
                                                    value; earlier ones either value
 counter clear and increment in one cycle           the counter reads 0 or 1 afterwards
 register access to a gated or disabled partition   completes with status 0 and correct data
-register access while the port is in pclk reset    completes; core-side registers unchanged
+register access while the port is in pclk reset    completes with status 0. Writes have no
+                                                   effect, and the counters, ``SCRATCH`` and
+                                                   the tracker registers read their reset
+                                                   values (``ACKNOWLEDGED[16]`` still shows
+                                                   ``ack_in_valid``)
 register access during core reset                  not possible: ``cfg_in_ready`` is low
 reset of one side during a crossing transfer       the crossing is reset as a unit: the beat
                                                    or word in flight is dropped, never

@@ -235,7 +235,14 @@ The wake-up rounds use the partition as ``ltc_top`` places it, with ``FIFO_DEPTH
 cannot have a depth of its own: ``design.json`` gives each run only its plusargs, its
 ``defines`` hold for every run, the bench may not override a parameter, and a hardened block
 stands in the top's RTL with no parameter override. The depth-6 wake-up is therefore left to
-the FIFO's unit bench.
+the FIFO's unit bench, which no make target or CI step runs. It is built and run by hand, and
+prints ``BENCH PASS`` with the losses of each late gate opening::
+
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -GFIFO_DEPTH=6 \
+      --top-module ltc_port_fifo_tb -Mdir build/unit/fifo6 tests/unit/ltc_port_fifo_tb.sv \
+      rtl/ltc_port_fifo.sv rtl/ltc_sync.sv rtl/ltc_reset_sync.sv rtl/ltc_sram_crossing.sv \
+      rtl/macro/fakeregfile_64x64.sv
+    build/unit/fifo6/Vltc_port_fifo_tb
 
 Model cases
 ~~~~~~~~~~~
