@@ -100,15 +100,17 @@ build/$(1)/stamps/synth: FORCE | flow/synth.tcl flow/platform.tcl flow/clock_mux
   $$(RTL_FILES_$(1)) $$(SYNTH_NEEDS_$(1))
 	$$(call inputs,$(1),synth,build/$(1)/1_synth.v)
 build/$(1)/stamps/floorplan: FORCE | build/$(1)/1_synth.v $$(VIEWS_NEEDS_$(1)) $$(FLOW_COMMON) flow/scan.tcl \
-  flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $$(wildcard flow/$(1)/clock_cells.tcl) constraints/$(1)_func.sdc
+  flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $$(wildcard flow/$(1)/clock_cells.tcl) constraints/$(1)_func.sdc \
+  $$(SDC_NEEDS_$(1))
 	$$(call inputs,$(1),floorplan,build/$(1)/2_floorplan.odb)
 build/$(1)/stamps/pdn: FORCE | build/$(1)/2_floorplan.odb $$(FLOW_COMMON) flow/$(1)/pdn.tcl \
-  $$(wildcard flow/$(1)/bumps.tcl) constraints/$(1)_func.sdc
+  $$(wildcard flow/$(1)/bumps.tcl) constraints/$(1)_func.sdc $$(SDC_NEEDS_$(1))
 	$$(call inputs,$(1),pdn,build/$(1)/3_pdn.odb)
 build/$(1)/stamps/gpl: FORCE | build/$(1)/3_pdn.odb $$(FLOW_COMMON) flow/scan.tcl flow/global_place.tcl \
-  flow/$(1)/pins.tcl $$(wildcard flow/$(1)/held_cells.tcl) constraints/$(1)_func.sdc
+  flow/$(1)/pins.tcl $$(wildcard flow/$(1)/held_cells.tcl) constraints/$(1)_func.sdc $$(SDC_NEEDS_$(1))
 	$$(call inputs,$(1),gpl,build/$(1)/3_gpl.odb)
-build/$(1)/stamps/place: FORCE | build/$(1)/3_gpl.odb $$(FLOW_COMMON) flow/place.tcl constraints/$(1)_func.sdc
+build/$(1)/stamps/place: FORCE | build/$(1)/3_gpl.odb $$(FLOW_COMMON) flow/place.tcl constraints/$(1)_func.sdc \
+  $$(SDC_NEEDS_$(1))
 	$$(call inputs,$(1),place,build/$(1)/4_place.odb)
 
 build/$(1)/1_synth.v: build/$(1)/stamps/synth
@@ -140,6 +142,11 @@ endef
 PORT_VIEWS := build/ltc_port/ltc_port.lef $(foreach corner,SS TT FF,build/ltc_port/ltc_port_$(corner).lib)
 SYNTH_NEEDS_ltc_top := build/ltc_port/ltc_port_SS.lib
 VIEWS_NEEDS_ltc_top := $(PORT_VIEWS)
+
+# The top's constraints take the partition's scan chain split from the
+# report that its global placement writes.
+SDC_NEEDS_ltc_top := constraints/scan_chains.tcl build/ltc_port/reports/3_gpl.chains.txt
+build/ltc_port/reports/3_gpl.chains.txt: build/ltc_port/3_gpl.odb
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -173,7 +180,7 @@ BACKEND_ENV_ltc_top := BLOCK_VIEWS=handoff
 BACKEND_NEEDS_ltc_top = $(foreach corner,SS TT FF,$(PORT)/handoff/ltc_port_$(corner).lib)
 
 define backend_rules
-BACKEND_COMMON_$(1) := $$(FLOW_COMMON) flow/report.tcl constraints/$(1)_func.sdc
+BACKEND_COMMON_$(1) := $$(FLOW_COMMON) flow/report.tcl constraints/$(1)_func.sdc $$(SDC_NEEDS_$(1))
 BACKEND_INPUTS_$(1) := $$(BACKEND_COMMON_$(1)) $$(BACKEND_NEEDS_$(1))
 
 build/$(1)/stamps/cts: FORCE | build/$(1)/4_place.odb $$(BACKEND_INPUTS_$(1)) flow/$(1)/cts.tcl \
@@ -307,7 +314,7 @@ ltc_top-bump-sources: $(TOP)/3_pdn.odb
 # constraints without their input drivers (flow/views.tcl).
 define handoff_rules
 build/$(1)/stamps/lib_%: FORCE | build/$(1)/6_final.odb build/$(1)/handoff/$(1)_%.spef $$(FLOW_COMMON) \
-  flow/views.tcl constraints/$(1)_func.sdc $$(BACKEND_NEEDS_$(1))
+  flow/views.tcl constraints/$(1)_func.sdc $$(SDC_NEEDS_$(1)) $$(BACKEND_NEEDS_$(1))
 	$$(call inputs,$(1),views,build/$(1)/handoff/$(1)_$$*.lib)
 build/$(1)/handoff/$(1)_%.lib: build/$(1)/stamps/lib_%
 	$$(call run,$(1),build/$(1)/logs/handoff_$$*.log,VIEW_CORNER=$$* VIEW_SOURCE=6_final $$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/views.tcl)
@@ -315,7 +322,7 @@ build/$(1)/handoff/$(1)_%.lib: build/$(1)/stamps/lib_%
 build/$(1)/handoff/$(1).lef: build/$(1)/handoff/$(1)_SS.lib
 
 build/$(1)/stamps/sdc_%: FORCE | build/$(1)/6_final.odb $(foreach corner,SS FF,build/$(1)/handoff/$(1)_$(corner).spef) \
-  $$(FLOW_COMMON) flow/report.tcl flow/write_sdc.tcl constraints/$(1)_%.sdc $$(BACKEND_NEEDS_$(1))
+  $$(FLOW_COMMON) flow/report.tcl flow/write_sdc.tcl constraints/$(1)_%.sdc $$(SDC_NEEDS_$(1)) $$(BACKEND_NEEDS_$(1))
 	$$(call inputs,$(1),sdc,build/$(1)/handoff/$(1)_$$*.sdc)
 build/$(1)/handoff/$(1)_%.sdc: build/$(1)/stamps/sdc_%
 	$$(call run,$(1),build/$(1)/logs/handoff_$$*.log,SDC_MODE=$$* $$(BACKEND_ENV_$(1)) $$(call OPENROAD,$(1)) flow/write_sdc.tcl)
@@ -335,7 +342,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # counts as its pin and the latency range of its view.
 TRUNK_STAGE ?= 5_cts
 $(TOP)/stamps/trunk_%: FORCE | $(TOP)/%.odb $(FLOW_COMMON) flow/ltc_top/trunk_report.tcl \
-  constraints/ltc_top_func.sdc $(BACKEND_NEEDS_ltc_top)
+  constraints/ltc_top_func.sdc $(SDC_NEEDS_ltc_top) $(BACKEND_NEEDS_ltc_top)
 	$(call inputs,ltc_top,trunk,$(TOP)/reports/$*.trunk.txt)
 $(TOP)/stamps/trunk_6_final: | $(foreach corner,SS FF,$(TOP)/handoff/ltc_top_$(corner).spef)
 $(TOP)/reports/%.trunk.txt: $(TOP)/stamps/trunk_%
@@ -352,7 +359,8 @@ ltc_top-trunk: $(TOP)/reports/$(TRUNK_STAGE).trunk.txt
 # target checks, so the session's status is not the rule's: only a session
 # that did not finish fails here.
 $(TOP)/stamps/arrivals_%: FORCE | $(TOP)/handoff/ltc_top.v $(TOP)/handoff/ltc_top_%.spef $(PORT)/handoff/ltc_port.v \
-  $(PORT)/handoff/ltc_port_%.spef checks/flat_timing.py checks/flat_timing.tcl constraints/ltc_top_func.sdc
+  $(PORT)/handoff/ltc_port_%.spef checks/flat_timing.py checks/flat_timing.tcl constraints/ltc_top_func.sdc \
+  $(SDC_NEEDS_ltc_top)
 	$(call inputs,ltc_top,arrivals,$(TOP)/reports/6_final.arrivals_$*.txt)
 $(TOP)/reports/6_final.arrivals_%.txt: $(TOP)/stamps/arrivals_%
 	@echo "ltc_top: flat clock arrivals at $*"

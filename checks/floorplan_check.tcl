@@ -32,18 +32,14 @@ proc scan_load {net} {
 # Pin sides, layers and keep-outs of the floorplan, per level.
 set macro_halo_check 1.0
 set sram_channel_check 10.0
-# The scan port constraints give chains from the split index on the second
-# clock, and the others core_clk.
 if {$level eq "ltc_port"} {
   set planned_signal_layers M2-M6
   set planned_supply_pin_layer M6
   set top_pin_level 6
-  set chain_clock_split {27 pclk}
 } else {
   set planned_signal_layers M2-M7
   set planned_supply_pin_layer M9
   set top_pin_level 7
-  set chain_clock_split {37 mem_clk}
 }
 
 proc expected_side {name} {
@@ -269,6 +265,23 @@ if {[catch {
     "supply pins on [dict keys $supply_pins] (planned $planned_supply_pin_layer)"
 
   # SCAN CHAINS
+  # Each chain must hold registers of the clock that the scan port
+  # constraints give it. The top's constraints read the partition's split
+  # from its chain report with the same procedure, and fix the top's own
+  # chains 37 to 39 on mem_clk.
+  source constraints/scan_chains.tcl
+  set constrained {}
+  if {$level eq "ltc_port"} {
+    dict for {clock indices} [read_chain_report $out/reports/3_gpl.chains.txt $scan_chains {core_clk pclk}] {
+      foreach chain $indices {
+        dict set constrained $chain $clock
+      }
+    }
+  } else {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+      dict set constrained $chain [expr {$chain >= 37 ? "mem_clk" : "core_clk"}]
+    }
+  }
   set longest 0
   set chains 0
   set mixed {}
@@ -298,8 +311,7 @@ if {[catch {
     if {[dict size $domains] > 1} {
       lappend mixed $chain
     }
-    lassign $chain_clock_split split second
-    set expected [expr {$chain >= $split ? $second : "core_clk"}]
+    set expected [dict get $constrained $chain]
     if {[dict keys $domains] ne [list $expected]} {
       lappend misplaced "$chain ([dict keys $domains], constrained as $expected)"
     }

@@ -69,10 +69,13 @@ set_output_delay {*}$mem_outside -min 0 $axi_outputs
 # delayed only to keep every endpoint constrained, each against the clock of
 # its own chain, so that no scan port path crosses clocks. The scan step
 # orders each level's chains by clock name and shares them by flop count: the
-# top's chains 37 to 39 hold mem_clk registers, and each partition's chains
-# 27 to 31 its pclk registers. The outputs get nearly the whole period, because
+# top's chains 37 to 39 hold mem_clk registers. A partition's split between
+# core_clk and pclk moves with its FIFO depth, so it is read from the
+# partition's chain report. The outputs get nearly the whole period, because
 # a chain's last register can stand anywhere on the die while its port is on
 # the west edge.
+source constraints/scan_chains.tcl
+set partition_chains [read_chain_report build/ltc_port/reports/3_gpl.chains.txt 32 {core_clk pclk}]
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 37} {incr chain} {
@@ -80,7 +83,7 @@ for {set chain 0} {$chain < 37} {incr chain} {
   lappend core_scan_outputs "scan_out_top\[$chain\]"
 }
 for {set port 0} {$port < 8} {incr port} {
-  for {set chain 0} {$chain < 27} {incr chain} {
+  foreach chain [dict get $partition_chains core_clk] {
     lappend core_scan_inputs "scan_in_port${port}\[$chain\]"
     lappend core_scan_outputs "scan_out_port${port}\[$chain\]"
   }
@@ -99,7 +102,7 @@ for {set port 0} {$port < 8} {incr port} {
   set pclk_outside [at_mean_arrival pclk$port]
   set pclk_scan_inputs {}
   set pclk_scan_outputs {}
-  for {set chain 27} {$chain < 32} {incr chain} {
+  foreach chain [dict get $partition_chains pclk] {
     lappend pclk_scan_inputs "scan_in_port${port}\[$chain\]"
     lappend pclk_scan_outputs "scan_out_port${port}\[$chain\]"
   }

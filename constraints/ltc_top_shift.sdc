@@ -48,7 +48,9 @@ set_load 10 [get_ports cfg_*]
 # Every data port is timed against the registers of its own root mux, with
 # a fifth of the period outside, the chain ends included. The chains are
 # grouped by clock as in mode func: the top's chains 37 to 39 hold mem_clk
-# registers and each partition's chains 27 to 31 its pclk registers.
+# registers, and each partition's pclk chains are those of its chain report.
+source constraints/scan_chains.tcl
+set partition_chains [read_chain_report build/ltc_port/reports/3_gpl.chains.txt 32 {core_clk pclk}]
 set core_inputs {cfg_in_valid cfg_in_data* cfg_out_ready}
 set core_outputs {cfg_in_ready cfg_out_valid cfg_out_data*}
 for {set chain 0} {$chain < 37} {incr chain} {
@@ -56,7 +58,7 @@ for {set chain 0} {$chain < 37} {incr chain} {
   lappend core_outputs "scan_out_top\[$chain\]"
 }
 for {set port 0} {$port < 8} {incr port} {
-  for {set chain 0} {$chain < 27} {incr chain} {
+  foreach chain [dict get $partition_chains core_clk] {
     lappend core_inputs "scan_in_port${port}\[$chain\]"
     lappend core_outputs "scan_out_port${port}\[$chain\]"
   }
@@ -69,7 +71,7 @@ set port_groups [list core $core_inputs $core_outputs mem $mem_inputs $mem_outpu
 for {set port 0} {$port < 8} {incr port} {
   set inputs [list pcs${port}_*]
   set outputs {}
-  for {set chain 27} {$chain < 32} {incr chain} {
+  foreach chain [dict get $partition_chains pclk] {
     lappend inputs "scan_in_port${port}\[$chain\]"
     lappend outputs "scan_out_port${port}\[$chain\]"
   }

@@ -50,7 +50,7 @@ ci-floorplan: build/ltc_port/3_gpl.odb
 ci-early-port: build/ltc_port/3_gpl.odb
 	signoff run signoff/ltc_port.toml --early build/ltc_port/3_gpl.odb -j $(THREADS) --out build/signoff/ci_early_ltc_port
 
-ci-early-top: build/ltc_top/1_synth.v $(PORT_VIEWS)
+ci-early-top: build/ltc_top/1_synth.v $(PORT_VIEWS) $(SDC_NEEDS_ltc_top)
 	signoff run signoff/ltc_top.toml --early build/ltc_top/1_synth.v -D partition_views=. -j $(THREADS) --out build/signoff/ci_early_ltc_top
 
 # ============================================================================
