@@ -618,9 +618,11 @@ ltc_top     15,553  40      390      300       ltc_top 3_gpl
 ==========  ======  ======  =======  ========  ===========
 
 The partition's 32 chains are 27 on ``core_clk`` (273 or 274 flops) and 5 on ``pclk`` (238 or
-239), which leaves about 2,000 flops of room. The top misses the limit: it needs 52 chains. The
-flow lengthens the chains to fit the fixed scan ports, and the floorplan check fails on the
-length until the port count or the flop count changes.
+239), which leaves about 2,000 flops of room. The pclk side of the port FIFO grows by about 132
+flops per entry, so the split moves with ``FIFO_DEPTH``. At depth 12 the stage gives 26 chains
+to ``core_clk`` and 6 to ``pclk``, at most 288 flops each. The top misses the limit: it needs 52
+chains. The flow lengthens the chains to fit the fixed scan ports, and the floorplan check fails
+on the length until the port count or the flop count changes.
 
 Shift paths share the functional trees, so the repair after the trees covers their hold (see
 Timing repair above).
@@ -675,9 +677,11 @@ and on anything it cannot read. We saw it fail on a copy of the placed partition
     FAIL  longest chain 429 flops, at most 300
     floorplan check: 2 misses
 
-It also holds each chain to the clock that the scan port constraints give it (the top's
-chains 37 to 39 ``mem_clk``, the partition's 27 to 31 ``pclk``, the others ``core_clk``). On a
-copy of the placed top with the inputs of chains 36 and 37 swapped it gave::
+It also holds each chain to the clock that the scan port constraints give it: the top's chains
+37 to 39 ``mem_clk`` and its others ``core_clk``, and the partition's as its chain report
+``build/ltc_port/reports/3_gpl.chains.txt`` lists them, read by the same procedure as in the
+top's constraints (``constraints/scan_chains.tcl``). On a copy of the placed top with the inputs
+of chains 36 and 37 swapped it gave::
 
     FAIL  chain clocks as the scan port constraints give them (2 otherwise: 36 (mem_clk,
           constrained as core_clk), 37 (core_clk, constrained as mem_clk))

@@ -205,11 +205,18 @@ chains                     ports                                       domain   
 =========================  ==========================================  ===========  ===========
 top 0 to 36                ``scan_in_top[n]``, ``scan_out_top[n]``     core_clk     295 or 296
 top 37 to 39               ``scan_in_top[n]``, ``scan_out_top[n]``     mem_clk      252
-partition i, 0 to 26       ``scan_in_port<i>[n]``,                     core_clk     273 or 274
+partition i, 0 to s - 1    ``scan_in_port<i>[n]``,                     core_clk     275 or 276
                            ``scan_out_port<i>[n]``
-partition i, 27 to 31      ``scan_in_port<i>[n]``,                     pclk<i>      238 or 239
+partition i, s to 31       ``scan_in_port<i>[n]``,                     pclk<i>      238 or 239
                            ``scan_out_port<i>[n]``
 =========================  ==========================================  ===========  ===========
+
+The scan stage shares each partition's 32 chains between its two clocks by flop count, and the
+pclk side of the port FIFO grows with ``FIFO_DEPTH``, so the first pclk chain s depends on the
+depth. The delivered block has depth 8, where s is 27 and the partition's chains hold the flops
+given above. The stage lists every chain with its clock and length in
+``build/ltc_port/reports/3_gpl.chains.txt``. The top's constraints read s from that list and
+fail without it, and the hand-off SDC carries the resulting port delays as plain values.
 
 The top's chains end on the west edge and each partition's on the south edge under it.
 There are 296 chains, and 296 shift cycles load the longest. ASAP7's scan flop has only an
