@@ -620,9 +620,10 @@ ltc_top     15,553  40      390      300       ltc_top 3_gpl
 The partition's 32 chains are 27 on ``core_clk`` (273 or 274 flops) and 5 on ``pclk`` (238 or
 239), which leaves about 2,000 flops of room. The pclk side of the port FIFO grows by about 132
 flops per entry, so the split moves with ``FIFO_DEPTH``. At depth 12 the stage gives 26 chains
-to ``core_clk`` and 6 to ``pclk``, at most 288 flops each. The top misses the limit: it needs 52
-chains. The flow lengthens the chains to fit the fixed scan ports, and the floorplan check fails
-on the length until the port count or the flop count changes.
+to ``core_clk`` and 6 to ``pclk``, at most 288 flops each, and at depth 6 it gives 28 and 4. The
+top misses the limit: it needs 52 chains. The flow lengthens the chains to fit the fixed scan
+ports, and the floorplan check fails on the length until the port count or the flop count
+changes.
 
 Shift paths share the functional trees, so the repair after the trees covers their hold (see
 Timing repair above).
