@@ -50,12 +50,19 @@ of these fates:
 * bad at the analyzer only, or lost at the analyzer only (the receiver ACKs it);
 * nullified by the transmitter and followed by EDB.
 
-The beat builder packs TLPs (STP with ``fp``, LCRC as zlib's CRC-32), SDP DLLPs with their
-CRC-16, IDL, EDB, and EDS followed by ordered-set blocks into 128-bit beats of 4-beat
+The beat builder packs TLPs, SDP DLLPs with their CRC-16, IDL, EDB, and EDS followed by
+ordered-set blocks into 128-bit beats of 4-beat
 blocks with ``pcs_block`` and ``pcs_sync``. It also places link restarts (EDS, ordered sets,
 InitFC1 for VC0, sequence numbers back to 0) and every kind of framing error. Each packet's
 beats are logged with their time and pclk cycle, and with whether the port could accept them
 (not in reset, enabled, past the 24-cycle release window).
+
+A TLP starts with the STP token as PCI Express lays it out: ``{len[3:0], 4'hF}``,
+``{fp, len[10:4]}``, ``{fcrc, seq[11:8]}`` and ``seq[7:0]``, with ``fp`` the even parity of
+``len`` and ``fcrc``. Its LCRC is zlib's CRC-32 over ``{4'h0, seq[11:8]}``, ``seq[7:0]`` and
+the header and data bytes. EDB may follow any TLP. The TLP is good with the right LCRC and no
+EDB, nullified with the inverted LCRC and EDB, and bad otherwise, and the model takes the end
+of a TLP whose LCRC is the last DW of its beat at the next beat, which holds that EDB.
 
 Reference model
 ~~~~~~~~~~~~~~~

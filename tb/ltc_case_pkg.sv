@@ -164,9 +164,7 @@ package ltc_case_pkg;
   function automatic bit [31:0] lcrc_of(bit [11:0] seq, bit [31:0] body [$]);
     bit [31:0] crc;
     crc = '1;
-    crc = crc32_byte(crc, 8'h00);
-    crc = crc32_byte(crc, 8'h00);
-    crc = crc32_byte(crc, {seq[11:8], 4'h0});
+    crc = crc32_byte(crc, {4'h0, seq[11:8]});
     crc = crc32_byte(crc, seq[7:0]);
     foreach (body[i])
       crc = crc32_dw(crc, body[i]);
@@ -815,6 +813,7 @@ package ltc_case_pkg;
             bit [31:0] lcrc;
             bit [11:0] seq;
             wire_item w;
+            longint lcrc_beat;
             seq = 12'(it.seq_number % 4096);
             if (it.label.len() > 0) begin
               content(it.label, it.len, body);
@@ -835,8 +834,9 @@ package ltc_case_pkg;
             w = out.add_tlp(seq, it.len, body, lcrc, it.replay, it.fate == END_EDB);
             w.note = $sformatf("%s TLP %0d", c.name, it.tlp);
             tlp_items.push_back(w);
-            if (w.beat_last != index_of(it.end_beat))
-              complain($sformatf("case %s: TLP %0d ends in builder beat %0d, expected %0d", c.name, it.tlp, w.beat_last, index_of(it.end_beat)));
+            lcrc_beat = w.beat_first + longint'((w.dw_first + it.len - 1) / 4);
+            if (lcrc_beat != index_of(it.end_beat))
+              complain($sformatf("case %s: TLP %0d has its LCRC in builder beat %0d, expected %0d", c.name, it.tlp, lcrc_beat, index_of(it.end_beat)));
           end
           CASE_DLLP: begin
             if (out.beats_built < index_of(it.beat))

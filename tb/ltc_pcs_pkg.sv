@@ -56,6 +56,14 @@ package ltc_pcs_pkg;
     bit [11:0] seq;
   endclass
 
+  // STP token: {len[3:0], F}, {fp, len[10:4]}, {fcrc, seq[11:8]}, seq[7:0] in bytes 0 to 3,
+  // with fp the even parity of len and fcrc
+  function automatic bit [31:0] stp_token(bit [11:0] seq, int len, bit [3:0] fcrc);
+    bit [10:0] length;
+    length = 11'(len);
+    return {seq[7:0], fcrc, seq[11:8], ^{length, fcrc}, length[10:4], length[3:0], 4'hF};
+  endfunction
+
   // BEAT BUILDER
   // Packs DWs into beats and blocks for one port and logs every item it places.
   class beat_builder;
@@ -155,11 +163,11 @@ package ltc_pcs_pkg;
       end
     endfunction
 
-    function wire_item add_tlp(bit [11:0] seq, int len, bit [31:0] body [$], bit [31:0] lcrc, bit replay, bit nullified_edb);
+    // EDB may follow any TLP. The TLP is good with the right LCRC and no EDB, nullified with
+    // the inverted LCRC and EDB, and bad otherwise. A negative fcrc takes a random frame CRC.
+    function wire_item add_tlp(bit [11:0] seq, int len, bit [31:0] body [$], bit [31:0] lcrc, bit replay, bit edb,
+                               int fcrc = -1);
       wire_item w;
-      bit [3:0] fcrc;
-      bit [10:0] length;
-      bit fp;
       bit [31:0] computed;
       w = new();
       w.kind = ITEM_TLP;
@@ -169,25 +177,25 @@ package ltc_pcs_pkg;
       w.lcrc_dw = lcrc;
       w.replay = replay;
       computed = '1;
-      computed = crc32_byte(computed, 8'h00);
-      computed = crc32_byte(computed, 8'h00);
-      computed = crc32_byte(computed, {seq[11:8], 4'h0});
+      computed = crc32_byte(computed, {4'h0, seq[11:8]});
       computed = crc32_byte(computed, seq[7:0]);
       foreach (body[i])
         computed = crc32_dw(computed, body[i]);
       computed = ~computed;
-      w.lcrc_ok = lcrc == computed;
-      w.nullified = lcrc == ~computed;
-      fcrc = 4'(random.next());
-      length = 11'(len);
-      fp = ^{length, fcrc};
+      w.lcrc_ok = lcrc == computed && !edb;
+      w.nullified = lcrc == ~computed && edb;
       w.dw_first = part_count;
-      w.beat_first = put_dw({seq[7:0], seq[11:8], fcrc, fp, length[10:4], length[3:0], 4'hF});
+      w.beat_first = put_dw(stp_token(seq, len, fcrc < 0 ? 4'(random.next()) : 4'(fcrc)));
       foreach (body[i])
         void'(put_dw(body[i]));
       w.beat_last = put_dw(lcrc);
-      if (nullified_edb)
+
+      // The end leaves the framer with the DW after the LCRC, where EDB may stand, so an
+      // LCRC in DW 3 ends the TLP with the next beat.
+      if (edb)
         w.beat_last = put_dw(TOKEN_EDB);
+      else if (part_count == 0)
+        w.beat_last = beats_built;
       log.items.push_back(w);
       numbers_placed += tlp_records(len);
       return w;
@@ -259,8 +267,6 @@ package ltc_pcs_pkg;
         default: begin
           // the packet runs up to the end of the block and is cut there
           wire_item t;
-          bit [3:0] fcrc;
-          bit [10:0] length;
           int delivered;
           t = new();
           t.kind = ITEM_TLP;
@@ -270,9 +276,7 @@ package ltc_pcs_pkg;
           t.lcrc_dw = cut_tlp.lcrc;
           while (block_pos == 3 && part_count >= 1)
             void'(put_dw(TOKEN_IDL));
-          fcrc = 4'(random.next());
-          length = 11'(cut_tlp.len);
-          t.beat_first = put_dw({cut_tlp.seq[7:0], cut_tlp.seq[11:8], fcrc, ^{length, fcrc}, length[10:4], length[3:0], 4'hF});
+          t.beat_first = put_dw(stp_token(cut_tlp.seq, cut_tlp.len, 4'(random.next())));
           t.beat_last = t.beat_first;
           delivered = 0;
           while (!(block_pos == 0 && part_count == 0) && delivered < cut_tlp.body.size()) begin
@@ -416,9 +420,7 @@ package ltc_pcs_pkg;
     function bit [31:0] lcrc_of(bit [11:0] seq, bit [31:0] body [$]);
       bit [31:0] crc;
       crc = '1;
-      crc = crc32_byte(crc, 8'h00);
-      crc = crc32_byte(crc, 8'h00);
-      crc = crc32_byte(crc, {seq[11:8], 4'h0});
+      crc = crc32_byte(crc, {4'h0, seq[11:8]});
       crc = crc32_byte(crc, seq[7:0]);
       foreach (body[i])
         crc = crc32_dw(crc, body[i]);

@@ -153,8 +153,8 @@ package ltc_ref_pkg;
     int len;
     bit [31:0] body[$];
     bit [31:0] lcrc_dw;
-    bit lcrc_ok;
-    bit nullified;
+    bit lcrc_ok;                        // right LCRC and no EDB after it
+    bit nullified;                      // inverted LCRC and EDB after it
     int cut_at = -1;
     bit replay;
     string note;

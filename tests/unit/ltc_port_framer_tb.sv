@@ -96,9 +96,7 @@ module ltc_port_framer_tb;
   function automatic logic [31:0] lcrc_start(input logic [11:0] seq);
     logic [31:0] state;
     state = 32'hFFFF_FFFF;
-    state = lcrc_byte(state, 8'h00);
-    state = lcrc_byte(state, 8'h00);
-    state = lcrc_byte(state, {seq[11:8], 4'h0});
+    state = lcrc_byte(state, {4'h0, seq[11:8]});
     state = lcrc_byte(state, seq[7:0]);
     return state;
   endfunction
@@ -188,10 +186,11 @@ module ltc_port_framer_tb;
     len = 11'(length);
     fcrc = 4'($urandom());
     fp = (^{len, fcrc}) ^ fp_wrong;
-    return {seq[7:0], seq[11:8], fcrc, fp, len[10:4], len[3:0], 4'hF};
+    return {seq[7:0], fcrc, seq[11:8], fp, len[10:4], len[3:0], 4'hF};
   endfunction
 
-  // TLP ending: 0 good, 1 nullified with EDB, 2 bad LCRC, 3 nullified without EDB, 4 good with EDB
+  // TLP ending: 0 good, 1 nullified with EDB, 2 bad LCRC, 3 inverted LCRC without EDB, 4 right LCRC
+  // with EDB; the last three are bad TLPs
   function automatic void add_tlp(input int length, input int ending);
     logic [11:0] seq;
     logic [31:0] state;
@@ -360,6 +359,9 @@ module ltc_port_framer_tb;
   bit          ref_dllp = 1'b0;
   logic [15:0] ref_dllp_half = '0;
   bit          ref_after_lcrc = 1'b0;
+  bit          ref_end_wait = 1'b0;     // LCRC in DW 3, so the end leaves with the next beat
+  logic [31:0] ref_wait_lcrc = '0;
+  logic [31:0] ref_wait_crc = '0;
 
   // Stimulus coverage
   int seen_start_at [4];
@@ -368,6 +370,7 @@ module ltc_port_framer_tb;
   int seen_straddle = 0;
   int seen_nullified = 0;
   int seen_edb = 0;
+  int seen_edb_next_beat = 0;
   int seen_bad_lcrc = 0;
   int seen_bad_dllp = 0;
   int seen_loss = 0;
@@ -377,6 +380,7 @@ module ltc_port_framer_tb;
 
   function automatic void reference_restart();
     ref_search = 1'b1;
+    ref_end_wait = 1'b0;
     ref_eds = 1'b0;
     ref_in_stream = 1'b0;
     ref_tlp = 1'b0;
@@ -394,7 +398,10 @@ module ltc_port_framer_tb;
 
   function automatic expect_t reference_beat(input beat_t beat);
     expect_t result;
+    bit waited;
     result = '0;
+    waited = ref_end_wait;
+    ref_end_wait = 1'b0;
     if (beat.kind == KIND_OS) begin
       result.os = 1'b1;
       if (ref_tlp || ref_dllp) begin
@@ -452,10 +459,19 @@ module ltc_port_framer_tb;
               ref_tlp_left--;
               ref_after_lcrc = 1'b0;
             end else begin
-              result.end_flag = 1'b1;
-              result.end_lcrc = word;
-              result.end_lcrc_ok = word == ~ref_crc;
-              result.end_nullified = word == ref_crc;
+              // good with the right LCRC and no EDB, nullified with the inverted one and EDB
+              if (dw == 3) begin
+                ref_end_wait = 1'b1;
+                ref_wait_lcrc = word;
+                ref_wait_crc = ref_crc;
+              end else begin
+                bit edb;
+                edb = beat.data[32*(dw+1) +: 32] == TOKEN_EDB;
+                result.end_flag = 1'b1;
+                result.end_lcrc = word;
+                result.end_lcrc_ok = word == ~ref_crc && !edb;
+                result.end_nullified = word == ref_crc && edb;
+              end
               ref_tlp = 1'b0;
               ref_after_lcrc = 1'b1;
               seen_end_at[dw]++;
@@ -480,9 +496,9 @@ module ltc_port_framer_tb;
               stopped = 1'b1;
               seen_eds++;
             end else if (word[3:0] == 4'hF) begin
-              if (word[15] == ^{length, word[19:16]} && length >= 11'd5) begin
+              if (word[15] == ^{length, word[23:20]} && length >= 11'd5) begin
                 result.start = 1'b1;
-                result.start_seq = {word[23:20], word[31:24]};
+                result.start_seq = {word[19:16], word[31:24]};
                 result.start_len = length;
                 ref_tlp = 1'b1;
                 ref_tlp_left = int'(length) - 1;
@@ -523,6 +539,20 @@ module ltc_port_framer_tb;
       end
     end
     result.in_stream = ref_in_stream;
+
+    // An end held back from the last beat leaves with this one, whatever its kind, and an EDB
+    // in its DW 0 counts only in a data beat.
+    if (waited) begin
+      bit edb;
+      edb = beat.kind == KIND_DATA && beat.data[31:0] == TOKEN_EDB;
+      result.end_flag = 1'b1;
+      result.end_lcrc = ref_wait_lcrc;
+      result.end_lcrc_ok = ref_wait_lcrc == ~ref_wait_crc && !edb;
+      result.end_nullified = ref_wait_lcrc == ref_wait_crc && edb;
+      if (edb) begin
+        seen_edb_next_beat++;
+      end
+    end
     if (result.end_nullified) begin
       seen_nullified++;
     end
@@ -607,7 +637,8 @@ module ltc_port_framer_tb;
       end else begin
         want = expected.pop_front();
         // Fields that the interface leaves open are masked: DLLP slots that are not valid,
-        // and the start fields without a start.
+        // the start fields without a start, and the end fields without an end (an end held
+        // for the next beat leaves its LCRC status on the outputs).
         if (!want.dllp_valid[1]) begin
           got.dllp_data[63:32] = '0;
         end
@@ -620,6 +651,8 @@ module ltc_port_framer_tb;
         end
         if (!want.end_flag) begin
           got.end_lcrc = '0;
+          got.end_lcrc_ok = 1'b0;
+          got.end_nullified = 1'b0;
         end
         if (got != want) begin
           fail($sformatf("beat %0d differs", beats_checked));
@@ -767,8 +800,8 @@ module ltc_port_framer_tb;
     $display("starts at DW 0..3: %0d %0d %0d %0d, LCRC at DW 0..3: %0d %0d %0d %0d",
              seen_start_at[0], seen_start_at[1], seen_start_at[2], seen_start_at[3],
              seen_end_at[0], seen_end_at[1], seen_end_at[2], seen_end_at[3]);
-    $display("two-DLLP beats %0d, straddling DLLPs %0d, nullified %0d, EDB %0d, bad LCRC %0d, bad DLLP CRC %0d",
-             seen_two_dllps, seen_straddle, seen_nullified, seen_edb, seen_bad_lcrc, seen_bad_dllp);
+    $display("two-DLLP beats %0d, straddling DLLPs %0d, nullified %0d, EDB %0d (%0d in the next beat), bad LCRC %0d, bad DLLP CRC %0d",
+             seen_two_dllps, seen_straddle, seen_nullified, seen_edb, seen_edb_next_beat, seen_bad_lcrc, seen_bad_dllp);
     $display("framing losses %0d, cut TLPs %0d, EDS %0d, full payload beats %0d, beats checked %0d",
              seen_loss, seen_cut, seen_eds, seen_full_beat, beats_checked);
     for (int dw = 0; dw < 4; dw++) begin
@@ -776,7 +809,7 @@ module ltc_port_framer_tb;
         fail("stimulus misses a start or end position");
       end
     end
-    if (seen_two_dllps < 10 || seen_straddle < 10 || seen_nullified < 20 || seen_edb < 20 || seen_bad_lcrc < 10
+    if (seen_two_dllps < 10 || seen_straddle < 10 || seen_nullified < 20 || seen_edb < 20 || seen_edb_next_beat < 10 || seen_bad_lcrc < 10
         || seen_bad_dllp < 5 || seen_loss < 50 || seen_cut < 8 || seen_eds < 10) begin
       fail("stimulus misses a case");
     end

@@ -169,9 +169,7 @@ module ltc_port_tb;
 
   function automatic bit [31:0] tlp_lcrc(Item it);
     bit [31:0] state = 32'hFFFF_FFFF;
-    state = crc32_byte(state, 8'h00);
-    state = crc32_byte(state, 8'h00);
-    state = crc32_byte(state, {it.seq[11:8], 4'h0});
+    state = crc32_byte(state, {4'h0, it.seq[11:8]});
     state = crc32_byte(state, it.seq[7:0]);
     foreach (it.payload[i]) begin
       for (int b = 0; b < 4; b++) begin
@@ -247,11 +245,13 @@ module ltc_port_tb;
         bit [10:0] len = 11'(it.len);
         bit [31:0] lcrc = tlp_lcrc(it);
         it.start_beat = data_beat_index();
-        push_dw({it.seq[7:0], it.seq[11:8], fcrc, ^{len, fcrc}, len[10:4], len[3:0], 4'hF});
+        push_dw({it.seq[7:0], fcrc, it.seq[11:8], ^{len, fcrc}, len[10:4], len[3:0], 4'hF});
         foreach (it.payload[i]) begin
           push_dw(it.payload[i]);
         end
-        it.end_beat = data_beat_index();
+
+        // An LCRC in DW 3 leaves the framer with the next beat, which may hold EDB
+        it.end_beat = data_beat_index() + (block_dws.size() % 4 == 3 ? 1 : 0);
         push_dw(wire_lcrc(it));
         if (it.nullified) begin
           push_dw(32'hC0C0_C0C0);
