@@ -164,7 +164,10 @@ run                             sim us  time s  result  covers                  
                                                         with replays, corruption, nullified TLPs and
                                                         ordered sets; the merge drops about three
                                                         quarters of the records
-``test=resets,seed=2``          12.4    1.3     pass    core reset alone in the middle of a burst     R1, R2, R3, R4
+``test=resets,seed=2``          12.4    1.3     pass    core reset alone of the idle block after one  R1, R2, R3, R4, ring across a core
+                                                        and after two ring writes, which keeps        reset
+                                                        ``BURST_COUNT`` and the ring position; core
+                                                        reset alone in the middle of a burst
                                                         and a port read in the first cycle after it;
                                                         each pclk reset alone in random order; mem
                                                         reset alone in the middle of a burst
@@ -308,6 +311,17 @@ The pins cannot reproduce every detail of a case:
   ``MERGE_DROPS`` is non-zero. Its TLP takes 343 record numbers, as the interface document
   counts them, where the case file says 257, so the allocation counter enters the new block
   at replay 95, whose own outcome is not stated.
+
+Ring across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``resets`` run starts with the ring across a core reset. With every port disabled and
+``STATUS[0]`` set, it writes ``RING_BASE_LO`` 0 once (and in a second round, after the reset,
+``RING_BASE_LO`` and ``RING_BASE_HI`` 0), which leaves the ring at its reset values, runs
+link 0 until bursts complete, flushes, and holds ``core_rst_n`` low for 40 ns. ``BURST_COUNT``
+must read the bursts completed before the reset, and the AXI slave then requires the first AW
+after it at the next KiB of the ring, where after other core resets it also allows the ring
+of the registers' reset values.
 
 Figures
 -------

@@ -761,6 +761,13 @@ package ltc_bench_pkg;
       watchdog_ns = 60000.0;
       set_clocks(0);
       power_up();
+
+      // a core reset alone of the idle block, after an odd and an even number of ring writes
+      ring_across_core_reset(1);
+      ring_across_core_reset(2);
+      for (int i = 0; i < PORTS; i++)
+        wake(i);
+
       configure(40'h01_0000_0000, 64, 128, 64);
       all_traffic(250, 10);
       enable_ports(8'hFF);
@@ -793,6 +800,56 @@ package ltc_bench_pkg;
       mem_reset(40.0 + real'(random.range(0, 40)));
       #1500;
       finish_run(0);
+    endtask
+
+    // Ring writes that leave the ring as it was (base 0, 1024 KiB), link 0 until bursts
+    // complete, a flush, and a core reset alone while the block is idle. The reset keeps
+    // BURST_COUNT, and the first AW after it goes on at the next KiB of the ring, which the
+    // AXI slave checks once it no longer allows the reset-value ring.
+    task ring_across_core_reset(int writes);
+      bit [31:0] burst_count;
+      string after;
+      after = writes == 1 ? "one ring write" : "two ring writes";
+      expect_read(8, 8'h2C, 32'h0000_0001, 32'h0000_0001, "STATUS[0] before the ring writes");
+      for (int k = 0; k < writes; k++)
+        cfg_write(8, k == 0 ? 8'h10 : 8'h14, 32'h0);
+      axi_memory.ring_base = 0;
+      axi_memory.ring_kib = 1024;
+      axi_memory.ring_restart = 1;
+
+      traffic(0, 300, 0, 0, 0, 0, 0, 50, 0);
+      traffic(1, 300, 0, 0, 0, 0, 0, 50, 0);
+      wake(0);
+      wake(1);
+      enable_ports(8'h03);
+      #500;
+      quiesce();
+      cfg_write(8, 8'h20, 1);
+      #800;
+      expect_read(8, 8'h2C, 32'h0000_0001, 32'h0000_0001, "STATUS[0] after the flush");
+      cfg_read(8, 8'h1C, burst_count);
+      if (burst_count[15:0] != 16'(axi_memory.bursts_completed) || burst_count == 0)
+        fail($sformatf("BURST_COUNT reads %0d before the core reset, the memory completed %0d bursts",
+                       burst_count[15:0], axi_memory.bursts_completed));
+
+      core_reset(40.0);
+      axi_memory.ring_unsure = 0;
+      $display("ring: %s, %0d bursts, then a core reset alone", after, burst_count[15:0]);
+      expect_read(8, 8'h1C, 32'h0000_FFFF, burst_count, $sformatf("BURST_COUNT after a core reset alone that followed %s", after));
+
+      wake(0);
+      wake(1);
+      dirs[0].active = 1;
+      dirs[1].active = 1;
+      enable_ports(8'h03);
+      #400;
+      quiesce();
+      cfg_write(8, 8'h20, 1);
+      #800;
+      if (axi_memory.bursts_completed <= longint'(burst_count[15:0]))
+        fail($sformatf("no burst after the core reset: %0d bursts since the ring started", axi_memory.bursts_completed));
+      expect_read(8, 8'h1C, 32'h0000_FFFF, 32'(axi_memory.bursts_completed), "BURST_COUNT after traffic that followed the core reset");
+      enable_ports(8'h00);
     endtask
 
     task test_reset_min();
