@@ -66,8 +66,8 @@ reset of one domain reaches                 only through a synchronizer, for ass
 live logic of another, so a                 and release; pointers freeze first and
 beat counter and WVALID can                 clear after the other side has seen it
 disagree at one edge
-S4: the drop watermark returns    high      the merge checks each back-reference        ``watermark``
-about 6 cycles late, so a                   against the port's latest drop and turns a
+S4: the drop watermark returns    high      the merge checks each back-reference        ``watermark``,
+about 6 cycles late, so a                   against the port's latest drop and turns a  ``model_cases``
 back-reference can point to a               stale one into a loss marker; records
 record that the merge dropped;              discarded by ``mem_rst_n`` are dropped    
 records discarded by a mem

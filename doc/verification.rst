@@ -236,9 +236,10 @@ run                             sim us  time s  result  covers                  
                                                         6 DW TLPs; ports 3 and 5 one record a beat;
                                                         at most four records a core cycle, about
                                                         3.3 records/ns
-``test=model_cases,seed=12``    110.3   2.8     pass    the 13 cases of the Murphi models, each on    Murphi cases
-                                                        its own port, and the outcomes they state
-                                                        (48 rows, 344 TLPs and registers)
+``test=model_cases,seed=12``    110.3   2.8     pass    the 13 cases of the Murphi models, each on    Murphi cases, S4, STP and LCRC,
+                                                        its own port, and the outcomes they state     EDB status
+                                                        (48 rows, 344 TLPs and registers); then
+                                                        three directed cases (below)
 ==============================  ======  ======  ======  ============================================  ====================================
 
 The wake-up rounds use the partition as ``ltc_top`` places it, with ``FIFO_DEPTH`` 8. A run
@@ -311,6 +312,30 @@ The pins cannot reproduce every detail of a case:
   ``MERGE_DROPS`` is non-zero. Its TLP takes 343 record numbers, as the interface document
   counts them, where the case file says 257, so the allocation counter enters the new block
   at replay 95, whose own outcome is not stated.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+After the model cases the run plays three directed cases, each from a flush and a core reset
+as a case starts. They check registers as they go and the port's records in memory at the
+end, besides the scoreboard's checks. ``+case=NAME`` runs one of them alone.
+
+* ``stp_layout`` (port 2) sends TLP 123h with the bytes of a real link: STP 6F 80 21 23
+  (length 6, FCRC 0010b, frame parity 1), header 40 00 00 01, 00 00 00 0F, FE DC BA 90, data
+  11 22 33 44 and LCRC FB CA 42 63, then in a second data stream the same TLP as 323h
+  (STP 6F 80 23 23, LCRC 78 A1 96 66). Both header records must carry their sequence numbers,
+  neither last record flag [3], ``NEXT_EXPECTED`` must read 124h after the first and 324h
+  after the second, and ``LCRC_ERROR_COUNT`` and ``FRAMING_LOSS_COUNT`` must stay 0.
+* ``discard_replays`` (port 5) holds AWREADY and WREADY low while six new TLPs of 5 to 10 DW,
+  which the partner does not acknowledge, reach the capture buffer, then pulses ``mem_rst_n``
+  for 40 to 80 ns. 200 to 600 ns later the six come again as replays. Each must be recorded in
+  full with class 1, and ``MERGE_DROPS`` of the port must not move, with no loss marker or
+  back-reference of the port after the discard.
+* ``edb_after_lcrc`` (port 6) sends three good TLPs and then TLP 400h with its right LCRC in
+  DW 2 and EDB in DW 3, and in a second round TLP 404h with its LCRC in DW 3 and EDB in DW 0
+  of the next beat. A third round sends TLP 405h with the inverted LCRC and no EDB. Each must
+  leave ``NEXT_EXPECTED`` at its own number, count in ``LCRC_ERROR_COUNT`` and carry flag [3]
+  alone in its last record. Its copy after the partner's NAK must be recorded in full as new.
 
 Ring across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1777,7 +1777,7 @@ package ltc_bench_pkg;
       string names [$];
       string problem;
       case_reader reader;
-      watchdog_ns = 130000.0;
+      watchdog_ns = 160000.0;
       set_clocks(1, 1);
       power_up();
       drained_before_resets = 1;
@@ -1804,6 +1804,14 @@ package ltc_bench_pkg;
         end
         run_model_case(c, n % PORTS, n % 2);
       end
+
+      // directed cases of the framing and capture rules, which +case= can name as well
+      if (only_case.len() == 0 || only_case == "stp_layout")
+        stp_layout_case(2);
+      if (only_case.len() == 0 || only_case == "discard_replays")
+        discard_replays_case(5);
+      if (only_case.len() == 0 || only_case == "edb_after_lcrc")
+        edb_after_lcrc_case(6);
       drain_memory();
       finish_run(0);
     endtask
@@ -1956,6 +1964,249 @@ package ltc_bench_pkg;
         end
       end
       #200;
+    endtask
+
+    // DIRECTED CASES
+    // Each starts as a model case does: memory flushed, a core reset, and the port and its
+    // partner enabled and sent one ordered-set block. The port's direction is manual, so
+    // its beats are only those that the case places.
+    task start_directed_case(string name, int p);
+      int partner;
+      partner = p ^ 1;
+      $display("directed case %s on port %0d, from %0.1f ns", name, p, $realtime);
+      drain_memory();
+      core_reset(40.0);
+      configure(40'h00_0500_0000, 64, 128, 64);
+      enable_ports((8'h01 << p) | (8'h01 << partner));
+      while (!(accept_state[p] == ACCEPT_YES && accept_state[partner] == ACCEPT_YES && !dirs[p].os_request
+               && !dirs[partner].os_request && builders[p].queued() == 0 && builders[partner].queued() == 0))
+        #20;
+      #50;
+    endtask
+
+    // The port's beats have left the pins and passed the framer and tracker.
+    task wait_port_sent(int p);
+      while (builders[p].queued() > 0 || builders[p].part_count > 0)
+        #20;
+      #300;
+    endtask
+
+    // Records of one port in the words written after a time, in write order
+    function void records_since(int port, realtime since, ref bit [127:0] found [$]);
+      found.delete();
+      foreach (capture.words[n]) begin
+        if (capture.word_time[n] > since) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            bit [127:0] r;
+            r = capture.words[n][128*lane +: 128];
+            if (r != '0 && r[123:121] == 3'(port))
+              found.push_back(r);
+          end
+        end
+      end
+    endfunction
+
+    // TLP 123h as the STP token of PCI Express gives it, 6F 80 21 23 (length 6, FCRC 0010b,
+    // frame parity 1), with header 40 00 00 01, 00 00 00 0F, FE DC BA 90, data 11 22 33 44 and
+    // LCRC FB CA 42 63 (zlib's crc32 over 01 23 and those 16 bytes). In a second data stream
+    // the same TLP comes as 323h, STP 6F 80 23 23, LCRC 78 A1 96 66. Both are good TLPs, and
+    // neither is a framing error.
+    task stp_layout_case(int p);
+      bit [31:0] body [$];
+      wire_item tlp;
+      realtime start;
+      bit [127:0] found [$];
+      bit [11:0] header_seqs [$];
+      start_directed_case("stp_layout", p);
+      start = $realtime;
+      if (stp_token(12'h123, 6, 4'h2) != 32'h2321_806F || stp_token(12'h323, 6, 4'h2) != 32'h2323_806F)
+        fail("stp_layout: the bench's STP tokens of 123h and 323h are not 6F 80 21 23 and 6F 80 23 23");
+      body = '{32'h0100_0040, 32'h0F00_0000, 32'h90BA_DCFE, 32'h4433_2211};
+
+      tlp = builders[p].add_tlp(12'h123, 6, body, 32'h6342_CAFB, 0, 0, 2);
+      if (!tlp.lcrc_ok)
+        fail("stp_layout: LCRC FB CA 42 63 is not the bench's LCRC of TLP 123h");
+      wait_port_sent(p);
+      expect_read(p, 8'h04, 32'h0000_0FFF, 32'h124, "stp_layout: NEXT_EXPECTED after TLP 123h");
+
+      builders[p].add_os(1);
+      tlp = builders[p].add_tlp(12'h323, 6, body, 32'h6696_A178, 0, 0, 2);
+      if (!tlp.lcrc_ok)
+        fail("stp_layout: LCRC 78 A1 96 66 is not the bench's LCRC of TLP 323h");
+      builders[p].add_os(1);
+      wait_port_sent(p);
+      expect_read(p, 8'h04, 32'h0000_0FFF, 32'h324, "stp_layout: NEXT_EXPECTED after TLP 323h");
+      expect_read(p, 8'h20, 32'hFFFF_FFFF, 32'h0, "stp_layout: LCRC_ERROR_COUNT");
+      expect_read(p, 8'h24, 32'hFFFF_FFFF, 32'h0, "stp_layout: FRAMING_LOSS_COUNT");
+
+      drain_memory();
+      records_since(p, start, found);
+      foreach (found[k]) begin
+        bit [127:0] r;
+        r = found[k];
+        if (r[127:124] == REC_HEADER)
+          header_seqs.push_back(r[43:32]);
+        else if (r[127:124] == REC_DATA && r[98] && r[103:99] != 5'd0)
+          fail($sformatf("stp_layout: last data record %032h has flags %02h, expected [3] (LCRC bad) clear", r, r[103:96]));
+        else if (r[127:124] == REC_LOSS)
+          fail($sformatf("stp_layout: loss marker %032h of cause %0d", r, r[97:96]));
+      end
+      foreach (header_seqs[k])
+        if (k > 1 || header_seqs[k] != (k == 0 ? 12'h123 : 12'h323))
+          fail($sformatf("stp_layout: header record %0d carries sequence number %03h, expected %s", k, header_seqs[k],
+                         k == 0 ? "123h" : k == 1 ? "323h" : "none"));
+      if (header_seqs.size() != 2)
+        fail($sformatf("stp_layout: %0d header records of port %0d in memory, expected 2", header_seqs.size(), p));
+    endtask
+
+    // A quiet port's six unacknowledged TLPs wait in the capture buffer, with AWREADY and
+    // WREADY low, when mem_rst_n discards it. The discarded records count for the port's drop
+    // watermark from the discard on, so none of the later replays is a candidate: each is
+    // recorded in full with class 1, and no record of the port is dropped after the discard.
+    task discard_replays_case(int p);
+      tlp_c sent [$];
+      tlp_c t;
+      bit [31:0] drops_before;
+      realtime discard_time;
+      bit [127:0] found [$];
+      int headers;
+      int data_left;
+      start_directed_case("discard_replays", p);
+
+      // one TLP that the partner acknowledges, in memory before the discard
+      t = dirs[p].make_tlp(12'h0FF, 6);
+      void'(builders[p].add_tlp(t.seq, t.len, t.body, t.lcrc, 0, 0));
+      builders[p].add_os(1);
+      wait_port_sent(p);
+      send_partner(p ^ 1, ACT_PARTNER_ACK, 12'h0FF, 0);
+      #300;
+      drain_memory();
+      cfg_read(8, 8'h40 + 4 * p, drops_before);
+
+      axi_memory.aw_ready_per_mille = 0;
+      axi_memory.w_ready_per_mille = 0;
+      for (int k = 0; k < 6; k++) begin
+        t = dirs[p].make_tlp(12'h100 + 12'(k), 5 + k);
+        sent.push_back(t);
+        void'(builders[p].add_tlp(t.seq, t.len, t.body, t.lcrc, 0, 0));
+      end
+      builders[p].add_os(1);
+      wait_port_sent(p);
+      axi_memory.aw_ready_per_mille = 1000;
+      axi_memory.w_ready_per_mille = 1000;
+      discard_time = $realtime;
+      mem_reset(40.0 + real'(random.range(0, 40)));
+      #(200.0 + real'(random.range(0, 400)));
+
+      // the replays, then a DLLP for a loss marker to ride with
+      builders[p].add_os(1);
+      foreach (sent[k])
+        void'(builders[p].add_tlp(sent[k].seq, sent[k].len, sent[k].body, sent[k].lcrc, 1, 0));
+      void'(builders[p].add_dllp(dirs[p].update_fc(), 0));
+      builders[p].add_os(1);
+      wait_port_sent(p);
+      drain_memory();
+
+      expect_read(8, 8'h40 + 4 * p, 32'hFFFF_FFFF, drops_before, "discard_replays: MERGE_DROPS of the port after the discard");
+      records_since(p, discard_time, found);
+      headers = 0;
+      data_left = 0;
+      foreach (found[k]) begin
+        bit [127:0] r;
+        r = found[k];
+        case (int'(r[127:124]))
+          REC_HEADER: begin
+            if (data_left != 0)
+              fail($sformatf("discard_replays: the replay of %03h lacks %0d data records", sent[headers - 1].seq, data_left));
+            if (headers >= sent.size() || r[43:32] != sent[headers].seq || r[97:96] != 2'd1)
+              fail($sformatf("discard_replays: header record %032h (seq %03h, class %0d), expected the replay of %03h with class 1",
+                             r, r[43:32], r[97:96], headers < sent.size() ? sent[headers].seq : 12'h0));
+            else
+              data_left = tlp_records(sent[headers].len) - 1;
+            headers++;
+          end
+          REC_DATA: data_left--;
+          REC_DLLP: ;
+          default: fail($sformatf("discard_replays: record %032h of kind %0d after the discard", r, r[127:124]));
+        endcase
+      end
+      if (headers != sent.size() || data_left != 0)
+        fail($sformatf("discard_replays: %0d of the six replays recorded in full after the discard", data_left == 0 ? headers : headers - 1));
+    endtask
+
+    // EDB after a TLP whose LCRC is right: the TLP is bad, so E stays, no window entry is
+    // written, its last record has flag [3] and LCRC_ERROR_COUNT counts it. Its copy after
+    // the receiver's NAK is a new TLP. The first round has EDB in the LCRC's beat, the second
+    // in DW 0 of the beat after an LCRC in DW 3, and the third sends the inverted LCRC
+    // without EDB, which is bad as well.
+    task edb_after_lcrc_case(int p);
+      int lengths [3];
+      bit [11:0] s;
+      realtime start;
+      bit [127:0] found [$];
+      bit [11:0] header_seq;
+      int copies [bit [11:0]];
+      bit bad_first [bit [11:0]];
+      start_directed_case("edb_after_lcrc", p);
+      start = $realtime;
+      lengths = '{6, 8, 7};
+      s = 12'h3FD;
+      for (int round = 0; round < 3; round++) begin
+        tlp_c t;
+        if (round < 2) begin
+          foreach (lengths[k]) begin
+            t = dirs[p].make_tlp(s, lengths[k]);
+            void'(builders[p].add_tlp(t.seq, t.len, t.body, t.lcrc, 0, 0));
+            s++;
+          end
+        end
+
+        // 21 DWs ahead of it put a 6 DW TLP's LCRC in DW 2, a 7 DW TLP's in DW 3
+        t = dirs[p].make_tlp(s, round == 0 ? 6 : 7);
+        bad_first[s] = 1;
+        if (round < 2)
+          void'(builders[p].add_tlp(t.seq, t.len, t.body, t.lcrc, 0, 1));
+        else
+          void'(builders[p].add_tlp(t.seq, t.len, t.body, ~t.lcrc, 0, 0));
+        builders[p].add_os(1);
+        wait_port_sent(p);
+        expect_read(p, 8'h04, 32'h0000_0FFF, 32'(s), $sformatf("edb_after_lcrc: NEXT_EXPECTED after bad TLP %03h", s));
+        expect_read(p, 8'h20, 32'hFFFF_FFFF, 32'(round + 1), $sformatf("edb_after_lcrc: LCRC_ERROR_COUNT after bad TLP %03h", s));
+
+        send_partner(p ^ 1, ACT_PARTNER_NAK, s - 12'd1, 0);
+        #300;
+        void'(builders[p].add_tlp(t.seq, t.len, t.body, t.lcrc, 1, 0));
+        builders[p].add_os(1);
+        wait_port_sent(p);
+        s++;
+        expect_read(p, 8'h04, 32'h0000_0FFF, 32'(s), $sformatf("edb_after_lcrc: NEXT_EXPECTED after the copy of TLP %03h", s - 12'd1));
+      end
+
+      // the bad TLPs' last records carry flag [3], and their copies are new and in full
+      drain_memory();
+      records_since(p, start, found);
+      header_seq = 0;
+      foreach (found[k]) begin
+        bit [127:0] r;
+        bit bad;
+        r = found[k];
+        if (r[127:124] == REC_HEADER) begin
+          header_seq = r[43:32];
+          copies[header_seq] = copies.exists(header_seq) ? copies[header_seq] + 1 : 1;
+          if (copies[header_seq] == 2 && r[97:96] != 2'd0)
+            fail($sformatf("edb_after_lcrc: the copy of TLP %03h has class %0d, expected 0 (new)", header_seq, r[97:96]));
+        end else if (r[127:124] == REC_DATA && r[98]) begin
+          bad = bad_first.exists(header_seq) && copies[header_seq] == 1;
+          if (r[99] != bad || r[100])
+            fail($sformatf("edb_after_lcrc: last data record of TLP %03h has flags %02h, expected [3] %0d and [4] 0",
+                           header_seq, r[103:96], bad));
+        end else if (r[127:124] != REC_DATA) begin
+          fail($sformatf("edb_after_lcrc: record %032h of kind %0d", r, r[127:124]));
+        end
+      end
+      foreach (copies[q])
+        if (copies[q] != (bad_first.exists(q) ? 2 : 1))
+          fail($sformatf("edb_after_lcrc: TLP %03h recorded in full %0d times", q, copies[q]));
     endtask
 
     // WREADY low until the merge has dropped records of the case port.
