@@ -151,39 +151,39 @@ Runs
 
 The bench has twelve runs. Times are the CPU seconds that Verilator 5.046 reports for each
 run on one thread, measured in a sign-off run of the top's bench on the shared machine
-(``--only lock,design,bench,mutants -j 4``). All twelve took 18.4 s together there
-(signoff's ``rtl_simulation_s``), 14.8 s with the machine lightly loaded, and 22.7 s in the
-last run of this round under heavier load, with ``watermark`` at 75.9 us. Under heavy load
-the runs have taken up to 28 s. A failing run lists
-its misses in ``signoff/pending``.
+(``--only lock,design,bench,mutants -j 4``) on the bench of the standard STP token, LCRC and
+EDB rules, with the machine moderately loaded. All twelve took 26.0 s together there
+(signoff's ``rtl_simulation_s``), and 25.0 to 26.2 s in the other sign-off runs of that
+bench at both levels. Earlier benches read 14.8 s with the machine lightly loaded, and runs
+under heavy load have taken up to 28 s. A failing run lists its misses in ``signoff/pending``.
 
 ==============================  ======  ======  ======  ============================================  ====================================
 run                             sim us  time s  result  covers                                        finding
 ==============================  ======  ======  ======  ============================================  ====================================
-``test=workload,seed=1``        9.6     0.9     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
+``test=workload,seed=1``        9.6     1.2     pass    all eight ports at one beat per pclk cycle    R5, R13, figures, activity for power
                                                         with replays, corruption, nullified TLPs and
                                                         ordered sets; the merge drops about three
                                                         quarters of the records
-``test=resets,seed=2``          12.4    1.3     pass    core reset alone of the idle block after one  R1, R2, R3, R4, ring across a core
+``test=resets,seed=2``          20.9    2.0     pass    core reset alone of the idle block after one  R1, R2, R3, R4, ring across a core
                                                         and after two ring writes, which keeps        reset
                                                         ``BURST_COUNT`` and the ring position; core
                                                         reset alone in the middle of a burst
                                                         and a port read in the first cycle after it;
                                                         each pclk reset alone in random order; mem
                                                         reset alone in the middle of a burst
-``test=reset_min,seed=3``       23.1    2.9     pass    from a random start state: 40 ns resets       R1, S3
+``test=reset_min,seed=3``       23.1    3.1     pass    from a random start state: 40 ns resets       R1, S3
                                                         alone, together and overlapping in random
                                                         order; 24 pclk resets swept in 0.25 ns steps
                                                         across a beat's crossing; 16 core and mem
                                                         resets swept across a word's crossing
-``test=registers,seed=4``       11.3    0.5     pass    reset values, bad requests, unmapped and      R3, port disable
+``test=registers,seed=4``       11.3    0.4     pass    reset values, bad requests, unmapped and      R3, port disable
                                                         unaligned addresses, gate force, accesses to
                                                         a disabled port, to an idle gated port,
                                                         during traffic and in pclk reset, a clear of
                                                         every port counter, a port disabled and
                                                         enabled again in mid-traffic; the host takes
                                                         response words at random (6 in 10 cycles)
-``test=resync,seed=5``          22.6    2.3     pass    link restarts on links 1 and 3 with the same  R4, S2
+``test=resync,seed=5``          22.6    2.6     pass    link restarts on links 1 and 3 with the same  R4, S2
                                                         lengths and numbers before and after; every
                                                         kind of framing error on every port; one TLP
                                                         bad at the analyzer, then 4,200 TLPs with
@@ -196,7 +196,7 @@ run                             sim us  time s  result  covers                  
                                                         port 5, so that next-expected stands at
                                                         4095; on port 7 a resynchronization inside
                                                         a full window
-``test=watermark,seed=6``       74.8    4.1     pass    overload with short replays until every port  R5, S4, S5
+``test=watermark,seed=6``       75.9    7.0     pass    overload with short replays until every port  R5, S4, S5
                                                         has placed 3,400 numbers; ports 1 to 7
                                                         reset after their drops, ``WATERMARK`` 0
                                                         right after each reset, then folding with
@@ -205,21 +205,21 @@ run                             sim us  time s  result  covers                  
                                                         both, and a TLP bad at the receiver just
                                                         ahead of each, so that TLPs on both sides
                                                         of the block clear are replayed
-``test=replay_numbers,seed=7``  12.4    0.6     pass    replays followed at once by new TLPs and      R6, mismatch
+``test=replay_numbers,seed=7``  12.4    1.2     pass    replays followed at once by new TLPs and      R6, mismatch
                                                         replays of those; long replays that fold,
                                                         mismatch (bad at the analyzer, altered,
                                                         nullified) or are cut; the same on ports 5
                                                         and 7 while WREADY drops out at random; on
                                                         every port a mismatch record that the merge
                                                         drops alone; folding off
-``test=short_burst,seed=8``     19.1    0.8     pass    ports 0 and 2 alone: one port with back-to-   R7, R12, S1, merge envelope
+``test=short_burst,seed=8``     19.1    1.5     pass    ports 0 and 2 alone: one port with back-to-   R7, R12, S1, merge envelope
                                                         back 6 DW TLPs, DLLP pairs, short TLPs with
                                                         DLLP pairs, back-to-back short replays, then
                                                         two such ports at 2.7 records/ns, then both
                                                         in bursts of 4 to 12 back-to-back 6 DW TLPs
                                                         at about 1.9 records/ns; no record may be
                                                         lost
-``test=flush,seed=9``           22.3    1.2     pass    records left when traffic stops reach memory  R8, gate wake-up
+``test=flush,seed=9``           22.3    1.1     pass    records left when traffic stops reach memory  R8, gate wake-up
                                                         by the idle flush time (each port in turn)
                                                         and 400 ns after a flush write (odd ports);
                                                         a flush with the buffer full; ``HOLDOFF`` 0,
@@ -227,16 +227,16 @@ run                             sim us  time s  result  covers                  
                                                         allow; then eight wake-ups of gated ports 0
                                                         and 1: one ordered-set block, then data at
                                                         one beat per 1000 ps, phase stepped
-``test=axi_random,seed=10``     7.6     0.3     pass    random AWREADY and WREADY, B latency 1 to 40  R13
+``test=axi_random,seed=10``     7.6     0.4     pass    random AWREADY and WREADY, B latency 1 to 40  R13
                                                         cycles, an error on every third B, a 3 KiB
                                                         ring at a high base address
-``test=three_ports,seed=11``    16.2    0.8     pass    ports 0, 3 and 5 of three links with their    merge envelope
+``test=three_ports,seed=11``    16.2    0.9     pass    ports 0, 3 and 5 of three links with their    merge envelope
                                                         partners disabled: port 0 with mixed
                                                         lengths and folding replays, then bursts of
                                                         6 DW TLPs; ports 3 and 5 one record a beat;
                                                         at most four records a core cycle, about
                                                         3.3 records/ns
-``test=model_cases,seed=12``    110.3   2.8     pass    the 13 cases of the Murphi models, each on    Murphi cases, S4, STP and LCRC,
+``test=model_cases,seed=12``    119.8   4.5     pass    the 13 cases of the Murphi models, each on    Murphi cases, S4, STP and LCRC,
                                                         its own port, and the outcomes they state     EDB status
                                                         (48 rows, 344 TLPs and registers); then
                                                         three directed cases (below)
@@ -478,15 +478,18 @@ a mutant sits in the module, so all eight copies carry it.
 ============  ==============  ======================  =================================================
 level         mutants caught  control mutants caught  command
 ============  ==============  ======================  =================================================
-``ltc_top``   26 of 30        15 of 20                ``signoff run signoff/ltc_top.toml --only
+``ltc_top``   27 of 30        14 of 20                ``signoff run signoff/ltc_top.toml --only
                                                       lock,design,bench,mutants -j 4``
-``ltc_port``  28 of 30        17 of 20                ``signoff run signoff/ltc_port.toml --only
+``ltc_port``  27 of 30        17 of 20                ``signoff run signoff/ltc_port.toml --only
                                                       lock,design,bench,mutants -j 4``
 ============  ==============  ======================  =================================================
 
-The bars are 26 of 30 and 14 of 20, so both pass, the top exactly at the first (one more of
-its mutants was proved equivalent). The top's figure is that of the merge with its three-entry
-ring; on the merge before it, the whole run top-eco-1 read 26 of 30 and 14 of 20. An earlier top draw stood at 25, on a run of the AXI4 writer
+The bars are 26 of 30 and 14 of 20, so both pass, the top exactly at the second. The figures
+are those of the bench with the standard STP token, LCRC and EDB rules, on the RTL with the
+watermark set at a discard and the ring kept across a core reset. One more of the top's
+mutants and three of the partition's were proved equivalent. Before that round the top read
+26 of 30 and 15 of 20 on the merge with its three-entry ring, and on the merge before it the
+whole run top-eco-1 read 26 of 30 and 14 of 20. An earlier top draw stood at 25, on a run of the AXI4 writer
 that copied the ring registers at each restart (before its copy in every cycle). Its ring copy
 brought a new mutant into the draw: bit 27 of the held ``aw_addr_q`` stuck at 1, which changes
 AWADDR only while AWVALID waits for AWREADY. Only ``axi_random`` stalls AWREADY, and its ring base
@@ -525,6 +528,20 @@ back-reference where the model allows none. The draw keeps the same five survivo
 which are listed below. We worked each one through the RTL cycle
 by cycle against the interface document. None of them can show at the pins of the partition
 or the top a difference that the specification rules out, so no run was added for them.
+
+On the bench with the standard STP token, LCRC and EDB rules the partition's draw has these
+five survivors and bit 0 of ``last_write_seq_q`` again. That mutant shows only when a window
+write leaves the pin one cycle ahead of a block clear and the TLP written is replayed later.
+The RTL and bench changes of this round moved port 0's traffic against those phases, and from
+the random start state of the mutants check none of port 0's block clears in ``watermark``
+has a write one cycle ahead. A scratch copy of the matcher with the bit inverted fails the
+run without a random start and passes it from the random start of seed 1, also with
+stretches of short TLPs and replays at all four of port 0's block boundaries, so the run was
+left as it was. The top's control draw has a survivor in the
+framer's EDB term: ``parse`` stuck at 1 in ``edb_first``. It shows only when a TLP's LCRC is
+the last DW of a beat and the next beat is an ordered-set beat, or has an invalid sync
+header, with C0C0C0C0 in DW 0. PCI Express makes an ordered-set block without EDS a framing
+error, the interface document gives no outcome for it, and no run sends one.
 
 ==============================================  =============================================
 mutant                                          why no legal input shows it
