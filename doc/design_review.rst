@@ -68,9 +68,9 @@ beat counter and WVALID can                 clear after the other side has seen 
 disagree at one edge
 S4: the drop watermark returns    high      the merge checks each back-reference        ``watermark``,
 about 6 cycles late, so a                   against the port's latest drop and turns a  ``model_cases``
-back-reference can point to a               stale one into a loss marker; records
-record that the merge dropped;              discarded by ``mem_rst_n`` are dropped    
-records discarded by a mem
+back-reference can point to a               stale one into a loss marker; a discard by
+record that the merge dropped;              ``mem_rst_n`` sets the watermark to each
+records discarded by a mem                  port's newest numbered arrival
 reset never move it
 S5: the 17-bit record number      medium    the partition pulls its watermark forward   ``watermark``,
 wraps against an old watermark              to within 65535 of its newest number and    ``model_cases``

@@ -202,7 +202,7 @@ kind   record             flags and payload
                           [79:32] timestamp
 4      back-reference     payload [16:0] target record number, [27:17] ``len``,
                           [39:28] seq, [95:48] timestamp
-5      mismatch           as back-reference, with flags [0] LCRC differs, [1] own LCRC
+5      mismatch           as back-reference, with flags [0] LCRC differs, [1] the TLP
                           bad, [2] nullified, [3] cut
 6      loss marker        flags [1:0] cause: 0 record FIFO of the port, 1 merge,
                           2 framing loss. Payload [15:0] count of lost records
@@ -274,16 +274,16 @@ result.
 
 A TLP is a candidate when fold enable is set, the tracker classed it a replay, its entry is
 valid, the entry's ``len`` and ``seq[11:8]`` equal the TLP's, and the entry's record number is
-newer than the port's drop watermark. A candidate whose end has left the framer within 7
-cycles of its start is short, and is decided at once: it folds into one back-reference
-(target: the entry's record number) when the entry's LCRC equals its own and its own LCRC is
-good, and is recorded in full with class 1 otherwise. A longer candidate suppresses its header
-and data records. At its end it gives a back-reference when the LCRCs match, its own LCRC is
-good and the entry's record number is still newer than the drop watermark, and a mismatch
-record otherwise. The mismatch flags give the LCRC compare and the TLP's own status, so they
-are all zero when only the watermark has passed the original. A mismatch record stands as the
-loss marker of the suppressed payload and is counted. A replay that is not a candidate is
-recorded in full with class 1.
+newer than the port's drop watermark. A candidate whose end has left the framer within 7 cycles
+of its start is short, and is decided at once: it folds into one back-reference (target: the
+entry's record number) when the entry's LCRC equals its own and the TLP is good, and is
+recorded in full with class 1 otherwise. A longer candidate suppresses its header and data
+records. At its end it gives a back-reference when the LCRCs match, the TLP is good and the
+entry's record number is still newer than the drop watermark, and a mismatch record otherwise.
+The mismatch flags give the LCRC compare and the TLP's own status, so they are all zero when
+only the watermark has passed the original. A mismatch record stands as the loss marker of the
+suppressed payload and is counted. A replay that is not a candidate is recorded in full with
+class 1.
 
 The watermark is read 7 cycles after the beat with the STP left the framer, and for a longer
 candidate again 7 cycles after the beat with its end. A number on ``rec_drop_number`` is in

@@ -313,7 +313,8 @@ Line                                     Meaning
 ``expect: ...``                          required outcome
 =======================================  ====================================
 
-Beat N leaves the framer in core cycle N. The message-model cases
+Beat N leaves the framer in core cycle N, except that a TLP whose LCRC is
+the last DW of its beat ends with the next beat. The message-model cases
 (``model_skip_lap``, ``model_link_bad_replay``, ``model_nullified_reuse``,
 ``model_resync_ahead``, ``model_link_restart``) fix the order of events, and
 any spacing that keeps it is valid. The pipeline cases fix the beats and the
