@@ -22,10 +22,10 @@ ci-bench-top:
 	  grep -q "^$$(basename $$case .txt) " tests/cases/outcomes.txt || \
 	    { echo "ci: $$case has no row in tests/cases/outcomes.txt"; exit 1; }; \
 	done
-	signoff run signoff/ltc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_ltc_top
+	signoff run signoff/ltc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_ltc_top
 
 ci-bench-port:
-	signoff run signoff/ltc_port.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_ltc_port
+	signoff run signoff/ltc_port.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_ltc_port
 
 # The merge's unit bench: its envelope, overload and marker cases, which the
 # top's bench reaches only through the spine. MERGE_RTL can name a changed

@@ -172,6 +172,19 @@ top-cts-7 after its SLVT stage had the discard flag at the head of the top's wor
 (`buffer_discard` into `u_merge.plan_partial_q` 89.3 ps short at SS, 230 endpoints). A
 sequential equivalence check of the merge with the capture buffer shows the two versions equal
 in every cycle. Run top-cts-8 is the first on it.
+Four more were made for faults found at the block's ports against the PCI Express Base
+Specification and the interface document, each with a bench case that fails on the RTL before
+it (`doc/verification.rst`, runs `model_cases` and `resets`). The framer reads the STP token
+with the frame CRC in byte 2 bits [7:4] and `seq[11:8]` in bits [3:0], checks the frame parity
+over the length and the frame CRC, and starts the LCRC at the two sequence bytes, so that a
+standard TLP is no longer a framing error or LCRC bad under a wrong number. The framer also
+calls a TLP good only with a good LCRC and no EDB after it, and nullified only with the inverted
+LCRC and EDB. The merge sets each port's drop watermark to its newest numbered arrival when a
+`mem_rst_n` discard starts, instead of dropping arrivals until a numbered one was dropped,
+which lost the replays of a port that was quiet during the discard. The AXI4 writer takes the
+ring restart toggle's change at a core reset without a restart, so a core reset alone no longer
+restarts the ring or clears `BURST_COUNT` after an odd number of ring writes. Runs port-rt-8
+and top-rt-6 are the first on them.
 The die outline, from the routed partitions at 57.6% utilization, is the L of `doc/floorplan.rst`: a bounding box of 813.456 by 432 um with
 the northeast part from x 271.296 um and y 216 um notched out, 234,306.43 um2 of L. Sign-off's
 `die_area_um2` reads the bounding box, 351,413 um2 (351,412.99 = 813.456 x 432), and a goal on
