@@ -152,10 +152,11 @@ Runs
 The bench has twelve runs. Times are the CPU seconds that Verilator 5.046 reports for each
 run on one thread, measured in a sign-off run of the top's bench on the shared machine
 (``--only lock,design,bench,mutants -j 4``) on the bench of the standard STP token, LCRC and
-EDB rules, with the machine moderately loaded. All twelve took 26.0 s together there
-(signoff's ``rtl_simulation_s``), and 25.0 to 26.2 s in the other sign-off runs of that
-bench at both levels. Earlier benches read 14.8 s with the machine lightly loaded, and runs
-under heavy load have taken up to 28 s. A failing run lists its misses in ``signoff/pending``.
+EDB rules and the ordered-set round of ``edb_after_lcrc``, with the machine moderately
+loaded. All twelve took 27.2 s together there (signoff's ``rtl_simulation_s``), and 26.6 s
+and 27.5 s in the sign-off runs of that bench without mutants at the top and the partition.
+Earlier benches read 14.8 s with the machine lightly loaded, and runs under heavy load have
+taken up to 28 s. A failing run lists its misses in ``signoff/pending``.
 
 ==============================  ======  ======  ======  ============================================  ====================================
 run                             sim us  time s  result  covers                                        finding
@@ -164,7 +165,7 @@ run                             sim us  time s  result  covers                  
                                                         with replays, corruption, nullified TLPs and
                                                         ordered sets; the merge drops about three
                                                         quarters of the records
-``test=resets,seed=2``          20.9    2.0     pass    core reset alone of the idle block after one  R1, R2, R3, R4, ring across a core
+``test=resets,seed=2``          20.9    1.5     pass    core reset alone of the idle block after one  R1, R2, R3, R4, ring across a core
                                                         and after two ring writes, which keeps        reset
                                                         ``BURST_COUNT`` and the ring position; core
                                                         reset alone in the middle of a burst
@@ -176,14 +177,14 @@ run                             sim us  time s  result  covers                  
                                                         order; 24 pclk resets swept in 0.25 ns steps
                                                         across a beat's crossing; 16 core and mem
                                                         resets swept across a word's crossing
-``test=registers,seed=4``       11.3    0.4     pass    reset values, bad requests, unmapped and      R3, port disable
+``test=registers,seed=4``       11.3    0.5     pass    reset values, bad requests, unmapped and      R3, port disable
                                                         unaligned addresses, gate force, accesses to
                                                         a disabled port, to an idle gated port,
                                                         during traffic and in pclk reset, a clear of
                                                         every port counter, a port disabled and
                                                         enabled again in mid-traffic; the host takes
                                                         response words at random (6 in 10 cycles)
-``test=resync,seed=5``          22.6    2.6     pass    link restarts on links 1 and 3 with the same  R4, S2
+``test=resync,seed=5``          22.6    2.5     pass    link restarts on links 1 and 3 with the same  R4, S2
                                                         lengths and numbers before and after; every
                                                         kind of framing error on every port; one TLP
                                                         bad at the analyzer, then 4,200 TLPs with
@@ -196,7 +197,7 @@ run                             sim us  time s  result  covers                  
                                                         port 5, so that next-expected stands at
                                                         4095; on port 7 a resynchronization inside
                                                         a full window
-``test=watermark,seed=6``       75.9    7.0     pass    overload with short replays until every port  R5, S4, S5
+``test=watermark,seed=6``       75.9    6.2     pass    overload with short replays until every port  R5, S4, S5
                                                         has placed 3,400 numbers; ports 1 to 7
                                                         reset after their drops, ``WATERMARK`` 0
                                                         right after each reset, then folding with
@@ -205,7 +206,7 @@ run                             sim us  time s  result  covers                  
                                                         both, and a TLP bad at the receiver just
                                                         ahead of each, so that TLPs on both sides
                                                         of the block clear are replayed
-``test=replay_numbers,seed=7``  12.4    1.2     pass    replays followed at once by new TLPs and      R6, mismatch
+``test=replay_numbers,seed=7``  12.4    1.1     pass    replays followed at once by new TLPs and      R6, mismatch
                                                         replays of those; long replays that fold,
                                                         mismatch (bad at the analyzer, altered,
                                                         nullified) or are cut; the same on ports 5
@@ -219,7 +220,7 @@ run                             sim us  time s  result  covers                  
                                                         in bursts of 4 to 12 back-to-back 6 DW TLPs
                                                         at about 1.9 records/ns; no record may be
                                                         lost
-``test=flush,seed=9``           22.3    1.1     pass    records left when traffic stops reach memory  R8, gate wake-up
+``test=flush,seed=9``           22.3    1.7     pass    records left when traffic stops reach memory  R8, gate wake-up
                                                         by the idle flush time (each port in turn)
                                                         and 400 ns after a flush write (odd ports);
                                                         a flush with the buffer full; ``HOLDOFF`` 0,
@@ -227,16 +228,16 @@ run                             sim us  time s  result  covers                  
                                                         allow; then eight wake-ups of gated ports 0
                                                         and 1: one ordered-set block, then data at
                                                         one beat per 1000 ps, phase stepped
-``test=axi_random,seed=10``     7.6     0.4     pass    random AWREADY and WREADY, B latency 1 to 40  R13
+``test=axi_random,seed=10``     7.6     0.6     pass    random AWREADY and WREADY, B latency 1 to 40  R13
                                                         cycles, an error on every third B, a 3 KiB
                                                         ring at a high base address
-``test=three_ports,seed=11``    16.2    0.9     pass    ports 0, 3 and 5 of three links with their    merge envelope
+``test=three_ports,seed=11``    16.2    1.4     pass    ports 0, 3 and 5 of three links with their    merge envelope
                                                         partners disabled: port 0 with mixed
                                                         lengths and folding replays, then bursts of
                                                         6 DW TLPs; ports 3 and 5 one record a beat;
                                                         at most four records a core cycle, about
                                                         3.3 records/ns
-``test=model_cases,seed=12``    119.8   4.5     pass    the 13 cases of the Murphi models, each on    Murphi cases, S4, STP and LCRC,
+``test=model_cases,seed=12``    126.2   5.9     pass    the 13 cases of the Murphi models, each on    Murphi cases, S4, STP and LCRC,
                                                         its own port, and the outcomes they state     EDB status
                                                         (48 rows, 344 TLPs and registers); then
                                                         three directed cases (below)
@@ -343,6 +344,14 @@ end, besides the scoreboard's checks. ``+case=NAME`` runs one of them alone.
   of the next beat. A third round sends TLP 405h with the inverted LCRC and no EDB. Each must
   leave ``NEXT_EXPECTED`` at its own number, count in ``LCRC_ERROR_COUNT`` and carry flag [3]
   alone in its last record. Its copy after the partner's NAK must be recorded in full as new.
+  A fourth round enables every port and plays on each in turn TLPs 406h and 407h of 9 and
+  7 DW, so that the right LCRC of 407h is DW 3 of a block's last beat. An ordered-set block
+  follows at once, without EDS, and DW 0 of its first beat reads C0C0C0C0. TLP 408h then
+  follows in a new data stream. Ordered-set beats are not decoded, so 407h is good.
+  ``NEXT_EXPECTED`` must read 408h after the ordered-set block and 409h after 408h,
+  ``LCRC_ERROR_COUNT`` and ``FRAMING_LOSS_COUNT`` must not move, and memory must hold the
+  three TLPs of each port in full, none with flag [3] or [4]. The round runs on every port
+  because the mutants check changes one placed copy of the framer.
 
 Ring across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,17 +494,19 @@ a mutant sits in the module, so all eight copies carry it.
 ============  ==============  ======================  =================================================
 level         mutants caught  control mutants caught  command
 ============  ==============  ======================  =================================================
-``ltc_top``   27 of 30        14 of 20                ``signoff run signoff/ltc_top.toml --only
+``ltc_top``   27 of 30        15 of 20                ``signoff run signoff/ltc_top.toml --only
                                                       lock,design,bench,mutants -j 4``
 ``ltc_port``  27 of 30        17 of 20                ``signoff run signoff/ltc_port.toml --only
                                                       lock,design,bench,mutants -j 4``
 ============  ==============  ======================  =================================================
 
-The bars are 26 of 30 and 14 of 20, so both pass, the top exactly at the second. The figures
-are those of the bench with the standard STP token, LCRC and EDB rules, on the RTL with the
-watermark set at a discard and the ring kept across a core reset. One more of the top's
-mutants and three of the partition's were proved equivalent. Before that round the top read
-26 of 30 and 15 of 20 on the merge with its three-entry ring, and on the merge before it the
+The bars are 26 of 30 and 14 of 20, so both pass. The figures are those of the bench with the
+standard STP token, LCRC and EDB rules, on the RTL with the watermark set at a discard and the
+ring kept across a core reset. The top's figure is from the bench with the ordered-set round
+of ``edb_after_lcrc`` (18 min 17 s of wall time at ``-j 4``), which raised its control figure
+from 14 to 15 of 20. The partition's mutants check was not run again on that bench. One more
+of the top's mutants and three of the partition's were proved equivalent. Before that round
+the top read 26 of 30 and 15 of 20 on the merge with its three-entry ring, and on the merge before it the
 whole run top-eco-1 read 26 of 30 and 14 of 20. An earlier top draw stood at 25, on a run of the AXI4 writer
 that copied the ring registers at each restart (before its copy in every cycle). Its ring copy
 brought a new mutant into the draw: bit 27 of the held ``aw_addr_q`` stuck at 1, which changes
@@ -544,11 +555,7 @@ the random start state of the mutants check none of port 0's block clears in ``w
 has a write one cycle ahead. A scratch copy of the matcher with the bit inverted fails the
 run without a random start and passes it from the random start of seed 1, also with
 stretches of short TLPs and replays at all four of port 0's block boundaries, so the run was
-left as it was. The top's control draw has a survivor in the
-framer's EDB term: ``parse`` stuck at 1 in ``edb_first``. It shows only when a TLP's LCRC is
-the last DW of a beat and the next beat is an ordered-set beat, or has an invalid sync
-header, with C0C0C0C0 in DW 0. PCI Express makes an ordered-set block without EDS a framing
-error, the interface document gives no outcome for it, and no run sends one.
+left as it was.
 
 ==============================================  =============================================
 mutant                                          why no legal input shows it
@@ -636,6 +643,18 @@ netlist with ``+signoff_mutant=N``:
   each port's FIFO no longer filled it, so the mismatch record was kept and the check that a
   merge marker names the dropped mismatch record had lapsed without notice. Three DLLPs now
   fill the ring, and each port's ``MERGE_DROPS`` must move by exactly one across the step.
+
+On the bench with the standard STP token, LCRC and EDB rules the top's control draw had one
+more survivor, in the framer's EDB term: ``parse`` stuck at 1 in ``edb_first``, in port 3's
+copy. It shows only when a TLP's LCRC is the last DW of a beat and the next beat is an
+ordered-set beat, or has an invalid sync header, with C0C0C0C0 in DW 0. PCI Express itself
+makes an ordered-set block without EDS a framing error. The interface document does not decode
+ordered-set beats and counts one as a framing error only inside a TLP or DLLP, so that TLP is
+good, and the mutant calls it bad. The fourth round of ``edb_after_lcrc`` now sends that case
+on every port, and the mutant fails ``model_cases`` there on port 3 (``NEXT_EXPECTED`` 407h
+where 408h is due, ``LCRC_ERROR_COUNT`` 1 and flag [3] in the last record of 407h). A scratch
+copy of the framer with ``parse`` replaced by 1'b1 in that term fails the run on all eight
+ports, and the RTL passes it. The case with an invalid sync header is still not sent.
 
 These mutants of the top's draw survive:
 

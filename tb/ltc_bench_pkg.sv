@@ -2138,7 +2138,8 @@ package ltc_bench_pkg;
     // written, its last record has flag [3] and LCRC_ERROR_COUNT counts it. Its copy after
     // the receiver's NAK is a new TLP. The first round has EDB in the LCRC's beat, the second
     // in DW 0 of the beat after an LCRC in DW 3, and the third sends the inverted LCRC
-    // without EDB, which is bad as well.
+    // without EDB, which is bad as well. A fourth round follows an LCRC in DW 3 with an
+    // ordered-set beat instead, on every port.
     task edb_after_lcrc_case(int p);
       int lengths [3];
       bit [11:0] s;
@@ -2181,6 +2182,7 @@ package ltc_bench_pkg;
         s++;
         expect_read(p, 8'h04, 32'h0000_0FFF, 32'(s), $sformatf("edb_after_lcrc: NEXT_EXPECTED after the copy of TLP %03h", s - 12'd1));
       end
+      ordered_set_after_lcrc(s);
 
       // the bad TLPs' last records carry flag [3], and their copies are new and in full
       drain_memory();
@@ -2207,6 +2209,83 @@ package ltc_bench_pkg;
       foreach (copies[q])
         if (copies[q] != (bad_first.exists(q) ? 2 : 1))
           fail($sformatf("edb_after_lcrc: TLP %03h recorded in full %0d times", q, copies[q]));
+    endtask
+
+    // A good TLP whose LCRC is DW 3 of a block's last beat, followed at once by an ordered-set
+    // block whose DW 0 reads C0C0C0C0, with no EDS ahead of it. Ordered-set beats are not
+    // decoded, so that DW is no EDB and the TLP stays good: E moves past it, its last record
+    // has neither flag [3] nor [4], and LCRC_ERROR_COUNT and FRAMING_LOSS_COUNT stay. Every
+    // port plays it, because the mutants check changes one placed copy of the framer.
+    task ordered_set_after_lcrc(bit [11:0] s);
+      realtime start;
+      bit [127:0] found [$];
+      $display("edb_after_lcrc: ordered-set block after an LCRC in DW 3 on every port, from %0.1f ns", $realtime);
+      enable_ports(8'hFF);
+      for (int q = 0; q < PORTS; q++)
+        while (!(accept_state[q] == ACCEPT_YES && !dirs[q].os_request && builders[q].queued() == 0))
+          #20;
+      #50;
+      start = $realtime;
+
+      // Ports take turns, because eight at once would overrun the merge.
+      for (int q = 0; q < PORTS; q++) begin
+        tlp_c t;
+        bit [31:0] lcrc_errors;
+        bit [31:0] framing_losses;
+        cfg_read(q, 8'h20, lcrc_errors);
+        cfg_read(q, 8'h24, framing_losses);
+
+        // the partner's NAKs leave its data stream open
+        if (builders[q].in_stream)
+          builders[q].add_os(1);
+
+        // 9 and 7 DWs fill the block
+        t = dirs[q].make_tlp(s, 9);
+        void'(builders[q].add_tlp(t.seq, t.len, t.body, t.lcrc, 0, 0));
+        t = dirs[q].make_tlp(s + 12'd1, 7);
+        void'(builders[q].add_tlp(t.seq, t.len, t.body, t.lcrc, 0, 0));
+        if (builders[q].part_count != 0 || builders[q].block_pos != 0)
+          fail($sformatf("edb_after_lcrc: the LCRC of TLP %03h on port %0d does not end a block", s + 12'd1, q));
+        builders[q].in_stream = 0;
+        for (int b = 0; b < 4; b++) begin
+          for (int i = 0; i < 4; i++)
+            builders[q].part[i] = (b == 0 && i == 0) ? TOKEN_EDB : random.next();
+          builders[q].push_beat(BEAT_OS);
+        end
+        wait_port_sent(q);
+        expect_read(q, 8'h04, 32'h0000_0FFF, 32'(s + 12'd2),
+                    $sformatf("edb_after_lcrc: NEXT_EXPECTED of port %0d after TLP %03h and the ordered-set block", q, s + 12'd1));
+
+        // the usual stream after it
+        t = dirs[q].make_tlp(s + 12'd2, 6);
+        void'(builders[q].add_tlp(t.seq, t.len, t.body, t.lcrc, 0, 0));
+        builders[q].add_os(1);
+        wait_port_sent(q);
+        expect_read(q, 8'h04, 32'h0000_0FFF, 32'(s + 12'd3), $sformatf("edb_after_lcrc: NEXT_EXPECTED of port %0d after TLP %03h", q, s + 12'd2));
+        expect_read(q, 8'h20, 32'hFFFF_FFFF, lcrc_errors, $sformatf("edb_after_lcrc: LCRC_ERROR_COUNT of port %0d", q));
+        expect_read(q, 8'h24, 32'hFFFF_FFFF, framing_losses, $sformatf("edb_after_lcrc: FRAMING_LOSS_COUNT of port %0d", q));
+      end
+
+      // each port's three TLPs in full, none with flag [3] or [4]
+      drain_memory();
+      for (int q = 0; q < PORTS; q++) begin
+        bit [11:0] header_seqs [$];
+        records_since(q, start, found);
+        foreach (found[k]) begin
+          bit [127:0] r;
+          r = found[k];
+          if (r[127:124] == REC_HEADER)
+            header_seqs.push_back(r[43:32]);
+          else if (r[127:124] == REC_DATA && r[98] && r[100:99] != 2'd0)
+            fail($sformatf("edb_after_lcrc: last data record of port %0d after TLP %03h has flags %02h, expected [3] and [4] clear",
+                           q, header_seqs.size() > 0 ? header_seqs[$] : 12'h0, r[103:96]));
+          else if (r[127:124] != REC_DATA)
+            fail($sformatf("edb_after_lcrc: record %032h of port %0d of kind %0d", r, q, r[127:124]));
+        end
+        if (header_seqs.size() != 3 || header_seqs[0] != s || header_seqs[1] != s + 12'd1 || header_seqs[2] != s + 12'd2)
+          fail($sformatf("edb_after_lcrc: port %0d recorded %0d headers after the ordered-set round, expected %03h to %03h",
+                         q, header_seqs.size(), s, s + 12'd2));
+      end
     endtask
 
     // WREADY low until the merge has dropped records of the case port.

@@ -77,7 +77,7 @@ them are estimates.
 | coverage | 90% of lines and branches | top 98.6% and 96.8%, partition 99.4% and 97.8% | `signoff run --only coverage`, port-rt-5 |
 
 The bench passes all twelve runs at both levels. The mutant checks pass: the partition's
-catches 27 of 30 (17 of 20 in control logic), the top's 27 of 30 (14 of 20), with the
+catches 27 of 30 (17 of 20 in control logic), the top's 27 of 30 (15 of 20), with the
 standard STP token, LCRC and EDB rules, in the CI steps `ci-bench-port` and `ci-bench-top`. The project's own checks
 (`make checks`, `make target-checks`) are described in `doc/verification.rst`, and
 `make signoff` runs both levels to their hand-off, the sign-off command on each, the trunk
