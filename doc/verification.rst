@@ -435,7 +435,9 @@ outside the envelope.
 Coverage
 --------
 
-We measure coverage at each level with the same twelve runs:
+CI measures coverage at each level with the same twelve runs, in the bench steps
+``ci-bench-top`` and ``ci-bench-port`` (``--only lock,design,bench,mutants,coverage``), where it
+adds about two minutes to each. Alone it runs as:
 
 * ``signoff run signoff/ltc_top.toml --only coverage -j 2``
 * ``signoff run signoff/ltc_port.toml --only coverage -j 2``
@@ -445,15 +447,16 @@ The partition's eight copies count as one module at both levels.
 ============  ====================  ==================  =====
 level         lines                 branches            bar
 ============  ====================  ==================  =====
-``ltc_top``   98.6% (1809 of 1835)  96.8% (669 of 691)  90%
-``ltc_port``  99.4% (951 of 957)    97.8% (351 of 359)  90%
+``ltc_top``   98.6% (1843 of 1869)  96.9% (679 of 701)  90%
+``ltc_port``  99.4% (973 of 979)    97.8% (358 of 366)  90%
 ============  ====================  ==================  =====
 
-Both figures come from runs of this round with coverage (``-j 4``), on the merge with its
-three-entry ring, which gives the top 40 more lines and 10 more branches to cover. The
-partition stands as before. Earlier the top stood at 98.0% and 95.8% on the RTL of that time. The registers run now reads and writes an unaligned top address and takes response
-words at random, and every run clears each non-zero ``MERGE_DROPS<i>`` at its end, which
-covers the decoder's alignment check, its stalled response and the merge's count clear.
+Both figures come from the coverage runs above (``-j 2``) on the RTL with the standard STP
+token, LCRC and EDB rules, the watermark set at a discard and the ring kept across a core
+reset, and the bench of this round. The registers run reads and writes an unaligned top
+address and takes response words at random, and every run clears each non-zero
+``MERGE_DROPS<i>`` at its end, which covers the decoder's alignment check, its stalled response
+and the merge's count clear.
 
 ``signoff/ltc_top.toml`` excludes three points, each read from the RTL:
 
@@ -481,8 +484,8 @@ The partition needs no exclusion. These points stay uncovered at one or both lev
 Mutants
 -------
 
-CI runs the mutants check with the bench at both levels (``--only
-lock,design,bench,mutants`` in both bench steps). A mutant sits in one placed copy of the
+CI runs the mutants and coverage checks with the bench at both levels (``--only
+lock,design,bench,mutants,coverage`` in both bench steps). A mutant sits in one placed copy of the
 partition, so a feature that only one port exercises catches a mutant of it one time in
 eight. The runs therefore spread the port features over all ports: the model cases rotate
 over the ports, every port takes framing errors and bursts with analyzer losses in

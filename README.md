@@ -74,7 +74,7 @@ them are estimates.
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
 | records lost within rate | 0 inside the merge envelope | 0 (`registers`, `short_burst`, `three_ports`) | bench runs inside the envelope |
-| coverage | 90% of lines and branches | top 98.6% and 96.8%, partition 99.4% and 97.8% | `signoff run --only coverage`, port-rt-5 |
+| coverage | 90% of lines and branches | top 98.6% and 96.9%, partition 99.4% and 97.8% | `signoff run --only coverage` at commit 017fecb; CI's bench steps run the same check |
 
 The bench passes all twelve runs at both levels. The mutant checks pass: the partition's
 catches 27 of 30 (17 of 20 in control logic), the top's 27 of 30 (15 of 20), with the
@@ -201,7 +201,7 @@ and `rumur` (Debian package) for `make model`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench and mutants at both levels, the merge's unit bench, the partition through global placement, the floorplan check and the early sign-off runs |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage at both levels, the merge's unit bench, the partition through global placement, the floorplan check and the early sign-off runs |
 | `make place` | both levels from RTL through detailed placement |
 | `make ltc_port-handoff` | the partition to GDS and its hand-off views |
 | `make scan-shift`, `make reset-xprop` | the own scan shift and four-state reset simulations |
