@@ -281,7 +281,12 @@ The AXI4 writer is reset by ``mem_rst_n`` alone, and the integration notes requi
 reset to reach the capture memory controller too. On a core reset alone, the writer completes
 every burst whose AW was accepted, with WSTRB all zero on the beats it has no data for, and
 issues no new AW until the core side is released. A core reset alone that abandoned an
-accepted burst would shift every later WLAST in the controller.
+accepted burst would shift every later WLAST in the controller. A core reset also clears the
+decoder's ring restart toggle. The toggle passes a four-stage synchronizer and the capture
+buffer's reset request a two-stage one, so its change always arrives while the writer sees the
+buffer's discard, and the writer takes it without a restart. The discard ends a few cycles
+after the core side's release, sooner than a ring register write can pass the decoder, so a
+core reset alone leaves the ring and ``BURST_COUNT`` as they were.
 
 Partition pipeline
 ------------------
@@ -335,7 +340,11 @@ Framer
 data DWs, counts the STP length to find the LCRC DW, computes the LCRC at 128 bits a cycle (the
 last beat by DW count) and the DLLP CRC, and reports per beat at most one TLP end, two DLLPs
 and one TLP start, in wire order. A framing error sends it to its search state, in which it
-discards data beats until an ordered-set beat.
+discards data beats until an ordered-set beat. A TLP's status comes from its LCRC and the DW
+after it: good with a good LCRC and no EDB, nullified with the inverted LCRC and EDB, bad
+otherwise. When the LCRC is the last DW of a beat, the end is reported with the next beat
+(data, ordered set or sync error), which holds the EDB if there is one, and the LCRC result
+waits in a register until then.
 
 Tracker
 ~~~~~~~
@@ -426,8 +435,9 @@ registers, and the pointer's move is found from them one cycle later. Found in t
 cycle, the move came after the prefix sum, 257 ps short of the period at SS even with ideal
 clocks on the routed top (top-cts-5), the worst path of the top. Nor is the capture buffer's
 discard flag. The buffer also gives the next state of its acknowledge register, and the merge
-registers from it, one cycle early, each port's forced drop, the stale marking of the
-back-references waiting in a port's entries, and the enable of the pad. Read directly, the flag
+registers from it, one cycle early, the stale marking of the back-references waiting in a
+port's entries and the enable of the pad, and takes from it the first cycle of a discard, in
+which each port's drop watermark takes that port's newest numbered arrival. Read directly, the flag
 and its fan-out led the top's setup paths at SS after the SLVT stage of top-cts-7, 89 ps short
 into the lane plan. The flag itself now reaches only the stale marking of arriving records and
 the clear of the open lane. The merge writes only while the capture buffer has room for five

@@ -9,18 +9,28 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_top](runs/ltc_top_routed.png)
 
-The design is not signed off. The picture is the top routed on its new floorplan with the
-registered discard terms after its ECO edits (top-rt-3, every net routed again after the edits
-with no router violation, wires only). The partition is routed to GDS and its whole sign-off
-run gives `SIGNOFF PASS` (port-rt-7, rebuilt from an empty build folder at commit 3a9679a;
-port-rt-6 before it). top-rt-3 now has its final database and GDS, and a whole sign-off run on
-it reported 21 checks before the machine ran out of memory: 18 pass (LVS, the grid, placement,
-power, crossings, the bench, coverage and mutants among them), setup in mode func at SS misses
-by 113.6 ps (467 endpoints) and slew by 33.9 ps on six data pins; its routing check passes and
-its clocks check misses on clock pin slew and core_clk's port register skew (run alone on the
-same layout); DRC, IR and the levels check have not run on it. The last top with a whole
-recorded sign-off run to its verdict (top-vt-1, old floorplan) passes 23 checks and leaves
-timing, clock slew, electrical limits and IR drop open, each listed in `signoff/pending`.
+The design is not signed off. The RTL changed for four faults found at the block's ports (the
+STP token and LCRC as the PCI Express Base Specification gives them, a TLP's status from its
+LCRC and EDB together, the drop watermark at a `mem_rst_n` discard, and the ring across a core
+reset; see the freeze section), and the top's constraints now take the partition's scan split
+from its scan stage. Every layout before port-rt-8 and top-rt-6 holds the earlier RTL. The
+partition on the current RTL is routed to GDS with no router violation, and its whole sign-off
+run gives `SIGNOFF PASS` (port-rt-8). The top on the current RTL (top-rt-6) is being laid out
+again from synthesis and has no routed database, GDS or sign-off run yet; its record gives the
+stage it has reached.
+
+The picture is the top on the earlier RTL, routed on its new floorplan after its ECO edits
+(top-rt-3, wires only). Its whole sign-off run reported 21 checks before the machine ran out of
+memory: 18 pass (LVS, the grid, placement, power, crossings, the bench, coverage and mutants
+among them), setup in mode func at SS misses by 113.6 ps (467 endpoints) and slew by 33.9 ps on
+six data pins. In that run routing, DRC, IR, clocks, sdc, constrained, exceptions, levels,
+goals, faults and record did not report; routing (passes) and clocks (misses on clock pin slew
+and core_clk's port register skew) were then run alone on the same layout. So sdc, constrained,
+exceptions, goals, faults, record, DRC, IR and the levels check have no verdict on any top of
+the new floorplan, and the top's shift-mode hold exceptions came after top-vt-1, the last top
+run in which the constraint checks reported. top-vt-1 (old floorplan) passes 23 checks and
+leaves timing, clock slew, electrical limits and IR drop open, each listed in
+`signoff/pending`.
 
 Since that run, each part of the closure has been built and judged short of a signed-off top:
 
@@ -54,23 +64,23 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +18.3 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute, -113.6 ps (467, the `cfg_in_data` inputs behind hold cells) in its sign-off run with every net's wires annotated | port-rt-7, top-vt-1, top-rt-3 |
-| pclk period | 1000 ps | partition WNS +178.6 ps routed; top +327.9 ps routed | port-rt-6, top-vt-1 |
+| core_clk period | 889 ps | partition WNS +25.6 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute, -113.6 ps (467, the `cfg_in_data` inputs behind hold cells) in its sign-off run with every net's wires annotated | port-rt-8, top-vt-1, top-rt-3 |
+| pclk period | 1000 ps | partition WNS +137.3 ps routed; top +327.9 ps routed | port-rt-8, top-vt-1 |
 | mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); on the new floorplan -209.7 ps on the route's extraction with a hold delay on `axi_wready`, -39.6 ps with the hold repair's setup reserve, +6.5 ps after the ECO on the final stage's extraction (estimates) | top-vt-1, top-rt-2, top-rt-3 |
-| hold at FF | 0 | partition +9.6 ps in mode func, +4.6 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan +2.3 ps after the ECO on the final stage's extraction once every net's wires were annotated (-21.9 ps on three `cfg_in_data` inputs before), and met in both modes at SS and FF in its sign-off run | port-rt-6, port-rt-7, top-vt-1, top-eco-2, top-rt-3 |
-| partition cells | about 24,000 (locked plan 48,000) | 36,547 without buffers and ties | port-rt-5 |
+| hold at FF | 0 | partition +2.6 ps in mode func, +7.2 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan +2.3 ps after the ECO on the final stage's extraction once every net's wires were annotated (-21.9 ps on three `cfg_in_data` inputs before), and met in both modes at SS and FF in its sign-off run | port-rt-8, top-vt-1, top-eco-2, top-rt-3 |
+| partition cells | about 24,000 (locked plan 48,000) | 36,839 without buffers and ties | port-rt-8 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
-| partition utilization | 58% | 57.4% routed | port-rt-6 |
+| partition utilization | 58% | 57.9% routed | port-rt-8 |
 | channels between partitions | at most 10 um | 8.208 um | top-pl-9 |
-| partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 191.8 ps mean, skew 15.9 ps; pclk 131.2 ps mean, skew 17.2 ps | port-rt-5 |
+| partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 196.7 ps mean, skew 22.2 ps; pclk 136.6 ps mean, skew 15.9 ps, at SS | port-rt-8 |
 | gate output arrival | 230 to 270 ps | 461.1 to 683.0 ps routed; 322.4 to 364.5 ps on the placed new trunk, estimate without the wire rule (open) | top-vt-1, top-grt-5 |
 | partition pin arrival | plan 330 to 345 ps | 465.6 to 491.1 ps on the placed new trunk (open) | top-grt-5 |
 | core_clk insertion, block skew | 590 ps, 100 ps | 975.0 ps, 202.1 ps routed; 798.8 ps, 125.3 ps placed on the new trunk and floorplan (open) | top-vt-1, top-grt-5 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
-| SLVT share | at most 35% | 0.0% in the partition, 16.1% at the top, 2.9% over the block, routed | port-rt-5, top-vt-1 |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%; top 11.18% routed, 1.32% VDD and 1.22% VSS with the new grid laid over that database (estimate) | port-rt-5, top-vt-1, top-ir-1 |
-| DRC and LVS | clean | both levels clean; top routed with 0 router violations; on the new floorplan LVS passes and sign-off's routing check passes, DRC not yet run | port-rt-5, top-vt-1, top-rt-3 |
-| scan chains | at most 300 flops | partition 32 chains of 238 to 274; top 40 chains of 252 to 294; all 296 shift through the routed top in simulation (final netlists) | port-rt-5, top-pl-9, top-vt-1 |
+| SLVT share | at most 35% | 0.0% in the partition, 16.1% at the top, 2.9% over the block, routed | port-rt-8, top-vt-1 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.27%; top 11.18% routed, 1.32% VDD and 1.22% VSS with the new grid laid over that database (estimate) | port-rt-8, top-vt-1, top-ir-1 |
+| DRC and LVS | clean | both levels clean; top routed with 0 router violations; on the new floorplan LVS passes and sign-off's routing check passes, DRC not yet run | port-rt-8, top-vt-1, top-rt-3 |
+| scan chains | at most 300 flops | partition 32 chains of 238 to 276; top 40 chains of 252 to 294; all 296 shift through the routed top in simulation (final netlists) | port-rt-8, top-pl-9, top-vt-1 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
 | records lost within rate | 0 inside the merge envelope | 0 (`registers`, `short_burst`, `three_ports`) | bench runs inside the envelope |
@@ -166,8 +176,8 @@ high (57 drops in its peak part, 4 after). The configuration decoder takes `BURS
 clears them in one step and a read could return a mix of old and new bits (the decoder's unit
 bench showed such a read). Run top-cts-6 is the first on both.
 One more followed. The capture buffer also gives the next state of its acknowledge, and the
-merge registers its discard terms from it (each port's forced drop, the stale marking of the
-back-references waiting in its entries, the pad's enable), because the setup classes of run
+merge registers its discard terms from it (the stale marking of the back-references waiting in its
+entries, the pad's enable), because the setup classes of run
 top-cts-7 after its SLVT stage had the discard flag at the head of the top's worst paths
 (`buffer_discard` into `u_merge.plan_partial_q` 89.3 ps short at SS, 230 endpoints). A
 sequential equivalence check of the merge with the capture buffer shows the two versions equal
