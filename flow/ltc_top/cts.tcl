@@ -846,11 +846,16 @@ puts "trunk: $wide_nets nets on the wide rule"
 # repair that sized one up in place overlapped the next cell in its row
 # (DPL-0033 in the ECO's legalization of run top-grt-5). The registers stay
 # free, since the tree builder connects their clock pins and repair buffers
-# their scan pins (RSZ-3006 on a dont_touch SE pin).
+# their scan pins (RSZ-3006 on a dont_touch SE pin). Each inverter's input
+# net is locked as well: a hold buffer there could drive only the locked
+# inverter, and the hold repair then stopped with RSZ-3009 on the path
+# through it into a spine's port_edge register (repair stage of top-rt-6).
+# The repair buffers the inverter's output net instead.
 set fixed_inverters 0
 foreach inst $enable_registers {
   if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
+    [[$inst findITerm A] getNet] setDoNotTouch 1
     incr fixed_inverters
   }
 }
