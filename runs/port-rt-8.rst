@@ -33,8 +33,8 @@ constraint checks among them), the bench failed in all twelve runs, coverage, mu
 power and IR, which need a passing bench, did not report, and ``record`` failed on the moved
 wire length. With the bench of this landing (commit 017fecb),
 ``--only lock,design,bench,coverage,mutants,gatesim,power,ir,record`` passed all nine. The whole
-run with ``--record`` that followed (``-j 3``, 42 minutes beside the top's stages, bench at
-commit 09cc2cf) gives:
+run with ``--record`` that followed (``-j 3``, 42 minutes beside the top's stages, bench as
+at commit 017fecb) gives:
 
 .. code-block:: text
 
