@@ -437,7 +437,8 @@ Coverage
 
 CI measures coverage at each level with the same twelve runs, in the bench steps
 ``ci-bench-top`` and ``ci-bench-port`` (``--only lock,design,bench,mutants,coverage``), where it
-adds about two minutes to each. Alone it runs as:
+adds about three minutes to each (20 minutes for the whole CI run on a clean clone, beside a
+flow run). Alone it runs as:
 
 * ``signoff run signoff/ltc_top.toml --only coverage -j 2``
 * ``signoff run signoff/ltc_port.toml --only coverage -j 2``
