@@ -846,20 +846,48 @@ puts "trunk: $wide_nets nets on the wide rule"
 # repair that sized one up in place overlapped the next cell in its row
 # (DPL-0033 in the ECO's legalization of run top-grt-5). The registers stay
 # free, since the tree builder connects their clock pins and repair buffers
-# their scan pins (RSZ-3006 on a dont_touch SE pin). Each inverter's input
-# net is locked as well: a hold buffer there could drive only the locked
-# inverter, and the hold repair then stopped with RSZ-3009 on the path
-# through it into a spine's port_edge register (repair stage of top-rt-6).
-# The repair buffers the inverter's output net instead.
+# their scan pins (RSZ-3006 on a dont_touch SE pin).
+# A hold buffer on an inverter's input net could drive only the locked
+# inverter, and the hold repair stopped there with RSZ-3009 on the path
+# through it into a spine's port_edge register (top-rt-6). That net is
+# locked too, and its other loads (the next scan input) move behind a buffer
+# of their own, which the hold repair can still delay: with the whole net
+# locked, eight such scan inputs kept 13 ps hold misses at FF.
 set fixed_inverters 0
+set split_loads 0
 foreach inst $enable_registers {
-  if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    [[$inst findITerm A] getNet] setDoNotTouch 1
-    incr fixed_inverters
+  if {![regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+    continue
   }
+  $inst setDoNotTouch 1
+  set net [[$inst findITerm A] getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others]} {
+    set name [$inst getName]_split
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+    set branch [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split_loads [llength $others]
+  }
+  $net setDoNotTouch 1
+  incr fixed_inverters
 }
-puts "enable chains: $fixed_inverters locked inverters dont_touch"
+detailed_placement
+puts "enable chains: $fixed_inverters locked inverters and input nets dont_touch,\
+  $split_loads other loads behind their own buffers"
 
 # NOTCH EDGE
 # The routing keep-out along the notch's west edge (flow/ltc_top/notch.tcl)
