@@ -10,6 +10,10 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-6    ``ltc_top``   global route    -178.1 core_clk;  -21,604 core_clk;   -10.5 FF  0       n/a  repaired RTL;
+                          (repaired RTL,  -17.2 mem_clk     -80 mem_clk         func (8)               9.6% SLVT; enable
+                          enable nets                                                                  QN nets locked
+                          locked)
 port-rt-8   ``ltc_port``  routed, GDS,    +25.6 core_clk;   0                   +2.6 FF   0       0    6,692 um2 cells,
                           sign-off        +137.3 pclk                           func                   57.9%; repaired
                           (repaired                                                                    framer
@@ -129,7 +133,7 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``port-rt-8.rst``, ``top-rt-5.rst``, ``top-rt-4.rst``, ``port-rt-7.rst``, ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+Records: ``top-rt-6.rst``, ``port-rt-8.rst``, ``top-rt-5.rst``, ``top-rt-4.rst``, ``port-rt-7.rst``, ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make

@@ -6,8 +6,8 @@ partition's run (port-rt-8), then ``make THREADS=8 ltc_top-place`` and the later
 commit 9f52af2 for the RTL and at f72ed53 for the constraints, which take the partition's scan
 split from its chain report (27 core_clk and 5 pclk chains at depth 8, as before). Against
 top-rt-5 the merge sets each port's drop watermark to its newest numbered arrival when a
-discard starts (``newest_q``, 136 registers, in place of the forced drop and its two flags a
-port), and the AXI4 writer's restart toggle passes four stages and is taken without a restart
+discard starts (``newest_q``, 136 registers, in place of two flags a port that
+forced drops), and the AXI4 writer's restart toggle passes four stages and is taken without a restart
 during the capture buffer's discard. The floorplan, trunk, grid and stage scripts are those of
 top-rt-5.
 
@@ -58,3 +58,46 @@ depth  core_clk chains         pclk chains             check before    check aft
 At depth 8 the top's constraints written back after reading are the same as before in both
 modes, and the early sign-off run (the CI step) passes sdc, constrained and exceptions. A
 missing or cut chain report stops OpenROAD, sign-off and the floorplan check with an error.
+
+With the input nets of the enable inverters locked (commit 954d80f) the trees were built
+again (1,621 s, the same figures) and the repair stage completed (2,150 s): setup -260.5 ps on
+core_clk (1,542 endpoints) and -122.7 ps on mem_clk at SS, 1,153 hold buffers, hold at FF -13.1
+ps on 8 endpoints. Those eight are the scan inputs that follow the window gates' enable
+registers in their chains (``u_gate_window3.enable`` into ``bank_read_data[314]``'s SI, -13.1
+ps): with the whole QN net locked, the hold repair could not delay them. The setup worst is
+``u_spine0.merge_valid[0]`` into the merge's entry loads, about 1,117 ps of data path with
+seven placement buffers, launched from the spine's free line behind its eleven hold buffers
+(top-rt-5 read -176.3 ps after its repair stage).
+
+The locked-net variant went on to global route at 8 threads. The SLVT stage (530 s, placement
+estimate) reads -138.3 ps on core_clk (196 endpoints), the merge's entry loads from
+``u_spine0.merge_valid[1]`` again the worst (about 940 ps of data path with four buffers on one
+long net), and +7.2 ps on mem_clk, 9.6% SLVT; top-rt-5 read -47.4 ps (50) there. The shift
+steps took 157 s and 146 s and leave the same eight scan inputs -13.1 ps short of hold at FF in
+mode shift. Global route (3,129 s) ends with no overflow (3,232,984 um), against top-rt-5's:
+
+==================  ==========================  ==========================
+check               top-rt-5 (global route)     top-rt-6 (global route)
+==================  ==========================  ==========================
+setup at SS         -178.1 ps (905)             -178.1 ps (637)
+core_clk            total -31,425 ps            total -21,604 ps
+setup at SS         -21.5 ps (11)               -17.2 ps (9)
+mem_clk             total -77 ps                total -80 ps
+hold at SS          -2.0 ps (4)                 -4.9 ps (1)
+hold at FF          -11.0 ps (3)                -10.5 ps (8)
+==================  ==========================  ==========================
+
+The worst paths there are the window read data into ports 6 and 7's spine
+(``bank_read_data[67]`` to ``u_spine6.win_read_data[3]``, -178.1 ps) and the merge's lane selects
+into the crossing SRAM of slice 5 (``u_merge.even_select_q[14]``, -171.7 ps), the classes of
+top-rt-5; the merge's entry loads no longer lead once the global route stage's repair has run.
+The hold misses at FF are the eight scan inputs above. This variant is not routed: its flow
+is superseded.
+
+The tree stage now keeps the inverter's input net locked but moves its other loads behind a
+buffer of their own (commit 2959bb3, 17 inverters, 17 scan inputs moved). That variant ran
+from the trees in a copy of this build folder: trees 1,669 s, repair 2,304 s at 6 threads,
+setup the same as above (-260.5 ps on core_clk, -122.7 ps on mem_clk at SS) and hold met at
+both corners with 1,158 hold buffers (+10.0 ps at FF, +10.6 ps at SS; top-rt-5: +10.0 ps at
+FF), so the hold repair now delays the scan inputs behind the new buffers. It is the flow of
+this landing; its SLVT, shift and later stages have not run to a result.

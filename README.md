@@ -15,9 +15,14 @@ LCRC and EDB together, the drop watermark at a `mem_rst_n` discard, and the ring
 reset; see the freeze section), and the top's constraints now take the partition's scan split
 from its scan stage. Every layout before port-rt-8 and top-rt-6 holds the earlier RTL. The
 partition on the current RTL is routed to GDS with no router violation, and its whole sign-off
-run gives `SIGNOFF PASS` (port-rt-8). The top on the current RTL (top-rt-6) is being laid out
-again from synthesis and has no routed database, GDS or sign-off run yet; its record gives the
-stage it has reached.
+run gives `SIGNOFF PASS` (port-rt-8). The top on the current RTL (top-rt-6) is laid out from
+synthesis through global route, with no overflow and -178.1 ps of setup at SS on the estimate
+(window read data into ports 6 and 7's spine, the merge's lane selects), as top-rt-5 on the
+earlier RTL. It has no detailed route, GDS or sign-off run yet. Its repair stage had stopped with
+RSZ-3009 on a hold buffer that could drive only a locked enable inverter; the tree stage now
+locks that inverter's input net and moves its other load (the next scan input) behind a buffer
+of its own, and with it the repair stage meets hold at SS and FF (top-rt-6 record), so the next
+top run starts from the trees.
 
 The picture is the top on the earlier RTL, routed on its new floorplan after its ECO edits
 (top-rt-3, wires only). Its whole sign-off run reported 21 checks before the machine ran out of
