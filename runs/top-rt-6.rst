@@ -100,4 +100,7 @@ from the trees in a copy of this build folder: trees 1,669 s, repair 2,304 s at 
 setup the same as above (-260.5 ps on core_clk, -122.7 ps on mem_clk at SS) and hold met at
 both corners with 1,158 hold buffers (+10.0 ps at FF, +10.6 ps at SS; top-rt-5: +10.0 ps at
 FF), so the hold repair now delays the scan inputs behind the new buffers. It is the flow of
-this landing; its SLVT, shift and later stages have not run to a result.
+this landing. Its SLVT stage (686 s at 4 threads) reads -138.3 ps on core_clk (196) and +7.2 ps
+on mem_clk, as the other variant, with hold +10.0 ps at FF, and its shift steps (189 s and
+175 s) meet hold in mode shift at FF (+9.7 ps on scan_core). Its global route and later stages
+have not run.
