@@ -104,3 +104,40 @@ this landing. Its SLVT stage (686 s at 4 threads) reads -138.3 ps on core_clk (1
 on mem_clk, as the other variant, with hold +10.0 ps at FF, and its shift steps (189 s and
 175 s) meet hold in mode shift at FF (+9.7 ps on scan_core). Its global route and later stages
 have not run.
+
+Global route of the current flow
+--------------------------------
+
+In the same copy of the build folder, ``make THREADS=8 ltc_top-grt`` at commit 2959bb3 (the
+later commits change documents and run records only), beside a sign-off run of the netlist
+checks and two read-only sessions of one thread. The global route stage took 2,840 s and ends with no overflow
+(3,232,043 um):
+
+==================  ==========================  ==========================
+check               locked-net variant          current flow
+==================  ==========================  ==========================
+setup at SS         -178.1 ps (637)             -202.2 ps (632)
+core_clk            total -21,604 ps            total -25,821 ps
+setup at SS         -17.2 ps (9)                -20.1 ps (13)
+mem_clk             total -80 ps                total -115 ps
+hold at SS          -4.9 ps (1)                 met (+13.7 ps)
+hold at FF          -10.5 ps (8)                met (+1.0 ps)
+==================  ==========================  ==========================
+
+The worst setup paths are again the window read data into ports 6 and 7's spine
+(``bank_read_data[21]`` to ``u_spine7.win_read_data[21]``, -202.2 ps), the merge's drop numbers
+into port 7's spine (-176.3 ps) and the merge's lane selects into slice 5's crossing SRAM
+(-171.2 ps); mem_clk's worst is the writer's ``offset_q[12]`` into ``offset_q[1]`` (-20.1 ps).
+These are estimates of the global route, with typical-only SRAM views.
+
+The merge's entry loads that led after the SLVT stage were looked at on that stage's database
+(a read-only session): the path from ``u_spine0.merge_valid[1]`` into ``u_merge.hold_q[0]``
+passes seven logic cells that the placer spread between y = 230 and 420 um and out to x = 14
+um (an AND2 there drives loads near port 0's spine), and its buffers carry the signal back and
+forth between them. Whether ``newest_q`` moved the merge's cells this way was not compared with
+top-rt-5's placement. The global route stage's repair leaves that class off its worst paths.
+
+The sign-off run of the netlist checks on this synthesis (``--only
+lock,size,structure,design,equiv,crossings,rtl,gatesim -j 4``, its own ``--out``) passed lock,
+size and design and 12 of gatesim's 13 items; structure, rtl, crossings, equiv and gatesim's
+last item need the final database and stopped on its absence, so they have no verdict here.
