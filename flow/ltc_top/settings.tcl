@@ -257,9 +257,12 @@ set eco_marker_window 20.0
 # Routes started again after a pin loses its access point (DRT-1231)
 set eco_access_retries 5
 # Where the incremental route ends with violations left (1), or in every
-# case (2), every signal net is routed again from its guides (about 90
-# minutes at the top); 0 keeps the incremental route alone
-set eco_reroute_all 1
+# case (2), every signal net is routed again from its guides (about 75
+# minutes at the top); 0 keeps the incremental route alone. On top-rt-3 the
+# incremental route stopped three times on DRT-1231 and ended its rounds
+# with 5,960 violations among the merge's cells, and the whole route after
+# it ran clean twice, so the whole route runs in every case.
+set eco_reroute_all 2
 # Routes again of the nets at router markers on the notch's west edge. On
 # top-rt-3 each of three (two alone, one beside an obstruction on the
 # marker's track, 35 minutes beside other runs) brought the same markers
