@@ -141,3 +141,35 @@ The sign-off run of the netlist checks on this synthesis (``--only
 lock,size,structure,design,equiv,crossings,rtl,gatesim -j 4``, its own ``--out``) passed lock,
 size and design and 12 of gatesim's 13 items; structure, rtl, crossings, equiv and gatesim's
 last item need the final database and stopped on its absence, so they have no verdict here.
+
+Detailed route
+--------------
+
+``make THREADS=8 ltc_top-gds`` followed in the same build folder, alone on the machine. The
+detailed route took 6,980 s (51,552 violations after its first round, 14,365 after the second,
+2 from the sixth round to its last, the 64th), 3,057,533 um of wire. The two left are M4
+spacing to the notch's obstruction on one AXI W net (``axi_wdata[380]``'s, whose M6 pin lies
+on the notch's west inner edge at x 271.1 um): the router ran it north along the edge on M5 at
+x 271.212 um and ended two M4 stubs against the edge, at y 332.2 and 356.6 um. The detailed
+route stage writes its database with violations left; the ECO stage's route lays every net
+again and must end clean. The antenna stage (132 s) found none. On the stage's own extraction,
+against top-rt-5's detailed route:
+
+==================  ==========================  ==========================
+check               top-rt-5 (detailed route)   top-rt-6 (detailed route)
+==================  ==========================  ==========================
+setup at SS         -209.4 ps (1,182)           -210.5 ps (910)
+core_clk            total -45,122 ps            total -42,124 ps
+setup at SS         -37.2 ps (11)               -32.6 ps (13)
+mem_clk             total -235 ps               total -256 ps
+setup at FF         met                         met (+102.9 ps)
+hold at SS          -25.1 ps (11)               met (+10.7 ps)
+hold at FF          -34.2 ps (88)               -11.8 ps (33)
+==================  ==========================  ==========================
+
+The worst setup paths: window read data into port 6's spine (``bank_read_data[67]`` to
+``u_spine6.win_read_data[3]``, -210.5 ps), the merge's lane selects into slice 5's crossing SRAM
+(-195.6 ps) and, new among the worst, the bus request of port 7 into its spine's
+``reg_req`` (-179.9 ps); mem_clk's worst is the writer's ``offset_q[12]`` into ``offset_q[1]``
+(-32.6 ps, estimate). The hold misses at FF run from configuration and reset registers into
+the merge (``merge_drop_count[118]``, -11.8 ps; ``entry_q`` and ``newest_q``, -8.4 to -8.2 ps).
