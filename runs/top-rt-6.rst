@@ -173,3 +173,19 @@ The worst setup paths: window read data into port 6's spine (``bank_read_data[67
 ``reg_req`` (-179.9 ps); mem_clk's worst is the writer's ``offset_q[12]`` into ``offset_q[1]``
 (-32.6 ps, estimate). The hold misses at FF run from configuration and reset registers into
 the merge (``merge_drop_count[118]``, -11.8 ps; ``entry_q`` and ``newest_q``, -8.4 to -8.2 ps).
+
+ECO
+---
+
+The ECO stage followed in the same make, at commit 864a46e, which routes every net again after
+the edits instead of trying the incremental route first (``eco_reroute_all`` 2; top-rt-3's
+incremental route had ended with 5,960 violations in the merge). The func step (689 s) swapped
+3,132 cells to SLVT in eight rounds (11,243 of 83,279 cells, 13.5%), setup at SS from -210.5 to
+-152.3 ps on the timer's estimate, sizing to -150.9 ps (total -17,928 ps), and hold at every
+corner from -11.8 to +10.0 ps (250 cells added and 44 resized, 569 nets touched; the incremental
+global route with no overflow). The worst endpoints left are the merge's entry loads
+(``u_merge.hold_q[9]``, -150.9 ps; ``load_second_q``, ``load_first_q``), then port 4's bank read
+enable (-146.9 ps), port 7's drop number and ``reg_req`` (-134.1 and -133.8 ps). The shift steps
+(183 s and 189 s) added 9 hold cells at FF, from -14.6 to +9.3 ps in mode shift. The route step
+took every wire off 90,496 signal nets, with the AXI W net of the two markers among those at the
+notch's edge.
