@@ -10,6 +10,10 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-6    ``ltc_top``   detailed route  -210.5 core_clk;  -42,124 core_clk;   -11.8 FF  0       2    repaired RTL;
+                          (enable loads   -32.6 mem_clk     -256 mem_clk        func                   9.6% SLVT; enable
+                          behind own                                            (33)                   loads behind own
+                          buffers)                                                                     buffers
 top-rt-6    ``ltc_top``   global route    -178.1 core_clk;  -21,604 core_clk;   -10.5 FF  0       n/a  repaired RTL;
                           (repaired RTL,  -17.2 mem_clk     -80 mem_clk         func (8)               9.6% SLVT; enable
                           enable nets                                                                  QN nets locked

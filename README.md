@@ -16,13 +16,17 @@ reset; see the freeze section), and the top's constraints now take the partition
 from its scan stage. Every layout before port-rt-8 and top-rt-6 holds the earlier RTL. The
 partition on the current RTL is routed to GDS with no router violation, and its whole sign-off
 run gives `SIGNOFF PASS` (port-rt-8). The top on the current RTL (top-rt-6) is laid out from
-synthesis through global route, with no overflow and -178.1 ps of setup at SS on the estimate
-(window read data into ports 6 and 7's spine, the merge's lane selects), as top-rt-5 on the
-earlier RTL. It has no detailed route, GDS or sign-off run yet. Its repair stage had stopped with
-RSZ-3009 on a hold buffer that could drive only a locked enable inverter; the tree stage now
-locks that inverter's input net and moves its other load (the next scan input) behind a buffer
-of its own, and with it the repair stage meets hold at SS and FF (top-rt-6 record), so the next
-top run starts from the trees.
+synthesis through detailed route and the ECO's edits. Its global route ends with no overflow
+(-202.2 ps of setup at SS on the estimate), and its detailed route with two spacing markers
+against the notch's edge on one AXI W net and -210.5 ps of setup at SS (910 endpoints) and
+-11.8 ps of hold at FF (33) on its own extraction, the window read data into port 6's spine the
+worst, as top-rt-5 on the earlier RTL. The ECO's SLVT swap and sizing take setup to -150.9 ps
+on the timer's estimate, the merge's entry loads now the worst, and meet hold in both modes at
+FF; its route of every net again (the markers' net among them) had not ended when this was
+written. The top on the current RTL has no final database, GDS or sign-off run yet (top-rt-6
+record). The tree stage now locks each enable inverter's input net and moves its other load
+(the next scan input) behind a buffer of its own, after the repair stage had stopped with
+RSZ-3009 on a hold buffer that could drive only a locked inverter.
 
 The picture is the top on the earlier RTL, routed on its new floorplan after its ECO edits
 (top-rt-3, wires only). Its whole sign-off run reported 21 checks before the machine ran out of
@@ -56,8 +60,9 @@ Since that run, each part of the closure has been built and judged short of a si
   four-state scan shift run as its proof, and the shift stage no longer delays a crossing.
 - A new power grid reads 1.32% and 1.22% of drop on the top's rails in the ir check on the
   last routed database (top-ir-1, estimate), against 10.0% and 11.18%.
-- The ECO stage on the routed top is in the chain and its incremental route completes
-  (top-eco-2).
+- The ECO stage on the routed top is in the chain. After its edits it routes every signal net
+  again from its guides, which ended clean on top-rt-3, where the incremental route had left
+  5,960 violations in the merge (top-eco-2, top-rt-3).
 - The merge holds three records a port, and every bench run inside the specification's
   envelope reads 0 records lost.
 
@@ -69,10 +74,10 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +25.6 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute, -113.6 ps (467, the `cfg_in_data` inputs behind hold cells) in its sign-off run with every net's wires annotated | port-rt-8, top-vt-1, top-rt-3 |
+| core_clk period | 889 ps | partition WNS +25.6 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute, -113.6 ps (467, the `cfg_in_data` inputs behind hold cells) in its sign-off run with every net's wires annotated; on the current RTL -210.5 ps (910) on the detailed route's extraction and -150.9 ps on the ECO's estimate after its SLVT swap and sizing | port-rt-8, top-vt-1, top-rt-3, top-rt-6 |
 | pclk period | 1000 ps | partition WNS +137.3 ps routed; top +327.9 ps routed | port-rt-8, top-vt-1 |
-| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); on the new floorplan -209.7 ps on the route's extraction with a hold delay on `axi_wready`, -39.6 ps with the hold repair's setup reserve, +6.5 ps after the ECO on the final stage's extraction (estimates) | top-vt-1, top-rt-2, top-rt-3 |
-| hold at FF | 0 | partition +2.6 ps in mode func, +7.2 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan +2.3 ps after the ECO on the final stage's extraction once every net's wires were annotated (-21.9 ps on three `cfg_in_data` inputs before), and met in both modes at SS and FF in its sign-off run | port-rt-8, top-vt-1, top-eco-2, top-rt-3 |
+| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); on the new floorplan -209.7 ps on the route's extraction with a hold delay on `axi_wready`, -39.6 ps with the hold repair's setup reserve, +6.5 ps after the ECO on the final stage's extraction (estimates); on the current RTL -32.6 ps on the detailed route's extraction (estimate) | top-vt-1, top-rt-2, top-rt-3, top-rt-6 |
+| hold at FF | 0 | partition +2.6 ps in mode func, +7.2 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan +2.3 ps after the ECO on the final stage's extraction once every net's wires were annotated (-21.9 ps on three `cfg_in_data` inputs before), and met in both modes at SS and FF in its sign-off run; on the current RTL -11.8 ps (33) on the detailed route's extraction, +10.0 ps in mode func and +9.3 ps in mode shift on the ECO's estimate | port-rt-8, top-vt-1, top-eco-2, top-rt-3, top-rt-6 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,839 without buffers and ties | port-rt-8 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
 | partition utilization | 58% | 57.9% routed | port-rt-8 |
@@ -119,7 +124,9 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   FF and +61 to +93 ps of setup at SS with no delay cell, and none gets one through its
   detailed route. top-rt-5's detailed route ends with 0 violations and reads -209.4 ps of setup at SS
   (window read data into ports 6 and 7) and -34.2 ps of hold at FF on its own extraction, no
-  configuration input among the stage's reported worst paths; its ECO, final stage and sign-off run are next.
+  configuration input among the stage's reported worst paths. It was not taken further: top-rt-6,
+  on the current RTL, follows it, and its detailed route reads -210.5 ps and -11.8 ps there,
+  again with no configuration input among the worst.
 - Names: the port buffers and nets named after bus ports kept their brackets unescaped in the
   middle of the name, so sign-off's timer found no parasitics for them (at least 414 nets, the
   configuration inputs' among them, timed without wires); the tree stage and the ECO now
