@@ -147,7 +147,7 @@ Detailed route
 
 ``make THREADS=8 ltc_top-gds`` followed in the same build folder, alone on the machine. The
 detailed route took 6,980 s (51,552 violations after its first round, 14,365 after the second,
-2 from the sixth round to its last, the 64th), 3,057,533 um of wire. The two left are M4
+2 from the sixth round to its last), 3,057,533 um of wire. The two left are M4
 spacing to the notch's obstruction on one AXI W net (``axi_wdata[380]``'s, whose M6 pin lies
 on the notch's west inner edge at x 271.1 um): the router ran it north along the edge on M5 at
 x 271.212 um and ended two M4 stubs against the edge, at y 332.2 and 356.6 um. The detailed
@@ -188,4 +188,20 @@ global route with no overflow). The worst endpoints left are the merge's entry l
 enable (-146.9 ps), port 7's drop number and ``reg_req`` (-134.1 and -133.8 ps). The shift steps
 (183 s and 189 s) added 9 hold cells at FF, from -14.6 to +9.3 ps in mode shift. The route step
 took every wire off 90,496 signal nets, with the AXI W net of the two markers among those at the
-notch's edge.
+notch's edge, and routed them again, beside a CI run (23 minutes) in its first round.
+The whole route ran its rounds (51,872 violations after the first, 14,383 after the second) and
+ended with the same two markers as the detailed route stage, at the same points: M4 spacing to
+the L outline at x 271.235 to 271.296 um, y 332.2 and 356.6 um, on the net of
+``axi_wdata[380]``. The step therefore stopped without writing ``9_eco.odb`` and kept its
+database as ``9_eco.unfinished.odb`` (about two hours from the edits to the end of the route,
+01:49 UTC); make stopped there, and the final stage, GDS and sign-off run did not start.
+
+Cause, as far as read: the notch edge's keep-out (``flow/ltc_top/notch.tcl``) stands from 1 um
+above the notch's corner to 1 um below the lowest pin on the edge, so that the pins above stay
+reachable. ``axi_wdata[380]``'s M6 pin (x 271.056 to 271.296 um, y 324.48 um) is that lowest
+pin, and both markers lie above it, between the edge's pins, where no strip stands. The router
+takes the M5 track at x 271.212 um along the edge and lands two M4 stubs on it whose ends come
+within 61 nm of the outline. The same guides gave the same wires in both routes, so routing
+again alone will not clear them; a keep-out between the edge's pins on M4 (and M2, where
+top-rt-1 and top-grt-5 had the same markers below the pins) is the next change, in the ECO
+step so that the trees and routes already made stand. Not yet run.

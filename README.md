@@ -22,9 +22,10 @@ against the notch's edge on one AXI W net and -210.5 ps of setup at SS (910 endp
 -11.8 ps of hold at FF (33) on its own extraction, the window read data into port 6's spine the
 worst, as top-rt-5 on the earlier RTL. The ECO's SLVT swap and sizing take setup to -150.9 ps
 on the timer's estimate, the merge's entry loads now the worst, and meet hold in both modes at
-FF; its route of every net again (the markers' net among them) had not ended when this was
-written. The top on the current RTL has no final database, GDS or sign-off run yet (top-rt-6
-record). The tree stage now locks each enable inverter's input net and moves its other load
+FF. Its route of every net again ended with the same two markers, so the ECO stage stopped
+and kept its database unfinished: the notch edge's keep-out stands only below the edge's lowest
+pin, and the markers lie above it, between pins. The top on the current RTL has no final
+database, GDS or sign-off run yet (top-rt-6 record). The tree stage now locks each enable inverter's input net and moves its other load
 (the next scan input) behind a buffer of its own, after the repair stage had stopped with
 RSZ-3009 on a hold buffer that could drive only a locked inverter.
 
