@@ -143,6 +143,54 @@ proc port_wire_touches_pin {bterm} {
   return 0
 }
 
+# NOTCH EDGE STRIP
+# notch.tcl's keep-out stands only below the lowest pin on the notch's west
+# edge. Above it, top-rt-6's detailed route and its ECO's whole route each
+# ended with the same two Metal Spacing markers on M4 against the outline,
+# at x 271.235 to 271.296 um and y 332.2 and 356.6 um, on the net of
+# axi_wdata[380]: the router ran that net on M5 along the track 84 nm inside
+# the edge, between the edge's M6 pins, and landed its V4 vias on M4 there.
+# This strip, notch_keepout um wide, stands along the whole edge, from
+# notch_keepout_clearance um above the notch's inner corner to as far below
+# the die's top, on each layer given. The edge's pins must lie on other
+# layers. Returns the number of obstructions made.
+proc notch_edge_strip {layers} {
+  set outline [die_outline]
+  if {[dict get $outline notch_x] eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set notch_x [expr {round([dict get $outline notch_x] * $units)}]
+  set notch_y [expr {round([dict get $outline notch_y] * $units)}]
+  set top [expr {round([dict get $outline height] * $units)}]
+  set x0 [expr {$notch_x - round($::notch_keepout * $units)}]
+  set y0 [expr {$notch_y + round($::notch_keepout_clearance * $units)}]
+  set y1 [expr {$top - round($::notch_keepout_clearance * $units)}]
+  set made 0
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      error "notch edge strip: no routing layer $name"
+    }
+    foreach bterm [$block getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[$box getTechLayer] eq $layer && [$box xMax] > $x0 && [$box xMin] < $notch_x
+              && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            error "notch edge strip: the pin of [$bterm getName] on $name lies in the strip"
+          }
+        }
+      }
+    }
+    odb::dbObstruction_create $block $layer $x0 $y0 $notch_x $y1
+    incr made
+  }
+  puts [format "notch edge strip: %d obstructions %.3f um wide from y %.3f to %.3f um on %s" $made \
+    $::notch_keepout [expr {$y0 / double($units)}] [expr {$y1 / double($units)}] $layers]
+  return $made
+}
+
 if {$step eq "route"} {
   # ==========================================================================
   # ROUTE
@@ -318,7 +366,22 @@ if {$step eq "route"} {
       set violations [route_with_retries $block $drc_report]
       puts "eco route: $violations router violations at the end of the whole route"
     }
-    if {$violations > 0} {
+  } else {
+    # The failed route's own report holds the violations that it left.
+    if {![file exists $drc_report]} {
+      error "eco route: no report $drc_report of the route to resume from"
+    }
+    set file [open $drc_report]
+    set violations [regexp -all {violation type:} [read $file]]
+    close $file
+  }
+  # Violations may stay for the notch round below only where all of them
+  # lie at the notch's west edge.
+  if {$violations > 0} {
+    notch_marker_nets $out/reports/9_eco.notch_markers_route.rpt
+    set at_notch [[$block findMarkerCategory notch_check] getMarkerCount]
+    puts "eco route: $violations router violations left, $at_notch router markers at the notch's west edge"
+    if {$at_notch < $violations || $eco_notch_rounds == 0} {
       route_failed "eco route: $violations router violations left (report $drc_report)"
     }
   }
@@ -363,7 +426,13 @@ if {$step eq "route"} {
   # net at a marker there loses its wires and is routed again up to
   # eco_notch_rounds times; markers still left are reported
   # (9_eco.notch_markers_after.rpt) for sign-off's routing check to judge.
+  # Before the first round, the keep-out along the whole edge
+  # (notch_edge_strip) stands on the layers of eco_notch_layers, and the nets
+  # whose wires break it are at markers too.
   for {set round 0} {1} {incr round} {
+    if {$round == 0 && $eco_notch_rounds > 0} {
+      notch_edge_strip $eco_notch_layers
+    }
     set report $out/reports/9_eco.notch_markers_after.rpt
     set notch_nets [notch_marker_nets $report]
     if {![llength $notch_nets]} {
@@ -371,6 +440,9 @@ if {$step eq "route"} {
     }
     set names [lmap net $notch_nets {$net getName}]
     if {$round >= $eco_notch_rounds} {
+      if {$violations > 0} {
+        route_failed "eco route: $violations router violations left after $round notch rounds"
+      }
       puts "eco route: router markers left at the notch's west edge on $names, see $report"
       break
     }
