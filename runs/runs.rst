@@ -10,6 +10,9 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-6    ``ltc_top``   ECO, notch      -281.3 core_clk;  -49,962 core_clk;   +3.0 FF   0       0    13.2% SLVT; reset
+                          strip, final,   -10.5 mem_clk     -10.5 mem_clk       func                   tree behind the
+                          GDS, sign-off                                                                ECO's hold cells
 top-rt-6    ``ltc_top``   detailed route  -210.5 core_clk;  -42,124 core_clk;   -11.8 FF  0       2    repaired RTL;
                           (enable loads   -32.6 mem_clk     -256 mem_clk        func                   9.6% SLVT; enable
                           behind own                                            (33)                   loads behind own

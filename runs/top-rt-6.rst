@@ -203,5 +203,73 @@ pin, and both markers lie above it, between the edge's pins, where no strip stan
 takes the M5 track at x 271.212 um along the edge and lands two M4 stubs on it whose ends come
 within 61 nm of the outline. The same guides gave the same wires in both routes, so routing
 again alone will not clear them; a keep-out between the edge's pins on M4 (and M2, where
-top-rt-1 and top-grt-5 had the same markers below the pins) is the next change, in the ECO
-step so that the trees and routes already made stand. Not yet run.
+top-rt-1 and top-grt-5 had the same markers below the pins) was the next change, in the ECO
+step so that the trees and routes already made stand (below).
+
+ECO route with the notch edge strip
+-----------------------------------
+
+At commit 5215e98 the route step lets router violations through to the notch rounds when all
+of them lie at the notch's west edge, then lays an obstruction 0.2 um wide along the whole edge
+(y 217.000 to 431.000 um) on M2 and M4 (``eco_notch_layers``; the edge's pins are on M6) and
+routes again the nets at the router checker's markers there, which must end with no violation
+(``eco_notch_rounds`` 1). The strip comes after the whole route, which is therefore the same in
+a full run of the stage as in this one. The route step was resumed by hand from the kept
+database (``ECO_ROUTE_RESUME=1``, 8 threads, 02:47 to 03:42 UTC, alone on the machine); the
+func and shift steps were not run again, and a full run of the ECO stage at this commit has not
+been made. The stage's database was then taken as built (``make ADOPT=1``).
+
+The failed route's report held 2 violations and the checker 2 markers at the edge, on one net.
+With the strip laid, the checker found the same net and no other. Its wires were taken off; the
+router stopped once on DRT-1231 (``u_spine4.reg_wdata[21]``'s SE pin), whose net lost its wires
+too, and the route then went 31, 2, 2 and 0 violations in four rounds (36 minutes). The checker
+found no marker at the edge afterwards, the step placed 3,759,170 fill cells and wrote
+``9_eco.odb``.
+
+Final stage and GDS
+-------------------
+
+``make THREADS=8 ADOPT=1 ltc_top-gds``: the final stage 469 s, the stream 80 s. On the final
+stage's own extraction, against the detailed route's and the ECO's estimate:
+
+==================  ======================  =======================  ==========================
+check               detailed route          ECO func step estimate   final (after ECO route)
+==================  ======================  =======================  ==========================
+setup at SS         -210.5 ps (910)         -150.9 ps                -281.3 ps (798 of 28,543)
+core_clk            total -42,124 ps        total -22,149 ps         total -49,962 ps
+setup at SS         -32.6 ps (13)           n/a                      -10.5 ps (1)
+mem_clk
+setup at FF         met (+102.9 ps)         n/a                      met (+99.0 ps)
+hold at SS          met (+10.7 ps)          met                      met (+10.5 ps)
+hold at FF          -11.8 ps (33)           met (+10.0 ps)           met (+3.0 ps core_clk,
+                                                                     +9.7 ps mem_clk)
+==================  ======================  =======================  ==========================
+
+Cells: 13,039 scan flops, 151 flops, 33,662 buffers, 12,073 inverters and 24,596 other logic
+cells; 11,199 in SLVT (13.2% of the cells without taps and fill). core_clk's arrival at the
+registers from the clock pin spreads from 437.3 to 756.8 ps at SS (319.5 ps).
+
+The five worst setup paths now start at the core reset synchronizer's output
+(``u_core_reset_sync.rst_n_out``) and end on spine registers with a synchronous reset:
+``u_spine4.bank_read_enable[0]`` -281.3 ps, ``u_spine7.reg_req`` -269.7, ``u_spine7.bus_ack``
+-256.7, ``u_spine7.reg_port_enable`` -250.2 and ``u_spine3.bank_read_enable[0]`` -234.3 ps. The
+worst passes, in order from the synchronizer, an HB4xp67 (``hold84778``, 167 ps at SS), the
+reset tree's INVx11, and two BUFx2 (``hold84525``, 104 ps, and ``hold82919``, 84 ps). A probe
+of the stage databases shows where they came from: ``hold82919`` stood in the antenna stage's
+database; ``hold84525`` came with the func step's hold repair (4 hold buffers, setup total from
+-17,928 to -22,149 ps on the estimate, the first hold endpoint ``u_merge.newest_q[107]``); and
+``hold84778`` came with the FF shift step, on the synchronizer's QN net ahead of the reset
+tree's inverter, which had been that net's only load, so that it delays the whole synchronous reset tree (that step's hold
+repair in mode shift at FF started from ``u_merge.newest_q[106]``'s D pin at -14.6 ps and added
+9 cells; which endpoint this one served was not traced). The shift steps leave
+out a hold endpoint whose own setup slack in mode func cannot pay for its repair, but they do not
+see the setup of the other paths through a cell that the repair puts on a shared net. mem_clk's
+one miss is ``axi_wready`` into ``u_axi_writer.w_data_n_q[287]`` (-10.5 ps, estimate).
+
+Trunk and enable report on the final database (``make ltc_top-trunk TRUNK_STAGE=6_final``,
+extracted, SS): the regional gates' outputs at a mean of 291.5 to 363.6 ps against 230 to 270
+ps, the partitions' core_clk pins 437.3 to 487.5 ps against 330 to 345 ps, insertion 811.6 ps
+against at most 590, skew over the block 152.9 ps against at most 100 and within a partition
+33.2 ps (at most 80). The free line's 3,048 sinks spread 129.7 ps, the merge gate's 4,525 sinks
+48.7 ps. Partition utilization (57.9% with taps, channels 8.208 um) and the SLVT share (port
+0.0%, top 13.2%, block 2.6%) pass on the final databases.
