@@ -25,6 +25,54 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$c
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
 
+  # The abstract's obstructions cover what the block holds when it is
+  # written: at placement its rows, while its router later lays pin wires
+  # beside them (port-rt-8's M2 to M5 from x 0.108 um, west of its rows at
+  # 0.576 um). A top laid out against the early views put its own grid and
+  # wires there (top-rt-6: shorts in sign-off's LVS). Every routing layer's
+  # obstruction therefore covers the whole bounding box, cut back to an L
+  # outline below.
+  set routing {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend routing [$layer getName]
+    }
+  }
+  set outline [die_outline]
+  set file [open $views/$top.lef]
+  set text [read $file]
+  close $file
+  set lines {}
+  set section ""
+  set layer ""
+  set widened 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section OBS
+    } elseif {$section eq "OBS" && [regexp {^\s*END\s*$} $line]} {
+      set section ""
+    } elseif {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set done 0
+    } elseif {$section eq "OBS" && [lsearch -exact $routing $layer] >= 0
+              && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      if {!$done} {
+        lappend lines [format {%sRECT  0 0 %.3f %.3f ;} $indent [dict get $outline width] \
+                         [dict get $outline height]]
+        set done 1
+        incr widened
+      }
+      continue
+    }
+    lappend lines $line
+  }
+  if {$widened == 0} {
+    error "abstract: no routing layer obstruction to widen"
+  }
+  set file [open $views/$top.lef w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts "abstract: $widened routing layer obstructions cover the whole outline"
+
   # The abstract's obstructions fill the bounding box on every layer, the
   # notch of an L outline included. They are cut back to the L, so that the
   # chip can place and route the capture memory controller in the notch.

@@ -273,3 +273,31 @@ against at most 590, skew over the block 152.9 ps against at most 100 and within
 33.2 ps (at most 80). The free line's 3,048 sinks spread 129.7 ps, the merge gate's 4,525 sinks
 48.7 ps. Partition utilization (57.9% with taps, channels 8.208 um) and the SLVT share (port
 0.0%, top 13.2%, block 2.6%) pass on the final databases.
+
+LVS shorts: the partition's early abstract
+------------------------------------------
+
+The whole sign-off run's ``lvs`` check found 2 shorts in the GDS: VDD to VSS to ``net79563`` to
+``net79633`` (the check names the first four of the joined nets; these two are the top's nets on
+``u_port0`` and ``u_port7`` ``pcs_data[59]``), and ``net79985`` (``u_port1`` ``pcs_data[28]``) to
+``pcs1_block_pin_net76404`` (``u_port1`` ``pcs_block``). The router had reported none. Read in the
+final DEF and in both GDS files with KLayout:
+
+- The top lays out against the partition's early abstract (``build/ltc_port/ltc_port.lef``,
+  written from its placement), whose obstructions on M1 to M6 run from x 0.576 to 92.25 um, the
+  partition's rows. The routed partition's own abstract (hand-off) has them from x 0.103 um: its
+  router lays pin wires west of its rows. ``pcs_data[28]``'s wire runs on M2 at y 0.036 to
+  0.054 um from its pin at x 1.377 um west to x 0.108 um and up on M3 there, and M5 wires stand
+  at x 0.288 to 0.36 um.
+- The top's wire of ``pcs1_block_pin_net76404`` runs on M2 at y 4.365 um from x 106.353 to
+  108.081 um, that is at y 0.045 um in ``u_port1`` from x -1.215 to 0.513 um, across the
+  partition's M2 wire of ``pcs_data[28]``.
+- A top M5 strap of the grid runs at x 6.72 to 6.84 um over the whole die height, in
+  ``u_port0``'s strip west of its rows (x 0.24 to 0.36 um there), over the partition's M5 wire at
+  x 0.288 to 0.312 um, y 0.192 to 5.016 um. The same strap stands at the same place in every
+  partition. Which of the partition's nets joins which rail was not traced further.
+
+top-rt-3's sign-off run passed LVS with the partition of that time; whether its router had used
+the strip was not read. The early abstract's obstructions on every routing layer now cover the
+partition's whole outline (``flow/views.tcl``); a trial of the top's floorplan and grid stages
+on that abstract is in the next section. The layout of top-rt-6 keeps the shorts.
