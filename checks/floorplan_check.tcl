@@ -268,7 +268,7 @@ if {[catch {
   # Each chain must hold registers of the clock that the scan port
   # constraints give it. The top's constraints read the partition's split
   # from its chain report with the same procedure, and fix the top's own
-  # chains 37 to 39 on mem_clk.
+  # chains 45 to 47 on mem_clk.
   source constraints/scan_chains.tcl
   set constrained {}
   if {$level eq "ltc_port"} {
@@ -279,7 +279,7 @@ if {[catch {
     }
   } else {
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
-      dict set constrained $chain [expr {$chain >= 37 ? "mem_clk" : "core_clk"}]
+      dict set constrained $chain [expr {$chain >= 45 ? "mem_clk" : "core_clk"}]
     }
   }
   set longest 0

@@ -69,7 +69,7 @@ set_output_delay {*}$mem_outside -min 0 $axi_outputs
 # delayed only to keep every endpoint constrained, each against the clock of
 # its own chain, so that no scan port path crosses clocks. The scan step
 # orders each level's chains by clock name and shares them by flop count: the
-# top's chains 37 to 39 hold mem_clk registers. A partition's split between
+# top's chains 45 to 47 hold mem_clk registers. A partition's split between
 # core_clk and pclk moves with its FIFO depth, so it is read from the
 # partition's chain report. The outputs get nearly the whole period, because
 # a chain's last register can stand anywhere on the die while its port is on
@@ -78,7 +78,7 @@ source constraints/scan_chains.tcl
 set partition_chains [read_chain_report build/ltc_port/reports/3_gpl.chains.txt 32 {core_clk pclk}]
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 37} {incr chain} {
+for {set chain 0} {$chain < 45} {incr chain} {
   lappend core_scan_inputs "scan_in_top\[$chain\]"
   lappend core_scan_outputs "scan_out_top\[$chain\]"
 }
@@ -92,8 +92,8 @@ set_input_delay {*}$core_outside -max 100 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max 10 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
-set mem_scan_inputs [get_ports {scan_in_top[37] scan_in_top[38] scan_in_top[39]}]
-set mem_scan_outputs [get_ports {scan_out_top[37] scan_out_top[38] scan_out_top[39]}]
+set mem_scan_inputs [get_ports {scan_in_top[45] scan_in_top[46] scan_in_top[47]}]
+set mem_scan_outputs [get_ports {scan_out_top[45] scan_out_top[46] scan_out_top[47]}]
 set_input_delay {*}$mem_outside -max 100 $mem_scan_inputs
 set_input_delay {*}$mem_outside -min 0 $mem_scan_inputs
 set_output_delay {*}$mem_outside -max 10 $mem_scan_outputs

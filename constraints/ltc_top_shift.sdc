@@ -47,13 +47,13 @@ set_load 10 [get_ports cfg_*]
 # PORTS
 # Every data port is timed against the registers of its own root mux, with
 # a fifth of the period outside, the chain ends included. The chains are
-# grouped by clock as in mode func: the top's chains 37 to 39 hold mem_clk
+# grouped by clock as in mode func: the top's chains 45 to 47 hold mem_clk
 # registers, and each partition's pclk chains are those of its chain report.
 source constraints/scan_chains.tcl
 set partition_chains [read_chain_report build/ltc_port/reports/3_gpl.chains.txt 32 {core_clk pclk}]
 set core_inputs {cfg_in_valid cfg_in_data* cfg_out_ready}
 set core_outputs {cfg_in_ready cfg_out_valid cfg_out_data*}
-for {set chain 0} {$chain < 37} {incr chain} {
+for {set chain 0} {$chain < 45} {incr chain} {
   lappend core_inputs "scan_in_top\[$chain\]"
   lappend core_outputs "scan_out_top\[$chain\]"
 }
@@ -63,10 +63,10 @@ for {set port 0} {$port < 8} {incr port} {
     lappend core_outputs "scan_out_port${port}\[$chain\]"
   }
 }
-set mem_inputs {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* scan_in_top[37] scan_in_top[38]
-  scan_in_top[39]}
+set mem_inputs {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* scan_in_top[45] scan_in_top[46]
+  scan_in_top[47]}
 set mem_outputs {axi_awvalid axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_wvalid
-  axi_wdata* axi_wstrb* axi_wlast axi_bready scan_out_top[37] scan_out_top[38] scan_out_top[39]}
+  axi_wdata* axi_wstrb* axi_wlast axi_bready scan_out_top[45] scan_out_top[46] scan_out_top[47]}
 set port_groups [list core $core_inputs $core_outputs mem $mem_inputs $mem_outputs]
 for {set port 0} {$port < 8} {incr port} {
   set inputs [list pcs${port}_*]

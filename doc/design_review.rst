@@ -99,10 +99,11 @@ fourth cycle, and every turn                keeps up and the others drop in long
 writes one loss marker and one              behind one marker each; the ports that get
 record, so half of memory holds             the lanes left over still alternate
 markers                                     marker and record
-C2: 40 top chains for the 15,553  medium    none needed on this netlist: 11,470 top     floorplan check,
-flops of an earlier top netlist             flops stitch into 37 core_clk chains of     scan shift check
-need chains of 390                          287 and 3 mem_clk chains of 237; the ports
-                                            are widened if the top grows
+C2: 40 top chains for the 15,553  medium    none needed on that netlist: 11,470 top     floorplan check,
+flops of an earlier top netlist             flops stitched into 40 chains. The top      scan shift check
+need chains of 390                          grew to 13,039 flops (top-rt-6), which
+                                            need 44 chains of 300: the ports are
+                                            widened to 48 (45 core_clk, 3 mem_clk)
 C3: a port's own loss marker      low       the merge adds the dropped marker's count   merge unit bench
 dropped by the merge is counted             to its own loss count
 as one record, so its count

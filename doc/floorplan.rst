@@ -679,10 +679,10 @@ and on anything it cannot read. We saw it fail on a copy of the placed partition
     floorplan check: 2 misses
 
 It also holds each chain to the clock that the scan port constraints give it: the top's chains
-37 to 39 ``mem_clk`` and its others ``core_clk``, and the partition's as its chain report
+45 to 47 ``mem_clk`` and its others ``core_clk``, and the partition's as its chain report
 ``build/ltc_port/reports/3_gpl.chains.txt`` lists them, read by the same procedure as in the
 top's constraints (``constraints/scan_chains.tcl``). On a copy of the placed top with the inputs
-of chains 36 and 37 swapped it gave::
+of chains 36 and 37 swapped, when the top had 40 chains and 37 to 39 were ``mem_clk``, it gave::
 
     FAIL  chain clocks as the scan port constraints give them (2 otherwise: 36 (mem_clk,
           constrained as core_clk), 37 (core_clk, constrained as mem_clk))

@@ -70,7 +70,7 @@ index order, so the LEF is the reference for each bit.
 ================  =====  =================================================  =====================
 edge              layer  pins                                               position (um)
 ================  =====  =================================================  =====================
-west (x = 0)      M4     ``scan_in_top[39:0]``, ``scan_out_top[39:0]``,     y 14.32 to 90.16,
+west (x = 0)      M4     ``scan_in_top[47:0]``, ``scan_out_top[47:0]``,     y 14.32 to 105.52,
                          in pairs                                           pitch 0.96
 west              M4     ``core_clk``, ``core_rst_n``, ``scan_clk``,        y 174.69 to 178.53,
                          ``scan_mode``, ``scan_en``                         pitch 0.96
@@ -203,8 +203,8 @@ at 100 MHz. A chain holds registers of one root only and needs no lockup latch.
 =========================  ==========================================  ===========  ===========
 chains                     ports                                       domain       flops
 =========================  ==========================================  ===========  ===========
-top 0 to 36                ``scan_in_top[n]``, ``scan_out_top[n]``     core_clk     295 or 296
-top 37 to 39               ``scan_in_top[n]``, ``scan_out_top[n]``     mem_clk      252
+top 0 to 44                ``scan_in_top[n]``, ``scan_out_top[n]``     core_clk     272 or 273
+top 45 to 47               ``scan_in_top[n]``, ``scan_out_top[n]``     mem_clk      252
 partition i, 0 to s - 1    ``scan_in_port<i>[n]``,                     core_clk     275 or 276
                            ``scan_out_port<i>[n]``
 partition i, s to 31       ``scan_in_port<i>[n]``,                     pclk<i>      238 or 239

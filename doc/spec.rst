@@ -463,7 +463,8 @@ A partition has 32 chains with their ends on its south edge, which the top joins
 its own ``scan_in_port<i>`` and ``scan_out_port<i>`` ports below it. The plan's 20 chains were
 sized for the estimate of 24,000 cells. The first placed partition holds 8,486 scan flops,
 which needs at least 29 chains of 300, so we widened the ports to 32 and keep some room for
-later flops. The top has 40 chains of its own on the west edge.
+later flops. The top has 48 chains of its own on the west edge: its 13,039 scan flops need 44
+chains of 300, and the four more keep room for later flops.
 
 In mode shift every root mux passes ``scan_clk``, so the crossings between functional domains
 become paths of one clock, and at the top the core_clk trunk reaches its registers far later

@@ -5,8 +5,8 @@ module ltc_top (
   input  logic         scan_clk,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [39:0]  scan_in_top,
-  output logic [39:0]  scan_out_top,
+  input  logic [47:0]  scan_in_top,
+  output logic [47:0]  scan_out_top,
 
   // CONFIGURATION STREAM
   input  logic         cfg_in_valid,

@@ -13,7 +13,7 @@ module ltc_tb;
   logic pcs_block [PORTS] = '{default: 1'b0};
   logic [1:0] pcs_sync [PORTS] = '{default: 2'b00};
   logic [31:0] scan_out_port [PORTS];
-  logic [39:0] scan_out_top;
+  logic [47:0] scan_out_top;
 
   logic axi_awvalid;
   logic axi_awready;
@@ -42,7 +42,7 @@ module ltc_tb;
     .scan_clk(scan_clk),
     .scan_en(1'b0),
     .scan_mode(1'b0),
-    .scan_in_top(40'h0),
+    .scan_in_top(48'h0),
     .scan_out_top(scan_out_top),
     .cfg_in_valid(bus.cfg_in_valid),
     .cfg_in_data(bus.cfg_in_data),

@@ -95,7 +95,11 @@ set sram_m7_width 0.544
 # SCAN
 set scan_in_bus scan_in_top
 set scan_out_bus scan_out_top
-set scan_chains 40
+# 13,039 top scan flops (top-rt-6) need 44 chains of 300; four more keep
+# room for growth, and the scan step gives them to core_clk, the domain
+# with the longest chains, so that chains 0 to 44 hold core_clk registers
+# and 45 to 47 mem_clk (the ports' constraints say the same).
+set scan_chains 48
 set scan_max_length 300
 set scan_edge west
 
