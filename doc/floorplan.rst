@@ -511,23 +511,27 @@ M6        0.288 um, pair every 10.8 um                M5 to M7
 M7        0.544 um, pair every 10.8 um                onto the partitions' M6 pins, and
                                                       M6 to M8
 M8        1.5 um, each rail every 5 um                M7 to M9, and across to the bumps
-M9        8 um, each rail every 20 um                 under the bumps
+M9        1.5 um, each rail every 5 um                under the bumps
 SRAM M5   0.504 um, seven across each macro           onto the M4 supply pins
 SRAM M6   0.288 um, pair every 4.32 um                M5 to M7 over the macro
 SRAM M7   0.544 um, over each SRAM M5 strap           M6 to M8 over the macro
 ========  ==========================================  ===================================
 
 Each rail has a 16 um bump every 40 um in both directions. Its rows sit on every eighth of its
-M8 straps and its columns on every second of its M9 straps, and the VDD and VSS rows stand 17.5
+M8 straps and its columns on every eighth of its M9 straps, and the VDD and VSS rows stand 17.5
 and 22.5 um apart in turn, so that no two pads touch. The M9 straps are offset so that a VDD
-bump stands 2 um west of the middle of the east crossing column and a VSS bump 12 um west of
-it, as near as the notch edge allows (a pad must lie inside the die). Each bump feeds its M9
-strap at five points 2 um apart, whose squares of strap width stay inside the pad. The power
-stage writes them to ``build/ltc_top/reports/3_pdn.bumps.toml`` and ``make
-ltc_top-bump-sources`` copies them into ``signoff/ltc_top.toml`` (136 VDD and 135 VSS bumps,
-1,355 feed points). Via arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.078
-um and 0.114 um, inside the kit's spacing, and M8 stays at 1.5 um because the kit allows at
-most 2 um on M8.
+bump stands about 2 um west of the middle of the east crossing column and a VSS bump about 9.5
+um west of it, as near as the notch edge allows (a pad must lie inside the die). Each bump feeds
+the three M9 straps of its rail under the pad at five points each, 3.6 um apart, whose squares
+of strap width stay inside the pad. The power stage writes them to
+``build/ltc_top/reports/3_pdn.bumps.toml`` and ``make ltc_top-bump-sources`` copies them into
+``signoff/ltc_top.toml``: 136 VDD and 135 VSS bumps and 4,065 feed points in a trial of the
+grid stage, while the file still holds the 1,355 of top-rt-6's grid (one 8 um M9 strap a bump).
+Via arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.078 um and 0.114 um,
+inside the kit's spacing. M8 and M9 stay at 1.5 um, 1 um apart, because the kit allows at most
+2 um on each and asks 1 um beside a long edge: top-rt-6's M9 straps of 8 um broke M9.W.5, and
+trials of three or four narrower straps side by side in one pitch lost all but one or two of
+them in pdngen.
 
 The drop is set by the SRAMs. The ir check takes each SRAM's Liberty power at the workload's
 activity plus the plan's 2.5 mW (window) or 2.0 mW (crossing), which gives 6.6 mW and 7.9 mW,

@@ -229,12 +229,13 @@ Power
 -----
 
 The block has one supply, ``VDD``, and its ground, ``VSS``. M8 and M9 form a mesh over the
-whole L, with 1.6 um straps and one strap of each rail every 40 um, widened to 3.2 um over the
-SRAMs in the northwest region. The bumps stand where a rail's M9 and M8 straps cross inside the
-L, as ``flow/ltc_top/bumps.tcl`` lists them: 16 um pads with 40 um pitch on each rail, ``VDD``
-at (43.28 + 40 m, 12.33 + 40 n) um and ``VSS`` at (13.28 + 40 m, 34.83 + 40 n) um inside the L,
-136 of ``VDD`` and 135 of ``VSS``. The columns put a ``VDD`` bump 2 um and a ``VSS`` bump 12 um
-west of the middle of the east crossing SRAM column. The sign-off IR analysis feeds each rail at
+whole L, with 1.5 um straps and one strap of each rail every 5 um on both. The bumps stand where
+a rail's M9 and M8 straps cross inside the L, as ``flow/ltc_top/bumps.tcl`` lists them: 16 um
+pads with 40 um pitch on each rail, ``VDD`` at (26.53 + 40 m, 12.33 + 40 n) um and ``VSS`` at
+(19.03 + 40 m, 34.83 + 40 n) um inside the L, 136 of ``VDD`` and 135 of ``VSS``, each over
+three M9 straps of its rail (a trial of the grid stage; top-rt-6's grid had one 8 um M9 strap
+under each bump). The columns put a ``VDD`` bump about 2 um and a ``VSS`` bump about 9.5 um west
+of the middle of the east crossing SRAM column. The sign-off IR analysis feeds each rail at
 those bumps (``signoff/ltc_top.toml``, written by ``make ltc_top-bump-sources``).
 
 Static IR drop is at most 2% of the supply per rail inside the block, 0.4% in a partition and

@@ -1,8 +1,8 @@
 # Bump locations: every bump pitch along each rail's own M9 and M8 straps,
 # inside the L outline. The VDD and VSS rows are taken from different M8
-# straps, so that the two rails' pads stand apart. A bump is a 16 um pad, and
-# it feeds its M9 strap at five points whose squares of strap width stay
-# under the pad.
+# straps, so that the two rails' pads stand apart. A bump is a 16 um pad
+# over one M9 strap of its rail, and it feeds each strap of its rail under
+# the pad at five points whose squares of strap width stay under the pad.
 set pad_size 16.0
 set row_step [expr {round($bump_pitch / $m8_strap_pitch)}]
 set column_step [expr {round($bump_pitch / $m9_strap_pitch)}]
@@ -46,9 +46,10 @@ foreach net_name {VDD VSS} {
     }
     incr index
   }
+  set straps [strap_centers $net M9 vertical]
   set columns {}
   set index 0
-  foreach x [strap_centers $net M9 vertical] {
+  foreach x $straps {
     if {$index % $column_step == [dict get $bump_column_phase $net_name]} {
       lappend columns $x
     }
@@ -56,7 +57,9 @@ foreach net_name {VDD VSS} {
   }
   set points {}
   set bumps 0
+  set reach [expr {($pad_size - $m9_strap_width) / 2 * $units}]
   foreach x $columns {
+    set fed [lmap strap $straps {expr {abs($strap - $x) <= $reach ? $strap : [continue]}}]
     foreach y $rows {
       if {![inside_outline [expr {$x - $margin}] [expr {$y - $margin}]] ||
           ![inside_outline [expr {$x + $margin}] [expr {$y + $margin}]] ||
@@ -65,14 +68,20 @@ foreach net_name {VDD VSS} {
         continue
       }
       incr bumps
-      foreach step {-2 -1 0 1 2} {
-        set point_y [expr {$y + $step * $point_step * $units}]
-        lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($units)}] \
-                          [expr {$point_y / double($units)}]]
+      foreach strap $fed {
+        foreach step {-2 -1 0 1 2} {
+          set point_y [expr {$y + $step * $point_step * $units}]
+          lappend points [format {["M9", %.3f, %.3f]} [expr {$strap / double($units)}] \
+                            [expr {$point_y / double($units)}]]
+        }
       }
     }
   }
+  if {$bumps == 0} {
+    close $bump_file
+    error "bumps: no bump on $net_name"
+  }
   puts $bump_file "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"
-  puts "bumps on $net_name: $bumps"
+  puts "bumps on $net_name: $bumps, each on [llength $fed] M9 straps"
 }
 close $bump_file

@@ -65,25 +65,29 @@ set pin_layer_horizontal_edge M5
 # and M9 as the mesh under the bumps. Each rail has a 16 um bump every 40 um
 # in both directions. The SRAM columns draw about 35 W/mm2 under their own
 # outline, so M8 runs at 5 um a rail, close enough that the M7 straps over a
-# column reach it within a few microns, and M9 at 20 um a rail, so that a
-# strap of each rail passes within 10 um of every column (doc/floorplan.rst).
-# M8 straps stay at 1.5 um, inside the kit's largest M8 width of 2 um.
+# column reach it within a few microns (doc/floorplan.rst). M8 and M9
+# straps stay at 1.5 um, inside the kit's largest width of 2 um on both
+# (M9.W.5: top-rt-6's M9 straps of 8 um at 20 um a rail broke it), 1 um
+# apart, the spacing that the kit asks beside a long edge. M9 therefore runs
+# at 5 um a rail like M8, and a bump feeds each strap of its rail under its
+# pad. Trials of several straps a rail side by side in one pitch lost all but
+# one or two of them in pdngen.
 set m5_strap_pitch 2.7
 set m5_strap_width 0.12
 set m6_strap_pitch 10.8
 set m7_strap_pitch 10.8
 set m8_strap_pitch 5.0
 set m8_strap_width 1.5
-set m9_strap_pitch 20.0
-set m9_strap_width 8.0
-set m9_strap_offset 2.2
+set m9_strap_pitch 5.0
+set m9_strap_width 1.5
+set m9_strap_offset 5.45
 set bump_pitch 40.0
 # Bump rows and columns: which of each rail's M8 and M9 straps, counted from
 # the south and the west, carry them. The M9 offset and the columns put a
-# VDD bump 2 um west of the middle of the east crossing column and a VSS
-# bump 12 um west of it, as close as the notch edge allows.
+# VDD bump about 2 um west of the middle of the east crossing column and a
+# VSS bump about 9.5 um west of it, as close as the notch edge allows.
 set bump_row_phase {VDD 2 VSS 6}
-set bump_column_phase {VDD 1 VSS 0}
+set bump_column_phase {VDD 4 VSS 2}
 # SRAM straps: seven M5 straps across each macro, one of each rail beside
 # the middle, where the drop analysis takes the pins' current; M7 straps
 # stand over the M5 straps, so that M6 only joins them.
