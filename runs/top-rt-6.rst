@@ -274,6 +274,53 @@ against at most 590, skew over the block 152.9 ps against at most 100 and within
 48.7 ps. Partition utilization (57.9% with taps, channels 8.208 um) and the SLVT share (port
 0.0%, top 13.2%, block 2.6%) pass on the final databases.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/ltc_top.toml -j 8 --record`` at commit 5215e98 on the final database and
+GDS, its own ``--out``, beside the own checks, the grid trials below and a CI run. The checks as
+they reported (seconds from the run's start):
+
+==============  =================================================================
+check           result
+==============  =================================================================
+lock, size,     pass (2, 2, 14, 7, 6, 25 and 5 items, 0 to 222 s)
+design,
+structure,
+equiv, bench,
+coverage
+crossings,      pass (10, 6 and 24 items, 483 to 582 s)
+rtl, gatesim
+placement,      pass (4, 2 and 7 items, 1,152 to 1,639 s)
+mutants, grid
+electrical      open, 7 of 13: slew over 320 ps on 3 data pins at SS (376.2 ps,
+                ``place74253/A``), 2 at TT, 1 at FF, in both modes
+parasitics,     pass (3 and 11 items)
+corners
+slack           open, 40 of 42: setup in mode func -281.3 ps at SS (805 of 30,941
+                endpoints, 50.35 ns in all) and -23.5 ps at TT (1), the reset
+                synchronizer into ``u_spine4.bank_read_enable[0]``; hold passes
+lvs             fail, 6 of 7: 2 shorts (below)
+power           pass (13 items)
+drc             fail, 3 of 6, on 722 of 3,608 windows: M9.W.5 (80), V7.AUX.1 (7),
+                M6.W.3 (2); 755,929 markers in 20 rules that stock blocks break too
+                are not judged
+clocks          open, 11 of 16: clock pin slew at TT 216.7 ps (31 of 13,190 pins,
+                ``u_spine6.ack_valid``) in both modes; core_clk port register skew
+                71.1 ps at SS, 54.6 ps at TT, 53.9 ps at FF against 44.45 ps
+constrained,    pass (19, 30 and 15 items, 11,432 to 11,452 s)
+sdc, macros
+ir              fail, 2 of 3: static drop 1.35% on VDD (9.43 mV) and 1.04% on VSS
+                (7.29 mV) meet their limits, and the pending row ``ltc_top:ir`` held
+                nothing, which the run counts as a failure (the row is removed)
+antenna,        not applicable
+rebuilt,
+frozen
+==============  =================================================================
+
+The routing, levels, goals, faults and record checks had not reported when this record was
+written; the run's output folder holds their logs as far as they got.
+
 LVS shorts: the partition's early abstract
 ------------------------------------------
 
@@ -301,3 +348,47 @@ top-rt-3's sign-off run passed LVS with the partition of that time; whether its 
 the strip was not read. The early abstract's obstructions on every routing layer now cover the
 partition's whole outline (``flow/views.tcl``); a trial of the top's floorplan and grid stages
 on that abstract is in the next section. The layout of top-rt-6 keeps the shorts.
+
+Trial: the top's grid on the widened abstract
+---------------------------------------------
+
+At commit d414da7, in a build folder of its own: the partition's early views from its placement
+(SS, 19 s; every routing layer's obstruction now 0 0 92.88 130.41 um), then the top's floorplan
+and grid stages on top-rt-6's synthesis (4 threads, beside the sign-off run). A probe of the grid
+stage's database counts the VDD and VSS shapes on M1 to M6 that overlap a partition: none,
+against 127 in top-rt-6's own grid stage (the M5 straps in the partitions' west strips, and M6
+straps from the channels that reach into them). Both rails are connected in full, as before, with
+the same bumps. The top has not been placed or routed on this abstract.
+
+Scan chains over 300 flops
+--------------------------
+
+The scan stage of this run logged ``scan: 44 chains of 300 flops needed, 40 available`` and
+lengthened every chain until 40 sufficed. The own scan shift simulation on the final netlists
+(``make checks``, 43 minutes beside the sign-off run) shifts all 296 chains, and the top's own
+read 1 of 331 and 36 of 332 core_clk flops and 3 of 252 mem_clk flops: 13,039 scan flops against
+the specification's 300 a chain. The top's scan ports are now 48 chains (commit 48b05b1); not
+yet laid out.
+
+Trials of the grid's M9 straps
+------------------------------
+
+Sign-off's DRC flagged M9.W.5 (largest M9 width 2 um) on 80 of the sampled M9 straps, which are
+8 um wide. Each trial below ran the grid stage alone on this run's floorplan with the widened
+abstract (4 threads, own build folder), and a probe listed the M9 boxes of each rail:
+
+=======================================  ===========================================
+straps laid a rail and 20 um pitch        M9 straps that pdngen kept a rail and pitch
+=======================================  ===========================================
+four of 1.9 um, 0.1 um apart              2 (the first and the third)
+three of 1.95 um, 1.0 um apart            2 (the first and the third)
+three of 1.95 um, 1.2 um apart            1 (the first)
+=======================================  ===========================================
+
+The first trial also wrote a bump list with no bump (its bump code took each rail's straps in
+groups and found none whole); the power stage now stops on a rail without a bump. The kit's LEF
+asks 1.0 um beside an M9 shape of 1 um or more over a parallel run of 1.8 um, and its deck 1.0 um
+beside any M9 edge of 1 um or more. The grid now lays M9 as M8 is laid: 1.5 um straps, one of
+each rail every 5 um, 1 um apart (commit d6ecea9). Its trial kept 162 VDD and 161 VSS straps of
+1.5 um, 136 and 135 bumps each over three straps of its rail, 4,065 feed points, with both rails
+connected in full. No drop analysis has run on it.

@@ -15,55 +15,65 @@ LCRC and EDB together, the drop watermark at a `mem_rst_n` discard, and the ring
 reset; see the freeze section), and the top's constraints now take the partition's scan split
 from its scan stage. Every layout before port-rt-8 and top-rt-6 holds the earlier RTL. The
 partition on the current RTL is routed to GDS with no router violation, and its whole sign-off
-run gives `SIGNOFF PASS` (port-rt-8). The top on the current RTL (top-rt-6) is laid out from
-synthesis through detailed route and the ECO's edits. Its global route ends with no overflow
-(-202.2 ps of setup at SS on the estimate), and its detailed route with two spacing markers
-against the notch's edge on one AXI W net and -210.5 ps of setup at SS (910 endpoints) and
--11.8 ps of hold at FF (33) on its own extraction, the window read data into port 6's spine the
-worst, as top-rt-5 on the earlier RTL. The ECO's SLVT swap and sizing take setup to -150.9 ps
-on the timer's estimate, the merge's entry loads now the worst, and meet hold in both modes at
-FF. Its route of every net again ended with the same two markers, so the ECO stage stopped
-and kept its database unfinished: the notch edge's keep-out stands only below the edge's lowest
-pin, and the markers lie above it, between pins. The top on the current RTL has no final
-database, GDS or sign-off run yet (top-rt-6 record). The tree stage now locks each enable inverter's input net and moves its other load
-(the next scan input) behind a buffer of its own, after the repair stage had stopped with
-RSZ-3009 on a hold buffer that could drive only a locked inverter.
+run gives `SIGNOFF PASS` (port-rt-8).
 
-The picture is the top on the earlier RTL, routed on its new floorplan after its ECO edits
-(top-rt-3, wires only). Its whole sign-off run reported 21 checks before the machine ran out of
-memory: 18 pass (LVS, the grid, placement, power, crossings, the bench, coverage and mutants
-among them), setup in mode func at SS misses by 113.6 ps (467 endpoints) and slew by 33.9 ps on
-six data pins. In that run routing, DRC, IR, clocks, sdc, constrained, exceptions, levels,
-goals, faults and record did not report; routing (passes) and clocks (misses on clock pin slew
-and core_clk's port register skew) were then run alone on the same layout. So sdc, constrained,
-exceptions, goals, faults, record, DRC, IR and the levels check have no verdict on any top of
-the new floorplan, and the top's shift-mode hold exceptions came after top-vt-1, the last top
-run in which the constraint checks reported. top-vt-1 (old floorplan) passes 23 checks and
-leaves timing, clock slew, electrical limits and IR drop open, each listed in
-`signoff/pending`.
+The top on the current RTL (top-rt-6, pictured: routed after its ECO, wires only) is laid out to
+GDS: the ECO's SLVT swap, sizing and hold repair, every signal net routed again, and a keep-out
+strip along the notch's west edge for the one net that the router had run against it, so the
+route ends with 0 violations. Its whole sign-off run (`runs/top-rt-6.rst`) gives
+`SIGNOFF FAIL` as far as it has reported: 19 checks pass (the bench, coverage, mutants,
+equivalence, crossings, gate-level simulation, placement, the grid, power, macros and the
+constraint checks among them), antenna, rebuilt and frozen have nothing to judge, and the static
+drop meets its limits (1.35% on VDD, 1.04% on VSS; the run failed `ir` only on its pending row,
+which had nothing left to hold and is removed). The routing, levels, goals, faults and record
+checks had not reported when this was written. The misses:
 
-Since that run, each part of the closure has been built and judged short of a signed-off top:
+- lvs: 2 shorts. The top was laid out against the partition's early abstract, whose
+  obstructions covered only the partition's rows, and its grid's M5 straps and one signal wire
+  stand over the partition's own pin wires west of its rows.
+- drc: M9 straps of 8 um against the kit's 2 um (M9.W.5), 7 V7 cuts outside their M7 at an SRAM
+  grid's edge (V7.AUX.1), and one M6 piece 64 nm tall (M6.W.3).
+- slack: setup in mode func at SS -281.3 ps (805 of 30,941 endpoints, 50.35 ns in all), at TT
+  -23.5 ps on one: the core reset synchronizer into the spines' synchronously reset registers,
+  through an HB4xp67 that the ECO's shift step put at the root of the reset tree and a BUFx2 of
+  its func step's hold repair. Hold passes in both modes at every corner.
+- electrical: slew at SS on 3 data pins up to 376.2 ps against 320 ps (`place74253/A`).
+- clocks: clock pin slew at TT up to 216.7 ps against 60 ps on 31 of 13,190 pins, and core_clk
+  port register skew 71.1 ps at SS against 44.45 ps (26 of 139 registers).
 
-- The northwest region's SRAM columns now stand 32.4 um above the spine, with each window's
-  read data registers held beside its banks and window column 3 facing east. The placed top
-  had overflowed in global route over the lowest SRAMs, where only M6 runs east-west
-  (26,811 without congestion rounds, top-cts-7); the new floorplan's global route ends with
-  no overflow (top-fp-1, top-grt-5), and the top is being routed on it.
+The scan step also stitched the top's 13,039 scan flops into its 40 ports with chains of up to
+332 flops, against 300.
+
+Three of these are mended in the flow for the next layout (top-rt-7), which has not been run
+past its floorplan stage: the abstract's obstructions cover the partition's whole outline on
+every routing layer (a trial grid on it puts no rail shape over a partition), the top has 48
+scan chains, and M9 runs in 1.5 um straps, one of each rail every 5 um. The ECO's shift step still puts hold cells on shared
+nets, and setup at the top has never met. The tree stage locks each enable inverter's input net
+and moves its other load (the next scan input) behind a buffer of its own.
+
+Each part of the closure, as built and judged so far:
+
+- The northwest region's SRAM columns stand 32.4 um above the spine, with each window's read
+  data registers held beside its banks and window column 3 facing east. The placed top had
+  overflowed in global route over the lowest SRAMs, where only M6 runs east-west (26,811
+  without congestion rounds, top-cts-7); the new floorplan's global route ends with no overflow
+  (top-fp-1, top-grt-5, top-rt-6).
 - The core_clk trunk ends 490 um from the root, with the far partitions' gates at its east end
   driving gated lines, and each port's spine registers on a free line beside its partition's
-  (floorplan notes). On the placement estimate (top-grt-5) the gate outputs read 322 to 365 ps,
-  the partition pins 466 to 491 ps and the insertion 799 ps at SS, against 461 to 683 ps and
-  975 ps routed before; the targets are still missed.
+  (floorplan notes). Routed (top-rt-6), the gate outputs read 291.5 to 363.6 ps, the partition
+  pins 437.3 to 487.5 ps and the insertion 811.6 ps at SS, against 461 to 683 ps and 975 ps on
+  the old floorplan; the targets are still missed.
 - The capture buffer's discard flag no longer heads the merge's lane planning: the merge
   registers its discard terms from the flag's next state, proved equal cycle for cycle, and
   the merge's setup classes pass after the SLVT stage (top-cts-8).
 - Mode shift drops the hold check of the crossings between functional domains, with a
   four-state scan shift run as its proof, and the shift stage no longer delays a crossing.
-- A new power grid reads 1.32% and 1.22% of drop on the top's rails in the ir check on the
-  last routed database (top-ir-1, estimate), against 10.0% and 11.18%.
-- The ECO stage on the routed top is in the chain. After its edits it routes every signal net
-  again from its guides, which ended clean on top-rt-3, where the incremental route had left
-  5,960 violations in the merge (top-eco-2, top-rt-3).
+- The power grid reads 1.35% of static drop on VDD and 1.04% on VSS in top-rt-6's sign-off
+  run (estimate: typical SRAM views), against 10.0% and 11.18% on the old grid; its M9 straps
+  are now narrowed for DRC, which no drop analysis has seen yet.
+- The ECO stage on the routed top routes every signal net again from its guides after its
+  edits, which ended clean on top-rt-3 and, with the notch strip, on top-rt-6; top-rt-3's
+  incremental route had left 5,960 violations in the merge (top-eco-2, top-rt-3, top-rt-6).
 - The merge holds three records a port, and every bench run inside the specification's
   envelope reads 0 records lost.
 
@@ -75,23 +85,23 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +25.6 ps routed (sign-off); top -408.8 ps routed (1,306 endpoints in mode func at SS, sign-off); on the new floorplan with the registered discard terms -43.7 ps (79) after the SLVT stage and -224.3 ps (1,187) on the detailed route's own extraction, -94.0 ps (435) on the final stage's extraction after the ECO's SLVT, sizing and whole reroute, -113.6 ps (467, the `cfg_in_data` inputs behind hold cells) in its sign-off run with every net's wires annotated; on the current RTL -210.5 ps (910) on the detailed route's extraction and -150.9 ps on the ECO's estimate after its SLVT swap and sizing | port-rt-8, top-vt-1, top-rt-3, top-rt-6 |
-| pclk period | 1000 ps | partition WNS +137.3 ps routed; top +327.9 ps routed | port-rt-8, top-vt-1 |
-| mem_clk period | 1000 ps | top WNS -170.5 ps routed, `axi_wready` into the crossing SRAMs' read enables (estimate); on the new floorplan -209.7 ps on the route's extraction with a hold delay on `axi_wready`, -39.6 ps with the hold repair's setup reserve, +6.5 ps after the ECO on the final stage's extraction (estimates); on the current RTL -32.6 ps on the detailed route's extraction (estimate) | top-vt-1, top-rt-2, top-rt-3, top-rt-6 |
-| hold at FF | 0 | partition +2.6 ps in mode func, +7.2 ps in mode shift, routed; top -33.5 ps in mode func (55 endpoints, `cfg_in_data`) and -57.1 ps in mode shift (43 endpoints, synchronizer inputs) routed, -2.2 ps (5) and -22.7 ps (3) after the ECO; on the new floorplan +2.3 ps after the ECO on the final stage's extraction once every net's wires were annotated (-21.9 ps on three `cfg_in_data` inputs before), and met in both modes at SS and FF in its sign-off run; on the current RTL -11.8 ps (33) on the detailed route's extraction, +10.0 ps in mode func and +9.3 ps in mode shift on the ECO's estimate | port-rt-8, top-vt-1, top-eco-2, top-rt-3, top-rt-6 |
+| core_clk period | 889 ps | partition WNS +25.6 ps routed (sign-off); top -281.3 ps in mode func at SS (805 of 30,941 endpoints, 50.35 ns in all) and -23.5 ps at TT (1), the core reset synchronizer into the spines' reset registers behind the ECO's hold cells, in top-rt-6's sign-off run; the same figure in flat timing across both levels | port-rt-8, top-rt-6 |
+| pclk period | 1000 ps | partition WNS +137.3 ps routed; top +253.7 ps on the final stage's extraction, +28.4 ps in flat timing across both levels | port-rt-8, top-rt-6 |
+| mem_clk period | 1000 ps | top -10.5 ps on the final stage's extraction and -9.0 ps in flat timing, `axi_wready` into one of the AXI writer's W data registers (estimate) | top-rt-6 |
+| hold at FF | 0 | partition +2.6 ps in mode func, +7.2 ps in mode shift, routed; top met in both modes at SS, TT and FF in top-rt-6's sign-off run (+3.0 ps in mode func at FF on the final stage's extraction), and in flat timing across both levels | port-rt-8, top-rt-6 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,839 without buffers and ties | port-rt-8 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
 | partition utilization | 58% | 57.9% routed | port-rt-8 |
 | channels between partitions | at most 10 um | 8.208 um | top-pl-9 |
 | partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 196.7 ps mean, skew 22.2 ps; pclk 136.6 ps mean, skew 15.9 ps, at SS | port-rt-8 |
-| gate output arrival | 230 to 270 ps | 461.1 to 683.0 ps routed; 322.4 to 364.5 ps on the placed new trunk, estimate without the wire rule (open) | top-vt-1, top-grt-5 |
-| partition pin arrival | plan 330 to 345 ps | 465.6 to 491.1 ps on the placed new trunk (open) | top-grt-5 |
-| core_clk insertion, block skew | 590 ps, 100 ps | 975.0 ps, 202.1 ps routed; 798.8 ps, 125.3 ps placed on the new trunk and floorplan (open) | top-vt-1, top-grt-5 |
+| gate output arrival | 230 to 270 ps | 291.5 to 363.6 ps (mean at SS) routed (open) | top-rt-6 |
+| partition pin arrival | plan 330 to 345 ps | 437.3 to 487.5 ps (mean at SS) routed (open) | top-rt-6 |
+| core_clk insertion, block skew | 590 ps, 100 ps | 811.6 ps, 152.9 ps routed (open) | top-rt-6 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
-| SLVT share | at most 35% | 0.0% in the partition, 16.1% at the top, 2.9% over the block, routed | port-rt-8, top-vt-1 |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.27%; top 11.18% routed, 1.32% VDD and 1.22% VSS with the new grid laid over that database (estimate) | port-rt-8, top-vt-1, top-ir-1 |
-| DRC and LVS | clean | both levels clean; top routed with 0 router violations; on the new floorplan LVS passes and sign-off's routing check passes, DRC not yet run | port-rt-8, top-vt-1, top-rt-3 |
-| scan chains | at most 300 flops | partition 32 chains of 238 to 276; top 40 chains of 252 to 294; all 296 shift through the routed top in simulation (final netlists) | port-rt-8, top-pl-9, top-vt-1 |
+| SLVT share | at most 35% | 0.0% in the partition, 13.2% at the top, 2.6% over the block, routed | port-rt-8, top-rt-6 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.27%; top 1.35% on VDD and 1.04% on VSS routed, sign-off (estimate), on the grid before its M9 straps were narrowed | port-rt-8, top-rt-6 |
+| DRC and LVS | clean | partition clean; top-rt-6 routed with 0 router violations, and sign-off's LVS finds 2 shorts (the partition's early abstract) and its DRC 3 rules broken (M9.W.5, V7.AUX.1, M6.W.3) (open) | port-rt-8, top-rt-6 |
+| scan chains | at most 300 flops | partition 32 chains of 238 to 276; top-rt-6's 40 own chains hold 252 to 332 (37 core_clk chains over 300), and all 296 chains shift through its routed netlists in simulation; the top's ports are now 48 chains (45 core_clk, 3 mem_clk), not yet laid out (open) | port-rt-8, top-rt-6 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
 | records lost within rate | 0 inside the merge envelope | 0 (`registers`, `short_burst`, `three_ports`) | bench runs inside the envelope |
@@ -106,17 +116,22 @@ report and those checks.
 
 ## What is open
 
-Every miss of the top's last whole sign-off run stands in `signoff/pending` with its figure and
-cause, and the own checks' misses under keys without a colon (`doc/verification.rst`,
-`runs/top-vt-1.rst`, `runs/top-cts-6.rst`, `runs/top-eco-2.rst`).
+Every miss of the top's last whole sign-off run (top-rt-6) stands in `signoff/pending` with its
+figure and cause, and the own checks' misses under keys without a colon (`doc/verification.rst`,
+`runs/top-rt-6.rst`).
 
-- No top has been signed off on the new trunk, grid, port buffers, merge and floorplan
-  together. top-rt-3 (routed with 0 router violations; its ECO's SLVT swap and sizing, then
-  every signal net routed again from its guides, 0 violations) reads -113.6 ps of setup at SS
-  in its sign-off run, the worst the `cfg_in_data` inputs, each behind HB4xp67 hold cells
-  (129 to 131 ps at SS for about 51 ps at FF) that the stages' hold repair put there, then the
-  merge's lane planning (-94.0 ps), the merge's drop numbers into port 7's spine and the window
-  read data into ports 6 and 7. Hold passes in both modes at SS and FF.
+- No top has been signed off. top-rt-6 misses setup by 281.3 ps at SS, and its LVS and DRC
+  fail (above). Its ECO's estimate had read -150.9 ps with the merge's entry loads the worst;
+  after the whole reroute the reset tree leads, behind the hold cells that the ECO's func and
+  shift steps put on shared nets of the reset synchronizer's output. The shift steps hold each
+  repaired endpoint to its own setup slack in mode func, not the other paths through a cell on a
+  shared net; they should place a delay at the endpoint's pin. Not yet changed. top-rt-3, on
+  the earlier RTL, read -113.6 ps, the `cfg_in_data` inputs behind the stages' hold cells the
+  worst.
+- The next layout (top-rt-7: the partition's abstract widened, 48 top scan chains, M9 straps of
+  1.5 um) has its synthesis and floorplan at commits 48b05b1 and d6ecea9, in a build folder of
+  its own; its grid stage was stopped to leave memory to the sign-off run, and nothing of it is
+  judged yet.
 - The configuration inputs: their budget counts from the registers' mean clock arrival with
   no minimum delay outside, and against the 5% derates on about 440 ps of clock at FF the
   registers that placement put within 80 um of their pins missed hold by up to 42 ps. The tree
@@ -154,21 +169,25 @@ cause, and the own checks' misses under keys without a colon (`doc/verification.
   under pins on the notch's south edge (top-cts-9), made every figure later (insertion 864.8 ps
   at the trees), because the region branch's buffer levels outweigh the gated lines it removed;
   it stays on its branch. The merge's tree, about 330 ps below its gate, sets the latest leaf.
-- `mem_clk` insertion and skew (281 to 430 ps at SS on the placed top): the AXI writer's
-  registers are placed across the northwest region, up to 220 um from the root at the notch.
+- `mem_clk` insertion 482.8 ps and skew 94.9 ps at SS, routed (top-rt-6, flat clock trees),
+  against 350 and 80 ps: the AXI writer's registers are placed across the northwest region, up
+  to 220 um from the root at the notch.
 - Setup classes after the SLVT stage (top-grt-5, placement estimates): `axi_wready` into the
   AXI writer's W registers, and `cfg_out_ready` into the configuration outputs (-17.3 ps in
   top-cts-8). On the global route's estimate the merge's lane selects into the crossing SRAMs'
   write data lead. The routed top-vt-1 also missed on the long hops from the spine ports.
-- Hold after the ECO on top-vt-1: five endpoints in mode func at FF (-2.2 ps) and three in mode
-  shift at FF (-22.7 ps), and the ECO's hold cells on six `cfg_in_data` inputs cost them 50 to
-  76 ps of setup, for a reason not found (top-eco-2).
+- Hold passes in both modes at SS, TT and FF on top-rt-6, in sign-off and in flat timing across
+  both levels; the hold cells cost setup where they sit on shared nets (above).
+- DRC on top-rt-6: besides M9.W.5, which the narrowed straps should remove, 7 V7 cuts stand
+  10 nm past their M7 at an SRAM grid's edge (V7.AUX.1) and one M6 piece is 64 nm tall
+  (M6.W.3); neither is traced to its cause yet.
 - The merge's envelope adds a bound of four records in any core_clk cycle to the 4N + B form,
   so the resync run, whose bursts reach 13 records a cycle, is outside it and still loses 4
   records at about 1.9 records/ns; a four-entry ring loses none there but puts the top's cells
   over the limit. B = 160 is exercised only by the merge's unit bench, since no top run can
   offer more than 4N while staying at four records a cycle.
-- Electrical limits and clock pin slew are not judged on a layout with the port buffers yet.
+- Slew over 320 ps on 3 data pins at SS (376.2 ps) after the ECO on top-rt-6, repair buffers of
+  the routed top.
 - The top's IR analysis gives the partitions no current, and sign-off counts a partition's own
   power only when the `levels` check passes.
 - The Liberty views are not byte-reproducible: two sessions on one database wrote the same
