@@ -877,11 +877,13 @@ make target                measures                                      seen to
                            the entry must also meet its own beat there
 =========================  ============================================  ============================================
 
-On the routed top of run top-cts-5, ``partition-utilization`` (57.6%, channels 8.208 um) and
-``slvt-share`` (0.0% in the partition, 0.1% at the top) pass, the trunk report gives the figures
-in ``signoff/pending``, and ``flat-timing`` and ``clock-tree`` run and fail with the figures of
-``runs/top-eco-1.rst``, listed in ``signoff/pending`` under ``flat-timing.ltc_top`` and
-``clock-tree.ltc_top``. In mode shift the first flat session timed only 10,455 of the
+On the routed top of run top-rt-6, ``partition-utilization`` (57.9%, channels 8.208 um) and
+``slvt-share`` (0.0% in the partition, 13.2% at the top, 2.6% over the block) pass, the trunk
+report gives the figures in ``signoff/pending``, and ``flat-timing`` (setup -281.3 ps at SS,
+hold met in both modes) and ``clock-tree`` (core_clk insertion 811.6 ps and block skew
+152.9 ps, mem_clk insertion 482.8 ps and skew 94.9 ps) run and fail, listed in
+``signoff/pending`` under ``flat-timing.ltc_top`` and ``clock-tree.ltc_top``; ``scan-shift``,
+``scan-shift-mutant``, ``reset-xprop`` and ``wstrb-drivers`` pass on its final netlists. In mode shift the first flat session timed only 10,455 of the
 top's 142,341 core_clk register inputs: the shift constraints hold ``scan_en`` at 1, which holds
 every clock gate's SE pin, and OpenSTA passes no rising edge through an ICG whose SE is held, so
 the registers behind the 17 regional gates went untimed. sign-off times them. The flat session
