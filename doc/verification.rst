@@ -882,8 +882,9 @@ On the routed top of run top-rt-6, ``partition-utilization`` (57.9%, channels 8.
 report gives the figures in ``signoff/pending``, and ``flat-timing`` (setup -281.3 ps at SS,
 hold met in both modes) and ``clock-tree`` (core_clk insertion 811.6 ps and block skew
 152.9 ps, mem_clk insertion 482.8 ps and skew 94.9 ps) run and fail, listed in
-``signoff/pending`` under ``flat-timing.ltc_top`` and ``clock-tree.ltc_top``; ``scan-shift``,
-``scan-shift-mutant``, ``reset-xprop`` and ``wstrb-drivers`` pass on its final netlists. In mode shift the first flat session timed only 10,455 of the
+``signoff/pending`` under ``flat-timing.ltc_top`` and ``clock-tree.ltc_top``; ``scan-shift``
+and ``scan-shift-mutant`` pass on its final netlists, ``wstrb-drivers`` on its final database
+and ``reset-xprop`` on its synthesized netlists. In mode shift the first flat session timed only 10,455 of the
 top's 142,341 core_clk register inputs: the shift constraints hold ``scan_en`` at 1, which holds
 every clock gate's SE pin, and OpenSTA passes no rising edge through an ICG whose SE is held, so
 the registers behind the 17 regional gates went untimed. sign-off times them. The flat session
