@@ -319,7 +319,11 @@ frozen
 ==============  =================================================================
 
 The routing, levels, goals, faults and record checks had not reported when this record was
-written; the run's output folder holds their logs as far as they got.
+written, four hours and ten minutes into the run; the run's output folder holds their logs as far
+as they got. The routing check's tile reports by then held the router checker's markers in
+three tiles (5, 6 and 2: Corner Spacing, Metal Spacing, Lef58EolKeepOut and Min Width, on M3
+among others), and its checks of windows inside those tiles more (up to 367 in one, most on
+M4); what the check makes of them was not yet printed.
 
 LVS shorts: the partition's early abstract
 ------------------------------------------
