@@ -17,16 +17,17 @@ ltc_port,timed_endpoints,35394
 ltc_port,wire_length_um,243874
 ltc_top,bench_axi_w_beat_pct,100
 ltc_top,bench_pcs_beats_lost,0
-ltc_top,cell_area_um2,10968.3
+ltc_top,bench_records_lost_within_rate,0
+ltc_top,cell_area_um2,12436.3
 ltc_top,core_area_um2,348727
 ltc_top,die_area_um2,351413
-ltc_top,excepted_endpoints,370
-ltc_top,exceptions,12
-ltc_top,hold_slack_ns,-0.057088
+ltc_top,excepted_endpoints,476
+ltc_top,exceptions,16
+ltc_top,hold_slack_ns,0.003
 ltc_top,max_delays_ns,10.889
 ltc_top,period_ns,0.889
-ltc_top,power_mw,225.841
-ltc_top,setup_slack_ns,-0.408775
-ltc_top,synth_cells,47767
-ltc_top,timed_endpoints,58398
-ltc_top,wire_length_um,3.11516e+06
+ltc_top,power_mw,229.723
+ltc_top,setup_slack_ns,-0.281334
+ltc_top,synth_cells,55762
+ltc_top,timed_endpoints,63782
+ltc_top,wire_length_um,3.05751e+06

@@ -318,12 +318,16 @@ rebuilt,
 frozen
 ==============  =================================================================
 
-The routing, levels, goals, faults and record checks had not reported when this record was
-written, four hours and ten minutes into the run; the run's output folder holds their logs as far
-as they got. The routing check's tile reports by then held the router checker's markers in
-three tiles (5, 6 and 2: Corner Spacing, Metal Spacing, Lef58EolKeepOut and Min Width, on M3
-among others), and its checks of windows inside those tiles more (up to 367 in one, most on
-M4); what the check makes of them was not yet printed.
+The run ended after 16,160 s with ``SIGNOFF FAIL`` (21 passed; failed: routing, ir, drc, lvs,
+levels; open: slack, clocks, electrical), and wrote its 16 figures to ``runs/signoff.csv``.
+routing failed on 367 markers, all at the notch's west edge between AXI W nets (``axi_wdata[0]``,
+``[100]``, ``[159]``, ``[202]`` among them) and obstructions at x 271.07 to 271.18 um: Metal
+Spacing on M4 (228), Short on M4 (80), Short on M2 (30) and Lef58SpacingEndOfLine on M4 (29).
+The ECO's strip on M2 and M4 (x 271.096 to 271.296 um) was laid over the pin wires that the
+whole route had already put there, and the router's checker after the notch round reported none
+of them, so only the one net at the earlier markers was routed again. levels failed because no
+run of the partition's own had judged the partition GDS in this build folder (port-rt-8's
+sign-off ran in another). goals passed.
 
 LVS shorts: the partition's early abstract
 ------------------------------------------

@@ -21,12 +21,11 @@ The top on the current RTL (top-rt-6, pictured: routed after its ECO, wires only
 GDS: the ECO's SLVT swap, sizing and hold repair, every signal net routed again, and a keep-out
 strip along the notch's west edge for the one net that the router had run against it, so the
 route ends with 0 violations. Its whole sign-off run (`runs/top-rt-6.rst`) gives
-`SIGNOFF FAIL` as far as it has reported: 19 checks pass (the bench, coverage, mutants,
+`SIGNOFF FAIL` (21 checks pass, 5 fail, 3 open): 19 checks pass (the bench, coverage, mutants,
 equivalence, crossings, gate-level simulation, placement, the grid, power, macros and the
 constraint checks among them), antenna, rebuilt and frozen have nothing to judge, and the static
 drop meets its limits (1.35% on VDD, 1.04% on VSS; the run failed `ir` only on its pending row,
-which had nothing left to hold and is removed). The routing, levels, goals, faults and record
-checks had not reported when this was written. The misses:
+which had nothing left to hold and is removed), and goals passes. The misses:
 
 - lvs: 2 shorts. The top was laid out against the partition's early abstract, whose
   obstructions covered only the partition's rows, and its grid's M5 straps and one signal wire
@@ -38,6 +37,12 @@ checks had not reported when this was written. The misses:
   through an HB4xp67 that the ECO's shift step put at the root of the reset tree and a BUFx2 of
   its func step's hold repair. Hold passes in both modes at every corner.
 - electrical: slew at SS on 3 data pins up to 376.2 ps against 320 ps (`place74253/A`).
+- routing: 367 markers at the notch's west edge (M4 spacing and shorts, M2 shorts) between the
+  AXI W nets' pin wires and the ECO's keep-out strip on M2 and M4, which was laid over wires
+  already routed there; the router's own check after its notch round did not report them. The
+  strip belongs before the first route; not yet changed.
+- levels: no run of the partition's own had judged the partition GDS in this build folder
+  (port-rt-8 ran in another).
 - clocks: clock pin slew at TT up to 216.7 ps against 60 ps on 31 of 13,190 pins, and core_clk
   port register skew 71.1 ps at SS against 44.45 ps (26 of 139 registers).
 
