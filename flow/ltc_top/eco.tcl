@@ -143,54 +143,6 @@ proc port_wire_touches_pin {bterm} {
   return 0
 }
 
-# NOTCH EDGE STRIP
-# notch.tcl's keep-out stands only below the lowest pin on the notch's west
-# edge. Above it, top-rt-6's detailed route and its ECO's whole route each
-# ended with the same two Metal Spacing markers on M4 against the outline,
-# at x 271.235 to 271.296 um and y 332.2 and 356.6 um, on the net of
-# axi_wdata[380]: the router ran that net on M5 along the track 84 nm inside
-# the edge, between the edge's M6 pins, and landed its V4 vias on M4 there.
-# This strip, notch_keepout um wide, stands along the whole edge, from
-# notch_keepout_clearance um above the notch's inner corner to as far below
-# the die's top, on each layer given. The edge's pins must lie on other
-# layers. Returns the number of obstructions made.
-proc notch_edge_strip {layers} {
-  set outline [die_outline]
-  if {[dict get $outline notch_x] eq ""} {
-    return 0
-  }
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set notch_x [expr {round([dict get $outline notch_x] * $units)}]
-  set notch_y [expr {round([dict get $outline notch_y] * $units)}]
-  set top [expr {round([dict get $outline height] * $units)}]
-  set x0 [expr {$notch_x - round($::notch_keepout * $units)}]
-  set y0 [expr {$notch_y + round($::notch_keepout_clearance * $units)}]
-  set y1 [expr {$top - round($::notch_keepout_clearance * $units)}]
-  set made 0
-  foreach name $layers {
-    set layer [[ord::get_db_tech] findLayer $name]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-      error "notch edge strip: no routing layer $name"
-    }
-    foreach bterm [$block getBTerms] {
-      foreach pin [$bterm getBPins] {
-        foreach box [$pin getBoxes] {
-          if {[$box getTechLayer] eq $layer && [$box xMax] > $x0 && [$box xMin] < $notch_x
-              && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            error "notch edge strip: the pin of [$bterm getName] on $name lies in the strip"
-          }
-        }
-      }
-    }
-    odb::dbObstruction_create $block $layer $x0 $y0 $notch_x $y1
-    incr made
-  }
-  puts [format "notch edge strip: %d obstructions %.3f um wide from y %.3f to %.3f um on %s" $made \
-    $::notch_keepout [expr {$y0 / double($units)}] [expr {$y1 / double($units)}] $layers]
-  return $made
-}
-
 if {$step eq "route"} {
   # ==========================================================================
   # ROUTE
@@ -228,6 +180,7 @@ if {$step eq "route"} {
     # net at one of its markers there loses its wires and keeps its guides, so
     # that this route makes it again clear of the edge.
     notch_keepout
+    notch_edge_strip
     set notch_nets [notch_marker_nets $out/reports/9_eco.notch_markers.rpt]
     foreach net $notch_nets {
       if {[$net getWire] ne "NULL"} {
@@ -426,13 +379,7 @@ if {$step eq "route"} {
   # net at a marker there loses its wires and is routed again up to
   # eco_notch_rounds times; markers still left are reported
   # (9_eco.notch_markers_after.rpt) for sign-off's routing check to judge.
-  # Before the first round, the keep-out along the whole edge
-  # (notch_edge_strip) stands on the layers of eco_notch_layers, and the nets
-  # whose wires break it are at markers too.
   for {set round 0} {1} {incr round} {
-    if {$round == 0 && $eco_notch_rounds > 0} {
-      notch_edge_strip $eco_notch_layers
-    }
     set report $out/reports/9_eco.notch_markers_after.rpt
     set notch_nets [notch_marker_nets $report]
     if {![llength $notch_nets]} {
@@ -636,37 +583,61 @@ if {$step eq "func" && $eco_sizing} {
 }
 
 # HOLD
-# With the level's delay cells free, as in the repair stage, keeping the
-# setup reserve on every path that a delay goes on.
+# With the level's delay cells free, as in the repair stage. In mode func,
+# repair keeps the setup reserve on every path that a delay goes on. Mode
+# shift does not time func setup, and repair buffers where one cell serves
+# the most endpoints, which can be a net that func paths share: top-rt-6's
+# shift step put an HB4xp67 on the core reset synchronizer's output, ahead
+# of its whole reset tree, and the spine registers' reset paths missed setup
+# at SS by 281.3 ps in mode func. In mode shift every delay therefore goes at
+# the endpoint's own pin (below), whose func cost the list of held endpoints
+# above bounds.
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_reserve \
-  -max_utilization $max_utilization
+if {$step eq "func"} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_reserve \
+    -max_utilization $max_utilization
+}
 
-# Where repair stopped short (RSZ-0064 on the configuration inputs into the
-# decoder in run top-eco-1), each endpoint still under zero in mode func
-# takes a delay cell at its pin, while its setup slack keeps the reserve.
+# DELAY CELLS AT THE ENDPOINT'S PIN
+# Each endpoint still under the bound takes a delay cell at its pin, at most
+# eco_hold_rounds times: in mode func where repair stopped short (RSZ-0064
+# on the configuration inputs into the decoder in run top-eco-1), under zero
+# and while its setup slack keeps the reserve; in mode shift every endpoint
+# under the hold margin.
+if {$step eq "func"} {
+  set hold_bound 0
+} else {
+  set hold_bound $hold_margin
+}
 set mended 0
-for {set round 1} {$step eq "func" && $round <= $eco_hold_rounds} {incr round} {
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   set round_mended 0
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_bound -group_path_count 10000 \
+                  -endpoint_path_count 1] {
     lappend pins [get_property $path endpoint]
   }
   foreach pin $pins {
-    set setup [get_property $pin slack_max]
-    if {$setup ne "" && $setup < $eco_setup_reserve} {
-      puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [format %.1f $setup] ps"
+    if {$step eq "func"} {
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup < $eco_setup_reserve} {
+        puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [format %.1f $setup] ps"
+        continue
+      }
+    }
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+      puts "eco: output port [get_full_name $pin] keeps its hold slack"
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
     insert_buffer -load_pins [list $pin] -buffer_cell $eco_hold_cell \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+      -buffer_name eco_hold_${stage}_$mended -net_name eco_hold_net_${stage}_$mended
     incr mended
     incr round_mended
   }
-  puts "eco: hold round $round, [llength $pins] endpoints under zero, $round_mended delay cells"
+  puts "eco: hold round $round, [llength $pins] endpoints under $hold_bound ps, $round_mended delay cells"
   if {$round_mended == 0} {
     break
   }

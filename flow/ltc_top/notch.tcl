@@ -11,6 +11,8 @@
 # on M6 and M7 there (run top-rt-2's ECO route).
 set notch_keepout 0.2
 set notch_keepout_clearance 1.0
+# Layers of the strip along the whole edge (NOTCH EDGE STRIP below)
+set notch_edge_layers {M2 M4}
 
 # Makes the strip where it does not yet stand; returns the number of
 # obstructions made. A rectangular outline gets none.
@@ -64,6 +66,67 @@ proc notch_keepout {} {
   }
   puts [format "notch keep-out: %d obstructions %.3f um wide from y %.3f to %.3f um" $made \
     $::notch_keepout [expr {$y0 / double($units)}] [expr {$y1 / double($units)}]]
+  return $made
+}
+
+# NOTCH EDGE STRIP
+# The keep-out above stands only below the lowest pin on the notch's west
+# edge. Above it, top-rt-6's detailed route and its ECO's whole route each
+# ended with the same two Metal Spacing markers on M4 against the outline,
+# at x 271.235 to 271.296 um and y 332.2 and 356.6 um, on the net of
+# axi_wdata[380]: the router ran that net on M5 along the track 84 nm inside
+# the edge, between the edge's M6 pins, and landed its V4 vias on M4 there.
+# The strip, notch_keepout um wide, stands along the whole edge, from
+# notch_keepout_clearance um above the notch's inner corner to as far below
+# the die's top, on each layer of notch_edge_layers, from the tree stage on,
+# so that global and detailed route keep off it. The edge's pins must lie on
+# other layers. Makes the strip where it does not yet stand; returns the
+# number of obstructions made.
+proc notch_edge_strip {} {
+  set layers $::notch_edge_layers
+  set outline [die_outline]
+  if {[dict get $outline notch_x] eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set notch_x [expr {round([dict get $outline notch_x] * $units)}]
+  set notch_y [expr {round([dict get $outline notch_y] * $units)}]
+  set top [expr {round([dict get $outline height] * $units)}]
+  set x0 [expr {$notch_x - round($::notch_keepout * $units)}]
+  set y0 [expr {$notch_y + round($::notch_keepout_clearance * $units)}]
+  set y1 [expr {$top - round($::notch_keepout_clearance * $units)}]
+  set made 0
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      error "notch edge strip: no routing layer $name"
+    }
+    foreach bterm [$block getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[$box getTechLayer] eq $layer && [$box xMax] > $x0 && [$box xMin] < $notch_x
+              && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            error "notch edge strip: the pin of [$bterm getName] on $name lies in the strip"
+          }
+        }
+      }
+    }
+    set exists 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $layer && [$box xMin] == $x0 && [$box yMin] == $y0
+          && [$box xMax] == $notch_x && [$box yMax] == $y1} {
+        set exists 1
+      }
+    }
+    if {!$exists} {
+      odb::dbObstruction_create $block $layer $x0 $y0 $notch_x $y1
+      incr made
+    }
+  }
+  puts [format "notch edge strip: %d obstructions %.3f um wide from y %.3f to %.3f um on %s" $made \
+    $::notch_keepout [expr {$y0 / double($units)}] [expr {$y1 / double($units)}] $layers]
   return $made
 }
 

@@ -271,17 +271,12 @@ set eco_access_retries 5
 # with 5,960 violations among the merge's cells, and the whole route after
 # it ran clean twice, so the whole route runs in every case.
 set eco_reroute_all 2
-# Routes again of the nets at router markers on the notch's west edge,
-# after the keep-out strip along the whole edge (flow/ltc_top/eco.tcl, NOTCH
-# EDGE STRIP) stands on the layers of eco_notch_layers. Router violations
-# left by the route are let through to these rounds only where all of them
-# lie at that edge, and the rounds must end with none. On top-rt-3 each of
-# three rounds without the strip (two alone, one beside an obstruction on
-# the marker's track) brought the same markers back. top-rt-6's routes left
-# two M4 markers there, on a net that ran on M5 along the edge between its
-# pins with V4 landings on M4.
+# Routes again of the nets at router markers on the notch's west edge.
+# Router violations left by the route are let through to these rounds only
+# where all of them lie at that edge, and the rounds must end with none. On
+# top-rt-3 each of three rounds (two alone, one beside an obstruction on the
+# marker's track) brought the same markers back.
 set eco_notch_rounds 1
-set eco_notch_layers {M2 M4}
 # The func step sizes cells up on the paths still failing after the SLVT
 # swap (flow/ltc_top/eco.tcl, SIZING)
 set eco_sizing 1
