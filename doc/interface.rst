@@ -107,8 +107,8 @@ port                            dir    bits   clock           meaning
 ``scan_clk``                    in     1                      scan shift clock
 ``scan_en``                     in     1                      shift enable
 ``scan_mode``                   in     1                      selects ``scan_clk`` everywhere
-``scan_in_top``                 in     40     ``scan_clk``    top's own chains
-``scan_out_top``                out    40     ``scan_clk``
+``scan_in_top``                 in     48     ``scan_clk``    top's own chains
+``scan_out_top``                out    48     ``scan_clk``
 ``scan_in_port<i>``             in     32     ``scan_clk``    partition i's chains
 ``scan_out_port<i>``            out    32     ``scan_clk``
 ==============================  =====  =====  ==============  ================================
@@ -211,10 +211,11 @@ kind   record             flags and payload
 
 The TLP header record carries header DW0. DW1 onwards and the data DWs go three to a TLP data
 record, so a TLP of length ``len`` takes ``1 + ceil((len - 3) / 3)`` records; the last one
-carries the LCRC status. A cut TLP ends with its last formatted record, which carries flags [2]
-and [5]. A TLP cut before its header DW gives no record. The timestamp is the value of the
-48-bit timestamp counter when the record is formatted; it counts core cycles from core reset.
-Timestamps never decrease within a port.
+carries the LCRC status. A cut TLP ends with its last data record, which carries flags [2] and
+[5]. A TLP cut after its header DW and before any other DW gives only its header record, and one
+cut before its header DW gives no record. The timestamp is the value of the 48-bit timestamp
+counter when the record is formatted; it counts core cycles from core reset. Timestamps never
+decrease within a port.
 
 Record numbers and folding
 --------------------------
