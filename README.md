@@ -9,13 +9,9 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_top](runs/ltc_top_routed.png)
 
-The design is not signed off. The RTL changed for four faults found at the block's ports (the
-STP token and LCRC as the PCI Express Base Specification gives them, a TLP's status from its
-LCRC and EDB together, the drop watermark at a `mem_rst_n` discard, and the ring across a core
-reset; see the freeze section), and the top's constraints now take the partition's scan split
-from its scan stage. Every layout before port-rt-8 and top-rt-6 holds the earlier RTL. The
-partition on the current RTL is routed to GDS with no router violation, and its whole sign-off
-run gives `SIGNOFF PASS` (port-rt-8).
+The design is not signed off. The partition is routed to GDS with no router violation, and its
+whole sign-off run gives `SIGNOFF PASS` (port-rt-8). Runs before port-rt-8 and top-rt-6 were made
+on an earlier RTL (see the freeze section).
 
 The top on the current RTL (top-rt-6, pictured: routed after its ECO, wires only) is laid out to
 GDS: the ECO's SLVT swap, sizing and hold repair, every signal net routed again, and a keep-out
@@ -39,8 +35,7 @@ which had nothing left to hold and is removed), and goals passes. The misses:
 - electrical: slew at SS on 3 data pins up to 376.2 ps against 320 ps (`place74253/A`).
 - routing: 367 markers at the notch's west edge (M4 spacing and shorts, M2 shorts) between the
   AXI W nets' pin wires and the ECO's keep-out strip on M2 and M4, which was laid over wires
-  already routed there; the router's own check after its notch round did not report them. The
-  strip belongs before the first route; not yet changed.
+  already routed there; the router's own check after its notch round did not report them.
 - levels: no run of the partition's own had judged the partition GDS in this build folder
   (port-rt-8 ran in another).
 - clocks: clock pin slew at TT up to 216.7 ps against 60 ps on 31 of 13,190 pins, and core_clk
@@ -49,12 +44,13 @@ which had nothing left to hold and is removed), and goals passes. The misses:
 The scan step also stitched the top's 13,039 scan flops into its 40 ports with chains of up to
 332 flops, against 300.
 
-Three of these are mended in the flow for the next layout (top-rt-7), which has not been run
-past its floorplan stage: the abstract's obstructions cover the partition's whole outline on
+The flow for the next layout (top-rt-7), which has not been run past its floorplan stage, differs
+from top-rt-6's in five ways: the abstract's obstructions cover the partition's whole outline on
 every routing layer (a trial grid on it puts no rail shape over a partition), the top has 48
-scan chains, and M9 runs in 1.5 um straps, one of each rail every 5 um. The ECO's shift step still puts hold cells on shared
-nets, and setup at the top has never met. The tree stage locks each enable inverter's input net
-and moves its other load (the next scan input) behind a buffer of its own.
+scan chains, M9 runs in 1.5 um straps, one of each rail every 5 um, the notch edge's M2 and M4
+strip stands from the tree stage on, before any route, and the ECO's shift steps put each delay
+cell at its endpoint's own pin. Setup at the top has never met. The tree stage locks each enable
+inverter's input net and moves its other load (the next scan input) behind a buffer of its own.
 
 Each part of the closure, as built and judged so far:
 
@@ -68,11 +64,11 @@ Each part of the closure, as built and judged so far:
   (floorplan notes). Routed (top-rt-6), the gate outputs read 291.5 to 363.6 ps, the partition
   pins 437.3 to 487.5 ps and the insertion 811.6 ps at SS, against 461 to 683 ps and 975 ps on
   the old floorplan; the targets are still missed.
-- The capture buffer's discard flag no longer heads the merge's lane planning: the merge
+- The capture buffer's discard flag does not head the merge's lane planning: the merge
   registers its discard terms from the flag's next state, proved equal cycle for cycle, and
   the merge's setup classes pass after the SLVT stage (top-cts-8).
 - Mode shift drops the hold check of the crossings between functional domains, with a
-  four-state scan shift run as its proof, and the shift stage no longer delays a crossing.
+  four-state scan shift run as its proof, and the shift stage delays no crossing.
 - The power grid reads 1.35% of static drop on VDD and 1.04% on VSS in top-rt-6's sign-off
   run (estimate: typical SRAM views), against 10.0% and 11.18% on the old grid; its M9 straps
   are now narrowed for DRC, which no drop analysis has seen yet.
@@ -113,9 +109,8 @@ them are estimates.
 | coverage | 90% of lines and branches | top 98.6% and 96.9%, partition 99.4% and 97.8% | `signoff run --only coverage` at commit 017fecb; CI's bench steps run the same check |
 
 The bench passes all twelve runs at both levels. The mutant checks pass: the partition's
-catches 27 of 30 (17 of 20 in control logic), the top's 27 of 30 (15 of 20), with the
-standard STP token, LCRC and EDB rules, in the CI steps `ci-bench-port` and `ci-bench-top`. The project's own checks
-(`make checks`, `make target-checks`) are described in `doc/verification.rst`, and
+catches 27 of 30 (17 of 20 in control logic), the top's 27 of 30 (15 of 20), in the CI steps
+`ci-bench-port` and `ci-bench-top`. The project's own checks (`make checks`, `make target-checks`) are described in `doc/verification.rst`, and
 `make signoff` runs both levels to their hand-off, the sign-off command on each, the trunk
 report and those checks.
 
@@ -128,15 +123,13 @@ figure and cause, and the own checks' misses under keys without a colon (`doc/ve
 - No top has been signed off. top-rt-6 misses setup by 281.3 ps at SS, and its LVS and DRC
   fail (above). Its ECO's estimate had read -150.9 ps with the merge's entry loads the worst;
   after the whole reroute the reset tree leads, behind the hold cells that the ECO's func and
-  shift steps put on shared nets of the reset synchronizer's output. The shift steps hold each
-  repaired endpoint to its own setup slack in mode func, not the other paths through a cell on a
-  shared net; they should place a delay at the endpoint's pin. Not yet changed. top-rt-3, on
-  the earlier RTL, read -113.6 ps, the `cfg_in_data` inputs behind the stages' hold cells the
-  worst.
-- The next layout (top-rt-7: the partition's abstract widened, 48 top scan chains, M9 straps of
-  1.5 um) has its synthesis and floorplan at commits 48b05b1 and d6ecea9, in a build folder of
-  its own; its grid stage was stopped to leave memory to the sign-off run, and nothing of it is
-  judged yet.
+  shift steps put on shared nets of the reset synchronizer's output. The ECO's shift steps now
+  put each delay cell at its endpoint's pin (not yet laid out); the func step's repair still
+  buffers where one cell serves most endpoints, under its setup reserve on the estimate.
+  top-rt-3, on an earlier RTL, read -113.6 ps, the `cfg_in_data` inputs behind the stages' hold
+  cells the worst.
+- The next layout (top-rt-7) runs in a build folder of its own from its grid stage on; nothing
+  of it is judged yet.
 - The configuration inputs: their budget counts from the registers' mean clock arrival with
   no minimum delay outside, and against the 5% derates on about 440 ps of clock at FF the
   registers that placement put within 80 um of their pins missed hold by up to 42 ps. The tree
@@ -201,37 +194,22 @@ figure and cause, and the own checks' misses under keys without a colon (`doc/ve
 ## RTL freeze
 
 The RTL is frozen as of run top-cts-5, the first pass of both levels to GDS and a whole
-sign-off run. Later RTL changes need a reason from a report, a review or a failing test. One
-has been made since: the merge's round-robin pointer moves from registers one cycle after the
-cycle that decides it, because the setup report of top-cts-5 had the pointer's update as the
-top's worst path (257 ps short with ideal clocks); run top-vt-1 is the first on it.
-Two more followed. Each port's FIFO in the merge holds three records instead of two, because
-the merge must drop nothing inside the specification's envelope, and the bench's resync run
-lost 0.4 to 0.6% of its records at about 1.9 records/ns with the capture buffer's room flag
-high (57 drops in its peak part, 4 after). The configuration decoder takes `BURST_COUNT` and
-`BRESP_ERRORS` only when two synchronized samples agree, because a ring restart or a mem reset
-clears them in one step and a read could return a mix of old and new bits (the decoder's unit
-bench showed such a read). Run top-cts-6 is the first on both.
-One more followed. The capture buffer also gives the next state of its acknowledge, and the
-merge registers its discard terms from it (the stale marking of the back-references waiting in its
-entries, the pad's enable), because the setup classes of run
-top-cts-7 after its SLVT stage had the discard flag at the head of the top's worst paths
-(`buffer_discard` into `u_merge.plan_partial_q` 89.3 ps short at SS, 230 endpoints). A
-sequential equivalence check of the merge with the capture buffer shows the two versions equal
-in every cycle. Run top-cts-8 is the first on it.
-Four more were made for faults found at the block's ports against the PCI Express Base
-Specification and the interface document, each with a bench case that fails on the RTL before
-it (`doc/verification.rst`, runs `model_cases` and `resets`). The framer reads the STP token
-with the frame CRC in byte 2 bits [7:4] and `seq[11:8]` in bits [3:0], checks the frame parity
-over the length and the frame CRC, and starts the LCRC at the two sequence bytes, so that a
-standard TLP is no longer a framing error or LCRC bad under a wrong number. The framer also
-calls a TLP good only with a good LCRC and no EDB after it, and nullified only with the inverted
-LCRC and EDB. The merge sets each port's drop watermark to its newest numbered arrival when a
-`mem_rst_n` discard starts, instead of dropping arrivals until a numbered one was dropped,
-which lost the replays of a port that was quiet during the discard. The AXI4 writer takes the
-ring restart toggle's change at a core reset without a restart, so a core reset alone no longer
-restarts the ring or clears `BURST_COUNT` after an odd number of ring writes. Runs port-rt-8
-and top-rt-6 are the first on them.
+sign-off run. A later RTL change needs a reason from a report, a review or a failing test; the
+commit message and the run records give each one's reason. The RTL now differs from the frozen
+one as follows, each from the run named on:
+
+| change | first run on it |
+|---|---|
+| the merge's round-robin pointer moves from registers one cycle after the cycle that decides it | top-vt-1 |
+| each port's FIFO in the merge holds three records | top-cts-6 |
+| the configuration decoder takes `BURST_COUNT` and `BRESP_ERRORS` only when two synchronized samples agree | top-cts-6 |
+| the capture buffer gives the next state of its acknowledge, and the merge registers its discard terms from it (sequentially equivalent to the earlier merge and buffer) | top-cts-8 |
+| the framer reads the STP token and starts the LCRC as the PCI Express Base Specification gives them, and calls a TLP good only with a good LCRC and no EDB after it | port-rt-8, top-rt-6 |
+| the merge sets each port's drop watermark to its newest numbered arrival when a `mem_rst_n` discard starts | top-rt-6 |
+| the AXI4 writer restarts the ring only on a ring register write or `mem_rst_n`, not on a core reset | top-rt-6 |
+
+## Die outline
+
 The die outline, from the routed partitions at 57.6% utilization, is the L of `doc/floorplan.rst`: a bounding box of 813.456 by 432 um with
 the northeast part from x 271.296 um and y 216 um notched out, 234,306.43 um2 of L. Sign-off's
 `die_area_um2` reads the bounding box, 351,413 um2 (351,412.99 = 813.456 x 432), and a goal on
