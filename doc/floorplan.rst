@@ -386,8 +386,9 @@ that splits from the gate's own tap beside the gate and runs 2.16 um from the ga
 the same buffers, so that the partition and the registers it talks to share their route and
 differ only in the gate and the last trees. The lines are padded after the gate, and the free
 line after its split by the same count, until every partition pin is reached within half a
-trim of the latest. The trunk, the gated and the free lines take twice the width and spacing
-on M6 and M7.
+trim of the latest. The trunk, the gated and the free lines take three times the width and
+twice the spacing on M6 and M7; the deck bars a width that is an even multiple of the minimum
+on those layers (M6.W.3, M7.W.3).
 
 Trees are built below the line ends and the free taps only (one beside each trunk buffer and
 two on the region branch), and every tree is then held back to the latest one, a partition's

@@ -829,9 +829,12 @@ foreach inst $trunk_cells {
 global_connect
 
 # TRUNK WIRES
-# The trunk and the gated and free lines take twice the width and spacing
-# on M6 and M7, to halve their resistance.
-create_ndr -name trunk_rule -spacing "$trunk_rule_layers *2" -width "$trunk_rule_layers *2"
+# The trunk and the gated and free lines take three times the width and
+# twice the spacing on M6 and M7, to cut their resistance. The deck bars a
+# width that is an even multiple of the minimum on M6 and M7 (M6.W.3,
+# M7.W.3): at twice the width, top-rt-6's sign-off DRC found one M6 piece
+# 64 nm tall at (195.6, 137.9) um, a trunk wire's end without a via's pad.
+create_ndr -name trunk_rule -spacing "$trunk_rule_layers *2" -width "$trunk_rule_layers *3"
 set wide_nets 0
 foreach net [$block getNets] {
   if {[regexp {^(trunk_|gline_|fline_).*_clk$} [$net getName]]} {

@@ -62,6 +62,80 @@ add_pdn_connect -grid srams -layers {M7 M8}
 
 pdngen
 
+# CUTS OUTSIDE THEIR METAL
+# Where an SRAM grid's M7 strap ends 22 nm inside a core M8 strap, pdngen
+# lays a one-row V7 array on the overlap whose cuts stand 10 nm past the M8
+# (V7.AUX.1 in top-rt-6's sign-off DRC, 7 cuts at (239.0, 306.6) um; its
+# grid had 6 such vias). Each grid via with a cut outside its own metal on
+# either layer is removed; the strap keeps its other vias to the mesh.
+proc cut_inside {cut boxes} {
+  lassign $cut cx0 cy0 cx1 cy1
+  set area 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set w [expr {min($cx1, $x1) - max($cx0, $x0)}]
+    set h [expr {min($cy1, $y1) - max($cy0, $y0)}]
+    if {$w > 0 && $h > 0} {
+      set area [expr {$area + $w * $h}]
+    }
+  }
+  return [expr {$area >= ($cx1 - $cx0) * ($cy1 - $cy0)}]
+}
+proc via_cut_outside {via} {
+  set cuts {}
+  set metal {}
+  foreach box [$via getBoxes] {
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      lappend cuts $corners
+    } else {
+      dict lappend metal [[$box getTechLayer] getName] $corners
+    }
+  }
+  if {![llength $cuts] || [dict size $metal] != 2} {
+    error "power grid: via [$via getName] has [llength $cuts] cuts and [dict size $metal] metal layers"
+  }
+  foreach cut $cuts {
+    dict for {layer boxes} $metal {
+      if {![cut_inside $cut $boxes]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set grid_vias 0
+set removed_vias 0
+set verdicts {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      incr grid_vias
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {![dict exists $verdicts $via]} {
+        dict set verdicts $via [via_cut_outside $via]
+      }
+      if {[dict get $verdicts $via]} {
+        lassign [$sbox getViaXY] x y
+        puts [format "power grid: %s on %s at (%.3f, %.3f) um removed, a cut outside its metal" \
+          [$via getName] $name [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        odb::dbSBox_destroy $sbox
+        incr removed_vias
+      }
+    }
+  }
+}
+if {$grid_vias == 0} {
+  error "power grid: no grid via found on VDD or VSS"
+}
+puts "power grid: $grid_vias grid vias, $removed_vias removed with a cut outside their metal"
+
 # BUMPS
 # One bump of each rail every bump pitch in both directions, on the crossing
 # of the rail's own M8 and M9 straps. The list is the IR analysis's sources.
