@@ -45,11 +45,12 @@ The scan step also stitched the top's 13,039 scan flops into its 40 ports with c
 332 flops, against 300.
 
 The flow for the next layout (top-rt-7), which has not been run past its floorplan stage, differs
-from top-rt-6's in five ways: the abstract's obstructions cover the partition's whole outline on
+from top-rt-6's in these ways: the abstract's obstructions cover the partition's whole outline on
 every routing layer (a trial grid on it puts no rail shape over a partition), the top has 48
 scan chains, M9 runs in 1.5 um straps, one of each rail every 5 um, the notch edge's M2 and M4
 strip stands from the tree stage on, before any route, and the ECO's shift steps put each delay
-cell at its endpoint's own pin. Setup at the top has never met. The tree stage locks each enable
+cell at its endpoint's own pin; the power stage also removes grid vias with a cut outside their
+metal, and the trunk wires take three times the minimum width on M6 and M7. Setup at the top has never met. The tree stage locks each enable
 inverter's input net and moves its other load (the next scan input) behind a buffer of its own.
 
 Each part of the closure, as built and judged so far:
@@ -176,9 +177,12 @@ figure and cause, and the own checks' misses under keys without a colon (`doc/ve
   write data lead. The routed top-vt-1 also missed on the long hops from the spine ports.
 - Hold passes in both modes at SS, TT and FF on top-rt-6, in sign-off and in flat timing across
   both levels; the hold cells cost setup where they sit on shared nets (above).
-- DRC on top-rt-6: besides M9.W.5, which the narrowed straps should remove, 7 V7 cuts stand
-  10 nm past their M7 at an SRAM grid's edge (V7.AUX.1) and one M6 piece is 64 nm tall
-  (M6.W.3); neither is traced to its cause yet.
+- DRC on top-rt-6: M9.W.5 on the 8 um M9 straps; V7.AUX.1 on a one-row V7 array that pdngen
+  laid where an SRAM grid's M7 strap ends 22 nm inside a core M8 strap, its cuts 10 nm past the
+  M8; M6.W.3 on the end of a trunk wire at twice the minimum width, which the deck bars on M6
+  and M7. The flow now lays 1.5 um M9 straps, removes grid vias with a cut outside their metal
+  (6 on the grid), and gives the trunk rule three times the width; no layout has run through
+  sign-off's DRC with them yet.
 - The merge's envelope adds a bound of four records in any core_clk cycle to the 4N + B form,
   so the resync run, whose bursts reach 13 records a cycle, is outside it and still loses 4
   records at about 1.9 records/ns; a four-entry ring loses none there but puts the top's cells
