@@ -1,7 +1,7 @@
 """Copy the top's bump feed points into its sign-off configuration.
 
 The power stage (flow/ltc_top/bumps.tcl) writes each bump of the plan as
-five M9 feed points to build/ltc_top/reports/3_pdn.bumps.toml. This script
+M9 feed points to build/ltc_top/reports/3_pdn.bumps.toml. This script
 replaces the block between the two marker lines of signoff/ltc_top.toml
 with that list, so that the committed configuration feeds the IR analysis
 at the bumps. Usage: bump_sources.py BUMPS_TOML CONFIG_TOML
