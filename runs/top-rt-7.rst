@@ -1,0 +1,41 @@
+top-rt-7: the top with the partition's whole-outline abstract, 48 scan chains and the narrowed M9
+================================================================================================
+
+The top on the current RTL, from the build folder whose synthesis and floorplan were made at
+commit 48b05b1 (48 top scan chains, 45 on core_clk and 3 on mem_clk). Its partition is
+port-rt-8's, byte for byte (the same ``6_final.odb`` and ``6_final.gds``), with its early views
+written again by the views stage of commit d414da7, whose abstract obstructs every routing layer
+over the partition's whole outline. Against top-rt-6 the flow changes:
+
+- the grid: M9 straps of 1.5 um, one of each rail every 5 um, each bump feeding the three straps
+  of its rail under its pad (d6ecea9), and no grid via with a cut outside its own metal
+  (52fd7ff);
+- the trunk rule: three times the minimum width and twice the spacing on M6 and M7 (52fd7ff);
+- the notch edge's M2 and M4 strip along its whole west edge from the tree stage on (0a8b0d9);
+- the ECO's shift steps put each delay cell at its endpoint's pin (0a8b0d9).
+
+``make THREADS=8 ltc_top-gds`` from the grid stage on, at commit 52fd7ff. A first start at
+0a8b0d9 was stopped in detailed placement to take the grid via removal and the trunk rule.
+
+Partition sign-off in this build folder
+---------------------------------------
+
+``signoff run signoff/ltc_port.toml -j 4 --record --out build/signoff/ltc_port`` at commit
+0a8b0d9, beside the top's first grid and placement stages:
+
+.. code-block:: text
+
+   SIGNOFF PASS ltc_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+It took 2,162 s (mutants the last). Its 16 recorded figures equal port-rt-8's rows in
+``runs/signoff.csv`` (the file did not change): setup +25.6 ps and hold +2.6 ps at the
+partition, 40,678 cells at synthesis, 19.75 mW.
+
+Grid
+----
+
+The power stage took 704 s. pdngen laid 565,480 grid vias on VDD and VSS; 6 of them, one-row
+``via7_8`` arrays at y 306.586 um where the SRAM grids' M7 straps end 22 nm inside a core M8
+strap, had a cut outside their M8 and were removed. 136 VDD and 135 VSS bumps, each on three M9
+straps; both rails connected (``check_power_grid``). ``make ltc_top-bump-sources`` wrote its
+4,065 feed points into ``signoff/ltc_top.toml``.
