@@ -679,9 +679,6 @@ at 0 (port 3)                                   follows it several cycles later,
                                                 which delays records by a cycle; the idle
                                                 flush on every port in ``flush`` does not
                                                 catch it
-bit 37 of the merge's marker timestamp stuck    the 48-bit timestamp counts core cycles from
-at 0                                            reset and reaches bit 37 after 2**37 cycles,
-                                                about 122 s
 ``last_numbered`` with a loss in the record     the record FIFO cannot fill from one port's
 FIFO (port 2, control)                          beats at two records a core cycle, so no
                                                 input reaches its drop path
