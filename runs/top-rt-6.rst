@@ -400,3 +400,29 @@ beside any M9 edge of 1 um or more. The grid now lays M9 as M8 is laid: 1.5 um s
 each rail every 5 um, 1 um apart (commit d6ecea9). Its trial kept 162 VDD and 161 VSS straps of
 1.5 um, 136 and 135 bumps each over three straps of its rail, 4,065 feed points, with both rails
 connected in full. No drop analysis has run on it.
+
+Setup classes on the final database
+-----------------------------------
+
+Probe sessions in OpenROAD on ``6_final.odb`` with the hand-off SPEF at SS and the current
+``constraints/ltc_top_func.sdc`` (commit 52fd7ff; its 48 scan ports against this layout's 40 give
+two startpoint classes from ``scan_in_top`` that the run's own SDC does not have, left out
+below), grouping every endpoint under zero by its startpoint's and endpoint's module:
+
+- 406 of the failing endpoints have paths through ``hold84778``, the HB4xp67 that the ECO's
+  shift step at FF put on the core reset synchronizer's output; the synchronizer's classes into
+  the spines, the merge, the gate control and the windows fill the first rows (-281.3 to
+  -72.2 ps).
+- Without them, 396 endpoints in 33 classes are left, the worst ``u_spine2`` and ``u_spine3``
+  into the merge's entry loads (-151.9 and -149.3 ps, 134 endpoints), ``merge_drop_number``
+  into ``u_spine7`` (-129.4 ps), the merge into itself (-95.6 ps), the spines into
+  ``merge_drop_number`` (-90.2 ps), window read data into spines 6 and 7 (-72.7 and -76.7 ps,
+  42 endpoints; -210.5 ps on the detailed route before the ECO's sizing and SLVT swap) and the
+  merge into the crossing SRAMs' write data (-67.7 ps, through three HB4xp67 hold cells of
+  about 120 ps each on the select logic).
+- Clock arrivals on those paths: ``merge_drop_number[120]`` is clocked at 795.8 ps (late) and
+  ``u_spine7.rec_drop_number[1]`` at 568.0 ps (early), 14.7 ps of it common; inside the merge,
+  ``marker_due_q[0]`` at 781.8 ps against ``hold_q[1]`` at 680.4 ps (77.1 ps common); the trees
+  had been held back to within 45 ps of each other's leaf means on the placement estimate
+  (tree stage). With about 800 ps of insertion, the 5% early and late derates alone part two
+  branches by about 75 ps where little of the path is common.
