@@ -78,9 +78,10 @@ proc notch_keepout {} {
 # the edge, between the edge's M6 pins, and landed its V4 vias on M4 there.
 # The strip, notch_keepout um wide, stands along the whole edge, from
 # notch_keepout_clearance um above the notch's inner corner to as far below
-# the die's top, on each layer of notch_edge_layers, from the tree stage on,
-# so that global and detailed route keep off it. The edge's pins must lie on
-# other layers. Makes the strip where it does not yet stand; returns the
+# the die's top, on each layer of notch_edge_layers, from the detailed route
+# stage on, after the AXI W pins on the edge have moved from M4 to M6
+# (route_pin_layers); the tree stage found axi_wdata[0]'s M4 pin in it. The
+# edge's pins must lie on other layers. Makes the strip where it does not yet stand; returns the
 # number of obstructions made.
 proc notch_edge_strip {} {
   set layers $::notch_edge_layers
