@@ -193,8 +193,7 @@ build/$(1)/stamps/shift: FORCE | build/$(1)/$$(SHIFT_SOURCE_$(1)).odb $$(BACKEND
 	$$(call inputs,$(1),shift,build/$(1)/5_shift.odb)
 build/$(1)/stamps/grt: FORCE | build/$(1)/5_shift.odb $$(BACKEND_INPUTS_$(1)) flow/global_route.tcl
 	$$(call inputs,$(1),grt,build/$(1)/6_grt.odb)
-build/$(1)/stamps/route: FORCE | build/$(1)/6_grt.odb $$(BACKEND_INPUTS_$(1)) flow/detail_route.tcl \
-  $$(wildcard flow/$(1)/notch.tcl)
+build/$(1)/stamps/route: FORCE | build/$(1)/6_grt.odb $$(BACKEND_INPUTS_$(1)) flow/detail_route.tcl
 	$$(call inputs,$(1),route,build/$(1)/7_route.odb)
 build/$(1)/stamps/antenna: FORCE | build/$(1)/7_route.odb $$(BACKEND_INPUTS_$(1)) flow/antenna.tcl
 	$$(call inputs,$(1),antenna,build/$(1)/8_antenna.odb)

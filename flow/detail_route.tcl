@@ -35,14 +35,6 @@ if {[info exists route_pin_layers]} {
   }
 }
 
-# NOTCH EDGE STRIP
-# A level with a notch (flow/LEVEL/notch.tcl) lays the keep-out strip along
-# the notch's whole edge here, after the pins have left the strip's layers.
-if {[file exists flow/$level/notch.tcl]} {
-  source flow/$level/notch.tcl
-  notch_edge_strip
-}
-
 # DETAILED ROUTE
 set drc_report $out/reports/7_route.drc.rpt
 detailed_route \

@@ -893,12 +893,14 @@ puts "enable chains: $fixed_inverters locked inverters and input nets dont_touch
   $split_loads other loads behind their own buffers"
 
 # NOTCH EDGE
-# The routing keep-out along the notch's west edge (flow/ltc_top/notch.tcl)
-# stands from here on, so that global and detailed route keep off it. The
-# strip along the whole edge comes in the detailed route stage, once the
-# AXI W pins there have moved off its layers.
+# The AXI W pins on the notch's west edge move to their routing layer
+# (route_pin_layers), and the routing keep-out along the edge and the strip
+# along the whole edge (flow/ltc_top/notch.tcl) stand from here on, so that
+# global and detailed route keep off them.
 source flow/ltc_top/notch.tcl
+notch_pin_layers
 notch_keepout
+notch_edge_strip
 
 # TREE FIGURES
 set clock_tree_built 1

@@ -78,10 +78,9 @@ proc notch_keepout {} {
 # the edge, between the edge's M6 pins, and landed its V4 vias on M4 there.
 # The strip, notch_keepout um wide, stands along the whole edge, from
 # notch_keepout_clearance um above the notch's inner corner to as far below
-# the die's top, on each layer of notch_edge_layers, from the detailed route
-# stage on, after the AXI W pins on the edge have moved from M4 to M6
-# (route_pin_layers); the tree stage found axi_wdata[0]'s M4 pin in it. The
-# edge's pins must lie on other layers. Makes the strip where it does not yet stand; returns the
+# the die's top, on each layer of notch_edge_layers, from the tree stage on.
+# The edge's pins must lie on other layers, so the AXI W pins there move
+# from M4 to M6 first (notch_pin_layers below). Makes the strip where it does not yet stand; returns the
 # number of obstructions made.
 proc notch_edge_strip {} {
   set layers $::notch_edge_layers
@@ -129,6 +128,42 @@ proc notch_edge_strip {} {
   puts [format "notch edge strip: %d obstructions %.3f um wide from y %.3f to %.3f um on %s" $made \
     $::notch_keepout [expr {$y0 / double($units)}] [expr {$y1 / double($units)}] $layers]
   return $made
+}
+
+# PIN LAYERS AT THE TREE STAGE
+# The pins that match a pattern of route_pin_layers move to that layer's
+# nearest track here, as the detailed route stage (flow/detail_route.tcl)
+# moves them, so that the strip can stand before global route; the detailed
+# route stage then finds them in place. top-rt-7's first tree stage, with
+# the strip and the pins still on M4, stopped on axi_wdata[0]'s pin.
+proc notch_pin_layers {} {
+  set block [ord::get_db_block]
+  foreach {pattern layer_name} $::route_pin_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set half [expr {[$layer getWidth] / 2}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set center [expr {([$box yMin] + [$box yMax]) / 2}]
+          set track [expr {$origin + round(double($center - $origin) / $step) * $step}]
+          set x0 [$box xMin]
+          set x1 [$box xMax]
+          odb::dbBox_destroy $box
+          odb::dbBox_create $bpin $layer $x0 [expr {$track - $half}] $x1 [expr {$track + $half}]
+          incr moved
+        }
+      }
+    }
+    if {$moved == 0} {
+      error "notch pin layers: no pin matches $pattern"
+    }
+    puts "notch pin layers: $moved pins of $pattern on $layer_name"
+  }
 }
 
 # The nets at the router checker's markers within notch_check_reach um of
