@@ -14,7 +14,8 @@ over the partition's whole outline. Against top-rt-6 the flow changes:
 - the notch edge's M2 and M4 strip along its whole west edge from the tree stage on (0a8b0d9);
 - the ECO's shift steps put each delay cell at its endpoint's pin (0a8b0d9).
 
-``make THREADS=8 ltc_top-gds`` from the grid stage on, at commit 52fd7ff. A first start at
+``make THREADS=8 ltc_top-gds`` from the grid stage on, at commit 52fd7ff through detailed
+placement and at commit ca8cdd8 from the tree stage on. A first start at
 0a8b0d9 was stopped in detailed placement to take the grid via removal and the trunk rule.
 
 Partition sign-off in this build folder
@@ -39,3 +40,30 @@ The power stage took 704 s. pdngen laid 565,480 grid vias on VDD and VSS; 6 of t
 strap, had a cut outside their M8 and were removed. 136 VDD and 135 VSS bumps, each on three M9
 straps; both rails connected (``check_power_grid``). ``make ltc_top-bump-sources`` wrote its
 4,065 feed points into ``signoff/ltc_top.toml``.
+
+Placement
+---------
+
+Global placement 1,016 s, detailed placement about 17 minutes. On the placement estimate at SS:
+setup -270.5 ps on core_clk (1,362 endpoints) and -197.2 ps on mem_clk (407), against
+top-rt-6's -275.2 and -129.1 ps.
+
+Tree stage
+----------
+
+The first tree stage stopped at its end, after the trees and the leaf balance:
+
+.. code-block:: text
+
+   Error: cts.tcl, 901 notch edge strip: the pin of axi_wdata[0] on M4 lies in the strip
+
+The AXI W pins on the notch's west edge had moved from M4 to M6 only in the detailed route
+stage (``route_pin_layers``), so at the tree stage they still stood in the strip's M4. A
+second attempt put the strip into the shared detailed route script, whose new content called
+for a new route of the partition too; that make was stopped within a minute, before the
+partition's route wrote anything (its ``7_route.odb`` is byte for byte port-rt-8's), and the
+partition's route stamp was taken back as built (``make ADOPT=1 build/ltc_port/7_route.odb``).
+The tree stage now moves the pins to M6 itself (``notch_pin_layers``), then lays the keep-out
+and the strip, so that global route also sees the pins on M6; a probe on the placed database
+moved 579 pins and laid 7 keep-out and 2 strip obstructions. The tree stage runs again from
+the placed database.
