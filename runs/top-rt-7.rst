@@ -11,7 +11,8 @@ over the partition's whole outline. Against top-rt-6 the flow changes:
   of its rail under its pad (d6ecea9), and no grid via with a cut outside its own metal
   (52fd7ff);
 - the trunk rule: three times the minimum width and twice the spacing on M6 and M7 (52fd7ff);
-- the notch edge's M2 and M4 strip along its whole west edge from the tree stage on (0a8b0d9);
+- the notch edge's M2 and M4 strip along its whole west edge from the tree stage on, with the
+  AXI W pins moved to M6 there first (0a8b0d9, ca8cdd8);
 - the ECO's shift steps put each delay cell at its endpoint's pin (0a8b0d9).
 
 ``make THREADS=8 ltc_top-gds`` from the grid stage on, at commit 52fd7ff through detailed
