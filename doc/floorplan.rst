@@ -428,17 +428,19 @@ notch, west edge     W channel: ``axi_wready``, ``axi_wvalid``, ``axi_wlast``,  
 notch, south edge    ``mem_clk``, ``mem_rst_n``, AW and B channels                   M5
 ===================  ==============================================================  =========
 
-The W pins are placed on M4 and move to M6 at the start of detailed routing, each onto the
-nearest M6 track. Their wires cross the east crossing column on M6, the only horizontal layer
+The W pins are placed on M4 and move to M6 in the tree stage, each onto the nearest M6 track,
+before the routing keep-outs along the notch's west edge go in. Their wires cross the east crossing column on M6, the only horizontal layer
 over an SRAM, and with the pins on M4 the router reached 338 of the 579 through the via stacks
 in the 2 um between the column and the edge, then stopped (run top-cts-5).
 
 Below the W pins the detailed router left wires within spacing of the outline on the notch's
 west edge (Metal Spacing on M2 and M4 at x 271.24 to 271.30 um; runs top-rt-1 and top-grt-5).
 From the tree stage on, a routing obstruction 0.2 um wide stands along that edge on M1 to M7,
-from the notch's corner to 1 um below the lowest pin there (``flow/ltc_top/notch.tcl``). The ECO
-stage lays it on a layout routed before it too, runs the router's checker within 5 um of the
-edge, and routes the nets at its markers again; the stage fails if a marker is left there.
+from the notch's corner to 1 um below the lowest pin there, and a strip of the same width on
+M2 and M4 along the whole edge, whose pins are then on M6 (``flow/ltc_top/notch.tcl``). The
+ECO stage lays both on a layout routed before them too, runs the router's checker within 5 um
+of the edge, and routes the nets at its markers again; the stage fails if a marker is left
+there.
 
 Layers
 ~~~~~~

@@ -60,7 +60,7 @@ Pins
 Pins stand on the outline's edges, 0.24 um deep, at the minimum width of their layer. The
 flow places them in ``flow/ltc_top/pins.tcl``: each partition's south pins straight under the
 partition's own pin of the same name, and the other groups as rows beside the logic they
-serve. The route stage moves the W channel from M4 to M6 (``route_pin_layers`` in the top's
+serve. The tree stage moves the W channel from M4 to M6 (``route_pin_layers`` in the top's
 settings), because M6 is the only horizontal layer over the crossing SRAM column behind that
 edge. The coordinates of every pin are those of the routed DEF (``build/ltc_top/6_final.def``)
 and of the hand-off LEF. The table gives the ranges as placed in run top-fp-1 (the W channel
