@@ -625,13 +625,19 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
         continue
       }
     }
-    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
-      puts "eco: output port [get_full_name $pin] keeps its hold slack"
-      continue
+    # An output port's delay cell stands at its pin and drives the port.
+    set port [get_ports -quiet [get_full_name $pin]]
+    if {[llength $port]} {
+      set box [[$block findBTerm [get_full_name $port]] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+      set load $port
+    } else {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      set load $pin
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    insert_buffer -load_pins [list $pin] -buffer_cell $eco_hold_cell \
+    insert_buffer -load_pins [list $load] -buffer_cell $eco_hold_cell \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name eco_hold_${stage}_$mended -net_name eco_hold_net_${stage}_$mended
     incr mended
