@@ -1,5 +1,5 @@
 top-rt-7: the top with the partition's whole-outline abstract, 48 scan chains and the narrowed M9
-================================================================================================
+=================================================================================================
 
 The top on the current RTL, from the build folder whose synthesis and floorplan were made at
 commit 48b05b1 (48 top scan chains, 45 on core_clk and 3 on mem_clk). Its partition is
@@ -68,3 +68,19 @@ The tree stage now moves the pins to M6 itself (``notch_pin_layers``), then lays
 and the strip, so that global route also sees the pins on M6; a probe on the placed database
 moved 579 pins and laid 7 keep-out and 2 strip obstructions. The tree stage runs again from
 the placed database.
+
+ECO trials on top-rt-6's databases
+----------------------------------
+
+Each in a folder of its own (4 threads), beside this run's tree stage, with the current
+constraints (48 scan ports against that layout's 40, so a few startpoints from
+``scan_in_top`` read slacks that its own SDC does not give):
+
+- The shift step at FF on the func step's database, with delay cells at endpoint pins: 35, 7,
+  1 and 0 endpoints under the 10 ps margin in four rounds, 43 delay cells, hold worst +10.0 ps in
+  mode shift, 0 overflow in the incremental global route. With output ports passed over, seven
+  ``cfg_out_data`` ports had kept 0 to 10 ps; the step now puts their cell at the port (commit
+  8da1190). The trial did not route or time mode func.
+- The func step's sizing with buffering allowed: after the SLVT rounds, repair stopped with
+  RSZ-0074 (no tree from global routes for a net without guides) after six RSZ-0075 warnings on
+  the merge's entry paths. The ECO keeps sizing without buffering.
