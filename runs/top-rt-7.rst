@@ -84,3 +84,24 @@ constraints (48 scan ports against that layout's 40, so a few startpoints from
 - The func step's sizing with buffering allowed: after the SLVT rounds, repair stopped with
   RSZ-0074 (no tree from global routes for a net without guides) after six RSZ-0075 warnings on
   the merge's entry paths. The ECO keeps sizing without buffering.
+
+Trees, repair, SLVT and shift stages
+------------------------------------
+
+The tree stage again from the placed database (1,746 s at 8 threads): 37 trunk buffers with
+7,352 free sinks on 7 taps, gate clock pins from 334.5 to 353.1 ps (late, SS), 192 trim buffers
+to hold the trees back to the latest (711.8 ps before trims; the merge's tree ended at 757.7 ps
+after one trim) and 94 ahead of SRAM clock pins, 148 nets on the trunk rule, 579 W pins on M6,
+7 keep-out and 2 strip obstructions. On the placement estimate at SS, the top's own core_clk
+sinks range from 475.7 to 747.4 ps (mean 684.6), mem_clk's from 315.1 to 399.3 ps. Setup after
+the trees: -297.6 ps on core_clk (1,947 endpoints), -241.5 ps on mem_clk (549).
+
+The make was stopped in the repair stage and started again with ``THREADS=14`` for the later
+stages, since nothing else ran beside it. Repair 2,511 s: -292.6 ps on core_clk (1,942) and
+-216.2 ps on mem_clk (549), hold met at FF with its 10 ps margin; its design repair put 801
+buffers on 22 nets. SLVT stage 576 s: -155.5 ps on core_clk (473 endpoints, the worst
+``u_spine1.merge_valid[1]`` into the merge's entry loads, as before) and -69.2 ps on mem_clk
+(72, ``axi_wready`` into the AXI writer's W registers), 12.9% SLVT; top-rt-6 read -138.3 ps and
++7.2 ps there. The worst mem_clk path is launched from a leaf 113.7 ps below its buffer's
+input (``clkbuf_leaf_25_mem_root_regs``, 20 sinks) against 74.7 ps at the capture. The shift
+stages (157 s and 164 s) put 2 hold buffers at the func margin and 2 on the 48 chain heads.
