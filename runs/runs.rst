@@ -10,6 +10,10 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-7    ``ltc_top``   global route    -191.6 core_clk;  -49,458 core_clk;   -8.1 FF   0       n/a  12.7% SLVT;
+                          (whole-outline  -107.6 mem_clk    -3,447 mem_clk      func (3)               trunk rule 3x
+                          abstract, 48                                                                 width; notch
+                          scan chains)                                                                 strip from trees
 top-rt-6    ``ltc_top``   ECO, notch      -281.3 core_clk;  -49,962 core_clk;   +3.0 FF   0       0    13.2% SLVT; reset
                           strip, final,   -10.5 mem_clk     -10.5 mem_clk       func                   tree behind the
                           GDS, sign-off                                                                ECO's hold cells

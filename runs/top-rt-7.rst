@@ -105,3 +105,15 @@ buffers on 22 nets. SLVT stage 576 s: -155.5 ps on core_clk (473 endpoints, the 
 +7.2 ps there. The worst mem_clk path is launched from a leaf 113.7 ps below its buffer's
 input (``clkbuf_leaf_25_mem_root_regs``, 20 sinks) against 74.7 ps at the capture. The shift
 stages (157 s and 164 s) put 2 hold buffers at the func margin and 2 on the 48 chain heads.
+
+Global route
+------------
+
+3,700 s at 14 threads, no overflow (28.2% of the resources used, 3,673,688 um of wire), 681
+repair buffers on 598 nets and 742 hold buffers. On the global route's estimate at SS: setup
+-191.6 ps on core_clk (1,024 endpoints), the worst ``merge_drop_number`` into
+``u_spine7.rec_drop_number`` and window read data into ``u_spine7.win_read_data``, and
+-107.6 ps on mem_clk (148); hold at FF -8.1 ps on 3 core_clk endpoints. top-rt-6 read -178.1 ps
+and -17.2 ps there.
+
+The detailed route started at 13:45 UTC at 14 threads; this record was written while it ran.
