@@ -42,16 +42,20 @@ which had nothing left to hold and is removed), and goals passes. The misses:
   port register skew 71.1 ps at SS against 44.45 ps (26 of 139 registers).
 
 The scan step also stitched the top's 13,039 scan flops into its 40 ports with chains of up to
-332 flops, against 300.
+332 flops, against 300; top-rt-7's scan step stitches them into 48 chains of 252 to 273.
 
-The flow for the next layout (top-rt-7), which has not been run past its floorplan stage, differs
-from top-rt-6's in these ways: the abstract's obstructions cover the partition's whole outline on
-every routing layer (a trial grid on it puts no rail shape over a partition), the top has 48
-scan chains, M9 runs in 1.5 um straps, one of each rail every 5 um, the notch edge's M2 and M4
-strip stands from the tree stage on, before any route, and the ECO's shift steps put each delay
-cell at its endpoint's own pin; the power stage also removes grid vias with a cut outside their
-metal, and the trunk wires take three times the minimum width on M6 and M7. Setup at the top has never met. The tree stage locks each enable
-inverter's input net and moves its other load (the next scan input) behind a buffer of its own.
+The next layout, top-rt-7 (`runs/top-rt-7.rst`), differs from top-rt-6 in its flow: the
+partition's abstract obstructs every routing layer over its whole outline (a trial grid on it
+puts no rail shape over a partition), the top has 48 scan chains, M9 runs in 1.5 um straps, one
+of each rail every 5 um, the power stage removes grid vias with a cut outside their metal, the
+trunk wires take three times the minimum width on M6 and M7, the tree stage moves the AXI W pins
+to M6 and lays the notch edge's M2 and M4 strip before any route, and the ECO's shift steps put
+each delay cell at its endpoint's own pin. It is laid out through global route, with no overflow
+and -191.6 ps of setup on core_clk and -107.6 ps on mem_clk at SS on the global route's
+estimate; its detailed route, ECO, GDS and sign-off have not run to their end. The partition's
+own sign-off run in its build folder gives `SIGNOFF PASS` on port-rt-8's layout. Setup at the top
+has never met. The tree stage locks each enable inverter's input net and moves its other load
+(the next scan input) behind a buffer of its own.
 
 Each part of the closure, as built and judged so far:
 
@@ -103,7 +107,7 @@ them are estimates.
 | SLVT share | at most 35% | 0.0% in the partition, 13.2% at the top, 2.6% over the block, routed | port-rt-8, top-rt-6 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.27%; top 1.35% on VDD and 1.04% on VSS routed, sign-off (estimate), on the grid before its M9 straps were narrowed | port-rt-8, top-rt-6 |
 | DRC and LVS | clean | partition clean; top-rt-6 routed with 0 router violations, and sign-off's LVS finds 2 shorts (the partition's early abstract) and its DRC 3 rules broken (M9.W.5, V7.AUX.1, M6.W.3) (open) | port-rt-8, top-rt-6 |
-| scan chains | at most 300 flops | partition 32 chains of 238 to 276; top-rt-6's 40 own chains hold 252 to 332 (37 core_clk chains over 300), and all 296 chains shift through its routed netlists in simulation; the top's ports are now 48 chains (45 core_clk, 3 mem_clk), not yet laid out (open) | port-rt-8, top-rt-6 |
+| scan chains | at most 300 flops | partition 32 chains of 238 to 276; top-rt-7's 48 own chains (45 core_clk, 3 mem_clk) hold 252 to 273 as stitched at global placement, not yet shifted in simulation on a routed netlist; top-rt-6's 40 chains held up to 332 (open until top-rt-7 is routed) | port-rt-8, top-rt-7, top-rt-6 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
 | records lost within rate | 0 inside the merge envelope | 0 (`registers`, `short_burst`, `three_ports`) | bench runs inside the envelope |
@@ -129,8 +133,12 @@ figure and cause, and the own checks' misses under keys without a colon (`doc/ve
   buffers where one cell serves most endpoints, under its setup reserve on the estimate.
   top-rt-3, on an earlier RTL, read -113.6 ps, the `cfg_in_data` inputs behind the stages' hold
   cells the worst.
-- The next layout (top-rt-7) runs in a build folder of its own from its grid stage on; nothing
-  of it is judged yet.
+- The next layout (top-rt-7) is laid out through global route (above); its detailed route
+  starts from the global route's database, then the ECO, the final stage, the GDS, the bump
+  sources (already copied from its grid stage) and both sign-off runs. On top-rt-6's final
+  database, the paths through the ECO's shift-step hold cell are 406 of the failing endpoints;
+  without them the spines into the merge's entry loads lead at about -150 ps, with clock
+  arrivals of merge and spine registers 100 to 230 ps apart (`runs/top-rt-6.rst`).
 - The configuration inputs: their budget counts from the registers' mean clock arrival with
   no minimum delay outside, and against the 5% derates on about 440 ps of clock at FF the
   registers that placement put within 80 um of their pins missed hold by up to 42 ps. The tree
