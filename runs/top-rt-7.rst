@@ -116,4 +116,11 @@ repair buffers on 598 nets and 742 hold buffers. On the global route's estimate 
 -107.6 ps on mem_clk (148); hold at FF -8.1 ps on 3 core_clk endpoints. top-rt-6 read -178.1 ps
 and -17.2 ps there.
 
-The detailed route started at 13:45 UTC at 14 threads; this record was written while it ran.
+Detailed route (unfinished)
+---------------------------
+
+Started from the global route's database at 14 threads. Its first passes left 62,897
+violations (21.5 minutes) and 19,505 after the first optimization iteration (22.5 minutes),
+against top-rt-6's 51,552 and 14,365 at 8 threads; it was in its second optimization iteration
+when this record was written, and the session's stop ends it. It starts again from
+``6_grt.odb``, which is kept with every earlier stage.
