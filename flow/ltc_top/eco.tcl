@@ -601,9 +601,10 @@ if {$step eq "func"} {
 # DELAY CELLS AT THE ENDPOINT'S PIN
 # Each endpoint still under the bound takes a delay cell at its pin, at most
 # eco_hold_rounds times: in mode func where repair stopped short (RSZ-0064
-# on the configuration inputs into the decoder in run top-eco-1), under zero
-# and while its setup slack keeps the reserve; in mode shift every endpoint
-# under the hold margin.
+# on the configuration inputs into the decoder in run top-eco-1), under zero,
+# at its pin where its setup slack keeps the reserve and else at a pin of its
+# hold path that does (below); in mode shift every endpoint under the hold
+# margin.
 if {$step eq "func"} {
   set hold_bound 0
 } else {
@@ -617,13 +618,39 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
                   -endpoint_path_count 1] {
     lappend pins [get_property $path endpoint]
   }
+  set taken {}
   foreach pin $pins {
     if {$step eq "func"} {
       set setup [get_property $pin slack_max]
       if {$setup ne "" && $setup < $eco_setup_reserve} {
-        puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [format %.1f $setup] ps"
-        continue
+        # An endpoint whose own setup slack is under the reserve takes its
+        # delay cell at the last input pin of its worst hold path that keeps
+        # the reserve: top-rt-7's cfg_out_data[5] missed hold at FF by 25 ps
+        # through an OA211's fast input (+137.7 ps of setup) while its slow
+        # input, behind a hold cell, left the register -69.3 ps of setup.
+        set through ""
+        set path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+        set points [get_property $path points]
+        for {set i [expr {[llength $points] - 2}]} {$i > 0} {incr i -1} {
+          set point_pin [get_property [lindex $points $i] pin]
+          if {[get_property $point_pin direction] ne "input" || [get_property $point_pin is_port]} {
+            continue
+          }
+          set point_setup [get_property $point_pin slack_max]
+          if {$point_setup ne "" && $point_setup >= $eco_setup_reserve} {
+            set through $point_pin
+            break
+          }
+        }
+        if {$through eq "" || [dict exists $taken [get_full_name $through]]} {
+          puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [format %.1f $setup] ps"
+          continue
+        }
+        puts "eco: [get_full_name $pin], setup slack [format %.1f $setup] ps, takes its delay cell at\
+          [get_full_name $through] (setup slack [format %.1f $point_setup] ps)"
+        set pin $through
       }
+      dict set taken [get_full_name $pin] 1
     }
     # An output port's delay cell stands at its pin and drives the port.
     set port [get_ports -quiet [get_full_name $pin]]
