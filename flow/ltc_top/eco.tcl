@@ -320,13 +320,21 @@ if {$step eq "route"} {
       puts "eco route: $violations router violations at the end of the whole route"
     }
   } else {
-    # The failed route's own report holds the violations that it left.
+    # The failed route's own report holds the violations that it left. It
+    # can list one violation more than once (top-rt-7's notch round: 4
+    # entries on 2 places, each of the same net against the strip), so each
+    # place counts once.
     if {![file exists $drc_report]} {
       error "eco route: no report $drc_report of the route to resume from"
     }
     set file [open $drc_report]
-    set violations [regexp -all {violation type:} [read $file]]
+    set text [read $file]
     close $file
+    set entries [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox[^\n]*} $text]
+    if {[llength $entries] != [regexp -all {violation type:} $text]} {
+      error "eco route: unread entries in $drc_report"
+    }
+    set violations [llength [lsort -unique $entries]]
   }
   # Violations may stay for the notch round below only where all of them
   # lie at the notch's west edge.
