@@ -114,13 +114,53 @@ repair buffers on 598 nets and 742 hold buffers. On the global route's estimate 
 -191.6 ps on core_clk (1,024 endpoints), the worst ``merge_drop_number`` into
 ``u_spine7.rec_drop_number`` and window read data into ``u_spine7.win_read_data``, and
 -107.6 ps on mem_clk (148); hold at FF -8.1 ps on 3 core_clk endpoints. top-rt-6 read -178.1 ps
-and -17.2 ps there.
+and -17.2 ps there. The stage's worst path (``reports/6_grt.paths.txt``) launches
+``merge_drop_number[119]`` at 817.4 ps, below 360 ps of the merge's own tree under its gate, and
+captures at ``u_spine7.rec_drop_number[0]`` at 569.3 ps (SS): 248 ps of skew against the path,
+whose data then crosses the die through placement repeaters of 58 to 117 ps each (BUFx3 to
+BUFx12f on 20 fF hops). The worst mem_clk path is ``axi_wready`` into the AXI writer's W data,
+whose input delay counts from a register behind the 147 ps leaf ``clkbuf_leaf_25``.
 
-Detailed route (unfinished)
----------------------------
+Detailed route
+--------------
 
-Started from the global route's database at 14 threads. Its first passes left 62,897
-violations (21.5 minutes) and 19,505 after the first optimization iteration (22.5 minutes),
-against top-rt-6's 51,552 and 14,365 at 8 threads; it was in its second optimization iteration
-when this record was written, and the session's stop ends it. It starts again from
-``6_grt.odb``, which is kept with every earlier stage.
+A first start from the global route's database at 14 threads was ended by a session's stop in
+its second optimization iteration. ``make THREADS=14 ltc_top-gds`` at commit d3a1b28 started it
+again from ``6_grt.odb`` and repeated the first run's counts (62,897 violations after the first
+passes, 19,505 after the first optimization iteration), then 16,214, 1,605, 497 and 305 in the
+next four, 56 after the tenth and 4 from the fourteenth on; it ended after 52 iterations
+(5,960 s in all). The 4 left are M2 shorts of
+``axi_wdata[494]`` and ``axi_wdata_33680030`` with the notch edge's strip at x 271.096 um. On
+its own extraction at SS: setup -227.3 ps on core_clk (1,430 endpoints) and -129.3 ps on
+mem_clk (212); hold -40.7 ps at FF (214 core_clk endpoints) and -64.8 ps at SS (10). Clock
+arrival at the top's core_clk registers spreads from 442.2 to 797.0 ps at SS (mean 694.7),
+mem_clk's from 341.0 to 424.5 ps. Antenna stage 98 s, 0 violations.
+
+ECO
+---
+
+The first ECO at commit d3a1b28 (func step 607 s, shift steps 131 s each) left one endpoint
+under hold in mode func: ``cfg_out_data[5]`` at -25.0 ps at FF, which its D pin's setup slack
+(-69.3 ps) kept from a delay cell. Its hold path ran from ``cfg_out_ready`` through an OA211's
+fast input (+137.7 ps of setup), while the slow input, behind an earlier hold cell, set the D
+pin's setup. The func step now puts such an endpoint's delay cell at the last input pin of its
+hold path that keeps the setup reserve (commit 866dacc); a trial of the step's delay-cell loop
+on the func step's database put two cells at that OA211's A1 and read +4.1 ps at FF. The make
+was stopped in the first ECO's route and started again from the ECO at 866dacc:
+
+- func step (529 s): 3,679 cells to SLVT in eight rounds (14,871 of 86,455 cells, 17.2%),
+  sizing, repair and 8 delay cells, two of them at the OA211's A1; 548 cells added and 101
+  resized, 0 overflow in the incremental global route. On its estimate at SS the setup worst
+  went from -227.3 ps to -224.4 ps. Its closing line read -1,450.1 ps of setup after the
+  incremental global route; a session of its own on the saved database (placement estimates,
+  the detailed route's extraction on every net it holds) reads -224.4 ps at SS, -8.8 ps at TT
+  and no miss at FF, and the cause of the session's own figure was not found.
+- shift steps (102 s at SS, 114 s at FF): no delay cell at SS and 10 at FF, hold +10.0 ps in
+  mode shift at FF; ``cfg_out_data[5]`` keeps +4.1 ps, its func setup being -69.3 ps.
+- route step: 1,656 nets to route, then every signal net (93,169) routed again from its
+  guides, ending with 2 violations: M2 shorts of ``axi_wdata_33680030`` with the notch edge's
+  strip at x 271.096 um (y 296.5 and 369.4 um). That net's guide runs on M2 into the edge's own
+  gcell column (x 270.75 to 271.32 um) and then 76 um along it on M3 down to its pin, and the
+  router's M3 along the edge stands on the track at x 271.089 um, 7 nm west of the strip, whose
+  V2 vias put M2 7 nm into it (the detailed route stage's database). The notch round routed
+  the net again with the same guide.
