@@ -407,32 +407,7 @@ if {$step eq "route"} {
       }
     }
     puts "eco route: $names at the notch's west edge lose their wires and are routed again"
-    # The global route can lead a net along the edge's own gcell column on
-    # M3, and the V2 vias of that run put M2 into the strip: top-rt-7's
-    # whole ECO route ended with two M2 shorts of axi_wdata_33680030, 7 nm
-    # into the strip, at V2s on the M3 track 7 nm west of it, where its
-    # guide ran 76 um along the edge on M3. During the round, each layer of
-    # eco_notch_round_layers is kept free from eco_notch_round_reach um west
-    # of the strip to the edge; those obstructions go again after it.
-    set outline [die_outline]
-    set notch_x [expr {round([dict get $outline notch_x] * $units)}]
-    set x0 [expr {$notch_x - round(($notch_keepout + $eco_notch_round_reach) * $units)}]
-    set y0 [expr {round(([dict get $outline notch_y] + $notch_keepout_clearance) * $units)}]
-    set y1 [expr {round(([dict get $outline height] - $notch_keepout_clearance) * $units)}]
-    set round_obstructions {}
-    foreach name $eco_notch_round_layers {
-      set layer [[ord::get_db_tech] findLayer $name]
-      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-        error "eco route: no routing layer $name for the notch round"
-      }
-      lappend round_obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $notch_x $y1]
-    }
     set violations [route_with_retries $block $drc_report]
-    foreach obstruction $round_obstructions {
-      odb::dbObstruction_destroy $obstruction
-    }
-    puts "eco route: notch round $round on $eco_notch_round_layers from x [expr {$x0 / double($units)}] um,\
-      $violations router violations"
     if {$violations > 0} {
       route_failed "eco route: $violations router violations left after the notch round"
     }

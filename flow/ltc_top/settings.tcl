@@ -277,10 +277,6 @@ set eco_reroute_all 2
 # top-rt-3 each of three rounds (two alone, one beside an obstruction on the
 # marker's track) brought the same markers back.
 set eco_notch_rounds 1
-# Layers kept free during a notch round, from this far (um) west of the
-# strip to the edge (flow/ltc_top/eco.tcl, notch round)
-set eco_notch_round_layers {M3}
-set eco_notch_round_reach 0.04
 # The func step sizes cells up on the paths still failing after the SLVT
 # swap (flow/ltc_top/eco.tcl, SIZING)
 set eco_sizing 1
