@@ -10,6 +10,10 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-7    ``ltc_top``   detailed route  -227.3 core_clk;  -84,353 core_clk;   -40.7 FF  0       4    12.7% SLVT
+                          (ECO to its     -129.3 mem_clk    -5,598 mem_clk      func                   before the ECO,
+                          route: 2 notch                                        (214)                  17.2% after
+                          shorts left)
 top-rt-7    ``ltc_top``   global route    -191.6 core_clk;  -49,458 core_clk;   -8.1 FF   0       n/a  12.7% SLVT;
                           (whole-outline  -107.6 mem_clk    -3,447 mem_clk      func (3)               trunk rule 3x
                           abstract, 48                                                                 width; notch

@@ -49,13 +49,20 @@ partition's abstract obstructs every routing layer over its whole outline (a tri
 puts no rail shape over a partition), the top has 48 scan chains, M9 runs in 1.5 um straps, one
 of each rail every 5 um, the power stage removes grid vias with a cut outside their metal, the
 trunk wires take three times the minimum width on M6 and M7, the tree stage moves the AXI W pins
-to M6 and lays the notch edge's M2 and M4 strip before any route, and the ECO's shift steps put
-each delay cell at its endpoint's own pin. It is laid out through global route, with no overflow
-and -191.6 ps of setup on core_clk and -107.6 ps on mem_clk at SS on the global route's
-estimate; its detailed route, ECO, GDS and sign-off have not run to their end. The partition's
-own sign-off run in its build folder gives `SIGNOFF PASS` on port-rt-8's layout. Setup at the top
-has never met. The tree stage locks each enable inverter's input net and moves its other load
-(the next scan input) behind a buffer of its own.
+to M6 and lays the notch edge's M2 and M4 strip before any route, the ECO's shift steps put
+each delay cell at its endpoint's own pin, and its func step puts a hold cell that the
+endpoint's own setup slack bars at a pin of the hold path that keeps the setup reserve. Its
+global route ends with no overflow; its detailed route stage ends with 4 router violations (M2
+shorts of two AXI W nets with the notch strip) and reads -227.3 ps on core_clk and -129.3 ps on
+mem_clk at SS on its own extraction, with hold -40.7 ps at FF before the ECO. The ECO puts
+17.2% of the top's cells in SLVT, sizes cells on the failing paths and adds 22 hold cells; its
+whole route of every signal net ends with 2 M2 shorts of one AXI W net with the notch strip,
+which neither its notch round nor a second round with M3 obstructed beside the strip cleared:
+that net's global route guide runs 76 um along the edge's own gcell column. Its final stage,
+GDS and sign-off have not run. The partition's own sign-off run in its build folder gives
+`SIGNOFF PASS` on port-rt-8's layout. Setup at the top has never met. The tree stage locks each
+enable inverter's input net and moves its other load (the next scan input) behind a buffer of
+its own.
 
 Each part of the closure, as built and judged so far:
 
@@ -104,7 +111,7 @@ them are estimates.
 | partition pin arrival | plan 330 to 345 ps | 437.3 to 487.5 ps (mean at SS) routed (open) | top-rt-6 |
 | core_clk insertion, block skew | 590 ps, 100 ps | 811.6 ps, 152.9 ps routed (open) | top-rt-6 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
-| SLVT share | at most 35% | 0.0% in the partition, 13.2% at the top, 2.6% over the block, routed | port-rt-8, top-rt-6 |
+| SLVT share | at most 35% | 0.0% in the partition, 13.2% at the top, 2.6% over the block, routed; top-rt-7's ECO: 17.2% at the top | port-rt-8, top-rt-6, top-rt-7 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.27%; top 1.35% on VDD and 1.04% on VSS routed, sign-off (estimate), on the grid before its M9 straps were narrowed | port-rt-8, top-rt-6 |
 | DRC and LVS | clean | partition clean; top-rt-6 routed with 0 router violations, and sign-off's LVS finds 2 shorts (the partition's early abstract) and its DRC 3 rules broken (M9.W.5, V7.AUX.1, M6.W.3) (open) | port-rt-8, top-rt-6 |
 | scan chains | at most 300 flops | partition 32 chains of 238 to 276; top-rt-7's 48 own chains (45 core_clk, 3 mem_clk) hold 252 to 273 as stitched at global placement, not yet shifted in simulation on a routed netlist; top-rt-6's 40 chains held up to 332 (open until top-rt-7 is routed) | port-rt-8, top-rt-7, top-rt-6 |
@@ -129,16 +136,20 @@ figure and cause, and the own checks' misses under keys without a colon (`doc/ve
   fail (above). Its ECO's estimate had read -150.9 ps with the merge's entry loads the worst;
   after the whole reroute the reset tree leads, behind the hold cells that the ECO's func and
   shift steps put on shared nets of the reset synchronizer's output. The ECO's shift steps now
-  put each delay cell at its endpoint's pin (not yet laid out); the func step's repair still
+  put each delay cell at its endpoint's pin (top-rt-7: 10 cells at FF, hold +10.0 ps in mode
+  shift on the ECO's estimate, not yet timed on routed wires); the func step's repair still
   buffers where one cell serves most endpoints, under its setup reserve on the estimate.
   top-rt-3, on an earlier RTL, read -113.6 ps, the `cfg_in_data` inputs behind the stages' hold
   cells the worst.
-- The next layout (top-rt-7) is laid out through global route (above); its detailed route
-  starts from the global route's database, then the ECO, the final stage, the GDS, the bump
-  sources (already copied from its grid stage) and both sign-off runs. On top-rt-6's final
-  database, the paths through the ECO's shift-step hold cell are 406 of the failing endpoints;
-  without them the spines into the merge's entry loads lead at about -150 ps, with clock
-  arrivals of merge and spine registers 100 to 230 ps apart (`runs/top-rt-6.rst`).
+- The next layout (top-rt-7) is laid out through its ECO's route (above); once the notch
+  shorts are cleared (a global route of that net with the edge's gcell column closed to it is
+  the next attempt), its final stage, GDS, hand-off views and both sign-off runs follow. On its detailed route's extraction the
+  worst setup paths run from the merge's drop numbers into port 7's spine registers (-227.3 ps)
+  and from port 1's spine into the merge's entry loads (-225.1 ps); at global route the
+  merge's registers were clocked 248 ps after port 7's spine at SS, and the data crossed the
+  die through repeaters of 58 to 117 ps each (`runs/top-rt-7.rst`). On top-rt-6's final database, without the paths through its ECO's
+  shift-step hold cell, the spines into the merge's entry loads lead at about -150 ps, with
+  clock arrivals of merge and spine registers 100 to 230 ps apart (`runs/top-rt-6.rst`).
 - The configuration inputs: their budget counts from the registers' mean clock arrival with
   no minimum delay outside, and against the 5% derates on about 440 ps of clock at FF the
   registers that placement put within 80 um of their pins missed hold by up to 42 ps. The tree
