@@ -174,7 +174,10 @@ was stopped in the first ECO's route and started again from the ECO at 866dacc:
   1,968 s as not converging, and the obstruction was reverted (commit 3ee61a0). The net's
   guide (read from the detailed route stage's database) holds it 76 um in the edge's gcell
   column on M3, where the strip on M2 and M4 leaves its layer changes no room; a global route
-  of the net with that column closed to it is the next attempt, not yet tried.
+  of the net with that column closed to it is the next attempt. A first probe of it on
+  ``9_eco.unfinished.odb`` (region adjustment 1.0 on M2 to M4 over the column, an incremental
+  global route with the net's wires removed and its driver disconnected and connected again)
+  reported no rerouted net and left the guide as it was, so the net was not taken for changed.
   ``9_eco.unfinished.odb`` of the first notch round is kept in the build folder.
 
 The final stage, the GDS, the hand-off views and the sign-off runs have not run on top-rt-7.
