@@ -166,10 +166,10 @@ was stopped in the first ECO's route and started again from the ECO at 866dacc:
   the net again with the same guide.
 - The notch round ended with 4 entries in the router's report, the same two shorts twice each,
   and the step stopped, keeping ``9_eco.unfinished.odb`` (no GDS). A resume of the route step
-  (``ECO_ROUTE_RESUME=1``, commit efed233) at first stopped at once, because it counted the
-  report's 4 entries against the 2 markers that the notch check found; it now counts each place
-  once. The resume then ran the notch round with M3 obstructed from 40 nm west of the strip to
-  the edge (commit d777c61): 19, 5 and then 3 violations (2 M2 and 1 M3 short) through 36
+  (``ECO_ROUTE_RESUME=1``) at commit d777c61 stopped at once, because it counted the report's 4
+  entries against the 2 markers that the notch check found; it now counts each place once
+  (commit efed233). The resume at efed233 then ran the notch round with M3 obstructed from
+  40 nm west of the strip to the edge (d777c61's change): 19, 5 and then 3 violations (2 M2 and 1 M3 short) through 36
   iterations, after two DRT-1231 reroutes (``net83180``, ``net83664``). It was stopped after
   1,968 s as not converging, and the obstruction was reverted (commit 3ee61a0). The net's
   guide (read from the detailed route stage's database) holds it 76 um in the edge's gcell
