@@ -12,7 +12,7 @@
 set notch_keepout 0.2
 set notch_keepout_clearance 1.0
 # Layers of the strip along the whole edge (NOTCH EDGE STRIP below)
-set notch_edge_layers {M2 M4}
+set notch_edge_layers {M2 M3 M4}
 
 # Makes the strip where it does not yet stand; returns the number of
 # obstructions made. A rectangular outline gets none.
@@ -80,8 +80,14 @@ proc notch_keepout {} {
 # notch_keepout_clearance um above the notch's inner corner to as far below
 # the die's top, on each layer of notch_edge_layers, from the tree stage on.
 # The edge's pins must lie on other layers, so the AXI W pins there move
-# from M4 to M6 first (notch_pin_layers below). Makes the strip where it does not yet stand; returns the
-# number of obstructions made.
+# from M4 to M6 first (notch_pin_layers below). The strip holds M3 too:
+# with M2 and M4 alone, top-rt-7's global route led axi_wdata_33680030 76 um
+# along the edge's own gcell column on M3, the detailed router laid that M3
+# on the track 7 nm west of the strip, and its V2 vias put M2 into the strip
+# (2 shorts after the ECO's whole route, and its notch round could not move
+# the net off its guide). With M3 in the strip from the tree stage on, the
+# global route counts that track as blocked. Makes the strip where it does
+# not yet stand; returns the number of obstructions made.
 proc notch_edge_strip {} {
   set layers $::notch_edge_layers
   set outline [die_outline]
