@@ -10,6 +10,17 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-8    ``ltc_top``   ECO, final,     -111.6 core_clk;  -3,463 core_clk;    +6.2 FF   0       0    13.8% SLVT after
+                          GDS (0 router   +1.3 mem_clk      0 mem_clk           func                   the ECO; views and
+                          violations)                                                                  sign-off not run
+top-rt-8    ``ltc_top``   detailed route  -232.0 core_clk;  -26,446 core_clk;   -11.6 SS  0       0    9.8% SLVT
+                          (M3 in the      -43.0 mem_clk     -432 mem_clk        func (1)               before the ECO
+                          notch strip)                                          -9.3 FF
+                                                                                (26)
+top-rt-8    ``ltc_top``   global route    -227.4 core_clk;  -13,823 core_clk;   +1.6 FF   0       n/a  9.8% SLVT; 818
+                          (new machine,   -4.2 mem_clk      -6 mem_clk          func                   repair and 322
+                          from                                                                         hold buffers
+                          synthesis)
 top-rt-7    ``ltc_top``   detailed route  -227.3 core_clk;  -84,353 core_clk;   -40.7 FF  0       4    12.7% SLVT
                           (ECO to its     -129.3 mem_clk    -5,598 mem_clk      func                   before the ECO,
                           route: 2 notch                                        (214)                  17.2% after

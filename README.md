@@ -9,86 +9,68 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_top](runs/ltc_top_routed.png)
 
-The design is not signed off. The partition is routed to GDS with no router violation, and its
-whole sign-off run gives `SIGNOFF PASS` (port-rt-8). Runs before port-rt-8 and top-rt-6 were made
-on an earlier RTL (see the freeze section).
+The picture is top-rt-6 after its ECO, wires only, with the partitions drawn from their abstract.
 
-The top on the current RTL (top-rt-6, pictured: routed after its ECO, wires only) is laid out to
-GDS: the ECO's SLVT swap, sizing and hold repair, every signal net routed again, and a keep-out
-strip along the notch's west edge for the one net that the router had run against it, so the
-route ends with 0 violations. Its whole sign-off run (`runs/top-rt-6.rst`) gives
-`SIGNOFF FAIL` (21 checks pass, 5 fail, 3 open): 19 checks pass (the bench, coverage, mutants,
-equivalence, crossings, gate-level simulation, placement, the grid, power, macros and the
-constraint checks among them), antenna, rebuilt and frozen have nothing to judge, and the static
-drop meets its limits (1.35% on VDD, 1.04% on VSS; the run failed `ir` only on its pending row,
-which had nothing left to hold and is removed), and goals passes. The misses:
+## Status
 
-- lvs: 2 shorts. The top was laid out against the partition's early abstract, whose
-  obstructions covered only the partition's rows, and its grid's M5 straps and one signal wire
-  stand over the partition's own pin wires west of its rows.
+The design is not signed off.
+
+- The partition is routed to GDS with no router violation, and its whole sign-off run gives
+  `SIGNOFF PASS` (port-rt-8, on the current RTL). Made again from synthesis in top-rt-8's build
+  folder, it repeats port-rt-8's figures, and its sign-off run there passes too.
+- The last top layout that reached GDS and a sign-off run is top-rt-6: RTL at commit 9f52af2,
+  sign-off run at commit 5215e98 (`runs/top-rt-6.rst`). Its GDS fails LVS (2 shorts, VDD to
+  VSS among them) and DRC (M9.W.5, V7.AUX.1, M6.W.3), so it does not realize the current RTL,
+  and the RTL changes listed under the RTL freeze are not yet laid out in a clean top.
+- The current top layout, top-rt-8 (`runs/top-rt-8.rst`), is of the current RTL and flow.
+  Its detailed route ends with 0 router violations, with the notch edge's strip now on M2, M3
+  and M4 from the tree stage on, and reads -232.0 ps on core_clk and -43.0 ps on mem_clk at SS
+  on its own extraction. After its ECO (SLVT to 13.8%, sizing and hold cells, every signal net
+  routed again with 0 router and 0 antenna violations) the final stage reads -111.6 ps on
+  core_clk (189 endpoints) and +1.3 ps on mem_clk at SS, and hold +6.2 ps at FF, and its GDS is
+  written. Its hand-off views, its whole sign-off run and the own checks have not run, so its
+  LVS and DRC are not yet known.
+
+top-rt-6's sign-off run gives `SIGNOFF FAIL` (21 checks pass, 5 fail, 3 open). Its misses,
+each in `signoff/pending` with its figure and cause:
+
+- lvs: 2 shorts. That layout was made against the partition's early abstract, whose
+  obstructions covered only the partition's rows, so grid and signal wires stand over the
+  partition's own pin wires.
 - drc: M9 straps of 8 um against the kit's 2 um (M9.W.5), 7 V7 cuts outside their M7 at an SRAM
-  grid's edge (V7.AUX.1), and one M6 piece 64 nm tall (M6.W.3).
-- slack: setup in mode func at SS -281.3 ps (805 of 30,941 endpoints, 50.35 ns in all), at TT
-  -23.5 ps on one: the core reset synchronizer into the spines' synchronously reset registers,
-  through an HB4xp67 that the ECO's shift step put at the root of the reset tree and a BUFx2 of
-  its func step's hold repair. Hold passes in both modes at every corner.
-- electrical: slew at SS on 3 data pins up to 376.2 ps against 320 ps (`place74253/A`).
-- routing: 367 markers at the notch's west edge (M4 spacing and shorts, M2 shorts) between the
-  AXI W nets' pin wires and the ECO's keep-out strip on M2 and M4, which was laid over wires
-  already routed there; the router's own check after its notch round did not report them.
-- levels: no run of the partition's own had judged the partition GDS in this build folder
-  (port-rt-8 ran in another).
+  grid's edge (V7.AUX.1), and one M6 piece 64 nm tall on a trunk wire (M6.W.3).
+- slack: setup in mode func at SS -281.3 ps (805 of 30,941 endpoints, 50.35 ns in all) and at TT
+  -23.5 ps on one endpoint. Hold passes in both modes at every corner.
+- electrical: slew at SS on 3 data pins up to 376.2 ps against 320 ps.
+- routing: 367 markers at the notch's west edge, where its ECO laid the keep-out strip over
+  wires already routed.
+- levels: the partition's sign-off run had judged the partition GDS in another build folder.
 - clocks: clock pin slew at TT up to 216.7 ps against 60 ps on 31 of 13,190 pins, and core_clk
-  port register skew 71.1 ps at SS against 44.45 ps (26 of 139 registers).
+  port register skew 71.1 ps at SS against 44.45 ps.
 
-The scan step also stitched the top's 13,039 scan flops into its 40 ports with chains of up to
-332 flops, against 300; top-rt-7's scan step stitches them into 48 chains of 252 to 273.
+The flow differs from top-rt-6's in these points, none of which a sign-off run has judged yet:
+the partition's abstract obstructs every routing layer over its whole outline, the top has 48
+scan chains (top-rt-6's 40 held up to 332 flops), M9 runs in 1.5 um straps, the power stage
+removes grid vias with a cut outside their metal, the trunk wires take three times the minimum
+width on M6 and M7, the tree stage moves the AXI W pins to M6 and lays the notch edge's strip on
+M2, M3 and M4 before any route, the ECO's shift steps put each delay cell at its endpoint's own
+pin, and its func step puts a hold cell that the endpoint's own setup slack bars at a pin of the
+hold path that keeps the setup reserve.
 
-The next layout, top-rt-7 (`runs/top-rt-7.rst`), differs from top-rt-6 in its flow: the
-partition's abstract obstructs every routing layer over its whole outline (a trial grid on it
-puts no rail shape over a partition), the top has 48 scan chains, M9 runs in 1.5 um straps, one
-of each rail every 5 um, the power stage removes grid vias with a cut outside their metal, the
-trunk wires take three times the minimum width on M6 and M7, the tree stage moves the AXI W pins
-to M6 and lays the notch edge's M2 and M4 strip before any route, the ECO's shift steps put
-each delay cell at its endpoint's own pin, and its func step puts a hold cell that the
-endpoint's own setup slack bars at a pin of the hold path that keeps the setup reserve. Its
-global route ends with no overflow; its detailed route stage ends with 4 router violations (M2
-shorts of two AXI W nets with the notch strip) and reads -227.3 ps on core_clk and -129.3 ps on
-mem_clk at SS on its own extraction, with hold -40.7 ps at FF before the ECO. The ECO puts
-17.2% of the top's cells in SLVT, sizes cells on the failing paths and adds 22 hold cells; its
-whole route of every signal net ends with 2 M2 shorts of one AXI W net with the notch strip,
-which neither its notch round nor a second round with M3 obstructed beside the strip cleared:
-that net's global route guide runs 76 um along the edge's own gcell column. Its final stage,
-GDS and sign-off have not run. The partition's own sign-off run in its build folder gives
-`SIGNOFF PASS` on port-rt-8's layout. Setup at the top has never met. The tree stage locks each
-enable inverter's input net and moves its other load (the next scan input) behind a buffer of
-its own.
-
-Each part of the closure, as built and judged so far:
+The closure so far rests on these parts of the design and flow:
 
 - The northwest region's SRAM columns stand 32.4 um above the spine, with each window's read
-  data registers held beside its banks and window column 3 facing east. The placed top had
-  overflowed in global route over the lowest SRAMs, where only M6 runs east-west (26,811
-  without congestion rounds, top-cts-7); the new floorplan's global route ends with no overflow
-  (top-fp-1, top-grt-5, top-rt-6).
+  data registers held beside its banks and window column 3 facing east, so that the top's global
+  route ends with no overflow.
 - The core_clk trunk ends 490 um from the root, with the far partitions' gates at its east end
-  driving gated lines, and each port's spine registers on a free line beside its partition's
-  (floorplan notes). Routed (top-rt-6), the gate outputs read 291.5 to 363.6 ps, the partition
-  pins 437.3 to 487.5 ps and the insertion 811.6 ps at SS, against 461 to 683 ps and 975 ps on
-  the old floorplan; the targets are still missed.
-- The capture buffer's discard flag does not head the merge's lane planning: the merge
-  registers its discard terms from the flag's next state, proved equal cycle for cycle, and
-  the merge's setup classes pass after the SLVT stage (top-cts-8).
+  driving gated lines, and each port's spine registers on a free line beside its partition's.
+- The merge registers its discard terms from the capture buffer's next acknowledge state, proved
+  equal cycle for cycle to the earlier merge, so the discard flag does not head its lane planning.
 - Mode shift drops the hold check of the crossings between functional domains, with a
   four-state scan shift run as its proof, and the shift stage delays no crossing.
-- The power grid reads 1.35% of static drop on VDD and 1.04% on VSS in top-rt-6's sign-off
-  run (estimate: typical SRAM views), against 10.0% and 11.18% on the old grid; its M9 straps
-  are now narrowed for DRC, which no drop analysis has seen yet.
-- The ECO stage on the routed top routes every signal net again from its guides after its
-  edits, which ended clean on top-rt-3 and, with the notch strip, on top-rt-6; top-rt-3's
-  incremental route had left 5,960 violations in the merge (top-eco-2, top-rt-3, top-rt-6).
-- The merge holds three records a port, and every bench run inside the specification's
-  envelope reads 0 records lost.
+- The ECO stage on the routed top routes every signal net again from its guides after its edits.
+- The merge holds three records a port, and every bench run inside the specification's envelope
+  reads 0 records lost.
 
 ## Targets and results
 
@@ -98,9 +80,9 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +25.6 ps routed (sign-off); top -281.3 ps in mode func at SS (805 of 30,941 endpoints, 50.35 ns in all) and -23.5 ps at TT (1), the core reset synchronizer into the spines' reset registers behind the ECO's hold cells, in top-rt-6's sign-off run; the same figure in flat timing across both levels | port-rt-8, top-rt-6 |
+| core_clk period | 889 ps | partition WNS +25.6 ps routed (sign-off); top -281.3 ps in mode func at SS (805 of 30,941 endpoints, 50.35 ns in all) and -23.5 ps at TT (1), the core reset synchronizer into the spines' reset registers behind the ECO's hold cells, in top-rt-6's sign-off run; the same figure in flat timing across both levels; top-rt-8 -111.6 ps (189 endpoints) on its final stage's extraction, not yet through sign-off | port-rt-8, top-rt-6, top-rt-8 |
 | pclk period | 1000 ps | partition WNS +137.3 ps routed; top +253.7 ps on the final stage's extraction, +28.4 ps in flat timing across both levels | port-rt-8, top-rt-6 |
-| mem_clk period | 1000 ps | top -10.5 ps on the final stage's extraction and -9.0 ps in flat timing, `axi_wready` into one of the AXI writer's W data registers (estimate) | top-rt-6 |
+| mem_clk period | 1000 ps | top -10.5 ps on the final stage's extraction and -9.0 ps in flat timing, `axi_wready` into one of the AXI writer's W data registers (estimate); top-rt-8 +1.3 ps on its final stage's extraction (estimate) | top-rt-6, top-rt-8 |
 | hold at FF | 0 | partition +2.6 ps in mode func, +7.2 ps in mode shift, routed; top met in both modes at SS, TT and FF in top-rt-6's sign-off run (+3.0 ps in mode func at FF on the final stage's extraction), and in flat timing across both levels | port-rt-8, top-rt-6 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,839 without buffers and ties | port-rt-8 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
@@ -111,10 +93,10 @@ them are estimates.
 | partition pin arrival | plan 330 to 345 ps | 437.3 to 487.5 ps (mean at SS) routed (open) | top-rt-6 |
 | core_clk insertion, block skew | 590 ps, 100 ps | 811.6 ps, 152.9 ps routed (open) | top-rt-6 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
-| SLVT share | at most 35% | 0.0% in the partition, 13.2% at the top, 2.6% over the block, routed; top-rt-7's ECO: 17.2% at the top | port-rt-8, top-rt-6, top-rt-7 |
+| SLVT share | at most 35% | 0.0% in the partition, 13.2% at the top, 2.6% over the block, routed; top-rt-8's ECO: 13.8% at the top | port-rt-8, top-rt-6, top-rt-8 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.27%; top 1.35% on VDD and 1.04% on VSS routed, sign-off (estimate), on the grid before its M9 straps were narrowed | port-rt-8, top-rt-6 |
 | DRC and LVS | clean | partition clean; top-rt-6 routed with 0 router violations, and sign-off's LVS finds 2 shorts (the partition's early abstract) and its DRC 3 rules broken (M9.W.5, V7.AUX.1, M6.W.3) (open) | port-rt-8, top-rt-6 |
-| scan chains | at most 300 flops | partition 32 chains of 238 to 276; top-rt-7's 48 own chains (45 core_clk, 3 mem_clk) hold 252 to 273 as stitched at global placement, not yet shifted in simulation on a routed netlist; top-rt-6's 40 chains held up to 332 (open until top-rt-7 is routed) | port-rt-8, top-rt-7, top-rt-6 |
+| scan chains | at most 300 flops | partition 32 chains of 238 to 276; top-rt-8's 48 own chains (45 core_clk, 3 mem_clk) hold 252 to 273 as stitched at global placement, not yet shifted in simulation on a routed netlist; top-rt-6's 40 chains held up to 332 (open) | port-rt-8, top-rt-8, top-rt-6 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
 | records lost within rate | 0 inside the merge envelope | 0 (`registers`, `short_burst`, `three_ports`) | bench runs inside the envelope |
@@ -129,90 +111,48 @@ report and those checks.
 ## What is open
 
 Every miss of the top's last whole sign-off run (top-rt-6) stands in `signoff/pending` with its
-figure and cause, and the own checks' misses under keys without a colon (`doc/verification.rst`,
-`runs/top-rt-6.rst`).
+figure and cause, and the own checks' misses under keys without a colon (`doc/verification.rst`).
 
-- No top has been signed off. top-rt-6 misses setup by 281.3 ps at SS, and its LVS and DRC
-  fail (above). Its ECO's estimate had read -150.9 ps with the merge's entry loads the worst;
-  after the whole reroute the reset tree leads, behind the hold cells that the ECO's func and
-  shift steps put on shared nets of the reset synchronizer's output. The ECO's shift steps now
-  put each delay cell at its endpoint's pin (top-rt-7: 10 cells at FF, hold +10.0 ps in mode
-  shift on the ECO's estimate, not yet timed on routed wires); the func step's repair still
-  buffers where one cell serves most endpoints, under its setup reserve on the estimate.
-  top-rt-3, on an earlier RTL, read -113.6 ps, the `cfg_in_data` inputs behind the stages' hold
-  cells the worst.
-- The next layout (top-rt-7) is laid out through its ECO's route (above); once the notch
-  shorts are cleared (a global route of that net with the edge's gcell column closed to it is
-  the next attempt), its final stage, GDS, hand-off views and both sign-off runs follow. On its detailed route's extraction the
-  worst setup paths run from the merge's drop numbers into port 7's spine registers (-227.3 ps)
-  and from port 1's spine into the merge's entry loads (-225.1 ps); at global route the
-  merge's registers were clocked 248 ps after port 7's spine at SS, and the data crossed the
-  die through repeaters of 58 to 117 ps each (`runs/top-rt-7.rst`). On top-rt-6's final database, without the paths through its ECO's
-  shift-step hold cell, the spines into the merge's entry loads lead at about -150 ps, with
-  clock arrivals of merge and spine registers 100 to 230 ps apart (`runs/top-rt-6.rst`).
-- The configuration inputs: their budget counts from the registers' mean clock arrival with
-  no minimum delay outside, and against the 5% derates on about 440 ps of clock at FF the
-  registers that placement put within 80 um of their pins missed hold by up to 42 ps. The tree
-  stage now moves each input's register to 180 um from its pin, and the wire meets its hold:
-  on top-rt-5, after the trees, every `cfg_in_data` input reads +27.5 to +51.3 ps of hold at
-  FF and +61 to +93 ps of setup at SS with no delay cell, and none gets one through its
-  detailed route. top-rt-5's detailed route ends with 0 violations and reads -209.4 ps of setup at SS
-  (window read data into ports 6 and 7) and -34.2 ps of hold at FF on its own extraction, no
-  configuration input among the stage's reported worst paths. It was not taken further: top-rt-6,
-  on the current RTL, follows it, and its detailed route reads -210.5 ps and -11.8 ps there,
-  again with no configuration input among the worst.
-- Names: the port buffers and nets named after bus ports kept their brackets unescaped in the
-  middle of the name, so sign-off's timer found no parasitics for them (at least 414 nets, the
-  configuration inputs' among them, timed without wires); the tree stage and the ECO now
-  rename them (2,841 names on top-rt-3).
-- The router's checker flags three end-of-line keep-out markers on a 92 nm M6 jog of one net
-  1.3 um west of the notch's edge on top-rt-3, which three reroutes of the net brought back;
-  sign-off's routing check passes that layout with them, so the ECO reports them and goes on.
-- The SLVT stage's pass on the global route's estimate (top-rt-4) is not adopted: at global
-  route it read -388.3 ps on core_clk and -169.6 ps on mem_clk against top-rt-3's -192.8 and
-  -21.0 ps; its estimate read one merge-to-spine path 250 ps worse than top-rt-3's sign-off.
-  It is off (`vt_route_pass` 0).
-- The DRT-1231 retry of the ECO route works (five stops on top-rt-2 and top-rt-3, each mended
-  by one net's reroute). The enable chains' inverters are dont_touch from the tree stage on (the
-  cause of top-grt-5's DPL-0033), and a routing keep-out along the notch's west edge stands from
-  the tree stage on; top-rt-3 is the first layout routed with both.
-- The global route now keeps every net of the wide rule on it; the 200-track reading on one
-  line net of top-cts-4 and top-cts-6 did not come back once congestion rounds ran, and its
-  cause was not found.
-- The trunk targets: a trunk stretch costs about 46 ps per 100 um at SS on the routed
-  extraction of top-grt-5 as on the placement estimate, against the plan's 28 ps, so with
-  about 495 um from the root to the farthest gate the gate outputs (309.8 to 368.8 ps routed),
-  the partition pins (444.7 to 477.2 ps) and the insertion (800.8 ps) miss, and the block skew
-  (148.1 ps) comes from the free taps' own trees. A third attempt, the root in the spine's middle
-  under pins on the notch's south edge (top-cts-9), made every figure later (insertion 864.8 ps
-  at the trees), because the region branch's buffer levels outweigh the gated lines it removed;
-  it stays on its branch. The merge's tree, about 330 ps below its gate, sets the latest leaf.
-- `mem_clk` insertion 482.8 ps and skew 94.9 ps at SS, routed (top-rt-6, flat clock trees),
-  against 350 and 80 ps: the AXI writer's registers are placed across the northwest region, up
-  to 220 um from the root at the notch.
-- Setup classes after the SLVT stage (top-grt-5, placement estimates): `axi_wready` into the
-  AXI writer's W registers, and `cfg_out_ready` into the configuration outputs (-17.3 ps in
-  top-cts-8). On the global route's estimate the merge's lane selects into the crossing SRAMs'
-  write data lead. The routed top-vt-1 also missed on the long hops from the spine ports.
-- Hold passes in both modes at SS, TT and FF on top-rt-6, in sign-off and in flat timing across
-  both levels; the hold cells cost setup where they sit on shared nets (above).
-- DRC on top-rt-6: M9.W.5 on the 8 um M9 straps; V7.AUX.1 on a one-row V7 array that pdngen
-  laid where an SRAM grid's M7 strap ends 22 nm inside a core M8 strap, its cuts 10 nm past the
-  M8; M6.W.3 on the end of a trunk wire at twice the minimum width, which the deck bars on M6
-  and M7. The flow now lays 1.5 um M9 straps, removes grid vias with a cut outside their metal
-  (6 on the grid), and gives the trunk rule three times the width; no layout has run through
-  sign-off's DRC with them yet.
+- No top is signed off, and no top GDS of the current RTL passes LVS and DRC (Status above).
+- Setup at the top misses. On top-rt-8's final stage the worst path runs from port 7's spine
+  (`bank_write_index[5]`) into window 7's bank 1 SRAM (-111.6 ps at SS). Before its ECO, on the
+  detailed route, the merge's lane selects into slice 5's crossing SRAM write data led
+  (-232.0 ps), through three HB4xp67 hold cells of 117 to 138 ps each that the earlier stages'
+  hold repair put on it (`runs/top-rt-8.rst`). On
+  top-rt-7 the merge's registers were clocked 248 ps after port 7's spine at global route, and
+  the data crossed the die through repeaters of 58 to 117 ps each (`runs/top-rt-7.rst`). The
+  ECO's hold repair still buffers where one cell serves most endpoints, under its setup reserve
+  on the estimate, and top-rt-6's worst paths ran through such cells on the reset
+  synchronizer's output.
+- The trunk targets miss: a trunk stretch costs about 46 ps per 100 um at SS against the plan's
+  28 ps, so with about 495 um from the root to the farthest gate the gate outputs, the partition
+  pins and the insertion are late, and the block skew comes from the free taps' own trees. The
+  merge's tree, about 330 ps below its gate, sets the latest leaf. A root in the spine's middle
+  (top-cts-9) made every figure later and is not used.
+- `mem_clk` insertion 482.8 ps and skew 94.9 ps at SS (top-rt-6), against 350 and 80 ps: the AXI
+  writer's registers are placed across the northwest region, up to 220 um from the root.
+- No layout with the 1.5 um M9 straps, the grid via removal and the wider trunk rule has run
+  through sign-off's DRC, LVS or IR drop analysis, and no routed netlist with 48 top chains has
+  been shifted in simulation.
+- The router's checker can flag end-of-line keep-out markers on short M6 jogs by the notch's
+  edge (three on top-rt-3, which sign-off's routing check passed); the ECO reports them and goes
+  on.
+- The SLVT stage's pass on the global route's estimate is off (`vt_route_pass` 0): on top-rt-4 it
+  read one merge-to-spine path 250 ps worse than sign-off.
 - The merge's envelope adds a bound of four records in any core_clk cycle to the 4N + B form,
-  so the resync run, whose bursts reach 13 records a cycle, is outside it and still loses 4
-  records at about 1.9 records/ns; a four-entry ring loses none there but puts the top's cells
-  over the limit. B = 160 is exercised only by the merge's unit bench, since no top run can
-  offer more than 4N while staying at four records a cycle.
-- Slew over 320 ps on 3 data pins at SS (376.2 ps) after the ECO on top-rt-6, repair buffers of
-  the routed top.
+  so the resync run, whose bursts reach 13 records a cycle, is outside it and loses 4 records at
+  about 1.9 records/ns; a four-entry ring loses none there but puts the top's cells over the
+  limit. B = 160 is exercised only by the merge's unit bench, since no top run can offer more
+  than 4N while staying at four records a cycle.
 - The top's IR analysis gives the partitions no current, and sign-off counts a partition's own
   power only when the `levels` check passes.
+- Flat timing across both levels found 4 drivers without parasitics on top-rt-6.
+- A 200-track reading on one line net of top-cts-4 and top-cts-6 did not come back once the
+  global route's congestion rounds ran, and its cause was not found.
 - The Liberty views are not byte-reproducible: two sessions on one database wrote the same
   lines in another order.
+- top-rt-8's placement reads setup about 130 ps better than top-rt-7's at the same commits for
+  every placement input; the cause is not known (`runs/top-rt-8.rst`).
 
 ## RTL freeze
 
