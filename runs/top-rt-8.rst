@@ -162,10 +162,11 @@ hold, SS            -11.6 ps (1)                +6.4 ps
 The worst setup path is port 7's spine ``bank_write_index[5]`` into window 7's bank 1 SRAM
 (-111.6 ps), then -97.2 ps on the same start.
 
-Not run
--------
+Picture and what has not run
+----------------------------
 
-The hand-off views were started after the GDS and stopped by the session's end. The top's
-whole sign-off run, flat timing across both levels, the clock tree and trunk reports, the scan
-shift of the 48 routed chains and the routed picture have not run on top-rt-8, so its LVS and
-DRC are not yet known.
+``runs/ltc_top_routed.png`` is drawn from the final stage's DEF (``flow/picture.py`` with the
+arguments of ``make ltc_top-routed-picture``). The hand-off views were started after the GDS.
+The top's whole sign-off run, flat timing across both levels, the clock tree and trunk reports
+and the scan shift of the 48 routed chains have not run on top-rt-8, so its LVS and DRC are not
+yet known.

@@ -9,7 +9,7 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_top](runs/ltc_top_routed.png)
 
-The picture is top-rt-6 after its ECO, wires only, with the partitions drawn from their abstract.
+The picture is top-rt-8 after its ECO (final stage), wires only, with the partitions drawn from their abstract.
 
 ## Status
 
