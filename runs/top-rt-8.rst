@@ -166,7 +166,8 @@ Picture and what has not run
 ----------------------------
 
 ``runs/ltc_top_routed.png`` is drawn from the final stage's DEF (``flow/picture.py`` with the
-arguments of ``make ltc_top-routed-picture``). The hand-off views were started after the GDS.
+arguments of ``make ltc_top-routed-picture``). The hand-off views (``make THREADS=14 ltc_top-handoff``) are written: Liberty at SS, TT and
+FF (202 s for FF) and both modes' SDC (248 and 223 s).
 The top's whole sign-off run, flat timing across both levels, the clock tree and trunk reports
 and the scan shift of the 48 routed chains have not run on top-rt-8, so its LVS and DRC are not
 yet known.

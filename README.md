@@ -28,7 +28,7 @@ The design is not signed off.
   on its own extraction. After its ECO (SLVT to 13.8%, sizing and hold cells, every signal net
   routed again with 0 router and 0 antenna violations) the final stage reads -111.6 ps on
   core_clk (189 endpoints) and +1.3 ps on mem_clk at SS, and hold +6.2 ps at FF, and its GDS is
-  written. Its hand-off views, its whole sign-off run and the own checks have not run, so its
+  written, with its hand-off views. Its whole sign-off run and the own checks have not run, so its
   LVS and DRC are not yet known.
 
 top-rt-6's sign-off run gives `SIGNOFF FAIL` (21 checks pass, 5 fail, 3 open). Its misses,
