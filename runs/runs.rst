@@ -12,7 +12,7 @@ run         level         stage reached   WNS (ps)          TNS (ps)            
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 top-rt-8    ``ltc_top``   ECO, final,     -111.6 core_clk;  -3,463 core_clk;    +6.2 FF   0       0    13.8% SLVT after
                           GDS (0 router   +1.3 mem_clk      0 mem_clk           func                   the ECO; views
-                          violations)                                                                  sign-off not run
+                          violations)                                                                  made, no sign-off
 top-rt-8    ``ltc_top``   detailed route  -232.0 core_clk;  -26,446 core_clk;   -11.6 SS  0       0    9.8% SLVT
                           (M3 in the      -43.0 mem_clk     -432 mem_clk        func (1)               before the ECO
                           notch strip)                                          -9.3 FF
