@@ -156,7 +156,10 @@ EDB rules and the ordered-set round of ``edb_after_lcrc``, with the machine mode
 loaded. All twelve took 27.2 s together there (signoff's ``rtl_simulation_s``), and 26.6 s
 and 27.5 s in the sign-off runs of that bench without mutants at the top and the partition.
 Earlier benches read 14.8 s with the machine lightly loaded, and runs under heavy load have
-taken up to 28 s. A failing run lists its misses in ``signoff/pending``.
+taken up to 28 s. The ``flush`` row is from the top's CI bench step (``--only
+lock,design,bench,mutants,coverage -j 6``, beside the partition's) on the bench that also
+checks the open burst at each flush deadline; all twelve runs took 23.6 s together there. A
+failing run lists its misses in ``signoff/pending``.
 
 ==============================  ======  ======  ======  ============================================  ====================================
 run                             sim us  time s  result  covers                                        finding
@@ -220,9 +223,12 @@ run                             sim us  time s  result  covers                  
                                                         in bursts of 4 to 12 back-to-back 6 DW TLPs
                                                         at about 1.9 records/ns; no record may be
                                                         lost
-``test=flush,seed=9``           22.3    1.7     pass    records left when traffic stops reach memory  R8, gate wake-up
-                                                        by the idle flush time (each port in turn)
-                                                        and 400 ns after a flush write (odd ports);
+``test=flush,seed=9``           25.0    2.0     pass    records left when traffic stops reach memory  R8, gate wake-up
+                                                        and the open burst is complete by the idle
+                                                        flush time (each port in turn) and 400 ns
+                                                        after a flush write (odd ports); idle
+                                                        flushes after 4, 5, 6 and 7 DLLPs of port
+                                                        2, one of which fills its last word;
                                                         a flush with the buffer full; ``HOLDOFF`` 0,
                                                         so the gates close as soon as the ports
                                                         allow; then eight wake-ups of gated ports 0
@@ -418,13 +424,14 @@ run                     envelope                       excess over 4N   lost
 ``resets``              outside, resets                35,776           37,488
 ``reset_min``           outside, resets                50,741           55,473
 ``replay_numbers``      outside, WREADY low            20               1,682
-``flush``               outside, WREADY low            1                2,027
+``flush``               outside, WREADY low            1                2,021
 ``axi_random``          outside, AWREADY, WREADY low   68               8,763
 ``model_cases``         outside, WREADY low, resets    0                805
 ======================  =============================  ===============  ==============
 
-The overload runs (``workload``, ``watermark``) keep showing the drops behind loss markers,
-which the scoreboard checks record by record. The check was seen to fail on a scratch copy of
+The ``flush`` row is from the top's CI bench step named under Runs, on the run with the
+idle flushes after 4 to 7 DLLPs. The overload runs (``workload``, ``watermark``) keep
+showing the drops behind loss markers, which the scoreboard checks record by record. The check was seen to fail on a scratch copy of
 the merge that keeps a port's second record of a cycle only when its ring is not empty:
 ``registers`` lost 2,821 records, ``short_burst`` 8,005 and ``three_ports`` 4,130. On the
 merge with two-entry FIFOs, before its three-entry ring, the same three runs also read 0,
@@ -504,7 +511,16 @@ level         mutants caught  control mutants caught  command
                                                       lock,design,bench,mutants -j 4``
 ============  ==============  ======================  =================================================
 
-The bars are 26 of 30 and 14 of 20, so both pass. The figures are those of the bench with the
+The bars are 26 of 30 and 14 of 20, so both pass.
+
+An idle flush is also due when the last record before the silence fills its capture word, so
+that no record waits for a lane and only the merge's flag of records written since the last
+pad holds the flush. ``flush`` checks at every flush deadline that the open burst is complete,
+and its round of 4 DLLPs on port 2 ends on a full word, since each DLLP gives one record and
+the round starts after a pad. On a scratch copy of
+the merge with that flag's pad condition inverted (``if (!(pad))``), seeds 1 to 24 of
+``flush`` each fail in that round with one beat of a burst written, and the RTL passes all 24
+(Verilator 5.046, the bench built outside signoff). The figures are those of the bench with the
 standard STP token, LCRC and EDB rules, on the RTL with the watermark set at a discard and the
 ring kept across a core reset. The top's figure is from the bench with the ordered-set round
 of ``edb_after_lcrc`` (18 min 17 s of wall time at ``-j 4``), which raised its control figure

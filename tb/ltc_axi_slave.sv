@@ -101,6 +101,7 @@ module ltc_axi_slave (
       early_burst.delete();
       early_beat.delete();
       w_beat = 0;
+      axi_memory.open_beats = 0;
       w_bursts = 0;
       aw_accepted = 0;
       b_sent = 0;
@@ -194,6 +195,7 @@ module ltc_axi_slave (
             axi_memory.late_b_responses++;
           w_bursts++;
         end
+        axi_memory.open_beats = w_beat;
       end
 
       // response channel

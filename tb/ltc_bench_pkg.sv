@@ -1664,6 +1664,9 @@ package ltc_bench_pkg;
         if (records_in_memory(p) != builders[p].numbers_placed)
           fail($sformatf("idle flush: %0d records of port %0d in memory, %0d sent, at the flush deadline",
                          records_in_memory(p), p, builders[p].numbers_placed));
+        if (axi_memory.open_beats != 0)
+          fail($sformatf("idle flush: the burst holds %0d of 16 beats at port %0d's flush deadline",
+                         axi_memory.open_beats, p));
         // awake again, so that it acknowledges its partner's TLPs
         wake(p);
         #(real'(random.range(0, 300)));
@@ -1690,7 +1693,37 @@ package ltc_bench_pkg;
         if (records_in_memory(p) != builders[p].numbers_placed)
           fail($sformatf("register flush: %0d records of port %0d in memory 400 ns after the flush, %0d sent",
                          records_in_memory(p), p, builders[p].numbers_placed));
+        if (axi_memory.open_beats != 0)
+          fail($sformatf("register flush: the burst holds %0d of 16 beats 400 ns after the flush",
+                         axi_memory.open_beats));
         wake(p);
+      end
+
+      // Idle flushes after 4, 5, 6 and 7 DLLPs of one port, one record each. Each round
+      // starts with no open capture word, since the flush before it padded the open one,
+      // and adds one record more than the round before, so one round of the four fills its
+      // last word. Then no record waits for a lane, and only the open burst shows that a
+      // flush is still due: the idle flush must complete it all the same.
+      cfg_write(8, 8'h24, 200);
+      for (int round = 0; round < 4; round++) begin
+        realtime deadline;
+        for (int k = 0; k < 4 + round; k++)
+          push_step(2, STEP_DLLP, 0, 0, 0);
+        push_step(2, STEP_SLEEP, 0, 0, 0);
+        wake(2);
+        while (!(dirs[2].script.size() == 0))
+          #20;
+        while (!(builders[2].queued() == 0))
+          #20;
+        deadline = $realtime + 120.0 + 200.0 * core_period + 400.0;
+        #(deadline - $realtime);
+        if (records_in_memory(2) != builders[2].numbers_placed)
+          fail($sformatf("idle flush after %0d DLLPs: %0d records of port 2 in memory, %0d sent, at the flush deadline",
+                         4 + round, records_in_memory(2), builders[2].numbers_placed));
+        if (axi_memory.open_beats != 0)
+          fail($sformatf("idle flush after %0d DLLPs: the burst holds %0d of 16 beats at the flush deadline",
+                         4 + round, axi_memory.open_beats));
+        wake(2);
       end
 
       // a flush while the capture buffer is full waits for room

@@ -834,6 +834,7 @@ package ltc_ref_pkg;
     longint bursts_completed;
     longint bresp_errors;
     longint zero_beats;
+    int open_beats;                     // W beats of the burst in progress, 0 at a burst boundary
     longint ready_low_cycles;           // mem_clk cycles out of reset with AWREADY or WREADY low
     longint late_b_responses;           // B responses due more than 32 cycles after WLAST
   endclass
