@@ -10,6 +10,17 @@ timing is on its extracted parasitics, and its DRC count is the detailed router'
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 run         level         stage reached   WNS (ps)          TNS (ps)            hold      GR ovf  DRC  area
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
+top-rt-9    ``ltc_top``   ECO, final,     -180.1 core_clk;  -15,668 core_clk;   -2.9 FF   0       0    14.1% SLVT after
+                          GDS (0 router   -35.4 mem_clk     -150 mem_clk        func (1)               the ECO; views
+                          violations),                                                                 made; LVS clean,
+                          LVS                                                                          no whole sign-off
+top-rt-9    ``ltc_top``   detailed route  -229.9 core_clk;  -40,310 core_clk;   -13.5 FF  0       0    10.3% SLVT
+                          (both levels    -207.5 mem_clk    -81,639 mem_clk     func (9)               before the ECO
+                          from synthesis
+                          again)
+top-rt-9    ``ltc_top``   global route    -236.5 core_clk;  -23,995 core_clk;   -8.4 FF   0       n/a  10.3% SLVT; 711
+                          (new build      -183.0 mem_clk    -67,453 mem_clk     func (7)               repair and 816
+                          folder)                                                                      hold buffers
 top-rt-8    ``ltc_top``   ECO, final,     -111.6 core_clk;  -3,463 core_clk;    +6.2 FF   0       0    13.8% SLVT after
                           GDS (0 router   +1.3 mem_clk      0 mem_clk           func                   the ECO; views
                           violations)                                                                  made, no sign-off
@@ -159,7 +170,7 @@ port-pl-1   ``ltc_port``  detailed place  +1.3 core_clk;    0                   
                                           +263.8 pclk                                                  10,951 um2 core
 ==========  ============  ==============  ================  ==================  ========  ======  ===  ==================
 
-Records: ``top-rt-6.rst``, ``port-rt-8.rst``, ``top-rt-5.rst``, ``top-rt-4.rst``, ``port-rt-7.rst``, ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
+Records: ``top-rt-9.rst``, ``top-rt-8.rst``, ``top-rt-7.rst``, ``top-rt-6.rst``, ``port-rt-8.rst``, ``top-rt-5.rst``, ``top-rt-4.rst``, ``port-rt-7.rst``, ``top-rt-3.rst``, ``top-cts-9.rst``, ``top-rt-2.rst``, ``top-rt-1.rst``, ``top-grt-5.rst``, ``top-cts-8.rst``, ``top-fp-1.rst``, ``top-cts-7.rst``, ``port-rt-6.rst``, ``top-cts-6.rst``, ``top-ir-1.rst``, ``top-eco-2.rst``, ``top-vt-1.rst``, ``top-eco-1.rst``, ``top-cts-5.rst``, ``top-cts-4.rst``, ``top-pl-8.rst`` (top-pl-8 and top-pl-9), ``top-grt-4.rst``, ``port-rt-5.rst``, ``top-grt-3.rst``, ``top-cts-3.rst``, ``top-pl-7.rst``, ``top-pl-6.rst``, ``top-pl-5.rst``, ``port-rt-4.rst``, ``port-rt-3.rst``, ``port-rt-2.rst``, ``top-gpl-2.rst``, ``port-pl-3.rst``, ``port-rt-1.rst``,
 ``port-grt-1.rst``, ``port-cts-1.rst``, ``port-pl-2.rst``, ``top-pl-1.rst``, ``top-gpl-1.rst``,
 ``port-pl-1.rst``. The placed partition is in
 ``ltc_port_placed.png``, the routed partition's wires in ``ltc_port_routed.png`` (``make

@@ -9,30 +9,33 @@ partition `ltc_port`, placed eight times, and the top `ltc_top` with 24 SRAMs.
 
 ![routed ltc_top](runs/ltc_top_routed.png)
 
-The picture is top-rt-8 after its ECO (final stage), wires only, with the partitions drawn from their abstract.
+The picture is top-rt-9 after its ECO (final stage), wires only, with the partitions drawn from their abstract.
 
 ## Status
 
 The design is not signed off.
 
 - The partition is routed to GDS with no router violation, and its whole sign-off run gives
-  `SIGNOFF PASS` (port-rt-8, on the current RTL). Made again from synthesis in top-rt-8's build
+  `SIGNOFF PASS` (port-rt-8, on the current RTL). Made again from synthesis in top-rt-9's build
   folder, it repeats port-rt-8's figures, and its sign-off run there passes too.
 - The last top layout that reached GDS and a sign-off run is top-rt-6: RTL at commit 9f52af2,
   sign-off run at commit 5215e98 (`runs/top-rt-6.rst`). Its GDS fails LVS (2 shorts, VDD to
   VSS among them) and DRC (M9.W.5, V7.AUX.1, M6.W.3), so it does not realize the current RTL,
-  and the RTL changes listed under the RTL freeze are not yet laid out in a clean top.
-- The current top layout, top-rt-8 (`runs/top-rt-8.rst`), is of the current RTL and flow.
-  Its detailed route ends with 0 router violations, with the notch edge's strip now on M2, M3
-  and M4 from the tree stage on, and reads -232.0 ps on core_clk and -43.0 ps on mem_clk at SS
-  on its own extraction. After its ECO (SLVT to 13.8%, sizing and hold cells, every signal net
-  routed again with 0 router and 0 antenna violations) the final stage reads -111.6 ps on
-  core_clk (189 endpoints) and +1.3 ps on mem_clk at SS, and hold +6.2 ps at FF, and its GDS is
-  written, with its hand-off views. Its whole sign-off run and the own checks have not run, so its
-  LVS and DRC are not yet known.
+  and the RTL changes listed under the RTL freeze are not yet laid out in a top that has passed
+  DRC.
+- The current top layout, top-rt-9 (`runs/top-rt-9.rst`), is of the current RTL and flow,
+  made from synthesis at commit e6f93b1 in a new build folder (top-rt-8's database, of the same
+  RTL and flow, is gone and no sign-off run judged it). Its detailed route and its ECO's whole
+  route end with 0 router and 0 antenna violations, and its GDS and hand-off views are written.
+  Sign-off's `lvs` check on its GDS (`--only lvs`) finds no short and no open, and the project's
+  scan shift passes all 304 chains of the routed top. On the final stage's extraction setup
+  reads -180.1 ps on core_clk (476 endpoints) and -35.4 ps on mem_clk (11) at SS, and hold
+  -2.9 ps at FF on one endpoint; flat timing across both levels reads -180.1 ps of setup and
+  -41.8 ps of hold at SS (What is open). Its whole sign-off run, so its DRC, has not run yet.
 
 top-rt-6's sign-off run gives `SIGNOFF FAIL` (21 checks pass, 5 fail, 3 open). Its misses,
-each in `signoff/pending` with its figure and cause:
+each in `signoff/pending` with its figure and cause, but for lvs, whose row is removed since
+top-rt-9's GDS passes that check:
 
 - lvs: 2 shorts. That layout was made against the partition's early abstract, whose
   obstructions covered only the partition's rows, so grid and signal wires stand over the
@@ -80,23 +83,23 @@ them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 889 ps | partition WNS +25.6 ps routed (sign-off); top -281.3 ps in mode func at SS (805 of 30,941 endpoints, 50.35 ns in all) and -23.5 ps at TT (1), the core reset synchronizer into the spines' reset registers behind the ECO's hold cells, in top-rt-6's sign-off run; the same figure in flat timing across both levels; top-rt-8 -111.6 ps (189 endpoints) on its final stage's extraction, not yet through sign-off | port-rt-8, top-rt-6, top-rt-8 |
+| core_clk period | 889 ps | partition WNS +25.6 ps routed (sign-off); top -281.3 ps in mode func at SS (805 of 30,941 endpoints, 50.35 ns in all) and -23.5 ps at TT (1), the core reset synchronizer into the spines' reset registers behind the ECO's hold cells, in top-rt-6's sign-off run; the same figure in flat timing across both levels; top-rt-9 -180.1 ps (476 endpoints) on its final stage's extraction, not yet through sign-off | port-rt-8, top-rt-6, top-rt-9 |
 | pclk period | 1000 ps | partition WNS +137.3 ps routed; top +253.7 ps on the final stage's extraction, +28.4 ps in flat timing across both levels | port-rt-8, top-rt-6 |
-| mem_clk period | 1000 ps | top -10.5 ps on the final stage's extraction and -9.0 ps in flat timing, `axi_wready` into one of the AXI writer's W data registers (estimate); top-rt-8 +1.3 ps on its final stage's extraction (estimate) | top-rt-6, top-rt-8 |
-| hold at FF | 0 | partition +2.6 ps in mode func, +7.2 ps in mode shift, routed; top met in both modes at SS, TT and FF in top-rt-6's sign-off run (+3.0 ps in mode func at FF on the final stage's extraction), and in flat timing across both levels | port-rt-8, top-rt-6 |
+| mem_clk period | 1000 ps | top -10.5 ps on the final stage's extraction and -9.0 ps in flat timing, `axi_wready` into one of the AXI writer's W data registers (estimate); top-rt-9 -35.4 ps (11 endpoints, `axi_wready` into the W data registers) on its final stage's extraction (estimate) | top-rt-6, top-rt-9 |
+| hold at FF | 0 | partition +2.6 ps in mode func, +7.2 ps in mode shift, routed; top met in both modes at SS, TT and FF in top-rt-6's sign-off run (+3.0 ps in mode func at FF on the final stage's extraction), and in flat timing across both levels; top-rt-9 -2.9 ps at FF on one core_clk endpoint on its final stage's extraction | port-rt-8, top-rt-6, top-rt-9 |
 | partition cells | about 24,000 (locked plan 48,000) | 36,839 without buffers and ties | port-rt-8 |
 | top's own cells | about 15,000 (locked plan 36,000, limit 54,000) | 49,176 without buffers and ties at synthesis (54,704 with them); 54,745 with the registered discard terms | top-cts-6, top-cts-8 |
 | partition utilization | 58% | 57.9% routed | port-rt-8 |
 | channels between partitions | at most 10 um | 8.208 um | top-pl-9 |
 | partition clock trees | core_clk skew 80 ps in a partition; pclk insertion 350 ps, skew 80 ps | core_clk 196.7 ps mean, skew 22.2 ps; pclk 136.6 ps mean, skew 15.9 ps, at SS | port-rt-8 |
-| gate output arrival | 230 to 270 ps | 291.5 to 363.6 ps (mean at SS) routed (open) | top-rt-6 |
-| partition pin arrival | plan 330 to 345 ps | 437.3 to 487.5 ps (mean at SS) routed (open) | top-rt-6 |
-| core_clk insertion, block skew | 590 ps, 100 ps | 811.6 ps, 152.9 ps routed (open) | top-rt-6 |
+| gate output arrival | 230 to 270 ps | 290.4 to 354.8 ps (mean at SS) routed (open) | top-rt-9 |
+| partition pin arrival | plan 330 to 345 ps | 433.0 to 484.8 ps (mean at SS) routed (open) | top-rt-9 |
+| core_clk insertion, block skew | 590 ps, 100 ps | 799.9 ps, 145.9 ps routed (open) | top-rt-9 |
 | lookup round trip | at most 6 core cycles | 6 on every port | `make lookup-round-trip` |
-| SLVT share | at most 35% | 0.0% in the partition, 13.2% at the top, 2.6% over the block, routed; top-rt-8's ECO: 13.8% at the top | port-rt-8, top-rt-6, top-rt-8 |
+| SLVT share | at most 35% | 0.0% in the partition, 13.2% at the top, 2.6% over the block, routed; top-rt-9 after its ECO: 14.1% at the top | port-rt-8, top-rt-6, top-rt-9 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.27%; top 1.35% on VDD and 1.04% on VSS routed, sign-off (estimate), on the grid before its M9 straps were narrowed | port-rt-8, top-rt-6 |
-| DRC and LVS | clean | partition clean; top-rt-6 routed with 0 router violations, and sign-off's LVS finds 2 shorts (the partition's early abstract) and its DRC 3 rules broken (M9.W.5, V7.AUX.1, M6.W.3) (open) | port-rt-8, top-rt-6 |
-| scan chains | at most 300 flops | partition 32 chains of 238 to 276; top-rt-8's 48 own chains (45 core_clk, 3 mem_clk) hold 252 to 273 as stitched at global placement, not yet shifted in simulation on a routed netlist; top-rt-6's 40 chains held up to 332 (open) | port-rt-8, top-rt-8, top-rt-6 |
+| DRC and LVS | clean | partition clean; top-rt-9 routed with 0 router violations, and sign-off's LVS (`--only lvs`) finds no short and no open, its DRC not yet run; top-rt-6's DRC broke 3 rules (M9.W.5, V7.AUX.1, M6.W.3) (open) | port-rt-8, top-rt-9, top-rt-6 |
+| scan chains | at most 300 flops | partition 32 chains of 238 to 276; top-rt-9's 48 own chains (45 core_clk, 3 mem_clk) hold 252 to 273, and `make scan-shift` on its routed netlist shifts all 304 chains of the top, the partitions' among them | port-rt-8, top-rt-9 |
 | pcs_beats_lost | 0 | 0 | bench run workload |
 | axi_w_beat_pct | at least 99 | 100 | bench run workload |
 | records lost within rate | 0 inside the merge envelope | 0 (`registers`, `short_burst`, `three_ports`) | bench runs inside the envelope |
@@ -113,8 +116,14 @@ report and those checks.
 Every miss of the top's last whole sign-off run (top-rt-6) stands in `signoff/pending` with its
 figure and cause, and the own checks' misses under keys without a colon (`doc/verification.rst`).
 
-- No top is signed off, and no top GDS of the current RTL passes LVS and DRC (Status above).
-- Setup at the top misses. On top-rt-8's final stage the worst path runs from port 7's spine
+- No top is signed off. top-rt-9's GDS, of the current RTL, passes sign-off's LVS check, and its
+  DRC has not run (Status above).
+- Setup at the top misses. On top-rt-9's final stage the worst path runs from port 6's spine
+  (`merge_valid[0]`, clocked 92 ps after the merge's gated line) into the merge's `stale_q`
+  through two repeaters of 111 and 125 ps (-180.1 ps at SS), then `cfg_out_ready` into the
+  configuration output register (-151.0 ps) and, on mem_clk, `axi_wready` into the W data
+  registers through a hold cell of 164 ps (-35.4 ps) (`runs/top-rt-9.rst`). On top-rt-8's final
+  stage, of the same RTL and flow, the worst path ran from port 7's spine
   (`bank_write_index[5]`) into window 7's bank 1 SRAM (-111.6 ps at SS). Before its ECO, on the
   detailed route, the merge's lane selects into slice 5's crossing SRAM write data led
   (-232.0 ps), through three HB4xp67 hold cells of 117 to 138 ps each that the earlier stages'
@@ -129,11 +138,10 @@ figure and cause, and the own checks' misses under keys without a colon (`doc/ve
   pins and the insertion are late, and the block skew comes from the free taps' own trees. The
   merge's tree, about 330 ps below its gate, sets the latest leaf. A root in the spine's middle
   (top-cts-9) made every figure later and is not used.
-- `mem_clk` insertion 482.8 ps and skew 94.9 ps at SS (top-rt-6), against 350 and 80 ps: the AXI
+- `mem_clk` insertion 455.1 ps and skew 93.7 ps at SS (top-rt-9), against 350 and 80 ps: the AXI
   writer's registers are placed across the northwest region, up to 220 um from the root.
 - No layout with the 1.5 um M9 straps, the grid via removal and the wider trunk rule has run
-  through sign-off's DRC, LVS or IR drop analysis, and no routed netlist with 48 top chains has
-  been shifted in simulation.
+  through sign-off's DRC or IR drop analysis; top-rt-9's has passed its LVS check.
 - The router's checker can flag end-of-line keep-out markers on short M6 jogs by the notch's
   edge (three on top-rt-3, which sign-off's routing check passed); the ECO reports them and goes
   on.
@@ -146,13 +154,20 @@ figure and cause, and the own checks' misses under keys without a colon (`doc/ve
   than 4N while staying at four records a cycle.
 - The top's IR analysis gives the partitions no current, and sign-off counts a partition's own
   power only when the `levels` check passes.
-- Flat timing across both levels found 4 drivers without parasitics on top-rt-6.
+- Flat timing across both levels found 4 drivers without parasitics on top-rt-6 and top-rt-9.
+- Flat timing across both levels on top-rt-9 misses hold in mode func at SS by 41.8 ps on 12
+  endpoints: input ports (`cfg_in_data`, `scan_in_top`) into their first registers, whose input
+  delay is referred to a spine register clocked 136 ps before the capture register. The top's
+  own timing on the final stage reads +19.0 ps there, and FF and mode shift are met. Setup in
+  flat timing reads -180.1 ps on core_clk and -76.0 ps on mem_clk.
 - A 200-track reading on one line net of top-cts-4 and top-cts-6 did not come back once the
   global route's congestion rounds ran, and its cause was not found.
 - The Liberty views are not byte-reproducible: two sessions on one database wrote the same
   lines in another order.
-- top-rt-8's placement reads setup about 130 ps better than top-rt-7's at the same commits for
-  every placement input; the cause is not known (`runs/top-rt-8.rst`).
+- The top's placement does not repeat from run to run on the same RTL and flow: top-rt-8's read
+  setup about 130 ps better than top-rt-7's, and top-rt-9's -152.2 ps against top-rt-8's
+  -140.7 ps, while the partition repeats to the figure; the cause is not known
+  (`runs/top-rt-8.rst`, `runs/top-rt-9.rst`).
 
 ## RTL freeze
 
